@@ -1,0 +1,277 @@
+=============
+Design Review
+=============
+
+The architecture of the snow and cloud discriminator was reviewed before
+any design work, from the requirements and the plan alone. The review
+worked concrete cases through the plan and recomputed its budgets. A second
+review of the corrected plan found five more cases in the same way. Both
+reviews worked by reading, and nothing was run. Further faults, listed as
+F1 to F9, were found while the specification and the interface were
+written. Every fix below is part of the *Snow and Cloud Discriminator
+Specification* or the *Snow and Cloud Discriminator Interface*. The tests
+named here belong to the specification's verification plan, and this table
+does not record their results.
+
+Severity is one of: breaks function, blocks sign-off, costs margin, minor.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 10 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Each line's sun word changed the sweep geometry during a sweep. A
+       one-LSB slope change between ray groups skipped one column of the
+       captured row and visited another twice, an across-track sweep gave
+       the last strip the next line's word, and an azimuth crossing 45
+       degrees changed the major axis halfway.
+     - breaks function
+     - One sweep word is latched at the sweep start and held until the
+       last strip ends. The corrector keeps the per-line sun vector.
+     - Sweep geometry run with a sun-word change and a 45-degree crossing
+       in mid-sweep, against the model.
+   * - R2
+     - A row marked complete during a sweep moved the window, so part of
+       the captured row kept old bits and part was written twice. The mark
+       could also overtake the row's last posts in the loader.
+     - breaks function
+     - The loader writes only between sweeps, the mark is queued behind
+       the row's posts, and the window changes only at a sweep start.
+     - DEM ring run with marks at every phase of a sweep and with posts
+       still queued.
+   * - R3
+     - The shadow row swapped on the sequencer's row count, about 13
+       stages ahead of the classifier, so the last pixels of line ``8R+7``
+       used the next row's flags.
+     - breaks function
+     - A row-start bit travels with each beat and swaps the row at the
+       classifier.
+     - Line timing run on the last posts of line ``8R+7`` and the first of
+       line ``8R+8``, at full rate and with gaps.
+   * - R4
+     - Lanes were held for corrector and loader accesses, so a sweep took
+       683 cycles instead of 512 at four lanes and 1,365 at two, and four
+       lanes and the corrector could not share single-port banks.
+     - breaks function
+     - The corrector reads a row copy filled during line ``8P``, sweeps
+       start at line ``8P+1`` and never stall, and ``LANES`` is 2 or 4.
+     - Assertions that every lane steps in every sweep cycle and that no
+       bank has two users, and the printed sweep length.
+   * - R5
+     - With a toggle-based MBIST start, ``rst_n`` alone or ``trst_n`` alone
+       after a completed test started MBIST again in the middle of a
+       scene, and a status read just after ``rst_n`` showed a pass.
+     - breaks function
+     - Four-phase handshake with the request cleared by ``trst_n``, status
+       copied into the TAP when done rises, and no test while a scene runs.
+     - Resets run with each reset alone after a completed test, then a
+       scene, and a status read right after each reset.
+   * - R6
+     - ``aresetn`` falling just before a ``clk`` edge let the loader take a
+       post whose address was half cleared, and thresholds could be caught
+       with mixed bits.
+     - breaks function
+     - ``aclk`` registers that feed ``clk`` have a clocked reset
+       assertion. The ``clk`` side keeps its own threshold copy, cleared
+       only by ``rst_n``.
+     - Resets run with ``aresetn`` alone in DEM traffic and in mid-line,
+       and ``rst_n`` alone, from a random state.
+   * - R7
+     - No sweep ran before line 0, so the first pixel row had no shadow
+       bits.
+     - breaks function
+     - A scene start runs a priming sweep and sets ready. Beats before
+       ready set ``EARLY``.
+     - Scene control run with terrain that shadows pixel row 0 and a
+       beat before ready.
+   * - R8
+     - A sun segment loaded late was used without warning, 1,024 lines
+       old, and a late write could meet the sequencer's read.
+     - breaks function
+     - Loaded flags, ``SUN_UNDERRUN``, and SLVERR for writes to the active
+       table.
+     - Errors run with a late segment and a write to the active table.
+   * - R9
+     - The top's drop did not close. Two north VSS taps carried about 70%
+       of the current, and the top's drop was about 17 mV against its
+       share.
+     - blocks sign-off
+     - TopMetal1 bars in a north and a south band join every TopMetal2
+       strap of their rail, taps are at least 20 um wide, and the budget
+       is split 1.0% top and 0.6% strip.
+     - The top's IR run with the ten taps, and the current-density check
+       at both levels.
+   * - R10
+     - The 200 mW power estimate left out the banks reading on every sweep
+       step and the flop clock pins. A realistic peak is 250 to 280 mW.
+     - costs margin
+     - The power window is a sweep with full pixel traffic, and the grid
+       is sized for 300 mW until the first workload power run.
+     - The workload power run at each level, with its window stated.
+   * - R11
+     - The SRAM input hold (1.05 ns on ``A_DIN``, 0.85 ns on ``A_ADDR`` at
+       the slow corner) was not budgeted, about 250 delay cells per bank.
+     - costs margin
+     - Each macro's clock is taken about 0.5 ns early, and MBIST uses the
+       functional port, so the macro's BIST pins are tied off.
+     - Hold at both corners on every SRAM pin, the cell count at
+       synthesis, and the MBIST and TAP run on the final netlist.
+
+The review also found that the plan's latency stages add to 19 cycles,
+not the 24 first stated.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 10 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - After a scene ended the window still held 31 old rows. The host's
+       rows for the next scene filled the loader queue, ``awready`` stayed
+       low, and the start write could never be accepted.
+     - breaks function
+     - ``CTRL.END`` frees all slots and both sun tables. A DEM write to a
+       full ring gets SLVERR, and ``awready`` is low only while the queue
+       is full.
+     - S1 run of the verification plan (second scene, and a write to a
+       full ring with the write channel open).
+   * - S2
+     - With the captured row at the window's edge, rays with the sun
+       behind the direction of travel started with no horizon, so a
+       2,000 m peak two rows back cast no shadow.
+     - breaks function
+     - Centred window with the captured row at position 15. Pixel row
+       ``P`` uses DEM row ``P+15``, and 15 rows are loaded ahead.
+     - S2 run (a peak two rows upwind, both directions of each axis).
+   * - S3
+     - A sweep of 32 steps over 31 complete rows read the stale or half
+       filled slot, so a 3,000 m stale post shadowed a lit post.
+     - breaks function
+     - The excluded slot is the window's wrap edge. Lanes ignore its
+       height and leave it with no horizon, on both axes.
+     - S3 run (a high post in the slot, stale and half filled, both
+       axes).
+   * - S4
+     - Thresholds and the sun vector were loaded at ``in_sol`` while about
+       10 beats of the previous line were still in the pipeline, so those
+       beats used the new values.
+     - breaks function
+     - The line-start bit travels with the beats, and each stage loads
+       its copy when it arrives.
+     - S4 run (new values on consecutive lines at full rate).
+   * - S5
+     - MBIST overwrote the DEM and sun tables but left them marked loaded,
+       so a later start ran on March patterns.
+     - breaks function
+     - The test's start clears the row marks, the loader queue and both
+       sun loaded flags. DEM and sun writes during the test get SLVERR.
+     - S5 run (a start after the test and writes during it).
+
+Found while writing the specification
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 10 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Posts took their slot from the count of marks that had left the
+       queue. The host writes row 40's last post, its mark and row 41's
+       first post while a sweep holds the loader. The mark is still
+       queued, so the post goes to row 40's slot and overwrites column 0.
+     - breaks function
+     - Two counters. ``W`` counts marks as they are written and gives
+       the slot and the ring-full check. ``C`` counts marks that have
+       left the queue and gives the underrun check and the start.
+     - DEM ring run with the next row's posts written behind a queued
+       mark.
+   * - F2
+     - A ``CTRL.START`` written right after the 31st mark was judged
+       while the mark was still queued, and was refused although the rows
+       had all been written.
+     - breaks function
+     - The start waits until the loader queue is empty and is judged
+       then.
+     - Scene control run with ``CTRL.START`` right after the 31st mark
+       and the queue full.
+   * - F3
+     - A short line ``8P`` never reached post 63, so the corrector fill
+       never ended, ``dem_ready`` stayed 0, the queue filled and the write
+       channel was held for good.
+     - breaks function
+     - The fill ends with its line. A sweep start waits for a running
+       sweep. Outputs are specified again from the second pixel row after
+       the last short line.
+     - Errors run with a short line ``8P`` followed by DEM writes, and a
+       burst of short lines, then recovery against the model.
+   * - F4
+     - The plan's 2,860 free loader cycles per DEM row left out the
+       corrector fill, which also holds the loader, and counted only the
+       post writes. At two lanes 2,360 cycles are free for 2,116 cycles of
+       writes (posts, mark and sun words).
+     - costs margin
+     - None needed. The margin is 244 cycles at two lanes and 754 at
+       four, and the sweep bound must stay below 1,468 cycles.
+     - Workload run with a DEM reload at full line rate and no
+       ``DEM_UNDERRUN``.
+   * - F5
+     - The sweep in the last pixel row of a scene reads DEM row ``N+30``,
+       which none of the scene's lines uses. A scene loaded with only the
+       rows its lines use set ``DEM_UNDERRUN`` at its end.
+     - minor
+     - A scene of ``N`` pixel rows needs DEM rows 0 to ``N+30``.
+     - Scene control run ending a scene with ``N+31`` rows loaded and no
+       error set.
+   * - F6
+     - The sweep word port was 27 bits, sun word bits [63:37], and left
+       out ``axis``. Every sweep then ran along-track.
+     - breaks function
+     - ``sun_sweep`` is 28 bits, sun word bits [63:36].
+     - Sweep geometry run with across-track rays.
+   * - F7
+     - A strip has about 5,700 flops, 3,072 of them in the row copy, so
+       four chains hold about 1,450 flops each against the planned 1,000.
+     - minor
+     - Four chains kept, since the scan ports are fixed. A shift takes
+       about 58 us at 25 MHz.
+     - The scan shift simulation through every chain, which reports
+       their lengths.
+   * - F8
+     - The taps do not share evenly. A resistance estimate of the top grid
+       puts about 89 mA at 1.25 times on a north VSS tap, against 62 mA for
+       an even share.
+     - costs margin
+     - None needed. A 20 um tap carries 112 mA, and its TopVia2 array
+       needs at least 26 cuts.
+     - The top's IR run reporting the current of each tap, and the
+       current-density check.
+   * - F9
+     - A refused test request was reported over AXI4-Lite as done with no
+       fail, the same as a pass, and the done bit fell as soon as the TAP
+       saw it.
+     - minor
+     - ``STATUS`` and ``MBIST_FAIL`` describe the last test that ran, and
+       done holds until the next test starts. Only the TAP reports a
+       refusal.
+     - MBIST and TAP run reading ``STATUS`` after a refused request and
+       after a completed test.

@@ -1,0 +1,986 @@
+======================================
+Snow and Cloud Discriminator Interface
+======================================
+
+This document gives what you see at the ports and registers of the snow
+and cloud discriminator, ``scd``, and at the ports of its hardened strip,
+``scd_strip``, for integration. How the design computes its results is
+given in the *Snow and Cloud Discriminator Specification*.
+
+
+Top ports
+=========
+
+.. list-table:: Ports of ``scd``
+   :header-rows: 1
+   :widths: 22 7 7 9 11 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - 120 MHz main clock, at mid-height.
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - west
+     - Reset of the ``clk`` domain, active low.
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - north
+     - 60 MHz register-file clock, ``clk`` divided by 2 with rising edges
+       aligned.
+   * - ``aresetn``
+     - in
+     - 1
+     -
+     - north
+     - Reset of the register file, active low.
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - A beat is present.
+   * - ``in_sol``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - The beat is the first of a line.
+   * - ``in_eol``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - The beat is the last of a line.
+   * - ``in_data``
+     - in
+     - 192
+     - ``clk``
+     - west
+     - Four lanes of four 12-bit bands.
+   * - ``in_tag``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - Line time tag, sampled with the ``in_sol`` beat.
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - A beat is present.
+   * - ``out_sol``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - The beat carries the ``in_sol`` of its input beat.
+   * - ``out_eol``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - The beat carries the ``in_eol`` of its input beat.
+   * - ``out_data``
+     - out
+     - 112
+     - ``clk``
+     - east
+     - Four lanes of class, corrected green and corrected NIR.
+   * - ``out_tag``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - The line's tag, from its ``out_sol`` beat until the next
+       ``out_sol`` beat.
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - ``aclk``
+     - north
+     - Write address handshake.
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``aclk``
+     - north
+     - Write byte address.
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1, 1
+     - ``aclk``
+     - north
+     - Write data handshake.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``aclk``
+     - north
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``aclk``
+     - north
+     - Write byte strobes. Only 4'hF is accepted.
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1, 1
+     - ``aclk``
+     - north
+     - Write response handshake.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``aclk``
+     - north
+     - Write response, OKAY or SLVERR.
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - ``aclk``
+     - north
+     - Read address handshake.
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``aclk``
+     - north
+     - Read byte address.
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1, 1
+     - ``aclk``
+     - north
+     - Read data handshake.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``aclk``
+     - north
+     - Read data.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``aclk``
+     - north
+     - Read response, OKAY or SLVERR.
+   * - ``tck``
+     - in
+     - 1
+     -
+     - north
+     - 10 MHz test clock, asynchronous.
+   * - ``tms``, ``tdi``
+     - in
+     - 1, 1
+     - ``tck``
+     - north
+     - Test mode select and test data in, sampled on the rising edge.
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - north
+     - Test data out, changes on the falling edge.
+   * - ``trst_n``
+     - in
+     - 1
+     -
+     - north
+     - Reset of the TAP, active low.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - Scan shift enable.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - north
+     - Test mode. Gives the reset pins direct control of every reset.
+   * - ``scan_in``
+     - in
+     - 21
+     -
+     - north
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 21
+     -
+     - north
+     - Scan chain outputs.
+
+The block has no other ports.
+
+
+Pixel stream
+============
+
+Input beats
+-----------
+
+A line is 512 beats. Beat ``b`` carries pixels ``b``, ``512+b``,
+``1024+b`` and ``1536+b`` of the line in lanes 0 to 3. A beat is taken in
+every ``clk`` cycle in which ``in_valid`` is 1, and ``in_valid`` may drop
+between any two beats. ``in_sol`` and ``in_eol`` are read only with
+``in_valid``. ``in_tag`` is sampled with the ``in_sol`` beat.
+
+.. list-table:: Input lane ``k`` (``in_data[48k+47:48k]``)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Band
+     - Format
+   * - [11:0]
+     - green
+     - unsigned 12-bit reflectance
+   * - [23:12]
+     - NIR
+     - unsigned 12-bit reflectance
+   * - [35:24]
+     - SWIR
+     - unsigned 12-bit reflectance
+   * - [47:36]
+     - thermal
+     - unsigned 12-bit raw count
+
+Output beats
+------------
+
+Every beat that the block takes appears at the output after the fixed
+latency given in the specification (section Pipeline and latency), with
+its own ``in_sol`` and ``in_eol`` as ``out_sol`` and ``out_eol``. The
+output never stalls and no beat is added. Beats that the block drops (see
+the specification, section Behaviour at errors) never appear.
+
+.. list-table:: Output lane ``k`` (``out_data[28k+27:28k]``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [27:24]
+     - Class. Bit 3 is the shadow flag, bits 2:0 the code (0 land, 1 snow,
+       2 cloud, 3 water).
+   * - [23:12]
+     - Corrected green, unsigned 12-bit.
+   * - [11:0]
+     - Corrected NIR, unsigned 12-bit.
+
+``out_tag`` changes only on an ``out_sol`` beat, to the tag that was
+sampled with that line's ``in_sol`` beat. It holds 0 from reset to the
+first ``out_sol``.
+
+
+Port timing
+===========
+
+Port budgets count from the mean clock arrival at the port registers. The
+internal budget is what remains of the period after the external delay and
+250 ps of setup uncertainty.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - Ports
+     - Clock
+     - External delay
+     - Launch to capture
+     - Internal budget
+   * - ``in_*``
+     - ``clk``
+     - 3.3 ns input
+     - 8.333 ns
+     - 4.78 ns
+   * - ``out_*``
+     - ``clk``
+     - 3.8 ns output
+     - 8.333 ns
+     - 4.28 ns
+   * - ``s_axi_*`` inputs
+     - ``aclk``
+     - 7.5 ns input
+     - 16.667 ns
+     - 8.92 ns
+   * - ``s_axi_*`` outputs
+     - ``aclk``
+     - 7.5 ns output
+     - 16.667 ns
+     - 8.92 ns
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 40 ns input
+     - 100 ns
+     - 59.75 ns
+   * - ``tdo``
+     - ``tck``
+     - 40 ns output
+     - 50 ns (falling to rising edge)
+     - 9.75 ns
+
+Every ``in_*`` port goes to a flop in the west column and every ``out_*``
+and ``s_axi_*`` output comes straight from a flop. The AXI4-Lite ports are
+timed against ``aclk``, as the chip delivers it at the block's boundary.
+The scan ports carry no budget. They are static in ``func`` and ``mbist``
+and are timed within the 40 ns period in ``shift``.
+
+
+Register file
+=============
+
+The register file is an AXI4-Lite slave with 32-bit data, on ``aclk``. It
+decodes ``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]`` and ignores the
+two low address bits.
+
+Responses
+---------
+
+- A write with ``s_axi_wstrb`` other than 4'hF gets SLVERR and changes
+  nothing.
+- A write to an unmapped address or to a read-only register gets SLVERR and
+  changes nothing.
+- A read of an unmapped address returns 0 with SLVERR.
+- A read of a write-only register returns 0 with OKAY.
+- Other refusals are given with each register below. A refused write
+  changes nothing.
+
+Order and throughput
+--------------------
+
+The register file handles one transaction at a time. When a read and a
+write are both waiting in the same cycle, the write goes first. Writes take
+effect in the order in which they are accepted, and a write's B response is
+sent only after its effect in the ``clk`` domain, so a read that follows
+the response sees it. With ``s_axi_bready`` held at 1, the register file
+sustains one write every two ``aclk`` cycles.
+
+``s_axi_awready`` and ``s_axi_wready`` are low while the DEM loader queue
+is full, and at no other time in normal operation. Reads are still
+answered then, so you can poll ``STATUS``. A DEM write that finds the ring
+full is answered with SLVERR at once and does not wait.
+
+Register map
+------------
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 9 15 9 67
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - Reads 0x5CD0_0104. Bits [31:16] hold 0x5CD0, bits [15:8] the
+       revision 0x01, bits [7:0] the number of ray lanes.
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - [0] ``START``, [1] ``END``. ``END`` wins if both are 1. A write of
+       0 does nothing.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - See the STATUS fields below.
+   * - 0x00C
+     - ``ERROR``
+     - RW1C
+     - Sticky error bits. See the ERROR fields below.
+   * - 0x010
+     - ``THR_NDSI``
+     - RW
+     - [11:0] NDSI threshold, signed Q1.10. Reset value 410 (0.4).
+   * - 0x014
+     - ``THR_NIR``
+     - RW
+     - [11:0] NIR threshold, unsigned. Reset value 450.
+   * - 0x018
+     - ``THR_COLD``
+     - RW
+     - [11:0] thermal threshold, unsigned. Reset value 2800.
+   * - 0x01C
+     - ``THR_BRIGHT``
+     - RW
+     - [11:0] brightness threshold, unsigned. Reset value 1600.
+   * - 0x020
+     - ``DEM_POS``
+     - RW
+     - [7:0] post index, ``64 * strip + column``. Reset value 0.
+   * - 0x024
+     - ``DEM_LO``
+     - WO
+     - Bits [31:0] of the next post, staged.
+   * - 0x028
+     - ``DEM_HI``
+     - WO
+     - Bits [63:32] of the post. Queues the post at ``DEM_POS`` for the
+       row being written, then ``DEM_POS`` increments modulo 256.
+   * - 0x02C
+     - ``DEM_ROW_DONE``
+     - WO
+     - Queues the row-complete mark behind the row's posts. Data is
+       ignored.
+   * - 0x030
+     - ``SUN_ADDR``
+     - RW
+     - [9] table, [8:0] index. Reset value 0.
+   * - 0x034
+     - ``SUN_LO``
+     - WO
+     - Bits [31:0] of the next sun word, staged.
+   * - 0x038
+     - ``SUN_HI``
+     - WO
+     - Bits [63:32] of the sun word. Writes the word at ``SUN_ADDR``, then
+       the index increments modulo 512 and the table bit stays.
+   * - 0x03C
+     - ``SUN_DONE``
+     - WO
+     - [0] table. Marks that table loaded.
+   * - 0x040
+     - ``MBIST_FAIL``
+     - RO
+     - [17:0] fail bit per SRAM of the last test that ran. Bit ``4k+b``
+       is bank ``b`` of strip ``k``, bits 16 and 17 are sun tables 0
+       and 1.
+
+Unused bits read 0 and are ignored on writes. The threshold registers read
+back their 12 bits with zeros above, not sign-extended.
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [0]
+     - ready
+     - The priming sweep has ended and lines are classified.
+   * - [1]
+     - priming
+     - A scene has started and its priming sweep is running.
+   * - [2]
+     - sweep busy
+     - A sweep is running in at least one strip.
+   * - [3]
+     - mbist busy
+     - The memory test is running.
+   * - [4]
+     - mbist done
+     - A test has ended. Holds until the next test starts or ``rst_n``.
+   * - [5]
+     - mbist fail
+     - The last test found a fault in at least one SRAM.
+   * - [13:8]
+     - free DEM rows
+     - Rows that you may still write, ``32 - (W - Dbase)``, 0 to 32.
+   * - [16]
+     - sun table 0 loaded
+     - Table 0 is marked loaded.
+   * - [17]
+     - sun table 1 loaded
+     - Table 1 is marked loaded.
+   * - [18]
+     - active table
+     - The table from which the sequencer reads.
+   * - [31:20]
+     - line index
+     - The index of the line being received, modulo 4096. It is 0 before
+       the first line of a scene.
+
+A refused test request leaves bits [4] and [5] and ``MBIST_FAIL`` as they
+were, so they always describe the last test that ran.
+
+.. list-table:: ERROR fields
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bit
+     - Name
+     - Set when
+   * - [0]
+     - ``EARLY``
+     - A beat arrives before ready, with no memory test running.
+   * - [1]
+     - ``LINE_LENGTH``
+     - A line has other than 512 beats (a new ``in_sol`` before 512 beats,
+       or a beat past 511), ``in_eol`` comes with a beat other than 511,
+       or a beat arrives after ready and before the first ``in_sol``.
+   * - [2]
+     - ``SUN_UNDERRUN``
+     - A sun table becomes active while it is not loaded.
+   * - [3]
+     - ``DEM_UNDERRUN``
+     - A sweep starts while row ``Dbase+30`` is not complete.
+   * - [4]
+     - ``MBIST_BEAT``
+     - A beat arrives while the memory test runs.
+
+Writing 1 to a bit clears it. If the bit is set again in the same cycle,
+it stays set. The error bits are cleared by ``rst_n`` and not by
+``aresetn``.
+
+Data formats
+------------
+
+.. list-table:: DEM post (64 bits)
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - Format
+   * - [15:0]
+     - ``h``, elevation
+     - unsigned, 1 m
+   * - [27:16]
+     - ``nx``
+     - signed Q1.10 (1.0 = 1024)
+   * - [39:28]
+     - ``ny``
+     - signed Q1.10
+   * - [51:40]
+     - ``nz``
+     - signed Q1.10
+   * - [63:52]
+     - ``c``, C-correction factor
+     - unsigned Q2.10
+
+.. list-table:: Sun word (64 bits, one per line)
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Field
+     - Format
+   * - [11:0]
+     - ``sx``
+     - signed Q1.10
+   * - [23:12]
+     - ``sy``
+     - signed Q1.10
+   * - [35:24]
+     - ``sz``
+     - signed Q1.10, the cosine of the sun zenith angle
+   * - [36]
+     - ``axis``
+     - 0 along-track rays, 1 across-track rays
+   * - [37]
+     - ``major_dec``
+     - the major coordinate decreases along the ray
+   * - [38]
+     - ``minor_dec``
+     - the minor coordinate decreases along the ray
+   * - [45:39]
+     - ``slope``
+     - unsigned Q0.7, minor steps per major step
+   * - [52:46]
+     - ``frac0``
+     - unsigned Q0.7, start value of the minor accumulator
+   * - [63:53]
+     - ``d``
+     - unsigned 11-bit height drop per step, 1 m
+
+
+Loading the DEM and the sun tables
+==================================
+
+A DEM row of the swath is 256 posts. You write each post as ``DEM_LO``
+then ``DEM_HI``, in any order of ``DEM_POS``, and then write
+``DEM_ROW_DONE``. Rows are numbered in the order of their marks, from 0
+after reset, scene end or a memory test. Pixel row ``P`` (lines ``8P`` to
+``8P+7``) uses DEM row ``P+15``.
+
+A ``DEM_HI`` or ``DEM_ROW_DONE`` write is refused with SLVERR when the
+ring is full (``STATUS`` shows no free DEM rows) or while the memory test
+runs. Before a scene you may write rows 0 to 31. During a scene one row
+becomes free at the start of each pixel row's sweep, and the row must be
+complete before the next sweep starts, 4,096 cycles later at full line
+rate. A scene of ``N`` pixel rows needs DEM rows 0 to ``N+30``.
+
+A sun word is written as ``SUN_LO`` then ``SUN_HI`` at the address in
+``SUN_ADDR``, and a table is marked loaded by ``SUN_DONE``. Line ``L`` of a
+scene uses table ``(L / 512) mod 2`` at index ``L mod 512``. A
+``SUN_HI`` or ``SUN_DONE`` write is refused with SLVERR while the memory
+test runs, or when it addresses the active table while a scene runs.
+
+To start a scene, load DEM rows 0 to 30 and sun table 0, then write
+``CTRL.START``. The B response comes after every earlier DEM write has left
+the loader queue. The write is refused with SLVERR if a scene runs, the
+memory test runs, fewer than 31 rows are complete or table 0 is not
+loaded. Wait until ``STATUS`` shows ready before you send the first line.
+Load table 1 before line 511 starts, and each later table before the last
+line of the segment ahead of it.
+
+To end a scene, write ``CTRL.END``. It is always accepted. It frees all 32
+rows, discards the loader queue and marks both sun tables unloaded, so
+you reload both for the next scene.
+
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one
+address or resource, or states that the order is free. Events of the pixel
+stream (a line start, a sweep start or a table switch) take effect before a
+register write that reaches the ``clk`` domain in the same cycle, and the
+write is judged against the new state.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - DEM posts and the row-complete mark
+     - The mark is queued behind the posts written before it and takes
+       effect (the row counts as complete) when it leaves the queue. Posts
+       written after the mark belong to the next row, even while the mark
+       is still queued.
+   * - DEM write and a sweep start
+     - The start takes effect first, so a write in that cycle is judged
+       against the new window base.
+   * - Row-complete mark and a sweep start
+     - A mark that leaves the queue in the cycle of the start does not
+       count for that start's underrun check.
+   * - Loader, sweep, corrector fill and memory test on a bank
+     - One user per cycle by fixed priority: memory test, sweep, corrector
+       fill, loader. The loader waits, and the others never meet in
+       normal operation.
+   * - Sun write and the sequencer's read
+     - They never meet, since a write to the active table is refused
+       during a scene. A table that becomes active in the same cycle as
+       a write counts as active.
+   * - Sun write and the table switch that clears a loaded flag
+     - The switch takes effect first. A ``SUN_DONE`` to the table that has
+       just become inactive sets its flag again.
+   * - Memory test and pixel beats
+     - Beats are dropped and set ``MBIST_BEAT``.
+   * - Memory test and DEM or sun writes
+     - Writes are refused with SLVERR. The test's start clears the DEM
+       rows, the loader queue and both sun loaded flags.
+   * - Memory test request and ``CTRL.START`` in the same cycle
+     - The scene starts and the test is refused.
+   * - ``CTRL.START`` and queued DEM writes
+     - The start waits until the queue is empty and is then judged.
+   * - ``CTRL.END`` and queued DEM writes
+     - The queue is discarded. Writes accepted after the end belong to the
+       new rows from 0.
+   * - ``CTRL.END`` and a running sweep
+     - The sweep runs to its end and its result is not used.
+   * - Read and write of one register
+     - One transaction at a time, and a write waiting in the same cycle as
+       a read goes first.
+   * - Read of ``STATUS``, ``ERROR`` or ``MBIST_FAIL`` and a change in the
+       ``clk`` domain
+     - The order is free. The read returns the value from before or after
+       the change, never a mix within one field.
+   * - ``ERROR`` clear and a new error on the same bit
+     - The bit stays set.
+   * - Threshold write and a line start
+     - The order is free. A line uses each threshold whole, either the old
+       or the new value. Write the thresholds between scenes, or between
+       lines if you accept that order.
+
+
+Resets at the ports
+===================
+
+The minimum length and the domain-wide effect of each reset are given in
+the specification, section Resets. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table:: Ports during and after reset
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Ports
+     - Reset
+     - During reset
+     - First cycles after reset
+   * - ``in_*``
+     - ``rst_n``
+     - Beats are ignored and set no error.
+     - Beats at the first two ``clk`` edges after ``rst_n`` rises are
+       ignored. Later beats are dropped and set ``EARLY``, since no scene
+       runs.
+   * - ``out_*``
+     - ``rst_n``
+     - ``out_valid`` is 0 and ``out_tag`` is 0.
+     - No beat appears until a scene runs.
+   * - ``s_axi_*``
+     - ``aresetn``
+     - ``awready``, ``wready`` and ``arready`` are 0, ``bvalid`` and
+       ``rvalid`` are 0. A pending response is dropped.
+     - An access presented in the first cycle after ``aresetn`` rises
+       waits until the register file leaves reset and is then handled
+       normally.
+   * - ``s_axi_*``
+     - ``rst_n``
+     - ``awready`` and ``wready`` are 0. Reads are answered with the reset
+       values of the ``clk`` domain. A write waiting for the ``clk`` side
+       is answered with SLVERR.
+     - A write presented in the first cycle after ``rst_n`` rises is
+       accepted once the ``clk`` domain has left reset.
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``trst_n``
+     - The TAP is in Test-Logic-Reset and ``tdo`` is 0.
+     - The TAP ignores the first two ``tck`` edges after ``trst_n`` rises
+       and then follows ``tms`` from Test-Logic-Reset.
+
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1. Its instruction register has 4 bits, and its
+reset value is IDCODE. Capture-IR loads 4'b0001. ``tdo`` changes on the
+falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 4'b0001
+     - IDCODE
+     - 32-bit device identification, 0x1000_5CD3.
+   * - 4'b1000
+     - MBIST
+     - 21-bit MBIST register.
+   * - 4'b1111
+     - BYPASS
+     - 1-bit bypass, captures 0.
+   * - Others
+     - BYPASS
+     - 1-bit bypass, captures 0.
+
+The IDCODE holds version 1 in bits [31:28], part number 0x0005 in bits
+[27:12], the manufacturer field 0x669 in bits [11:1] and 1 in bit 0.
+
+.. list-table:: MBIST register
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Capture
+     - Update
+   * - [20]
+     - busy (the request is raised)
+     - 1 raises the request. 0 has no effect, so a test cannot be
+       cancelled.
+   * - [19]
+     - refused
+     - ignored
+   * - [18]
+     - done
+     - ignored
+   * - [17:0]
+     - fail bit per SRAM, numbered as in ``MBIST_FAIL``
+     - ignored
+
+Raising the request clears the TAP's copies of done, refused and fail. The
+request stays raised until the TAP sees the synchronized done, and then the
+TAP copies refused and the fail bits and lowers the request. A request
+made before the previous handshake has finished starts its test once it
+has. The test is refused while a scene runs. Otherwise it clears the DEM
+rows, the loader queue and both sun loaded flags, runs March C- over all
+18 SRAMs and reports per SRAM. ``STATUS`` and ``MBIST_FAIL`` show the same
+result over AXI4-Lite.
+
+
+Scan ports
+==========
+
+``scan_in`` and ``scan_out`` carry 21 chains. Bits [15:0] are the strip
+chains, with strip ``k`` on bits ``[4k+3:4k]``. Bits [19:16] are the top's
+``clk`` chains and bit [20] its ``aclk`` chain. ``scan_en`` shifts every
+chain and opens every clock gate. ``test_mode`` passes the reset pins
+straight to the reset synchronizers' outputs.
+
+
+Strip ports
+===========
+
+The strip is instantiated four times with no parameter override. All its
+ports use ``clk`` and its reset is synchronous.
+
+.. list-table:: Ports of ``scd_strip``
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, from the top's reset pipeline.
+   * - ``strip_id``
+     - in
+     - 2
+     - Strip position, tied to ``k`` for ``u_strip<k>``.
+   * - ``px_valid``, ``px_sol``, ``px_eol``
+     - in
+     - 1 each
+     - Pixel lane markers.
+   * - ``px_row``
+     - in
+     - 1
+     - With ``px_sol``, the line is the first of a pixel row (line
+       ``8P``).
+   * - ``px_data``
+     - in
+     - 48
+     - Green [11:0], NIR [23:12], SWIR [35:24], thermal [47:36].
+   * - ``cl_valid``, ``cl_sol``, ``cl_eol``
+     - out
+     - 1 each
+     - Class lane markers.
+   * - ``cl_data``
+     - out
+     - 28
+     - Class [27:24], corrected green [23:12], corrected NIR [11:0].
+   * - ``sun_vec``
+     - in
+     - 36
+     - The line's ``sx`` [11:0], ``sy`` [23:12], ``sz`` [35:24] (sun word
+       bits [35:0]), valid from the line's ``px_sol`` beat at the strip
+       input until the next ``px_sol``.
+   * - ``sun_start``
+     - in
+     - 1
+     - One-cycle pulse that starts a sweep. Each strip adds its own skew.
+   * - ``sun_sweep``
+     - in
+     - 28
+     - Sweep word, sun word bits [63:36] (``axis`` in bit 0, ``d`` in
+       bits [27:17]). Held from ``sun_start`` until the sweep has ended
+       in every strip.
+   * - ``sun_base``
+     - in
+     - 5
+     - Window base slot ``B``. Changes only with ``sun_start`` and holds
+       until the next. The corrector's row is slot ``(B + 15) mod 32``.
+   * - ``dem_valid``
+     - in
+     - 1
+     - A post is offered.
+   * - ``dem_ready``
+     - out
+     - 1
+     - Registered. The post is taken in a cycle with ``dem_valid`` and
+       ``dem_ready`` both 1.
+   * - ``dem_slot``
+     - in
+     - 5
+     - Ring slot, 0 to 31.
+   * - ``dem_col``
+     - in
+     - 6
+     - Local post column, 0 to 63.
+   * - ``dem_data``
+     - in
+     - 64
+     - The post.
+   * - ``cfg_thresh``
+     - in
+     - 48
+     - NDSI [11:0] (signed), NIR [23:12], cold [35:24], bright [47:36],
+       from the top's copy loaded at each ``in_sol``.
+   * - ``bist_en``
+     - in
+     - 1
+     - The memory test owns the four banks.
+   * - ``bist_we``, ``bist_re``
+     - in
+     - 1 each
+     - Write or read all four banks this cycle.
+   * - ``bist_addr``
+     - in
+     - 9
+     - Bank address.
+   * - ``bist_data``
+     - in
+     - 1
+     - Background written to all 64 bits, 0 or 1.
+   * - ``bist_check``, ``bist_expect``
+     - in
+     - 1 each
+     - Given with a ``bist_re``. The collar carries them with the read
+       and compares all 64 bits of each bank with ``bist_expect`` when
+       the data returns.
+   * - ``bist_clear``
+     - in
+     - 1
+     - Clears the fail bits.
+   * - ``bist_fail``
+     - out
+     - 4
+     - Sticky fail bit per bank.
+   * - ``hn_max_in``, ``hn_valid_in``
+     - in
+     - 64, 4
+     - Running maxima (16 bits per lane) from the north neighbour.
+   * - ``hn_max_out``, ``hn_valid_out``
+     - out
+     - 64, 4
+     - Running maxima to the north neighbour.
+   * - ``hs_max_in``, ``hs_valid_in``
+     - in
+     - 64, 4
+     - Running maxima from the south neighbour.
+   * - ``hs_max_out``, ``hs_valid_out``
+     - out
+     - 64, 4
+     - Running maxima to the south neighbour.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - Scan controls.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - The strip's four scan chains.
+
+The hand-off ports are four lanes wide for any ``LANES``, and unused
+lanes are tied to 0. Lane ``i`` uses bits ``[16i+15:16i]`` and valid bit
+``i``. The end strips' unused hand-off inputs are tied to 0 in the top, and
+their unused outputs are left open.
+
+Every strip output comes straight from a flop, and the top drives every
+strip input from a flop (``strip_id`` is a constant). The top registers the
+strip's ``cl_*``, ``dem_ready`` and ``bist_fail``. Between strips the
+hand-off nets are wires from the sender's flop to the receiver's input
+flop. Each boundary path is therefore one flop-to-flop path split between
+the strip and the top. The top is timed with the strip's timing view, and flat timing
+across the hierarchy is checked separately.

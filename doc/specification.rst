@@ -1,0 +1,1091 @@
+==========================================
+Snow and Cloud Discriminator Specification
+==========================================
+
+The snow and cloud discriminator classifies every pixel of a 2,048-pixel
+line as the line streams from the radiometric-correction block to the
+compressor. It corrects green, NIR and SWIR reflectance for the local
+illumination of a terrain model (DEM), flags pixels whose terrain post lies
+in the shadow of terrain upwind of the sun, and gives each pixel a 4-bit
+class. It runs at 120 MHz in IHP SG13G2.
+
+The design is one top level, ``scd``, with four copies of one hardened
+partition, ``scd_strip``. Strip ``k`` (instance ``u_strip<k>``) classifies
+pixels ``512k`` to ``512k+511`` of every line at one pixel per cycle, so a
+line takes 512 cycles. The top holds the input and output registers, the
+sun-geometry sequencer with its two sun-table SRAMs, the DEM loader, the
+AXI4-Lite register file, memory BIST over all 18 SRAMs and an IEEE 1149.1
+TAP. The planned size is about 17,000 cells per strip and 13,000 of the
+top's own, 81,000 in all.
+
+The ports, registers and data formats that you see from outside are given
+in the *Snow and Cloud Discriminator Interface* document. This document
+describes how the design works, how it is built and how it is verified.
+
+
+Data flow
+=========
+
+The upstream block sends a line as 512 beats. Beat ``b`` carries pixels
+``b``, ``512+b``, ``1024+b`` and ``1536+b`` in lanes 0 to 3, and lane ``k``
+goes to strip ``k`` unchanged. Each strip therefore receives one pixel per
+cycle and needs no line buffer. The input is valid-only. ``in_valid`` may
+drop between beats, and every beat that the block takes leaves it a fixed
+number of cycles later. Nothing is held back and nothing can stall the
+stream.
+
+Inside a strip a pixel passes through the illumination corrector and then
+the classifier. The corrector needs the DEM post under the pixel and the
+sun vector of the pixel's line. The classifier needs the shadow bit of that
+post, which the horizon sweep has computed ahead of time. One DEM post
+covers 8 x 8 pixels, so pixel ``b`` of a strip uses post column ``b / 8``
+(0 to 63), and the eight lines ``8P`` to ``8P+7`` form pixel row ``P``.
+
+The host supplies the DEM and the per-line sun vectors over AXI4-Lite. The
+DEM loader writes each post into the strip that owns its column. The
+sequencer reads one sun word per line from the sun tables and broadcasts
+the line's sun vector and the sweep geometry to the strips.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Level
+     - Unit
+     - Function
+   * - ``scd_strip``
+     - ``scd_dem_ring``
+     - Four banks (``scd_sram``, a 512 x 64 single-port SRAM each) and the
+       bank arbiter. One access per bank per cycle.
+   * - ``scd_strip``
+     - ``scd_horizon``
+     - ``LANES`` ray lanes with their address steppers, the next and
+       current shadow rows and the hand-off registers.
+   * - ``scd_strip``
+     - ``scd_illum``
+     - The 64-entry row copy, the incidence cosine, the reciprocal, the
+       correction factor and the three band products.
+   * - ``scd_strip``
+     - ``scd_classify``
+     - The NDSI, NIR, thermal and brightness tests and the 4-bit class.
+   * - ``scd_strip``
+     - ``scd_bist_collar``
+     - Pattern writes and read comparison for the four banks, with a
+       sticky fail bit per bank.
+   * - ``scd``
+     - ``scd_ingress``
+     - Input registers and lane distribution, in the west column.
+   * - ``scd``
+     - ``scd_sun_seq``
+     - Two sun-table SRAMs, line and DEM-row counting, the window base and
+       the sweep scheduler.
+   * - ``scd``
+     - ``scd_dem_loader``
+     - The loader queue and the row counters.
+   * - ``scd``
+     - ``scd_egress``
+     - Output registers and the line tag, in the east column.
+   * - ``scd``
+     - ``scd_axi_regs``
+     - The AXI4-Lite register file, on ``aclk``.
+   * - ``scd``
+     - ``scd_mbist``
+     - The March C- controller for all 18 SRAMs.
+   * - ``scd``
+     - ``scd_tap``
+     - The IEEE 1149.1 TAP, on ``tck``.
+
+Every SRAM, synchronizer, reset synchronizer and clock gate is placed
+through its wrapper (``scd_sram``, ``scd_sync``, ``scd_reset_sync`` and
+``scd_clkgate``). The SRAM inputs come straight from flops, and the read
+data is registered next to the macro with no logic in that cycle, because
+the macro's clock-to-output at the slow corner is about 6.5 ns of the
+8.333 ns period. Read data is therefore valid two cycles after the input
+register is loaded. The macro's own BIST port is tied off, and memory test
+goes through the functional port.
+
+
+Pipeline and latency
+====================
+
+The latency from a beat at ``in_valid`` to the same beat at ``out_valid``
+is fixed. It may be at most 32 cycles. The planned stages are listed below.
+
+.. list-table:: Pixel pipeline
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Stage
+     - Cycles
+     - Place
+   * - Ingress
+     - 2
+     - Top, west column
+   * - Strip input
+     - 1
+     - Strip, west end
+   * - Dot product
+     - 2
+     - Corrector
+   * - Reciprocal
+     - 4
+     - Corrector
+   * - Factor
+     - 2
+     - Corrector
+   * - Band products
+     - 2
+     - Corrector
+   * - Classifier
+     - 3
+     - Strip, east end
+   * - Strip output
+     - 1
+     - Strip, east end
+   * - Egress
+     - 2
+     - Top, east column
+   * - Total
+     - 19
+     - 13 cycles below the limit of 32
+
+The margin of 13 cycles is kept for registers that timing closure may need
+on long wires. The corrector reads its post one post ahead of the pixel, so
+the post read adds no latency.
+
+A line-start bit travels down the pipeline with each beat, together with a
+row-start bit that marks the first line of a pixel row. Every stage that
+uses a per-line value (the sun vector in the dot product and factor
+stages, the thresholds in the classifier) keeps its own copy and loads it
+when the line-start beat reaches that stage. The classifier swaps its
+shadow row when the row-start beat reaches it. In this way the last pixels
+of a line never use the next line's values, however short the gap between
+lines.
+
+
+DEM ring and window
+===================
+
+Every strip holds the same DEM rows, each with its own 64 post columns. The
+ring has 32 slots. DEM row ``D`` lives in slot ``D mod 32``, and post column
+``c`` of slot ``s`` lies in bank ``c mod 4`` at address ``16s + c/4``. A
+post holds the elevation, the three direction cosines of the surface
+normal and the C-correction factor (the format is in the *Snow and Cloud
+Discriminator Interface* document, section Data formats).
+
+The host numbers DEM rows from 0. Pixel row ``P`` uses DEM row ``P+15``, so
+DEM rows 0 to 14 lie before the scene's first line and are loaded ahead of
+it. This centres the captured row in the window, so an along-track ray has
+15 rows of terrain upwind of it whichever way the sun shines.
+
+A sweep works on a window of 31 complete rows. Its base is the DEM row
+``Dbase`` and the base slot is ``B = Dbase mod 32``. Slot ``s`` has window
+position ``w = (s - B) mod 32``.
+
+.. list-table:: Window positions
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Position
+     - Content
+   * - 0 to 30
+     - DEM rows ``Dbase`` to ``Dbase+30``, which must be complete.
+   * - 15
+     - The captured row, DEM row ``Dbase+15``, whose shadow bits the sweep
+       produces.
+   * - 31
+     - The excluded slot. It holds a stale row or the row that the loader
+       is filling. The sweep ignores its height.
+
+Two counters keep the ring's state. ``W`` counts the rows whose
+row-complete mark has been written, so ``W`` is the row that the host is
+writing. ``C`` counts the rows whose mark has left the loader queue, so
+rows below ``C`` are complete in the banks. A post for row ``W`` is
+accepted only if ``W - Dbase <= 31``, that is, only into the excluded slot
+or into a row of the window that is still missing. Otherwise the ring is
+full and the write is refused. The number of rows that you may still write
+is ``32 - (W - Dbase)``. Before the first sweep ``Dbase`` is 0, so rows 0 to
+31 may be loaded ahead of a scene.
+
+The window changes only when a sweep starts, and the loader writes only
+between sweeps, so a sweep never reads a slot that is being written.
+
+
+Horizon sweep
+=============
+
+A sweep visits every post of the strip's 64 x 32 window once. In each step
+every lane reads one post and updates its running maximum ``M``. A post is
+shadowed when it lies below the running maximum lowered by one step's
+height drop ``d``. The lanes step on every cycle of a sweep and are never
+held. The major axis of the rays is the one closer to the sun azimuth, and
+the minor coordinate advances by a fixed-point slope.
+
+Running maximum
+---------------
+
+``M`` is an unsigned 16-bit height in metres and 0 means no horizon. For a
+post of height ``h`` one step does the following::
+
+    t      = (M > d) ? M - d : 0
+    shadow = h < t
+    M'     = shadow ? t : h
+
+At window position 31 the lane ignores ``h``, sets ``M'`` to 0 and judges
+nothing. A ray that crosses the window's wrap edge therefore starts again
+with no horizon. This update closes in one cycle.
+
+Sweep word
+----------
+
+The sequencer latches one sweep word at the start of each sweep and holds it
+on ``sun_sweep`` until the last strip has finished. Its fields come from the
+sun word and are listed below.
+
+.. list-table:: Sweep word fields
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - Meaning
+   * - ``axis``
+     - 0 for along-track rays (the major coordinate is the window
+       position), 1 for across-track rays (the major coordinate is the
+       column).
+   * - ``major_dec``
+     - The major coordinate decreases along the ray.
+   * - ``minor_dec``
+     - The minor coordinate decreases along the ray.
+   * - ``slope``
+     - Minor steps per major step, unsigned Q0.7 (0 to 127/128).
+   * - ``frac0``
+     - Start value of the minor accumulator, unsigned Q0.7.
+   * - ``d``
+     - Height drop per step in metres, 11 bits.
+
+For both axes the minor offset after ``n`` major steps is::
+
+    q(n) = floor((frac0 + n * slope) / 128)
+
+Along-track rays
+----------------
+
+A strip runs 64 rays, one from each local start column ``c0``. Each ray
+takes 32 steps, ``s = 0`` to 31. Its window position and column are::
+
+    w(s) = (31 + s) mod 32          if not major_dec   (31, 0, 1, ..., 30)
+    w(s) = 31 - s                   if major_dec       (31, 30, ..., 0)
+    c(s) = (c0 + q(s)) mod 64       if not minor_dec
+    c(s) = (c0 - q(s)) mod 64       if minor_dec
+
+Every ray starts at the excluded slot, so it starts with no horizon.
+Lane ``i`` of group ``g`` runs ray ``c0 = LANES * g + i`` in cycles
+``32g + s``. The lanes of a group stand on adjacent columns, so they read
+different banks.
+
+When ``c(s)`` wraps (63 to 0 when the minor coordinate increases, 0 to 63
+when it decreases), the ray has left the strip. Before step ``s`` the lane
+sends its ``M`` to the downwind neighbour and takes ``M`` from the upwind
+neighbour, whose lane ``i`` is then handing over the ray that enters this
+strip. Downwind is south (strip ``k+1``) when the minor coordinate
+increases and north (strip ``k-1``) when it decreases.
+
+Across-track rays
+-----------------
+
+The swath has 32 rays, ``j = 0`` to 31, and every ray crosses all four
+strips. In a strip each ray takes 64 steps, ``s = 0`` to 63. With ``u``
+the strip's upwind order (``k`` when ``major_dec`` is 0, ``3-k`` when it is
+1), the global step is ``S = 64u + s`` and::
+
+    c(s) = s                        if not major_dec
+    c(s) = 63 - s                   if major_dec
+    w    = (j + q(S)) mod 32        if not minor_dec
+    w    = (j - q(S)) mod 32        if minor_dec
+
+At ``s = 0`` the lane takes ``M`` from ray ``j`` of the upwind neighbour,
+and after ``s = 63`` it sends ``M`` downwind. Lane ``i`` runs rays
+``j = i + LANES * g`` in order of ``g``, and starts ``i`` cycles after its
+strip, so the lanes again read different banks. Because ``slope`` is below
+1, a ray moves at most one position per step and always passes through
+position 31 when it wraps.
+
+Hand-off and strip skew
+-----------------------
+
+The hand-off carries one running maximum per lane in each direction. The
+sender registers it and the receiver registers it again, so the hand-off
+depth ``HD`` is 2 cycles, within the limit of 4. The top adds only wires.
+Each strip derives its position from ``strip_id`` and delays its own start
+after ``sun_start`` by its skew.
+
+.. list-table:: Strip skew
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Axis
+     - Upwind order ``u``
+     - Start after ``sun_start``
+   * - Along-track
+     - ``k``, or ``3-k`` if ``minor_dec``
+     - ``u * HD`` cycles
+   * - Across-track
+     - ``k``, or ``3-k`` if ``major_dec``
+     - ``u * (64 + HD)`` cycles
+
+The upwind end strip receives no horizon (``M = 0``) and the downwind end
+strip drops its outgoing maxima. The end strips' unused hand-off inputs are
+tied to 0 in the top.
+
+Reference form
+--------------
+
+The reference model states the sweep as paths over the whole swath of 256
+global columns and 32 window positions, without strips or lanes. An
+across-track ray is a straight path over the 256 columns. An along-track
+ray follows global column ``g(s) = g0 + q(s)`` (or ``g0 - q(s)``) over the
+32 steps, leaves the swath when ``g`` falls outside 0 to 255, and a ray that
+enters the swath at its upwind edge starts with ``M = 0`` at its first post.
+The running-maximum rule, including position 31, is the same. The strips
+and lanes must give exactly the bits of this path form.
+
+Shadow capture and schedule
+---------------------------
+
+A lane that visits a post at window position 15 writes its shadow bit into
+bit ``c`` of the strip's 64-bit next shadow row. Every post of position 15
+is visited exactly once per sweep. The classifier reads the current shadow
+row at bit ``b / 8`` (bit 63 for beats past 511), and the next row becomes
+current when the row-start beat reaches the classifier.
+
+.. list-table:: Sweeps of a scene
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Sweep
+     - Starts at
+     - ``Dbase``
+     - Captures
+   * - Priming
+     - the accepted scene start
+     - 0
+     - DEM row 15, pixel row 0
+   * - Pixel row ``R``
+     - the first ``in_sol`` of line ``8R+1``
+     - ``R+1``
+     - DEM row ``R+16``, pixel row ``R+1``
+
+The priming sweep uses line 0's sun word, and the sweep of pixel row ``R``
+uses line ``8R+1``'s. A sweep runs only once the previous one has ended in
+every strip. If the previous sweep is still running when line ``8R+1``
+starts (which can only follow short lines), the new sweep waits for it, and
+a later start replaces a waiting one.
+
+
+Bank arbitration
+================
+
+Each bank serves one user per cycle, by fixed priority. The sweep never
+stalls, and the corrector and the loader never share a cycle with a sweep.
+
+.. list-table:: Bank users
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Priority
+     - User
+     - When it has the banks
+   * - 1
+     - MBIST collar
+     - While ``bist_en`` is 1. MBIST then owns all four banks.
+   * - 2
+     - Sweep
+     - From the strip's own start until its last lane has finished.
+   * - 3
+     - Corrector fill
+     - During line ``8P``, from its line-start beat until post 63 has been
+       read or the line ends (at ``in_eol`` or the next ``in_sol``).
+       Post 0 of the next row may be read ahead at any time after the last
+       sweep has ended.
+   * - 4
+     - Loader
+     - At any other time. ``dem_ready`` is 0 while one of the users above
+       holds the banks.
+
+In line ``8P`` the corrector reads each post from the banks, uses it, and
+writes its illumination fields (``nx``, ``ny``, ``nz`` and ``c``, 48 bits)
+into the 64-entry row copy. Lines ``8P+1`` to ``8P+7`` read the copy. The
+corrector's row is slot ``(B + 15) mod 32`` with ``B`` of the latest sweep,
+which is DEM row ``P+15``. The sweep of pixel row ``R`` starts at line
+``8R+1``, so no sweep runs during a corrector fill at full line rate.
+
+
+Illumination corrector
+======================
+
+The corrector applies a C-correction to the three reflectance bands. All
+quantities are integers. The normal (``nx``, ``ny``, ``nz``) and the sun
+vector (``sx``, ``sy``, ``sz``) are signed Q1.10, ``c`` is unsigned Q2.10
+and the bands are unsigned 12-bit. For each pixel::
+
+    dot  = nx*sx + ny*sy + nz*sz          signed and exact
+    cosi = dot >>> 10                     arithmetic shift, rounds down
+    den  = clamp(cosi + c, 128, 4095)
+    r    = floor(2^20 / den)              256 to 8192
+    num  = clamp(sz + c, 0, 4095)
+    f    = min(4095, (num * r) >> 10)     Q2.10
+    gc   = min(4095, (green * f) >> 10)
+    nc   = min(4095, (nir * f) >> 10)
+    sc   = min(4095, (swir * f) >> 10)
+
+The factor ``f`` is ``(cos z + C) / (cos i + C)``. The lower clamp on
+``den`` limits ``f`` on faces turned away from the sun. The sun vector is
+that of the pixel's own line.
+
+
+Classifier
+==========
+
+The classifier uses the corrected bands, the raw thermal band, the
+thresholds of the pixel's own line (``THR_NDSI``, ``THR_NIR``, ``THR_COLD``
+and ``THR_BRIGHT``) and the post's shadow bit::
+
+    ndsi_t   = (gc + sc != 0) and ((gc - sc) * 1024 > t_ndsi * (gc + sc))
+    nir_t    = nc > t_nir
+    cold_t   = thermal < t_cold
+    bright_t = gc > t_bright
+
+    code = 1   if ndsi_t and nir_t and cold_t      snow
+           2   else if bright_t and cold_t         cloud
+           3   else if ndsi_t and not nir_t        water
+           0   otherwise                           land
+
+    class = {shadow, code[2:0]}
+
+The NDSI test is a signed compare of exact products, so no division is
+needed. ``t_ndsi`` is signed Q1.10 and the other thresholds are unsigned.
+Each output lane carries the class, ``gc`` and ``nc``.
+
+
+Scene control
+=============
+
+You start a scene by writing ``CTRL.START``. The write is accepted only if
+no scene runs, MBIST is idle, table 0 of the sun tables is loaded, and at
+least 31 DEM rows are complete once every DEM write accepted before the
+start has left the loader queue. The sequencer then runs the priming sweep
+and sets the ready bit when it ends. Beats sent before ready are dropped
+and set ``EARLY``.
+
+After ready every ``in_sol`` beat starts a line, and the line index ``L``
+counts from 0. Line ``L`` takes its sun word from table ``(L / 512) mod 2``
+at index ``L mod 512``. The sequencer reads line ``L+1``'s word during line
+``L``. A table becomes active at the ``in_sol`` of the last line of the
+segment before its own, when its first word is read, and stops being
+active at the ``in_sol`` of the last line of its own segment. When a table
+stops being active its loaded flag clears, and you may then load it with
+the segment after next. A scene of ``N`` pixel rows (``8N`` lines) needs
+DEM rows 0 to ``N+30``, because the sweep in the last pixel row reads row
+``N+30`` although no line uses its result.
+
+You end a scene by writing ``CTRL.END``. The scene then stops at once: ready
+clears, no further sweep starts, all 32 slots become free (``W``, ``C`` and
+``Dbase`` return to 0), the loader queue is discarded, both sun tables
+become unloaded and table 0 becomes active. A sweep already under way runs
+to its end, because the strips have no abort, and its result is never
+used. Beats already in the pipeline leave the block normally. The next
+scene starts from the same state as after ``rst_n``, apart from the
+thresholds, the error bits and the MBIST result.
+
+
+Behaviour at errors
+===================
+
+The block never stalls the pixel stream and never holds the AXI write
+channel for longer than the loader queue stays full. Errors set sticky bits
+in the ``ERROR`` register or are answered with SLVERR.
+
+.. list-table:: Errors
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Condition
+     - What the block does
+     - Reported by
+   * - Short line (a new ``in_sol`` before 512 beats)
+     - Every beat is classified and leaves with the fixed latency. The
+       corrector fill of a short line ``8P`` ends with the line. From the
+       short line until the second pixel row that starts after the last
+       short line, corrected values and shadow bits are not specified.
+     - ``LINE_LENGTH``
+   * - Long line (beats past 511) or ``in_eol`` at another beat
+     - Beats past 511 use post 63. The line is otherwise classified
+       normally.
+     - ``LINE_LENGTH``
+   * - Beat before the first ``in_sol`` after ready
+     - The beat is dropped.
+     - ``LINE_LENGTH``
+   * - Beat before ready
+     - The beat is dropped.
+     - ``EARLY``
+   * - Beat while MBIST runs
+     - The beat is dropped.
+     - ``MBIST_BEAT``
+   * - Sun underrun (a table becomes active while unloaded)
+     - The table still becomes active. Each line of its segment keeps the
+       last good sun word. You cannot load the table while it is active,
+       so you should end the scene.
+     - ``SUN_UNDERRUN``
+   * - DEM underrun (row ``Dbase+30`` not complete at a sweep start)
+     - The sweep runs anyway on whatever the slots hold. Shadow bits of
+       that pixel row are not specified.
+     - ``DEM_UNDERRUN``
+   * - DEM write to a full ring
+     - Nothing is queued.
+     - SLVERR
+   * - Sun write to the active table during a scene
+     - Nothing is written.
+     - SLVERR
+   * - DEM or sun write while MBIST runs
+     - Nothing is written or queued.
+     - SLVERR
+   * - MBIST request while a scene runs
+     - The test is refused and the memories are not touched.
+     - TAP ``refused`` bit
+   * - ``CTRL.START`` while a scene runs, MBIST runs, rows are missing or
+       sun table 0 is unloaded
+     - Nothing changes.
+     - SLVERR
+
+A DEM underrun is judged from the complete-row count before any mark that
+leaves the queue in the same cycle as the sweep start.
+
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 16 20 52
+
+   * - Clock
+     - Frequency
+     - Source
+     - Relation and content
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+     - Port, west edge at mid-height
+     - Main clock. Everything except the register file and the TAP. The
+       strips have ``clk`` only.
+   * - ``aclk``
+     - 60 MHz (16.667 ns)
+     - Port, north edge, divided from ``clk`` by the chip
+     - Synchronous to ``clk``, with its rising edges on every second rising
+       edge of ``clk``. The register file only.
+   * - ``tck``
+     - 10 MHz (100 ns)
+     - Port, north edge
+     - Asynchronous. The TAP only.
+
+Paths between ``aclk`` and ``clk`` are timed as paths between related
+clocks, with no synchronizer. A ``clk`` event that the ``aclk`` side must
+see is held for two ``clk`` cycles. Setup and hold are met at the slow
+corner (1.08 V, 125 C) with 5% OCV and with 250 ps setup and 50 ps hold
+uncertainty. Hold is also met at the fast corner.
+
+The ``tck`` crossings use two-flop synchronizers. The MBIST start is a
+four-phase handshake. The TAP raises a request level and holds it until it
+sees done. The ``clk`` side starts the test, raises done at its end, and
+lowers done when it sees the request fall. The TAP copies the status into
+its own registers when the synchronized done rises.
+
+Clock structure
+---------------
+
+A top-level trunk runs from the ``clk`` pin along the west column to each
+strip's ``clk`` pin on the strip's west edge. It is routed by a non-default
+rule at twice the layer's minimum width and spacing. Each strip has its own
+tree along its length, and the top's tree is balanced against the insertion
+delay that the strip's timing view gives. The clock pin of each SRAM is
+taken from the tree about 0.5 ns ahead of the registers around it. This
+helps the read path and the SRAM's input hold (about 1.05 ns on ``A_DIN``
+and 0.85 ns on ``A_ADDR`` at the slow corner), and delay cells cover the
+rest. ``aclk`` has a small tree in the north band, and ``tck`` one at the
+TAP.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset. Each is asserted
+asynchronously and released through ``scd_reset_sync``. The synchronized
+reset rises on the second rising edge of its clock after the reset pin
+rises, so the domain's logic first runs on the third edge. The
+strips take a synchronous ``rst_n`` from a two-stage register pipeline in
+the top, so no asynchronous reset crosses a partition boundary, and they
+leave reset two ``clk`` edges after the top. An ``aclk`` register that
+feeds the ``clk`` domain takes a reset whose assertion is clocked too, so a
+reset of one domain never presents a half-cleared word to the other.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the whole ``clk`` domain: the pixel pipeline (no output beat
+       follows), the sequencer (no scene, all 32 slots free, both sun
+       tables unloaded, line index 0), the loader queue, the MBIST
+       controller, the strips, the threshold copy (to the reset values)
+       and the error bits. The register file answers reads, holds
+       ``s_axi_awready`` and ``s_axi_wready`` low, and answers a write
+       that was waiting for the ``clk`` side with SLVERR. A TAP request
+       that is still raised when ``rst_n`` ends starts a new test.
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - Clears the register file: thresholds to their reset values, the
+       DEM and sun address registers and staged words to 0, pending
+       responses dropped, all channels idle. The ``clk`` domain runs on.
+       Its threshold copy takes the reset values at the next ``in_sol``.
+       A DEM or sun write accepted before the reset is completed in full
+       on the ``clk`` side or not at all, never as half a post.
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - Puts the TAP in Test-Logic-Reset with IDCODE in the instruction
+       register and clears the MBIST request. A test under way completes
+       on the ``clk`` side, and its result stays readable over AXI4-Lite
+       but is not copied to the TAP.
+
+The lengths cover the two-flop release, the strips' reset pipeline and
+enough ``aclk`` edges for the register file to see a ``clk`` reset. No port
+accepts a transfer while the logic behind it is in reset (the *Snow and
+Cloud Discriminator Interface* document, section Resets at the ports, gives
+each port's behaviour). In ``test_mode`` the reset synchronizers pass the
+reset pins straight through, so the tester controls every reset.
+
+
+Modes and scan
+==============
+
+.. list-table:: Timing modes
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - All clocks at their functional rates.
+   * - ``shift``
+     - Scan shift at 25 MHz on ``clk`` and ``aclk``, with ``scan_en`` and
+       ``test_mode`` at 1.
+   * - ``mbist``
+     - 120 MHz with the memory test running.
+
+Every flop except the TAP's own is on a scan chain. The TAP flops are left
+off because the TAP is the access to test, and the TAP simulation tests
+them. ``clk`` and ``aclk`` flops are on separate chains, so no chain
+changes clock. A strip has four chains and the top brings every chain to
+``scan_in`` and ``scan_out``. Clock gates are forced open during shift.
+
+With the flop count estimated in the section `Strip size`_, of which
+3,072 flops are the row copy, each of a strip's four chains holds about
+1,450 flops, and a shift takes about 58 us at 25 MHz. The top's 2,000 to
+2,500 flops share four ``clk`` chains and one ``aclk`` chain.
+
+
+Floorplan
+=========
+
+The outline is a rectangle of about 1.6 to 1, long side west to east. Its
+size is an estimate until RTL freeze, when it is fixed from 52% partition
+utilization (standard cells and macros over the partition's core). The
+four strips are stacked north to south at the same x, ``u_strip0``
+northmost, because the hand-off runs between neighbouring quarters of the
+line. Each strip takes its pixel lane at its own west edge and gives its
+class lane at its own east edge, so no pixel crosses the die in the top.
+
+Strip size
+----------
+
+The strip's width is set by its bank row. The four banks
+(784.48 x 191.34 um each) stand in one row along the strip's north edge,
+orientation R0, with their pins facing south to the logic. The row is
+3,138 um long, or about 3,190 um with keep-out halos. The lanes, shadow
+rows and classifier sit east of the bank row, and the pixel pipeline runs
+west to east beneath it. This gives a width of about 4,000 um.
+
+The height follows from the area at 52% utilization. The four banks take
+0.600 mm². About 5,700 scan flops at about 64 um² and 11,300 other cells at
+about 12 um² take about 0.50 mm². Together that is 1.10 mm², which needs
+2.12 mm² of core, or 530 um at a width of 4,000 um. The strip is set at
+4,000 x 540 um, 51% utilization by this estimate.
+
+Top size
+--------
+
+.. list-table:: Floorplan regions (estimate)
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Region
+     - Size
+     - Contents
+   * - North band
+     - full width x 300 um
+     - Sun SRAMs and sequencer at the west end, DEM loader, register file
+       (AXI4-Lite pins on the north edge, west half), MBIST controller and
+       TAP (north edge, east of the AXI4-Lite pins), north supply bars.
+   * - West column
+     - 150 um wide
+     - Ingress, the broadcast buses (``sun_*``, ``dem_*``, ``cfg_*``,
+       ``bist_*``) running south, the reset pipeline and the clock trunk.
+   * - Strips
+     - 4 x (4,000 x 540 um)
+     - ``u_strip0`` to ``u_strip3``, north to south.
+   * - Channels
+     - 3 x 30 um
+     - Hand-off nets only, straight north to south. The limit is 40 um.
+   * - East column
+     - 100 um wide
+     - Egress and the output pins.
+   * - South band
+     - full width x 60 um
+     - South supply bars.
+
+The die is therefore 150 + 4,000 + 100 = 4,250 um wide and
+300 + 4 x 540 + 3 x 30 + 60 = 2,610 um high, an aspect ratio of 1.63. The
+top's own cells (about 0.27 mm²) and the two sun SRAMs (0.30 mm²) fill
+about 27% of the 2.09 mm² outside the strips and channels.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Edge
+     - Signal pins
+     - Placement
+   * - Top, west
+     - 229
+     - Lane ``k`` of ``in_data`` at strip ``k``'s latitude, the markers and
+       ``in_tag`` at mid-height, ``clk`` at mid-height.
+   * - Top, east
+     - 147
+     - Lane ``k`` of ``out_data`` at strip ``k``'s latitude, the markers
+       and ``out_tag`` at mid-height.
+   * - Top, north
+     - 157
+     - AXI4-Lite with ``aclk`` and ``aresetn`` (108), TAP (5), scan (44).
+   * - Strip, west
+     - about 280
+     - Pixel lane, the broadcast buses, ``clk``, ``rst_n``, ``strip_id``
+       and scan.
+   * - Strip, east
+     - 31
+     - Class lane.
+   * - Strip, north and south
+     - 136 each
+     - Hand-off, at the east end beyond the bank row, so hand-off nets
+       never cross a bank or its straps.
+
+At the Metal3 pitch of 0.42 um the strip's west pins need about 120 um of
+its 540 um edge, and the 136 hand-off nets need about 65 um of Metal2 or
+Metal4 tracks across a channel.
+
+
+Power grid
+==========
+
+All power figures are at 1.25 times the power of the peak workload. That
+workload is the testbench's sustained run, a full-swath snow scene over
+steep terrain with a DEM reload under way, and its power window is the
+busiest interval, a sweep with full pixel traffic. Static drop and current
+density are therefore judged at the highest sustained current and not at a
+DEM-row average.
+
+IR-drop budget
+--------------
+
+The requirement allows 2% of 1.2 V (24 mV) per rail at 1.25 times the
+workload's power. Drop scales with current, so sign-off, which measures at
+the workload's own power, is held to 2% / 1.25 = 1.6% (19.2 mV). The drops
+of the two levels add, so the budget is shared out as follows.
+
+.. list-table:: IR-drop shares (at the workload's power)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Share
+     - Path
+   * - Top
+     - 1.0% (12 mV)
+     - From the taps to the strips' TopMetal1 pins.
+   * - Strip
+     - 0.6% (7.2 mV)
+     - From its TopMetal1 pins to its cells. The path is short, so it
+       takes the smaller share.
+
+In the sweep window with four lanes, the 16 banks read on every cycle
+(about 130 mW at the typical corner) and the logic adds about 80 mW. The
+grid and taps are sized for a workload power of 300 mW, 250 mA per rail
+(312 mA at 1.25 times), until the first workload power run replaces this
+estimate.
+
+Structure
+---------
+
+- A strip has Metal1 followpins, Metal5 straps east to west, and TopMetal1
+  straps north to south at a fixed pitch and offset, which are its supply
+  pins. The Metal5 straps cross the banks' Metal4 ``VDD!``, ``VDDARRAY!``
+  and ``VSS!`` pins and join them with Via4 arrays.
+- The top lays TopMetal2 straps north to south over the strips' TopMetal1
+  straps, at the same pitch and offset and at least as wide, joined along
+  the overlap.
+- In the north and south bands, which the top owns on every layer, a wide
+  TopMetal1 bar per rail and band runs east to west under the taps and
+  joins every TopMetal2 strap of its rail, so all taps share the load.
+- The top's own logic areas get Metal1 followpins with Metal5 and
+  TopMetal1 straps.
+
+Supply enters at five TopMetal2 taps per rail, on the north and south
+edges: VDD three north and two south, VSS two north and three south,
+interleaved along x. Each tap is at least 20 um wide with a full TopVia2
+array to its bar.
+
+A resistance estimate of this grid (TopMetal2 straps 30 um wide at a
+100 um pitch per rail, a 100 um north bar, a 25 um south bar and the strips'
+current spread evenly) gives about 5 mV of the top's 12 mV. The taps do
+not share evenly. The north VSS taps carry about 70 mA each at the
+workload's power, 89 mA at 1.25 times, against 62 mA for an even share.
+
+Current density
+---------------
+
+Current density is judged from the sign-off current files at 1.25 times
+the workload current, against 70% of half of the technology LEF's DC limit
+(the limit for a 15-year orbit at 110 C junction).
+
+.. list-table:: Current-density limits
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Layer
+     - LEF limit
+     - Limit used (35% of LEF)
+   * - Metal1
+     - 1 mA/um
+     - 0.35 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.7 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - 0.14 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.49 mA per cut
+   * - TopMetal1
+     - 15 mA/um
+     - 5.25 mA/um
+   * - TopVia2
+     - 10 mA per cut
+     - 3.5 mA per cut
+   * - TopMetal2
+     - 16 mA/um
+     - 5.6 mA/um
+
+The places at risk are the taps and the banks' Via4 arrays. A 20 um tap
+carries 112 mA on TopMetal2 against the 89 mA estimated, and needs at least
+26 TopVia2 cuts. A bank draws about 12 mA at 1.25 times, so each rail needs
+at least 87 Via4 cuts into each bank's pins.
+
+
+Sizes and margins
+=================
+
+Sweep length
+------------
+
+An along-track sweep takes exactly ``64/LANES`` groups of 32 steps in a
+strip, and an across-track sweep ``32/LANES`` groups of 64 steps plus the
+lane offsets. In both cases a strip's own sweep takes ``2048/LANES``
+cycles, plus ``LANES - 1`` across-track. With the strip skews, the whole
+sweep ends within ``2048/LANES + 3 * (64 + HD) + LANES`` cycles of
+``sun_start`` reaching the strips.
+
+.. list-table:: Sweep length
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``LANES`` = 4
+     - ``LANES`` = 2
+   * - Strip's own sweep
+     - 512
+     - 1,024
+   * - Bound, all strips (``HD`` = 2)
+     - 714
+     - 1,224
+
+A sweep starts at line ``8R+1`` and must end before line ``8R+8``, where
+the shadow rows swap and the next corrector fill begins. That leaves
+7 x 512 = 3,584 cycles at full line rate, so the shadow row is ready with
+2,870 cycles to spare at four lanes and 2,360 at two.
+
+Loader bandwidth
+----------------
+
+The host may write row ``R+32`` from the start of the sweep of pixel row
+``R``, when ``Dbase`` becomes ``R+1``, and the row must be complete when
+the sweep of row ``R+1`` starts 4,096 cycles later. The loader can drain
+its queue only between the end of the sweep and the start of the next
+corrector fill, at line ``8R+8``. The corrector fill and the sweep block
+the loader back to back, so the free time per DEM row is 3,584 cycles less
+the sweep bound.
+
+Per DEM row the host writes 256 posts as 512 writes, one row-complete mark,
+and on average 16 sun-table writes (1,026 per 512-line segment). At one
+write every two ``aclk`` cycles this takes 529 x 4 = 2,116 ``clk`` cycles.
+
+.. list-table:: Loader bandwidth per DEM row (full line rate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``LANES`` = 4
+     - ``LANES`` = 2
+   * - Cycles blocked (fill and sweep)
+     - 1,226
+     - 1,736
+   * - Cycles free for the loader
+     - 2,870
+     - 2,360
+   * - Cycles of AXI4-Lite writes needed
+     - 2,116
+     - 2,116
+   * - Margin
+     - 754
+     - 244
+
+The margin at two lanes leaves room for about 60 reads per DEM row, such as
+status polls. The sweep bound must stay below 3,584 - 2,116 = 1,468 cycles,
+which any ``LANES`` of 2 or more meets. Gaps in the pixel stream lengthen
+the free time.
+
+Other margins
+-------------
+
+.. list-table:: Margins
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Planned
+     - Limit
+     - Margin
+   * - Top IR drop (estimate, mV)
+     - 5
+     - 12
+     - 7
+   * - Tap current at 1.25 times (estimate, mA)
+     - 89
+     - 112
+     - 23
+   * - Channel width (um)
+     - 30
+     - 40
+     - 10
+
+MBIST runs March C- (10 operations per word) over 512 words in all 18
+SRAMs at once, about 5,120 ``clk`` cycles or 43 us.
+
+
+Verification
+============
+
+A bit-exact reference model of the corrector, the classifier and the sweep
+(in its path form) comes before the RTL. The self-checking top-level
+testbench is written from this specification and the interface document,
+and compares every output beat with the model.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - Workload
+     - A full-swath snow scene over steep terrain with a DEM reload under
+       way, at full line rate. It prints ``FIGURE line_cycles`` and
+       ``FIGURE latency_cycles``, checks 512 cycles per line and the fixed
+       latency, and gives the activity for power.
+   * - Sweep geometry
+     - Both axes and all four directions, slopes 0 and 127/128, a sun word
+       that changes and one that crosses 45 degrees in the middle of a
+       sweep. Shadows are compared with the path form.
+   * - DEM ring
+     - Row-complete marks at every phase of a sweep and with posts still
+       queued, the next row's posts behind a queued mark, a write to a full
+       ring, and a second scene.
+   * - Line timing
+     - Gaps between beats, thresholds and sun vectors that change between
+       lines, and the last posts of line ``8R+7`` and the first of line
+       ``8R+8``.
+   * - Errors
+     - Every row of the error table, each followed by recovery.
+   * - Resets
+     - Each reset alone in mid-traffic (pixel beats, DEM writes, a clock
+       crossing in each cycle of its transfer), an access in the first
+       cycle after each reset ends, each reset at its minimum length alone
+       and together, from a random start state.
+   * - Scene control
+     - A scene with terrain that shadows pixel row 0, a beat before ready,
+       each refusal of ``CTRL.START``, a start written right after the
+       31st row-complete mark with the queue full, and a scene ended with
+       ``N+31`` rows loaded and no error set.
+   * - MBIST and TAP
+     - IDCODE, BYPASS and the MBIST register, a test with a scene running,
+       a refused request and a completed test read over AXI4-Lite, a test
+       after loaded data, and a fault in each macro. It runs on the final
+       netlist too.
+
+Assertions in the RTL check that every lane steps on every cycle of a
+sweep, that no bank has two users in a cycle, and that every hand-off
+arrives in the cycle that its receiver uses it. Separate runs cover a scan
+shift through every chain and a short four-state simulation in which no
+control output is unknown after reset.
+
+The *Design Review* document names the test or run that covers every
+finding. The five findings of the second review need runs of their own.
+
+.. list-table:: Tests for findings S1 to S5
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Finding
+     - Test
+   * - S1, second scene
+     - End a scene with 31 rows in the window, load 31 rows of a new
+       scene, write ``CTRL.START`` and run the scene. Also write to a full
+       ring and check SLVERR while the write channel stays open.
+   * - S2, sun behind
+     - Terrain with a 2,000 m peak two rows upwind of the captured row,
+       for both directions of each axis. Shadows are compared with the
+       model.
+   * - S3, excluded slot
+     - A 3,000 m post in the excluded slot, stale and half filled, for
+       both axes. Lit posts must stay lit.
+   * - S4, line-start copies
+     - New thresholds and a new sun vector on consecutive lines at full
+       rate. The last 16 beats of a line and the first of the next are
+       compared with the model.
+   * - S5, MBIST data
+     - Load DEM rows and a sun table, run MBIST, then check that
+       ``CTRL.START`` is refused, that DEM and sun writes during the test
+       get SLVERR, and that a reloaded scene matches the model.
