@@ -280,7 +280,7 @@ the specification, section Behaviour at errors) never appear.
      - Field
    * - [27:24]
      - Class. Bit 3 is the shadow flag, bits 2:0 the code (0 land, 1 snow,
-       2 cloud, 3 water).
+       2 cloud, 3 water, 4 bright warm surface).
    * - [23:12]
      - Corrected green, unsigned 12-bit.
    * - [11:0]

@@ -458,6 +458,7 @@ and ``THR_BRIGHT``) and the post's shadow bit::
     code = 1   if ndsi_t and nir_t and cold_t      snow
            2   else if bright_t and cold_t         cloud
            3   else if ndsi_t and not nir_t        water
+           4   else if bright_t and not cold_t     bright warm surface
            0   otherwise                           land
 
     class = {shadow, code[2:0]}
