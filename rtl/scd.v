@@ -52,6 +52,18 @@ module scd (
     output wire [31:0]  scan_out
 );
 
+    // Ray lanes per strip and hand-off depth between strips. LANES must equal the LANES
+    // localparam of scd_horizon, because the strip takes no parameter override.
+    localparam integer LANES = 4;
+    localparam integer HANDOFF_DEPTH = 2;
+
+    // Hold the sweep word until the last strip's lanes are idle: the lane steps, the last
+    // strip's skew and 8 cycles for the strip's input register, its sweep start and the lane
+    // pipeline. Across track, the lane stagger and the final hand-off add LANES cycles.
+    // With four lanes this is 526 cycles along track and 722 across.
+    localparam integer SWEEP_ALONG  = 2048 / LANES + 3 * HANDOFF_DEPTH + 8;
+    localparam integer SWEEP_ACROSS = 2048 / LANES + 3 * (64 + HANDOFF_DEPTH) + LANES + 8;
+
     // resets
     wire         rst_clk_n;
     wire         rst_aclk_n;
@@ -246,7 +258,10 @@ module scd (
     );
 
     // Sun geometry and DEM loading
-    scd_sun_seq u_sun_seq (
+    scd_sun_seq #(
+        .SWEEP_ALONG  (SWEEP_ALONG),
+        .SWEEP_ACROSS (SWEEP_ACROSS)
+    ) u_sun_seq (
         .clk            (clk),
         .rst_n          (rst_clk_n),
         .sol_seen       (sol_seen),
@@ -362,6 +377,7 @@ module scd (
         .sun_address        (sun_address),
         .command_error      (command_error),
         .scene_active       (scene_active),
+        .sweep_busy         (sweep_busy),
         .mbist_busy         (mbist_busy),
         .rows_ready         (rows_ready),
         .push_allowed       (push_allowed),
@@ -393,6 +409,7 @@ module scd (
         .request      (mbist_request),
         .done         (mbist_done),
         .scene_active (scene_active),
+        .sweep_busy   (sweep_busy),
         .memory_clear (mbist_clear),
         .bist_en      (bist_en),
         .bist_we      (bist_we),
@@ -603,6 +620,37 @@ module scd (
         .scan_in      (scan_in[27:21]),
         .scan_out     (scan_out[27:21])
     );
+
+    // Check that no strip still sweeps in the first cycle after the hold. A strip shows its sweep
+    // only through dem_ready, which the corrector fill and the memory test also drop, so the check
+    // waits until every strip has been ready once since the last row fill or test cycle.
+    reg         hold_seen_q;
+    reg         hold_ended_q;
+    reg  [2:0]  other_recent_q;
+    reg         other_user_q;
+    wire        other_start;
+
+    assign other_start = (px_valid[0] & px_sol[0] & px_row[0]) | bist_en;
+
+    always @(posedge clk) begin
+        hold_seen_q    <= sweep_busy;
+        hold_ended_q   <= hold_seen_q & ~sweep_busy;
+        other_recent_q <= {other_recent_q[1:0], other_start};
+    end
+
+    always @(posedge clk) begin
+        if (!clk_running || other_start || |other_recent_q) begin
+            other_user_q <= 1'b1;
+        end else if (&dem_ready) begin
+            other_user_q <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clk_running && hold_ended_q && !other_user_q) begin
+            assert (&dem_ready);
+        end
+    end
 
     // Leave the top's own chains to scan insertion
     assign scan_out[31:28] = 4'd0;

@@ -101,9 +101,13 @@ module scd_axi_regs (
     reg  [11:0] thr_bright_q;
     reg  [7:0]  dem_position_q;
     reg  [31:0] dem_low_q;
+    reg         dem_low_valid_q;
     reg  [9:0]  sun_address_q;
     reg  [31:0] sun_low_q;
+    reg         sun_low_valid_q;
 
+    wire        awready_port;
+    wire        wready_port;
     wire        aw_take;
     wire        w_take;
     wire        ar_take;
@@ -116,6 +120,7 @@ module scd_axi_regs (
     wire        issue_mapped;
     wire        issue_remote;
     wire        issue_error;
+    wire        issue_unpaired;
     wire        finish;
     wire        finish_error;
     wire        finish_write;
@@ -126,9 +131,20 @@ module scd_axi_regs (
     reg  [31:0] read_value;
     reg         read_error;
 
+    // Sample the reset into one plain register. Every synchronous reset below comes from it,
+    // so that the registers read by the clk domain enter and leave reset at one aclk edge,
+    // together with the command mask that the clk domain sees.
+    always @(posedge aclk) begin
+        aclk_running_q <= rst_n;
+    end
+
+    // Hold write ready low at once while the clk domain is in reset
+    assign awready_port = awready_q & clk_running;
+    assign wready_port  = wready_q & clk_running;
+
     // Take AW and W independently
-    assign aw_take = s_axi_awvalid & awready_q;
-    assign w_take  = s_axi_wvalid & wready_q;
+    assign aw_take = s_axi_awvalid & awready_port;
+    assign w_take  = s_axi_wvalid & wready_port;
     assign ar_take = s_axi_arvalid & arready_q;
 
     always @(posedge aclk) begin
@@ -148,7 +164,11 @@ module scd_axi_regs (
     assign issue_strobe = w_take ? &s_axi_wstrb : w_strobe_q;
     assign issue        = (aw_full_q | aw_take) & (w_full_q | w_take) & ~issued_q;
     assign issue_mapped = issue_aligned & (issue_index <= ADDR_MBIST_FAIL);
-    assign issue_error  = ~issue_strobe | ~issue_mapped;
+    assign issue_error  = ~issue_strobe | ~issue_mapped | issue_unpaired;
+
+    // Refuse a high word that has no low word written since the register file's reset
+    assign issue_unpaired = ((issue_index == ADDR_DEM_HI) & ~dem_low_valid_q)
+                          | ((issue_index == ADDR_SUN_HI) & ~sun_low_valid_q);
     assign issue_remote = (issue_index == ADDR_CTRL) | (issue_index == ADDR_ERROR)
                         | (issue_index == ADDR_DEM_HI) | (issue_index == ADDR_DEM_DONE)
                         | (issue_index == ADDR_SUN_HI) | (issue_index == ADDR_SUN_DONE);
@@ -162,7 +182,7 @@ module scd_axi_regs (
     assign w_full_next  = (w_full_q & ~finish) | w_take;
 
     always @(posedge aclk) begin
-        if (!rst_n) begin
+        if (!aclk_running_q) begin
             aw_full_q      <= 1'b0;
             w_full_q       <= 1'b0;
             issued_q       <= 1'b0;
@@ -194,7 +214,7 @@ module scd_axi_regs (
     end
 
     always @(posedge aclk) begin
-        if (!rst_n) begin
+        if (!aclk_running_q) begin
             b_count_q <= 2'd0;
             b_head_q  <= 1'b0;
             b_tail_q  <= 1'b0;
@@ -212,7 +232,7 @@ module scd_axi_regs (
     end
 
     // Accept writes only with room for the response, a running clk domain and room in the DEM queue
-    assign can_accept = (b_count_next != 2'd2) & clk_running & queue_space;
+    assign can_accept = (b_count_next != 2'd2) & clk_running & queue_space & aclk_running_q;
 
     always @(posedge aclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -228,7 +248,7 @@ module scd_axi_regs (
 
     // Write the register file's own registers
     always @(posedge aclk) begin
-        if (!rst_n) begin
+        if (!aclk_running_q) begin
             thr_ndsi_q     <= RESET_NDSI;
             thr_nir_q      <= RESET_NIR;
             thr_cold_q     <= RESET_COLD;
@@ -254,6 +274,21 @@ module scd_axi_regs (
         end
     end
 
+    // Mark the low words written since the reset
+    always @(posedge aclk) begin
+        if (!aclk_running_q) begin
+            dem_low_valid_q <= 1'b0;
+            sun_low_valid_q <= 1'b0;
+        end else if (finish_write) begin
+            if (aw_index_q == ADDR_DEM_LO) begin
+                dem_low_valid_q <= 1'b1;
+            end
+            if (aw_index_q == ADDR_SUN_LO) begin
+                sun_low_valid_q <= 1'b1;
+            end
+        end
+    end
+
     // Serve a read when no write is issuing or waiting for the clk domain
     assign read_serve = ar_full_q & ~issued_q & ~issue & (~rvalid_q | s_axi_rready);
 
@@ -265,7 +300,7 @@ module scd_axi_regs (
     end
 
     always @(posedge aclk) begin
-        if (!rst_n) begin
+        if (!aclk_running_q) begin
             ar_full_q <= 1'b0;
         end else if (ar_take) begin
             ar_full_q <= 1'b1;
@@ -296,7 +331,7 @@ module scd_axi_regs (
     end
 
     always @(posedge aclk) begin
-        if (!rst_n) begin
+        if (!aclk_running_q) begin
             rdata_q <= 32'd0;
             rresp_q <= 1'b0;
         end else if (read_serve) begin
@@ -310,7 +345,7 @@ module scd_axi_regs (
             arready_q <= 1'b0;
             rvalid_q  <= 1'b0;
         end else begin
-            arready_q <= ~(ar_full_q & ~read_serve) & ~ar_take;
+            arready_q <= ~(ar_full_q & ~read_serve) & ~ar_take & aclk_running_q;
             if (read_serve) begin
                 rvalid_q <= 1'b1;
             end else if (s_axi_rready) begin
@@ -319,13 +354,8 @@ module scd_axi_regs (
         end
     end
 
-    // Let the clk domain see this domain's reset only through a clocked register
-    always @(posedge aclk) begin
-        aclk_running_q <= rst_n;
-    end
-
-    assign s_axi_awready = awready_q;
-    assign s_axi_wready  = wready_q;
+    assign s_axi_awready = awready_port;
+    assign s_axi_wready  = wready_port;
     assign s_axi_bvalid  = bvalid_q;
     assign s_axi_bresp   = {b_head_q, 1'b0};
     assign s_axi_arready = arready_q;

@@ -51,8 +51,9 @@ module scd_egress (
         e1_data_q <= cl_data;
     end
 
-    // Register the output beat at the east edge
-    always @(posedge clk) begin
+    // Register the output beat at the east edge. The beat flags take the asynchronous
+    // assertion of the reset, so that no beat leaves from the moment rst_n falls.
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
             out_sol_q   <= 1'b0;

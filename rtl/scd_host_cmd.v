@@ -16,6 +16,7 @@ module scd_host_cmd (
 
     // state that decides acceptance
     input  wire        scene_active,
+    input  wire        sweep_busy,
     input  wire        mbist_busy,
     input  wire        rows_ready,
     input  wire        push_allowed,
@@ -83,7 +84,7 @@ module scd_host_cmd (
     assign table_select  = (command_address == ADDR_SUN_DONE) ? command_data[0] : sun_address[9];
 
     // Refuse what the scene, the window or the memory test does not allow
-    assign start_allowed = ~scene_active & ~mbist_busy & rows_ready & table0_loaded;
+    assign start_allowed = ~scene_active & ~sweep_busy & ~mbist_busy & rows_ready & table0_loaded;
 
     assign refused = (start_request & ~start_allowed)
                    | (dem_request & (mbist_busy | ~push_allowed))

@@ -9,6 +9,7 @@ module scd_mbist (
 
     // scene state and memory clear
     input  wire         scene_active,
+    input  wire         sweep_busy,
     output wire         memory_clear,
 
     // strip collars
@@ -71,6 +72,8 @@ module scd_mbist (
     reg  [17:0] fail_q;
 
     wire        request_sync;
+    wire        checking;
+    wire        clearing;
     wire        has_read;
     wire        has_write;
     wire        read_value;
@@ -117,7 +120,11 @@ module scd_mbist (
                     end
                 end
                 CHECK: begin
-                    state_q <= scene_active ? DONE : START;
+                    if (scene_active) begin
+                        state_q <= DONE;
+                    end else if (!sweep_busy) begin
+                        state_q <= START;
+                    end
                 end
                 START: begin
                     state_q <= RUN;
@@ -171,6 +178,11 @@ module scd_mbist (
         end
     end
 
+    // Refuse the test in a scene. After a scene end, wait in CHECK until the last sweep has
+    // ended, because the test takes the banks and clears the window under it.
+    assign checking = (state_q == CHECK) & ~scene_active;
+    assign clearing = checking & ~sweep_busy;
+
     // Issue one operation per cycle to every macro. Send each read's check three cycles after the read,
     // so that it meets the read data in the sun tables here and, one input register later, in the strips
     always @(posedge clk) begin
@@ -183,13 +195,13 @@ module scd_mbist (
             bist_check_q  <= 1'b0;
             bist_clear_q  <= 1'b0;
         end else begin
-            clear_q       <= (state_q == CHECK) & ~scene_active;
+            clear_q       <= clearing;
             bist_en_q     <= (state_q == START) | (state_q == RUN) | ((state_q == DRAIN) & (drain_q != 5'd0));
             bist_we_q     <= (state_q == RUN) & write_op;
             bist_re_q     <= (state_q == RUN) & ~write_op;
             check_delay_q <= {check_delay_q[0], bist_re_q};
             bist_check_q  <= check_delay_q[1];
-            bist_clear_q  <= (state_q == CHECK) & ~scene_active;
+            bist_clear_q  <= clearing;
         end
     end
 
@@ -237,7 +249,7 @@ module scd_mbist (
 
     assign done         = done_q;
     assign memory_clear = clear_q;
-    assign busy         = (state_q == CHECK) | (state_q == START) | (state_q == RUN) | (state_q == DRAIN);
+    assign busy         = checking | (state_q == START) | (state_q == RUN) | (state_q == DRAIN);
     assign result_valid = result_q;
     assign refused      = refused_q;
     assign fail         = fail_q;

@@ -1,5 +1,8 @@
 // Sun-geometry sequencer
-module scd_sun_seq (
+module scd_sun_seq #(
+    parameter SWEEP_ALONG  = 526,
+    parameter SWEEP_ACROSS = 722
+) (
     input  wire         clk,
     input  wire         rst_n,
 
@@ -47,8 +50,8 @@ module scd_sun_seq (
     output wire         sun_underrun
 );
 
-    // Hold the sweep word past the longest strip sweep, 2,048 / 2 lanes + 3 x (64 + 4) + 3 cycles, with margin for the lane pipeline
-    localparam [10:0] SWEEP_CYCLES = 11'd1280;
+    localparam [10:0] HOLD_ALONG  = SWEEP_ALONG;
+    localparam [10:0] HOLD_ACROSS = SWEEP_ACROSS;
 
     localparam [47:0] THRESHOLD_RESET = {12'd1600, 12'd2800, 12'd450, 12'd410};
 
@@ -89,6 +92,7 @@ module scd_sun_seq (
     wire        row_sweep_start;
     wire        prime_sweep_start;
     wire [7:0]  row_base;
+    wire        start_axis;
     wire [63:0] fetched_word;
     wire        write0;
     wire        write1;
@@ -240,11 +244,14 @@ module scd_sun_seq (
         end
     end
 
+    // Hold the word as long as the last strip sweeps along its axis
+    assign start_axis = prime_sweep_start ? sram_rdata0[36] : sun_next_q[36];
+
     always @(posedge clk) begin
         if (!rst_n) begin
             sweep_count_q <= 11'd0;
         end else if (prime_sweep_start || row_sweep_start) begin
-            sweep_count_q <= SWEEP_CYCLES;
+            sweep_count_q <= start_axis ? HOLD_ACROSS : HOLD_ALONG;
         end else if (sweep_count_q != 11'd0) begin
             sweep_count_q <= sweep_count_q - 11'd1;
         end
