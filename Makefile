@@ -1,0 +1,95 @@
+# Snow and cloud discriminator build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PLATFORM = ihp-sg13g2
+STAGE = flow/common/stage.sh
+
+.PHONY: help
+help:
+	@echo "Strip partition (scd_strip), built under build/scd_strip:"
+	@echo "  make strip-synth       synthesis (Yosys, hierarchical)"
+	@echo "  make strip-floorplan   outline, scan flops, pins, banks, rows and power grid"
+	@echo "  make strip-place       global placement, scan stitching, repair and legal placement"
+	@echo "  make strip-cts         clock tree and timing repair"
+	@echo "  make strip-route       global and detailed routing"
+	@echo "  make strip-final       fill, final reports and GDS"
+	@echo "  make strip-timing      worst paths at the slow corner on the placed strip"
+	@echo "  make strip-early       signoff --early on the placed strip"
+	@echo "  make strip-check       floorplan and scan targets on the placed strip"
+	@echo "  make clean-strip       remove build/scd_strip"
+	@echo "Every level:"
+	@echo "  make signoff           sign-off of every level"
+	@echo "A stage runs again when the content of its inputs changes."
+	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
+
+# Strip partition
+STRIP_WORK = build/scd_strip
+STRIP_RESULTS = $(STRIP_WORK)/results/$(PLATFORM)/scd_strip/base
+STRIP_STAMPS = $(STRIP_WORK)/stamps
+STRIP_DESIGN = designs/scd_strip.json
+STRIP_RTL ?= $(if $(wildcard $(STRIP_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(STRIP_DESIGN)))
+STRIP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/scd_strip/config.mk \
+	WORK_HOME=$(CURDIR)/$(STRIP_WORK) \
+	STRIP_RTL="$(abspath $(STRIP_RTL))" \
+	NUM_CORES=$(NUM_CORES)
+STRIP_CONFIG = flow/scd_strip/config.mk constraints/scd_strip.sdc
+
+.PHONY: strip-synth strip-floorplan strip-place strip-cts strip-route strip-final
+strip-synth:
+	$(if $(STRIP_RTL),,$(error no strip RTL: $(STRIP_DESIGN) names none))
+	@$(STAGE) strip-synth $(STRIP_STAMPS)/synth $(STRIP_RESULTS)/1_synth.odb \
+		"$(STRIP_RTL)" $(STRIP_RTL) $(STRIP_CONFIG) flow/scd_strip/synth.mk \
+		-- $(STRIP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+strip-floorplan: strip-synth
+	@$(STAGE) strip-floorplan $(STRIP_STAMPS)/floorplan $(STRIP_RESULTS)/2_floorplan.odb \
+		"" $(STRIP_STAMPS)/synth $(STRIP_CONFIG) flow/scd_strip/floorplan.mk \
+		flow/common/tracks.tcl flow/common/fastroute.tcl flow/scd_strip/floorplan.tcl \
+		flow/scd_strip/pins.tcl flow/scd_strip/macros.tcl flow/scd_strip/regions.tcl flow/scd_strip/rows.tcl flow/scd_strip/pdn.tcl \
+		-- $(STRIP_FLOW) do-floorplan
+
+strip-place: strip-floorplan
+	@$(STAGE) strip-place $(STRIP_STAMPS)/place $(STRIP_RESULTS)/3_place.odb \
+		"" $(STRIP_STAMPS)/floorplan $(STRIP_CONFIG) flow/scd_strip/place.mk flow/scd_strip/scan_stitch.tcl flow/scd_strip/release_regions.tcl flow/common/place_gate.tcl flow/common/connect_supplies.tcl \
+		-- $(STRIP_FLOW) do-place
+
+strip-cts: strip-place
+	@$(STAGE) strip-cts $(STRIP_STAMPS)/cts $(STRIP_RESULTS)/4_cts.odb \
+		"" $(STRIP_STAMPS)/place $(STRIP_CONFIG) flow/scd_strip/cts.mk flow/scd_strip/post_cts.tcl \
+		-- $(STRIP_FLOW) do-cts
+
+strip-route: strip-cts
+	@$(STAGE) strip-route $(STRIP_STAMPS)/route $(STRIP_RESULTS)/5_route.odb \
+		"" $(STRIP_STAMPS)/cts $(STRIP_CONFIG) flow/scd_strip/route.mk \
+		-- $(STRIP_FLOW) do-route
+
+strip-final: strip-route
+	@$(STAGE) strip-final $(STRIP_STAMPS)/final $(STRIP_RESULTS)/6_final.odb \
+		"" $(STRIP_STAMPS)/route $(STRIP_CONFIG) \
+		-- $(STRIP_FLOW) do-finish
+
+# Strip reports and checks
+.PHONY: strip-timing strip-early strip-check
+strip-timing: strip-place
+	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scd_strip/report_place.tcl RUN_LOG_NAME_STEM=3_6_timing
+
+strip-early: strip-place
+	signoff run signoff/scd_strip.toml --early $(STRIP_RESULTS)/3_place.odb
+
+strip-check: strip-place
+	STRIP_ODB=$(STRIP_RESULTS)/3_place.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: clean-strip
+clean-strip:
+	rm -rf $(STRIP_WORK)
+
+# Top level targets
+-include flow/scd/targets.mk
+
+# Sign-off of every level
+.PHONY: signoff
+signoff: strip-final $(TOP_FINAL)
+	signoff run signoff/scd_strip.toml
+	$(if $(TOP_FINAL),signoff run signoff/scd.toml)

@@ -1,0 +1,17 @@
+# Top placement settings
+
+# Density
+# The top's own logic fills about a quarter of its rows; a moderate target keeps each unit near
+# the pins and macros it serves.
+export PLACE_DENSITY = 0.50
+
+# Place for wire length and timing
+# The routability mode reverted again and again and did not converge with the strips' full
+# obstructions (weighted congestion 1.57 to 1.41); congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Repair setup before legal placement
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scd/repair_place.tcl
+
+# Keep port registers beside their pins
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scd/port_registers.tcl

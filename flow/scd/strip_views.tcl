@@ -1,0 +1,43 @@
+# Strip timing view and abstract for the top
+
+# Read the placed strip with one corner's libraries
+# A session holds one corner only: with several loaded, every view gets the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set out_dir $::env(VIEW_DIR)
+read_db $::env(STRIP_ODB)
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+
+# Read the strip's functional constraints without port drivers
+# write_timing_model counts a port's driving cell into every arc, the clock's too, so the
+# view is written from the constraints with set_driving_cell left out.
+set ::env(SIGNOFF_MODE) func
+set sdc_in [open $::env(STRIP_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_file [file join $out_dir scd_strip_view_$corner.sdc]
+set sdc_out [open $sdc_file w]
+foreach line [split $sdc_text "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $sdc_out $line
+    }
+}
+close $sdc_out
+read_sdc $sdc_file
+
+# Estimate wires from placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the view, with the clock's source latency left to the top
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name scd_strip_$corner $out_dir/scd_strip_$corner.lib
+puts "Wrote $out_dir/scd_strip_$corner.lib"
+
+# Write the abstract once
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/scd_strip.lef
+    puts "Wrote $out_dir/scd_strip.lef"
+}

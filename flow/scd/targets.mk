@@ -1,0 +1,83 @@
+# Top level (scd) targets, included by the root Makefile
+
+TOP_WORK = build/scd
+TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/scd/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+# The strip is read from its Liberty view as a black box, so its own top file stays out;
+# modules that only the strip uses are never elaborated.
+TOP_RTL ?= $(sort $(filter-out rtl/scd_strip.v,$(wildcard rtl/*.v)))
+TOP_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Strip views
+# The strip's own abstract and timing views serve when it has written them; otherwise the top
+# writes them from the placed strip, one session a corner.
+TOP_STRIP_VIEWS ?= $(if $(wildcard $(STRIP_RESULTS)/scd_strip_slow.lib),$(STRIP_RESULTS),$(TOP_WORK)/strip_views)
+TOP_STRIP_FILES = $(TOP_STRIP_VIEWS)/scd_strip.lef $(TOP_STRIP_VIEWS)/scd_strip_slow.lib \
+	$(TOP_STRIP_VIEWS)/scd_strip_typ.lib $(TOP_STRIP_VIEWS)/scd_strip_fast.lib
+TOP_STRIP_GDS ?= $(wildcard $(STRIP_RESULTS)/6_final.gds)
+
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/scd/config.mk \
+	WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+	TOP_RTL="$(abspath $(TOP_RTL))" \
+	STRIP_VIEWS=$(abspath $(TOP_STRIP_VIEWS)) \
+	STRIP_GDS="$(abspath $(TOP_STRIP_GDS))" \
+	NUM_CORES=$(NUM_CORES)
+TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(TOP_STRIP_FILES)
+
+TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from the placed strip"; \
+	echo "  make top-synth         synthesis (Yosys, hierarchical; strips and SRAMs as macros)"; \
+	echo "  make top-floorplan     outline, pins, strips and sun tables, rows and power grid"; \
+	echo "  make top-place         global and detailed placement with repair"; \
+	echo "  make top-timing        worst paths at the slow corner on the placed top"; \
+	echo "  make top-check         floorplan targets on the placed top"; \
+	echo "  make clean-top         remove build/scd"
+TOP_FINAL =
+
+# Strip views from the placed strip
+$(TOP_WORK)/strip_views/scd_strip.lef: $(TOP_WORK)/strip_views/scd_strip_slow.lib
+$(TOP_WORK)/strip_views/scd_strip_%.lib: $(STRIP_RESULTS)/3_place.odb constraints/scd_strip.sdc flow/scd/strip_views.tcl
+	mkdir -p $(TOP_WORK)/strip_views
+	cd $(FLOW_HOME) && VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(TOP_WORK)/strip_views \
+		STRIP_ODB=$(CURDIR)/$< STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+		VIEW_LIBS="$$(ls $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$*_*.lib) $$(ls $(TOP_SRAM_LIBS)_$*_*.lib)" \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/scd/strip_views.tcl \
+		>$(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log 2>&1 \
+		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
+	@echo "== top-strip-views: wrote $@"
+
+.PHONY: top-strip-views top-synth top-floorplan top-place
+top-strip-views: $(TOP_STRIP_FILES)
+
+top-synth: $(TOP_STRIP_FILES)
+	@$(STAGE) top-synth $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb \
+		"$(TOP_RTL) $(TOP_STRIP_VIEWS)" $(TOP_RTL) $(TOP_CONFIG) flow/scd/synth.mk \
+		-- $(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	@$(STAGE) top-floorplan $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
+		"" $(TOP_STAMPS)/synth $(TOP_CONFIG) flow/scd/floorplan.mk \
+		flow/common/tracks.tcl flow/common/fastroute.tcl flow/scd/plan.tcl flow/scd/pins.tcl \
+		flow/scd/macros.tcl flow/scd/rows.tcl flow/scd/pdn.tcl flow/scd/pdn_pins.tcl \
+		-- $(TOP_FLOW) do-floorplan
+
+top-place: top-floorplan
+	@$(STAGE) top-place $(TOP_STAMPS)/place $(TOP_RESULTS)/3_place.odb \
+		"" $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/scd/place.mk flow/scd/port_registers.tcl flow/scd/repair_place.tcl \
+		-- $(TOP_FLOW) do-place
+
+# Top reports and checks
+.PHONY: top-timing top-check top-early
+top-timing: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scd/report_place.tcl RUN_LOG_NAME_STEM=3_6_timing
+
+top-check: top-place
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_top_floorplan.tcl
+
+top-early: top-place
+	signoff run signoff/scd.toml --early $(TOP_RESULTS)/3_place.odb
+
+.PHONY: clean-top
+clean-top:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS)

@@ -1,0 +1,80 @@
+# Strip placement regions
+
+source [file join [file dirname [info script]] plan.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Find the banks
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $plan::bank_master} {
+        lappend banks $inst
+    }
+}
+
+# Place each bank's read-data registers under its output pins
+# The macro's clock-to-output leaves about 1.3 ns of the period, and the placer's region
+# solver diverges on such small groups, so the registers are set in place here, alternating
+# between the two rows under the keep-out, and held there.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bank_y [[lindex $banks 0] getLocation]
+set row_top [expr {[lindex $bank_y 1] - round($plan::halo * $dbu)}]
+set read_rows {}
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $row_top && [$row_box yMax] > $row_top - 2 * $row_height - 1} {
+        lappend read_rows [list [$row_box yMin] [$row getOrient] [$row_box xMin]]
+    }
+}
+set read_rows [lsort -integer -decreasing -index 0 [lsort -unique -index 0 $read_rows]]
+foreach inst $banks {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin_x [lindex [$iterm getAvgXY] 1]
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "D"} {
+                lappend registers [list [$load getInst] $pin_x]
+            }
+        }
+    }
+    set next_free [lrepeat [llength $read_rows] 0]
+    set index 0
+    foreach entry [lsort -integer -index 1 $registers] {
+        lassign $entry register pin_x
+        set row [expr {$index % [llength $read_rows]}]
+        lassign [lindex $read_rows $row] row_y row_orient row_x
+        set width [[$register getMaster] getWidth]
+        set x [expr {max($pin_x - $width / 2, [lindex $next_free $row])}]
+        set x [expr {$row_x + int(ceil(($x - $row_x) / double($site_width))) * $site_width}]
+        $register setOrient $row_orient
+        $register setLocation $x $row_y
+        $register setPlacementStatus FIRM
+        lset next_free $row [expr {$x + $width}]
+        incr index
+    }
+    puts "Bank [$inst getName]: [llength $registers] read-data registers placed under its pins"
+}
+
+# Hold the lanes and the classifier east of the bank row
+# The hand-off pins lie there, and the lanes' running maximum must close in one cycle, so
+# their cells stay together in the east end instead of spreading along the strip.
+set east_units {u_horizon u_classify}
+lassign [plan::bank_row $block] row_west row_east
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block east_end]
+odb::dbBox_create $region [expr {round(($row_east + $plan::halo) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region east_end]
+set members 0
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] /] 0]
+    if {$unit in $east_units} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "East end: $members cells of $east_units"

@@ -1,0 +1,130 @@
+# Top level layout and timing configuration
+
+# aclk is divided from clk by the chip with rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v"
+odb = "build/scd/results/ihp-sg13g2/scd/base/6_final.odb"
+gds = "build/scd/results/ihp-sg13g2/scd/base/6_final.gds"
+
+# Modes: function first, then scan shift and the memory test
+[[mode]]
+name = "func"
+sdc = ["constraints/scd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scd.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/scd.sdc"]
+
+# Strip partition, read through the views that the top's flow used
+[[macro]]
+name = "scd_strip"
+lef = "build/scd/strip_views/scd_strip.lef"
+gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/6_final.gds"
+lib = { slow = "build/scd/strip_views/scd_strip_slow.lib", typical = "build/scd/strip_views/scd_strip_typ.lib", fast = "build/scd/strip_views/scd_strip_fast.lib" }
+
+# Sun tables
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Supply taps
+# One point at the centre of each TopMetal2 tap: VDD three north and two south, VSS two north
+# and three south. The floorplan check compares these with the taps in the placed database.
+[power]
+sources.VDD = [
+    ["TopMetal2", 454.34, 2806.88],
+    ["TopMetal2", 2209.94, 2806.88],
+    ["TopMetal2", 3965.54, 2806.88],
+    ["TopMetal2", 1332.14, 26.50],
+    ["TopMetal2", 3087.74, 26.50],
+]
+sources.VSS = [
+    ["TopMetal2", 1292.24, 2793.38],
+    ["TopMetal2", 3127.64, 2793.38],
+    ["TopMetal2", 414.44, 13.00],
+    ["TopMetal2", 2249.84, 13.00],
+    ["TopMetal2", 4005.44, 13.00],
+]
+
+# Resets in shift, where test_mode hands every reset straight to its pin
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["shift"]
+reason = "in test mode each reset bypasses its synchronizer and the tester holds it steady during shift"
+
+# Resets in function and memory test
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, each asserted at once and released through its own two-flop synchronizer"
+
+# Memory-test request from the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request_q"]
+reason = "tck level held until the TAP sees done, synchronized into clk by two flops"
+
+# Memory-test done back to the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q"]
+reason = "clk level held until the request falls, synchronized into tck by two flops"
+
+# Memory-test result words
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.refused_q", "u_mbist.fail_q"]
+reason = "held while done is high and copied into tck registers only once the synchronized done has risen"
+
+# Scan ports that the flow stitches
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after synthesis; the RTL ties their outputs to 0"
+
+# Scan ports in every mode: a quarter of the clock period outside, since the tester's scan
+# pins are registered next to the block and the chains start and end on a flop at the pin
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# Functional ports in scan shift keep their functional budgets
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "tms"
+modes = ["shift"]
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift"]
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["shift"]
+output_ns = [0.0, 40.0]

@@ -1,0 +1,39 @@
+# Strip partition: layout and timing configuration
+
+[files]
+synth = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/1_2_yosys.v"
+odb = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/6_final.odb"
+gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/6_final.gds"
+
+# Modes: the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/scd_strip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scd_strip.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/scd_strip.sdc"]
+
+# Port budgets: the outside gets 35% of the period on every port, since a register in the top
+# or in the neighbouring strip launches or captures each of them
+[[timing.port]]
+name = "*"
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Memory banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the four chains by place after global placement"
