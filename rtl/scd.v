@@ -48,8 +48,8 @@ module scd (
     // scan
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [31:0]  scan_in,
-    output wire [31:0]  scan_out
+    input  wire [35:0]  scan_in,
+    output wire [35:0]  scan_out
 );
 
     // Ray lanes per strip and hand-off depth between strips. LANES must equal the LANES
@@ -482,8 +482,8 @@ module scd (
         .hs_max_out   (south_max[0]),
         .hs_valid_out (south_valid[0]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[6:0]),
-        .scan_out     (scan_out[6:0])
+        .scan_in      (scan_in[7:0]),
+        .scan_out     (scan_out[7:0])
     );
 
     scd_strip u_strip1 (
@@ -527,8 +527,8 @@ module scd (
         .hs_max_out   (south_max[1]),
         .hs_valid_out (south_valid[1]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[13:7]),
-        .scan_out     (scan_out[13:7])
+        .scan_in      (scan_in[15:8]),
+        .scan_out     (scan_out[15:8])
     );
 
     scd_strip u_strip2 (
@@ -572,8 +572,8 @@ module scd (
         .hs_max_out   (south_max[2]),
         .hs_valid_out (south_valid[2]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[20:14]),
-        .scan_out     (scan_out[20:14])
+        .scan_in      (scan_in[23:16]),
+        .scan_out     (scan_out[23:16])
     );
 
     scd_strip u_strip3 (
@@ -617,8 +617,8 @@ module scd (
         .hs_max_out   (),
         .hs_valid_out (),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[27:21]),
-        .scan_out     (scan_out[27:21])
+        .scan_in      (scan_in[31:24]),
+        .scan_out     (scan_out[31:24])
     );
 
     // Check that no strip still sweeps in the first cycle after the hold. A strip shows its sweep
@@ -653,6 +653,6 @@ module scd (
     end
 
     // Leave the top's own chains to scan insertion
-    assign scan_out[31:28] = 4'd0;
+    assign scan_out[35:32] = 4'd0;
 
 endmodule

@@ -27,20 +27,47 @@ module scd_bist_collar (
     assign test_addr = bist_addr;
     assign test_wdata = {64{bist_data}};
 
-    // Compare each bank with the background
+    // Reduce each bank's word to all ones and all zeros next to the bank, and delay the check,
+    // the background and the clear with it, so that the compare has registered inputs
+    reg  [3:0] ones_q;
+    reg  [3:0] zeros_q;
+    reg        check_q;
+    reg        expect_q;
+    reg        clear_q;
+
     genvar bank;
     generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : g_compare
-            assign mismatch[bank] = bist_check & (bank_rdata[64*bank +: 64] != {64{bist_expect}});
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_reduce
+            always @(posedge clk) begin
+                ones_q[bank] <= &bank_rdata[64*bank +: 64];
+                zeros_q[bank] <= ~|bank_rdata[64*bank +: 64];
+            end
         end
     endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_q <= 1'b0;
+            clear_q <= 1'b0;
+        end else begin
+            check_q <= bist_check;
+            clear_q <= bist_clear;
+        end
+    end
+
+    always @(posedge clk) begin
+        expect_q <= bist_expect;
+    end
+
+    // Compare each bank with the background
+    assign mismatch = {4{check_q}} & (expect_q ? ~ones_q : ~zeros_q);
 
     // Keep failures until cleared; a mismatch in the clearing cycle still sets its flag
     always @(posedge clk) begin
         if (!rst_n) begin
             fail_q <= 4'b0000;
         end else begin
-            fail_q <= (fail_q & {4{~bist_clear}}) | mismatch;
+            fail_q <= (fail_q & {4{~clear_q}}) | mismatch;
         end
     end
 

@@ -42,28 +42,36 @@ module scd_illum (
         end
     end
 
-    // Prefetch post 0 of the next row two cycles after a sweep start, once the loader's last
-    // write has gone and before the lanes take the banks
+    // Prefetch posts 0 and 1 of the next row two cycles after a sweep start, once the loader's
+    // last write has gone and before the lanes take the banks
     reg prefetch_arm_q;
     reg prefetch_pend_q;
+    reg prefetch_second_q;
 
     always @(posedge clk) begin
         if (!rst_n || bist_en) begin
             prefetch_arm_q <= 1'b0;
             prefetch_pend_q <= 1'b0;
+            prefetch_second_q <= 1'b0;
         end else begin
             prefetch_arm_q <= sweep_start;
-            prefetch_pend_q <= prefetch_arm_q | (prefetch_pend_q & ~fill_grant);
+            if (prefetch_arm_q) begin
+                prefetch_pend_q <= 1'b1;
+                prefetch_second_q <= 1'b0;
+            end else if (prefetch_pend_q && fill_grant) begin
+                prefetch_pend_q <= ~prefetch_second_q;
+                prefetch_second_q <= 1'b1;
+            end
         end
     end
 
-    // Fill the copy in the first line of a row: posts 1 to 63, then post 0, one per cycle
+    // Fill the copy in the first line of a row: posts 2 to 63, then posts 0 and 1, one per cycle
     wire       fill_begin = px_valid & px_sol & px_row;
     reg        fill_arm_q;
     reg        fill_active_q;
     reg  [5:0] fill_count_q;
     reg  [4:0] fill_slot_q;
-    wire [5:0] fill_post = fill_count_q + 6'd1;
+    wire [5:0] fill_post = fill_count_q + 6'd2;
     wire       fill_step = fill_active_q & fill_grant & ~prefetch_pend_q;
 
     always @(posedge clk) begin
@@ -91,7 +99,7 @@ module scd_illum (
 
     // Bank request
     assign fill_req = prefetch_pend_q | fill_active_q;
-    assign fill_bank = prefetch_pend_q ? 2'd0 : fill_post[1:0];
+    assign fill_bank = prefetch_pend_q ? {1'b0, prefetch_second_q} : fill_post[1:0];
     assign fill_addr = prefetch_pend_q ? {row_slot_q, 4'd0} : {fill_slot_q, fill_post[5:2]};
     assign fill_busy = fill_begin | fill_arm_q | fill_active_q | prefetch_arm_q | prefetch_pend_q;
 
@@ -110,7 +118,7 @@ module scd_illum (
 
     always @(posedge clk) begin
         return_prefetch_q <= {return_prefetch_q[1:0], prefetch_pend_q};
-        return_post_q[0] <= prefetch_pend_q ? 6'd0 : fill_post;
+        return_post_q[0] <= prefetch_pend_q ? {5'd0, prefetch_second_q} : fill_post;
         return_post_q[1] <= return_post_q[0];
         return_post_q[2] <= return_post_q[1];
     end
@@ -118,11 +126,14 @@ module scd_illum (
     // Illumination fields of the returned post: normal and C factor
     wire [47:0] return_fields = bank_rdata[64*return_post_q[2][1:0] + 16 +: 48];
     wire        copy_write = return_valid_q[2] & ~return_prefetch_q[2];
-    wire        first_write = return_valid_q[2] & return_prefetch_q[2];
+    wire        first_write = return_valid_q[2] & return_prefetch_q[2] & ~return_post_q[2][0];
+    wire        second_write = return_valid_q[2] & return_prefetch_q[2] & return_post_q[2][0];
 
-    // Post 0 of the next row
+    // Posts 0 and 1 of the next row
     reg  [47:0] first_post_q;
+    reg  [47:0] second_post_q;
     wire        first_clk;
+    wire        second_clk;
 
     scd_clkgate u_first_gate (
         .clk     (clk),
@@ -135,24 +146,39 @@ module scd_illum (
         first_post_q <= return_fields;
     end
 
+    scd_clkgate u_second_gate (
+        .clk     (clk),
+        .en      (second_write),
+        .test_en (scan_en),
+        .gclk    (second_clk)
+    );
+
+    always @(posedge second_clk) begin
+        second_post_q <= return_fields;
+    end
+
     // Beat index within the line; beats past 511 stay on post 63
     reg  [8:0] beat_count_q;
-    reg  [5:0] ahead_index_q;
+    reg        line_row_q;
     wire [8:0] beat_index = px_sol ? 9'd0 : beat_count_q;
     wire [8:0] beat_after = (beat_index == 9'd511) ? 9'd511 : beat_index + 9'd1;
-    wire [8:0] count_next = px_valid ? beat_after : beat_count_q;
-    wire [5:0] next_post = count_next[8:3];
     wire       crossing = px_valid & ~px_sol & (beat_count_q[2:0] == 3'd7) & (beat_count_q != 9'd511);
+    wire       second_crossing = crossing & line_row_q & (beat_count_q[8:3] == 6'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             beat_count_q <= 9'd0;
-            ahead_index_q <= 6'd1;
-        end else begin
-            beat_count_q <= count_next;
-            ahead_index_q <= (next_post == 6'd63) ? 6'd63 : next_post + 6'd1;
+            line_row_q <= 1'b0;
+        end else if (px_valid) begin
+            beat_count_q <= beat_after;
+            line_row_q <= px_sol ? px_row : line_row_q;
         end
     end
+
+    // Read the copy one post ahead of the count. The index comes from the registered count only,
+    // and the copy answers three cycles later, well inside the eight beats of a post.
+    wire [5:0] count_post = beat_count_q[8:3];
+    wire [5:0] ahead_index = (count_post == 6'd63) ? 6'd63 : count_post + 6'd1;
 
     // Row copy
     wire [47:0] copy_read;
@@ -160,18 +186,18 @@ module scd_illum (
 
     scd_row_copy u_copy (
         .clk         (clk),
+        .rst_n       (rst_n),
         .scan_en     (scan_en),
         .write_en    (copy_write),
         .write_index (return_post_q[2]),
         .write_data  (return_fields),
-        .read_index  (ahead_index_q),
+        .read_index  (ahead_index),
         .read_data   (copy_read),
         .first_data  (copy_first)
     );
 
-    // Read one post ahead, reloading every cycle so that a fill write shows a cycle later.
-    // Post 0 of a row's first line comes from the prefetch register, because the fill writes
-    // entry 0 last.
+    // Post 0 of a row's first line comes from the prefetch registers, and so does post 1,
+    // because the fill writes entries 0 and 1 last and post 1 is needed eight beats in
     reg  [47:0] post_ahead_q;
     reg  [47:0] post_next_q;
     wire [47:0] post_first = px_row ? first_post_q : copy_first;
@@ -183,6 +209,8 @@ module scd_illum (
     always @(posedge clk) begin
         if (px_valid && px_sol) begin
             post_next_q <= post_first;
+        end else if (second_crossing) begin
+            post_next_q <= second_post_q;
         end else if (crossing) begin
             post_next_q <= post_ahead_q;
         end
@@ -209,6 +237,53 @@ module scd_illum (
 
     wire [11:0] cold_limit = px_sol ? cfg_thresh[35:24] : line_thresh_q[35:24];
 
+    // Pick stage: register the beat with its post and the cold test
+    reg         pick_valid_q;
+    reg         pick_sol_q;
+    reg         pick_eol_q;
+    reg         pick_row_q;
+    reg  [5:0]  pick_post_q;
+    reg  [47:0] pick_fields_q;
+    reg  [35:0] pick_bands_q;
+    reg         pick_cold_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pick_valid_q <= 1'b0;
+            pick_sol_q <= 1'b0;
+            pick_eol_q <= 1'b0;
+            pick_row_q <= 1'b0;
+        end else begin
+            pick_valid_q <= px_valid;
+            pick_sol_q <= px_valid & px_sol;
+            pick_eol_q <= px_valid & px_eol;
+            pick_row_q <= px_valid & px_sol & px_row;
+        end
+    end
+
+    always @(posedge clk) begin
+        pick_post_q <= beat_index[8:3];
+        pick_fields_q <= post;
+        pick_bands_q <= px_data[35:0];
+        pick_cold_q <= px_data[47:36] < cold_limit;
+    end
+
+    // Sun vector of the line, taken with its first beat; the pick stage is one cycle behind the
+    // input, so the copy changes exactly when the line's first beat enters the pick stage
+    reg  [35:0] sun_q;
+    wire        sun_clk;
+
+    scd_clkgate u_sun_gate (
+        .clk     (clk),
+        .en      (px_valid & px_sol),
+        .test_en (scan_en),
+        .gclk    (sun_clk)
+    );
+
+    always @(posedge sun_clk) begin
+        sun_q <= sun_vec;
+    end
+
     // Dot product stage 1: each sun term split into a signed upper and an unsigned lower half
     reg                dot1_valid_q;
     reg                dot1_sol_q;
@@ -225,7 +300,7 @@ module scd_illum (
     reg         [11:0] dot1_num_q;
     reg         [35:0] dot1_bands_q;
     reg                dot1_cold_q;
-    wire signed [13:0] sun_sum = $signed({{2{sun_vec[35]}}, sun_vec[35:24]}) + $signed({2'b00, post[47:36]});
+    wire signed [13:0] sun_sum = $signed({{2{sun_q[35]}}, sun_q[35:24]}) + $signed({2'b00, pick_fields_q[47:36]});
     wire        [11:0] sun_num = sun_sum[13] ? 12'd0 : sun_sum[12] ? 12'd4095 : sun_sum[11:0];
 
     always @(posedge clk) begin
@@ -235,34 +310,36 @@ module scd_illum (
             dot1_eol_q <= 1'b0;
             dot1_row_q <= 1'b0;
         end else begin
-            dot1_valid_q <= px_valid;
-            dot1_sol_q <= px_valid & px_sol;
-            dot1_eol_q <= px_valid & px_eol;
-            dot1_row_q <= px_valid & px_sol & px_row;
+            dot1_valid_q <= pick_valid_q;
+            dot1_sol_q <= pick_sol_q;
+            dot1_eol_q <= pick_eol_q;
+            dot1_row_q <= pick_row_q;
         end
     end
 
     always @(posedge clk) begin
-        dot1_post_q <= beat_index[8:3];
-        dot1_x_low_q <= $signed(post[11:0]) * $signed({1'b0, sun_vec[5:0]});
-        dot1_x_high_q <= $signed(post[11:0]) * $signed(sun_vec[11:6]);
-        dot1_y_low_q <= $signed(post[23:12]) * $signed({1'b0, sun_vec[17:12]});
-        dot1_y_high_q <= $signed(post[23:12]) * $signed(sun_vec[23:18]);
-        dot1_z_low_q <= $signed(post[35:24]) * $signed({1'b0, sun_vec[29:24]});
-        dot1_z_high_q <= $signed(post[35:24]) * $signed(sun_vec[35:30]);
-        dot1_c_q <= post[47:36];
+        dot1_post_q <= pick_post_q;
+        dot1_x_low_q <= $signed(pick_fields_q[11:0]) * $signed({1'b0, sun_q[5:0]});
+        dot1_x_high_q <= $signed(pick_fields_q[11:0]) * $signed(sun_q[11:6]);
+        dot1_y_low_q <= $signed(pick_fields_q[23:12]) * $signed({1'b0, sun_q[17:12]});
+        dot1_y_high_q <= $signed(pick_fields_q[23:12]) * $signed(sun_q[23:18]);
+        dot1_z_low_q <= $signed(pick_fields_q[35:24]) * $signed({1'b0, sun_q[29:24]});
+        dot1_z_high_q <= $signed(pick_fields_q[35:24]) * $signed(sun_q[35:30]);
+        dot1_c_q <= pick_fields_q[47:36];
         dot1_num_q <= sun_num;
-        dot1_bands_q <= px_data[35:0];
-        dot1_cold_q <= px_data[47:36] < cold_limit;
+        dot1_bands_q <= pick_bands_q;
+        dot1_cold_q <= pick_cold_q;
     end
 
-    // Dot product stage 2: sum of the six partial products
+    // Dot product stage 2: the three products, each from its two halves
     reg                dot2_valid_q;
     reg                dot2_sol_q;
     reg                dot2_eol_q;
     reg                dot2_row_q;
     reg         [5:0]  dot2_post_q;
-    reg  signed [25:0] dot2_sum_q;
+    reg  signed [23:0] dot2_x_q;
+    reg  signed [23:0] dot2_y_q;
+    reg  signed [23:0] dot2_z_q;
     reg         [11:0] dot2_c_q;
     reg         [11:0] dot2_num_q;
     reg         [35:0] dot2_bands_q;
@@ -282,20 +359,58 @@ module scd_illum (
         end
     end
 
-    wire signed [25:0] x_high = {{2{dot1_x_high_q[17]}}, dot1_x_high_q, 6'd0};
-    wire signed [25:0] y_high = {{2{dot1_y_high_q[17]}}, dot1_y_high_q, 6'd0};
-    wire signed [25:0] z_high = {{2{dot1_z_high_q[17]}}, dot1_z_high_q, 6'd0};
-    wire signed [25:0] x_low = {{8{dot1_x_low_q[17]}}, dot1_x_low_q};
-    wire signed [25:0] y_low = {{8{dot1_y_low_q[17]}}, dot1_y_low_q};
-    wire signed [25:0] z_low = {{8{dot1_z_low_q[17]}}, dot1_z_low_q};
+    wire signed [23:0] x_high = {dot1_x_high_q, 6'd0};
+    wire signed [23:0] y_high = {dot1_y_high_q, 6'd0};
+    wire signed [23:0] z_high = {dot1_z_high_q, 6'd0};
+    wire signed [23:0] x_low = {{6{dot1_x_low_q[17]}}, dot1_x_low_q};
+    wire signed [23:0] y_low = {{6{dot1_y_low_q[17]}}, dot1_y_low_q};
+    wire signed [23:0] z_low = {{6{dot1_z_low_q[17]}}, dot1_z_low_q};
 
     always @(posedge clk) begin
         dot2_post_q <= dot1_post_q;
-        dot2_sum_q <= x_high + x_low + y_high + y_low + z_high + z_low;
+        dot2_x_q <= x_high + x_low;
+        dot2_y_q <= y_high + y_low;
+        dot2_z_q <= z_high + z_low;
         dot2_c_q <= dot1_c_q;
         dot2_num_q <= dot1_num_q;
         dot2_bands_q <= dot1_bands_q;
         dot2_cold_q <= dot1_cold_q;
+    end
+
+    // Dot product stage 3: sum of the products and of C in units of 1/1024, so that bits 25 to 10
+    // are cos i + C
+    reg                dot3_valid_q;
+    reg                dot3_sol_q;
+    reg                dot3_eol_q;
+    reg                dot3_row_q;
+    reg         [5:0]  dot3_post_q;
+    reg  signed [15:0] dot3_sum_q;
+    reg         [11:0] dot3_num_q;
+    reg         [35:0] dot3_bands_q;
+    reg                dot3_cold_q;
+    wire signed [25:0] dot_total = {{2{dot2_x_q[23]}}, dot2_x_q} + {{2{dot2_y_q[23]}}, dot2_y_q}
+                                 + {{2{dot2_z_q[23]}}, dot2_z_q} + {4'd0, dot2_c_q, 10'd0};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dot3_valid_q <= 1'b0;
+            dot3_sol_q <= 1'b0;
+            dot3_eol_q <= 1'b0;
+            dot3_row_q <= 1'b0;
+        end else begin
+            dot3_valid_q <= dot2_valid_q;
+            dot3_sol_q <= dot2_sol_q;
+            dot3_eol_q <= dot2_eol_q;
+            dot3_row_q <= dot2_row_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        dot3_post_q <= dot2_post_q;
+        dot3_sum_q <= dot_total[25:10];
+        dot3_num_q <= dot2_num_q;
+        dot3_bands_q <= dot2_bands_q;
+        dot3_cold_q <= dot2_cold_q;
     end
 
     // Denominator: cos i + C, held between 128 and 4095
@@ -308,9 +423,8 @@ module scd_illum (
     reg         [11:0] den_num_q;
     reg         [35:0] den_bands_q;
     reg                den_cold_q;
-    wire signed [16:0] den_sum = $signed(dot2_sum_q[25:10]) + $signed({5'd0, dot2_c_q});
-    wire               den_low = den_sum[16] || den_sum[15:7] == 9'd0;
-    wire               den_high = !den_sum[16] && den_sum[15:12] != 4'd0;
+    wire               den_low = dot3_sum_q[15] || dot3_sum_q[14:7] == 8'd0;
+    wire               den_high = !dot3_sum_q[15] && dot3_sum_q[14:12] != 3'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -319,22 +433,22 @@ module scd_illum (
             den_eol_q <= 1'b0;
             den_row_q <= 1'b0;
         end else begin
-            den_valid_q <= dot2_valid_q;
-            den_sol_q <= dot2_sol_q;
-            den_eol_q <= dot2_eol_q;
-            den_row_q <= dot2_row_q;
+            den_valid_q <= dot3_valid_q;
+            den_sol_q <= dot3_sol_q;
+            den_eol_q <= dot3_eol_q;
+            den_row_q <= dot3_row_q;
         end
     end
 
     always @(posedge clk) begin
-        den_post_q <= dot2_post_q;
-        den_q <= den_low ? 12'd128 : den_high ? 12'd4095 : den_sum[11:0];
-        den_num_q <= dot2_num_q;
-        den_bands_q <= dot2_bands_q;
-        den_cold_q <= dot2_cold_q;
+        den_post_q <= dot3_post_q;
+        den_q <= den_low ? 12'd128 : den_high ? 12'd4095 : dot3_sum_q[11:0];
+        den_num_q <= dot3_num_q;
+        den_bands_q <= dot3_bands_q;
+        den_cold_q <= dot3_cold_q;
     end
 
-    // Reciprocal, four stages
+    // Reciprocal, six stages
     wire [13:0] recip;
 
     scd_recip u_recip (
@@ -344,36 +458,38 @@ module scd_illum (
     );
 
     // Carry the beat alongside the reciprocal
-    reg  [3:0]  recip_valid_q;
-    reg  [3:0]  recip_sol_q;
-    reg  [3:0]  recip_eol_q;
-    reg  [3:0]  recip_row_q;
-    reg  [5:0]  recip_post_q [0:3];
-    reg  [11:0] recip_num_q [0:3];
-    reg  [35:0] recip_bands_q [0:3];
-    reg  [3:0]  recip_cold_q;
-    integer     stage;
+    localparam integer RECIP_STAGES = 6;
+
+    reg  [RECIP_STAGES-1:0] recip_valid_q;
+    reg  [RECIP_STAGES-1:0] recip_sol_q;
+    reg  [RECIP_STAGES-1:0] recip_eol_q;
+    reg  [RECIP_STAGES-1:0] recip_row_q;
+    reg  [RECIP_STAGES-1:0] recip_cold_q;
+    reg  [5:0]              recip_post_q [0:RECIP_STAGES-1];
+    reg  [11:0]             recip_num_q [0:RECIP_STAGES-1];
+    reg  [35:0]             recip_bands_q [0:RECIP_STAGES-1];
+    integer                 stage;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            recip_valid_q <= 4'd0;
-            recip_sol_q <= 4'd0;
-            recip_eol_q <= 4'd0;
-            recip_row_q <= 4'd0;
+            recip_valid_q <= {RECIP_STAGES{1'b0}};
+            recip_sol_q <= {RECIP_STAGES{1'b0}};
+            recip_eol_q <= {RECIP_STAGES{1'b0}};
+            recip_row_q <= {RECIP_STAGES{1'b0}};
         end else begin
-            recip_valid_q <= {recip_valid_q[2:0], den_valid_q};
-            recip_sol_q <= {recip_sol_q[2:0], den_sol_q};
-            recip_eol_q <= {recip_eol_q[2:0], den_eol_q};
-            recip_row_q <= {recip_row_q[2:0], den_row_q};
+            recip_valid_q <= {recip_valid_q[RECIP_STAGES-2:0], den_valid_q};
+            recip_sol_q <= {recip_sol_q[RECIP_STAGES-2:0], den_sol_q};
+            recip_eol_q <= {recip_eol_q[RECIP_STAGES-2:0], den_eol_q};
+            recip_row_q <= {recip_row_q[RECIP_STAGES-2:0], den_row_q};
         end
     end
 
     always @(posedge clk) begin
-        recip_cold_q <= {recip_cold_q[2:0], den_cold_q};
+        recip_cold_q <= {recip_cold_q[RECIP_STAGES-2:0], den_cold_q};
         recip_post_q[0] <= den_post_q;
         recip_num_q[0] <= den_num_q;
         recip_bands_q[0] <= den_bands_q;
-        for (stage = 1; stage < 4; stage = stage + 1) begin
+        for (stage = 1; stage < RECIP_STAGES; stage = stage + 1) begin
             recip_post_q[stage] <= recip_post_q[stage-1];
             recip_num_q[stage] <= recip_num_q[stage-1];
             recip_bands_q[stage] <= recip_bands_q[stage-1];
@@ -398,19 +514,19 @@ module scd_illum (
             factor1_eol_q <= 1'b0;
             factor1_row_q <= 1'b0;
         end else begin
-            factor1_valid_q <= recip_valid_q[3];
-            factor1_sol_q <= recip_sol_q[3];
-            factor1_eol_q <= recip_eol_q[3];
-            factor1_row_q <= recip_row_q[3];
+            factor1_valid_q <= recip_valid_q[RECIP_STAGES-1];
+            factor1_sol_q <= recip_sol_q[RECIP_STAGES-1];
+            factor1_eol_q <= recip_eol_q[RECIP_STAGES-1];
+            factor1_row_q <= recip_row_q[RECIP_STAGES-1];
         end
     end
 
     always @(posedge clk) begin
-        factor1_post_q <= recip_post_q[3];
-        factor1_low_q <= recip_num_q[3] * recip[6:0];
-        factor1_high_q <= recip_num_q[3] * recip[13:7];
-        factor1_bands_q <= recip_bands_q[3];
-        factor1_cold_q <= recip_cold_q[3];
+        factor1_post_q <= recip_post_q[RECIP_STAGES-1];
+        factor1_low_q <= recip_num_q[RECIP_STAGES-1] * recip[6:0];
+        factor1_high_q <= recip_num_q[RECIP_STAGES-1] * recip[13:7];
+        factor1_bands_q <= recip_bands_q[RECIP_STAGES-1];
+        factor1_cold_q <= recip_cold_q[RECIP_STAGES-1];
     end
 
     // Factor stage 2: sum, scale to Q2.10 and saturate

@@ -63,45 +63,91 @@ module scd_recip (
         triple1_q <= {2'b00, den} + {1'b0, den, 1'b0};
     end
 
-    // Stage 2: bits 10 to 7
+    // Stage 2: bits 10 and 9
     wire [13:0] pair10 = divide_pair(rest1_q, den1_q, triple1_q);
-    wire [13:0] pair8 = divide_pair(pair10[11:0], den1_q, triple1_q);
-    reg  [6:0]  quotient2_q;
+    reg  [4:0]  quotient2_q;
     reg  [11:0] rest2_q;
     reg  [11:0] den2_q;
     reg  [13:0] triple2_q;
 
     always @(posedge clk) begin
-        quotient2_q <= {quotient1_q, pair10[13:12], pair8[13:12]};
-        rest2_q <= pair8[11:0];
+        quotient2_q <= {quotient1_q, pair10[13:12]};
+        rest2_q <= pair10[11:0];
         den2_q <= den1_q;
         triple2_q <= triple1_q;
     end
 
-    // Stage 3: bits 6 to 3
-    wire [13:0] pair6 = divide_pair(rest2_q, den2_q, triple2_q);
-    wire [13:0] pair4 = divide_pair(pair6[11:0], den2_q, triple2_q);
-    reg  [10:0] quotient3_q;
+    // Stage 3: bits 8 and 7
+    wire [13:0] pair8 = divide_pair(rest2_q, den2_q, triple2_q);
+    reg  [6:0]  quotient3_q;
     reg  [11:0] rest3_q;
     reg  [11:0] den3_q;
     reg  [13:0] triple3_q;
 
     always @(posedge clk) begin
-        quotient3_q <= {quotient2_q, pair6[13:12], pair4[13:12]};
-        rest3_q <= pair4[11:0];
+        quotient3_q <= {quotient2_q, pair8[13:12]};
+        rest3_q <= pair8[11:0];
         den3_q <= den2_q;
         triple3_q <= triple2_q;
     end
 
-    // Stage 4: bits 2 to 0; only the last bit's compare is needed, since no remainder follows
-    wire [13:0] pair2 = divide_pair(rest3_q, den3_q, triple3_q);
-    wire        fits0 = {pair2[11:0], 1'b0} >= {1'b0, den3_q};
-    reg  [13:0] quotient4_q;
+    // Stage 4: bits 6 and 5
+    wire [13:0] pair6 = divide_pair(rest3_q, den3_q, triple3_q);
+    reg  [8:0]  quotient4_q;
+    reg  [11:0] rest4_q;
+    reg  [11:0] den4_q;
+    reg  [13:0] triple4_q;
 
     always @(posedge clk) begin
-        quotient4_q <= {quotient3_q, pair2[13:12], fits0};
+        quotient4_q <= {quotient3_q, pair6[13:12]};
+        rest4_q <= pair6[11:0];
+        den4_q <= den3_q;
+        triple4_q <= triple3_q;
     end
 
-    assign recip = quotient4_q;
+    // Stage 5: bits 4 and 3, and five and seven times the divisor for the last stage
+    wire [13:0] pair4 = divide_pair(rest4_q, den4_q, triple4_q);
+    reg  [10:0] quotient5_q;
+    reg  [11:0] rest5_q;
+    reg  [11:0] den5_q;
+    reg  [13:0] triple5_q;
+    reg  [14:0] five5_q;
+    reg  [14:0] seven5_q;
+
+    always @(posedge clk) begin
+        quotient5_q <= {quotient4_q, pair4[13:12]};
+        rest5_q <= pair4[11:0];
+        den5_q <= den4_q;
+        triple5_q <= triple4_q;
+        five5_q <= {1'b0, den4_q, 2'b00} + {3'b000, den4_q};
+        seven5_q <= {den4_q, 3'b000} - {3'b000, den4_q};
+    end
+
+    // Stage 6: bits 2 to 0 at once, by comparing eight times the remainder with one to seven
+    // divisors. No remainder follows, so only the compares are needed.
+    wire [14:0] octet = {rest5_q, 3'b000};
+    wire [7:1]  fits;
+
+    assign fits[1] = octet >= {3'b000, den5_q};
+    assign fits[2] = octet >= {2'b00, den5_q, 1'b0};
+    assign fits[3] = octet >= {1'b0, triple5_q};
+    assign fits[4] = octet >= {1'b0, den5_q, 2'b00};
+    assign fits[5] = octet >= five5_q;
+    assign fits[6] = octet >= {triple5_q, 1'b0};
+    assign fits[7] = octet >= seven5_q;
+
+    wire [2:0] last_bits;
+
+    assign last_bits[2] = fits[4];
+    assign last_bits[1] = fits[6] | (fits[2] & ~fits[4]);
+    assign last_bits[0] = fits[7] | (fits[5] & ~fits[6]) | (fits[3] & ~fits[4]) | (fits[1] & ~fits[2]);
+
+    reg  [13:0] quotient6_q;
+
+    always @(posedge clk) begin
+        quotient6_q <= {quotient5_q, last_bits};
+    end
+
+    assign recip = quotient6_q;
 
 endmodule

@@ -1,6 +1,7 @@
 // Post row copy
 module scd_row_copy (
     input  wire          clk,
+    input  wire          rst_n,
     input  wire          scan_en,
     input  wire          write_en,
     input  wire [5:0]    write_index,
@@ -9,6 +10,24 @@ module scd_row_copy (
     output wire [47:0]   read_data,
     output wire [47:0]   first_data
 );
+
+    // Register the write once more, so that the broadcast to the entries has a whole cycle
+    reg        write_en_q;
+    reg [5:0]  write_index_q;
+    reg [47:0] write_data_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_en_q <= 1'b0;
+        end else begin
+            write_en_q <= write_en;
+        end
+    end
+
+    always @(posedge clk) begin
+        write_index_q <= write_index;
+        write_data_q <= write_data;
+    end
 
     // Entries, each behind its own clock gate
     wire [47:0] entry [0:63];
@@ -21,45 +40,47 @@ module scd_row_copy (
 
             scd_clkgate u_gate (
                 .clk     (clk),
-                .en      (write_en && write_index == index),
+                .en      (write_en_q && write_index_q == index),
                 .test_en (scan_en),
                 .gclk    (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                entry_q <= write_data;
+                entry_q <= write_data_q;
             end
 
             assign entry[index] = entry_q;
         end
     endgenerate
 
-    // Read through a tree of 2:1 selects, one level per index bit
-    wire [47:0] level1 [0:31];
-    wire [47:0] level2 [0:15];
-    wire [47:0] level3 [0:7];
-    wire [47:0] level4 [0:3];
-    wire [47:0] level5 [0:1];
+    // Read in two registered levels: eight groups of eight entries, then the group
+    reg  [47:0] group_q [0:7];
+    reg  [2:0]  member_select_q;
+    reg  [2:0]  group_select_q;
+    reg  [2:0]  group_select_late_q;
 
     generate
-        for (index = 0; index < 32; index = index + 1) begin : g_level1
-            assign level1[index] = read_index[0] ? entry[2*index+1] : entry[2*index];
-        end
-        for (index = 0; index < 16; index = index + 1) begin : g_level2
-            assign level2[index] = read_index[1] ? level1[2*index+1] : level1[2*index];
-        end
-        for (index = 0; index < 8; index = index + 1) begin : g_level3
-            assign level3[index] = read_index[2] ? level2[2*index+1] : level2[2*index];
-        end
-        for (index = 0; index < 4; index = index + 1) begin : g_level4
-            assign level4[index] = read_index[3] ? level3[2*index+1] : level3[2*index];
-        end
-        for (index = 0; index < 2; index = index + 1) begin : g_level5
-            assign level5[index] = read_index[4] ? level4[2*index+1] : level4[2*index];
+        for (index = 0; index < 8; index = index + 1) begin : g_group
+            wire [47:0] member [0:7];
+
+            genvar position;
+            for (position = 0; position < 8; position = position + 1) begin : g_member
+                assign member[position] = entry[8*index + position];
+            end
+
+            always @(posedge clk) begin
+                group_q[index] <= member[member_select_q];
+            end
         end
     endgenerate
 
-    assign read_data = read_index[5] ? level5[1] : level5[0];
+    always @(posedge clk) begin
+        member_select_q <= read_index[2:0];
+        group_select_q <= read_index[5:3];
+        group_select_late_q <= group_select_q;
+    end
+
+    assign read_data = group_q[group_select_late_q];
     assign first_data = entry[0];
 
 endmodule

@@ -40,8 +40,8 @@ module scd_strip (
     output wire [63:0]  hs_max_out,
     output wire [3:0]   hs_valid_out,
     input  wire         scan_en,
-    input  wire [6:0]   scan_in,
-    output wire [6:0]   scan_out
+    input  wire [7:0]   scan_in,
+    output wire [7:0]   scan_out
 );
 
     // Input stage
@@ -244,6 +244,6 @@ module scd_strip (
     );
 
     // Leave the chains to scan insertion
-    assign scan_out = 7'd0;
+    assign scan_out = 8'd0;
 
 endmodule
