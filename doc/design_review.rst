@@ -8,7 +8,8 @@ worked concrete cases through the plan and recomputed its budgets. A second
 review of the corrected plan found five more cases in the same way. Both
 reviews worked by reading, and nothing was run. Further faults, listed as
 F1 to F9, were found while the specification and the interface were
-written. Every fix below is part of the *Snow and Cloud Discriminator
+written, and G1 to G3 after the first synthesis and the first testbench
+run. Every fix below is part of the *Snow and Cloud Discriminator
 Specification* or the *Snow and Cloud Discriminator Interface*. The tests
 named here belong to the specification's verification plan, and this table
 does not record their results.
@@ -219,19 +220,21 @@ Found while writing the specification
        never ended, ``dem_ready`` stayed 0, the queue filled and the write
        channel was held for good.
      - breaks function
-     - The fill ends with its line. A sweep start waits for a running
-       sweep. Outputs are specified again from the second pixel row after
-       the last short line.
+     - The fill reads its 64 posts in consecutive cycles, whatever the
+       line's length. A sweep start waits for a running sweep. Outputs are
+       specified again from the second pixel row after the last short
+       line.
      - Errors run with a short line ``8P`` followed by DEM writes, and a
        burst of short lines, then recovery against the model.
    * - F4
      - The plan's 2,860 free loader cycles per DEM row left out the
        corrector fill, which also holds the loader, and counted only the
-       post writes. At two lanes 2,360 cycles are free for 2,116 cycles of
-       writes (posts, mark and sun words).
+       post writes. A DEM row needs 2,116 cycles of writes (posts, mark
+       and sun words).
      - costs margin
-     - None needed. The margin is 244 cycles at two lanes and 754 at
-       four, and the sweep bound must stay below 1,468 cycles.
+     - None needed. With the sweep hold and the 66-cycle fill, the margin
+       is 682 cycles at two lanes and 1,192 at four, and the sweep bound
+       must stay below 1,914 cycles.
      - Workload run with a DEM reload at full line rate and no
        ``DEM_UNDERRUN``.
    * - F5
@@ -252,10 +255,8 @@ Found while writing the specification
      - A strip has about 5,700 flops, 3,072 of them in the row copy, so
        four chains hold about 1,450 flops each against the planned 1,000.
      - minor
-     - Four chains kept, since the scan ports are fixed. A shift takes
-       about 58 us at 25 MHz.
-     - The scan shift simulation through every chain, which reports
-       their lengths.
+     - Four chains were kept at first. Replaced by G1.
+     - See G1.
    * - F8
      - The taps do not share evenly. A resistance estimate of the top grid
        puts about 89 mA at 1.25 times on a north VSS tap, against 62 mA for
@@ -275,3 +276,46 @@ Found while writing the specification
        refusal.
      - MBIST and TAP run reading ``STATUS`` after a refused request and
        after a completed test.
+
+After the first synthesis and testbench run
+===========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 10 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - A strip has 6,297 flops at synthesis. On the four planned chains
+       a chain holds about 1,570 flops against the limit of about 1,000,
+       and the scan shift at 25 MHz takes 63 us.
+     - blocks sign-off
+     - Seven chains per strip of at most 900 flops. The top's
+       ``scan_in`` and ``scan_out`` grow to 32 bits (strip ``k`` on
+       ``[7k+6:7k]``, the top's ``clk`` chains on [30:28], its ``aclk``
+       chain on [31]). The strip's unused ``test_mode`` port is removed.
+     - The scan shift simulation through every chain, and the CI check
+       of the chains against the floorplan and scan targets.
+   * - G2
+     - The strip has 29,774 cells at synthesis, 1.75 times the planned
+       17,000, because of the row copy (3,072 flops and a 48-bit 64:1
+       read multiplexer) and 16 half-width multipliers. Cells and banks
+       take 1,255,490 um² after scan replacement, so the planned
+       4,000 x 540 um strip, about 2.12 mm² of core, would run at 59%
+       against the 52% target.
+     - blocks sign-off
+     - Nothing padded or cut. The strip is 4,184.64 x 585.90 um (52.0%)
+       and the die 4,435.20 x 2,819.88 um, aspect ratio 1.573.
+     - The floorplan run and the CI check of utilization.
+   * - G3
+     - With four class codes, class bit 2 was always 0, a constant
+       output bit that carries no information and cannot be tested.
+     - minor
+     - Code 4, bright warm surface (bright and not cold), is judged after
+       water. No class bit is constant.
+     - Workload and line timing runs, which compare every class with
+       the model and see each code.

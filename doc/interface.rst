@@ -217,13 +217,13 @@ Top ports
      - Test mode. Gives the reset pins direct control of every reset.
    * - ``scan_in``
      - in
-     - 21
+     - 32
      -
      - north
      - Scan chain inputs.
    * - ``scan_out``
      - out
-     - 21
+     - 32
      -
      - north
      - Scan chain outputs.
@@ -349,29 +349,35 @@ Register file
 =============
 
 The register file is an AXI4-Lite slave with 32-bit data, on ``aclk``. It
-decodes ``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]`` and ignores the
-two low address bits.
+decodes ``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]``, and an address
+whose two low bits are not 0 is unaligned.
 
 Responses
 ---------
 
 - A write with ``s_axi_wstrb`` other than 4'hF gets SLVERR and changes
   nothing.
-- A write to an unmapped address or to a read-only register gets SLVERR and
-  changes nothing.
-- A read of an unmapped address returns 0 with SLVERR.
+- A write to an unmapped or unaligned address gets SLVERR and changes
+  nothing.
+- A write to a read-only register gets OKAY and is ignored.
+- A read of an unmapped or unaligned address returns 0 with SLVERR.
 - A read of a write-only register returns 0 with OKAY.
+- A write that reaches the ``clk`` domain while that domain is in reset
+  gets SLVERR and is not applied.
 - Other refusals are given with each register below. A refused write
   changes nothing.
 
 Order and throughput
 --------------------
 
-The register file handles one transaction at a time. When a read and a
-write are both waiting in the same cycle, the write goes first. Writes take
-effect in the order in which they are accepted, and a write's B response is
-sent only after its effect in the ``clk`` domain, so a read that follows
-the response sees it. With ``s_axi_bready`` held at 1, the register file
+The write address and the write data are accepted independently, in
+either order. A write goes to the ``clk`` domain in the cycle in which its
+second half is accepted, and ``s_axi_bvalid`` rises one ``aclk`` edge after
+the ``clk`` side has acted on it, so a read that follows the response sees
+its effect. Writes take effect in the order in which they are accepted. A
+read is served only when no complete write is on its way to the ``clk``
+side, and when a read and a write are presented in the same cycle, the
+write goes first. With ``s_axi_bready`` held at 1, the register file
 sustains one write every two ``aclk`` cycles.
 
 ``s_axi_awready`` and ``s_axi_wready`` are low while the DEM loader queue
@@ -431,12 +437,15 @@ Register map
    * - 0x024
      - ``DEM_LO``
      - WO
-     - Bits [31:0] of the next post, staged.
+     - Bits [31:0] of the post, staged. Holds until the next ``DEM_LO``
+       write or ``aresetn``, so posts with the same low word need only
+       ``DEM_HI``.
    * - 0x028
      - ``DEM_HI``
      - WO
      - Bits [63:32] of the post. Queues the post at ``DEM_POS`` for the
-       row being written, then ``DEM_POS`` increments modulo 256.
+       row being written, then ``DEM_POS`` increments modulo 256. Refused
+       with SLVERR from ``aresetn`` until ``DEM_LO`` is written.
    * - 0x02C
      - ``DEM_ROW_DONE``
      - WO
@@ -449,12 +458,14 @@ Register map
    * - 0x034
      - ``SUN_LO``
      - WO
-     - Bits [31:0] of the next sun word, staged.
+     - Bits [31:0] of the sun word, staged. Holds until the next
+       ``SUN_LO`` write or ``aresetn``.
    * - 0x038
      - ``SUN_HI``
      - WO
      - Bits [63:32] of the sun word. Writes the word at ``SUN_ADDR``, then
-       the index increments modulo 512 and the table bit stays.
+       the index increments modulo 512 and the table bit stays. Refused
+       with SLVERR from ``aresetn`` until ``SUN_LO`` is written.
    * - 0x03C
      - ``SUN_DONE``
      - WO
@@ -484,10 +495,12 @@ back their 12 bits with zeros above, not sign-extended.
      - A scene has started and its priming sweep is running.
    * - [2]
      - sweep busy
-     - A sweep is running in at least one strip.
+     - The sequencer holds a sweep word, for the sweep hold given in the
+       specification (section Sweep length). After ``CTRL.END`` it
+       stays 1 until the hold ends.
    * - [3]
      - mbist busy
-     - The memory test is running.
+     - The memory test is running. A refused request does not set it.
    * - [4]
      - mbist done
      - A test has ended. Holds until the next test starts or ``rst_n``.
@@ -508,8 +521,8 @@ back their 12 bits with zeros above, not sign-extended.
      - The table from which the sequencer reads.
    * - [31:20]
      - line index
-     - The index of the line being received, modulo 4096. It is 0 before
-       the first line of a scene.
+     - The index of the latest line of the scene (the number of lines
+       started less one), modulo 4096. It is 0 before the first line.
 
 A refused test request leaves bits [4] and [5] and ``MBIST_FAIL`` as they
 were, so they always describe the last test that ran.
@@ -629,9 +642,10 @@ test runs, or when it addresses the active table while a scene runs.
 
 To start a scene, load DEM rows 0 to 30 and sun table 0, then write
 ``CTRL.START``. The B response comes after every earlier DEM write has left
-the loader queue. The write is refused with SLVERR if a scene runs, the
-memory test runs, fewer than 31 rows are complete or table 0 is not
-loaded. Wait until ``STATUS`` shows ready before you send the first line.
+the loader queue. The write is refused with SLVERR if a scene runs,
+``STATUS`` shows sweep busy, the memory test runs, fewer than 31 rows are
+complete or table 0 is not loaded. Wait until ``STATUS`` shows ready
+before you send the first line.
 Load table 1 before line 511 starts, and each later table before the last
 line of the segment ahead of it.
 
@@ -690,10 +704,18 @@ write is judged against the new state.
      - The queue is discarded. Writes accepted after the end belong to the
        new rows from 0.
    * - ``CTRL.END`` and a running sweep
-     - The sweep runs to its end and its result is not used.
-   * - Read and write of one register
-     - One transaction at a time, and a write waiting in the same cycle as
-       a read goes first.
+     - The sweep runs to its end and its result is not used. ``STATUS``
+       shows sweep busy until the hold ends, and a ``CTRL.START`` before
+       then is refused with SLVERR.
+   * - Memory test request after ``CTRL.END``
+     - The test waits until the sweep hold ends and then starts.
+   * - Write address and write data
+     - The order is free. The write goes ahead when its second half is
+       accepted.
+   * - Read and write
+     - A read waits while a complete write is on its way to the ``clk``
+       side. A read and a write presented in the same cycle are served
+       write first.
    * - Read of ``STATUS``, ``ERROR`` or ``MBIST_FAIL`` and a change in the
        ``clk`` domain
      - The order is free. The read returns the value from before or after
@@ -729,7 +751,8 @@ logic behind it is in reset.
        runs.
    * - ``out_*``
      - ``rst_n``
-     - ``out_valid`` is 0 and ``out_tag`` is 0.
+     - ``out_valid``, ``out_sol`` and ``out_eol`` are 0 from the moment
+       ``rst_n`` falls, and ``out_tag`` is 0.
      - No beat appears until a scene runs.
    * - ``s_axi_*``
      - ``aresetn``
@@ -740,16 +763,19 @@ logic behind it is in reset.
        normally.
    * - ``s_axi_*``
      - ``rst_n``
-     - ``awready`` and ``wready`` are 0. Reads are answered with the reset
-       values of the ``clk`` domain. A write waiting for the ``clk`` side
-       is answered with SLVERR.
-     - A write presented in the first cycle after ``rst_n`` rises is
-       accepted once the ``clk`` domain has left reset.
+     - ``awready`` and ``wready`` are 0 from the moment ``rst_n`` falls.
+       Reads are answered with the reset values of the ``clk`` domain. A
+       write that reaches the ``clk`` side in reset is answered with
+       SLVERR and not applied.
+     - Writes are accepted again about 6 ``clk`` cycles and 1 or 2
+       ``aclk`` cycles after ``rst_n`` rises. A write presented earlier
+       waits and is then handled normally.
    * - ``tms``, ``tdi``, ``tdo``
      - ``trst_n``
      - The TAP is in Test-Logic-Reset and ``tdo`` is 0.
-     - The TAP ignores the first two ``tck`` edges after ``trst_n`` rises
-       and then follows ``tms`` from Test-Logic-Reset.
+     - The TAP stays in Test-Logic-Reset for the first two rising edges of
+       ``tck`` after ``trst_n`` rises, while its reset is released. Hold
+       ``tms`` at 1 for those two edges.
 
 
 Test access port
@@ -768,7 +794,7 @@ falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
      - Data register
    * - 4'b0001
      - IDCODE
-     - 32-bit device identification, 0x1000_5CD3.
+     - 32-bit device identification, 0x15CD_0001.
    * - 4'b1000
      - MBIST
      - 21-bit MBIST register.
@@ -779,8 +805,9 @@ falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
      - BYPASS
      - 1-bit bypass, captures 0.
 
-The IDCODE holds version 1 in bits [31:28], part number 0x0005 in bits
-[27:12], the manufacturer field 0x669 in bits [11:1] and 1 in bit 0.
+The IDCODE holds version 1 in bits [31:28], part number 0x5CD0 in bits
+[27:12], the manufacturer field 0x000 in bits [11:1] and 1 in bit 0. The
+manufacturer field is replaced by the chip's JEDEC code at integration.
 
 .. list-table:: MBIST register
    :header-rows: 1
@@ -790,7 +817,7 @@ The IDCODE holds version 1 in bits [31:28], part number 0x0005 in bits
      - Capture
      - Update
    * - [20]
-     - busy (the request is raised)
+     - request (the request is raised)
      - 1 raises the request. 0 has no effect, so a test cannot be
        cancelled.
    * - [19]
@@ -812,15 +839,35 @@ rows, the loader queue and both sun loaded flags, runs March C- over all
 18 SRAMs and reports per SRAM. ``STATUS`` and ``MBIST_FAIL`` show the same
 result over AXI4-Lite.
 
+The TAP deviates from IEEE 1149.1 in one point. The instruction register
+and the MBIST request are updated on the rising edge of ``tck`` that
+leaves Update-IR or Update-DR, half a ``tck`` cycle later than the
+falling edge in that state that the standard names. The difference is not
+visible at the pins, because nothing uses the new instruction or request
+before that edge.
+
 
 Scan ports
 ==========
 
-``scan_in`` and ``scan_out`` carry 21 chains. Bits [15:0] are the strip
-chains, with strip ``k`` on bits ``[4k+3:4k]``. Bits [19:16] are the top's
-``clk`` chains and bit [20] its ``aclk`` chain. ``scan_en`` shifts every
-chain and opens every clock gate. ``test_mode`` passes the reset pins
-straight to the reset synchronizers' outputs.
+``scan_in`` and ``scan_out`` carry 32 chains of at most about 1,000 flops.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Chains
+   * - ``[7k+6:7k]``
+     - The seven chains of strip ``k`` (bits [27:0] for the four strips).
+   * - [30:28]
+     - The top's three ``clk`` chains.
+   * - [31]
+     - The top's ``aclk`` chain.
+
+The TAP's ``tck`` flops are not scanned. ``scan_en`` shifts every chain
+and opens every clock gate. ``test_mode`` passes the reset pins straight to
+the reset synchronizers' outputs.
 
 
 Strip ports
@@ -844,7 +891,9 @@ ports use ``clk`` and its reset is synchronous.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, from the top's reset pipeline.
+     - Synchronous reset, from the top's two-stage reset pipeline. Beats
+       are accepted from the first cycle in which ``rst_n`` is 1 at this
+       port.
    * - ``strip_id``
      - in
      - 2
@@ -874,8 +923,9 @@ ports use ``clk`` and its reset is synchronous.
      - in
      - 36
      - The line's ``sx`` [11:0], ``sy`` [23:12], ``sz`` [35:24] (sun word
-       bits [35:0]), valid from the line's ``px_sol`` beat at the strip
-       input until the next ``px_sol``.
+       bits [35:0]). Must hold the line's value from the cycle in which the
+       line's ``px_sol`` beat is at this port until the next line's
+       ``px_sol`` beat.
    * - ``sun_start``
      - in
      - 1
@@ -899,7 +949,7 @@ ports use ``clk`` and its reset is synchronous.
      - out
      - 1
      - Registered. The post is taken in a cycle with ``dem_valid`` and
-       ``dem_ready`` both 1.
+       ``dem_ready`` both 1. See the timing below.
    * - ``dem_slot``
      - in
      - 5
@@ -916,7 +966,9 @@ ports use ``clk`` and its reset is synchronous.
      - in
      - 48
      - NDSI [11:0] (signed), NIR [23:12], cold [35:24], bright [47:36],
-       from the top's copy loaded at each ``in_sol``.
+       from the top's copy loaded at each ``in_sol``. Must hold the line's
+       values in the cycle in which the line's ``px_sol`` beat is at this
+       port.
    * - ``bist_en``
      - in
      - 1
@@ -936,9 +988,8 @@ ports use ``clk`` and its reset is synchronous.
    * - ``bist_check``, ``bist_expect``
      - in
      - 1 each
-     - Given with a ``bist_re``. The collar carries them with the read
-       and compares all 64 bits of each bank with ``bist_expect`` when
-       the data returns.
+     - Compare the read data of every bank with ``bist_expect`` in all 64
+       bits. Given 3 cycles after the read.
    * - ``bist_clear``
      - in
      - 1
@@ -963,19 +1014,61 @@ ports use ``clk`` and its reset is synchronous.
      - out
      - 64, 4
      - Running maxima to the south neighbour.
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
-     - 1 each
-     - Scan controls.
+     - 1
+     - Scan shift enable. It also opens the strip's clock gates.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4, 4
-     - The strip's four scan chains.
+     - 7, 7
+     - The strip's seven scan chains.
 
 The hand-off ports are four lanes wide for any ``LANES``, and unused
 lanes are tied to 0. Lane ``i`` uses bits ``[16i+15:16i]`` and valid bit
 ``i``. The end strips' unused hand-off inputs are tied to 0 in the top, and
 their unused outputs are left open.
+
+Strip timing
+------------
+
+In this section cycle ``t`` is the cycle in which a signal is at the
+strip's port, and edge ``n`` is the rising edge of ``clk`` that starts cycle
+``n``.
+
+.. list-table:: Strip port timing
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Rule
+   * - Sweep and loader
+     - ``dem_ready`` is 0 from cycle 2 after ``sun_start`` until the
+       strip's sweep is done, at the latest in cycle 723 after
+       ``sun_start``.
+   * - Sweep and corrector fill
+     - A ``px_sol`` beat with ``px_row`` must not be at the port before
+       cycle 714 after a ``sun_start``. The fill starts 2 cycles after the
+       beat reaches the strip's input register and reads the banks for 64
+       cycles, with ``dem_ready`` at 0.
+   * - Beats past 511
+     - The strip's beat counter stops at 511, so later beats of the line
+       use post 63 and shadow bit 63.
+   * - Memory test access
+     - ``bist_we`` or ``bist_re`` with ``bist_en`` in cycle ``t``
+       accesses all four banks at ``bist_addr``. The macros sample the
+       access at edge ``t+3``. A write stores ``bist_data`` in all 64
+       bits.
+   * - Memory test compare
+     - ``bist_check`` and ``bist_expect`` in cycle ``t+3`` judge the read
+       issued in cycle ``t``. ``bist_fail[b]`` is sticky and shows a
+       mismatch of bank ``b`` from cycle ``t+5``.
+   * - Memory test clear
+     - ``bist_clear`` in cycle ``c`` clears the fail bits from cycle
+       ``c+2``. A mismatch judged in the clearing cycle still sets its
+       bit.
+   * - Memory test start
+     - ``dem_ready`` is 0 from 2 cycles after ``bist_en`` rises. ``bist_en``
+       stops a running sweep or corrector fill.
 
 Every strip output comes straight from a flop, and the top drives every
 strip input from a flop (``strip_id`` is a constant). The top registers the

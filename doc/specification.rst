@@ -15,8 +15,9 @@ pixels ``512k`` to ``512k+511`` of every line at one pixel per cycle, so a
 line takes 512 cycles. The top holds the input and output registers, the
 sun-geometry sequencer with its two sun-table SRAMs, the DEM loader, the
 AXI4-Lite register file, memory BIST over all 18 SRAMs and an IEEE 1149.1
-TAP. The planned size is about 17,000 cells per strip and 13,000 of the
-top's own, 81,000 in all.
+TAP. At first synthesis a strip has 29,774 cells and the top 6,759 of its
+own, 125,855 in all, against estimates of 17,000, 13,000 and 81,000
+(section `Cell count`_).
 
 The ports, registers and data formats that you see from outside are given
 in the *Snow and Cloud Discriminator Interface* document. This document
@@ -109,7 +110,8 @@ Pipeline and latency
 ====================
 
 The latency from a beat at ``in_valid`` to the same beat at ``out_valid``
-is fixed. It may be at most 32 cycles. The planned stages are listed below.
+is fixed. It may be at most 32 cycles. The stages are listed below, and the
+total in this table is the latency that the testbench checks.
 
 .. list-table:: Pixel pipeline
    :header-rows: 1
@@ -149,18 +151,23 @@ is fixed. It may be at most 32 cycles. The planned stages are listed below.
      - 19
      - 13 cycles below the limit of 32
 
-The margin of 13 cycles is kept for registers that timing closure may need
-on long wires. The corrector reads its post one post ahead of the pixel, so
-the post read adds no latency.
+The margin to the limit is kept for registers that timing closure may
+need, on long wires and in the strip's datapath. The corrector reads its
+post one post ahead of the pixel, so the post read adds no latency.
 
 A line-start bit travels down the pipeline with each beat, together with a
-row-start bit that marks the first line of a pixel row. Every stage that
-uses a per-line value (the sun vector in the dot product and factor
-stages, the thresholds in the classifier) keeps its own copy and loads it
-when the line-start beat reaches that stage. The classifier swaps its
-shadow row when the row-start beat reaches it. In this way the last pixels
-of a line never use the next line's values, however short the gap between
-lines.
+row-start bit that marks the first line of a pixel row. The sun vector is
+used only in the first corrector stage, in the cycle in which the beat
+enters it, and the top holds the line's vector from its first beat to the
+next line's first beat. The thresholds are taken into a line copy with the
+line's first beat. The cold test is made as the beat enters the corrector,
+and each classifier stage that uses the NDSI, NIR or brightness threshold
+loads its own copy from the line copy when the line-start beat reaches it.
+The classifier swaps its shadow row when the row-start beat reaches it. In
+this way the last pixels of a line never use the next line's values,
+however short the gap between lines. The one exception is a line of fewer
+than 11 beats, which is already an error, whose NDSI, NIR and brightness
+tests may use the next line's thresholds.
 
 
 DEM ring and window
@@ -239,8 +246,9 @@ Sweep word
 ----------
 
 The sequencer latches one sweep word at the start of each sweep and holds it
-on ``sun_sweep`` until the last strip has finished. Its fields come from the
-sun word and are listed below.
+on ``sun_sweep`` until the last strip has finished, for the sweep hold of
+section `Sweep length`_. Its fields come from the sun word and are listed
+below.
 
 .. list-table:: Sweep word fields
    :header-rows: 1
@@ -333,6 +341,9 @@ after ``sun_start`` by its skew.
      - ``k``, or ``3-k`` if ``major_dec``
      - ``u * (64 + HD)`` cycles
 
+With ``HD`` = 2 the skew is ``2u`` cycles along track and ``66u`` across
+track.
+
 The upwind end strip receives no horizon (``M = 0``) and the downwind end
 strip drops its outgoing maxima. The end strips' unused hand-off inputs are
 tied to 0 in the top.
@@ -376,8 +387,8 @@ current when the row-start beat reaches the classifier.
      - DEM row ``R+16``, pixel row ``R+1``
 
 The priming sweep uses line 0's sun word, and the sweep of pixel row ``R``
-uses line ``8R+1``'s. A sweep runs only once the previous one has ended in
-every strip. If the previous sweep is still running when line ``8R+1``
+uses line ``8R+1``'s. A sweep starts only once the hold of the previous
+one has ended. If the previous hold is still running when line ``8R+1``
 starts (which can only follow short lines), the new sweep waits for it, and
 a later start replaces a waiting one.
 
@@ -403,21 +414,33 @@ stalls, and the corrector and the loader never share a cycle with a sweep.
      - From the strip's own start until its last lane has finished.
    * - 3
      - Corrector fill
-     - During line ``8P``, from its line-start beat until post 63 has been
-       read or the line ends (at ``in_eol`` or the next ``in_sol``).
-       Post 0 of the next row may be read ahead at any time after the last
-       sweep has ended.
+     - At the start of line ``8P``, 64 reads in consecutive cycles. Post 0
+       of the next row is read once at each sweep start, before the lanes
+       take the banks.
    * - 4
      - Loader
      - At any other time. ``dem_ready`` is 0 while one of the users above
        holds the banks.
 
-In line ``8P`` the corrector reads each post from the banks, uses it, and
-writes its illumination fields (``nx``, ``ny``, ``nz`` and ``c``, 48 bits)
-into the 64-entry row copy. Lines ``8P+1`` to ``8P+7`` read the copy. The
-corrector's row is slot ``(B + 15) mod 32`` with ``B`` of the latest sweep,
-which is DEM row ``P+15``. The sweep of pixel row ``R`` starts at line
-``8R+1``, so no sweep runs during a corrector fill at full line rate.
+The fill starts 2 cycles after the line-start beat of line ``8P`` reaches
+the strip's input register. It reads posts 1 to 63 and then post 0, one per
+cycle, and writes their illumination fields (``nx``, ``ny``, ``nz`` and
+``c``, 48 bits) into the 64-entry row copy. The beats of line ``8P`` take
+post 0 from the register that was read at the sweep start and the other
+posts from the copy. The fill moves one post per cycle and the beats one
+post per 8 cycles, so each post is written in time for its first beat.
+Lines ``8P+1`` to ``8P+7`` read the copy alone. The corrector's row is slot
+``(B + 15) mod 32`` with ``B`` of the latest sweep, which is DEM row
+``P+15``.
+
+The fill and the sweep must not meet, so the line-start beat of a line
+``8P`` must not reach a strip sooner after a sweep start than the strip's
+ports allow (the *Snow and Cloud Discriminator Interface* document, section
+Strip timing). The sweep of pixel row ``R`` starts at line ``8R+1`` and the
+next fill at line ``8R+8``, seven lines later, so at full line rate the
+fill comes 3,584 cycles after the sweep start. Only short lines can bring
+it sooner, and their outputs are not specified (section `Behaviour at
+errors`_).
 
 
 Illumination corrector
@@ -472,9 +495,10 @@ Scene control
 =============
 
 You start a scene by writing ``CTRL.START``. The write is accepted only if
-no scene runs, MBIST is idle, table 0 of the sun tables is loaded, and at
-least 31 DEM rows are complete once every DEM write accepted before the
-start has left the loader queue. The sequencer then runs the priming sweep
+no scene runs, no sweep word is held (``STATUS`` sweep busy is 0), MBIST is
+idle, table 0 of the sun tables is loaded, and at least 31 DEM rows are
+complete once every DEM write accepted before the start has left the loader
+queue. The sequencer then runs the priming sweep
 and sets the ready bit when it ends. Beats sent before ready are dropped
 and set ``EARLY``.
 
@@ -494,7 +518,10 @@ clears, no further sweep starts, all 32 slots become free (``W``, ``C`` and
 ``Dbase`` return to 0), the loader queue is discarded, both sun tables
 become unloaded and table 0 becomes active. A sweep already under way runs
 to its end, because the strips have no abort, and its result is never
-used. Beats already in the pipeline leave the block normally. The next
+used. ``STATUS`` shows sweep busy until the sequencer releases the sweep
+word (section `Sweep length`_), and a memory test requested in that time
+waits for the release. Beats already in the pipeline leave the block
+normally. The next
 scene starts from the same state as after ``rst_n``, apart from the
 thresholds, the error bits and the MBIST result.
 
@@ -515,9 +542,10 @@ in the ``ERROR`` register or are answered with SLVERR.
      - Reported by
    * - Short line (a new ``in_sol`` before 512 beats)
      - Every beat is classified and leaves with the fixed latency. The
-       corrector fill of a short line ``8P`` ends with the line. From the
-       short line until the second pixel row that starts after the last
-       short line, corrected values and shadow bits are not specified.
+       corrector fill of a line ``8P`` always ends after its 64 reads,
+       however short the line. From the short line until the second pixel
+       row that starts after the last short line, corrected values, shadow
+       bits and classes are not specified.
      - ``LINE_LENGTH``
    * - Long line (beats past 511) or ``in_eol`` at another beat
      - Beats past 511 use post 63. The line is otherwise classified
@@ -553,8 +581,8 @@ in the ``ERROR`` register or are answered with SLVERR.
    * - MBIST request while a scene runs
      - The test is refused and the memories are not touched.
      - TAP ``refused`` bit
-   * - ``CTRL.START`` while a scene runs, MBIST runs, rows are missing or
-       sun table 0 is unloaded
+   * - ``CTRL.START`` while a scene runs, a sweep word is held, MBIST
+       runs, rows are missing or sun table 0 is unloaded
      - Nothing changes.
      - SLVERR
 
@@ -641,15 +669,18 @@ reset of one domain never presents a half-cleared word to the other.
        follows), the sequencer (no scene, all 32 slots free, both sun
        tables unloaded, line index 0), the loader queue, the MBIST
        controller, the strips, the threshold copy (to the reset values)
-       and the error bits. The register file answers reads, holds
-       ``s_axi_awready`` and ``s_axi_wready`` low, and answers a write
-       that was waiting for the ``clk`` side with SLVERR. A TAP request
-       that is still raised when ``rst_n`` ends starts a new test.
+       and the error bits. From the moment ``rst_n`` falls, ``out_valid``,
+       ``out_sol`` and ``out_eol`` are 0 and the register file holds
+       ``s_axi_awready`` and ``s_axi_wready`` low. Reads are answered, and
+       a write that reaches the ``clk`` side while it is in reset gets
+       SLVERR and is not applied. A TAP request that is still raised when
+       ``rst_n`` ends starts a new test.
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - Clears the register file: thresholds to their reset values, the
-       DEM and sun address registers and staged words to 0, pending
-       responses dropped, all channels idle. The ``clk`` domain runs on.
+       DEM and sun address registers and staged low words to 0, pending
+       responses dropped, all channels idle. ``DEM_HI`` and ``SUN_HI`` are
+       refused until their low word is written again. The ``clk`` domain runs on.
        Its threshold copy takes the reset values at the next ``in_sol``.
        A DEM or sun write accepted before the reset is completed in full
        on the ``clk`` side or not at all, never as half a post.
@@ -688,13 +719,17 @@ Modes and scan
 Every flop except the TAP's own is on a scan chain. The TAP flops are left
 off because the TAP is the access to test, and the TAP simulation tests
 them. ``clk`` and ``aclk`` flops are on separate chains, so no chain
-changes clock. A strip has four chains and the top brings every chain to
-``scan_in`` and ``scan_out``. Clock gates are forced open during shift.
+changes clock. Clock gates are forced open during shift. The top brings
+every chain to ``scan_in`` and ``scan_out`` (the *Snow and Cloud
+Discriminator Interface* document, section Scan ports).
 
-With the flop count estimated in the section `Strip size`_, of which
-3,072 flops are the row copy, each of a strip's four chains holds about
-1,450 flops, and a shift takes about 58 us at 25 MHz. The top's 2,000 to
-2,500 flops share four ``clk`` chains and one ``aclk`` chain.
+A strip has 6,297 flops at synthesis, 3,072 of them in the row copy. They
+form seven chains of at most 900 flops, so a shift takes at most 36 us at
+25 MHz. The strip has no ``test_mode`` port, since nothing in it needs
+one. Its reset is synchronous and comes from the top, and its clock gates
+take ``scan_en`` as their test enable. The top's own flops (2,420 at
+synthesis, the TAP's included) form three ``clk`` chains and one ``aclk``
+chain. No chain exceeds the limit of about 1,000 flops.
 
 
 Floorplan
@@ -713,16 +748,16 @@ Strip size
 
 The strip's width is set by its bank row. The four banks
 (784.48 x 191.34 um each) stand in one row along the strip's north edge,
-orientation R0, with their pins facing south to the logic. The row is
-3,138 um long, or about 3,190 um with keep-out halos. The lanes, shadow
-rows and classifier sit east of the bank row, and the pixel pipeline runs
-west to east beneath it. This gives a width of about 4,000 um.
+orientation R0, with their pins facing south to the logic. The first bank
+starts 28.8 um from the strip's west edge and the banks stand 24 um apart,
+each inside a 12 um keep-out that holds no rows, so the row ends at
+x = 3,238.72 um. The lanes, shadow rows, classifier and hand-off pins sit in
+the 946 um east of it, and the pixel pipeline runs west to east beneath it.
 
-The height follows from the area at 52% utilization. The four banks take
-0.600 mm². About 5,700 scan flops at about 64 um² and 11,300 other cells at
-about 12 um² take about 0.50 mm². Together that is 1.10 mm², which needs
-2.12 mm² of core, or 530 um at a width of 4,000 um. The strip is set at
-4,000 x 540 um, 51% utilization by this estimate.
+The height follows from 52% utilization of cells and banks over the core.
+After scan replacement the cells take 655,080 um² and the banks
+600,410 um², 1,255,490 um² in all. The core is 4,175.04 x 578.34 um
+(2,414,593 um², 52.0%) and the strip 4,184.64 x 585.90 um.
 
 Top size
 --------
@@ -735,31 +770,33 @@ Top size
      - Size
      - Contents
    * - North band
-     - full width x 300 um
+     - full width x 325.08 um
      - Sun SRAMs and sequencer at the west end, DEM loader, register file
        (AXI4-Lite pins on the north edge, west half), MBIST controller and
        TAP (north edge, east of the AXI4-Lite pins), north supply bars.
    * - West column
-     - 150 um wide
+     - 150.24 um wide
      - Ingress, the broadcast buses (``sun_*``, ``dem_*``, ``cfg_*``,
        ``bist_*``) running south, the reset pipeline and the clock trunk.
    * - Strips
-     - 4 x (4,000 x 540 um)
+     - 4 x (4,184.64 x 585.90 um)
      - ``u_strip0`` to ``u_strip3``, north to south.
    * - Channels
-     - 3 x 30 um
+     - 3 x 30.24 um
      - Hand-off nets only, straight north to south. The limit is 40 um.
    * - East column
-     - 100 um wide
+     - 100.32 um wide
      - Egress and the output pins.
    * - South band
-     - full width x 60 um
+     - full width x 60.48 um
      - South supply bars.
 
-The die is therefore 150 + 4,000 + 100 = 4,250 um wide and
-300 + 4 x 540 + 3 x 30 + 60 = 2,610 um high, an aspect ratio of 1.63. The
-top's own cells (about 0.27 mm²) and the two sun SRAMs (0.30 mm²) fill
-about 27% of the 2.09 mm² outside the strips and channels.
+The die is therefore 150.24 + 4,184.64 + 100.32 = 4,435.20 um wide and
+325.08 + 4 x 585.90 + 3 x 30.24 + 60.48 = 2,819.88 um high, an aspect ratio
+of 1.573. Widths are multiples of the 0.48 um site and heights of the
+3.78 um row. The top's own cells (0.16 mm² at synthesis, about 0.21 mm²
+with scan flops) and the two sun SRAMs (0.30 mm²) fill about 22% of the
+2.32 mm² outside the strips and channels.
 
 Pins
 ----
@@ -780,10 +817,10 @@ Pins
      - Lane ``k`` of ``out_data`` at strip ``k``'s latitude, the markers
        and ``out_tag`` at mid-height.
    * - Top, north
-     - 157
-     - AXI4-Lite with ``aclk`` and ``aresetn`` (108), TAP (5), scan (44).
+     - 179
+     - AXI4-Lite with ``aclk`` and ``aresetn`` (108), TAP (5), scan (66).
    * - Strip, west
-     - about 280
+     - 286
      - Pixel lane, the broadcast buses, ``clk``, ``rst_n``, ``strip_id``
        and scan.
    * - Strip, east
@@ -795,7 +832,7 @@ Pins
        never cross a bank or its straps.
 
 At the Metal3 pitch of 0.42 um the strip's west pins need about 120 um of
-its 540 um edge, and the 136 hand-off nets need about 65 um of Metal2 or
+its 586 um edge, and the 136 hand-off nets need about 65 um of Metal2 or
 Metal4 tracks across a channel.
 
 
@@ -842,28 +879,34 @@ Structure
 ---------
 
 - A strip has Metal1 followpins, Metal5 straps east to west, and TopMetal1
-  straps north to south at a fixed pitch and offset, which are its supply
-  pins. The Metal5 straps cross the banks' Metal4 ``VDD!``, ``VDDARRAY!``
-  and ``VSS!`` pins and join them with Via4 arrays.
+  straps north to south, 4 um wide at a pitch of 79.8 um per VDD and VSS
+  pair, which are its supply pins. The Metal5 straps cross the banks'
+  Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join them with Via4
+  arrays.
 - The top lays TopMetal2 straps north to south over the strips' TopMetal1
-  straps, at the same pitch and offset and at least as wide, joined along
-  the overlap.
-- In the north and south bands, which the top owns on every layer, a wide
-  TopMetal1 bar per rail and band runs east to west under the taps and
-  joins every TopMetal2 strap of its rail, so all taps share the load.
+  straps, 8 um wide at the strip's pitch and offset, joined along the
+  overlap.
+- In the north and south bands, which the top owns on every layer, a
+  24 um TopMetal1 bar per rail and band runs east to west under the taps
+  and joins every TopMetal2 strap of its rail, so all taps share the
+  load.
 - The top's own logic areas get Metal1 followpins with Metal5 and
   TopMetal1 straps.
 
 Supply enters at five TopMetal2 taps per rail, on the north and south
 edges: VDD three north and two south, VSS two north and three south,
-interleaved along x. Each tap is at least 20 um wide with a full TopVia2
-array to its bar.
+interleaved along x. Each tap is 24 um wide with a full TopVia2 array to
+its bar.
 
-A resistance estimate of this grid (TopMetal2 straps 30 um wide at a
-100 um pitch per rail, a 100 um north bar, a 25 um south bar and the strips'
-current spread evenly) gives about 5 mV of the top's 12 mV. The taps do
-not share evenly. The north VSS taps carry about 70 mA each at the
-workload's power, 89 mA at 1.25 times, against 62 mA for an even share.
+A resistance estimate made for the first grid design (TopMetal2 straps
+30 um wide at a 100 um pitch per rail, a 100 um north bar, a 25 um south bar
+and the strips' current spread evenly) gave about 5 mV of the top's 12 mV. The
+grid as laid out has less TopMetal2 (8 um per rail every 79.8 um, about a
+third of that width), so this estimate does not carry over, and the top's
+IR run, which has not been made yet, gives the figure. The same estimate
+shows that the taps do not share evenly. The north VSS taps carry about
+70 mA each at the workload's power, 89 mA at 1.25 times, against 62 mA for
+an even share.
 
 Current density
 ---------------
@@ -901,8 +944,8 @@ the workload current, against 70% of half of the technology LEF's DC limit
      - 16 mA/um
      - 5.6 mA/um
 
-The places at risk are the taps and the banks' Via4 arrays. A 20 um tap
-carries 112 mA on TopMetal2 against the 89 mA estimated, and needs at least
+The places at risk are the taps and the banks' Via4 arrays. A 24 um tap
+carries 134 mA on TopMetal2 against the 89 mA estimated, and needs at least
 26 TopVia2 cuts. A bank draws about 12 mA at 1.25 times, so each rail needs
 at least 87 Via4 cuts into each bank's pins.
 
@@ -915,40 +958,46 @@ Sweep length
 
 An along-track sweep takes exactly ``64/LANES`` groups of 32 steps in a
 strip, and an across-track sweep ``32/LANES`` groups of 64 steps plus the
-lane offsets. In both cases a strip's own sweep takes ``2048/LANES``
-cycles, plus ``LANES - 1`` across-track. With the strip skews, the whole
-sweep ends within ``2048/LANES + 3 * (64 + HD) + LANES`` cycles of
-``sun_start`` reaching the strips.
+lane offsets. In both cases every lane takes exactly ``2048/LANES`` steps,
+512 at four lanes, and a strip's own sweep takes ``2048/LANES`` cycles,
+plus ``LANES - 1`` across track. The sequencer holds the sweep word, and
+``STATUS`` shows sweep busy, for a fixed number of cycles from the cycle in
+which ``sun_start`` leaves the top. It covers the strip skews and 8
+pipeline cycles in the strip (input register 1, sweep start 2, lane read 4,
+update 1).
 
-.. list-table:: Sweep length
+.. list-table:: Sweep hold
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 40 15 15
 
-   * - Figure
+   * - Axis
+     - Hold (cycles)
      - ``LANES`` = 4
      - ``LANES`` = 2
-   * - Strip's own sweep
-     - 512
-     - 1,024
-   * - Bound, all strips (``HD`` = 2)
-     - 714
-     - 1,224
+   * - Along track
+     - ``2048/LANES + 3 * HD + 8``
+     - 526
+     - 1,038
+   * - Across track
+     - ``2048/LANES + 3 * (64 + HD) + LANES + 8``
+     - 722
+     - 1,232
 
-A sweep starts at line ``8R+1`` and must end before line ``8R+8``, where
-the shadow rows swap and the next corrector fill begins. That leaves
+The across-track hold is the sweep bound used below, with ``HD`` = 2. A
+sweep starts at line ``8R+1`` and must end before line ``8R+8``, where the
+shadow rows swap and the next corrector fill begins. That leaves
 7 x 512 = 3,584 cycles at full line rate, so the shadow row is ready with
-2,870 cycles to spare at four lanes and 2,360 at two.
+2,862 cycles to spare at four lanes and 2,352 at two.
 
 Loader bandwidth
 ----------------
 
 The host may write row ``R+32`` from the start of the sweep of pixel row
 ``R``, when ``Dbase`` becomes ``R+1``, and the row must be complete when
-the sweep of row ``R+1`` starts 4,096 cycles later. The loader can drain
-its queue only between the end of the sweep and the start of the next
-corrector fill, at line ``8R+8``. The corrector fill and the sweep block
-the loader back to back, so the free time per DEM row is 3,584 cycles less
-the sweep bound.
+the sweep of row ``R+1`` starts 4,096 cycles later. In that time the
+loader is held by the sweep, for up to the sweep bound, and by the
+corrector fill at line ``8R+8``, for 66 cycles (the line-start beat, one
+cycle and the 64 reads).
 
 Per DEM row the host writes 256 posts as 512 writes, one row-complete mark,
 and on average 16 sun-table writes (1,026 per 512-line segment). At one
@@ -961,23 +1010,61 @@ write every two ``aclk`` cycles this takes 529 x 4 = 2,116 ``clk`` cycles.
    * - Figure
      - ``LANES`` = 4
      - ``LANES`` = 2
-   * - Cycles blocked (fill and sweep)
-     - 1,226
-     - 1,736
+   * - Cycles blocked (sweep and fill)
+     - 788
+     - 1,298
    * - Cycles free for the loader
-     - 2,870
-     - 2,360
+     - 3,308
+     - 2,798
    * - Cycles of AXI4-Lite writes needed
      - 2,116
      - 2,116
    * - Margin
-     - 754
-     - 244
+     - 1,192
+     - 682
 
-The margin at two lanes leaves room for about 60 reads per DEM row, such as
-status polls. The sweep bound must stay below 3,584 - 2,116 = 1,468 cycles,
-which any ``LANES`` of 2 or more meets. Gaps in the pixel stream lengthen
-the free time.
+The margin at two lanes leaves room for about 170 reads per DEM row, such
+as status polls. The sweep bound must stay below 4,096 - 66 - 2,116 =
+1,914 cycles, which any ``LANES`` of 2 or more meets. Gaps in the pixel
+stream lengthen the free time. The figures count the blocked cycles as
+lost to the host, although the loader queue takes writes during them
+until it is full.
+
+Cell count
+----------
+
+The figures below are from the first synthesis with the flow's Yosys, at
+``LANES`` = 4, with buffers and tie cells left out.
+
+.. list-table:: Cells at first synthesis
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Ratio
+   * - Strip, each
+     - 17,000
+     - 29,774
+     - 1.75
+   * - Top, own cells
+     - 13,000
+     - 6,759
+     - 0.52
+   * - Total (four strips and the top)
+     - 81,000
+     - 125,855
+     - 1.55
+
+The strip is 1.75 times the estimate. Its 6,297 flops include the row copy
+of 64 posts x 48 bits (3,072 flops), which with its 48-bit 64:1 read
+multiplexer takes about 300,000 um² of cells on its own. The estimate
+also left out the 16 half-width multipliers into which the
+corrector's and the classifier's products are split to meet the clock.
+Nothing was added to reach a size and nothing was cut to meet the
+estimate. The strip floorplan (section `Strip size`_) is sized from these
+figures.
 
 Other margins
 -------------
@@ -987,24 +1074,21 @@ Other margins
    :widths: 40 20 20 20
 
    * - Figure
-     - Planned
+     - Design
      - Limit
      - Margin
-   * - Top IR drop (estimate, mV)
-     - 5
-     - 12
-     - 7
    * - Tap current at 1.25 times (estimate, mA)
      - 89
-     - 112
-     - 23
+     - 134
+     - 45
    * - Channel width (um)
-     - 30
+     - 30.24
      - 40
-     - 10
+     - 9.76
 
 MBIST runs March C- (10 operations per word) over 512 words in all 18
-SRAMs at once, about 5,120 ``clk`` cycles or 43 us.
+SRAMs at once. It takes about 5,120 ``clk`` cycles and 16 more to drain its
+pipeline, about 43 us.
 
 
 Verification
