@@ -228,13 +228,19 @@ module scd_horizon #(
     reg [3:0]  bank_req;
     reg [35:0] bank_addr;
     integer    route;
+    integer    target;
 
+    // Decode each bank from the lanes, with constant indices only
     always @(*) begin
         bank_req = 4'b0000;
         bank_addr = 36'd0;
-        for (route = 0; route < LANES; route = route + 1) begin
-            bank_req[lane_bank[route]] = bank_req[lane_bank[route]] | lane_req[route];
-            bank_addr[9*lane_bank[route] +: 9] = bank_addr[9*lane_bank[route] +: 9] | (lane_req[route] ? lane_addr[route] : 9'd0);
+        for (target = 0; target < 4; target = target + 1) begin
+            for (route = 0; route < LANES; route = route + 1) begin
+                if (lane_req[route] && lane_bank[route] == target[1:0]) begin
+                    bank_req[target] = 1'b1;
+                    bank_addr[9*target +: 9] = bank_addr[9*target +: 9] | lane_addr[route];
+                end
+            end
         end
     end
 

@@ -138,12 +138,12 @@ module scd_tap (
         end
     end
 
-    // Drive TDO from the falling edge
+    // Drive TDO from the falling edge, and 0 outside the shift states
     always @(negedge tck or negedge rst_n) begin
         if (!rst_n) begin
             tdo_q <= 1'b0;
         end else begin
-            tdo_q <= (state_q == SHIFT_IR) ? ir_shift_q[0] : dr_shift_q[0];
+            tdo_q <= (state_q == SHIFT_IR) ? ir_shift_q[0] : (state_q == SHIFT_DR) ? dr_shift_q[0] : 1'b0;
         end
     end
 
