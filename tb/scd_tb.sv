@@ -345,6 +345,10 @@ module scd_tb;
             end
             if (resp !== OKAY)
                 fail($sformatf("DEM_LO answered %0d", resp));
+
+            // Put another write between the words of the first post, which must not disturb the staged word
+            if (column == first)
+                axi_write(A_THR_NIR, 32'(thresh_model[23:12]), resp);
             open = ring_open();
             axi_write(A_DEM_HI, post[63:32], resp);
             if (resp === ABORTED) begin
@@ -400,6 +404,8 @@ module scd_tb;
             word = planned_word(variant, line);
             open = !mbist_model && !(scene_on && active_table == table_index);
             axi_write_expect(A_SUN_LO, word[31:0], OKAY, "SUN_LO");
+            if (i == 0)
+                axi_write_expect(A_THR_NIR, 32'(thresh_model[23:12]), OKAY, "THR_NIR between the sun words");
             axi_write(A_SUN_HI, word[63:32], resp);
             if (resp !== (open ? OKAY : SLVERR))
                 fail($sformatf("SUN_HI of table %0d index %0d answered %0d, expected %0d", table_index, (first + i) % 512, resp, open ? OKAY : SLVERR));
@@ -499,18 +505,18 @@ module scd_tb;
         axi_read_expect(A_STATUS, 32'hfff7_3f03, {12'd0, 8'd0, 2'b00, 2'b00, 2'b00, 6'd32, 5'd0, 3'b000}, what);
     endtask
 
-    // Load a scene: the first 31 rows, the posts of row 31 but its last few, and the first sun words
+    // Load a scene: the first 31 rows, the posts of row 31 but its last 56, and the first sun words
     task automatic prepare_scene(input int variant, input int sun_lines);
         load_sun(variant, 0, 0, sun_lines, 1);
         load_rows(variant, 31);
-        load_posts(variant, 31, 0, 247);
+        load_posts(variant, 31, 0, 199);
     endtask
 
-    // Finish row 31 while the priming sweep runs, with its last posts still queued
+    // Finish row 31 while the priming sweep runs, so that the loader queue fills and holds off writes
     task automatic finish_row_in_priming(input int variant, input int delay_cycles);
         repeat (delay_cycles)
             @(posedge clk);
-        load_posts(variant, 31, 248, 255);
+        load_posts(variant, 31, 200, 255);
         row_done();
     endtask
 

@@ -30,23 +30,37 @@
     endtask
 
     // Poll STATUS until the latest sweep ends and hold its length to the specification's bound
+    longint sweep_longest = 0;
+
     task automatic measure_sweep(input string what);
         logic [31:0] status;
         longint read_start;
         longint last_busy;
         longint first_idle;
 
+        // Poll, then read once in the first cycle past the bound, where STATUS must show idle
         last_busy = -1;
         do begin
             read_start = cycle;
             axi_read_ok(A_STATUS, status);
             if (status[2])
                 last_busy = read_start;
-        end while (status[2] && cycle - sweep_first < 4000);
+        end while (status[2] && cycle < sweep_last + SWEEP_LATENCY + sweep_bound() - 16);
+        if (status[2]) begin
+            while (cycle <= sweep_last + SWEEP_LATENCY + sweep_bound())
+                @(posedge clk);
+            do begin
+                read_start = cycle;
+                axi_read_ok(A_STATUS, status);
+                if (status[2])
+                    last_busy = read_start;
+            end while (status[2] && cycle - sweep_first < 4000);
+        end
         first_idle = cycle;
         $display("[%0t] %s: sweep busy until between cycles %0d and %0d after its line start, bound %0d", $time, what,
                  last_busy - sweep_last, first_idle - sweep_first, sweep_bound());
-        $display("FIGURE sweep_cycles %0d", first_idle - sweep_first);
+        if (first_idle - sweep_first > sweep_longest)
+            sweep_longest = first_idle - sweep_first;
         if (last_busy < 0)
             fail($sformatf("%s: STATUS never showed the sweep busy", what));
         else if (last_busy - sweep_last > sweep_bound() + SWEEP_LATENCY)
@@ -151,6 +165,7 @@
                 // R4: the sweep of line 17 measured through STATUS
                 wait_line(17);
                 measure_sweep("sweep of line 17");
+                $display("FIGURE sweep_cycles %0d", sweep_longest);
             end
         join
         drain_outputs();
@@ -179,6 +194,7 @@
         finish_row_in_priming(3, 450);
         wait_ready();
         check_errors("beat before ready", '0);
+        start_scene();
 
         // Case 1: a full ring refuses a post, the scene ends, a second scene runs on reloaded rows
         axi_write_expect(A_DEM_LO, 32'h1234, OKAY, "DEM_LO");
@@ -513,6 +529,7 @@
 
         tap_reset();
         tap_check_idcode("after the TAP reset");
+        tap_check_pauses();
 
         // Cut a BYPASS shift
         tap_instruction(IR_BYPASS);
@@ -672,7 +689,8 @@
         // Random TAP traffic starts tests at will, so the done bit is checked only where stated
         mbist_unknown = 1;
         random_state = mix(32'(seed));
-        for (int round = 0; round < 4; round++) begin
+        // Each reset alone, then a random mix, then all three together
+        for (int round = 0; round < 5; round++) begin
             random_stop = 0;
             random_quiet = 0;
             random_mbist = 0;
@@ -682,7 +700,7 @@
             late_sun_addr = 0;
             late_threshold = 0;
             noise = next_random();
-            which = (round == 3) ? 7 : (round == 0 ? 1 << (seed % 3) : int'(noise % 7) + 1);
+            which = (round == 4) ? 7 : (round == 3 ? int'(noise % 7) + 1 : 1 << ((seed + round) % 3));
             $display("[%0t] round %0d: resets %b from a random state", $time, round, which[2:0]);
             fork
                 random_axi();
@@ -805,6 +823,13 @@
         axi_write_expect(A_DEM_POS, 32'hab, OKAY, "DEM_POS");
         axi_read_expect(A_DEM_POS, 32'hff, 32'hab, "DEM_POS readback");
         axi_write_expect(A_CTRL, 32'h1, SLVERR, "scene start with nothing loaded");
+
+        // SUN_DONE marks the table in its data, not the one in SUN_ADDR
+        axi_write_expect(A_SUN_ADDR, 32'h200, OKAY, "SUN_ADDR of table 1");
+        axi_write_expect(A_SUN_DONE, 32'h0, OKAY, "SUN_DONE of table 0");
+        axi_read_expect(A_STATUS, 32'h0003_0000, 32'h0001_0000, "only table 0 loaded");
+        sun_loaded[0] = 1;
+        start_scene();
 
         // A beat before ready
         prepare_scene(9, 20);

@@ -29,8 +29,9 @@
     localparam int MAX_LATENCY = 32;
     localparam int HANDOFF_DEPTH = 2;
 
-    // Allow this many cycles from a line's first beat at the pins to its sweep start in the strips
-    localparam int SWEEP_LATENCY = 8;
+    // Cycles from a line's first beat at the pins to sun_start at the strips: ingress 2, sequencer 1,
+    // strip input 1
+    localparam int SWEEP_LATENCY = 4;
 
     // Ray lanes, read from ID[7:0] at the start of every run
     int lanes = 4;

@@ -27,6 +27,8 @@
     logic [63:0] tap_request_in;
     logic [63:0] tap_request_out;
     bit tap_request_cut;
+    bit tap_request_idle;
+    int tap_request_pause;
 
     // A request that meets trst_n is cut short, and its caller is told
     initial forever begin
@@ -39,8 +41,11 @@
         else if (tap_request_length > 0)
             tap_do_shift(tap_request_ir, tap_request_length, tap_request_in, tap_request_out);
         else
-            for (int i = 0; i < tap_request_cycles && !tap_cut; i++)
+            for (int i = 0; i < tap_request_cycles && !tap_cut; i++) begin
                 tap_clock(tap_request_tms, 0, unused);
+                if (tap_request_idle)
+                    tap_quiet_tdo(unused, "Run-Test/Idle");
+            end
         if (tap_cut)
             tap_request_cut = 1;
         tap_request = 0;
@@ -54,6 +59,8 @@
         tap_request_cycles = cycles;
         tap_request_tms = tms_value;
         tap_request_in = data_in;
+        tap_request_idle = 0;
+        tap_request_pause = 0;
         tap_request = 1;
         wait (!tap_request);
         data_out = tap_request_out;
@@ -81,7 +88,20 @@
     task automatic tap_idle(input int cycles);
         logic [63:0] unused;
 
-        tap_serve(0, 0, cycles, 0, 64'h0, unused);
+        tap_request_ir = 0;
+        tap_request_length = 0;
+        tap_request_cycles = cycles;
+        tap_request_tms = 0;
+        tap_request_idle = 1;
+        tap_request_pause = 0;
+        tap_request = 1;
+        wait (!tap_request);
+    endtask
+
+    // Check that TDO is 0 outside Shift-IR and Shift-DR
+    task automatic tap_quiet_tdo(input logic tdo_value, input string state);
+        if (!tap_cut && tdo_value !== 1'b0)
+            fail($sformatf("tdo is %b in %s, expected 0 outside Shift-IR and Shift-DR", tdo_value, state));
     endtask
 
     // Shift a register from Run-Test/Idle back to Run-Test/Idle
@@ -90,18 +110,87 @@
 
         data_out = '0;
         tap_clock(1, 0, bit_out);
-        if (is_ir)
+        tap_quiet_tdo(bit_out, "Run-Test/Idle");
+        if (is_ir) begin
             tap_clock(1, 0, bit_out);
+            tap_quiet_tdo(bit_out, "Select-DR-Scan");
+        end
         tap_clock(0, 0, bit_out);
+        tap_quiet_tdo(bit_out, is_ir ? "Select-IR-Scan" : "Select-DR-Scan");
         tap_clock(0, 0, bit_out);
+        tap_quiet_tdo(bit_out, "Capture");
         for (int i = 0; i < length && !tap_cut; i++) begin
-            tap_clock(i == length - 1, data_in[i], bit_out);
+            tap_clock(i == length - 1 || i == tap_request_pause - 1, data_in[i], bit_out);
             data_out[i] = bit_out;
+
+            // Pause in the middle of the shift if asked: Exit1, Pause twice, Exit2, back to Shift
+            if (i == tap_request_pause - 1 && i != length - 1) begin
+                tap_clock(0, 0, bit_out);
+                tap_quiet_tdo(bit_out, "Exit1");
+                tap_clock(0, 0, bit_out);
+                tap_quiet_tdo(bit_out, "Pause");
+                tap_clock(1, 0, bit_out);
+                tap_quiet_tdo(bit_out, "Pause");
+                tap_clock(0, 0, bit_out);
+                tap_quiet_tdo(bit_out, "Exit2");
+            end
         end
         if (tap_cut)
             return;
         tap_clock(1, 0, bit_out);
+        tap_quiet_tdo(bit_out, "Exit1");
         tap_clock(0, 0, bit_out);
+        tap_quiet_tdo(bit_out, "Update");
+    endtask
+
+    // Shift a register with a pause after some bits
+    task automatic tap_shift_paused(input bit is_ir, input int length, input int pause_after, input logic [63:0] data_in,
+                                    output logic [63:0] data_out);
+        tap_request_ir = is_ir;
+        tap_request_length = length;
+        tap_request_cycles = 0;
+        tap_request_tms = 0;
+        tap_request_in = data_in;
+        tap_request_idle = 0;
+        tap_request_pause = pause_after;
+        tap_request = 1;
+        wait (!tap_request);
+        data_out = tap_request_out;
+    endtask
+
+    // Shift through the pause states and pass Capture and Update without a shift
+    task automatic tap_check_pauses();
+        logic [63:0] captured;
+        logic [63:0] unused;
+
+        // Instruction in two halves: BYPASS
+        tap_shift_paused(1, 4, 2, 64'(IR_BYPASS), captured);
+        if (captured[1:0] !== 2'b01)
+            fail($sformatf("IR capture gave %b across a pause", captured[3:0]));
+        tap_shift_paused(0, 24, 9, 64'h00A5_5A3C, captured);
+        if (captured[0] !== 1'b0 || captured[23:1] !== 23'(64'h00A5_5A3C))
+            fail($sformatf("BYPASS across a pause shifted out 0x%06x", captured[23:0]));
+
+        // IDCODE in two halves, then Capture-DR straight to Exit1 and Update keeps IDCODE selected
+        tap_instruction(IR_IDCODE);
+        tap_shift_paused(0, 32, 16, 64'h0, captured);
+        if (captured[31:0] !== IDCODE)
+            fail($sformatf("IDCODE across a pause read 0x%08x", captured[31:0]));
+        tap_serve(0, 0, 1, 1, 64'h0, unused);
+        tap_serve(0, 0, 1, 0, 64'h0, unused);
+        tap_serve(0, 0, 1, 1, 64'h0, unused);
+        tap_serve(0, 0, 1, 1, 64'h0, unused);
+        tap_serve(0, 0, 1, 0, 64'h0, unused);
+        tap_check_idcode("after Capture-DR, Exit1-DR and Update-DR with no shift");
+
+        // Capture-IR straight to Exit1 and Update loads the captured 0001, which is IDCODE
+        tap_instruction(IR_BYPASS);
+        tap_serve(0, 0, 2, 1, 64'h0, unused);
+        tap_serve(0, 0, 1, 0, 64'h0, unused);
+        tap_serve(0, 0, 2, 1, 64'h0, unused);
+        tap_serve(0, 0, 1, 0, 64'h0, unused);
+        tap_check_idcode("after Capture-IR, Exit1-IR and Update-IR with no shift");
+        $display("[%0t] TAP pause states, capture and update without a shift checked", $time);
     endtask
 
     // Load the instruction register and check its capture pattern
@@ -156,6 +245,8 @@
         do begin
             tap_idle(20);
             tap_mbist_status(0, status);
+            if (status[20] && status[18])
+                fail($sformatf("MBIST status 0x%06x: done still set while the new request waits", status));
             waited += 50;
             if (waited > timeout_tck) begin
                 fail($sformatf("MBIST status still 0x%06x after %0d tck cycles", status, waited));
