@@ -353,6 +353,7 @@ module scd (
         .sun_low         (sun_low),
         .sun_address     (sun_address),
         .thresholds      (thresholds),
+        .clk_reset_n     (rst_clk_n),
         .clk_running     (clk_running),
         .queue_space     (queue_space),
         .command_error   (command_error),

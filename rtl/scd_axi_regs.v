@@ -34,6 +34,7 @@ module scd_axi_regs (
     output wire [47:0] thresholds,
 
     // state of the clk domain
+    input  wire        clk_reset_n,
     input  wire        clk_running,
     input  wire        queue_space,
     input  wire        command_error,
@@ -94,6 +95,7 @@ module scd_axi_regs (
     reg         rresp_q;
 
     reg         aclk_running_q;
+    reg         clk_open_q;
     reg         toggle_q;
     reg  [11:0] thr_ndsi_q;
     reg  [11:0] thr_nir_q;
@@ -138,9 +140,19 @@ module scd_axi_regs (
         aclk_running_q <= rst_n;
     end
 
-    // Hold write ready low at once while the clk domain is in reset
-    assign awready_port = awready_q & clk_running;
-    assign wready_port  = wready_q & clk_running;
+    // Follow the clk domain's state in an aclk flop that rst_n clears at once
+    // The port path then starts on an aclk flop and keeps its whole budget.
+    always @(posedge aclk or negedge clk_reset_n) begin
+        if (!clk_reset_n) begin
+            clk_open_q <= 1'b0;
+        end else begin
+            clk_open_q <= clk_running;
+        end
+    end
+
+    // Hold write ready low while the clk domain is in reset
+    assign awready_port = awready_q & clk_open_q;
+    assign wready_port  = wready_q & clk_open_q;
 
     // Take AW and W independently
     assign aw_take = s_axi_awvalid & awready_port;
@@ -232,7 +244,7 @@ module scd_axi_regs (
     end
 
     // Accept writes only with room for the response, a running clk domain and room in the DEM queue
-    assign can_accept = (b_count_next != 2'd2) & clk_running & queue_space & aclk_running_q;
+    assign can_accept = (b_count_next != 2'd2) & clk_open_q & queue_space & aclk_running_q;
 
     always @(posedge aclk or negedge rst_n) begin
         if (!rst_n) begin
