@@ -8,8 +8,8 @@ worked concrete cases through the plan and recomputed its budgets. A second
 review of the corrected plan found five more cases in the same way. Both
 reviews worked by reading, and nothing was run. Further faults, listed as
 F1 to F9, were found while the specification and the interface were
-written, and G1 to G3 after the first synthesis and the first testbench
-run. Every fix below is part of the *Snow and Cloud Discriminator
+written, and G1 to G4 after the first synthesis, the first testbench
+run and the mutant analysis. Every fix below is part of the *Snow and Cloud Discriminator
 Specification* or the *Snow and Cloud Discriminator Interface*. The tests
 named here belong to the specification's verification plan, and this table
 does not record their results.
@@ -277,8 +277,8 @@ Found while writing the specification
      - MBIST and TAP run reading ``STATUS`` after a refused request and
        after a completed test.
 
-After the first synthesis and testbench run
-===========================================
+After the first synthesis, testbench run and mutant analysis
+============================================================
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +290,16 @@ After the first synthesis and testbench run
      - Fix
      - Test or run
    * - G1
-     - A strip has 6,297 flops at synthesis. On the four planned chains
-       a chain holds about 1,570 flops against the limit of about 1,000,
-       and the scan shift at 25 MHz takes 63 us.
+     - A strip has 6,297 flops at first synthesis and 7,295 once its
+       pipeline is lengthened for timing. On the four planned chains a
+       chain would hold about 1,820 flops, and on seven chains about
+       1,042, against the limit of about 1,000.
      - blocks sign-off
-     - Seven chains per strip of at most 900 flops. The top's
-       ``scan_in`` and ``scan_out`` grow to 32 bits (strip ``k`` on
-       ``[7k+6:7k]``, the top's ``clk`` chains on [30:28], its ``aclk``
-       chain on [31]). The strip's unused ``test_mode`` port is removed.
+     - Eight chains per strip of about 912 flops, so a shift at 25 MHz
+       takes about 37 us. The top's ``scan_in`` and ``scan_out`` grow to
+       36 bits (strip ``k`` on ``[8k+7:8k]``, the top's ``clk`` chains on
+       [34:32], its ``aclk`` chain on [35]). The strip's unused
+       ``test_mode`` port is removed.
      - The scan shift simulation through every chain, and the CI check
        of the chains against the floorplan and scan targets.
    * - G2
@@ -319,3 +321,15 @@ After the first synthesis and testbench run
        water. No class bit is constant.
      - Workload and line timing runs, which compare every class with
        the model and see each code.
+   * - G4
+     - The lane-to-bank routing loop read and wrote ``bank_req`` and
+       ``bank_addr`` at a lane-indexed position. Yosys built different
+       logic from the simulators. At 826,104 ns strip 0 sent the bank
+       address 0x490220001 where the simulators gave 0x000000001, so the
+       synthesized strip would have read wrong posts. The mutant analysis
+       found it.
+     - breaks function
+     - Each bank is decoded from the lanes by a constant index.
+     - Every testbench run on the RTL as Yosys reads it (the run of the
+       mutant analysis with no mutant), and the gate-level simulation,
+       which has not been run yet.

@@ -217,13 +217,13 @@ Top ports
      - Test mode. Gives the reset pins direct control of every reset.
    * - ``scan_in``
      - in
-     - 32
+     - 36
      -
      - north
      - Scan chain inputs.
    * - ``scan_out``
      - out
-     - 32
+     - 36
      -
      - north
      - Scan chain outputs.
@@ -266,9 +266,10 @@ between any two beats. ``in_sol`` and ``in_eol`` are read only with
 Output beats
 ------------
 
-Every beat that the block takes appears at the output after the fixed
-latency given in the specification (section Pipeline and latency), with
-its own ``in_sol`` and ``in_eol`` as ``out_sol`` and ``out_eol``. The
+Every beat that the block takes appears at the output 23 ``clk`` cycles
+after it was at the input, the fixed latency given in the specification
+(section Pipeline and latency), with its own ``in_sol`` and ``in_eol`` as
+``out_sol`` and ``out_eol``. The
 output never stalls and no beat is added. Beats that the block drops (see
 the specification, section Behaviour at errors) never appear.
 
@@ -433,7 +434,8 @@ Register map
    * - 0x020
      - ``DEM_POS``
      - RW
-     - [7:0] post index, ``64 * strip + column``. Reset value 0.
+     - [7:0] post index, ``64 * strip + column``. Reset value 0, also
+       after ``aresetn``.
    * - 0x024
      - ``DEM_LO``
      - WO
@@ -444,8 +446,9 @@ Register map
      - ``DEM_HI``
      - WO
      - Bits [63:32] of the post. Queues the post at ``DEM_POS`` for the
-       row being written, then ``DEM_POS`` increments modulo 256. Refused
-       with SLVERR from ``aresetn`` until ``DEM_LO`` is written.
+       row being written, then ``DEM_POS`` increments modulo 256. After
+       ``aresetn`` it is answered SLVERR and changes nothing until
+       ``DEM_LO`` is written again.
    * - 0x02C
      - ``DEM_ROW_DONE``
      - WO
@@ -454,7 +457,7 @@ Register map
    * - 0x030
      - ``SUN_ADDR``
      - RW
-     - [9] table, [8:0] index. Reset value 0.
+     - [9] table, [8:0] index. Reset value 0, also after ``aresetn``.
    * - 0x034
      - ``SUN_LO``
      - WO
@@ -464,8 +467,9 @@ Register map
      - ``SUN_HI``
      - WO
      - Bits [63:32] of the sun word. Writes the word at ``SUN_ADDR``, then
-       the index increments modulo 512 and the table bit stays. Refused
-       with SLVERR from ``aresetn`` until ``SUN_LO`` is written.
+       the index increments modulo 512 and the table bit stays. After
+       ``aresetn`` it is answered SLVERR and changes nothing until
+       ``SUN_LO`` is written again.
    * - 0x03C
      - ``SUN_DONE``
      - WO
@@ -496,7 +500,8 @@ back their 12 bits with zeros above, not sign-extended.
    * - [2]
      - sweep busy
      - The sequencer holds a sweep word, for the sweep hold given in the
-       specification (section Sweep length). After ``CTRL.END`` it
+       specification (section Sweep length), 722 ``clk`` cycles across
+       track and 526 along track at four lanes. After ``CTRL.END`` it
        stays 1 until the hold ends.
    * - [3]
      - mbist busy
@@ -760,7 +765,9 @@ logic behind it is in reset.
        ``rvalid`` are 0. A pending response is dropped.
      - An access presented in the first cycle after ``aresetn`` rises
        waits until the register file leaves reset and is then handled
-       normally.
+       normally. ``DEM_POS`` and ``SUN_ADDR`` read 0, and the staged low
+       words are 0. ``DEM_HI`` and ``SUN_HI`` are answered SLVERR and
+       change nothing until the matching low word is written again.
    * - ``s_axi_*``
      - ``rst_n``
      - ``awready`` and ``wready`` are 0 from the moment ``rst_n`` falls.
@@ -850,7 +857,7 @@ before that edge.
 Scan ports
 ==========
 
-``scan_in`` and ``scan_out`` carry 32 chains of at most about 1,000 flops.
+``scan_in`` and ``scan_out`` carry 36 chains of at most about 1,000 flops.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -858,11 +865,12 @@ Scan ports
 
    * - Bits
      - Chains
-   * - ``[7k+6:7k]``
-     - The seven chains of strip ``k`` (bits [27:0] for the four strips).
-   * - [30:28]
+   * - ``[8k+7:8k]``
+     - The eight chains of strip ``k``, about 912 flops each (bits [31:0]
+       for the four strips).
+   * - [34:32]
      - The top's three ``clk`` chains.
-   * - [31]
+   * - [35]
      - The top's ``aclk`` chain.
 
 The TAP's ``tck`` flops are not scanned. ``scan_en`` shifts every chain
@@ -923,9 +931,9 @@ ports use ``clk`` and its reset is synchronous.
      - in
      - 36
      - The line's ``sx`` [11:0], ``sy`` [23:12], ``sz`` [35:24] (sun word
-       bits [35:0]). Must hold the line's value from the cycle in which the
-       line's ``px_sol`` beat is at this port until the next line's
-       ``px_sol`` beat.
+       bits [35:0]). Must carry the line's value in the cycle in which the
+       line's ``px_sol`` beat is at this port. The strip takes its own copy
+       then.
    * - ``sun_start``
      - in
      - 1
@@ -1020,8 +1028,8 @@ ports use ``clk`` and its reset is synchronous.
      - Scan shift enable. It also opens the strip's clock gates.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 7, 7
-     - The strip's seven scan chains.
+     - 8, 8
+     - The strip's eight scan chains.
 
 The hand-off ports are four lanes wide for any ``LANES``, and unused
 lanes are tied to 0. Lane ``i`` uses bits ``[16i+15:16i]`` and valid bit
@@ -1049,7 +1057,11 @@ strip's port, and edge ``n`` is the rising edge of ``clk`` that starts cycle
      - A ``px_sol`` beat with ``px_row`` must not be at the port before
        cycle 714 after a ``sun_start``. The fill starts 2 cycles after the
        beat reaches the strip's input register and reads the banks for 64
-       cycles, with ``dem_ready`` at 0.
+       cycles, with ``dem_ready`` at 0. A beat in cycle 714 starts the
+       fill's reads in cycle 717, after the last sweep read, which comes
+       in cycle 716 at the latest. If the fill meets the sweep on a bank,
+       the sweep keeps the bank and the fill waits, so posts of the line
+       may reach the row copy too late.
    * - Beats past 511
      - The strip's beat counter stops at 511, so later beats of the line
        use post 63 and shadow bit 63.
@@ -1061,11 +1073,11 @@ strip's port, and edge ``n`` is the rising edge of ``clk`` that starts cycle
    * - Memory test compare
      - ``bist_check`` and ``bist_expect`` in cycle ``t+3`` judge the read
        issued in cycle ``t``. ``bist_fail[b]`` is sticky and shows a
-       mismatch of bank ``b`` from cycle ``t+5``.
+       mismatch of bank ``b`` from cycle ``t+6``.
    * - Memory test clear
      - ``bist_clear`` in cycle ``c`` clears the fail bits from cycle
-       ``c+2``. A mismatch judged in the clearing cycle still sets its
-       bit.
+       ``c+3``. A mismatch whose ``bist_check`` is in cycle ``c`` still
+       sets its bit.
    * - Memory test start
      - ``dem_ready`` is 0 from 2 cycles after ``bist_en`` rises. ``bist_en``
        stops a running sweep or corrector fill.

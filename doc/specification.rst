@@ -72,7 +72,9 @@ the line's sun vector and the sweep geometry to the strips.
    * - ``scd_strip``
      - ``scd_bist_collar``
      - Pattern writes and read comparison for the four banks, with a
-       sticky fail bit per bank.
+       sticky fail bit per bank. Each bank's read word is reduced next to
+       the bank to an all-ones and an all-zeros flag, which are registered
+       before the compare.
    * - ``scd``
      - ``scd_ingress``
      - Input registers and lane distribution, in the west column.
@@ -119,19 +121,30 @@ total in this table is the latency that the testbench checks.
 
    * - Stage
      - Cycles
-     - Place
+     - Place and content
    * - Ingress
      - 2
      - Top, west column
    * - Strip input
      - 1
-     - Strip, west end
+     - Strip, west end. Every strip input is registered.
+   * - Post pick
+     - 1
+     - Corrector. The beat is registered with its post from the row copy,
+       the cold test and the sun-vector copy taken at the line's first
+       beat.
    * - Dot product
-     - 2
-     - Corrector
+     - 3
+     - Corrector. Half products, then the three products from their
+       halves, then their sum with ``c`` added as ``c * 1024``, so that
+       bits 25 to 10 of the sum are exactly ``cosi + c``.
+   * - Clamp
+     - 1
+     - Corrector. The clamp of ``den`` alone.
    * - Reciprocal
-     - 4
-     - Corrector
+     - 6
+     - Corrector. Exact ``floor(2^20 / den)`` for every ``den`` from 128 to
+       4095. Stages 2 to 5 make one radix-4 step each.
    * - Factor
      - 2
      - Corrector
@@ -139,7 +152,7 @@ total in this table is the latency that the testbench checks.
      - 2
      - Corrector
    * - Classifier
-     - 3
+     - 2
      - Strip, east end
    * - Strip output
      - 1
@@ -148,25 +161,25 @@ total in this table is the latency that the testbench checks.
      - 2
      - Top, east column
    * - Total
-     - 19
-     - 13 cycles below the limit of 32
+     - 23
+     - 9 cycles below the limit of 32
 
-The margin to the limit is kept for registers that timing closure may
-need, on long wires and in the strip's datapath. The corrector reads its
-post one post ahead of the pixel, so the post read adds no latency.
+The strip's stages add to 19 cycles. The margin to the limit is kept for
+registers that timing closure may still need, on long wires and in the
+strip's datapath. The corrector reads the row copy one post ahead of the
+beat, so the post read adds no latency.
 
 A line-start bit travels down the pipeline with each beat, together with a
-row-start bit that marks the first line of a pixel row. The sun vector is
-used only in the first corrector stage, in the cycle in which the beat
-enters it, and the top holds the line's vector from its first beat to the
-next line's first beat. The thresholds are taken into a line copy with the
-line's first beat. The cold test is made as the beat enters the corrector,
-and each classifier stage that uses the NDSI, NIR or brightness threshold
-loads its own copy from the line copy when the line-start beat reaches it.
+row-start bit that marks the first line of a pixel row. The corrector
+takes the line's sun vector and thresholds into its line copy with the
+line's first beat, as that beat enters the post pick stage. The cold test
+is made in the post pick stage, and each classifier stage that uses the
+NDSI, NIR or brightness threshold loads its own copy from the line copy
+when the line-start beat reaches it.
 The classifier swaps its shadow row when the row-start beat reaches it. In
 this way the last pixels of a line never use the next line's values,
 however short the gap between lines. The one exception is a line of fewer
-than 11 beats, which is already an error, whose NDSI, NIR and brightness
+than 15 beats, which is already an error, whose NDSI, NIR and brightness
 tests may use the next line's thresholds.
 
 
@@ -414,31 +427,41 @@ stalls, and the corrector and the loader never share a cycle with a sweep.
      - From the strip's own start until its last lane has finished.
    * - 3
      - Corrector fill
-     - At the start of line ``8P``, 64 reads in consecutive cycles. Post 0
-       of the next row is read once at each sweep start, before the lanes
-       take the banks.
+     - At the start of line ``8P``, 64 reads in consecutive cycles. Posts
+       0 and 1 of the next row are read once at each sweep start, before
+       the lanes take the banks.
    * - 4
      - Loader
      - At any other time. ``dem_ready`` is 0 while one of the users above
        holds the banks.
 
 The fill starts 2 cycles after the line-start beat of line ``8P`` reaches
-the strip's input register. It reads posts 1 to 63 and then post 0, one per
-cycle, and writes their illumination fields (``nx``, ``ny``, ``nz`` and
-``c``, 48 bits) into the 64-entry row copy. The beats of line ``8P`` take
-post 0 from the register that was read at the sweep start and the other
-posts from the copy. The fill moves one post per cycle and the beats one
-post per 8 cycles, so each post is written in time for its first beat.
-Lines ``8P+1`` to ``8P+7`` read the copy alone. The corrector's row is slot
-``(B + 15) mod 32`` with ``B`` of the latest sweep, which is DEM row
-``P+15``.
+the strip's input register. It reads posts 2 to 63 and then posts 0 and
+1, one per cycle, and writes their illumination fields (``nx``, ``ny``,
+``nz`` and ``c``, 48 bits) into the 64-entry row copy. The beats of line
+``8P`` take posts 0 and 1 from the two registers that were read at the
+sweep start and the other posts from the copy. Lines ``8P+1`` to ``8P+7``
+read the copy alone. The corrector's row is slot ``(B + 15) mod 32`` with
+``B`` of the latest sweep, which is DEM row ``P+15``.
+
+The write enable, index and data are registered once more before they
+reach the 64 entries, so a post is in the copy 5 cycles after its read
+goes to the bank. The copy is read in two registered levels, first one
+entry of each of eight groups of eight and then the group, with the index
+taken from the registered beat count. The fill moves one post per cycle
+and the beats one post per 8 cycles, so each post is written before it is
+read. Post 2 is the tightest case, written 6 cycles before the copy is
+read for it.
 
 The fill and the sweep must not meet, so the line-start beat of a line
 ``8P`` must not reach a strip sooner after a sweep start than the strip's
 ports allow (the *Snow and Cloud Discriminator Interface* document, section
-Strip timing). The sweep of pixel row ``R`` starts at line ``8R+1`` and the
-next fill at line ``8R+8``, seven lines later, so at full line rate the
-fill comes 3,584 cycles after the sweep start. Only short lines can bring
+Strip timing). Where they meet on a bank, the sweep keeps the bank and the
+fill waits for it. The sweep is then unchanged, but posts of line ``8P``
+may reach the copy after the beats that need them. The sweep of pixel row
+``R`` starts at line ``8R+1`` and the next fill at line ``8R+8``, seven
+lines later, so at full line rate the fill comes 3,584 cycles after the
+sweep start. Only short lines can bring
 it sooner, and their outputs are not specified (section `Behaviour at
 errors`_).
 
@@ -677,19 +700,24 @@ reset of one domain never presents a half-cleared word to the other.
        ``rst_n`` ends starts a new test.
    * - ``aresetn``
      - 4 ``aclk`` cycles
-     - Clears the register file: thresholds to their reset values, the
-       DEM and sun address registers and staged low words to 0, pending
-       responses dropped, all channels idle. ``DEM_HI`` and ``SUN_HI`` are
-       refused until their low word is written again. The ``clk`` domain runs on.
-       Its threshold copy takes the reset values at the next ``in_sol``.
+     - Clears the register file: thresholds to their reset values,
+       ``DEM_POS`` and ``SUN_ADDR`` to 0, the staged ``DEM_LO`` and
+       ``SUN_LO`` words to 0, pending responses dropped, all channels idle.
+       Apart from this reset, ``DEM_LO`` and ``SUN_LO`` keep their value
+       until the next write to them. After ``aresetn``, ``DEM_HI`` and
+       ``SUN_HI`` are answered SLVERR and change nothing until the matching
+       low word is written again. The ``clk`` domain runs on. Its threshold
+       copy takes the reset values at the next ``in_sol``.
        A DEM or sun write accepted before the reset is completed in full
        on the ``clk`` side or not at all, never as half a post.
    * - ``trst_n``
      - 2 ``tck`` cycles
      - Puts the TAP in Test-Logic-Reset with IDCODE in the instruction
-       register and clears the MBIST request. A test under way completes
-       on the ``clk`` side, and its result stays readable over AXI4-Lite
-       but is not copied to the TAP.
+       register and clears the MBIST request. The TAP stays in
+       Test-Logic-Reset for the first two rising edges of ``tck`` after
+       ``trst_n`` rises, so hold TMS at 1 for those two edges. A test
+       under way completes on the ``clk`` side, and its result stays
+       readable over AXI4-Lite but is not copied to the TAP.
 
 The lengths cover the two-flop release, the strips' reset pipeline and
 enough ``aclk`` edges for the register file to see a ``clk`` reset. No port
@@ -723,9 +751,9 @@ changes clock. Clock gates are forced open during shift. The top brings
 every chain to ``scan_in`` and ``scan_out`` (the *Snow and Cloud
 Discriminator Interface* document, section Scan ports).
 
-A strip has 6,297 flops at synthesis, 3,072 of them in the row copy. They
-form seven chains of at most 900 flops, so a shift takes at most 36 us at
-25 MHz. The strip has no ``test_mode`` port, since nothing in it needs
+A strip has 7,295 flops, 3,072 of them in the row copy's entries. They
+form eight chains of about 912 flops each, so a shift takes about 37 us
+at 25 MHz. The strip has no ``test_mode`` port, since nothing in it needs
 one. Its reset is synchronous and comes from the top, and its clock gates
 take ``scan_en`` as their test enable. The top's own flops (2,420 at
 synthesis, the TAP's included) form three ``clk`` chains and one ``aclk``
@@ -817,10 +845,10 @@ Pins
      - Lane ``k`` of ``out_data`` at strip ``k``'s latitude, the markers
        and ``out_tag`` at mid-height.
    * - Top, north
-     - 179
-     - AXI4-Lite with ``aclk`` and ``aresetn`` (108), TAP (5), scan (66).
+     - 187
+     - AXI4-Lite with ``aclk`` and ``aresetn`` (108), TAP (5), scan (74).
    * - Strip, west
-     - 286
+     - 288
      - Pixel lane, the broadcast buses, ``clk``, ``rst_n``, ``strip_id``
        and scan.
    * - Strip, east
@@ -1064,7 +1092,8 @@ also left out the 16 half-width multipliers into which the
 corrector's and the classifier's products are split to meet the clock.
 Nothing was added to reach a size and nothing was cut to meet the
 estimate. The strip floorplan (section `Strip size`_) is sized from these
-figures.
+figures. The strip's pipeline was lengthened for timing after this
+synthesis, which raised its flops to 7,295.
 
 Other margins
 -------------
@@ -1135,7 +1164,8 @@ and compares every output beat with the model.
        31st row-complete mark with the queue full, and a scene ended with
        ``N+31`` rows loaded and no error set.
    * - MBIST and TAP
-     - IDCODE, BYPASS and the MBIST register, a test with a scene running,
+     - IDCODE (0x15CD_0001), BYPASS and the MBIST register, ``tdo`` at 0
+       outside Shift-IR and Shift-DR, a test with a scene running,
        a refused request and a completed test read over AXI4-Lite, a test
        after loaded data, and a fault in each macro. It runs on the final
        netlist too.
@@ -1174,3 +1204,88 @@ finding. The five findings of the second review need runs of their own.
      - Load DEM rows and a sun table, run MBIST, then check that
        ``CTRL.START`` is refused, that DEM and sun writes during the test
        get SLVERR, and that a reloaded scene matches the model.
+
+Results
+-------
+
+The results below are from the latest runs of the testbench on the RTL.
+All eleven runs pass.
+
+.. list-table:: Testbench runs on the RTL
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Run
+     - Result
+     - Covers
+   * - ``workload``
+     - pass
+     - Workload
+   * - ``sweep``
+     - pass
+     - Sweep geometry, line timing, S2 to S4, and the sweep hold read
+       from ``STATUS``
+   * - ``scene``
+     - pass
+     - Scene control and S1
+   * - ``sun``
+     - pass
+     - Sun segments, a late segment and writes to the active table
+   * - ``mbist``
+     - pass
+     - MBIST and TAP, S5
+   * - ``reset_clk``
+     - pass
+     - ``rst_n`` alone
+   * - ``reset_axi``
+     - pass
+     - ``aresetn`` alone, including ``DEM_HI`` refused after it
+   * - ``reset_tap``
+     - pass
+     - ``trst_n`` alone
+   * - ``reset_min``, seed 1
+     - pass
+     - Resets at their minimum length, alone and together, from a random
+       state
+   * - ``reset_min``, seed 2
+     - pass
+     - The same from another random state
+   * - ``errors``
+     - pass
+     - Errors and the register map
+
+.. list-table:: Figures of the runs
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Result
+     - Required
+   * - Cycles per line (``line_cycles``)
+     - 512
+     - 512
+   * - Latency (``latency_cycles``)
+     - 23
+     - at most 32
+   * - Line coverage of the RTL
+     - 99.84%
+     - 90%
+   * - Branch coverage of the RTL
+     - 98.90%
+     - 90%
+   * - Mutants caught, drawn over all modules
+     - 26 of 30
+     - 26
+   * - Mutants caught, drawn in control logic
+     - 14 of 20
+     - 14
+
+The ``sweep`` run reads ``STATUS`` about every 12 cycles and counts from
+the first beat of the line that starts the sweep. It saw sweep busy for at
+most 727 cycles across track and 535 along track. These counts include the
+cycles from that beat to ``sun_start`` and up to one read interval, so
+they agree with the hold of 722 and 526 cycles (section `Sweep length`_).
+
+Tests have been added for five of the surviving mutants since the mutant
+analysis, which has not been run again. The five other survivors are listed
+in the testbench's pending list, each with its reason. The gate-level simulation has not been run yet.
