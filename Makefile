@@ -1,6 +1,9 @@
 # Snow and cloud discriminator build
 
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PDK_ROOT
 NUM_CORES ?= 4
 PLATFORM = ihp-sg13g2
 STAGE = flow/common/stage.sh
@@ -17,6 +20,7 @@ help:
 	@echo "  make strip-timing      worst paths at the slow corner on the placed strip"
 	@echo "  make strip-early       signoff --early on the placed strip"
 	@echo "  make strip-check       floorplan and scan targets on the placed strip"
+	@echo "  make strip-picture     picture of the placed strip by unit (runs/scd_strip_place.png)"
 	@echo "  make clean-strip       remove build/scd_strip"
 	@echo "Every level:"
 	@echo "  make signoff           sign-off of every level"
@@ -46,13 +50,13 @@ strip-synth:
 strip-floorplan: strip-synth
 	@$(STAGE) strip-floorplan $(STRIP_STAMPS)/floorplan $(STRIP_RESULTS)/2_floorplan.odb \
 		"" $(STRIP_STAMPS)/synth $(STRIP_CONFIG) flow/scd_strip/floorplan.mk \
-		flow/common/tracks.tcl flow/common/fastroute.tcl flow/scd_strip/floorplan.tcl \
+		flow/common/tracks.tcl flow/common/fastroute.tcl flow/scd_strip/floorplan.tcl flow/scd_strip/plan.tcl \
 		flow/scd_strip/pins.tcl flow/scd_strip/macros.tcl flow/scd_strip/regions.tcl flow/scd_strip/rows.tcl flow/scd_strip/pdn.tcl \
 		-- $(STRIP_FLOW) do-floorplan
 
 strip-place: strip-floorplan
 	@$(STAGE) strip-place $(STRIP_STAMPS)/place $(STRIP_RESULTS)/3_place.odb \
-		"" $(STRIP_STAMPS)/floorplan $(STRIP_CONFIG) flow/scd_strip/place.mk flow/scd_strip/scan_stitch.tcl flow/scd_strip/release_regions.tcl flow/common/place_gate.tcl flow/common/connect_supplies.tcl \
+		"" $(STRIP_STAMPS)/floorplan $(STRIP_CONFIG) flow/scd_strip/place.mk flow/scd_strip/scan_stitch.tcl flow/scd_strip/release_regions.tcl flow/scd_strip/repair_place.tcl flow/common/place_gate.tcl flow/common/connect_supplies.tcl \
 		-- $(STRIP_FLOW) do-place
 
 strip-cts: strip-place
@@ -71,7 +75,7 @@ strip-final: strip-route
 		-- $(STRIP_FLOW) do-finish
 
 # Strip reports and checks
-.PHONY: strip-timing strip-early strip-check
+.PHONY: strip-timing strip-early strip-check strip-picture
 strip-timing: strip-place
 	$(STRIP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scd_strip/report_place.tcl RUN_LOG_NAME_STEM=3_6_timing
 
@@ -80,6 +84,18 @@ strip-early: strip-place
 
 strip-check: strip-place
 	STRIP_ODB=$(STRIP_RESULTS)/3_place.odb openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+STRIP_PICTURE = runs/scd_strip_place.png
+STRIP_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+strip-picture: strip-place
+	@mkdir -p $(STRIP_WORK)/picture
+	IN_ODB=$(STRIP_RESULTS)/3_place.odb OUT_DEF=$(STRIP_WORK)/picture/3_place.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(STRIP_WORK)/picture/3_place.def $(STRIP_PICTURE) \
+		--units --split u_illum $(addprefix --lef ,$(STRIP_LEFS)) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
 
 .PHONY: clean-strip
 clean-strip:

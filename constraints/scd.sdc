@@ -89,22 +89,23 @@ set_output_delay -max 40.0 {*}$tck_outside [get_ports tdo]
 set_output_delay -min 0.0 {*}$tck_outside [get_ports tdo]
 
 # Scan
-# Chains 0 to 30 run on clk and chain 31 on aclk. The tester gets a quarter of the period on
-# each side, 10 ns at the shift rate.
+# Chains 0 to 34 run on clk and chain 35 on aclk. The tester gets a quarter of the chain's
+# clock period on each side, 10 ns at the shift rate.
 set scan_share 0.25
 set scan_delay [expr {$scan_share * $clock_period}]
+set aclk_scan_delay [expr {$scan_share * $aclk_divide * $clock_period}]
 set clk_chains {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 35} {incr chain} {
     lappend clk_chains "scan_in\[$chain\]"
 }
 set_input_delay -max $scan_delay {*}$clk_outside [get_ports [concat scan_en test_mode $clk_chains]]
 set_input_delay -min 0.0 {*}$clk_outside [get_ports [concat scan_en test_mode $clk_chains]]
-set_input_delay -max $scan_delay {*}$aclk_outside [get_ports {scan_in[31]}]
-set_input_delay -min 0.0 {*}$aclk_outside [get_ports {scan_in[31]}]
+set_input_delay -max $aclk_scan_delay {*}$aclk_outside [get_ports {scan_in[35]}]
+set_input_delay -min 0.0 {*}$aclk_outside [get_ports {scan_in[35]}]
 set_output_delay -max $scan_delay {*}$clk_outside [get_ports [string map {scan_in scan_out} $clk_chains]]
 set_output_delay -min 0.0 {*}$clk_outside [get_ports [string map {scan_in scan_out} $clk_chains]]
-set_output_delay -max $scan_delay {*}$aclk_outside [get_ports {scan_out[31]}]
-set_output_delay -min 0.0 {*}$aclk_outside [get_ports {scan_out[31]}]
+set_output_delay -max $aclk_scan_delay {*}$aclk_outside [get_ports {scan_out[35]}]
+set_output_delay -min 0.0 {*}$aclk_outside [get_ports {scan_out[35]}]
 
 # Asynchronous resets
 # Each reset is asserted at once and released through its own synchronizer, so its port gets a

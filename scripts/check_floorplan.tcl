@@ -21,7 +21,7 @@ proc verdict {name ok detail} {
 # Targets from the specification's floorplan and scan plan
 set target_utilization 52.0
 set utilization_tolerance 6.0
-set target_chains 7
+set target_chains 8
 set longest_chain 1000
 set top_signal_layer TopMetal1
 set pin_sides {

@@ -36,4 +36,4 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the four chains by place after global placement"
+reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the chains by place after global placement"

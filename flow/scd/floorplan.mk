@@ -38,8 +38,9 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Pins, macros, rows and grid
+# Scan flops, pins, macros, rows and grid
 # Pins are placed by script in the floorplan step, so the kit's pad views stay out.
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scd/scan_flops.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scd/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export IO_PLACER_H = Metal3

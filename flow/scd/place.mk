@@ -13,5 +13,5 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Repair setup before legal placement
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scd/repair_place.tcl
 
-# Keep port registers beside their pins
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scd/port_registers.tcl
+# Keep port registers beside their pins, then stitch the top's own scan chains
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scd/global_place.tcl

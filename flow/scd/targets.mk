@@ -7,6 +7,7 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 # modules that only the strip uses are never elaborated.
 TOP_RTL ?= $(sort $(filter-out rtl/scd_strip.v,$(wildcard rtl/*.v)))
 TOP_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # Strip views
 # The strip's own abstract and timing views serve when it has written them; otherwise the top
@@ -27,10 +28,12 @@ TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(TOP_STRIP_FILES)
 
 TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from the placed strip"; \
 	echo "  make top-synth         synthesis (Yosys, hierarchical; strips and SRAMs as macros)"; \
-	echo "  make top-floorplan     outline, pins, strips and sun tables, rows and power grid"; \
-	echo "  make top-place         global and detailed placement with repair"; \
+	echo "  make top-floorplan     outline, scan flops, pins, strips and sun tables, rows and power grid"; \
+	echo "  make top-place         global placement, scan stitching, repair and legal placement"; \
 	echo "  make top-timing        worst paths at the slow corner on the placed top"; \
 	echo "  make top-check         floorplan targets on the placed top"; \
+	echo "  make top-early         signoff --early on the placed top"; \
+	echo "  make top-picture       picture of the placed top by unit (runs/scd_place.png)"; \
 	echo "  make clean-top         remove build/scd"
 TOP_FINAL =
 
@@ -59,16 +62,17 @@ top-floorplan: top-synth
 	@$(STAGE) top-floorplan $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
 		"" $(TOP_STAMPS)/synth $(TOP_CONFIG) flow/scd/floorplan.mk \
 		flow/common/tracks.tcl flow/common/fastroute.tcl flow/scd/plan.tcl flow/scd/pins.tcl \
-		flow/scd/macros.tcl flow/scd/rows.tcl flow/scd/pdn.tcl flow/scd/pdn_pins.tcl \
+		flow/scd/macros.tcl flow/scd/rows.tcl flow/scd/pdn.tcl flow/scd/pdn_pins.tcl flow/scd/scan_flops.tcl \
 		-- $(TOP_FLOW) do-floorplan
 
 top-place: top-floorplan
 	@$(STAGE) top-place $(TOP_STAMPS)/place $(TOP_RESULTS)/3_place.odb \
-		"" $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/scd/place.mk flow/scd/port_registers.tcl flow/scd/repair_place.tcl \
+		"" $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/scd/place.mk flow/scd/global_place.tcl flow/scd/port_registers.tcl \
+		flow/scd/scan_stitch.tcl flow/scd/repair_place.tcl \
 		-- $(TOP_FLOW) do-place
 
-# Top reports and checks
-.PHONY: top-timing top-check top-early
+# Top reports, checks and picture
+.PHONY: top-timing top-check top-early top-picture
 top-timing: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scd/report_place.tcl RUN_LOG_NAME_STEM=3_6_timing
 
@@ -77,6 +81,19 @@ top-check: top-place
 
 top-early: top-place
 	signoff run signoff/scd.toml --early $(TOP_RESULTS)/3_place.odb
+
+# Draw the placed top with each unit in its own colour; strips and sun tables are grey
+TOP_PICTURE = runs/scd_place.png
+TOP_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(TOP_SRAM_LEF) $(TOP_STRIP_VIEWS)/scd_strip.lef
+top-picture: top-place
+	@mkdir -p $(TOP_WORK)/picture
+	IN_ODB=$(TOP_RESULTS)/3_place.odb OUT_DEF=$(TOP_WORK)/picture/3_place.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/picture/3_place.def $(TOP_PICTURE) \
+		--units --width 1600 $(addprefix --lef ,$(abspath $(TOP_LEFS))) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
 
 .PHONY: clean-top
 clean-top:

@@ -2,13 +2,17 @@
 
 # Stitch scan chains by location
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scd_strip/scan_stitch.tcl
-export SCAN_CHAINS = 7
+export SCAN_CHAINS = 8
 
-# Release the east-end region after global placement
+# Release the unit regions after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scd_strip/release_regions.tcl
 
 # Density
-export PLACE_DENSITY = 0.60
+# Units stay compact at 0.70, where 0.60 spread each of them along the whole strip.
+export PLACE_DENSITY = 0.70
+
+# Repair setup before legal placement
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scd_strip/repair_place.tcl
 
 # Connect the supplies of added cells before legal placement
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl

@@ -10,6 +10,9 @@ namespace eval plan {
     variable gap [expr {2 * $halo}]
     variable west_offset [expr {2 * $halo}]
 
+    # Units held beyond the bank row's east end
+    variable east_units {u_horizon u_classify}
+
     # Find the bank row's west and east ends and a bank's size in microns
     proc bank_row {block} {
         variable bank_master

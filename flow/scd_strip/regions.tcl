@@ -60,21 +60,27 @@ foreach inst $banks {
     puts "Bank [$inst getName]: [llength $registers] read-data registers placed under its pins"
 }
 
+# Make a placement region over a box and put the cells of some units in it
+proc unit_region {block name box units} {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        set unit [lindex [split [$inst getName] /] 0]
+        if {$unit in $units} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "Region $name: $members cells of $units in $box"
+}
+lassign [plan::bank_row $block] row_west row_east
+set core [$block getCoreArea]
+
 # Hold the lanes and the classifier east of the bank row
 # The hand-off pins lie there, and the lanes' running maximum must close in one cycle, so
 # their cells stay together in the east end instead of spreading along the strip.
-set east_units {u_horizon u_classify}
-lassign [plan::bank_row $block] row_west row_east
-set core [$block getCoreArea]
-set region [odb::dbRegion_create $block east_end]
-odb::dbBox_create $region [expr {round(($row_east + $plan::halo) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region east_end]
-set members 0
-foreach inst [$block getInsts] {
-    set unit [lindex [split [$inst getName] /] 0]
-    if {$unit in $east_units} {
-        $group addInst $inst
-        incr members
-    }
-}
-puts "East end: $members cells of $east_units"
+set east_west [expr {round(($row_east + $plan::halo) * $dbu)}]
+unit_region $block east_end [list $east_west [$core yMin] [$core xMax] [$core yMax]] $plan::east_units
+

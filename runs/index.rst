@@ -1,0 +1,99 @@
+Runs
+====
+
+Figures are at the slow corner. Before the clock tree, timing rests on placement
+parasitics and ideal clocks, and overflow is that of global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or state
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - scd, first scan run
+     - RTL with 32 scan ports, top scan added in the working tree
+     - placement
+     - -2.454
+     - -70.88
+     - -0.446
+     - 0.098
+     - not run
+     - 10.35 mm2, 86.7% of the core
+     - :doc:`top-place-01`
+   * - scd, scan enable rebuilt
+     - c5e1072 with the top's scan and enable rebuild in the working tree
+     - placement
+     - -0.231
+     - -0.41
+     - -0.371
+     - 0.099
+     - not run
+     - 10.35 mm2, 86.7% of the core
+     - :doc:`top-place-01`
+   * - scd_strip, density 0.60
+     - 6a15a85
+     - placement
+     - -6.150
+     - -111.56
+     - -0.681
+     - 1.55% tiles
+     - not run
+     - 1,349,349 um2, 56%
+     - :doc:`strip-place-01`
+   * - scd_strip, density 0.70
+     - 6a15a85 RTL, PLACE_DENSITY 0.70 and setup repair in the working tree
+     - placement
+     - +0.420
+     - 0.00
+     - -0.675
+     - 1.51% tiles
+     - not run
+     - 1,315,597 um2, 54%
+     - :doc:`strip-place-02`
+   * - scd_strip, west region at 0.60
+     - as strip-place-02 with a corrector region
+     - global placement, diverged
+     - none
+     - none
+     - none
+     - none
+     - not run
+     - none
+     - :doc:`strip-place-03`
+   * - scd_strip, re-pipelined corrector
+     - f9a9388 with the flow of strip-place-02
+     - placement (timing before legal placement)
+     - +0.554
+     - 0.00
+     - not kept
+     - 1.79% tiles
+     - not run
+     - 1,417,349 um2, 59%
+     - :doc:`strip-place-04`
+   * - scd_strip, west region at 0.50
+     - as strip-place-04 with a corrector region
+     - global placement, stopped
+     - none
+     - none
+     - none
+     - 0.93 (placer)
+     - not run
+     - none
+     - :doc:`strip-place-05`
+   * - scd_strip, lanes decoded by constant index
+     - c5e1072 with the flow of strip-place-02
+     - placement
+     - +0.382
+     - 0.00
+     - -0.688
+     - 1.26% tiles
+     - not run
+     - 1,417,668 um2, 59%
+     - :doc:`strip-place-06`
