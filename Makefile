@@ -23,6 +23,7 @@ help:
 	@echo "  make strip-picture     picture of the placed strip by unit (runs/scd_strip_place.png)"
 	@echo "  make clean-strip       remove build/scd_strip"
 	@echo "Every level:"
+	@echo "  make test              the project's test, as CI runs it (scripts/test.sh)"
 	@echo "  make signoff           sign-off of every level"
 	@echo "A stage runs again when the content of its inputs changes."
 	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
@@ -103,6 +104,11 @@ clean-strip:
 
 # Top level targets
 -include flow/scd/targets.mk
+
+# Project test
+.PHONY: test
+test:
+	bash scripts/test.sh
 
 # Sign-off of every level
 .PHONY: signoff

@@ -1,11 +1,12 @@
 # Strip floorplan settings
 
 # Outline and core
-# The core holds the scan netlist's cells and the four banks at 52% (1,255,490 um2 over
-# 2,414,593 um2), in a shape that keeps the block with four stacked strips at 1.6:1. It is
-# 153 rows high, and a margin of ten sites and one row surrounds it.
-export DIE_AREA = 0 0 4184.64 585.90
-export CORE_AREA = 4.80 3.78 4179.84 582.12
+# The core holds the placed cells of the re-pipelined strip and the four banks at 52%
+# (817,258 um2 of cells and 600,410 um2 of banks over 2,726,200 um2). Its shape keeps the block,
+# four stacked strips with their channels, bands and columns, at about 1.6:1. It is 163 rows
+# high, and a margin of ten sites and one row surrounds it.
+export DIE_AREA = 0 0 4434.24 623.70
+export CORE_AREA = 4.80 3.78 4429.44 619.92
 
 # Tracks and routing layers
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
