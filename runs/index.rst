@@ -26,7 +26,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0.098
      - not run
      - 10.35 mm2, 86.7% of the core
-     - :doc:`top-place-01`
+     - ``top-place-01.rst``
    * - scd, scan enable rebuilt
      - c5e1072 with the top's scan and enable rebuild in the working tree
      - placement
@@ -36,7 +36,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0.099
      - not run
      - 10.35 mm2, 86.7% of the core
-     - :doc:`top-place-01`
+     - ``top-place-01.rst``
    * - scd_strip, density 0.60
      - 6a15a85
      - placement
@@ -46,7 +46,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 1.55% tiles
      - not run
      - 1,349,349 um2, 56%
-     - :doc:`strip-place-01`
+     - ``strip-place-01.rst``
    * - scd_strip, density 0.70
      - 6a15a85 RTL, PLACE_DENSITY 0.70 and setup repair in the working tree
      - placement
@@ -56,7 +56,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 1.51% tiles
      - not run
      - 1,315,597 um2, 54%
-     - :doc:`strip-place-02`
+     - ``strip-place-02.rst``
    * - scd_strip, west region at 0.60
      - as strip-place-02 with a corrector region
      - global placement, diverged
@@ -66,7 +66,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - none
      - not run
      - none
-     - :doc:`strip-place-03`
+     - ``strip-place-03.rst``
    * - scd_strip, re-pipelined corrector
      - f9a9388 with the flow of strip-place-02
      - placement (timing before legal placement)
@@ -76,7 +76,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 1.79% tiles
      - not run
      - 1,417,349 um2, 59%
-     - :doc:`strip-place-04`
+     - ``strip-place-04.rst``
    * - scd_strip, west region at 0.50
      - as strip-place-04 with a corrector region
      - global placement, stopped
@@ -86,7 +86,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0.93 (placer)
      - not run
      - none
-     - :doc:`strip-place-05`
+     - ``strip-place-05.rst``
    * - scd_strip, lanes decoded by constant index
      - c5e1072 with the flow of strip-place-02
      - placement
@@ -96,4 +96,24 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 1.26% tiles
      - not run
      - 1,417,668 um2, 59%
-     - :doc:`strip-place-06`
+     - ``strip-place-06.rst``
+   * - scd_strip, outline for 52%
+     - 7698423 and the floorplan of the next commit
+     - placement
+     - +0.990
+     - 0.00
+     - -0.673
+     - 1.54% tiles
+     - not run
+     - 1,413,566 um2, 52%
+     - ``strip-place-07.rst``
+   * - scd, on the resized strip
+     - 7698423 and the floorplan of the next commit
+     - placement
+     - -0.298 (scan enables only)
+     - -15.92
+     - -0.375
+     - 0.195 (placer)
+     - not run
+     - 11,606,088 um2, 87% of the core with the strips
+     - ``top-place-02.rst``

@@ -37,18 +37,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # and three south. The floorplan check compares these with the taps in the placed database.
 [power]
 sources.VDD = [
-    ["TopMetal2", 454.34, 2806.88],
-    ["TopMetal2", 2209.94, 2806.88],
-    ["TopMetal2", 3965.54, 2806.88],
-    ["TopMetal2", 1332.14, 26.50],
-    ["TopMetal2", 3087.74, 26.50],
+    ["TopMetal2", 454.34, 2958.08],
+    ["TopMetal2", 2369.54, 2958.08],
+    ["TopMetal2", 4204.94, 2958.08],
+    ["TopMetal2", 1411.94, 26.50],
+    ["TopMetal2", 3247.34, 26.50],
 ]
 sources.VSS = [
-    ["TopMetal2", 1292.24, 2793.38],
-    ["TopMetal2", 3127.64, 2793.38],
-    ["TopMetal2", 414.44, 13.00],
-    ["TopMetal2", 2249.84, 13.00],
-    ["TopMetal2", 4005.44, 13.00],
+    ["TopMetal2", 1372.04, 2944.58],
+    ["TopMetal2", 3287.24, 2944.58],
+    ["TopMetal2", 494.24, 13.00],
+    ["TopMetal2", 2329.64, 13.00],
+    ["TopMetal2", 4244.84, 13.00],
 ]
 
 # Resets in shift, where test_mode hands every reset straight to its pin
