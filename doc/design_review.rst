@@ -310,8 +310,9 @@ After the first synthesis, testbench run and mutant analysis
        4,000 x 540 um strip, about 2.12 mm² of core, would run at 59%
        against the 52% target.
      - blocks sign-off
-     - Nothing padded or cut. The strip is 4,184.64 x 585.90 um (52.0%)
-       and the die 4,435.20 x 2,819.88 um, aspect ratio 1.573.
+     - Nothing padded or cut. After the corrector was re-pipelined the
+       strip is 4,434.24 x 623.70 um (52.0%) and the die 4,684.80 x
+       2,971.08 um, aspect ratio 1.577.
      - The floorplan run and the CI check of utilization.
    * - G3
      - With four class codes, class bit 2 was always 0, a constant

@@ -782,10 +782,13 @@ each inside a 12 um keep-out that holds no rows, so the row ends at
 x = 3,238.72 um. The lanes, shadow rows, classifier and hand-off pins sit in
 the 946 um east of it, and the pixel pipeline runs west to east beneath it.
 
-The height follows from 52% utilization of cells and banks over the core.
-After scan replacement the cells take 655,080 um² and the banks
-600,410 um², 1,255,490 um² in all. The core is 4,175.04 x 578.34 um
-(2,414,593 um², 52.0%) and the strip 4,184.64 x 585.90 um.
+The core follows from 52% utilization of cells and banks over the core.
+The re-pipelined strip places 817,258 um² of cells beside the banks'
+600,410 um², 1,417,668 um² in all, which needs a core of 2,726,200 um².
+Its shape keeps the block of four strips near 1.6:1, so the core is
+4,424.64 x 616.14 um (163 rows, 52.0%) and the strip 4,434.24 x 623.70 um.
+The first outline, 4,184.64 x 585.90 um, was derived from the netlist
+before the corrector was re-pipelined and was filled to 59%.
 
 Top size
 --------
@@ -807,7 +810,7 @@ Top size
      - Ingress, the broadcast buses (``sun_*``, ``dem_*``, ``cfg_*``,
        ``bist_*``) running south, the reset pipeline and the clock trunk.
    * - Strips
-     - 4 x (4,184.64 x 585.90 um)
+     - 4 x (4,434.24 x 623.70 um)
      - ``u_strip0`` to ``u_strip3``, north to south.
    * - Channels
      - 3 x 30.24 um
@@ -819,9 +822,9 @@ Top size
      - full width x 60.48 um
      - South supply bars.
 
-The die is therefore 150.24 + 4,184.64 + 100.32 = 4,435.20 um wide and
-325.08 + 4 x 585.90 + 3 x 30.24 + 60.48 = 2,819.88 um high, an aspect ratio
-of 1.573. Widths are multiples of the 0.48 um site and heights of the
+The die is therefore 150.24 + 4,434.24 + 100.32 = 4,684.80 um wide and
+325.08 + 4 x 623.70 + 3 x 30.24 + 60.48 = 2,971.08 um high, an aspect ratio
+of 1.577. Widths are multiples of the 0.48 um site and heights of the
 3.78 um row. The top's own cells (0.16 mm² at synthesis, about 0.21 mm²
 with scan flops) and the two sun SRAMs (0.30 mm²) fill about 22% of the
 2.32 mm² outside the strips and channels.
