@@ -1277,10 +1277,10 @@ All eleven runs pass.
      - 98.90%
      - 90%
    * - Mutants caught, drawn over all modules
-     - 26 of 30
+     - 28 of 30
      - 26
    * - Mutants caught, drawn in control logic
-     - 14 of 20
+     - 17 of 20
      - 14
 
 The ``sweep`` run reads ``STATUS`` about every 12 cycles and counts from
@@ -1289,6 +1289,7 @@ most 727 cycles across track and 535 along track. These counts include the
 cycles from that beat to ``sun_start`` and up to one read interval, so
 they agree with the hold of 722 and 526 cycles (section `Sweep length`_).
 
-Tests have been added for five of the surviving mutants since the mutant
-analysis, which has not been run again. The five other survivors are listed
-in the testbench's pending list, each with its reason. The gate-level simulation has not been run yet.
+The mutant figures come from the run of the project's test on a fresh
+checkout, after tests were added for earlier survivors. The five mutants that
+still survive are listed in the testbench's pending list, each with its
+reason. The gate-level simulation has not been run yet.

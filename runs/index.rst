@@ -98,7 +98,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 1,417,668 um2, 59%
      - ``strip-place-06.rst``
    * - scd_strip, outline for 52%
-     - 7698423 and the floorplan of the next commit
+     - 28b3a5c
      - placement
      - +0.990
      - 0.00
@@ -108,7 +108,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 1,413,566 um2, 52%
      - ``strip-place-07.rst``
    * - scd, on the resized strip
-     - 7698423 and the floorplan of the next commit
+     - 28b3a5c
      - placement
      - -0.298 (scan enables only)
      - -15.92

@@ -4,8 +4,8 @@ strip-place-07: the strip outline sized for 52%
 What was run
 ------------
 
-``make strip-place strip-timing strip-picture`` on the RTL of commit 7698423 (the strip's
-RTL is that of c5e1072) with the flow of strip-place-06 and a new outline. The
+``make strip-place strip-timing strip-picture`` on commit 28b3a5c (the strip's
+RTL is that of c5e1072) with the flow of strip-place-06 and the new outline of that commit. The
 re-pipelined strip had filled 58.7% of the first outline, which was derived from the
 netlist before the corrector was re-pipelined, and the floorplan check failed on it. The
 core is now 4,424.64 x 616.14 um (163 rows), sized for 52% of the cells and banks that

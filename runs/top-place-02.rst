@@ -4,7 +4,7 @@ top-place-02: the top on the resized strip
 What was run
 ------------
 
-``make top-place top-timing top-check top-picture`` on commit 7698423 (the write ready of
+``make top-place top-timing top-check top-picture`` on commit 28b3a5c (the write ready of
 the register file gated by an aclk flop) with strip views written from strip-place-07.
 The die follows the strip's abstract and is now 4,684.80 x 2,971.08 um (1.577:1). The ten
 supply taps moved with the straps, and their points in the top's sign-off configuration

@@ -20,18 +20,18 @@ with 5% OCV and 250 ps setup uncertainty, on placement parasitics with ideal clo
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, mean cycles a line at the output | at most 512 | 512 | 7698423, bench run `test=workload` |
-| Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 7698423, bench run `test=workload` |
-| Strip setup slack at placement | no worse than -0.42 ns | +0.990 ns, TNS 0 | 7698423 with the 52% outline, runs/strip-place-07 |
-| Top setup slack at placement | no worse than -0.42 ns | -0.298 ns, TNS -15.92 ns, all on scan-enable pins that the flow times at the functional period; every functional endpoint meets | 7698423 with the 52% outline, runs/top-place-02 |
-| Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | c5e1072, strip synthesis |
-| Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | c5e1072, top synthesis |
-| Strip utilization (cells and banks over the core) | 52% | 52% (core 4,424.64 x 616.14 um) | 7698423 with the 52% outline, runs/strip-place-07 |
+| Throughput, mean cycles a line at the output | at most 512 | 512 | 28b3a5c, bench run `test=workload` in `make test` |
+| Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 28b3a5c, bench run `test=workload` in `make test` |
+| Strip setup slack at placement | no worse than -0.42 ns | +0.990 ns, TNS 0 | 28b3a5c, runs/strip-place-07 |
+| Top setup slack at placement | no worse than -0.42 ns | -0.298 ns, TNS -15.92 ns, all on scan-enable pins that the flow times at the functional period; every functional endpoint meets | 28b3a5c, runs/top-place-02 |
+| Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, strip synthesis of runs/strip-place-07 |
+| Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, top synthesis of runs/top-place-02 |
+| Strip utilization (cells and banks over the core) | 52% | 52% (core 4,424.64 x 616.14 um) | 28b3a5c, runs/strip-place-07 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-02 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (an estimate until RTL freeze) | runs/top-place-02 |
-| Scan chain length | about 1,000 flops | strip 8 chains of about 912; top 700, 700, 698 (clk) and 239 (aclk) | c5e1072, runs/top-place-01 and strip scan report |
-| Bench line and branch coverage | 90% | 99.84%, 98.90% | d4fb1d9, signoff coverage |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | d4fb1d9, signoff mutants |
+| Scan chain length | about 1,000 flops | strip 8 chains of about 912; top 700, 700, 698 (clk) and 239 (aclk) | c5e1072, runs/top-place-01 and the strip's scan report |
+| Bench line and branch coverage | 90% | 99.84%, 98.90% | bench of d4fb1d9 on the RTL of c5e1072, signoff coverage |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28b3a5c, signoff mutants in `make test` |
 | Static IR drop, top and strip | 1.0% and 0.6% at the workload's power | not run | |
 | Supply current density | under 70% of the derated limit | not run | |
 | Hold at the slow and fast corners | met | not judged before the clock tree | |
@@ -39,8 +39,8 @@ with 5% OCV and 250 ps setup uncertainty, on placement parasitics with ideal clo
 
 The strip is twice the size that was estimated. Most of the excess is the corrector's 64-entry
 row copy (3,072 flops and its 48-bit read multiplexer) and its 16 half-width multipliers.
-Nothing was padded or cut. The open misses are listed in `tb/pending` and in the run table,
-`runs/index.rst`.
+Nothing was padded or cut. The open misses are listed in `tb/pending` and `signoff/pending`, and every run is in
+the run table, `runs/index.rst`.
 
 ## Documents
 
