@@ -39,7 +39,7 @@ with 5% OCV and 250 ps setup uncertainty, on placement parasitics with ideal clo
 
 The strip is twice the size that was estimated. Most of the excess is the corrector's 64-entry
 row copy (3,072 flops and its 48-bit read multiplexer) and its 16 half-width multipliers.
-Nothing was padded or cut. The open misses are listed in `tb/pending` and `signoff/pending`, and every run is in
+Nothing was padded or cut. The open misses are listed in `tb/pending`, and every run is in
 the run table, `runs/index.rst`.
 
 ## Documents
