@@ -17,6 +17,7 @@ help:
 	@echo "  make strip-cts         clock tree and timing repair"
 	@echo "  make strip-route       global and detailed routing"
 	@echo "  make strip-final       fill, final reports and GDS"
+	@echo "  make strip-views       abstract and slow, typical and fast timing views for the top"
 	@echo "  make strip-timing      worst paths at the slow corner on the placed strip"
 	@echo "  make strip-early       signoff --early on the placed strip"
 	@echo "  make strip-check       floorplan and scan targets on the placed strip"
@@ -74,6 +75,32 @@ strip-final: strip-route
 	@$(STAGE) strip-final $(STRIP_STAMPS)/final $(STRIP_RESULTS)/6_final.odb \
 		"" $(STRIP_STAMPS)/route $(STRIP_CONFIG) \
 		-- $(STRIP_FLOW) do-finish
+
+# Strip views for the top: abstract and a timing view per corner, each in a session of its own
+# The slow view comes last, since the top takes these views once it exists.
+# The kit also has 1.35 V and 1.65 V cell views, so each corner names its files.
+CORNER_slow = slow_1p08V_125C
+CORNER_typ = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+STRIP_VIEW_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
+STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(STRIP_RESULTS) \
+	STRIP_ODB=$(CURDIR)/$(STRIP_RESULTS)/6_final.odb STRIP_SPEF=$(CURDIR)/$(STRIP_RESULTS)/6_final.spef \
+	STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	VIEW_LIBS="$(call STRIP_VIEW_LIBS,$(1))" \
+	openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/scd_strip/views.tcl \
+	>$(CURDIR)/$(STRIP_WORK)/logs/views_$(1).log 2>&1 \
+	|| { tail -20 $(CURDIR)/$(STRIP_WORK)/logs/views_$(1).log; exit 1; }
+
+.PHONY: strip-views
+strip-views: strip-final
+	@mkdir -p $(STRIP_WORK)/logs
+	@$(STAGE) strip-views $(STRIP_STAMPS)/views $(STRIP_RESULTS)/scd_strip_slow.lib \
+		"" $(STRIP_STAMPS)/final constraints/scd_strip.sdc flow/scd_strip/views.tcl \
+		-- sh -c '$(call STRIP_VIEW,fast) && $(call STRIP_VIEW,typ) && $(call STRIP_VIEW,slow)'
 
 # Strip reports and checks
 .PHONY: strip-timing strip-early strip-check strip-picture

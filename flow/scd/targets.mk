@@ -39,13 +39,13 @@ TOP_FINAL =
 
 # Strip views from the placed strip
 $(TOP_WORK)/strip_views/scd_strip.lef: $(TOP_WORK)/strip_views/scd_strip_slow.lib
-$(TOP_WORK)/strip_views/scd_strip_%.lib: $(STRIP_RESULTS)/3_place.odb constraints/scd_strip.sdc flow/scd/strip_views.tcl
+$(TOP_WORK)/strip_views/scd_strip_%.lib: $(STRIP_RESULTS)/3_place.odb constraints/scd_strip.sdc flow/scd_strip/views.tcl
 	mkdir -p $(TOP_WORK)/strip_views
 	cd $(FLOW_HOME) && VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(TOP_WORK)/strip_views \
 		STRIP_ODB=$(CURDIR)/$< STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
-		VIEW_LIBS="$$(ls $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$*_*.lib) $$(ls $(TOP_SRAM_LIBS)_$*_*.lib)" \
-		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/scd/strip_views.tcl \
+		VIEW_LIBS="$(call STRIP_VIEW_LIBS,$*)" \
+		openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/scd_strip/views.tcl \
 		>$(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log 2>&1 \
 		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
 	@echo "== top-strip-views: wrote $@"

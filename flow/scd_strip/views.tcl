@@ -1,6 +1,6 @@
-# Strip timing view and abstract for the top
+# Strip timing view and abstract
 
-# Read the placed strip with one corner's libraries
+# Read the strip with one corner's libraries
 # A session holds one corner only: with several loaded, every view gets the slow corner's
 # clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
@@ -25,19 +25,28 @@ foreach line [split $sdc_text "\n"] {
     }
 }
 close $sdc_out
-read_sdc $sdc_file
 
-# Estimate wires from placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# Write the view, with the clock's source latency left to the top
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name scd_strip_$corner $out_dir/scd_strip_$corner.lib
-puts "Wrote $out_dir/scd_strip_$corner.lib"
+# Take wires from the extracted routing, or estimate them from placement
+# With a built tree the clock is propagated, so the view carries the strip's insertion delay.
+if {[info exists ::env(STRIP_SPEF)] && $::env(STRIP_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    read_spef $::env(STRIP_SPEF)
+    set_propagated_clock [all_clocks]
+    puts "Read $::env(STRIP_SPEF)"
+} else {
+    read_sdc $sdc_file
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Write the abstract once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/scd_strip.lef
     puts "Wrote $out_dir/scd_strip.lef"
 }
+
+# Write the view, with the clock's source latency left to the top
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name scd_strip_$corner $out_dir/scd_strip_$corner.lib
+puts "Wrote $out_dir/scd_strip_$corner.lib"
