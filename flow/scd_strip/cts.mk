@@ -2,7 +2,7 @@
 
 # Keep every tree net within the kit's fanout limit of 8
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 
 # Budget ports from the built tree before timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
