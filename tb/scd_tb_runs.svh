@@ -278,19 +278,50 @@
     //------------------------------------------------------------------
 
     // Run MBIST from the TAP while checking the AXI side, the drops and the refused writes
+    // March C- makes 10 operations on each of 512 words, one operation a cycle, and drains for 16
+    localparam int MARCH_CYCLES = 10 * 512;
+    localparam int MARCH_DRAIN = 16;
+
+    // Bound how long STATUS showed MBIST busy, from reads before, during and after the test
+    task automatic check_mbist_length(input string what, input longint idle_before, input longint busy_first_end,
+                                      input longint busy_last_start, input longint idle_after_end);
+        longint shortest;
+        longint longest;
+
+        shortest = busy_last_start - busy_first_end;
+        longest = idle_after_end - idle_before;
+        $display("[%0t] %s: MBIST busy for between %0d and %0d cycles", $time, what, shortest, longest);
+        if (longest < MARCH_CYCLES)
+            fail($sformatf("%s: MBIST busy for at most %0d cycles, too short for the %0d operations of March C-",
+                           what, longest, MARCH_CYCLES));
+        if (shortest > MARCH_CYCLES + MARCH_DRAIN + 64)
+            fail($sformatf("%s: MBIST busy for at least %0d cycles, over the %0d of March C- and %0d of drain",
+                           what, shortest, MARCH_CYCLES, MARCH_DRAIN));
+    endtask
+
     task automatic mbist_with_traffic(input bit try_writes, input string what);
         logic [20:0] tap_status;
         logic [31:0] status;
         int polls;
+        longint read_start;
+        longint idle_before;
+        longint busy_first_end;
+        longint busy_last_start;
 
         fork
             tap_run_mbist(tap_status, 4000);
             begin
                 polls = 0;
+                idle_before = cycle;
                 do begin
+                    read_start = cycle;
                     axi_read_ok(A_STATUS, status);
+                    if (!status[3])
+                        idle_before = read_start;
                     polls++;
                 end while (!status[3] && polls < 300);
+                busy_first_end = cycle;
+                busy_last_start = read_start;
                 if (!status[3])
                     fail($sformatf("%s: STATUS never showed MBIST busy", what));
                 mbist_model = 1;
@@ -307,6 +338,15 @@
                     axi_write_expect(A_CTRL, 32'h1, SLVERR, "scene start during MBIST");
                 end
                 axi_read_expect(A_STATUS, 32'h18, 32'h08, {what, " still busy after the checks, done cleared"});
+
+                // Poll to the end of the test and hold its length to March C-
+                do begin
+                    read_start = cycle;
+                    axi_read_ok(A_STATUS, status);
+                    if (status[3])
+                        busy_last_start = read_start;
+                end while (status[3] && cycle - busy_first_end < 2 * MARCH_CYCLES);
+                check_mbist_length(what, idle_before, busy_first_end, busy_last_start, cycle);
             end
         join
         mbist_model = 0;
