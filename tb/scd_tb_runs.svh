@@ -422,6 +422,15 @@
         join
         drain_outputs();
         check_errors("scene after MBIST", '0);
+
+        // Raise a request right after the refused one's result is copied, with no trst_n between:
+        // raising it clears the copied done, so done must read 0 while the new request waits
+        end_scene();
+        tap_run_mbist(tap_status, 4000);
+        if (tap_status[19:0] !== 20'h40000)
+            fail($sformatf("MBIST after a refused request: TAP status 0x%06x, expected done with no fail", tap_status));
+        axi_read_expect(A_MBIST_FAIL, 32'hffff_ffff, 32'h0, "MBIST_FAIL after a refused request");
+        axi_read_expect(A_STATUS, 32'h38, 32'h10, "STATUS after a test that followed a refused request");
     endtask
 
     //------------------------------------------------------------------

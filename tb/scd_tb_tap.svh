@@ -238,13 +238,17 @@
     // Start MBIST from the TAP and wait for its copied result
     task automatic tap_run_mbist(output logic [20:0] status, input int timeout_tck);
         int waited;
+        int raised;
 
         tap_instruction(IR_MBIST);
         tap_mbist_status(1, status);
         waited = 0;
+        raised = 0;
         do begin
             tap_idle(20);
             tap_mbist_status(0, status);
+            if (status[20])
+                raised++;
             if (status[20] && status[18])
                 fail($sformatf("MBIST status 0x%06x: done still set while the new request waits", status));
             waited += 50;
@@ -253,6 +257,10 @@
                 return;
             end
         end while (!(status[18] && !status[20]));
+
+        // A test lasts over 400 tck cycles, so some read must find the request still raised
+        if (raised == 0)
+            fail("MBIST request never read back as raised, so its cleared done went unchecked");
         if (!status[19])
             mbist_done_model = 1;
     endtask
