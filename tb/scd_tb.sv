@@ -42,8 +42,8 @@ module scd_tb;
     wire tdo;
     logic scan_en = 0;
     logic test_mode = 0;
-    logic [20:0] scan_in = '0;
-    wire [20:0] scan_out;
+    logic [35:0] scan_in = '0;
+    wire [35:0] scan_out;
 
     // Change inputs 1 ps after the edge that the bench waits on. Verilator runs a nonblocking
     // assignment of an initial process as a blocking one, so without the delay the design could
