@@ -407,14 +407,14 @@
         finish_row_in_priming(6, 50);
         wait_ready();
         fork
-            send_lines(10, 0, 6);
+            send_lines(9, 0, 6);
             begin
                 tap_instruction(IR_MBIST);
                 tap_mbist_status(1, tap_status);
                 do begin
                     tap_idle(10);
                     tap_mbist_status(0, tap_status);
-                end while (tap_status[20] && line_index < 10);
+                end while (tap_status[20] && line_index < 9);
                 if (tap_status[20:18] !== 3'b011 || tap_status[17:0] !== '0)
                     fail($sformatf("MBIST during a scene: TAP status 0x%06x, expected refused and done", tap_status));
                 axi_read_expect(A_STATUS, 32'h38, 32'h10, "STATUS keeps the last test's result after a refused request");
@@ -423,14 +423,63 @@
         drain_outputs();
         check_errors("scene after MBIST", '0);
 
-        // Raise a request right after the refused one's result is copied, with no trst_n between:
-        // raising it clears the copied done, so done must read 0 while the new request waits
+        // End the scene just after line 9 starts a sweep and ask for a test at once. The test waits
+        // for the sweep's hold to end. Its request follows the refused one with no trst_n between,
+        // so raising it must clear the copied done while it waits.
+        tap_instruction(IR_MBIST);
+        send_line(1, -1, 0, 6);
+        pixel_idle(1);
         end_scene();
-        tap_run_mbist(tap_status, 4000);
+        fork
+            tap_mbist_request(tap_status, 4000);
+            mbist_after_sweep("MBIST asked for in the sweep hold after a scene end");
+        join
         if (tap_status[19:0] !== 20'h40000)
             fail($sformatf("MBIST after a refused request: TAP status 0x%06x, expected done with no fail", tap_status));
         axi_read_expect(A_MBIST_FAIL, 32'hffff_ffff, 32'h0, "MBIST_FAIL after a refused request");
-        axi_read_expect(A_STATUS, 32'h38, 32'h10, "STATUS after a test that followed a refused request");
+        axi_read_expect(A_STATUS, 32'h3c, 32'h10, "STATUS after a test that waited for the sweep");
+        drain_outputs();
+        check_errors("MBIST after a scene end", '0);
+    endtask
+
+    // Follow STATUS while a test waits for the sweep hold and then runs
+    task automatic mbist_after_sweep(input string what);
+        logic [31:0] status;
+        longint read_start;
+        longint sweep_busy_start;
+        longint test_busy_start;
+        bit waiting;
+        int polls;
+
+        mbist_model = 1;
+        sweep_busy_start = -1;
+        test_busy_start = -1;
+        waiting = 0;
+        polls = 0;
+        do begin
+            read_start = cycle;
+            axi_read_ok(A_STATUS, status);
+            if (status[2])
+                sweep_busy_start = read_start;
+            if (status[3])
+                test_busy_start = read_start;
+            if (status[2] && status[3])
+                waiting = 1;
+            polls++;
+        end while ((status[2] || status[3] || test_busy_start < 0) && polls < 2000);
+        mbist_model = 0;
+
+        // The test must be seen waiting, and must run whole after the hold
+        if (!waiting)
+            fail($sformatf("%s: no STATUS read showed the test waiting while the sweep hold ran", what));
+        if (sweep_busy_start < 0 || test_busy_start < 0 || status[3])
+            fail($sformatf("%s: STATUS never showed the sweep and then the test end (0x%08x)", what, status));
+        else if (cycle - sweep_busy_start < MARCH_CYCLES)
+            fail($sformatf("%s: the test ended at most %0d cycles after the sweep hold, too soon to have waited for it",
+                           what, cycle - sweep_busy_start));
+        else
+            $display("[%0t] %s: the test ended between %0d and %0d cycles after the sweep hold", $time, what,
+                     test_busy_start - sweep_busy_start, cycle - sweep_busy_start);
     endtask
 
     //------------------------------------------------------------------

@@ -237,10 +237,15 @@
 
     // Start MBIST from the TAP and wait for its copied result
     task automatic tap_run_mbist(output logic [20:0] status, input int timeout_tck);
+        tap_instruction(IR_MBIST);
+        tap_mbist_request(status, timeout_tck);
+    endtask
+
+    // Raise the MBIST request with the MBIST instruction loaded, and wait for the copied result
+    task automatic tap_mbist_request(output logic [20:0] status, input int timeout_tck);
         int waited;
         int raised;
 
-        tap_instruction(IR_MBIST);
         tap_mbist_status(1, status);
         waited = 0;
         raised = 0;
