@@ -189,6 +189,8 @@ module scd_tap (
             fail_copy_q    <= mbist_fail;
         end else if (state_q == UPDATE_DR && select_mbist && dr_shift_q[20] && !request_q) begin
             done_copy_q    <= 1'b0;
+            refused_copy_q <= 1'b0;
+            fail_copy_q    <= 18'd0;
         end
     end
 

@@ -256,6 +256,8 @@
                 raised++;
             if (status[20] && status[18])
                 fail($sformatf("MBIST status 0x%06x: done still set while the new request waits", status));
+            if (status[20] && (status[19] || status[17:0] !== '0))
+                fail($sformatf("MBIST status 0x%06x: refused or fail copy still set while the new request waits", status));
             waited += 50;
             if (waited > timeout_tck) begin
                 fail($sformatf("MBIST status still 0x%06x after %0d tck cycles", status, waited));
