@@ -22,6 +22,7 @@ help:
 	@echo "  make strip-early       signoff --early on the placed strip"
 	@echo "  make strip-check       floorplan and scan targets on the placed strip"
 	@echo "  make strip-picture     picture of the placed strip by unit (runs/scd_strip_place.png)"
+	@echo "  make strip-final-picture  picture of the routed strip's layers (runs/scd_strip_final.png)"
 	@echo "  make clean-strip       remove build/scd_strip"
 	@echo "Every level:"
 	@echo "  make test              the project's test, as CI runs it (scripts/test.sh)"
@@ -72,9 +73,9 @@ strip-route: strip-cts
 		-- $(STRIP_FLOW) do-route
 
 strip-final: strip-route
-	@$(STAGE) strip-final $(STRIP_STAMPS)/final $(STRIP_RESULTS)/6_final.odb \
+	@$(STAGE) strip-final $(STRIP_STAMPS)/final $(STRIP_RESULTS)/6_final.gds \
 		"" $(STRIP_STAMPS)/route $(STRIP_CONFIG) \
-		-- $(STRIP_FLOW) do-finish
+		-- $(STRIP_FLOW) do-finish do-gds
 
 # Strip views for the top: abstract and a timing view per corner, each in a session of its own
 # The slow view comes last, since the top takes these views once it exists.
@@ -124,6 +125,16 @@ strip-picture: strip-place
 	$(PYTHON_EXE) scripts/layout_picture.py $(STRIP_WORK)/picture/3_place.def $(STRIP_PICTURE) \
 		--units --split u_illum $(addprefix --lef ,$(STRIP_LEFS)) \
 		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+
+# Draw the routed strip's layers
+STRIP_FINAL_PICTURE = runs/scd_strip_final.png
+.PHONY: strip-final-picture
+strip-final-picture: strip-final
+	@mkdir -p $(STRIP_WORK)/picture
+	IN_ODB=$(STRIP_RESULTS)/6_final.odb OUT_DEF=$(STRIP_WORK)/picture/6_final.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(STRIP_WORK)/picture/6_final.def $(STRIP_FINAL_PICTURE) \
+		$(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
 
 .PHONY: clean-strip
 clean-strip:

@@ -21,12 +21,12 @@ sdc = ["constraints/scd.sdc"]
 name = "mbist"
 sdc = ["constraints/scd.sdc"]
 
-# Strip partition, read through the views that the top's flow used
+# Strip partition, read through the views written from the routed strip
 [[macro]]
 name = "scd_strip"
-lef = "build/scd/strip_views/scd_strip.lef"
+lef = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/scd_strip.lef"
 gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/6_final.gds"
-lib = { slow = "build/scd/strip_views/scd_strip_slow.lib", typical = "build/scd/strip_views/scd_strip_typ.lib", fast = "build/scd/strip_views/scd_strip_fast.lib" }
+lib = { slow = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/scd_strip_slow.lib", typical = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/scd_strip_typ.lib", fast = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/scd_strip_fast.lib" }
 
 # Sun tables
 [[macro]]
