@@ -7,9 +7,9 @@ module scd_tb;
     logic clk = 0;
     logic aclk = 0;
     logic tck = 0;
-    logic rst_n = 0;
-    logic aresetn = 0;
-    logic trst_n = 0;
+    logic rst_n = 1;
+    logic aresetn = 1;
+    logic trst_n = 1;
     logic in_valid = 0;
     logic in_sol = 0;
     logic in_eol = 0;
@@ -616,6 +616,15 @@ module scd_tb;
             fail($sformatf("no test named %s", test_name));
             run_done = 1;
         end
+    end
+
+    // Assert every reset with a falling edge, so that each register's asynchronous reset
+    // acts at once from any start state, as at power-up
+    initial begin
+        #100ps;
+        rst_n = 0;
+        aresetn = 0;
+        trst_n = 0;
     end
 
     initial begin
