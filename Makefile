@@ -17,6 +17,8 @@ help:
 	@echo "  make strip-cts         clock tree and timing repair"
 	@echo "  make strip-route       global and detailed routing"
 	@echo "  make strip-final       fill, final reports and GDS"
+	@echo "  make strip-eco         closing ECO on the routed strip, judged on its extraction"
+	@echo "  make strip-eco-final   fill, final reports and GDS of the ECO'd strip"
 	@echo "  make strip-views       abstract and slow, typical and fast timing views for the top"
 	@echo "  make strip-timing      worst paths at the slow corner on the placed strip"
 	@echo "  make strip-early       signoff --early on the placed strip"
@@ -77,6 +79,22 @@ strip-final: strip-route
 		"" $(STRIP_STAMPS)/route $(STRIP_CONFIG) \
 		-- $(STRIP_FLOW) do-finish do-gds
 
+# Strip closing ECO on the routed database, judged on the first final stage's extraction
+STRIP_ECO_RESULTS = $(STRIP_WORK)/results/$(PLATFORM)/scd_strip/eco
+.PHONY: strip-eco strip-eco-final
+strip-eco: strip-final
+	@$(STAGE) strip-eco $(STRIP_STAMPS)/eco $(STRIP_ECO_RESULTS)/5_route.odb \
+		"" $(STRIP_STAMPS)/final $(STRIP_CONFIG) flow/scd_strip/eco.tcl \
+		-- sh -c 'mkdir -p $(STRIP_ECO_RESULTS) \
+			&& cp $(STRIP_RESULTS)/5_route.odb $(STRIP_RESULTS)/5_route.sdc $(STRIP_ECO_RESULTS)/ \
+			&& $(STRIP_FLOW) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(STRIP_RESULTS)/6_final.spef \
+				run RUN_SCRIPT=$(CURDIR)/flow/scd_strip/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
+
+strip-eco-final: strip-eco
+	@$(STAGE) strip-eco-final $(STRIP_STAMPS)/eco-final $(STRIP_ECO_RESULTS)/6_final.gds \
+		"" $(STRIP_STAMPS)/eco $(STRIP_CONFIG) \
+		-- $(STRIP_FLOW) FLOW_VARIANT=eco do-finish do-gds
+
 # Strip views for the top: abstract and a timing view per corner, each in a session of its own
 # The slow view comes last, since the top takes these views once it exists.
 # The kit also has 1.35 V and 1.65 V cell views, so each corner names its files.
@@ -88,8 +106,8 @@ SRAM_CORNER_typ = typ_1p20V_25C
 SRAM_CORNER_fast = fast_1p32V_m55C
 STRIP_VIEW_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
-STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(STRIP_RESULTS) \
-	STRIP_ODB=$(CURDIR)/$(STRIP_RESULTS)/6_final.odb STRIP_SPEF=$(CURDIR)/$(STRIP_RESULTS)/6_final.spef \
+STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(STRIP_ECO_RESULTS) \
+	STRIP_ODB=$(CURDIR)/$(STRIP_ECO_RESULTS)/6_final.odb STRIP_SPEF=$(CURDIR)/$(STRIP_ECO_RESULTS)/6_final.spef \
 	STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	VIEW_LIBS="$(call STRIP_VIEW_LIBS,$(1))" \
 	openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/scd_strip/views.tcl \
@@ -97,10 +115,10 @@ STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(STRIP_RESU
 	|| { tail -20 $(CURDIR)/$(STRIP_WORK)/logs/views_$(1).log; exit 1; }
 
 .PHONY: strip-views
-strip-views: strip-final
+strip-views: strip-eco-final
 	@mkdir -p $(STRIP_WORK)/logs
-	@$(STAGE) strip-views $(STRIP_STAMPS)/views $(STRIP_RESULTS)/scd_strip_slow.lib \
-		"" $(STRIP_STAMPS)/final constraints/scd_strip.sdc flow/scd_strip/views.tcl \
+	@$(STAGE) strip-views $(STRIP_STAMPS)/views $(STRIP_ECO_RESULTS)/scd_strip_slow.lib \
+		"" $(STRIP_STAMPS)/eco-final constraints/scd_strip.sdc flow/scd_strip/views.tcl \
 		-- sh -c '$(call STRIP_VIEW,fast) && $(call STRIP_VIEW,typ) && $(call STRIP_VIEW,slow)'
 
 # Strip reports and checks
@@ -129,9 +147,9 @@ strip-picture: strip-place
 # Draw the routed strip's layers
 STRIP_FINAL_PICTURE = runs/scd_strip_final.png
 .PHONY: strip-final-picture
-strip-final-picture: strip-final
+strip-final-picture: strip-eco-final
 	@mkdir -p $(STRIP_WORK)/picture
-	IN_ODB=$(STRIP_RESULTS)/6_final.odb OUT_DEF=$(STRIP_WORK)/picture/6_final.def \
+	IN_ODB=$(STRIP_ECO_RESULTS)/6_final.odb OUT_DEF=$(STRIP_WORK)/picture/6_final.def \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(STRIP_WORK)/picture/6_final.def $(STRIP_FINAL_PICTURE) \
 		$(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
@@ -150,6 +168,6 @@ test:
 
 # Sign-off of every level
 .PHONY: signoff
-signoff: strip-final $(TOP_FINAL)
+signoff: strip-views $(TOP_FINAL)
 	signoff run signoff/scd_strip.toml
 	$(if $(TOP_FINAL),signoff run signoff/scd.toml)

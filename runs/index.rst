@@ -117,3 +117,33 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - 11,606,088 um2, 87% of the core with the strips
      - ``top-place-02.rst``
+   * - scd_strip, first tree (buffers 100 um apart)
+     - 012dfbd
+     - clock tree, route stopped
+     - +0.23
+     - 0.00
+     - +0.05
+     - none at global route
+     - not run
+     - not read
+     - ``strip-cts-01.rst``
+   * - scd_strip, tree 300 um, banks ahead
+     - 9fc2dd0
+     - clock tree, route stopped in hold repair
+     - +0.81
+     - 0.00
+     - -0.506 at global route
+     - 0 (global route)
+     - not run
+     - +0.3% in hold repair
+     - ``strip-cts-02.rst``
+   * - scd_strip, one tree without the banks' delay
+     - 2657714
+     - GDS and views
+     - +0.08 (scan enable), +1.16 functional
+     - 0.00
+     - -0.04 (fast, scan enable)
+     - 0 (global route)
+     - 0 (router)
+     - 1,520,289 um2, 56%
+     - ``strip-route-01.rst``

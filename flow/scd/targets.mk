@@ -12,10 +12,10 @@ TOP_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512
 # Strip views
 # The strip's own abstract and timing views serve when it has written them; otherwise the top
 # writes them from the placed strip, one session a corner.
-TOP_STRIP_VIEWS ?= $(if $(wildcard $(STRIP_RESULTS)/scd_strip_slow.lib),$(STRIP_RESULTS),$(TOP_WORK)/strip_views)
+TOP_STRIP_VIEWS ?= $(if $(wildcard $(STRIP_ECO_RESULTS)/scd_strip_slow.lib),$(STRIP_ECO_RESULTS),$(TOP_WORK)/strip_views)
 TOP_STRIP_FILES = $(TOP_STRIP_VIEWS)/scd_strip.lef $(TOP_STRIP_VIEWS)/scd_strip_slow.lib \
 	$(TOP_STRIP_VIEWS)/scd_strip_typ.lib $(TOP_STRIP_VIEWS)/scd_strip_fast.lib
-TOP_STRIP_GDS ?= $(wildcard $(STRIP_RESULTS)/6_final.gds)
+TOP_STRIP_GDS ?= $(wildcard $(STRIP_ECO_RESULTS)/6_final.gds)
 
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/scd/config.mk \
