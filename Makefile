@@ -105,6 +105,9 @@ clean-strip:
 # Top level targets
 -include flow/scd/targets.mk
 
+# Project checks beside sign-off
+-include flow/common/checks.mk
+
 # Project test
 .PHONY: test
 test:
