@@ -134,6 +134,8 @@ foreach name $trunk {
         lappend problems "$name has no wire segment"
         continue
     }
+    set rule [$net getNonDefaultRule]
+    puts "   $name: rule [expr {$rule eq "NULL" ? "default" : [$rule getName]}]"
     foreach layer [lsort [array names count]] {
         if {![info exists min_width($layer)]} {
             lappend problems "$name uses $layer, which has no width in $tech_lef"

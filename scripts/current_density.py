@@ -31,6 +31,7 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--shapes", required=True)
 parser.add_argument("--currents", required=True, help="folder of NET.current.csv files")
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+parser.add_argument("--partitions", nargs="*", default=[], help="macros whose supply pins are judged as grid wires")
 arguments = parser.parse_args()
 print(f"== current density {arguments.level}: {WORKLOAD_SCALE} x the sign-off current, "
       f"limit {MARGIN:.0%} of {DERATE:.0%} of the LEF's DC limit")
@@ -54,6 +55,8 @@ if not lef_limits:
 print("== current density: LEF limits " + ", ".join(f"{name} {value:g}" for name, value in lef_limits.items()))
 
 
+# Read a cut layer's figure per cut and a metal layer's per um of width, as the specification's
+# current-density table does.
 def limit(layer_name):
     if layer_name not in lef_limits:
         fail(f"layer {layer_name} has no DCCURRENTDENSITY in {arguments.lef}")
@@ -79,6 +82,10 @@ with open(arguments.shapes) as shapes:
             wires[(net, name)].append(box)
         elif kind == "pin":
             pins[net].append(box)
+        elif kind == "macro" and cut in arguments.partitions:
+            wires[(net, name)].append(box)
+        elif kind == "macro":
+            continue
         elif kind == "via":
             vias[(net, name)].append({"cut": cut, "cuts": int(cuts), "box": box, "rows": []})
         else:
@@ -154,7 +161,9 @@ for net in arguments.nets:
                 fail(f"unparsed line {rows + 1} of {current_file}: {row}")
             milliamperes = amperes * 1000.0 * WORKLOAD_SCALE
 
-            # Find the narrowest grid wire that carries a metal segment
+            # Find the grid wire that carries a metal segment
+            # Each candidate holds the whole segment, so the widest of them gives its cross-section;
+            # a via's landing pad inside a wider strap then does not stand for the strap.
             if layer0 == layer1:
                 middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
                 candidates = [box for box in wire_index.get(layer0, {}).get(bucket_of(middle_x, middle_y), [])
@@ -167,7 +176,7 @@ for net in arguments.nets:
                     unmatched.append(row)
                     continue
                 horizontal = abs(y1 - y0) <= abs(x1 - x0)
-                width = min((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box in candidates)
+                width = max((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box in candidates)
                 density = milliamperes / width
                 counts[layer0] += 1
                 if layer0 not in worst or density > worst[layer0][0]:

@@ -74,13 +74,19 @@ foreach net [$block getNets] {
         }
     }
 
-    # Write the supply pin boxes of the instances
-    # The current files also hold segments inside cell and macro pins, which belong to the cell.
+    # Write the supply pins of the instances
+    # The current files also hold segments inside cell and macro pins. A macro's pin shapes are
+    # written one by one, so that the pins of a hardened partition can be judged as its grid.
     set pins 0
     foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        puts $out "pin $name - - 0 [box_um $box]"
+        set master [[$iterm getInst] getMaster]
+        puts $out "pin $name - [$master getName] 0 [box_um [$iterm getBBox]]"
         incr pins
+        if {![$master isBlock]} continue
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            puts $out "macro $name [$layer getName] [$master getName] 0 [box_um $rect]"
+        }
     }
     puts "== supply shapes: $name $wires wires, $vias vias, $pins instance pins"
 }

@@ -22,12 +22,13 @@ check-current-strip:
 	$(call current_density,strip,$(CHECK_STRIP_ODB),$(CHECK_STRIP_IR))
 
 check-current-top:
-	$(call current_density,top,$(CHECK_TOP_ODB),$(CHECK_TOP_IR))
+	$(call current_density,top,$(CHECK_TOP_ODB),$(CHECK_TOP_IR),--partitions scd_strip)
 
 # Write the level's supply shapes, then judge its current files
+# At the top the strips' own supply pins carry the top's current too, so they are judged there.
 current_density = mkdir -p $(CHECK_WORK)/current && \
 	CHECK_ODB=$(2) SHAPES_FILE=$(CHECK_WORK)/current/$(1).shapes openroad -no_init -exit -threads 1 scripts/supply_shapes.tcl && \
-	python3 scripts/current_density.py --level $(1) --lef $(CHECK_TECH_LEF) --shapes $(CHECK_WORK)/current/$(1).shapes --currents $(3)
+	python3 scripts/current_density.py --level $(1) --lef $(CHECK_TECH_LEF) --shapes $(CHECK_WORK)/current/$(1).shapes --currents $(3) $(4)
 
 # Measure the clock-trunk widths on the routed top
 check-trunk:
