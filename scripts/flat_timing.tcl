@@ -88,12 +88,12 @@ foreach line [split $annotation "\n"] {
         set pin [get_ports -quiet $name]
     }
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+    set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
     if {$loads == 0} {
         incr unloaded
         continue
     }
-    if {$unannotated < 10} {
+    if {$unannotated < 30} {
         puts "   no parasitics on $name"
     }
     incr unannotated

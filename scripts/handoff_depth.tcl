@@ -38,7 +38,8 @@ if {[llength $ports] == 0} {
 }
 puts "== hand-off depth: [llength $ports] hand-off port bits in $strip_rtl"
 
-# Sort a master into register, buffer, logic or block
+# Sort a master into register, buffer, logic, passive or block
+# A passive cell, such as an antenna diode, loads a net but passes nothing on.
 proc kind {master} {
     global kinds
     set name [$master getName]
@@ -48,6 +49,8 @@ proc kind {master} {
     set cell [sta::find_liberty_cell $name]
     if {$cell eq "NULL" || $cell eq ""} {
         set kinds($name) block
+    } elseif {[llength [get_lib_pins -quiet -of_objects $cell -filter "direction == output"]] == 0} {
+        set kinds($name) passive
     } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
         set kinds($name) buffer
     } else {
@@ -147,7 +150,9 @@ foreach port $ports {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set cell_kind [kind [$inst getMaster]]
-            if {$cell_kind eq "buffer"} {
+            if {$cell_kind eq "passive"} {
+                continue
+            } elseif {$cell_kind eq "buffer"} {
                 foreach output [outputs $inst] {
                     lappend nets [$output getNet]
                 }
@@ -213,7 +218,9 @@ foreach strip $strips {
                 set load_inst [$load getInst]
                 set cell_kind [kind [$load_inst getMaster]]
                 set pin [[$load getMTerm] getName]
-                if {$cell_kind eq "block"} {
+                if {$cell_kind eq "passive"} {
+                    continue
+                } elseif {$cell_kind eq "block"} {
                     lappend ends [list [$load_inst getName] $pin $top_stages]
                 } elseif {$cell_kind eq "register"} {
                     if {$pin ne "D"} continue
