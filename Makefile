@@ -27,6 +27,7 @@ help:
 	@echo "  make signoff           sign-off of every level"
 	@echo "A stage runs again when the content of its inputs changes."
 	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
+	@$(if $(GATESIM_HELP),$(GATESIM_HELP))
 
 # Strip partition
 STRIP_WORK = build/scd_strip
@@ -104,6 +105,9 @@ clean-strip:
 
 # Top level targets
 -include flow/scd/targets.mk
+
+# Gate-level simulations
+-include flow/common/gatesim.mk
 
 # Project test
 .PHONY: test

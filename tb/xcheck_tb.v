@@ -24,7 +24,7 @@ module xcheck_tb;
     wire [31:0] s_axi_rdata;
     wire [1:0] s_axi_rresp;
     wire tdo;
-    wire [20:0] scan_out;
+    wire [35:0] scan_out;
     wire [10:0] controls;
     integer unknown_cycles;
 
@@ -68,7 +68,7 @@ module xcheck_tb;
         .trst_n        (trst_n),
         .scan_en       (1'b0),
         .test_mode     (1'b0),
-        .scan_in       (21'd0),
+        .scan_in       (36'd0),
         .scan_out      (scan_out)
     );
 
