@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Gate-level simulations of the final netlists
-# Usage: scripts/gatesim.sh scan strip|top
+# Usage: scripts/gatesim.sh all                  (the five checks below, with a summary)
+#        scripts/gatesim.sh scan strip|top
 #        scripts/gatesim.sh mbist [MACRO]     (MACRO 0 to 17 gets a stuck bit, and the run must fail)
 #        scripts/gatesim.sh xcheck strip|top  (four-state reset check in Icarus, scripts/xcheck.sh)
 # Databases: STRIP_ODB, TOP_ODB; stitch reports: STRIP_STITCH, TOP_STITCH.
@@ -40,6 +41,7 @@ write_netlist() {
     IN_ODB=$odb OUT_VERILOG=$out openroad -no_init -exit -threads 1 scripts/write_netlist.tcl >"$out.log" 2>&1 \
         || { tail -5 "$out.log"; give_up "write_verilog failed on $odb"; }
     grep -q "^module" "$out" || give_up "empty netlist $out"
+    grep "WARNING" "$out.log" || true
 }
 
 # Build the cell models from the kit's Liberty, with the clock gates written by hand
@@ -100,6 +102,25 @@ run_bench() {
 }
 
 case "$mode" in
+    all)
+        results=()
+        failed=0
+        for check in "scan strip" "scan top" "mbist" "xcheck strip" "xcheck top"; do
+            start=$(date +%s)
+            if "$0" $check; then
+                results+=("$(printf '%-14s pass %5d s' "$check" $(($(date +%s) - start)))")
+            else
+                results+=("$(printf '%-14s FAIL %5d s' "$check" $(($(date +%s) - start)))")
+                failed=$((failed + 1))
+            fi
+        done
+        printf 'gatesim: %s\n' "${results[@]}"
+        if [ $failed -ne 0 ]; then
+            echo "GATESIM FAIL: $failed of 5 checks"
+            exit 1
+        fi
+        echo "GATESIM PASS: 5 checks"
+        ;;
     scan)
         cell_models
         strip_out=$GATESIM/scan-strip
@@ -182,6 +203,6 @@ case "$mode" in
         echo "GATESIM XCHECK $level PASS"
         ;;
     *)
-        give_up "unknown mode '$mode'; use scan strip|top, mbist [MACRO] or xcheck strip|top"
+        give_up "unknown mode '$mode'; use all, scan strip|top, mbist [MACRO] or xcheck strip|top"
         ;;
 esac

@@ -6,9 +6,9 @@ module mbist_tap_tb;
     logic clk = 0;
     logic aclk = 0;
     logic tck = 0;
-    logic rst_n = 0;
-    logic aresetn = 0;
-    logic trst_n = 0;
+    logic rst_n = 1;
+    logic aresetn = 1;
+    logic trst_n = 1;
     wire out_valid;
     wire out_sol;
     wire out_eol;
@@ -139,6 +139,38 @@ module mbist_tap_tb;
         $finish;
     end
 
+    // Check that TDO is 0 in TAP reset
+    // The cell models clear a flop on the edge of its asynchronous reset, so a reset that holds
+    // from the random start clears the tdo register only at its first falling tck edge.
+    int tck_edges_in_reset = 0;
+    always @(posedge tck) begin
+        if (trst_n)
+            tck_edges_in_reset = 0;
+        else begin
+            if (tck_edges_in_reset > 0 && tdo !== 1'b0)
+                fail("tdo is not 0 while trst_n is low");
+            tck_edges_in_reset++;
+        end
+    end
+
+    // Hold trst_n low for some tck cycles, with TMS at 1 through its release
+    task automatic pulse_trst_n(input int cycles);
+        @(posedge tck);
+        #10ns;
+        tap_cut = 1;
+        tap_hold = 1;
+        trst_n = 0;
+        tms <= 1;
+        repeat (cycles)
+            @(posedge tck);
+        #10ns;
+        trst_n = 1;
+        repeat (2)
+            @(posedge tck);
+        tap_hold = 0;
+        tap_cut = 0;
+    endtask
+
     // Hold a stuck bit in one macro's array when asked
     int fault_macro = -1;
     int fault_address = 37;
@@ -162,7 +194,13 @@ module mbist_tap_tb;
     initial begin
         logic [20:0] status;
         logic [31:0] data;
+        logic unused;
 
+        // Assert the resets after time 0, so that their falling edges clear the flops
+        #1ns;
+        rst_n = 0;
+        aresetn = 0;
+        trst_n = 0;
         $display("mbist: resets low for 20 clk cycles");
         repeat (20)
             @(posedge clk);
@@ -212,8 +250,19 @@ module mbist_tap_tb;
                            data, data[3], data[4], data[5], |status[17:0]));
         $display("[%0t] mbist: MBIST_FAIL 0x%05x, STATUS 0x%08x", $time, status[17:0], data);
 
+        // trst_n alone in the middle of a BYPASS shift, then IDCODE at the first access
+        tap_instruction(IR_BYPASS);
+        tap_clock(1, 0, unused);
+        tap_clock(0, 0, unused);
+        tap_clock(0, 0, unused);
+        repeat (7)
+            tap_clock(0, 1, unused);
+        pulse_trst_n(2);
+        tap_idle(1);
+        tap_check_idcode("first access after trst_n in a shift");
+
         if (errors == 0)
-            $display("MBIST PASS: IDCODE, BYPASS and the memory test of all 18 macros over the TAP");
+            $display("MBIST PASS: IDCODE, BYPASS, trst_n and the memory test of all 18 macros over the TAP");
         else
             $display("MBIST FAIL: %0d errors", errors);
         $finish;

@@ -18,7 +18,8 @@ GATESIM_HELP = echo "Gate-level simulation of the final netlists, under build/ga
 	echo "  make gatesim-selftest     the checks on a broken strip and a stuck macro bit, where each must fail"
 
 .PHONY: gatesim gatesim-scan-strip gatesim-scan-top gatesim-mbist gatesim-xcheck-strip gatesim-xcheck-top gatesim-selftest
-gatesim: gatesim-scan-strip gatesim-scan-top gatesim-mbist gatesim-xcheck-strip gatesim-xcheck-top
+gatesim:
+	$(GATESIM_ENV) scripts/gatesim.sh all
 
 gatesim-scan-strip:
 	$(GATESIM_ENV) scripts/gatesim.sh scan strip
