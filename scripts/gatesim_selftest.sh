@@ -47,24 +47,33 @@ break_strip() {
         2>&1 | grep -E "break_netlist|Error"
 }
 
-# Pick the 400th flop of chain 3 from the intact strip's trace
+# Pick flops from the intact strip's trace
 echo "selftest: tracing the intact strip"
 GATESIM=$broken/intact scripts/gatesim.sh scan strip >"$broken/intact.log" 2>&1
 expect "intact strip passes" "$broken/intact.log" "^GATESIM SCAN strip PASS"
-flop=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["chains"][3]["flops"][399])' \
-    "$broken/intact/scan-strip/chains.json") || { echo "selftest: FAIL: no trace of chain 3"; exit 1; }
+pick() {
+    python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["chains"][int(sys.argv[2])]["flops"][int(sys.argv[3])])' \
+        "$broken/intact/scan-strip/chains.json" "$1" "$2" || { echo "selftest: FAIL: no flop $2 on chain $1"; exit 1; }
+}
+flop=$(pick 3 399)
 
 # Chain 3 cut at that flop's scan input
 break_strip "$broken/scan_cut.odb" INST="$flop" BREAK=cut
 GATESIM=$broken/cut STRIP_ODB=$broken/scan_cut.odb scripts/gatesim.sh scan strip >"$broken/cut.log" 2>&1
 expect "cut chain fails" "$broken/cut.log" "^GATESIM SCAN strip FAIL"
-expect "cut chain found by the simulation" "$broken/cut.log" "scan: chain  3 FAIL.*never comes out"
+expect "cut chain found by the simulation" "$broken/cut.log" "scan: chain  3 FAIL.*no chain's pattern comes out"
 
 # Chain 3 skipping the flop before it
 break_strip "$broken/scan_skip.odb" INST="$flop" BREAK=skip
 GATESIM=$broken/skip STRIP_ODB=$broken/scan_skip.odb scripts/gatesim.sh scan strip >"$broken/skip.log" 2>&1
 expect "short chain fails" "$broken/skip.log" "^GATESIM SCAN strip FAIL"
 expect "short chain found by the simulation" "$broken/skip.log" "scan: chain  3 FAIL.*comes out after 911 cycles"
+
+# Chains 2 and 5 crossed at their first flops
+break_strip "$broken/scan_swap.odb" INST="$(pick 2 0)" OTHER="$(pick 5 0)" BREAK=swap
+GATESIM=$broken/swap STRIP_ODB=$broken/scan_swap.odb scripts/gatesim.sh scan strip >"$broken/swap.log" 2>&1
+expect "crossed chains fail" "$broken/swap.log" "^GATESIM SCAN strip FAIL"
+expect "crossed chains found by the simulation" "$broken/swap.log" "scan: chain  2 FAIL.*the pattern of chain 5 comes out after 912 cycles"
 
 # The strip's reset register cut from rst_n
 break_strip "$broken/reset_cut.odb" INST='rst_n_q$_DFF_P_' PIN=D BREAK=cut

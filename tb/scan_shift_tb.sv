@@ -8,6 +8,7 @@ module scan_shift_tb;
     // Shift at 25 MHz, the rate of the shift mode
     localparam time HALF_PERIOD = 20ns;
     localparam int STREAM = 2 * LONGEST_CHAIN + 64;
+    localparam int PREFIX = 16;
 
     logic clk = 0;
     logic scan_en = 1;
@@ -110,14 +111,14 @@ module scan_shift_tb;
 
     always #(HALF_PERIOD) clk = ~clk;
 
-    // Build each chain's stream: 0011 over the longest chain, then a sequence of the chain's own
+    // Build each chain's stream: 0011 four times, then a sequence of the chain's own
     task automatic build_streams();
         logic [30:0] state;
 
         for (int chain = 0; chain < CHAINS; chain++) begin
             state = 31'(32'h9E37_79B1 * (chain + 1)) | 31'd1;
             for (int n = 0; n < STREAM; n++) begin
-                if (n < LONGEST_CHAIN)
+                if (n < PREFIX)
                     sent[chain][n] = n[1];
                 else begin
                     sent[chain][n] = state[30];
@@ -127,19 +128,23 @@ module scan_shift_tb;
         end
     endtask
 
-    // Find the delay at which the chain's own sequence comes out, or -1
-    function automatic int arrival(input int chain);
-        for (int delay = 1; delay <= LONGEST_CHAIN + 32; delay++) begin
-            bit match;
+    // Find which chain's sequence comes out of a chain, and after how many cycles
+    task automatic find_arrival(input int chain, output int source, output int delay);
+        for (int offset = 0; offset < CHAINS; offset++) begin
+            source = (chain + offset) % CHAINS;
+            for (delay = 1; delay <= LONGEST_CHAIN + 32; delay++) begin
+                bit match;
 
-            match = 1;
-            for (int n = LONGEST_CHAIN + delay; n < STREAM && match; n++)
-                match = seen[chain][n] == sent[chain][n - delay];
-            if (match)
-                return delay;
+                match = 1;
+                for (int n = PREFIX + delay; n < STREAM && match; n++)
+                    match = seen[chain][n] == sent[source][n - delay];
+                if (match)
+                    return;
+            end
         end
-        return -1;
-    endfunction
+        source = -1;
+        delay = -1;
+    endtask
 
     // Shift, then judge every chain
     initial begin
@@ -166,6 +171,7 @@ module scan_shift_tb;
             int mismatches;
             int first;
             int ones;
+            int source;
             int delay;
             string stuck;
 
@@ -192,18 +198,21 @@ module scan_shift_tb;
                 continue;
             end
             failed++;
-            delay = arrival(chain);
+            find_arrival(chain, source, delay);
             stuck = "";
             if (ones == 0)
                 stuck = ", output stuck at 0";
             else if (ones == STREAM - length)
                 stuck = ", output stuck at 1";
-            if (delay < 0)
-                $display("scan: chain %2d FAIL: %0d flops expected, %0d of %0d bits wrong, first in cycle %0d%s; its pattern never comes out",
+            if (source < 0)
+                $display("scan: chain %2d FAIL: %0d flops expected, %0d of %0d bits wrong, first in cycle %0d%s; no chain's pattern comes out",
                          chain, length, mismatches, STREAM - length, first, stuck);
-            else
+            else if (source == chain)
                 $display("scan: chain %2d FAIL: %0d flops expected, %0d of %0d bits wrong, first in cycle %0d%s; its pattern comes out after %0d cycles",
                          chain, length, mismatches, STREAM - length, first, stuck, delay);
+            else
+                $display("scan: chain %2d FAIL: %0d flops expected, %0d of %0d bits wrong, first in cycle %0d%s; the pattern of chain %0d comes out after %0d cycles",
+                         chain, length, mismatches, STREAM - length, first, stuck, source, delay);
         end
         if (failed == 0)
             $display("SCAN PASS: %0d chains, %0d bits checked", CHAINS, checked);
