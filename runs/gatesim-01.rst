@@ -153,7 +153,9 @@ Findings
 --------
 
 - The top's database after its clock tree holds 12 nets that have the name of
-  the delay cell that drives them (``clk_west_buffer_delay*``). Verilog keeps
+  the delay cell that drives them (``clk_west_buffer_delay*``), and 10 in a
+  later run of that stage (on the ``clk_west``, ``clk_trunk`` and ``clk_tables``
+  trunks). Verilog keeps
   nets and instances in one name space, so Verilator refused the netlist (36
   errors). ``scripts/write_netlist.tcl`` renames such nets in the netlist that
   it writes and prints a warning. The netlist that the flow hands off has the
@@ -167,7 +169,8 @@ Not checked
 -----------
 
 The top's final database did not exist yet, so the top's checks ran on its
-database after the clock tree; they are to be run again on ``6_final.odb``. No
+database after the clock tree (and passed again on a later run of that stage:
+scan top, MBIST and the four-state check); they are to be run again on ``6_final.odb``. No
 timing: every cell has zero delay, and the Icarus check adds only the
 100 ps on flop outputs. Scan capture is not simulated, only shift. Each fault
 run holds one bit of one macro (macros 5, 10 and 16 on the netlists; 5 and 17
