@@ -31,6 +31,7 @@ help:
 	@echo "  make signoff           sign-off of every level"
 	@echo "A stage runs again when the content of its inputs changes."
 	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
+	@$(if $(GATESIM_HELP),$(GATESIM_HELP))
 
 # Strip partition
 STRIP_WORK = build/scd_strip
@@ -163,6 +164,9 @@ clean-strip:
 
 # Project checks beside sign-off
 -include flow/common/checks.mk
+
+# Gate-level simulations
+-include flow/common/gatesim.mk
 
 # Project test
 .PHONY: test
