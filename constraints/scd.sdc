@@ -57,6 +57,12 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# Limit transitions
+# The kit's Liberty allows 2.5 ns, which let repair leave the scan enable's 2,500 um run to the
+# east column on one buffer (2.58 ns slew, 1.35 ns of wire). Hold every net to 0.8 ns, as in
+# the strip.
+set_max_transition 0.8 [current_design]
+
 # Drive and load every port
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -32,3 +32,5 @@ export CORNERS = slow fast
 include $(PROJECT_ROOT)/flow/scd/synth.mk
 include $(PROJECT_ROOT)/flow/scd/floorplan.mk
 include $(PROJECT_ROOT)/flow/scd/place.mk
+include $(PROJECT_ROOT)/flow/scd/cts.mk
+include $(PROJECT_ROOT)/flow/scd/route.mk

@@ -10,6 +10,10 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 
+# Time the strip's clock as built
+# A database before the tree gives the unbuffered clock net's delay instead.
+set ::clock_tree_built 1
+
 # Read the strip's functional constraints without port drivers
 # write_timing_model counts a port's driving cell into every arc, the clock's too, so the
 # view is written from the constraints with set_driving_cell left out.
@@ -29,6 +33,7 @@ read_sdc $sdc_file
 
 # Estimate wires from placement
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Write the view, with the clock's source latency left to the top

@@ -26,20 +26,26 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(TOP_STRIP_FILES)
 
-TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from the placed strip"; \
+TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from the strip's clock tree or placement"; \
 	echo "  make top-synth         synthesis (Yosys, hierarchical; strips and SRAMs as macros)"; \
 	echo "  make top-floorplan     outline, scan flops, pins, strips and sun tables, rows and power grid"; \
 	echo "  make top-place         global placement, scan stitching, repair and legal placement"; \
+	echo "  make top-cts           clock trunk, trees, branch balance and timing repair"; \
+	echo "  make top-route         antenna diodes, global route, antenna repair, detailed route and fill"; \
+	echo "  make top-final         final reports and GDS with the strip and sun-table GDS merged"; \
 	echo "  make top-timing        worst paths at the slow corner on the placed top"; \
 	echo "  make top-check         floorplan targets on the placed top"; \
 	echo "  make top-early         signoff --early on the placed top"; \
 	echo "  make top-picture       picture of the placed top by unit (runs/scd_place.png)"; \
 	echo "  make clean-top         remove build/scd"
-TOP_FINAL =
+TOP_FINAL = top-final
 
-# Strip views from the placed strip
+# Strip views from the strip's clock tree database, or from its placement before the tree exists
+# The built tree gives the clock pin's real load and insertion delay, which the top's trunk
+# and balance depend on.
+TOP_STRIP_SOURCE = $(firstword $(wildcard $(STRIP_RESULTS)/4_cts.odb) $(STRIP_RESULTS)/3_place.odb)
 $(TOP_WORK)/strip_views/scd_strip.lef: $(TOP_WORK)/strip_views/scd_strip_slow.lib
-$(TOP_WORK)/strip_views/scd_strip_%.lib: $(STRIP_RESULTS)/3_place.odb constraints/scd_strip.sdc flow/scd/strip_views.tcl
+$(TOP_WORK)/strip_views/scd_strip_%.lib: $(TOP_STRIP_SOURCE) constraints/scd_strip.sdc flow/scd/strip_views.tcl
 	mkdir -p $(TOP_WORK)/strip_views
 	cd $(FLOW_HOME) && VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(TOP_WORK)/strip_views \
 		STRIP_ODB=$(CURDIR)/$< STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc \
@@ -50,7 +56,7 @@ $(TOP_WORK)/strip_views/scd_strip_%.lib: $(STRIP_RESULTS)/3_place.odb constraint
 		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
 	@echo "== top-strip-views: wrote $@"
 
-.PHONY: top-strip-views top-synth top-floorplan top-place
+.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-route top-final
 top-strip-views: $(TOP_STRIP_FILES)
 
 top-synth: $(TOP_STRIP_FILES)
@@ -70,6 +76,27 @@ top-place: top-floorplan
 		"" $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/scd/place.mk flow/scd/global_place.tcl flow/scd/port_registers.tcl \
 		flow/scd/scan_stitch.tcl flow/scd/repair_place.tcl \
 		-- $(TOP_FLOW) do-place
+
+top-cts: top-place
+	@$(STAGE) top-cts $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
+		"" $(TOP_STAMPS)/place $(TOP_CONFIG) flow/scd/cts.mk flow/scd/plan.tcl flow/scd/clock_trunk.tcl \
+		flow/scd/post_cts.tcl \
+		-- $(TOP_FLOW) do-cts
+
+top-route: top-cts
+	@$(STAGE) top-route $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
+		"" $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/scd/route.mk flow/common/fastroute.tcl \
+		flow/scd/antenna_diodes.tcl flow/scd/repair_antennas.tcl \
+		-- $(TOP_FLOW) do-route
+
+# The GDS merges the strip's own GDS, so the stage stops before streaming when there is none
+top-final: top-route
+	@$(STAGE) top-final $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds \
+		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_STRIP_GDS) \
+		-- sh -c '$(TOP_FLOW) do-finish && \
+		if [ -z "$(TOP_STRIP_GDS)" ]; then \
+			echo "top-final: no strip GDS ($(STRIP_RESULTS)/6_final.gds); run make strip-final first" >&2; exit 1; \
+		fi && $(TOP_FLOW) do-gds'
 
 # Top reports, checks and picture
 .PHONY: top-timing top-check top-early top-picture

@@ -1,0 +1,188 @@
+# Top timing after the clock tree
+
+source [file join [file dirname [info script]] plan.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the strips' insertion delay from their slow timing view
+# The view gives the earliest and latest latency from the strip's clk pin to its registers as
+# min_ and max_clock_tree_path arcs on clk. Their midpoint stands for the strip's registers,
+# which are clocked that much after the trunk reaches the pin.
+set view_file $::env(SCD_STRIP_LIB_PREFIX)_slow.lib
+set view_in [open $view_file]
+set view_text [read $view_in]
+close $view_in
+foreach side {min max} {
+    set arc [string first ${side}_clock_tree_path $view_text]
+    if {$arc < 0 || ![regexp -start $arc {cell_rise[^\{]*\{[^\}]*values\("([0-9.]+)"\)} $view_text -> tree($side)]} {
+        error "no ${side}_clock_tree_path rise arc in $view_file"
+    }
+}
+set insertion [expr {($tree(min) + $tree(max)) / 2.0}]
+puts [format "Strip insertion delay (slow view): %.3f to %.3f ns, balanced at %.3f ns" $tree(min) $tree(max) $insertion]
+
+# Return the late arrival of clk's rising edge at a pin at the slow corner, in ns
+# A path tag may carry a later edge of clk (the crossing to tck counts from one), so the
+# arrival is taken modulo the period; every latency here is far below it.
+proc late_arrival {pin} {
+    sta::worst_slack_cmd max
+    set period [[sta::find_clock clk] period]
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> corner clock mark]} {
+            continue
+        }
+        if {$corner eq "slow" && $clock eq "clk" && $mark eq "^"} {
+            set arrival [$path arrival]
+            set arrival [expr {$arrival - floor($arrival / $period) * $period}]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "no slow-corner arrival of clk at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui $latest]
+}
+
+# Return the clock pins of the registers and macros behind a driver, through buffers
+# Registers behind a clock gate sit on the gate's own tree, which the tree builder does not
+# balance against its parent, so they are left out.
+proc branch_sinks {driver} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set frontier [list [[[$block findInst $driver] findITerm X] getNet]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master_name [[$inst getMaster] getName]
+                set output "NULL"
+                if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
+                    set output [$inst findITerm X]
+                }
+                if {$output ne "NULL"} {
+                    if {[$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                } elseif {![string match sg13g2_*lgcp_* $master_name] && $master_name ne "sg13g2_antennanp"} {
+                    lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $sinks
+}
+
+# Return the mean late arrival over a list of pins, plus an offset
+proc mean_arrival {pins {offset 0.0}} {
+    set sum 0.0
+    foreach name $pins {
+        set sum [expr {$sum + [late_arrival [get_pins $name]]}]
+    }
+    return [expr {$sum / [llength $pins] + $offset}]
+}
+
+# Put delay cells ahead of a branch driver until its sinks are late enough
+# Each step takes the largest cell that the remaining shortfall needs, then times again.
+proc delay_branch {driver pins offset target} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $driver]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set added {}
+    for {set step 0} {$step < 24} {incr step} {
+        set shortfall [expr {$target - [mean_arrival $pins $offset]}]
+        if {$shortfall > 0.45} {
+            set cell sg13g2_dlygate4sd3_1
+        } elseif {$shortfall > 0.15} {
+            set cell sg13g2_dlygate4sd1_1
+        } elseif {$shortfall > 0.06} {
+            set cell sg13g2_buf_2
+        } else {
+            break
+        }
+        set input_net [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
+        insert_buffer -buffer_cell $cell -net $input_net -load_pins [list $driver/A] -location $location \
+            -buffer_name ${driver}_delay -net_name ${driver}_delay
+        estimate_parasitics -placement
+        lappend added $cell
+    }
+    puts [format "Delayed %s by %d cells (%s): %.3f ns against a target of %.3f ns" $driver [llength $added] \
+        [join $added { }] [mean_arrival $pins $offset] $target]
+}
+
+# Balance the regional trees and the strips' registers
+# The strips' registers see the trunk's arrival at their clk pin plus the insertion delay. The
+# latest branch sets the target and the others are delayed to meet it.
+set branches {}
+foreach driver {clk_west_buffer clk_north_buffer clk_east_buffer} {
+    lappend branches [list $driver [branch_sinks $driver] 0.0]
+}
+lappend branches [list clk_trunk_buffer [branch_sinks clk_trunk_buffer] $insertion]
+set target 0.0
+foreach branch $branches {
+    lassign $branch driver pins offset
+    set arrival [mean_arrival $pins $offset]
+    puts [format "Branch %s: %d sinks, mean arrival %.3f ns" $driver [llength $pins] $arrival]
+    set target [expr {max($target, $arrival)}]
+}
+foreach branch $branches {
+    lassign $branch driver pins offset
+    delay_branch $driver $pins $offset $target
+}
+
+# Clock the sun tables ahead of the sequencer's registers
+# The early macro clock gives the read path its time and covers most of the SRAM's input hold.
+set table_lead 0.5
+set sequencer {}
+foreach pin [branch_sinks clk_north_buffer] {
+    if {[string match u_sun_seq/* $pin]} {
+        lappend sequencer $pin
+    }
+}
+set tables [branch_sinks clk_tables_buffer]
+delay_branch clk_tables_buffer $tables 0.0 [expr {[mean_arrival $sequencer] - $table_lead}]
+puts [format "Sun tables clocked at %.3f ns, %.3f ns ahead of the sequencer's %d registers" \
+    [mean_arrival $tables] [expr {[mean_arrival $sequencer] - [mean_arrival $tables]}] [llength $sequencer]]
+
+# Legalize the delay cells
+detailed_placement
+estimate_parasitics -placement
+
+# Budget ports from the built tree
+# The port delays count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SCD_SDC)
+
+# Repair slew, then setup and hold, then legalize and connect the new cells
+# Placement leaves about 160 long nets above the 0.8 ns slew limit (up to 5.3 ns on the tag and
+# clock-gate enable wires), and a gate enable at 4.3 ns took 0.85 ns of setup on its own.
+repair_design_helper
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Summarize both corners
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "Corner %s after the tree: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
