@@ -180,13 +180,21 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[$gate_output getNet] getName]
     }
 }
-foreach port {aclk tck} {
-    set net [[$block findBTerm $port] getNet]
-    if {$net eq "NULL"} {
-        error "$port port has no net"
-    }
-    lappend tree_nets [$net getName]
+# aclk gets a root buffer of its own, so that its tree can be delayed to clk's after the
+# tree is built: the two clocks are synchronous with aligned edges at their pins.
+set aclk_net [[$block findBTerm aclk] getNet]
+set tck_net [[$block findBTerm tck] getNet]
+if {$aclk_net eq "NULL" || $tck_net eq "NULL"} {
+    error "aclk or tck port has no net"
 }
+set aclk_sinks [$aclk_net getITerms]
+lassign [pin_centre $aclk_sinks] aclk_x aclk_y
+set aclk_tree [add_clock_driver sg13g2_buf_16 aclk_root_buffer $aclk_x $band_y $aclk_net aclk_registers]
+foreach iterm $aclk_sinks {
+    $iterm disconnect
+    $iterm connect $aclk_tree
+}
+lappend tree_nets [$aclk_tree getName] [$tck_net getName]
 # The tree builder splits the list at spaces and looks the names up as the database holds them.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 puts "Tree roots: [llength $tree_nets] nets ([join [lrange $tree_nets 0 5] {, }] ...)"

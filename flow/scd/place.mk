@@ -13,5 +13,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Repair setup before legal placement
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scd/repair_place.tcl
 
+# Cap the placement density under the sun tables and keep repair off the hand-off nets
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scd/pre_place.tcl
+
 # Keep port registers beside their pins, then stitch the top's own scan chains
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scd/global_place.tcl

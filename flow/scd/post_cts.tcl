@@ -25,12 +25,12 @@ foreach side {min max} {
 set insertion [expr {($tree(min) + $tree(max)) / 2.0}]
 puts [format "Strip insertion delay (slow view): %.3f to %.3f ns, balanced at %.3f ns" $tree(min) $tree(max) $insertion]
 
-# Return the late arrival of clk's rising edge at a pin at the slow corner, in ns
-# A path tag may carry a later edge of clk (the crossing to tck counts from one), so the
-# arrival is taken modulo the period; every latency here is far below it.
-proc late_arrival {pin} {
+# Return the late arrival of a clock's rising edge at a pin at the slow corner, in ns
+# A path tag may carry a later edge of the clock (the crossing to tck counts from one), so
+# the arrival is taken modulo the period; every latency here is far below it.
+proc late_arrival {pin {clock_name clk}} {
     sta::worst_slack_cmd max
-    set period [[sta::find_clock clk] period]
+    set period [[sta::find_clock $clock_name] period]
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
@@ -38,7 +38,7 @@ proc late_arrival {pin} {
         if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> corner clock mark]} {
             continue
         }
-        if {$corner eq "slow" && $clock eq "clk" && $mark eq "^"} {
+        if {$corner eq "slow" && $clock eq $clock_name && $mark eq "^"} {
             set arrival [$path arrival]
             set arrival [expr {$arrival - floor($arrival / $period) * $period}]
             if {$latest eq "" || $arrival > $latest} {
@@ -48,7 +48,7 @@ proc late_arrival {pin} {
     }
     $paths finish
     if {$latest eq ""} {
-        error "no slow-corner arrival of clk at [get_full_name $pin]"
+        error "no slow-corner arrival of $clock_name at [get_full_name $pin]"
     }
     return [sta::time_sta_ui $latest]
 }
@@ -88,17 +88,17 @@ proc branch_sinks {driver} {
 }
 
 # Return the mean late arrival over a list of pins, plus an offset
-proc mean_arrival {pins {offset 0.0}} {
+proc mean_arrival {pins {offset 0.0} {clock_name clk}} {
     set sum 0.0
     foreach name $pins {
-        set sum [expr {$sum + [late_arrival [get_pins $name]]}]
+        set sum [expr {$sum + [late_arrival [get_pins $name] $clock_name]}]
     }
     return [expr {$sum / [llength $pins] + $offset}]
 }
 
 # Put delay cells ahead of a branch driver until its sinks are late enough
 # Each step takes the largest cell that the remaining shortfall needs, then times again.
-proc delay_branch {driver pins offset target} {
+proc delay_branch {driver pins offset target {clock_name clk}} {
     set block [ord::get_db_block]
     set inst [$block findInst $driver]
     lassign [$inst getLocation] x y
@@ -106,7 +106,7 @@ proc delay_branch {driver pins offset target} {
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set added {}
     for {set step 0} {$step < 24} {incr step} {
-        set shortfall [expr {$target - [mean_arrival $pins $offset]}]
+        set shortfall [expr {$target - [mean_arrival $pins $offset $clock_name]}]
         if {$shortfall > 0.45} {
             set cell sg13g2_dlygate4sd3_1
         } elseif {$shortfall > 0.15} {
@@ -123,27 +123,29 @@ proc delay_branch {driver pins offset target} {
         lappend added $cell
     }
     puts [format "Delayed %s by %d cells (%s): %.3f ns against a target of %.3f ns" $driver [llength $added] \
-        [join $added { }] [mean_arrival $pins $offset] $target]
+        [join $added { }] [mean_arrival $pins $offset $clock_name] $target]
 }
 
-# Balance the regional trees and the strips' registers
-# The strips' registers see the trunk's arrival at their clk pin plus the insertion delay. The
+# Balance the regional trees, the strips' registers and aclk's tree
+# The strips' registers see the trunk's arrival at their clk pin plus the insertion delay. aclk
+# is divided from clk outside with aligned edges, so its registers join the balance. The
 # latest branch sets the target and the others are delayed to meet it.
 set branches {}
 foreach driver {clk_west_buffer clk_north_buffer clk_east_buffer} {
-    lappend branches [list $driver [branch_sinks $driver] 0.0]
+    lappend branches [list $driver [branch_sinks $driver] 0.0 clk]
 }
-lappend branches [list clk_trunk_buffer [branch_sinks clk_trunk_buffer] $insertion]
+lappend branches [list clk_trunk_buffer [branch_sinks clk_trunk_buffer] $insertion clk]
+lappend branches [list aclk_root_buffer [branch_sinks aclk_root_buffer] 0.0 aclk]
 set target 0.0
 foreach branch $branches {
-    lassign $branch driver pins offset
-    set arrival [mean_arrival $pins $offset]
+    lassign $branch driver pins offset clock_name
+    set arrival [mean_arrival $pins $offset $clock_name]
     puts [format "Branch %s: %d sinks, mean arrival %.3f ns" $driver [llength $pins] $arrival]
     set target [expr {max($target, $arrival)}]
 }
 foreach branch $branches {
-    lassign $branch driver pins offset
-    delay_branch $driver $pins $offset $target
+    lassign $branch driver pins offset clock_name
+    delay_branch $driver $pins $offset $target $clock_name
 }
 
 # Clock the sun tables ahead of the sequencer's registers
@@ -169,11 +171,18 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SCD_SDC)
 
-# Repair slew, then setup and hold, then legalize and connect the new cells
+# Repair slew
 # Placement leaves about 160 long nets above the 0.8 ns slew limit (up to 5.3 ns on the tag and
 # clock-gate enable wires), and a gate enable at 4.3 ns took 0.85 ns of setup on its own.
 repair_design_helper
-repair_timing_helper
+
+# Repair setup by sizing and swaps only, then hold
+# With buffering allowed, setup repair strung 25 single-drive buffers in a row on a clock-gate
+# enable of the loader and then missed it by 0.42 ns.
+repair_timing_helper -setup -skip_buffering
+repair_timing_helper -hold
+
+# Legalize and connect the new cells
 detailed_placement
 global_connect
 estimate_parasitics -placement

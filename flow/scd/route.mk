@@ -1,5 +1,8 @@
 # Top routing settings
 
+# Global routing layers of the top's own
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scd/fastroute.tcl
+
 # Put antenna diodes at the strip boundary before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scd/antenna_diodes.tcl
 

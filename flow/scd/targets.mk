@@ -31,7 +31,8 @@ TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from 
 	echo "  make top-floorplan     outline, scan flops, pins, strips and sun tables, rows and power grid"; \
 	echo "  make top-place         global placement, scan stitching, repair and legal placement"; \
 	echo "  make top-cts           clock trunk, trees, branch balance and timing repair"; \
-	echo "  make top-route         antenna diodes, global route, antenna repair, detailed route and fill"; \
+	echo "  make top-grt           antenna diodes, global route, repair and antenna repair"; \
+	echo "  make top-route         detailed route and fill"; \
 	echo "  make top-final         final reports and GDS with the strip and sun-table GDS merged"; \
 	echo "  make top-timing        worst paths at the slow corner on the placed top"; \
 	echo "  make top-check         floorplan targets on the placed top"; \
@@ -56,7 +57,7 @@ $(TOP_WORK)/strip_views/scd_strip_%.lib: $(TOP_STRIP_SOURCE) constraints/scd_str
 		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
 	@echo "== top-strip-views: wrote $@"
 
-.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-strip-views: $(TOP_STRIP_FILES)
 
 top-synth: $(TOP_STRIP_FILES)
@@ -73,7 +74,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	@$(STAGE) top-place $(TOP_STAMPS)/place $(TOP_RESULTS)/3_place.odb \
-		"" $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/scd/place.mk flow/scd/global_place.tcl flow/scd/port_registers.tcl \
+		"" $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/scd/place.mk flow/scd/pre_place.tcl flow/scd/global_place.tcl flow/scd/port_registers.tcl \
 		flow/scd/scan_stitch.tcl flow/scd/repair_place.tcl \
 		-- $(TOP_FLOW) do-place
 
@@ -83,11 +84,16 @@ top-cts: top-place
 		flow/scd/post_cts.tcl \
 		-- $(TOP_FLOW) do-cts
 
-top-route: top-cts
+top-grt: top-cts
+	@$(STAGE) top-grt $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb \
+		"" $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl \
+		flow/scd/plan.tcl flow/scd/antenna_diodes.tcl flow/scd/repair_antennas.tcl \
+		-- $(TOP_FLOW) do-5_1_grt
+
+top-route: top-grt
 	@$(STAGE) top-route $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
-		"" $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/scd/route.mk flow/common/fastroute.tcl \
-		flow/scd/antenna_diodes.tcl flow/scd/repair_antennas.tcl \
-		-- $(TOP_FLOW) do-route
+		"" $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/scd/route.mk \
+		-- $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none
 top-final: top-route
