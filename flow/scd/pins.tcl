@@ -156,7 +156,7 @@ set tables [plan::instances_of $block $plan::sram_master]
 lassign [plan::master_size $block $plan::sram_master] table_width
 lassign [plan::sram_origin $block [expr {[llength $tables] - 1}]] last_table_x
 set axi [concat [list aclk aresetn] [pins::ports_like $port_names s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*]]
-set start [expr {$last_table_x + $table_width + 2 * $plan::halo_x}]
+set start [expr {$plan::west + 2 * $plan::halo_x}]
 set end [pins::place_row $axi north $start $pins::north_pitch]
 if {$end > $die_width / 2} {
     error "register file pins run past the north edge's midpoint ($end um)"

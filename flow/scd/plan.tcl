@@ -53,7 +53,8 @@ namespace eval plan {
         set core_bottom [expr {[$core yMin] / double($dbu)}]
         set core_top [expr {[$core yMax] / double($dbu)}]
         set rows [expr {floor(($core_top - $core_bottom - $height) / $row_height)}]
-        set x [expr {$west + $i * ($width + $sram_gap)}]
+        lassign [master_size $block $plan::strip_master] strip_width
+        set x [expr {$west + $strip_width - (2 - $i) * $width - (1 - $i) * $sram_gap}]
         return [list $x [expr {$core_bottom + $rows * $row_height}]]
     }
 
