@@ -75,22 +75,44 @@ Report lines and diagnosis
    Setup repair strung 25 single-drive buffers on a gate enable and then failed on it. Setup
    is now repaired without new buffers (``-skip_buffering``), then hold.
 
+6. On the routed strip's views (insertion 1.27 to 3.68 ns)::
+
+       Branch aclk_root_buffer: 244 sinks, mean arrival 1.705 ns
+       Delayed aclk_root_buffer by 6 cells (...): 4.306 ns against a target of 4.315 ns
+       u_axi_regs/thr_nir_q[5]$_SDFFE_PN0P_/SCE  -1.298 (before aclk joined the balance)
+
+   aclk's tree sat 2.6 ns ahead of clk's, so every clk to aclk path lost that much; aclk now
+   has its own root buffer and joins the balance. The worst path left::
+
+       1.925 ^ u_strip3/clk (scd_strip)
+       6.458 ^ u_strip3/dem_ready (scd_strip)       4.532 from the pin
+      13.495 ^ u_dem_loader/dem_slot[2]$_DFFE_PP_/D
+      -1.816   slack (VIOLATED)
+
+   The routed strip drives ``dem_ready`` 4.30 ns after its clock pin (its other outputs 2.1
+   to 3.6 ns), and the loader uses it through about 7 ns of logic and wires spread along the
+   north band. No clock balance covers that; the ready needs a register at the strip's output
+   or in the top before the loader uses it.
+
 Before and after
 ----------------
 
 Slow corner unless stated, after the stage's own repair, on placement parasitics.
 
-==================================  ==============  ==============  ==============
-figure                              run 4           run 5           run 6
-==================================  ==============  ==============  ==============
-strip views                         strip CTS       strip CTS       strip CTS
-setup WNS                           -1.733 ns       -0.070 ns       see below
-setup TNS                           -9.08 ns        -0.33 ns
-hold WNS, slow / fast               0.051 / --      0.041 / 0.048
-hold buffers                        1,016           928
-branch target (latest branch)       4.185 ns        4.223 ns
-==================================  ==============  ==============  ==============
+=============================  ============  ============  ============  ============
+figure                         run 4         run 5         run 6         run 7
+=============================  ============  ============  ============  ============
+strip views                    strip CTS     strip CTS     routed        routed
+aclk balanced                  no            no            no            yes
+setup WNS                      -1.733 ns     -0.070 ns     -1.816 ns     -1.816 ns
+setup TNS                      -9.08 ns      -0.33 ns      -285.36 ns    -56.98 ns
+hold WNS, slow / fast          0.051 / --    0.041 / 0.048 0.050 / 0.049 0.050 / 0.049
+hold buffers                   1,016         928           1,603         1,718
+branch target                  4.185 ns      4.223 ns      4.315 ns      4.315 ns
+=============================  ============  ============  ============  ============
 
-Run 5 is before the placement changes of top-place-03; its remaining misses were the tag
-FIFO's clock-gate enables. The figures of the run on the routed strip's views are in
-top-grt-01.
+Run 5 is before the placement changes of top-place-03, runs 6 and 7 after them. In run 7 the
+sun tables are clocked 0.547 ns ahead of the sequencer's 363 registers, the strips' pins at
+1.85 ns (4.33 ns with the insertion midpoint), and all branches within 0.02 ns of 4.315 ns.
+Where the 1,718 hold buffers sit was not analysed; the strip's insertion spreads over 2.4 ns,
+and the view gives the top only its two ends.
