@@ -148,6 +148,15 @@ foreach branch $branches {
     delay_branch $driver $pins $offset $target $clock_name
 }
 
+# Give the trunk's new delay nets the trunk's rule
+# They lie on the path from the clk pin to the strips, which the rule covers end to end.
+foreach net [$block getNets] {
+    if {[string match clk_trunk_buffer_delay* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        puts "Non-default rule clock_trunk on [$net getName]"
+    }
+}
+
 # Clock the sun tables ahead of the sequencer's registers
 # The early macro clock gives the read path its time and covers most of the SRAM's input hold.
 set table_lead 0.5
