@@ -135,15 +135,15 @@ for {set k 1} {$k < [llength $strip_boxes]} {incr k} {
 }
 verdict plain_channels [expr {$in_channels == 0}] "$in_channels cells in the channels"
 
-# Hold the sun tables to the north band's west end, R0, pins facing south
+# Hold the sun tables to the north band's east end, R0, pins facing south
 set tables [plan::instances_of $block $plan::sram_master]
 verdict table_count [expr {[llength $tables] == 2}] "[llength $tables] sun tables"
 foreach name $tables {
     set inst [$block findInst $name]
     set box [$inst getBBox]
-    set in_band [expr {[llength $strip_boxes] > 0 && [$box yMin] >= [[lindex $strip_boxes 0] yMax] && [$box xMax] / $dbu < $die_width / 2}]
+    set in_band [expr {[llength $strip_boxes] > 0 && [$box yMin] >= [[lindex $strip_boxes 0] yMax] && [$box xMin] / $dbu > $die_width / 2}]
     verdict "place $name" [expr {$in_band && [$inst getOrient] eq "R0"}] \
-        [format "(%.2f, %.2f) %s, north band west half" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [$inst getOrient]]
+        [format "(%.2f, %.2f) %s, north band east half" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [$inst getOrient]]
 }
 
 # Find the edge that a pin lies on
