@@ -802,9 +802,10 @@ Top size
      - Contents
    * - North band
      - full width x 325.08 um
-     - Sun SRAMs and sequencer at the west end, DEM loader, register file
-       (AXI4-Lite pins on the north edge, west half), MBIST controller and
-       TAP (north edge, east of the AXI4-Lite pins), north supply bars.
+     - DEM loader, register file (AXI4-Lite pins on the north edge from
+       its west end), MBIST controller and TAP (north edge, east of the
+       AXI4-Lite pins), the sun SRAMs and sequencer at the east end, north
+       supply bars.
    * - West column
      - 150.24 um wide
      - Ingress, the broadcast buses (``sun_*``, ``dem_*``, ``cfg_*``,
@@ -826,8 +827,15 @@ The die is therefore 150.24 + 4,434.24 + 100.32 = 4,684.80 um wide and
 325.08 + 4 x 623.70 + 3 x 30.24 + 60.48 = 2,971.08 um high, an aspect ratio
 of 1.577. Widths are multiples of the 0.48 um site and heights of the
 3.78 um row. The top's own cells (0.16 mm² at synthesis, about 0.21 mm²
-with scan flops) and the two sun SRAMs (0.30 mm²) fill about 22% of the
-2.32 mm² outside the strips and channels.
+with scan flops) and the two sun SRAMs (0.30 mm²) fill about 21% of the
+2.45 mm² outside the strips and channels.
+
+The sun SRAMs stand at the east end of the north band. At its west end
+they blocked Metal1 to Metal4 over most of the band's height, and about
+270 nets between the west column and the loader, register file and memory
+test had to pass a 75 um gap beneath their pins: global routing of the top
+then overflowed, while with the SRAMs at the east end it ends with none
+(run records top-grt-01 and top-grt-02).
 
 Pins
 ----

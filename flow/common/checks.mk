@@ -3,7 +3,7 @@
 # Name the inputs
 # Each check reads what the levels' final stages and sign-off runs leave, and builds nothing.
 CHECK_WORK = build/checks
-CHECK_STRIP_RESULTS ?= $(STRIP_RESULTS)
+CHECK_STRIP_RESULTS ?= $(STRIP_ECO_RESULTS)
 CHECK_TOP_RESULTS ?= $(or $(TOP_RESULTS),build/scd/results/$(PLATFORM)/scd/base)
 CHECK_STRIP_ODB ?= $(CHECK_STRIP_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
