@@ -763,9 +763,12 @@ chain. No chain exceeds the limit of about 1,000 flops.
 Floorplan
 =========
 
-The outline is a rectangle of about 1.6 to 1, long side west to east. Its
-size is an estimate until RTL freeze, when it is fixed from 52% partition
-utilization (standard cells and macros over the partition's core). The
+The outline is a rectangle of about 1.6 to 1, long side west to east. It
+was fixed at RTL freeze (the RTL of commit e623c46) from 52% partition
+utilization (standard cells and macros over the partition's core): the
+strip is 4,434.24 x 623.70 um and the block 4,684.80 x 2,971.08 um, an
+aspect ratio of 1.577. After freeze, an RTL change needs a reason from a
+report, a review or a failing test, recorded with the runs. The
 four strips are stacked north to south at the same x, ``u_strip0``
 northmost, because the hand-off runs between neighbouring quarters of the
 line. Each strip takes its pixel lane at its own west edge and gives its
@@ -793,7 +796,7 @@ before the corrector was re-pipelined and was filled to 59%.
 Top size
 --------
 
-.. list-table:: Floorplan regions (estimate)
+.. list-table:: Floorplan regions
    :header-rows: 1
    :widths: 18 24 58
 

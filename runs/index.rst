@@ -147,3 +147,63 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (router)
      - 1,520,289 um2, 56%
      - ``strip-route-01.rst``
+   * - scd_strip, closing ECO
+     - 060dbcc on the route of 2657714
+     - GDS, views and a whole sign-off run
+     - met in every mode (45 of 45 slack items)
+     - 0.00
+     - met at slow and fast
+     - 0 (global route)
+     - 0 (router); sign-off FAIL on clocks, electrical, antenna and the bench start
+     - 56%
+     - ``strip-eco-01.rst``
+   * - scd, slew limit, rows under the tables thinned, hand-off nets guarded
+     - b8b25b2 on the routed strip's views
+     - placement
+     - -1.611 (ideal clocks)
+     - -41.26
+     - -0.541
+     - not run
+     - not run
+     - not read
+     - ``top-place-03.rst``
+   * - scd, clock tree on the routed strip's views
+     - c1e41ad
+     - clock tree, global route stopped
+     - -1.816
+     - -56.98
+     - +0.050
+     - 9,721 (global route, iteration 5, stopped)
+     - not run
+     - not read
+     - ``top-cts-01.rst``, ``top-grt-01.rst``
+   * - scd, sun tables at the band's east end (trial)
+     - 9b2e1e9
+     - detailed route, stopped in its antenna reroute
+     - +0.040 (global route)
+     - 0.00
+     - +0.050
+     - 0
+     - 0 before the antenna reroute
+     - not read
+     - ``top-grt-02.rst``
+   * - project checks, first runs
+     - 1e1b8d4 on strip-route-01 and the top's clock tree
+     - checks
+     - -2.055 (flat, estimate)
+     - -83.63
+     - -0.019
+     - none
+     - not run
+     - none
+     - ``checks-01.rst``
+   * - scd and scd_strip, gate-level simulations
+     - 1b8e5e2 on the strip's final netlist and the top after its tree
+     - gate-level simulation
+     - not judged (zero delay)
+     - none
+     - none
+     - none
+     - not run
+     - none
+     - ``gatesim-01.rst``

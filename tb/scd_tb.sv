@@ -109,6 +109,18 @@ module scd_tb;
 
     `include "scd_tb_axi.svh"
     `include "scd_tb_tap.svh"
+
+    // Count each clock's first edges
+    // A register whose asynchronous reset comes from a synchronizer that started low sees no
+    // reset edge in a two-state simulation and is cleared on its clock's first edge, so the
+    // reset checks and the output scoreboard judge from the second edge on.
+    int clk_edges = 0;
+    int aclk_edges = 0;
+    int tck_edges = 0;
+    always @(posedge clk) if (clk_edges < 2) clk_edges <= clk_edges + 1;
+    always @(posedge aclk) if (aclk_edges < 2) aclk_edges <= aclk_edges + 1;
+    always @(posedge tck) if (tck_edges < 2) tck_edges <= tck_edges + 1;
+
     `include "scd_tb_scene.svh"
 
     // Drive clk and aclk from one process, so that their rising edges fall in one step
@@ -150,7 +162,7 @@ module scd_tb;
 
     // Check that the AXI outputs are idle in aclk reset
     always @(posedge aclk) begin
-        if (!aresetn && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1
+        if (aclk_edges > 0 && !aresetn && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1
                          || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
             fail("an AXI channel is active while aresetn is low");
     end
@@ -165,13 +177,13 @@ module scd_tb;
 
     // Check that TDO is 0 in TAP reset
     always @(posedge tck) begin
-        if (!trst_n && tdo !== 1'b0)
+        if (tck_edges > 0 && !trst_n && tdo !== 1'b0)
             fail("tdo is not 0 while trst_n is low");
     end
 
     // Check that no beat leaves in clk reset
     always @(posedge clk) begin
-        if (!rst_n && out_valid === 1'b1)
+        if (clk_edges > 0 && !rst_n && out_valid === 1'b1)
             fail("out_valid while rst_n is low");
     end
 

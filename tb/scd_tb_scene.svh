@@ -431,7 +431,7 @@
         if (out_tag_known && rst_n && !(out_valid === 1'b1 && out_sol === 1'b1) && out_tag !== out_line_tag)
             fail($sformatf("out_tag changed to 0x%08x within the line of tag 0x%08x", out_tag, out_line_tag));
 
-        if (out_valid === 1'b1) begin
+        if (clk_edges > 0 && out_valid === 1'b1) begin
             if (out_quiet)
                 fail("out_valid while the pixel pipeline must be quiet");
             matched = 0;

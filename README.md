@@ -8,39 +8,54 @@ top level `scd` holds four copies of the hardened strip partition `scd_strip`, o
 quarter of the line, with 16 DEM banks in the strips and two sun-table SRAMs in the top, 18
 macros in all.
 
-![Placed top level: four strips (blue), sun tables and top logic](runs/scd_place.png)
+![Placed top level: four strips (blue), sun tables (grey, north-east) and top logic](runs/scd_place.png)
 
-The design is not signed off. It has been taken through placement at both levels; the clock
-trees, routing, GDS and the sign-off run are the next work.
+The design is not signed off. The strip partition is routed, streamed to GDS and has been
+through a whole sign-off run, which fails on clock skew and slew, some slew and antenna
+items and the gate-level bench start; every miss is listed in `tb/pending`. The top level is
+being taken through the same stages. The outline below is frozen.
 
 ## Targets and measured results
 
 Figures name the commit and run that made them. Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV and 250 ps setup uncertainty, on placement parasitics with ideal clocks.
+with 5% OCV and 250 ps setup uncertainty; hold is also judged at the fast corner. Sign-off
+figures use extracted parasitics.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, mean cycles a line at the output | at most 512 | 512 | 28b3a5c, bench run `test=workload` in `make test` |
-| Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 28b3a5c, bench run `test=workload` in `make test` |
-| Strip setup slack at placement | no worse than -0.42 ns | +0.990 ns, TNS 0 | 28b3a5c, runs/strip-place-07 |
-| Top setup slack at placement | no worse than -0.42 ns | -0.298 ns, TNS -15.92 ns, all on scan-enable pins that the flow times at the functional period; every functional endpoint meets | 28b3a5c, runs/top-place-02 |
-| Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, strip synthesis of runs/strip-place-07 |
-| Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, top synthesis of runs/top-place-02 |
-| Strip utilization (cells and banks over the core) | 52% | 52% (core 4,424.64 x 616.14 um) | 28b3a5c, runs/strip-place-07 |
-| Channels between strips | at most 40 um | 30.24 um | runs/top-place-02 |
-| Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (an estimate until RTL freeze) | runs/top-place-02 |
-| Scan chain length | about 1,000 flops | strip 8 chains of about 912; top 700, 700, 698 (clk) and 239 (aclk) | c5e1072, runs/top-place-01 and the strip's scan report |
-| Bench line and branch coverage | 90% | 99.84%, 98.90% | bench of d4fb1d9 on the RTL of c5e1072, signoff coverage |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 28b3a5c, signoff mutants in `make test` |
-| Static IR drop, top and strip | 1.0% and 0.6% at the workload's power | not run | |
-| Supply current density | under 70% of the derated limit | not run | |
-| Hold at the slow and fast corners | met | not judged before the clock tree | |
-| MBIST over 18 macros and TAP access on the final netlist | shown | shown on RTL only (bench runs `test=mbist`, `test=reset_tap`) | d4fb1d9 |
+| Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
+| Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
+| Strip setup and hold, every mode, slow and fast | met | met: 45 of 45 slack items pass | 292598a, strip sign-off of runs/strip-eco-01 |
+| Strip sign-off verdict | SIGNOFF PASS | FAIL: clocks (port skew 0.548 ns against 0.5, clock slew 391 ps at 14 pins), electrical (36 slew pins), antenna (3 nets), gatesim (bench start) | runs/strip-eco-01 |
+| Strip routing | no violation | 0 router violations, 0 overflow, LVS passes | runs/strip-route-01, strip-eco-01 |
+| Strip static IR drop | 0.6% (the strip's share) | passes (0.075% on the first routed strip) | runs/strip-eco-01; checks-01 |
+| Supply current density, strip | under 70% of the derated limit | 101.0% on one VSS Metal1 rail segment, next worst 63.5% | 292598a, `make check-current-strip` on strip-eco-01 |
+| Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
+| Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
+| Top setup and hold | met | TOP_TIMING | TOP_RUN |
+| Top sign-off verdict | SIGNOFF PASS | TOP_VERDICT | TOP_RUN |
+| Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
+| Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
+| Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
+| Clock trunk widths | at least twice minimum | TOP_TRUNK | TOP_RUN |
+| Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths (top after its clock tree) | runs/checks-01 |
+| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
+| Scan shift through every chain | every chain | strip 8 and top 36 chains pass (top after its clock tree) | runs/gatesim-01 |
+| MBIST over 18 macros and TAP access on the final netlist | shown | TOP_MBIST | runs/gatesim-01 |
+| Bench line and branch coverage | 90% | 99.84%, 99.09% | strip sign-off of runs/strip-eco-01 |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 292598a, `make test` on a fresh clone |
 
 The strip is twice the size that was estimated. Most of the excess is the corrector's 64-entry
 row copy (3,072 flops and its 48-bit read multiplexer) and its 16 half-width multipliers.
-Nothing was padded or cut. The open misses are listed in `tb/pending`, and every run is in
-the run table, `runs/index.rst`.
+Nothing was padded or cut. The three surviving mutants are argued equivalent in `tb/pending`.
+Every run is in the run table, `runs/index.rst`.
+
+## RTL freeze
+
+The RTL is frozen as of commit e623c46, its last change, with the outline above: a strip of 4,434.24 x 623.70 um
+(core 4,424.64 x 616.14 um, 52% of cells and banks) and a block of 4,684.80 x 2,971.08 um.
+A later RTL change needs a reason from a report, a review or a failing test, recorded in
+`runs/`.
 
 ## Documents
 
