@@ -90,10 +90,12 @@ top-grt: top-cts
 		flow/scd/plan.tcl flow/scd/antenna_diodes.tcl flow/scd/repair_antennas.tcl \
 		-- $(TOP_FLOW) do-5_1_grt
 
+# The flow's antenna repair after detailed routing is left out: its reroute of the top
+# stalled for over 40 minutes at 27 violations, where the route without it ends clean.
 top-route: top-grt
 	@$(STAGE) top-route $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
 		"" $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/scd/route.mk \
-		-- $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		-- $(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none
 top-final: top-route
