@@ -100,11 +100,12 @@ top-route: top-grt
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none
 top-final: top-route
 	@$(STAGE) top-final $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds \
-		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_STRIP_GDS) \
+		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_STRIP_GDS) flow/scd/rename_nets.tcl \
 		-- sh -c '$(TOP_FLOW) do-finish && \
 		if [ -z "$(TOP_STRIP_GDS)" ]; then \
 			echo "top-final: no strip GDS ($(STRIP_ECO_RESULTS)/6_final.gds); run make strip-eco-final first" >&2; exit 1; \
-		fi && $(TOP_FLOW) do-gds'
+		fi && $(TOP_FLOW) do-gds && \
+		TOP_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit flow/scd/rename_nets.tcl'
 
 # Top reports, checks and picture
 .PHONY: top-timing top-check top-early top-picture
