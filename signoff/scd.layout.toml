@@ -128,3 +128,9 @@ input_ns = [0.0, 40.0]
 name = "tdo"
 modes = ["shift"]
 output_ns = [0.0, 40.0]
+
+# AXI4-Lite responses carry only OKAY and SLVERR, so their low bit is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers only OKAY (00) and SLVERR (10), as the interface specifies"
