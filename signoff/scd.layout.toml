@@ -68,19 +68,19 @@ reason = "outside pins, each asserted at once and released through its own two-f
 # Memory-test request from the TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.request_q"]
+from = ["u_tap.mbist_request"]
 reason = "tck level held until the TAP sees done, synchronized into clk by two flops"
 
 # Memory-test done back to the TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done_q"]
+from = ["u_mbist.done"]
 reason = "clk level held until the request falls, synchronized into tck by two flops"
 
 # Memory-test result words
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.refused_q", "u_mbist.fail_q"]
+from = ["u_mbist.refused", "u_mbist.fail"]
 reason = "held while done is high and copied into tck registers only once the synchronized done has risen"
 
 # Scan ports that the flow stitches
