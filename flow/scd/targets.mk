@@ -38,6 +38,7 @@ TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from 
 	echo "  make top-check         floorplan targets on the placed top"; \
 	echo "  make top-early         signoff --early on the placed top"; \
 	echo "  make top-picture       picture of the placed top by unit (runs/scd_place.png)"; \
+	echo "  make top-final-picture picture of the routed top's layers (runs/scd_final.png)"; \
 	echo "  make clean-top         remove build/scd"
 TOP_FINAL = top-final
 
@@ -129,6 +130,17 @@ top-picture: top-place
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/picture/3_place.def $(TOP_PICTURE) \
 		--units --width 1600 $(addprefix --lef ,$(abspath $(TOP_LEFS))) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+
+# Draw the routed top's layers
+TOP_FINAL_PICTURE = runs/scd_final.png
+.PHONY: top-final-picture
+top-final-picture: top-final
+	@mkdir -p $(TOP_WORK)/picture
+	IN_ODB=$(TOP_RESULTS)/6_final.odb OUT_DEF=$(TOP_WORK)/picture/6_final.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/picture/6_final.def $(TOP_FINAL_PICTURE) \
+		--width 1600 $(addprefix --lef ,$(abspath $(TOP_LEFS))) \
 		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
 
 .PHONY: clean-top

@@ -8,12 +8,14 @@ top level `scd` holds four copies of the hardened strip partition `scd_strip`, o
 quarter of the line, with 16 DEM banks in the strips and two sun-table SRAMs in the top, 18
 macros in all.
 
-![Placed top level: four strips (blue), sun tables (grey, north-east) and top logic](runs/scd_place.png)
+![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns](runs/scd_final.png)
 
 The design is not signed off. The strip partition is routed, streamed to GDS and has been
 through a whole sign-off run, which fails on clock skew and slew, some slew and antenna
-items and the gate-level bench start; every miss is listed in `tb/pending`. The top level is
-being taken through the same stages. The outline below is frozen.
+items. The top level is routed and streamed with the strip's GDS, and its whole sign-off run
+fails on setup and hold at a few endpoints, slew, port skew, antennas and the gate-level
+start. Every miss is listed in `tb/pending` with its figure and cause. The outline below is
+frozen.
 
 ## Targets and measured results
 
@@ -28,20 +30,22 @@ figures use extracted parasitics.
 | Strip setup and hold, every mode, slow and fast | met | met: 45 of 45 slack items pass | 292598a, strip sign-off of runs/strip-eco-01 |
 | Strip sign-off verdict | SIGNOFF PASS | FAIL: clocks (port skew 0.548 ns against 0.5, clock slew 391 ps at 14 pins), electrical (36 slew pins), antenna (3 nets), gatesim (bench start) | runs/strip-eco-01 |
 | Strip routing | no violation | 0 router violations, 0 overflow, LVS passes | runs/strip-route-01, strip-eco-01 |
-| Strip static IR drop | 0.6% (the strip's share) | passes (0.075% on the first routed strip) | runs/strip-eco-01; checks-01 |
+| Strip static IR drop | 0.6% (the strip's share) | 0.07% (0.90 mV) | runs/strip-eco-01 |
 | Supply current density, strip | under 70% of the derated limit | 101.0% on one VSS Metal1 rail segment, next worst 63.5% | 292598a, `make check-current-strip` on strip-eco-01 |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
-| Top setup and hold | met | TOP_TIMING | TOP_RUN |
-| Top sign-off verdict | SIGNOFF PASS | TOP_VERDICT | TOP_RUN |
+| Top setup and hold, every mode, slow and fast | met | setup -0.865 ns (28 endpoints, tag FIFO to output register), hold -0.059 ns slow and -0.009 ns fast (5 endpoints), output hold -0.046 ns (24 outputs) | 7fd7c17, top sign-off of runs/top-route-01 |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: slack, electrical, clocks (port skew), antenna (142 nets), gatesim (the strip's assertion at the first edge); structure and crossings failed on names and pass with the configuration of 56db270 | 7fd7c17, runs/top-route-01 |
 | Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
-| Clock trunk widths | at least twice minimum | TOP_TRUNK | TOP_RUN |
-| Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths (top after its clock tree) | runs/checks-01 |
+| Clock trunk widths | at least twice minimum | 0.40 um (twice minimum) on the Metal3 and Metal4 spans; 0.20 um Metal2 segments on 5 trunk nets fail | 7fd7c17, `make check-trunk` on runs/top-route-01 |
+| Static IR drop, top | 1.0% (the top's share) | 0.35% VDD, 0.49% VSS (5.87 mV) | 7fd7c17, top sign-off of runs/top-route-01 |
+| Supply current density, top | under 70% of the derated limit | 86.0% of that limit at worst (VDD Metal1), passes | 7fd7c17, `make check-current-top` |
+| Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 7fd7c17, `make check-handoff` on the final databases |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
-| Scan shift through every chain | every chain | strip 8 and top 36 chains pass (top after its clock tree) | runs/gatesim-01 |
-| MBIST over 18 macros and TAP access on the final netlist | shown | TOP_MBIST | runs/gatesim-01 |
+| Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 7fd7c17, `make gatesim-scan-strip gatesim-scan-top` |
+| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: MBIST done with no failing macro, IDCODE 0x15CD_0001 (a stuck bit in one macro fails) | 7fd7c17, `make gatesim-mbist`, runs/gatesim-01 |
 | Bench line and branch coverage | 90% | 99.84%, 99.09% | strip sign-off of runs/strip-eco-01 |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 292598a, `make test` on a fresh clone |
 
