@@ -1285,13 +1285,13 @@ All eleven runs pass.
      - 99.84%
      - 90%
    * - Branch coverage of the RTL
-     - 98.90%
+     - 99.09%
      - 90%
    * - Mutants caught, drawn over all modules
-     - 28 of 30
+     - 29 of 30
      - 26
    * - Mutants caught, drawn in control logic
-     - 17 of 20
+     - 18 of 20
      - 14
 
 The ``sweep`` run reads ``STATUS`` about every 12 cycles and counts from
@@ -1301,6 +1301,8 @@ cycles from that beat to ``sun_start`` and up to one read interval, so
 they agree with the hold of 722 and 526 cycles (section `Sweep length`_).
 
 The mutant figures come from the run of the project's test on a fresh
-checkout, after tests were added for earlier survivors. The five mutants that
+checkout, after tests were added for earlier survivors. The three mutants that
 still survive are listed in the testbench's pending list, each with its
-reason. The gate-level simulation has not been run yet.
+reason. On the final netlists of both levels, the project's own simulations shift a
+pattern through all 8 strip chains and all 36 top chains, and run MBIST over the 18 macros
+through the TAP with no failing macro (``make gatesim``).

@@ -207,3 +207,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - none
      - ``gatesim-01.rst``
+   * - scd, routed on the ECO'd strip's views
+     - 7fd7c17
+     - GDS and a whole sign-off run (drc and lvs not ended at this record)
+     - -0.865 (28 endpoints)
+     - not read
+     - -0.059 slow, -0.009 fast
+     - 0 (global route)
+     - 0 (router); 142 antenna nets
+     - 11,689,500 um2, 88% of the core with the strips
+     - ``top-route-01.rst``
