@@ -42,9 +42,11 @@ check-handoff:
 		openroad -no_init -exit -threads 1 scripts/handoff_depth.tcl
 
 # Time the top with its four strips flat, one corner a session
-CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+# The netlists come from the sign-off runs, which write them from the final databases: the
+# flow's own 6_final.v of the top predates the final stage's net renaming.
+CHECK_TOP_NETLIST ?= build/signoff/scd/layout/final.v
 CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
-CHECK_STRIP_NETLIST ?= $(CHECK_STRIP_RESULTS)/6_final.v
+CHECK_STRIP_NETLIST ?= build/signoff/scd_strip/layout/final.v
 CHECK_STRIP_SPEF ?= $(CHECK_STRIP_RESULTS)/6_final.spef
 CHECK_STRIP_VIEWS ?= $(or $(TOP_STRIP_VIEWS),build/scd/strip_views)
 CHECK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -85,3 +85,11 @@ levels and the strip's floorplan check, and ends with a line of passed and faile
 `make help` lists the stages of each level (`make strip-place`, `make top-place` and so on).
 Every result is rebuilt under `build/` from committed files, and a stage runs again when the
 content of its inputs changes. `make signoff` runs the whole sign-off of every level.
+
+The levels' stages run in order: the strip from `make strip-synth` to `make strip-route`,
+`make strip-final`, the closing ECO (`make strip-eco strip-eco-final`) and its views
+(`make strip-views`), then the top from `make top-synth` to `make top-final`. On the final
+databases, `make checks` runs the project's own checks that the sign-off command does not
+make (supply current density, clock-trunk widths, hand-off depth and flat timing, the last
+on the netlists that the sign-off runs write), and `make gatesim` the scan shift, MBIST and
+TAP, and four-state simulations of the final netlists.
