@@ -42,6 +42,7 @@ figures use extracted parasitics.
 | Clock trunk widths | at least twice minimum | 0.40 um (twice minimum) on the Metal3 and Metal4 spans; 0.20 um Metal2 segments on 5 trunk nets fail | 7fd7c17, `make check-trunk` on runs/top-route-01 |
 | Static IR drop, top | 1.0% (the top's share) | 0.35% VDD, 0.49% VSS (5.87 mV) | 7fd7c17, top sign-off of runs/top-route-01 |
 | Supply current density, top | under 70% of the derated limit | 86.0% of that limit at worst (VDD Metal1), passes | 7fd7c17, `make check-current-top` |
+| Flat timing across the hierarchy | met | setup -0.428 ns slow; hold -0.436 ns slow, -0.136 ns fast (148 endpoints at the strip boundary, which the strip's timing view hides) | `make check-flat` on runs/top-route-01 |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 7fd7c17, `make check-handoff` on the final databases |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 7fd7c17, `make gatesim-scan-strip gatesim-scan-top` |
