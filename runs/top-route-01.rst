@@ -48,7 +48,7 @@ Sign-off
 
 ``signoff run signoff/scd.toml`` on the final database of commit 7fd7c17 (the net renaming
 is part of the final stage). Its checks, as far as they had ended when this record was
-written (drc, lvs, mutants and the gate-level runs on the final netlist were still running)::
+written (drc, mutants and the gate-level runs on the final netlist were still running)::
 
     PASS  lock, size, design, equiv, grid, parasitics, placement, corners, routing, bench,
           macros, constrained, exceptions, sdc, power, coverage, ir, rtl
@@ -64,6 +64,7 @@ written (drc, lvs, mutants and the gate-level runs on the final netlist were sti
     FAIL  clocks       fail port_skew/func/slow_1p08V_125C/aclk: 2.6689 ns (at most 0.5), u_axi_regs/sun_low[2]$_SDFFE_PN0P_/CLK at 1.054, mean 3.723
                        fail port_skew/func/slow_1p08V_125C/clk: 0.50622 ns (at most 0.5), u_ingress/s1_data_q[61]$_DFF_P_/CLK at 4.207, mean 3.701
     FAIL  gatesim      fail synth/test=workload: %Error: scd_dem_ring.v:167: Assertion failed in scd_tb.dut.u_u_strip1.u_ring.g_bank[2]
+    ERROR lvs          11 of 12 items passed; error inside/scd_strip: nothing shows that this macro is clean
 
 Static IR drop was 0.35% on VDD and 0.49% on VSS (5.87 mV) at the ten taps.
 
@@ -77,4 +78,7 @@ The project's own checks on this database: ``make check-handoff`` passes (2 cycl
 paths), ``make check-current-top`` passes (86.0% of the derated limit, VDD Metal1),
 ``make check-trunk`` fails on 0.20 um Metal2 segments of five trunk nets, and
 ``make gatesim-mbist gatesim-scan-top`` pass (MBIST done with no failing macro, IDCODE
-0x15CD_0001, 36 chains).
+0x15CD_0001, 36 chains), and ``make check-flat`` fails: flat, the slow corner reads
+-0.428 ns setup and -0.436 ns hold on 148 endpoints, where the top's own view through the
+strip's timing view reads -0.400 and -0.046 ns, so the strip-boundary hold needs repair
+against flat timing.
