@@ -175,6 +175,9 @@ test:
 
 # Sign-off of every level
 .PHONY: signoff
-signoff: strip-views $(TOP_FINAL)
+# The top is made in a second pass, which reads the strip's routed views once they exist.
+signoff:
+	$(MAKE) strip-views
+	$(if $(TOP_FINAL),$(MAKE) $(TOP_FINAL))
 	signoff run signoff/scd_strip.toml
 	$(if $(TOP_FINAL),signoff run signoff/scd.toml)

@@ -43,7 +43,8 @@ check-handoff:
 
 # Time the top with its four strips flat, one corner a session
 # The netlists come from the sign-off runs, which write them from the final databases: the
-# flow's own 6_final.v of the top predates the final stage's net renaming.
+# top of runs/top-route-01 had nets named like their delay cells, which the flow's 6_final.v
+# keeps and the sign-off run's export renames.
 CHECK_TOP_NETLIST ?= build/signoff/scd/layout/final.v
 CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
 CHECK_STRIP_NETLIST ?= build/signoff/scd_strip/layout/final.v

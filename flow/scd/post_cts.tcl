@@ -117,8 +117,9 @@ proc delay_branch {driver pins offset target {clock_name clk}} {
             break
         }
         set input_net [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
+        # Name the new net apart from the cell, since a Verilog netlist keeps both in one name space
         insert_buffer -buffer_cell $cell -net $input_net -load_pins [list $driver/A] -location $location \
-            -buffer_name ${driver}_delay -net_name ${driver}_delay
+            -buffer_name ${driver}_delay -net_name ${driver}_delayed
         estimate_parasitics -placement
         lappend added $cell
     }

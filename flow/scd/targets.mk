@@ -98,15 +98,17 @@ top-route: top-grt
 		"" $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/scd/route.mk \
 		-- $(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The GDS merges the strip's own GDS, so the stage stops before streaming when there is none
+# The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
+# and it stops at once when the top was built on the placed strip's stand-in views
 top-final: top-route
 	@$(STAGE) top-final $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds \
-		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_STRIP_GDS) flow/scd/rename_nets.tcl \
-		-- sh -c '$(TOP_FLOW) do-finish && \
+		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_STRIP_GDS) \
+		-- sh -c 'if [ "$(TOP_STRIP_VIEWS)" != "$(STRIP_ECO_RESULTS)" ]; then \
+			echo "top-final: the top was built on the placed strip's views; run make strip-views, then the top" >&2; exit 1; \
+		fi && $(TOP_FLOW) do-finish && \
 		if [ -z "$(TOP_STRIP_GDS)" ]; then \
 			echo "top-final: no strip GDS ($(STRIP_ECO_RESULTS)/6_final.gds); run make strip-eco-final first" >&2; exit 1; \
-		fi && $(TOP_FLOW) do-gds && \
-		TOP_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit flow/scd/rename_nets.tcl'
+		fi && $(TOP_FLOW) do-gds'
 
 # Top reports, checks and picture
 .PHONY: top-timing top-check top-early top-picture
