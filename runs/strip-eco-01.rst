@@ -40,6 +40,12 @@ Sign-off of the ECO'd strip::
             fail port_skew/func/slow_1p08V_125C/clk: 0.5484 ns (at most 0.5), u_classify/cl_data[17]$_DFF_P_/CLK at 1.847, mean 2.396; 148 of 525 port registers over
             fail slew/func/typ_1p20V_25C: 390.59 ps (at most 150), u_ring/g_bank[3].wdata_q[24]$_DFF_P_/CLK; 14 of 7292 pins over
 
+The whole run's gate-level runs failed on the bench's own reset checks at the first clock
+edge of a random start; with the bench of commit ce1e316, which judges from each clock's
+second edge, ``signoff run signoff/scd_strip.toml --only gatesim`` passes 12 of 12. The
+DRC decks had not ended when this record was written. The routed strip is drawn in
+``scd_strip_final.png``.
+
 Diagnosis
 ---------
 

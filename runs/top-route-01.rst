@@ -46,8 +46,10 @@ Not judged here: extracted timing and the sign-off run, which follow the final s
 Sign-off
 --------
 
-``signoff run signoff/scd.toml`` on the final database of commit 7fd7c17 (the net renaming
-is part of the final stage). Its checks, as far as they had ended when this record was
+``signoff run signoff/scd.toml`` on the final database of commit 7fd7c17, whose final stage
+renamed 12 nets that had their delay cell's name. Commit 3a960ae and later name those nets
+apart where the branch balance makes them, and have no rename step. The routed top is drawn
+in ``scd_final.png``. Its checks, as far as they had ended when this record was
 written (drc, mutants and the gate-level runs on the final netlist were still running)::
 
     PASS  lock, size, design, equiv, grid, parasitics, placement, corners, routing, bench,

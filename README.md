@@ -27,8 +27,8 @@ figures use extracted parasitics.
 |---|---|---|---|
 | Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
-| Strip setup and hold, every mode, slow and fast | met | met: 45 of 45 slack items pass | 292598a, strip sign-off of runs/strip-eco-01 |
-| Strip sign-off verdict | SIGNOFF PASS | FAIL: clocks (port skew 0.548 ns against 0.5, clock slew 391 ps at 14 pins), electrical (36 slew pins), antenna (3 nets), gatesim (bench start) | runs/strip-eco-01 |
+| Strip setup and hold, every mode, slow and fast | met | met: 45 of 45 slack items pass | 060dbcc (ECO), strip sign-off of runs/strip-eco-01 |
+| Strip sign-off verdict | SIGNOFF PASS | FAIL: clocks (port skew 0.548 ns against 0.5, clock slew 391 ps at 14 pins), electrical (36 slew pins), antenna (3 nets), and gatesim on the bench's start, which passes 12 of 12 with the bench of ce1e316 (`--only gatesim`) | 060dbcc (ECO), runs/strip-eco-01 |
 | Strip routing | no violation | 0 router violations, 0 overflow, LVS passes | runs/strip-route-01, strip-eco-01 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.07% (0.90 mV) | runs/strip-eco-01 |
 | Supply current density, strip | under 70% of the derated limit | 101.0% on one VSS Metal1 rail segment, next worst 63.5% | 292598a, `make check-current-strip` on strip-eco-01 |
@@ -42,12 +42,12 @@ figures use extracted parasitics.
 | Clock trunk widths | at least twice minimum | 0.40 um (twice minimum) on the Metal3 and Metal4 spans; 0.20 um Metal2 segments on 5 trunk nets fail | 7fd7c17, `make check-trunk` on runs/top-route-01 |
 | Static IR drop, top | 1.0% (the top's share) | 0.35% VDD, 0.49% VSS (5.87 mV) | 7fd7c17, top sign-off of runs/top-route-01 |
 | Supply current density, top | under 70% of the derated limit | 86.0% of that limit at worst (VDD Metal1), passes | 7fd7c17, `make check-current-top` |
-| Flat timing across the hierarchy | met | setup -0.428 ns slow; hold -0.436 ns slow, -0.136 ns fast (148 endpoints at the strip boundary, which the strip's timing view hides) | `make check-flat` on runs/top-route-01 |
+| Flat timing across the hierarchy | met | setup -0.428 ns slow; hold -0.436 ns slow, -0.136 ns fast (148 endpoints at the strip boundary, which the strip's timing view hides) | 072e447, `make check-flat` on runs/top-route-01 |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 7fd7c17, `make check-handoff` on the final databases |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 7fd7c17, `make gatesim-scan-strip gatesim-scan-top` |
 | MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: MBIST done with no failing macro, IDCODE 0x15CD_0001 (a stuck bit in one macro fails) | 7fd7c17, `make gatesim-mbist`, runs/gatesim-01 |
-| Bench line and branch coverage | 90% | 99.84%, 99.09% | strip sign-off of runs/strip-eco-01 |
+| Bench line and branch coverage | 90% | 99.84%, 99.09% | RTL of e623c46 and bench of ce1e316, `signoff run signoff/scd.toml --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 292598a, `make test` on a fresh clone |
 
 The strip is twice the size that was estimated. Most of the excess is the corrector's 64-entry
