@@ -51,11 +51,13 @@ strip-synth:
 	$(if $(STRIP_RTL),,$(error no strip RTL: $(STRIP_DESIGN) names none))
 	@$(STAGE) strip-synth $(STRIP_STAMPS)/synth $(STRIP_RESULTS)/1_synth.odb \
 		"$(STRIP_RTL)" $(STRIP_RTL) $(STRIP_CONFIG) flow/scd_strip/synth.mk \
-		-- $(STRIP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+		-- sh -c '$(STRIP_FLOW) do-yosys-canonicalize do-yosys do-1_synth \
+			&& flow/common/netlist_digest.sh $(STRIP_RESULTS)/1_2_yosys.v $(STRIP_STAMPS)/netlist'
 
+# The floorplan follows the netlist's digest, not the RTL's, so that a simulation-only edit keeps it
 strip-floorplan: strip-synth
 	@$(STAGE) strip-floorplan $(STRIP_STAMPS)/floorplan $(STRIP_RESULTS)/2_floorplan.odb \
-		"" $(STRIP_STAMPS)/synth $(STRIP_CONFIG) flow/scd_strip/floorplan.mk \
+		"" $(STRIP_STAMPS)/netlist $(STRIP_CONFIG) flow/scd_strip/floorplan.mk \
 		flow/common/tracks.tcl flow/common/fastroute.tcl flow/scd_strip/floorplan.tcl flow/scd_strip/plan.tcl \
 		flow/scd_strip/pins.tcl flow/scd_strip/macros.tcl flow/scd_strip/regions.tcl flow/scd_strip/rows.tcl flow/scd_strip/pdn.tcl \
 		-- $(STRIP_FLOW) do-floorplan

@@ -1,5 +1,8 @@
 # Top level layout and timing configuration
 
+# The top's decks and gate-level runs are long at this size: every tool gets three times its time
+patience = 3
+
 # aclk is divided from clk by the chip with rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
@@ -134,3 +137,8 @@ output_ns = [0.0, 40.0]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register file answers only OKAY (00) and SLVERR (10), as the interface specifies"
+
+# DRC decks: the kit's main rules; the extra rules are left out, as the release bars leave them
+# out over 10,000 cells
+[decks]
+extra_rules = false

@@ -37,3 +37,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the chains by place after global placement"
+
+# DRC decks: the kit's main rules; the extra rules are left out, as the release bars leave them
+# out over 10,000 cells, since with them the strip's DRC had not ended after two hours
+[decks]
+extra_rules = false

@@ -64,11 +64,13 @@ top-strip-views: $(TOP_STRIP_FILES)
 top-synth: $(TOP_STRIP_FILES)
 	@$(STAGE) top-synth $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb \
 		"$(TOP_RTL) $(TOP_STRIP_VIEWS)" $(TOP_RTL) $(TOP_CONFIG) flow/scd/synth.mk \
-		-- $(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+		-- sh -c '$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth \
+			&& flow/common/netlist_digest.sh $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/netlist'
 
+# The floorplan follows the netlist's digest, as the strip's does
 top-floorplan: top-synth
 	@$(STAGE) top-floorplan $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
-		"" $(TOP_STAMPS)/synth $(TOP_CONFIG) flow/scd/floorplan.mk \
+		"" $(TOP_STAMPS)/netlist $(TOP_CONFIG) flow/scd/floorplan.mk \
 		flow/common/tracks.tcl flow/common/fastroute.tcl flow/scd/plan.tcl flow/scd/pins.tcl \
 		flow/scd/macros.tcl flow/scd/rows.tcl flow/scd/pdn.tcl flow/scd/pdn_pins.tcl flow/scd/scan_flops.tcl \
 		-- $(TOP_FLOW) do-floorplan
