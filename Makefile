@@ -87,7 +87,7 @@ STRIP_ECO_RESULTS = $(STRIP_WORK)/results/$(PLATFORM)/scd_strip/eco
 .PHONY: strip-eco strip-eco-final
 strip-eco: strip-final
 	@$(STAGE) strip-eco $(STRIP_STAMPS)/eco $(STRIP_ECO_RESULTS)/5_route.odb \
-		"" $(STRIP_STAMPS)/final $(STRIP_CONFIG) flow/scd_strip/eco.tcl \
+		"" $(STRIP_STAMPS)/final $(STRIP_CONFIG) flow/scd_strip/eco.tcl flow/scd_strip/extract.tcl \
 		-- sh -c 'mkdir -p $(STRIP_ECO_RESULTS) \
 			&& cp $(STRIP_RESULTS)/5_route.odb $(STRIP_RESULTS)/5_route.sdc $(STRIP_ECO_RESULTS)/ \
 			&& $(STRIP_FLOW) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(STRIP_RESULTS)/6_final.spef \

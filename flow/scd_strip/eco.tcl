@@ -77,13 +77,18 @@ proc route_changes {round} {
 }
 
 # Extract the routed wires and time on them
+# extract_parasitics drops the router's patches from the database that it runs in, which then
+# breaks the minimum-area rules on thousands of wires, so it runs on a copy in a session of
+# its own.
 proc extract_wires {round} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set copy $::env(RESULTS_DIR)/5_eco_round$round.odb
     set spef $::env(RESULTS_DIR)/5_eco_round$round.spef
-    write_spef $spef
+    write_db $copy
+    exec env EXTRACT_ODB=$copy EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -exit \
+        -threads $::env(NUM_CORES) $::env(PROJECT_ROOT)/flow/scd_strip/extract.tcl \
+        >$::env(LOG_DIR)/5_eco_extract$round.log 2>@1
     read_spef $spef
-    file delete $spef
+    file delete $copy $spef
 }
 
 # Legalize the new and resized cells only
@@ -360,7 +365,8 @@ foreach port $inputs {
 # The gated branches reach their registers up to 2 ns after the free ones, so the mean arrival
 # lies late and the free port registers come over 0.4 ns before it. Each early group on a leaf
 # gets its own branch through buffers of about 0.17 ns each at the slow corner, enough to
-# bring it within 0.25 ns of the mean.
+# bring it within 0.25 ns of the mean. A group can span 350 um of its leaf, so the buffers are
+# buf_4: with buf_2 such a group's clock pins switched in 188 ps at the typical corner.
 set port_lead 0.32
 set port_target 0.22
 set delay_step 0.17
@@ -393,7 +399,7 @@ foreach net_name [dict keys $early] {
     set feed [dict get $leaf_nets $net_name]
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set name "eco_port_delay_[incr delay_count]"
-        insert_buffer -net $feed -load_pins $load_pins -buffer_cell sg13g2_buf_2 \
+        insert_buffer -net $feed -load_pins $load_pins -buffer_cell sg13g2_buf_4 \
             -buffer_name $name -net_name "${name}_net"
         set feed [get_nets -of_objects [lindex $load_pins 0]]
         place_driver $feed [expr {$sum_x / [llength $load_pins]}] [expr {$sum_y / [llength $load_pins]}]
