@@ -159,10 +159,10 @@ module scd_dem_ring (
                 .wdata (wdata_q),
                 .rdata (bank_rdata[64*bank +: 64])
             );
-`ifndef SYNTHESIS reg reset_seen = 1'b0; always @(posedge clk) reset_seen <= reset_seen | ~rst_n; `endif
-            // Once the strip has seen a reset (a two-state gate-level start shows rst_n high over random state),
-            always @(posedge clk) begin // check that the banks serve one user per cycle and never refuse a taken write
-                if (rst_n `ifndef SYNTHESIS && reset_seen `endif) begin
+
+            // Check that the banks serve one user per cycle and that a taken write is never refused
+            always @(posedge clk) begin
+                if (rst_n) begin
                     assert ({1'b0, grant_sweep[bank]} + {1'b0, grant_fill[bank]} + {1'b0, grant_load[bank]} <= 2'd1);
                     assert (bist_en | ~load_hit | grant_load[bank]);
                 end

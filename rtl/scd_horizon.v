@@ -362,10 +362,10 @@ module scd_horizon #(
             end
         end
     end
-`ifndef SYNTHESIS reg reset_seen = 1'b0; always @(posedge clk) reset_seen <= reset_seen | ~rst_n; `endif
-    // Once the strip has seen a reset (see the DEM ring's bank checks), check distinct banks, steps on every
-    always @(posedge clk) begin // cycle of a lane's run and the length of the sweep
-        if (rst_n `ifndef SYNTHESIS && reset_seen `endif) begin
+
+    // Check distinct banks, steps on every cycle of a lane's run and the length of the sweep
+    always @(posedge clk) begin
+        if (rst_n) begin
             for (check = 0; check < LANES; check = check + 1) begin
                 assert (!(sweep_live && step_count[check] != 11'd0 && {21'd0, step_count[check]} < LANE_STEPS) || lane_update[check]);
                 assert (!(sweep_live && sweep_busy_q && !sweep_busy) || {21'd0, step_count[check]} == LANE_STEPS);
