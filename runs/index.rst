@@ -1,7 +1,8 @@
 Runs
 ====
 
-Figures are at the slow corner. Before the clock tree, timing rests on placement
+``signoff.csv`` holds the figures of each recorded whole sign-off run, written by
+``signoff run ... --record``. Figures are at the slow corner. Before the clock tree, timing rests on placement
 parasitics and ideal clocks, and overflow is that of global placement.
 
 .. list-table::
@@ -217,3 +218,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (router); 142 antenna nets
      - 11,689,500 um2, 88% of the core with the strips
      - ``top-route-01.rst``
+   * - scd_strip, whole sign-off recorded
+     - databases of strip-eco-01, configuration of 0d720a4
+     - whole sign-off run, OPEN (antenna, clocks, electrical)
+     - +0.978 (sign-off)
+     - 0.00
+     - +0.017
+     - 0
+     - 0 (kit's main DRC rules); 3 antenna nets
+     - 920,630 um2 of cells, 2,765,600 um2 die
+     - ``strip-signoff-01.rst``

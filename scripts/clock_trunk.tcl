@@ -2,6 +2,9 @@
 
 # Set the limits and inputs
 set width_factor 2.0
+# A narrow piece that touches one of the net's pins and is no longer than this is the router's
+# access to that pin, drawn at the pin's own width, and is listed apart (about eight tracks)
+set pin_access_um [expr {[info exists ::env(PIN_ACCESS_UM)] ? $::env(PIN_ACCESS_UM) : 4.0}]
 set top_odb $::env(TOP_ODB)
 set tech_lef $::env(TECH_LEF)
 set clock_port clk
@@ -117,6 +120,11 @@ foreach name $trunk {
     }
     array unset narrowest
     array unset count
+    array unset access
+    set pin_boxes {}
+    foreach iterm [$net getITerms] {
+        lappend pin_boxes [$iterm getBBox]
+    }
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $path_shape]} {
@@ -124,10 +132,26 @@ foreach name $trunk {
             if {[$shape isVia]} continue
             set layer [[odb::dbWirePathShape_layer_get $path_shape] getName]
             set width [expr {double(min([$shape getDX], [$shape getDY])) / $dbu}]
+            set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
+            incr count($layer)
+            # Set pin access apart
+            if {$length <= $pin_access_um} {
+                set touches 0
+                foreach box $pin_boxes {
+                    if {[$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin]
+                        && [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
+                        set touches 1
+                        break
+                    }
+                }
+                if {$touches} {
+                    lappend access($layer) [format "%.3f x %.3f um" $width $length]
+                    continue
+                }
+            }
             if {![info exists narrowest($layer)] || $width < $narrowest($layer)} {
                 set narrowest($layer) $width
             }
-            incr count($layer)
         }
     }
     if {[array size count] == 0} {
@@ -142,6 +166,12 @@ foreach name $trunk {
             continue
         }
         set needed [expr {$width_factor * $min_width($layer)}]
+        if {[info exists access($layer)]} {
+            puts [format "   %-32s %-10s pin access: %s" $name $layer [join $access($layer) ", "]]
+        }
+        if {![info exists narrowest($layer)]} {
+            continue
+        }
         set verdict ok
         if {$narrowest($layer) < $needed - 0.0005} {
             set verdict NARROW

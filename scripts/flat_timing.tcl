@@ -113,11 +113,49 @@ puts "== flat timing $view $corner: worst paths in $paths_file"
 set setup_violations [sta::endpoint_violation_count max]
 set hold_violations [sta::endpoint_violation_count min]
 
+# Return the worst slack and the failing endpoints of the paths between registers
+# A port's budget counts from the mean clock arrival of the level's port registers. Read flat,
+# that mean takes in the strips' registers, so the port paths get another reference than the
+# top's sign-off gives them; sign-off judges those, and this check the paths inside the die.
+proc internal_slack {delay} {
+    set worst ""
+    set failing 0
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+        set start [get_full_name [get_property $end startpoint]]
+        set finish [get_full_name [get_property $end endpoint]]
+        if {[get_ports -quiet $start] ne "" || [get_ports -quiet $finish] ne ""} {
+            continue
+        }
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    if {$worst eq ""} {
+        puts "FAIL: flat timing: no path between registers for $delay delay"
+        exit 1
+    }
+    return [list $worst $failing]
+}
+lassign [internal_slack max] internal_setup_wns internal_setup_failing
+lassign [internal_slack min] internal_hold_wns internal_hold_failing
+report_checks -path_delay max -format full_clock_expanded -digits 3 -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] >> $paths_file
+report_checks -path_delay min -format full_clock_expanded -digits 3 -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] >> $paths_file
+puts [format "== flat timing %s %s: between registers, setup %.3f ns (%d failing), hold %.3f ns (%d failing)" \
+    $view $corner $internal_setup_wns $internal_setup_failing $internal_hold_wns $internal_hold_failing]
+
 # Write the figures in nanoseconds
 set scale 1e9
-set line [format "%s %s setup_wns %.3f setup_tns %.3f setup_failing %d hold_wns %.3f hold_tns %.3f hold_failing %d unannotated %d" \
+set line [format "%s %s setup_wns %.3f setup_tns %.3f setup_failing %d hold_wns %.3f hold_tns %.3f hold_failing %d unannotated %d internal_setup_wns %.3f internal_setup_failing %d internal_hold_wns %.3f internal_hold_failing %d" \
     $view $corner [expr {$setup_wns * $scale}] [expr {$setup_tns * $scale}] $setup_violations \
-    [expr {$hold_wns * $scale}] [expr {$hold_tns * $scale}] $hold_violations $unannotated]
+    [expr {$hold_wns * $scale}] [expr {$hold_tns * $scale}] $hold_violations $unannotated \
+    $internal_setup_wns $internal_setup_failing $internal_hold_wns $internal_hold_failing]
 set stream [open $result_file w]
 puts $stream $line
 close $stream

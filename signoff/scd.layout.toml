@@ -8,8 +8,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v"
-odb = "build/scd/results/ihp-sg13g2/scd/base/6_final.odb"
-gds = "build/scd/results/ihp-sg13g2/scd/base/6_final.gds"
+odb = "build/scd/results/ihp-sg13g2/scd/eco/6_final.odb"
+gds = "build/scd/results/ihp-sg13g2/scd/eco/6_final.gds"
 
 # Modes: function first, then scan shift and the memory test
 [[mode]]

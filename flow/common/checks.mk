@@ -4,7 +4,7 @@
 # Each check reads what the levels' final stages and sign-off runs leave, and builds nothing.
 CHECK_WORK = build/checks
 CHECK_STRIP_RESULTS ?= $(STRIP_ECO_RESULTS)
-CHECK_TOP_RESULTS ?= $(or $(TOP_RESULTS),build/scd/results/$(PLATFORM)/scd/base)
+CHECK_TOP_RESULTS ?= $(or $(TOP_ECO_RESULTS),build/scd/results/$(PLATFORM)/scd/eco)
 CHECK_STRIP_ODB ?= $(CHECK_STRIP_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_STRIP_IR ?= build/signoff/scd_strip/ir

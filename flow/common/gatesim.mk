@@ -1,7 +1,7 @@
 # Gate-level simulations of the final netlists, included by the root Makefile
 
 GATESIM_STRIP_ODB ?= $(STRIP_ECO_RESULTS)/6_final.odb
-GATESIM_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+GATESIM_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 GATESIM_STRIP_STITCH ?= $(STRIP_WORK)/reports/$(PLATFORM)/scd_strip/base/scan_chains.txt
 GATESIM_TOP_STITCH ?= $(TOP_WORK)/reports/$(PLATFORM)/scd/base/scan_chains.txt
 GATESIM_THREADS ?= 3

@@ -184,12 +184,18 @@ read_sdc $::env(SCD_SDC)
 # Repair slew
 # Placement leaves about 160 long nets above the 0.8 ns slew limit (up to 5.3 ns on the tag and
 # clock-gate enable wires), and a gate enable at 4.3 ns took 0.85 ns of setup on its own.
+# test_mode is held at 0 by case analysis outside test, so repair would leave its net alone, yet
+# sign-off times its slew in every mode: the repair runs with the case analysis lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup by sizing and swaps only, then hold
 # With buffering allowed, setup repair strung 25 single-drive buffers in a row on a clock-gate
-# enable of the loader and then missed it by 0.42 ns.
-repair_timing_helper -setup -skip_buffering
+# enable of the loader and then missed it by 0.42 ns. Cloning is left out too: it cloned the
+# aclk root buffer and hung two aclk registers on the clone, ahead of the balanced tree, with a
+# fanout of 32 (runs/top-route-01).
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning
 repair_timing_helper -hold
 
 # Legalize and connect the new cells

@@ -2,6 +2,8 @@
 
 TOP_WORK = build/scd
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/scd/base
+# The closing ECO and the final stage work in a variant of their own
+TOP_ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/scd/eco
 TOP_STAMPS = $(TOP_WORK)/stamps
 # The strip is read from its Liberty view as a black box, so its own top file stays out;
 # modules that only the strip uses are never elaborated.
@@ -33,7 +35,8 @@ TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from 
 	echo "  make top-cts           clock trunk, trees, branch balance and timing repair"; \
 	echo "  make top-grt           antenna diodes, global route, repair and antenna repair"; \
 	echo "  make top-route         detailed route and fill"; \
-	echo "  make top-final         final reports and GDS with the strip and sun-table GDS merged"; \
+	echo "  make top-eco           closing ECO on the routed top, judged on its extraction"; \
+	echo "  make top-final         final reports and GDS of the ECO'd top with the strip and sun-table GDS merged"; \
 	echo "  make top-timing        worst paths at the slow corner on the placed top"; \
 	echo "  make top-check         floorplan targets on the placed top"; \
 	echo "  make top-early         signoff --early on the placed top"; \
@@ -58,7 +61,7 @@ $(TOP_WORK)/strip_views/scd_strip_%.lib: $(TOP_STRIP_SOURCE) constraints/scd_str
 		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
 	@echo "== top-strip-views: wrote $@"
 
-.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 top-strip-views: $(TOP_STRIP_FILES)
 
 top-synth: $(TOP_STRIP_FILES)
@@ -100,17 +103,33 @@ top-route: top-grt
 		"" $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/scd/route.mk \
 		-- $(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Closing ECO on the routed top: repairs judged on its own extraction, then a fresh route
+# The extraction runs in a session of its own, the repairs write a placed database, and the
+# flow's global and detailed routes run again on it in a variant of their own. The strip
+# boundary's diodes are in place already, so the global route's first hook is left out.
+top-eco: top-route
+	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb \
+		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/repair_antennas.tcl \
+		flow/scd/extract.tcl flow/scd/eco.tcl \
+		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
+			&& cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_4_eco_before \
+				run RUN_SCRIPT=$(CURDIR)/flow/scd/extract.tcl RUN_LOG_NAME_STEM=5_3_extract \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL= SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+				do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
 # and it stops at once when the top was built on the placed strip's stand-in views
-top-final: top-route
-	@$(STAGE) top-final $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds \
-		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_STRIP_GDS) \
+top-final: top-eco
+	@$(STAGE) top-final $(TOP_STAMPS)/final $(TOP_ECO_RESULTS)/6_final.gds \
+		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/eco $(TOP_CONFIG) $(TOP_STRIP_GDS) \
 		-- sh -c 'if [ "$(TOP_STRIP_VIEWS)" != "$(STRIP_ECO_RESULTS)" ]; then \
-			echo "top-final: the top was built on the placed strip's views; run make strip-views, then the top" >&2; exit 1; \
-		fi && $(TOP_FLOW) do-finish && \
+			echo "top-final: the top was built on the stand-in views of the placed strip; run make strip-views, then the top" >&2; exit 1; \
+		fi && $(TOP_FLOW) FLOW_VARIANT=eco do-finish && \
 		if [ -z "$(TOP_STRIP_GDS)" ]; then \
 			echo "top-final: no strip GDS ($(STRIP_ECO_RESULTS)/6_final.gds); run make strip-eco-final first" >&2; exit 1; \
-		fi && $(TOP_FLOW) do-gds'
+		fi && $(TOP_FLOW) FLOW_VARIANT=eco do-gds'
 
 # Top reports, checks and picture
 .PHONY: top-timing top-check top-early top-picture
@@ -141,7 +160,7 @@ TOP_FINAL_PICTURE = runs/scd_final.png
 .PHONY: top-final-picture
 top-final-picture: top-final
 	@mkdir -p $(TOP_WORK)/picture
-	IN_ODB=$(TOP_RESULTS)/6_final.odb OUT_DEF=$(TOP_WORK)/picture/6_final.def \
+	IN_ODB=$(TOP_ECO_RESULTS)/6_final.odb OUT_DEF=$(TOP_WORK)/picture/6_final.def \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_WORK)/picture/6_final.def $(TOP_FINAL_PICTURE) \
 		--width 1600 $(addprefix --lef ,$(abspath $(TOP_LEFS))) \
