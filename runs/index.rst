@@ -228,3 +228,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules); 3 antenna nets
      - 920,630 um2 of cells, 2,765,600 um2 die
      - ``strip-signoff-01.rst``
+   * - scd, closing ECO with a fresh route
+     - 1a21895
+     - GDS and a whole sign-off run, FAIL (three stale rows, the strip's verdict) and OPEN
+     - -1.226 (24 endpoints)
+     - not read
+     - -0.025 slow, -0.042 fast
+     - 0 (global route)
+     - 0 (kit's main DRC rules); 131 antenna nets
+     - 331,170 um2 of the top's cells, 13.92 mm2 die
+     - ``top-eco-01.rst``
