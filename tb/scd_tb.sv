@@ -187,6 +187,43 @@ module scd_tb;
             fail("out_valid while rst_n is low");
     end
 
+    // Check that a write held by a full DEM loader queue waits for the sweep. A strip takes no post
+    // from 2 cycles after sun_start until its last lane update, so the queue frees an entry at the
+    // earliest in the cycle after that update and takes the held write a cycle later. The start is
+    // taken as the cycle after the line's first beat, which is never late. Only strips with a post
+    // accepted since 200 cycles before the start count, because older posts have left the queue.
+    longint held_from = -1;
+
+    always @(posedge aclk) begin
+        longint start;
+        longint earliest;
+
+        // Note writes of posts that the bench does not track
+        if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_awaddr == A_DEM_HI && !posts_tracked)
+            stray_post_cycle = cycle;
+
+        // Follow a held write to its acceptance, judging holds longer than the register file's pacing
+        if (!aresetn || !rst_n || s_axi_awvalid !== 1'b1) begin
+            held_from = -1;
+        end else if (s_axi_awready !== 1'b1) begin
+            if (held_from < 0)
+                held_from = cycle;
+        end else begin
+            start = sweep_first + 1;
+            earliest = -1;
+            if (held_from >= 0 && cycle - held_from > 8 && sweep_first > 0 && held_from >= sweep_last + SWEEP_LATENCY + 2) begin
+                for (int strip = 0; strip < 4; strip++)
+                    if (post_cycle[strip] >= start - 200 || stray_post_cycle >= start - 200)
+                        if (earliest < 0 || start + sweep_done_after(strip) + 2 < earliest)
+                            earliest = start + sweep_done_after(strip) + 2;
+            end
+            if (earliest >= 0 && held_from + 8 <= earliest && cycle < earliest)
+                fail($sformatf("a write held by the DEM loader queue from cycle %0d was taken in cycle %0d, before a strip could end the sweep from cycle %0d (earliest %0d)",
+                               held_from, cycle, sweep_first, earliest));
+            held_from = -1;
+        end
+    end
+
     //------------------------------------------------------------------
     // Reset and pixel helpers
     //------------------------------------------------------------------
@@ -362,7 +399,9 @@ module scd_tb;
             if (column == first)
                 axi_write(A_THR_NIR, 32'(thresh_model[23:12]), resp);
             open = ring_open();
+            posts_tracked = 1;
             axi_write(A_DEM_HI, post[63:32], resp);
+            posts_tracked = 0;
             if (resp === ABORTED) begin
                 wait (aresetn);
                 continue;
@@ -370,6 +409,7 @@ module scd_tb;
             if (resp !== (open ? OKAY : SLVERR))
                 fail($sformatf("DEM_HI of row %0d post %0d answered %0d, expected %0d", row, column, resp, open ? OKAY : SLVERR));
             if (resp === OKAY) begin
+                post_cycle[dem_position / 64] = cycle;
                 ring_model[complete_rows % 32][dem_position] = post;
                 dem_position = (dem_position + 1) % 256;
             end

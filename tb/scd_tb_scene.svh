@@ -70,6 +70,14 @@
     longint sweep_last = -100000;
     longint status_unsure_until = 0;
 
+    // Geometry of the latest sweep: axis, major_dec, minor_dec
+    logic [2:0] sweep_geometry = '0;
+
+    // Last cycle in which each strip's post was accepted, and the last DEM_HI that the bench did not track
+    longint post_cycle [0:3] = '{-100000, -100000, -100000, -100000};
+    longint stray_post_cycle = -100000;
+    bit posts_tracked = 0;
+
     // Scoreboard
     typedef struct {
         logic [111:0] data;
@@ -139,6 +147,19 @@
     function automatic void model_sweep_start(input longint first, input longint last);
         sweep_first = first;
         sweep_last = last;
+    endfunction
+
+    // Cycles from sun_start to a strip's last lane update in the latest sweep: the strip's skew,
+    // the 8 pipeline cycles of the sweep hold and the last lane's steps
+    function automatic int sweep_done_after(input int strip);
+        int order;
+
+        if (sweep_geometry[0]) begin
+            order = sweep_geometry[1] ? 3 - strip : strip;
+            return order * (64 + HANDOFF_DEPTH) + 8 + 2048 / lanes + lanes - 2;
+        end
+        order = sweep_geometry[2] ? 3 - strip : strip;
+        return order * HANDOFF_DEPTH + 8 + 2048 / lanes - 1;
     endfunction
 
     // What STATUS[2] must show over a read: 1 busy, 0 idle, -1 either
@@ -302,6 +323,7 @@
         line_word = sun_model[0][0];
         shadow_rows.delete();
         shadow_rows[0] = model_sweep(0, line_word);
+        sweep_geometry = line_word[38:36];
         model_sweep_start(cycle - 24, cycle);
         for (int column = 0; column < 256; column++)
             corrector_alt[column] = corrector_row[column];
@@ -350,6 +372,7 @@
             if (complete_rows < base_row + 31)
                 expect_error(E_DEM_UNDERRUN);
             shadow_rows[base_row] = model_sweep(base_row, line_word);
+            sweep_geometry = line_word[38:36];
             model_sweep_start(cycle + 1, cycle + 1);
         end
     endfunction
