@@ -219,8 +219,8 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 11,689,500 um2, 88% of the core with the strips
      - ``top-route-01.rst``
    * - scd_strip, whole sign-off recorded
-     - databases of strip-eco-01, configuration of 0d720a4
-     - whole sign-off run, OPEN (antenna, clocks, electrical)
+     - databases of strip-eco-01, configuration of fe7ecb8
+     - whole sign-off run, OPEN (antenna, clocks, electrical), recorded
      - +0.978 (sign-off)
      - 0.00
      - +0.017

@@ -20,8 +20,14 @@ Verdict
     electrical; not applicable: frozen, rebuilt, levels, goals, faults
 
 The one failed item was the pending row ``scd*:record``, under which nothing failed once the
-record was written; the row now names the top alone, so the strip's verdict with the current
-rows is OPEN. Every other item that fails is a pending row.
+record was written. With the row narrowed to the top, the same run again (``-j 5 --record``,
+commit fe7ecb8's configuration, 28 minutes) ended::
+
+    SIGNOFF OPEN scd_strip (not signed off): 25 passed; open: antenna, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with the same figures, written to ``runs/signoff.csv`` in place of the first ones. Every item
+that fails is a pending row.
 
 Report lines
 ------------

@@ -78,9 +78,32 @@ proc join_copies {drivers} {
             set pin [$inst findITerm A]
             if {[$pin getNet] ne $input} {
                 # Reconnect through the timer, which keeps its parasitics in step
-                disconnect_pin [get_nets [[$pin getNet] getName]] [get_pins [$inst getName]/A]
+                set old_net [$pin getNet]
+                disconnect_pin [get_nets [$old_net getName]] [get_pins [$inst getName]/A]
                 connect_pin [get_nets [$input getName]] [get_pins [$inst getName]/A]
                 puts "Clone [$inst getName] of $driver joined to [$input getName]"
+                # Remove the buffers that fed the clone alone, with their nets, back up the chain
+                while {$old_net ne "NULL"} {
+                    set loads 0
+                    set feeder ""
+                    foreach iterm [$old_net getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set feeder [$iterm getInst]
+                        } else {
+                            incr loads
+                        }
+                    }
+                    if {$loads > 0 || $feeder eq "" || ![string match sg13g2_buf_* [[$feeder getMaster] getName]]} {
+                        break
+                    }
+                    set next [[$feeder findITerm A] getNet]
+                    set name [$feeder getName]
+                    set net_name [$old_net getName]
+                    delete_instance [get_cells $name]
+                    delete_net [get_nets $net_name]
+                    puts "Removed $name, which fed the clone alone"
+                    set old_net $next
+                }
             }
         }
     }

@@ -28,7 +28,7 @@ figures use extracted parasitics.
 | Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
 | Strip setup and hold, every mode, slow and fast | met | met: 45 of 45 slack items pass | 060dbcc (ECO), strip sign-off of runs/strip-eco-01 |
-| Strip sign-off verdict | SIGNOFF PASS | OPEN: clocks (port skew 0.548 ns against 0.5, clock slew 391 ps at 14 pins), electrical (36 slew pins), antenna (3 nets); 25 checks pass, DRC (the kit's main rules) and gatesim among them | 060dbcc (ECO), whole run of 0d720a4 recorded, runs/strip-signoff-01 |
+| Strip sign-off verdict | SIGNOFF PASS | OPEN: clocks (port skew 0.548 ns against 0.5, clock slew 391 ps at 14 pins), electrical (36 slew pins), antenna (3 nets); 25 checks pass, DRC (the kit's main rules) and gatesim among them | 060dbcc (ECO), whole run of fe7ecb8 recorded, runs/strip-signoff-01 |
 | Strip routing | no violation | 0 router violations, 0 overflow, DRC (main rules) and LVS pass | runs/strip-route-01, strip-eco-01, strip-signoff-01 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.07% (0.90 mV) | runs/strip-eco-01 |
 | Supply current density, strip | under 70% of the derated limit | 101.0% on one VSS Metal1 rail segment, next worst 63.5% | 292598a, `make check-current-strip` on strip-eco-01 |
