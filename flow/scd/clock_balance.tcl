@@ -63,52 +63,6 @@ proc root_copies {driver} {
     return $copies
 }
 
-# Join each cloned root driver to its original's input
-# The tree builder's clock-net repair cloned aclk's root buffer onto a long-wire buffer of the
-# port's net, ahead of the delay cells that the balance puts before the root, so its 32
-# registers ran 2.7 ns early (runs/top-eco-01).
-proc join_copies {drivers} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        foreach driver $drivers {
-            if {![regexp "^clone_\\d+_$driver\$" [$inst getName]]} {
-                continue
-            }
-            set input [[[$block findInst $driver] findITerm A] getNet]
-            set pin [$inst findITerm A]
-            if {[$pin getNet] ne $input} {
-                # Reconnect through the timer, which keeps its parasitics in step
-                set old_net [$pin getNet]
-                disconnect_pin [get_nets [$old_net getName]] [get_pins [$inst getName]/A]
-                connect_pin [get_nets [$input getName]] [get_pins [$inst getName]/A]
-                puts "Clone [$inst getName] of $driver joined to [$input getName]"
-                # Remove the buffers that fed the clone alone, with their nets, back up the chain
-                while {$old_net ne "NULL"} {
-                    set loads 0
-                    set feeder ""
-                    foreach iterm [$old_net getITerms] {
-                        if {[$iterm isOutputSignal]} {
-                            set feeder [$iterm getInst]
-                        } else {
-                            incr loads
-                        }
-                    }
-                    if {$loads > 0 || $feeder eq "" || ![string match sg13g2_buf_* [[$feeder getMaster] getName]]} {
-                        break
-                    }
-                    set next [[$feeder findITerm A] getNet]
-                    set name [$feeder getName]
-                    set net_name [$old_net getName]
-                    delete_instance [get_cells $name]
-                    delete_net [get_nets $net_name]
-                    puts "Removed $name, which fed the clone alone"
-                    set old_net $next
-                }
-            }
-        }
-    }
-}
-
 # Return the clock pins of the registers and macros behind a driver, through buffers
 # Registers behind a clock gate sit on the gate's own tree, which the tree builder does not
 # balance against its parent, so they are left out.

@@ -103,30 +103,21 @@ top-route: top-grt
 		"" $(TOP_STAMPS)/grt $(TOP_CONFIG) flow/scd/route.mk \
 		-- $(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Closing ECO on the routed top, judged on its own extraction
-# The extraction runs in a session of its own, since it reorders the wires that the detailed
-# router reads; the edits write an edited database, and the detailed route and antenna repair
-# run a session a try (one that leaves 5_4_next asks for another), at most ten.
-TOP_ECO_ROUTE = $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco_route.tcl
+# Closing ECO on the routed top: repairs judged on its own extraction, then a fresh route
+# The extraction runs in a session of its own, the repairs write a placed database, and the
+# flow's global and detailed routes run again on it in a variant of their own. The strip
+# boundary's diodes are in place already, so the global route's first hook is left out.
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb \
-		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/extract.tcl flow/scd/clock_balance.tcl \
-		flow/scd/eco.tcl flow/scd/eco_route.tcl \
+		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/repair_antennas.tcl \
+		flow/scd/extract.tcl flow/scd/eco.tcl \
 		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
-			&& rm -f $(TOP_ECO_RESULTS)/5_route.odb \
 			&& cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_4_eco_before \
 				run RUN_SCRIPT=$(CURDIR)/flow/scd/extract.tcl RUN_LOG_NAME_STEM=5_3_extract \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			&& rm -f $(TOP_ECO_RESULTS)/5_route.odb \
-			&& try=1 && while [ $$try -le 10 ]; do \
-				rm -f $(TOP_ECO_RESULTS)/5_4_next; \
-				$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=5_5_eco_route_$$try; code=$$?; \
-				if [ $$code -eq 0 ] && [ -f $(TOP_ECO_RESULTS)/5_route.odb ]; then exit 0; fi; \
-				if [ ! -f $(TOP_ECO_RESULTS)/5_4_next ]; then echo "top-eco: route session $$try failed" >&2; exit 1; fi; \
-				echo "top-eco: route session $$try: $$(cat $(TOP_ECO_RESULTS)/5_4_next)"; \
-				try=$$((try + 1)); \
-			done; echo "top-eco: no routed top after 10 sessions" >&2; exit 1'
+			&& $(TOP_FLOW) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL= SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+				do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
 # and it stops at once when the top was built on the placed strip's stand-in views
