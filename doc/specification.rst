@@ -1300,9 +1300,10 @@ most 727 cycles across track and 535 along track. These counts include the
 cycles from that beat to ``sun_start`` and up to one read interval, so
 they agree with the hold of 722 and 526 cycles (section `Sweep length`_).
 
-The mutant figures come from the run of the project's test on a fresh
-checkout, after tests were added for earlier survivors. The three mutants that
-still survive are listed in the testbench's pending list, each with its
-reason. On the final netlists of both levels, the project's own simulations shift a
+The mutant figures are the top's draw, from the run of the project's test on a
+fresh checkout, after tests were added for earlier survivors. The strip's own
+draw catches 28 of 30 and 16 of 20 with the bench that checks a write held by a
+full loader queue. The mutants that still survive at either level are listed in
+the testbench's pending list, each with its reason. On the final netlists of both levels, the project's own simulations shift a
 pattern through all 8 strip chains and all 36 top chains, and run MBIST over the 18 macros
 through the TAP with no failing macro (``make gatesim``).

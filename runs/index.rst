@@ -238,3 +238,23 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules); 131 antenna nets
      - 331,170 um2 of the top's cells, 13.92 mm2 die
      - ``top-eco-01.rst``
+   * - scd_strip, closing ECO on extracted wires
+     - b384f85 (ECO of 16a0ad6 and 2437e3f)
+     - whole sign-off run, SIGNOFF PASS, recorded
+     - +0.959 (sign-off)
+     - 0.00
+     - +0.036
+     - 0
+     - 0 (kit's main DRC rules); 0 antenna nets
+     - 926,060 um2 of cells, 2,765,600 um2 die
+     - ``strip-eco-02.rst``
+   * - scd, ECO with branch balance and incremental route
+     - 19f10ba, on the strip of strip-eco-02
+     - GDS; sign-off items slack, clocks, electrical, antenna, levels, lvs; not kept
+     - -2.376 (25 endpoints)
+     - -24.25
+     - met
+     - 0 (global route)
+     - 0 (router); LVS 7 opens on the clock trunk; 173 antenna nets
+     - not read
+     - ``top-eco-02.rst``
