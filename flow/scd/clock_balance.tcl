@@ -63,6 +63,117 @@ proc root_copies {driver} {
     return $copies
 }
 
+# Give a cloned root driver's registers a branch of their own from the original's input
+# Timing repair ahead of the tree cloned aclk's root buffer and fed the copy from a long-wire
+# buffer of the port's net, ahead of the delay cells that the balance puts before the root, so
+# its 32 registers ran 2.7 ns early and the copy drove all 32 (runs/top-eco-01). aclk's tree
+# ends about 1.8 mm from them. The copy's registers get a branch that starts at the root's own
+# input, behind the delay cells: repeaters at most repeat_um apart along the way, a driver at
+# the registers' middle and one leaf buffer for each group of up to eight. The copy and the
+# buffers that fed it alone go. The procedure returns the branch's first cell, which the
+# balance delays to the mean of the clock's other registers.
+proc adopt_clones {driver {group_size 8} {repeat_um 600.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^clone_\\d+_$driver\$" [$inst getName]]} {
+            continue
+        }
+        set clone_name [$inst getName]
+        set clone_net [[$inst findITerm X] getNet]
+        set sinks {}
+        set sx 0.0
+        set sy 0.0
+        foreach iterm [$clone_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set cx [expr {$sx / [llength $sinks] / $dbu}]
+        set cy [expr {$sy / [llength $sinks] / $dbu}]
+        # The branch's driver takes every register at their middle, fed from the root's input
+        # insert_buffer appends a number to the names that it is given and returns the cell.
+        set head [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 \
+            -net [get_full_name [get_nets -of_objects [get_pins $clone_name/X]]] \
+            -load_pins [lmap sink $sinks {lindex $sink 2}] -location [list $cx $cy] \
+            -buffer_name ${driver}_adopted -net_name ${driver}_adopted_net]]
+        set root_input [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
+        disconnect_pin [get_nets [get_full_name [get_nets -of_objects [get_pins $head/A]]]] [get_pins $head/A]
+        connect_pin [get_nets $root_input] [get_pins $head/A]
+        [[[$block findInst $head] findITerm X] getNet] setSigType CLOCK
+        # One leaf buffer for each group of registers, west to east
+        set sinks [lsort -integer -index 0 $sinks]
+        for {set first 0} {$first < [llength $sinks]} {incr first $group_size} {
+            set group [lrange $sinks $first [expr {$first + $group_size - 1}]]
+            set gx 0.0
+            set gy 0.0
+            foreach sink $group {
+                set gx [expr {$gx + [lindex $sink 0]}]
+                set gy [expr {$gy + [lindex $sink 1]}]
+            }
+            set leaf [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 \
+                -net [get_full_name [get_nets -of_objects [get_pins $head/X]]] \
+                -load_pins [lmap sink $group {lindex $sink 2}] \
+                -location [list [expr {$gx / [llength $group] / $dbu}] [expr {$gy / [llength $group] / $dbu}]] \
+                -buffer_name ${driver}_adopted_leaf -net_name ${driver}_adopted_leaf_net]]
+            [[[$block findInst $leaf] findITerm X] getNet] setSigType CLOCK
+        }
+        # Repeaters from the branch's driver back towards the root
+        lassign [[$block findInst $driver] getLocation] rx ry
+        set rx [expr {$rx / double($dbu)}]
+        set ry [expr {$ry / double($dbu)}]
+        set length [expr {abs($cx - $rx) + abs($cy - $ry)}]
+        set count [expr {int(ceil($length / $repeat_um)) - 1}]
+        for {set k $count} {$k >= 1} {incr k -1} {
+            set f [expr {double($k) / ($count + 1)}]
+            set repeater [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $root_input -load_pins [list $head/A] \
+                -location [list [expr {$rx + $f * ($cx - $rx)}] [expr {$ry + $f * ($cy - $ry)}]] \
+                -buffer_name ${driver}_adopted_repeater -net_name ${driver}_adopted_repeater_net]]
+            [[[$block findInst $repeater] findITerm X] getNet] setSigType CLOCK
+            set head $repeater
+        }
+        puts [format "Registers of %s: %d on a branch of %d repeaters, a driver and %d leaves from %s's input, %.0f um" \
+            $clone_name [llength $sinks] $count [expr {([llength $sinks] + $group_size - 1) / $group_size}] $driver $length]
+        lappend heads $head
+        # Remove the copy, then the buffers that fed it alone, back up the chain
+        set old_net [[$inst findITerm A] getNet]
+        set out_name [[[$inst findITerm X] getNet] getName]
+        delete_instance [get_cells $clone_name]
+        delete_net [get_nets $out_name]
+        puts "Removed $clone_name and its net $out_name"
+        while {$old_net ne "NULL"} {
+            set loads 0
+            set feeder ""
+            foreach iterm [$old_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set feeder [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads > 0 || $feeder eq "" || [llength [$old_net getBTerms]] > 0
+                || ![string match sg13g2_buf_* [[$feeder getMaster] getName]]} {
+                break
+            }
+            set next [[$feeder findITerm A] getNet]
+            set name [$feeder getName]
+            set net_name [$old_net getName]
+            delete_instance [get_cells $name]
+            delete_net [get_nets $net_name]
+            puts "Removed $name, which fed the copy alone"
+            set old_net $next
+        }
+    }
+    return $heads
+}
+
 # Return the clock pins of the registers and macros behind a driver, through buffers
 # Registers behind a clock gate sit on the gate's own tree, which the tree builder does not
 # balance against its parent, so they are left out.
@@ -148,7 +259,8 @@ proc delay_branch {driver pins offset target {clock_name clk} {estimate 1}} {
 # is divided from clk outside with aligned edges, so its registers join the balance. The
 # latest branch sets the target and the others are delayed to meet it. With estimate 0 the
 # wires keep the parasitics that were read, and new delay cells' nets go without.
-proc balance_branches {insertion estimate} {
+# Further branches, such as a root copy's registers, come as pairs of driver and clock.
+proc balance_branches {insertion estimate {extra {}}} {
     set block [ord::get_db_block]
     set branches {}
     foreach driver {clk_west_buffer clk_north_buffer clk_east_buffer} {
@@ -156,6 +268,9 @@ proc balance_branches {insertion estimate} {
     }
     lappend branches [list clk_trunk_buffer [branch_sinks clk_trunk_buffer] $insertion clk]
     lappend branches [list aclk_root_buffer [branch_sinks aclk_root_buffer] 0.0 aclk]
+    foreach {driver clock_name} $extra {
+        lappend branches [list $driver [branch_sinks $driver] 0.0 $clock_name]
+    }
     set target 0.0
     foreach branch $branches {
         lassign $branch driver pins offset clock_name

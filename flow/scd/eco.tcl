@@ -36,25 +36,147 @@ proc report_misses {when} {
 }
 report_misses "Before the ECO"
 
+# Note every instance's master before the edits, which alone move when legalized
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Hang the aclk root copy's registers on aclk's tree, then balance the branches again on the
+# extracted wires
+# The tree's balance rests on placement estimates. Routed, the east column's spine runs on the
+# trunk's wide wires: on the first ECO'd top the registers' mean arrivals were 4.28 ns in the
+# west column, 3.82 in the north band, 3.18 in the east column and 4.30 in the strips, and the
+# tag path from the band to the east column missed setup by 1.23 ns. The same balance on the
+# extracted wires of runs/top-eco-02 met port skew and hold.
+source $::env(PROJECT_ROOT)/flow/scd/clock_balance.tcl
+set adopted {}
+foreach head [adopt_clones aclk_root_buffer] {
+    lappend adopted $head aclk
+}
+balance_branches [strip_insertion] 0 $adopted
+report_misses "After the balance"
+
 # Take out the fill, which the edits need room from
 remove_fillers
+
+# Estimate the wires that the edits make, keeping the extraction of the others
+# Repair estimates the nets that it changes once the estimate is the parasitics' source; the
+# nets that no edit touches keep their extracted wires.
+# The copy of aclk's root that the balance removed is still in the extraction: its lines are
+# not read.
+estimate_parasitics -placement
+suppress_message STA 1648
+suppress_message STA 1650
+read_corners 5_4_eco_before
+unsuppress_message STA 1648
+unsuppress_message STA 1650
+
+# Lead the long nets round the strips through the rows
+source $::env(PROJECT_ROOT)/flow/scd/plan.tcl
+source $::env(PROJECT_ROOT)/flow/scd/lead_crossings.tcl
+lead_crossings 800
+
+# Buffer the sun tables' outputs beside their pins
+# The tables' outputs may drive 64 fF; the ECO'd top of runs/top-eco-01 had 87.7 fF on 32 of
+# them, with the sequencer's registers up to a few hundred um from the tables' south edge.
+proc buffer_table_outputs {min_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach table {u_sun_seq/u_table0/u_macro u_sun_seq/u_table1/u_macro} {
+        set inst [$block findInst $table]
+        if {$inst eq "NULL"} {
+            error "no sun table $table"
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set py [$pin yMin]
+            set loads {}
+            set far 0
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                    continue
+                }
+                set box [$load getBBox]
+                set far [expr {max($far, abs([$box xMin] - $px) + abs([$box yMin] - $py))}]
+                lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+            if {$far < $min_um * $dbu || [llength $loads] == 0} {
+                continue
+            }
+            set name "table_out_[incr count]"
+            insert_buffer -buffer_cell sg13g2_buf_4 \
+                -net [get_full_name [get_nets -of_objects [get_pins "$table/[[$iterm getMTerm] getName]"]]] \
+                -load_pins $loads -location [list [expr {$px / double($dbu)}] [expr {($py / double($dbu)) - 20.0}]] \
+                -buffer_name $name -net_name ${name}_net
+        }
+    }
+    puts "Buffered $count sun-table outputs beside their pins"
+}
+buffer_table_outputs 60
 
 # Repair slew and capacitance
 # test_mode is held at 0 by case analysis outside test, so the flow never buffered its
 # 2,300 um net to the three reset synchronizers and the clock gates; sign-off times its slew
-# in every mode. The repair runs with the case analysis lifted.
+# in every mode. The repair runs with the case analysis lifted, and with a margin of 20% on
+# slew and capacitance for the fresh route's longer wires.
 unset_case_analysis [get_ports test_mode]
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup without cloning, then hold
 # The first routed top had an aclk root buffer cloned by setup repair, which left two aclk
-# registers ahead of the balanced tree.
+# registers ahead of the balanced tree. The hold margin is 0.1 ns, twice the flow's: the fresh
+# route after a repair at 0.05 ns missed input hold by up to 0.042 ns (runs/top-eco-01).
 repair_timing -setup -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Legalize the new and resized cells
+# Lead and repair again the nets that setup repair took round the strips
+# Setup repair removes buffers where it gains by it: in a trial it took corner buffers out and
+# left a hop of 2,600 um from the north band to the east column. Keeping the corner buffers
+# from it stopped the slew repair, which cannot put a buffer ahead of a cell kept untouched.
+lead_crossings 800
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -hold -hold_margin 0.1 -verbose
+
+# Legalize the new and resized cells alone
+# Cells that the edits left as they were stay where they are, so the tree keeps its balance.
+set locked {}
+set new_places [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {![dict exists $masters $name]} {
+        dict set new_places $name [$inst getLocation]
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set moved {}
+dict for {name place} $new_places {
+    lassign $place x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    lappend moved [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}] $name]
+}
+set moved [lsort -real -decreasing -index 0 $moved]
+puts "Legalized [llength $moved] new cells with [llength $locked] cells locked; the farthest moves (um):"
+foreach entry [lrange $moved 0 9] {
+    puts [format "  %8.1f %s" {*}$entry]
+}
 check_placement -verbose
 global_connect
 report_misses "After the repairs, new wires estimated"
