@@ -258,3 +258,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (router); LVS 7 opens on the clock trunk; 173 antenna nets
      - not read
      - ``top-eco-02.rst``
+   * - scd, ECO on the signed-off strip, crossings led through the rows
+     - 37e9282, on the strip of strip-eco-02
+     - GDS; sign-off items slack, clocks, electrical, antenna, levels (whole run not ended)
+     - -0.328 (17 endpoints)
+     - -1.22 (sign-off, all endpoints)
+     - +0.008 slow, -0.064 fast
+     - 0 (global route)
+     - 0 (router); 149 antenna nets; DRC deck and LVS not run
+     - not read
+     - ``top-eco-03.rst``

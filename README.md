@@ -8,15 +8,18 @@ top level `scd` holds four copies of the hardened strip partition `scd_strip`, o
 quarter of the line, with 16 DEM banks in the strips and two sun-table SRAMs in the top, 18
 macros in all.
 
-![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns](runs/scd_final.png)
+![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-eco-03](runs/scd_final.png)
 
 The strip partition is signed off: its whole sign-off run on the ECO'd strip ends in SIGNOFF
-PASS (runs/strip-eco-02), with the kit's main DRC rules. The top level is not: it is routed and
-streamed with the strip's GDS, and its whole sign-off run (runs/top-eco-01, on the strip's
-earlier ECO) misses setup on the tag path by 1.23 ns through clock skew between the north band
-and the east column, input hold by up to 0.042 ns, slew on long wires, port skew on aclk,
-antennas and the gate-level start. Every miss is listed in `tb/pending` with its figure and
-cause, as is the strip's own current-density miss. The outline below is frozen.
+PASS (runs/strip-eco-02), with the kit's main DRC rules. The top level is not. It is routed and
+streamed with the strip's GDS on the signed-off strip's views (runs/top-eco-03, commit 37e9282),
+and the selected sign-off items of that layout miss setup by 0.33 ns on strip 3's ready into the
+DEM loader, hold by up to 0.064 ns on one scan-data input, slew on the strips' hand-off pins
+(from the strip's own views), clock slew on three leaf pins, and antennas on 149 nets. Port
+skew, capacitance and fanout now pass. Its last recorded whole run is that of runs/top-eco-01,
+on the strip's earlier ECO; the whole run of runs/top-eco-03 had not ended at this commit, so
+DRC and LVS were not run on this layout. Every miss is listed in `tb/pending` with its figure
+and cause, as is the strip's own current-density miss. The outline below is frozen.
 
 ## Targets and measured results
 
@@ -35,8 +38,8 @@ figures use extracted parasitics.
 | Supply current density, strip | under 70% of the derated limit | 100.9% on one VSS Metal1 rail segment, next worst 63.5% (fails) | b384f85, `make check-current-strip` on strip-eco-02 |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
-| Top setup and hold, every mode, slow and fast | met | setup -1.226 ns (24 endpoints, tag FIFO to the east column's output register, clock skew); hold -0.025 ns slow, -0.042 ns fast (input ports to the ingress registers); output hold met | 1a21895, top sign-off of runs/top-eco-01 |
-| Top sign-off verdict | SIGNOFF PASS | FAIL on three pending rows that no longer matched and the strip's verdict of then; open: slack, electrical (317 slew pins), clocks (port skew), antenna (131 nets), gatesim (the strip's assertion at the first edge); 23 checks pass, DRC (main rules) and LVS among them | 1a21895, whole run recorded, runs/top-eco-01 |
+| Top setup and hold, every mode, slow and fast | met | setup -0.328 ns (17 endpoints, u_strip3/dem_ready to the DEM loader's write data); hold met at the slow corner (+0.008 ns), -0.036 ns typical and -0.064 ns fast (1 endpoint, scan_in[35] to a sun_low register's scan data) | 37e9282, selected sign-off items (slack, clocks, electrical, antenna, levels) of runs/top-eco-03 |
+| Top sign-off verdict | SIGNOFF PASS | last whole run recorded: FAIL, runs/top-eco-01 (1a21895, on the strip of strip-eco-01). On runs/top-eco-03 (37e9282): levels passes (the strip's PASS); slack, electrical (124 slew pins, 114 on the strips' hand-off) and antenna (149 nets) open; clocks fails on clock slew (179.6 ps against 150, 3 pins), port skew passes; DRC, LVS and the rest not run on this layout | 37e9282, `signoff run signoff/scd.toml --only slack,clocks,electrical,antenna,levels` |
 | Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
