@@ -260,11 +260,11 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - ``top-eco-02.rst``
    * - scd, ECO on the signed-off strip, crossings led through the rows
      - 37e9282, on the strip of strip-eco-02
-     - GDS; sign-off items slack, clocks, electrical, antenna, levels (whole run not ended)
+     - GDS and a whole sign-off run, SIGNOFF OPEN, recorded (commit 25b73d6)
      - -0.328 (17 endpoints)
      - -1.22 (sign-off, all endpoints)
      - +0.008 slow, -0.064 fast
      - 0 (global route)
-     - 0 (router); 149 antenna nets; DRC deck and LVS not run
-     - not read
+     - 0 (kit's main DRC rules), LVS passes; 149 antenna nets
+     - 338,030 um2 of the top's cells, 13.92 mm2 die
      - ``top-eco-03.rst``

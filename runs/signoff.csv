@@ -1,4 +1,22 @@
 name,figure,value
+scd,bench_latency_cycles,23
+scd,bench_line_cycles,512
+scd,bench_sweep_cycles,727
+scd,bench_sweep_end_ns,874803
+scd,bench_sweep_start_ns,870656
+scd,cell_area_um2,338034
+scd,core_area_um2,1.33152e+07
+scd,die_area_um2,1.39189e+07
+scd,excepted_endpoints,1008
+scd,exceptions,14
+scd,hold_slack_ns,-0.064308
+scd,max_delays_ns,164.999
+scd,period_ns,8.333
+scd,power_mw,190.845
+scd,setup_slack_ns,-0.327868
+scd,synth_cells,7296
+scd,timed_endpoints,20224
+scd,wire_length_um,2.85062e+06
 scd_strip,bench_latency_cycles,23
 scd_strip,bench_line_cycles,512
 scd_strip,bench_sweep_cycles,727
@@ -16,21 +34,3 @@ scd_strip,setup_slack_ns,0.959307
 scd_strip,synth_cells,36035
 scd_strip,timed_endpoints,45428
 scd_strip,wire_length_um,3.60518e+06
-scd,bench_latency_cycles,23
-scd,bench_line_cycles,512
-scd,bench_sweep_cycles,727
-scd,bench_sweep_end_ns,874803
-scd,bench_sweep_start_ns,870656
-scd,cell_area_um2,331172
-scd,core_area_um2,1.33152e+07
-scd,die_area_um2,1.39189e+07
-scd,excepted_endpoints,1004
-scd,exceptions,14
-scd,hold_slack_ns,-0.042063
-scd,max_delays_ns,164.999
-scd,period_ns,8.333
-scd,power_mw,184.459
-scd,setup_slack_ns,-1.22562
-scd,synth_cells,7296
-scd,timed_endpoints,20222
-scd,wire_length_um,2.92277e+06

@@ -7,8 +7,9 @@ What was run
 ``make top-final NUM_CORES=8`` from the top's synthesis on the strip views of runs/strip-eco-02
 (the signed-off strip), with the flow of commit 37e9282, then ``make top-final-picture`` and
 ``signoff run signoff/scd.toml --only slack,clocks,electrical,antenna,levels -j 12`` on the
-result. A whole sign-off run of commit 37e9282's successor was started but had not ended at this
-record's commit; the figures below are those of the selected items.
+result, then, with the pending rows brought to those items (commit 25b73d6), the whole run
+``signoff run signoff/scd.toml -j 10 --record`` (about 15 minutes), whose figures are in
+``signoff.csv``.
 
 The first try of the top's global route (commit ebc56b5's flow) stopped with congestion
 (GRT-0116) after the flow's repair on global-route wires: its legalization moved buffers up to
@@ -75,8 +76,23 @@ Diagnosis
   branch, 3.4 ns later than before; the ECO's hold repair timed the branch's new nets without
   wires.
 
+The whole run
+-------------
+
+::
+
+    SIGNOFF OPEN scd (not signed off): 25 passed; open: gatesim, antenna, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, faults, record
+
+    PASS  drc          3 of 3 items passed (the kit's main rules), 826 s
+    PASS  lvs          11 of 11 items passed, 774 s
+    PASS  ir           2 of 2 items passed
+    OPEN  gatesim      0 of 22 (the strip's bank assertion at the first clk edge, as before)
+
+The open items of slack, electrical, clocks and antenna read as above.
+
 Not run on this layout
 ----------------------
 
-DRC, LVS, IR drop, the gate-level runs, and the project's own checks (``make checks``,
-``make gatesim``) were not run on this layout before the record's commit.
+The project's own checks (``make checks``: trunk widths, flat timing, current density) and
+``make gatesim`` were not run on this layout.

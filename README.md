@@ -12,14 +12,13 @@ macros in all.
 
 The strip partition is signed off: its whole sign-off run on the ECO'd strip ends in SIGNOFF
 PASS (runs/strip-eco-02), with the kit's main DRC rules. The top level is not. It is routed and
-streamed with the strip's GDS on the signed-off strip's views (runs/top-eco-03, commit 37e9282),
-and the selected sign-off items of that layout miss setup by 0.33 ns on strip 3's ready into the
-DEM loader, hold by up to 0.064 ns on one scan-data input, slew on the strips' hand-off pins
-(from the strip's own views), clock slew on three leaf pins, and antennas on 149 nets. Port
-skew, capacitance and fanout now pass. Its last recorded whole run is that of runs/top-eco-01,
-on the strip's earlier ECO; the whole run of runs/top-eco-03 had not ended at this commit, so
-DRC and LVS were not run on this layout. Every miss is listed in `tb/pending` with its figure
-and cause, as is the strip's own current-density miss. The outline below is frozen.
+streamed with the strip's GDS on the signed-off strip's views (runs/top-eco-03, layout of commit
+37e9282), and its whole sign-off run, recorded, ends in SIGNOFF OPEN: 25 checks pass, DRC (main
+rules) and LVS among them, and every failing item is a pending row. Open are setup by 0.33 ns
+on strip 3's ready into the DEM loader, hold by up to 0.064 ns on one scan-data input, slew on
+the strips' hand-off pins (from the strip's own views), clock slew on three leaf pins,
+antennas on 149 nets and the gate-level start. Every miss is listed in `tb/pending` with its
+figure and cause, as is the strip's own current-density miss. The outline below is frozen.
 
 ## Targets and measured results
 
@@ -38,13 +37,13 @@ figures use extracted parasitics.
 | Supply current density, strip | under 70% of the derated limit | 100.9% on one VSS Metal1 rail segment, next worst 63.5% (fails) | b384f85, `make check-current-strip` on strip-eco-02 |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
-| Top setup and hold, every mode, slow and fast | met | setup -0.328 ns (17 endpoints, u_strip3/dem_ready to the DEM loader's write data); hold met at the slow corner (+0.008 ns), -0.036 ns typical and -0.064 ns fast (1 endpoint, scan_in[35] to a sun_low register's scan data) | 37e9282, selected sign-off items (slack, clocks, electrical, antenna, levels) of runs/top-eco-03 |
-| Top sign-off verdict | SIGNOFF PASS | last whole run recorded: FAIL, runs/top-eco-01 (1a21895, on the strip of strip-eco-01). On runs/top-eco-03 (37e9282): levels passes (the strip's PASS); slack, electrical (124 slew pins, 114 on the strips' hand-off) and antenna (149 nets) open; clocks fails on clock slew (179.6 ps against 150, 3 pins), port skew passes; DRC, LVS and the rest not run on this layout | 37e9282, `signoff run signoff/scd.toml --only slack,clocks,electrical,antenna,levels` |
+| Top setup and hold, every mode, slow and fast | met | setup -0.328 ns (17 endpoints, u_strip3/dem_ready to the DEM loader's write data); hold met at the slow corner (+0.008 ns), -0.036 ns typical and -0.064 ns fast (1 endpoint, scan_in[35] to a sun_low register's scan data) | 37e9282's layout, whole top sign-off of runs/top-eco-03 (commit 25b73d6) |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass (DRC with the kit's main rules, LVS, IR, routing, power, bench, coverage, mutants, levels among them); open: slack, electrical (124 slew pins, 114 on the strips' hand-off), clocks (clock slew 179.6 ps against 150 on 3 pins; port skew passes), antenna (149 nets), gatesim (the strip's assertion at the first edge) | whole run recorded, runs/top-eco-03 (commit 25b73d6, layout of 37e9282) |
 | Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
 | Clock trunk widths | at least twice minimum | 0.40 um on the trunk's spans; one 0.20 x 1.46 um Metal2 piece of clk_trunk fails; 15 pin-access pieces of at most 4 um listed apart | `make check-trunk` (commit 1a21895) on the route before runs/top-eco-01's ECO |
-| Static IR drop, top | 1.0% (the top's share) | passes (2 of 2 items) | 1a21895, runs/top-eco-01 |
+| Static IR drop, top | 1.0% (the top's share) | passes (2 of 2 items) | runs/top-eco-03 |
 | Supply current density, top | under 70% of the derated limit | 86.0% of that limit at worst (VDD Metal1), passes | 7fd7c17, `make check-current-top` |
 | Flat timing across the hierarchy, paths between registers | met | setup -0.428 ns, hold -0.018 ns at the slow corner (1 endpoint) | 1a21895's check on the databases of runs/top-route-01 |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 7fd7c17, `make check-handoff` on the final databases |
