@@ -64,7 +64,7 @@ strip-floorplan: strip-synth
 
 strip-place: strip-floorplan
 	@$(STAGE) strip-place $(STRIP_STAMPS)/place $(STRIP_RESULTS)/3_place.odb \
-		"" $(STRIP_STAMPS)/floorplan $(STRIP_CONFIG) flow/scd_strip/place.mk flow/scd_strip/scan_stitch.tcl flow/scd_strip/release_regions.tcl flow/scd_strip/repair_place.tcl flow/common/place_gate.tcl flow/common/connect_supplies.tcl \
+		"" $(STRIP_STAMPS)/floorplan $(STRIP_CONFIG) flow/scd_strip/place.mk flow/scd_strip/scan_stitch.tcl flow/scd_strip/release_regions.tcl flow/scd_strip/pin_cells.tcl flow/scd_strip/repair_place.tcl flow/common/place_gate.tcl flow/common/connect_supplies.tcl \
 		-- $(STRIP_FLOW) do-place
 
 strip-cts: strip-place

@@ -52,59 +52,51 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Budget every port from the mean clock arrival
-# Registers in the top or in the neighbouring strip launch and capture every strip port. Give
-# the outside 35% of the period, enough for a register and the run down the west column or
-# across the channel, and keep 65% for the strip's own wiring to its first or last register.
+# Registers in the top or in the neighbouring strip launch and capture every strip port. The
+# strip keeps the inside share of the period for its wire to or from its first or last
+# register, and the top gets the rest. A hand-off crosses two strips and the channel, so its two
+# inside shares and the channel's wire must fit the period less the setup uncertainty.
 set outside [at_mean_arrival clk]
-set outside_share 0.35
-set port_delay [expr {$outside_share * $clock_period}]
+proc port_budget {direction inside_share ports} {
+    upvar outside outside clock_period clock_period
+    set delay [expr {(1.0 - $inside_share) * $clock_period}]
+    set_${direction}_delay -max $delay {*}$outside [get_ports $ports]
+    set_${direction}_delay -min 0.0 {*}$outside [get_ports $ports]
+}
 
 # Reset and position
-set_input_delay -max $port_delay {*}$outside [get_ports {rst_n strip_id}]
-set_input_delay -min 0.0 {*}$outside [get_ports {rst_n strip_id}]
+port_budget input 0.40 {rst_n strip_id}
 
 # Pixel lane in
-set_input_delay -max $port_delay {*}$outside [get_ports {px_valid px_sol px_eol px_row px_data}]
-set_input_delay -min 0.0 {*}$outside [get_ports {px_valid px_sol px_eol px_row px_data}]
+port_budget input 0.40 {px_valid px_sol px_eol px_row px_data}
 
 # Class lane out
-set_output_delay -max $port_delay {*}$outside [get_ports {cl_valid cl_sol cl_eol cl_data}]
-set_output_delay -min 0.0 {*}$outside [get_ports {cl_valid cl_sol cl_eol cl_data}]
+port_budget output 0.30 {cl_valid cl_sol cl_eol cl_data}
 
 # Sun geometry and sweep control
-set_input_delay -max $port_delay {*}$outside [get_ports {sun_vec sun_start sun_sweep sun_base}]
-set_input_delay -min 0.0 {*}$outside [get_ports {sun_vec sun_start sun_sweep sun_base}]
+port_budget input 0.40 {sun_vec sun_start sun_sweep sun_base}
 
 # DEM loader writes
-set_input_delay -max $port_delay {*}$outside [get_ports {dem_valid dem_slot dem_col dem_data}]
-set_input_delay -min 0.0 {*}$outside [get_ports {dem_valid dem_slot dem_col dem_data}]
-set_output_delay -max $port_delay {*}$outside [get_ports dem_ready]
-set_output_delay -min 0.0 {*}$outside [get_ports dem_ready]
+# The ready's register stands at its pin, since the loader's write-data selection behind it
+# takes most of the period in the top.
+port_budget input 0.40 {dem_valid dem_slot dem_col dem_data}
+port_budget output 0.15 dem_ready
 
 # Thresholds
-set_input_delay -max $port_delay {*}$outside [get_ports cfg_thresh]
-set_input_delay -min 0.0 {*}$outside [get_ports cfg_thresh]
+port_budget input 0.40 cfg_thresh
 
 # Memory test
-set_input_delay -max $port_delay {*}$outside [get_ports {bist_en bist_we bist_re bist_addr bist_data bist_check bist_expect bist_clear}]
-set_input_delay -min 0.0 {*}$outside [get_ports {bist_en bist_we bist_re bist_addr bist_data bist_check bist_expect bist_clear}]
-set_output_delay -max $port_delay {*}$outside [get_ports bist_fail]
-set_output_delay -min 0.0 {*}$outside [get_ports bist_fail]
+port_budget input 0.40 {bist_en bist_we bist_re bist_addr bist_data bist_check bist_expect bist_clear}
+port_budget output 0.30 bist_fail
 
 # Hand-off with the north neighbour
-set_input_delay -max $port_delay {*}$outside [get_ports {hn_max_in hn_valid_in}]
-set_input_delay -min 0.0 {*}$outside [get_ports {hn_max_in hn_valid_in}]
-set_output_delay -max $port_delay {*}$outside [get_ports {hn_max_out hn_valid_out}]
-set_output_delay -min 0.0 {*}$outside [get_ports {hn_max_out hn_valid_out}]
+port_budget input 0.24 {hn_max_in hn_valid_in}
+port_budget output 0.24 {hn_max_out hn_valid_out}
 
 # Hand-off with the south neighbour
-set_input_delay -max $port_delay {*}$outside [get_ports {hs_max_in hs_valid_in}]
-set_input_delay -min 0.0 {*}$outside [get_ports {hs_max_in hs_valid_in}]
-set_output_delay -max $port_delay {*}$outside [get_ports {hs_max_out hs_valid_out}]
-set_output_delay -min 0.0 {*}$outside [get_ports {hs_max_out hs_valid_out}]
+port_budget input 0.24 {hs_max_in hs_valid_in}
+port_budget output 0.24 {hs_max_out hs_valid_out}
 
 # Scan and test control
-set_input_delay -max $port_delay {*}$outside [get_ports {scan_en scan_in*}]
-set_input_delay -min 0.0 {*}$outside [get_ports {scan_en scan_in*}]
-set_output_delay -max $port_delay {*}$outside [get_ports scan_out]
-set_output_delay -min 0.0 {*}$outside [get_ports scan_out]
+port_budget input 0.40 {scan_en scan_in*}
+port_budget output 0.30 scan_out

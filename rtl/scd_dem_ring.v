@@ -30,6 +30,7 @@ module scd_dem_ring (
 
     reg  ready_q;
     reg  ready_seen_q;
+    reg  [15:0] reset_mark_q;
     wire load_write;
     wire test_access;
     wire test_write;
@@ -162,13 +163,23 @@ module scd_dem_ring (
 
             // Check that the banks serve one user per cycle and that a taken write is never refused
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (rst_n && reset_mark_q == 16'hA5C3) begin
                     assert ({1'b0, grant_sweep[bank]} + {1'b0, grant_fill[bank]} + {1'b0, grant_load[bank]} <= 2'd1);
                     assert (bist_en | ~load_hit | grant_load[bank]);
                 end
             end
         end
     endgenerate
+
+    // Hold the bank checks until a reset has been seen
+    // A two-state gate-level start can show rst_n high on the first edge with every flop at a
+    // random value, a single flag too, so the checks wait for a 16-bit mark that only the
+    // reset writes.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_mark_q <= 16'hA5C3;
+        end
+    end
 
     // Tell the corrector whether its read went out
     assign fill_grant = |grant_fill;

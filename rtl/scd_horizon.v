@@ -176,6 +176,7 @@ module scd_horizon #(
     wire [LANES-1:0] lane_send;
     wire [15:0]      lane_max [0:LANES-1];
     wire [LANES-1:0] lane_update;
+    wire [LANES-1:0] lane_handoff_use;
     wire [LANES-1:0] lane_busy;
 
     genvar lane;
@@ -219,6 +220,7 @@ module scd_horizon #(
                 .send        (lane_send[lane]),
                 .max_value   (lane_max[lane]),
                 .update      (lane_update[lane]),
+                .handoff_use (lane_handoff_use[lane]),
                 .busy        (lane_busy[lane])
             );
         end
@@ -363,13 +365,17 @@ module scd_horizon #(
         end
     end
 
-    // Check distinct banks, steps on every cycle of a lane's run and the length of the sweep
+    // Check distinct banks, steps on every cycle of a lane's run, the length of the sweep and
+    // that every hand-off arrives in the cycle in which its lane uses it
     always @(posedge clk) begin
         if (rst_n) begin
             for (check = 0; check < LANES; check = check + 1) begin
                 assert (!(sweep_live && step_count[check] != 11'd0 && {21'd0, step_count[check]} < LANE_STEPS) || lane_update[check]);
                 assert (!(sweep_live && sweep_busy_q && !sweep_busy) || {21'd0, step_count[check]} == LANE_STEPS);
                 assert ({21'd0, step_count[check]} <= LANE_STEPS || !sweep_live);
+            end
+            for (check = 0; check < LANES; check = check + 1) begin
+                assert (!sweep_live || upwind_end || upwind_valid[check] == lane_handoff_use[check]);
             end
             for (check = 0; check < LANES; check = check + 1) begin
                 for (other = check + 1; other < LANES; other = other + 1) begin

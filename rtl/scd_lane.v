@@ -27,6 +27,7 @@ module scd_lane #(
     output wire          send,
     output wire [15:0]   max_value,
     output wire          update,
+    output wire          handoff_use,
     output wire          busy
 );
 
@@ -189,6 +190,7 @@ module scd_lane #(
     assign capture_col = capture_col_q;
     assign capture_bit = capture_bit_q;
     assign update = update_valid_q;
+    assign handoff_use = update_valid_q & update_take_q;
     assign busy = |valid_q | update_valid_q | send_after_q;
 
 endmodule

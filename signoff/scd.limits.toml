@@ -80,3 +80,8 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# outline frozen at RTL freeze: 4,684.80 x 2,971.08 um, from 52% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13918916

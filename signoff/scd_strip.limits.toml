@@ -22,3 +22,8 @@ name = "*"
 modes = ["func", "mbist"]
 period_ns = 8.333
 uncertainty_ns = [0.05, 0.25]
+
+# outline frozen at RTL freeze: 4,434.24 x 623.70 um, 52% of cells and banks over the core
+[[goal]]
+figure = "die_area_um2"
+max = 2765636

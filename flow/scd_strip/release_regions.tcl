@@ -8,3 +8,6 @@ foreach region [$block getRegions] {
     puts "Releasing region [$region getName]"
     odb::dbRegion_destroy $region
 }
+
+# Set the pin cells once the units have their places
+source [file join [file dirname [info script]] pin_cells.tcl]
