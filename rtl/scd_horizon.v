@@ -365,10 +365,21 @@ module scd_horizon #(
         end
     end
 
+    // Hold the checks until a reset has been seen
+    // A two-state gate-level start can show rst_n high on the first edge with every flop at a
+    // random value, so the checks wait for a 16-bit mark that only the reset writes.
+    reg [15:0] reset_mark_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_mark_q <= 16'hA5C3;
+        end
+    end
+
     // Check distinct banks, steps on every cycle of a lane's run, the length of the sweep and
     // that every hand-off arrives in the cycle in which its lane uses it
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_mark_q == 16'hA5C3) begin
             for (check = 0; check < LANES; check = check + 1) begin
                 assert (!(sweep_live && step_count[check] != 11'd0 && {21'd0, step_count[check]} < LANE_STEPS) || lane_update[check]);
                 assert (!(sweep_live && sweep_busy_q && !sweep_busy) || {21'd0, step_count[check]} == LANE_STEPS);

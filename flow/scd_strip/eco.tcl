@@ -59,20 +59,28 @@ proc clear_changed_wires {} {
     puts "Cleared the wires of $cleared nets"
 }
 
-# Route the changed nets, and repair antennas with up to three more routes
-# Each detailed route takes about ten minutes on four threads, so the ECO stops after five.
-set ::routes_left 5
+# Route the changed nets, and repair antennas until the router's check finds none
+# Each detailed route takes about ten minutes on four threads, so the ECO stops after six, and
+# a repair that leaves as many antenna nets as before ends the repairs.
+set ::routes_left 6
 proc route_changes {round} {
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
     incr ::routes_left -1
     set antenna_round 0
-    while {[check_antennas] > 0 && $antenna_round < 3 && $::routes_left > 0} {
+    set antennas [check_antennas]
+    while {$antennas > 0 && $::routes_left > 0} {
         incr antenna_round
-        puts "ECO round $round: antenna repair $antenna_round"
+        puts "ECO round $round: antenna repair $antenna_round on $antennas nets"
         repair_antennas
         detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
         incr ::routes_left -1
+        set before $antennas
+        set antennas [check_antennas]
+        if {$antennas >= $before} {
+            puts "ECO round $round: antenna repair $antenna_round left $antennas nets, stopped"
+            break
+        }
     }
 }
 
