@@ -79,7 +79,8 @@ proc port_buffer {net direction} {
 # Buffer the hand-off beside its pins
 # The neighbour's register drives the channel and the receiving pin's wire into the strip, so
 # an unbuffered pin showed the top 139 fF and a weak drive. Each hand-off input gets a buffer
-# at its pin, each output a strong driver at its pin, and both are kept from later repair.
+# at its pin and each output a strong driver at its pin. Repair keeps buffers on ports, and a
+# dont_touch on them would stop it buffering the strip's own wire ahead of them (RSZ-3006).
 set db [ord::get_db]
 set moved 0
 set missing {}
@@ -98,10 +99,9 @@ foreach bterm [$block getBTerms] {
     $buffer swapMaster $master
     lassign [pin_spot $bterm] x y
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $buffer setDoNotTouch 1
     incr moved
 }
-puts "Hand-off pin buffers placed and held: $moved"
+puts "Hand-off pin buffers placed: $moved"
 if {[llength $missing] > 0} {
     error "hand-off pins without a port buffer: [lrange $missing 0 9]"
 }
