@@ -1186,9 +1186,12 @@ and compares every output beat with the model.
 
 Assertions in the RTL check that every lane steps on every cycle of a
 sweep, that no bank has two users in a cycle, and that every hand-off
-arrives in the cycle that its receiver uses it. Separate runs cover a scan
-shift through every chain and a short four-state simulation in which no
-control output is unknown after reset.
+arrives in the cycle that its receiver uses it. A bench of its own
+(``handoff_delay_tb``) runs strip 1's first sweep twice, with its hand-off
+inputs on time and one cycle late, and the late run must stop on the
+hand-off assertion. Separate runs cover a scan shift through every chain
+and a short four-state simulation in which no control output is unknown
+after reset.
 
 The *Design Review* document names the test or run that covers every
 finding. The five findings of the second review need runs of their own.

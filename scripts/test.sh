@@ -50,6 +50,7 @@ strip_results=build/scd_strip/results/ihp-sg13g2/scd_strip/base
 step lock signoff lock
 step bench signoff run signoff/scd.toml --only lock,design,bench --out build/signoff/scd.bench
 step xcheck bash scripts/xcheck.sh
+step handoff bash scripts/handoff_delay.sh
 
 # Draw mutants beside the strip's placement, since neither needs the other
 echo "=== mutants: started in the background, log in $logs/mutants.log"
