@@ -47,8 +47,9 @@ top_early() {
 
 strip_results=build/scd_strip/results/ihp-sg13g2/scd_strip/base
 
+# Check the RTL: sign-off's bench and coverage, the four-state reset check and the hand-off assertion
 step lock signoff lock
-step bench signoff run signoff/scd.toml --only lock,design,bench --out build/signoff/scd.bench
+step bench-coverage signoff run signoff/scd.toml --only lock,design,bench,coverage -j 3 --out build/signoff/scd.bench
 step xcheck bash scripts/xcheck.sh
 step handoff bash scripts/handoff_delay.sh
 

@@ -81,10 +81,11 @@ off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, 
 
 ## Building and testing
 
-The test command is `make test`. It runs the lock, design and testbench checks, the four-state
-check, the hand-off assertion check (`scripts/handoff_delay.sh`), the mutants, the strip through
-placement with its gate, the early sign-off of both levels and the strip's floorplan check, and
-ends with a line of passed and failed steps. CI (`.ci/run`) installs what it needs and runs it.
+The test command is `make test`. It runs the lock, design, testbench and coverage checks, the
+four-state check, the hand-off assertion check (`scripts/handoff_delay.sh`), the mutants, the
+strip through placement with its gate, the early sign-off of both levels and the strip's
+floorplan check, and ends with a line of passed and failed steps. CI (`.ci/run`) installs what
+it needs and runs it.
 
 `make help` lists the stages of each level (`make strip-place`, `make top-place` and so on).
 Every result is rebuilt under `build/` from committed files, and a stage runs again when the
