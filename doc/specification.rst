@@ -665,6 +665,141 @@ and 0.85 ns on ``A_ADDR`` at the slow corner), and delay cells cover the
 rest. ``aclk`` has a small tree in the north band, and ``tck`` one at the
 TAP.
 
+A trunk net passes the width rule when every piece of it is at least twice
+the layer's minimum width, except the pin access. The router draws its
+access to a cell or macro pin at the pin's own width, whatever rule the net
+carries, so a piece counts as pin access when it is at most 4 um long and
+touches one of the net's cell or macro pins. Such pieces are listed apart
+and not judged. Vias are not judged, and the block's own ``clk`` port is
+not counted as a pin, so a narrow piece there fails.
+
+Strip port budgets
+------------------
+
+Every strip port is launched or captured by a register in the top or in
+the neighbouring strip. The strip's constraints give each port group an
+inside share of the period, counted from the strip's mean clock arrival,
+and the top gets the rest. The strip is timed against its share less the
+250 ps setup uncertainty, so a strip that meets its shares and a top whose
+delays stay within its own shares fit the period together. A hand-off
+crosses two strips and a channel. Each strip keeps 24% for its side, and
+the top's wire between them gets the remaining 52%.
+
+The top's delay counts from the strip's mean clock arrival, which lies
+2.337 ns behind the strip's ``clk`` pin at the slow corner (runs/strip-eco-02).
+For an input, it is the time from that mean arrival to the data's arrival
+at the strip pin, so it holds the launching register's clock offset. For an
+output, it is the wire and cells from the strip pin to the capturing
+register, that register's setup, and the mean arrival less the register's
+clock arrival. For a hand-off, it is the wire from pin to pin plus the
+difference of the two strips' clock pin arrivals. The strip's inside delay
+in its view is the clock-to-output less 2.337 ns for an output and the
+setup constraint plus 2.337 ns for an input.
+
+The table gives the worst of every group over the four strips, measured on
+the routed top of runs/top-eco-03 at the slow corner in ``func``, with the
+strip's slow view of runs/strip-eco-02. These views were made when every
+port had a 65% inside share. The top's wires were extracted again from its
+final database as its sign-off extracts them, since the saved extraction
+predates the ECO. The script ``scripts/port_budget.tcl`` at commit 8d39e0c
+made the figures, and the total is the inside delay plus the top's, against
+8.083 ns.
+
+.. list-table:: Strip port budgets at 8.333 ns (slow corner, runs/top-eco-03)
+   :header-rows: 1
+   :widths: 24 8 13 11 22 22
+
+   * - Ports
+     - Dir.
+     - Inside share
+     - Top's share
+     - Top's worst delay
+     - Worst total, fits
+   * - ``px_*``
+     - in
+     - 40%, 3.333 ns
+     - 5.000 ns
+     - 4.239 ns (``u_strip3``)
+     - 5.878 ns, yes
+   * - ``sun_*``
+     - in
+     - 40%, 3.333 ns
+     - 5.000 ns
+     - 4.599 ns (``u_strip3``)
+     - 6.751 ns, yes
+   * - ``dem_valid``, ``dem_slot``, ``dem_col``, ``dem_data``
+     - in
+     - 40%, 3.333 ns
+     - 5.000 ns
+     - 4.181 ns (``u_strip3``)
+     - 6.217 ns, yes
+   * - ``cfg_thresh``
+     - in
+     - 40%, 3.333 ns
+     - 5.000 ns
+     - 4.166 ns (``u_strip3``)
+     - 6.362 ns, yes
+   * - ``bist_*`` inputs
+     - in
+     - 40%, 3.333 ns
+     - 5.000 ns
+     - 4.891 ns (``u_strip3``)
+     - 6.755 ns, yes
+   * - ``rst_n``
+     - in
+     - 40%, 3.333 ns
+     - 5.000 ns
+     - 2.041 ns (``u_strip3``)
+     - 3.883 ns, yes
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 40%, 3.333 ns
+     - 5.000 ns
+     - 5.967 ns (``u_strip3``), over
+     - 7.379 ns, yes
+   * - ``cl_*``
+     - out
+     - 30%, 2.500 ns
+     - 5.833 ns
+     - 3.253 ns (``u_strip1``)
+     - 3.715 ns, yes
+   * - ``dem_ready``
+     - out
+     - 15%, 1.250 ns
+     - 7.083 ns
+     - 6.207 ns (``u_strip3``)
+     - 8.411 ns, no
+   * - ``bist_fail``
+     - out
+     - 30%, 2.500 ns
+     - 5.833 ns
+     - 2.898 ns (``u_strip3``)
+     - 4.261 ns, yes
+   * - ``scan_out``
+     - out
+     - 30%, 2.500 ns
+     - 5.833 ns
+     - 5.190 ns (``u_strip3``)
+     - 6.480 ns, yes
+   * - ``hn_*``, ``hs_*``
+     - out to in
+     - 24%, 2.000 ns a side
+     - 4.333 ns
+     - 0.224 ns (``u_strip2``)
+     - 2.627 ns, yes
+
+The top's delay exceeds its share in one group. The scan inputs reach
+``u_strip3`` (``scan_in[1]``) 5.967 ns after its mean clock arrival, against
+a share of 5.000 ns. Scan data is captured only in ``shift``, but ``func``
+times these ports at the full rate. The one total that misses the period is
+``dem_ready``, at 8.411 ns (the top's setup miss of 0.328 ns in
+runs/top-eco-03). The top's part of it, 6.207 ns, is within its share, and
+the strip's view gives 2.204 ns inside against the new share of 1.250 ns,
+so the miss lies in the strip until its view is made with the register at
+the pin. Some pins carry no timed path: ``strip_id`` (tied), ``scan_en``
+(held at 0 in ``func``), the end strips' outer hand-off pins and the class
+markers of ``u_strip1`` to ``u_strip3`` (left open by the top).
+
 
 Resets
 ======
@@ -1075,39 +1210,92 @@ until it is full.
 Cell count
 ----------
 
-The figures below are from the first synthesis with the flow's Yosys, at
-``LANES`` = 4, with buffers and tie cells left out.
+The figures below are from the flow's Yosys synthesis, with buffers and
+tie cells left out. The first synthesis ran at ``LANES`` = 4. The strip was
+synthesized again from the RTL of commit 5ee84ee at four and at two lanes
+by ``scripts/synth_lanes.sh``, which runs the flow's own Yosys steps (the
+strip's synthesis settings and the ORFS scripts) on a copy of the RTL whose
+``scd_horizon`` instance takes the lane count, in a build folder of its own
+(runs/strip-synth-lanes4.txt and runs/strip-synth-lanes2.txt). The top was
+not synthesized again.
 
-.. list-table:: Cells at first synthesis
+.. list-table:: Cells at synthesis
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 14 18 20 20
 
    * - Level
      - Estimate
-     - Synthesis
-     - Ratio
+     - First synthesis, ``LANES`` = 4
+     - Commit 5ee84ee, ``LANES`` = 4
+     - Commit 5ee84ee, ``LANES`` = 2
    * - Strip, each
      - 17,000
-     - 29,774
-     - 1.75
+     - 29,774 (1.75)
+     - 34,004 (2.00)
+     - 31,673 (1.86)
    * - Top, own cells
      - 13,000
-     - 6,759
-     - 0.52
+     - 6,759 (0.52)
+     - not run
+     - not run
    * - Total (four strips and the top)
      - 81,000
-     - 125,855
-     - 1.55
+     - 125,855 (1.55)
+     - not run
+     - not run
 
-The strip is 1.75 times the estimate. Its 6,297 flops include the row copy
-of 64 posts x 48 bits (3,072 flops), which with its 48-bit 64:1 read
-multiplexer takes about 300,000 um² of cells on its own. The estimate
-also left out the 16 half-width multipliers into which the
+At first synthesis the strip was 1.75 times the estimate. Its 6,297 flops
+included the row copy of 64 posts x 48 bits (3,072 flops), which with its
+48-bit 64:1 read multiplexer takes about 300,000 um² of cells on its own.
+The estimate also left out the 16 half-width multipliers into which the
 corrector's and the classifier's products are split to meet the clock.
-Nothing was added to reach a size and nothing was cut to meet the
-estimate. The strip floorplan (section `Strip size`_) is sized from these
-figures. The strip's pipeline was lengthened for timing after this
-synthesis, which raised its flops to 7,295.
+The strip's pipeline was lengthened for timing after that synthesis, which
+raised its flops to 7,295 and its cells to 34,004.
+
+.. list-table:: Strip cells by module (commit 5ee84ee)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Module
+     - ``LANES`` = 4
+     - ``LANES`` = 2
+   * - Row copy (``scd_row_copy``)
+     - 13,558
+     - 13,558
+   * - Corrector without the row copy and reciprocal (``scd_illum``)
+     - 9,458
+     - 9,490
+   * - Reciprocal (``scd_recip``)
+     - 2,017
+     - 2,018
+   * - Classifier (``scd_classify``)
+     - 1,756
+     - 1,756
+   * - Ray lanes (``scd_lane``, all)
+     - 3,198
+     - 1,587
+   * - Sweep control and shadow rows (``scd_horizon``)
+     - 2,065
+     - 1,312
+   * - DEM ring, BIST collar and SRAM wrappers
+     - 1,476
+     - 1,476
+   * - Port registers and clock gates
+     - 476
+     - 476
+   * - Strip
+     - 34,004
+     - 31,673
+
+``LANES`` stays 4, the plan's value, because the frozen outline and the RTL
+follow it. Two lanes would save 2,331 cells, 14% of the 17,004 by which the
+strip exceeds its estimate, and leave it 1.86 times the estimate. The
+excess lies in the row copy, 13,558 cells at either lane count, and in the
+corrector's own logic, 9,458 cells, which holds its products. The
+multipliers are not modules of their own, so their share of the
+corrector's and the classifier's cells was not counted. Nothing was added
+to reach a size and nothing was cut to meet the estimate. The strip
+floorplan (section `Strip size`_) is sized from the synthesized netlist.
 
 Other margins
 -------------

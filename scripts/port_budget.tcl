@@ -114,6 +114,7 @@ foreach strip [lsort [get_cells -filter "ref_name == scd_strip"]] {
             set path_end [lindex [find_timing_paths -through $pin -path_delay max] 0]
         }
         if {$path_end eq {} || [get_property $path_end endpoint_clock] eq {}} {
+            puts "   $strip_name/$port: no timed path"
             lappend unmeasured $name $strip_name/$port
             continue
         }
