@@ -121,6 +121,7 @@ foreach name $trunk {
     array unset narrowest
     array unset count
     array unset access
+    array unset narrow
     set pin_boxes {}
     foreach iterm [$net getITerms] {
         lappend pin_boxes [$iterm getBBox]
@@ -152,6 +153,10 @@ foreach name $trunk {
             if {![info exists narrowest($layer)] || $width < $narrowest($layer)} {
                 set narrowest($layer) $width
             }
+            if {[info exists min_width($layer)] && $width < $width_factor * $min_width($layer) - 0.0005} {
+                lappend narrow($layer) [format "%.3f x %.3f um at (%.2f, %.2f)" $width $length \
+                    [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
+            }
         }
     }
     if {[array size count] == 0} {
@@ -175,6 +180,7 @@ foreach name $trunk {
         set verdict ok
         if {$narrowest($layer) < $needed - 0.0005} {
             set verdict NARROW
+            puts [format "   %-32s %-10s narrow: %s" $name $layer [join $narrow($layer) ", "]]
             lappend problems "$name on $layer: narrowest [format %.3f $narrowest($layer)] um against $needed um"
         }
         puts [format "   %-32s %-10s narrowest %6.3f um  needed %6.3f um  %5d segments  %s" \

@@ -67,6 +67,7 @@ def limit(layer_name):
 if not os.path.isfile(arguments.shapes):
     fail(f"no shapes file {arguments.shapes}")
 wires = defaultdict(list)
+partition_pins = defaultdict(list)
 vias = defaultdict(list)
 pins = defaultdict(list)
 with open(arguments.shapes) as shapes:
@@ -83,7 +84,7 @@ with open(arguments.shapes) as shapes:
         elif kind == "pin":
             pins[net].append(box)
         elif kind == "macro" and cut in arguments.partitions:
-            wires[(net, name)].append(box)
+            partition_pins[(net, name)].append((cut, box))
         elif kind == "macro":
             continue
         elif kind == "via":
@@ -132,9 +133,10 @@ for net in arguments.nets:
     if not os.path.isfile(current_file):
         fail(f"no current file {current_file}")
     wire_index = {name: index(boxes, lambda box: box) for (owner, name), boxes in wires.items() if owner == net}
+    partition_index = {name: index(items, lambda item: item[1]) for (owner, name), items in partition_pins.items() if owner == net}
     via_index = {name: index(items, lambda item: item["box"]) for (owner, name), items in vias.items() if owner == net}
     pin_index = index(pins[net], lambda box: box)
-    if not wire_index and not via_index:
+    if not wire_index and not via_index and not partition_index:
         fail(f"no supply shapes of {net} in {arguments.shapes}")
     print(f"== current density {net}: reading {current_file}")
 
@@ -163,11 +165,20 @@ for net in arguments.nets:
 
             # Find the grid wire that carries a metal segment
             # Each candidate holds the whole segment, so the widest of them gives its cross-section;
-            # a via's landing pad inside a wider strap then does not stand for the strap.
+            # a via's landing pad inside a wider strap then does not stand for the strap. A segment
+            # on a partition's supply pin is reported under the partition's name, although the
+            # level's vias onto that pin cover it too.
             if layer0 == layer1:
                 middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
-                candidates = [box for box in wire_index.get(layer0, {}).get(bucket_of(middle_x, middle_y), [])
-                              if contains(box, x0, y0) and contains(box, x1, y1)]
+                label = layer0
+                owners = [(master, box) for master, box in partition_index.get(layer0, {}).get(bucket_of(middle_x, middle_y), [])
+                          if contains(box, x0, y0) and contains(box, x1, y1)]
+                if owners:
+                    label = f"{layer0} of {owners[0][0]} pins"
+                    candidates = [box for master, box in owners]
+                else:
+                    candidates = [box for box in wire_index.get(layer0, {}).get(bucket_of(middle_x, middle_y), [])
+                                  if contains(box, x0, y0) and contains(box, x1, y1)]
                 if not candidates:
                     if in_pin(pin_index, x0, y0) or in_pin(pin_index, x1, y1):
                         pin_segments += 1
@@ -178,9 +189,9 @@ for net in arguments.nets:
                 horizontal = abs(y1 - y0) <= abs(x1 - x0)
                 width = max((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box in candidates)
                 density = milliamperes / width
-                counts[layer0] += 1
-                if layer0 not in worst or density > worst[layer0][0]:
-                    worst[layer0] = (density, "mA/um", f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}), {width:.2f} um wide")
+                counts[label] += 1
+                if label not in worst or density > worst[label][0]:
+                    worst[label] = (density, "mA/um", f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}), {width:.2f} um wide", layer0)
                 continue
 
             # Find the via array that holds a via segment
@@ -218,7 +229,7 @@ for net in arguments.nets:
             if cut not in worst or per_cut > worst[cut][0]:
                 box = item["box"]
                 worst[cut] = (per_cut, "mA/cut", f"array of {item['cuts']} cuts at ({(box[0] + box[2]) / 2:.2f}, "
-                              f"{(box[1] + box[3]) / 2:.2f}), {len(item['rows'])} segments")
+                              f"{(box[1] + box[3]) / 2:.2f}), {len(item['rows'])} segments", cut)
     print(f"== current density {net}: {rows} segments read, {pin_segments} of them inside instance pins "
           f"(not judged, at most {pin_worst:.4f} mA)")
 
@@ -230,15 +241,16 @@ for net in arguments.nets:
     if rows == 0:
         fail(f"{current_file} holds no segment")
 
-    # Report the worst figure per layer
+    # Report the worst figure per layer, and per layer of each partition's pins
+    # The share is of the limit used, 70% of the derated limit; the derated share follows it.
     order = {name: position for position, name in enumerate(lef_limits)}
-    for name in sorted(worst, key=lambda key: order.get(key, 99)):
-        figure, unit, place = worst[name]
-        bar = limit(name)
+    for name in sorted(worst, key=lambda key: (order.get(worst[key][3], 99), key)):
+        figure, unit, place, layer_name = worst[name]
+        bar = limit(layer_name)
         share = figure / bar
         verdict = "ok" if share < 1.0 else "OVER"
         failed = failed or share >= 1.0
-        print(f"   {net:4} {name:10} worst {figure:9.4f} {unit:6} limit {bar:7.4f} ({share:6.1%}) "
+        print(f"   {net:4} {name:10} worst {figure:9.4f} {unit:6} limit {bar:7.4f} ({share:6.1%}, {share * MARGIN:5.1%} of derated) "
               f"{counts[name]:7d} {'arrays' if unit == 'mA/cut' else 'segments'}  {verdict}  {place}")
         summary.append((net, name, share))
 

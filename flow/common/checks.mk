@@ -12,7 +12,7 @@ CHECK_TOP_IR ?= build/signoff/scd/ir
 CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 CHECK_THREADS ?= 2
 
-.PHONY: checks check-current check-current-strip check-current-top check-trunk check-handoff check-flat
+.PHONY: checks check-current check-current-strip check-current-top check-trunk check-handoff check-flat tap-currents
 checks: check-current check-trunk check-handoff check-flat
 
 # Judge the supply current density of both levels
@@ -29,6 +29,10 @@ check-current-top:
 current_density = mkdir -p $(CHECK_WORK)/current && \
 	CHECK_ODB=$(2) SHAPES_FILE=$(CHECK_WORK)/current/$(1).shapes openroad -no_init -exit -threads 1 scripts/supply_shapes.tcl && \
 	python3 scripts/current_density.py --level $(1) --lef $(CHECK_TECH_LEF) --shapes $(CHECK_WORK)/current/$(1).shapes --currents $(3) $(4)
+
+# Print the current that each supply tap carries, from the top's current files
+tap-currents:
+	python3 scripts/tap_currents.py --config signoff/scd.layout.toml --currents $(CHECK_TOP_IR) --lef $(CHECK_TECH_LEF)
 
 # Measure the clock-trunk widths on the routed top
 check-trunk:
