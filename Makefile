@@ -170,6 +170,9 @@ clean-strip:
 # Gate-level simulations
 -include flow/common/gatesim.mk
 
+# Hand-off views
+-include flow/common/views.mk
+
 # Project test
 .PHONY: test
 test:

@@ -7,3 +7,20 @@ design = "design.json"
 workload = "test=workload"
 from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
+
+# Hand-off abstract and timing views, as make views writes them
+[[rebuilt]]
+committed = "views/scd.lef"
+built = "build/views/scd.lef"
+
+[[rebuilt]]
+committed = "views/scd_slow.lib"
+built = "build/views/scd_slow.lib"
+
+[[rebuilt]]
+committed = "views/scd_typ.lib"
+built = "build/views/scd_typ.lib"
+
+[[rebuilt]]
+committed = "views/scd_fast.lib"
+built = "build/views/scd_fast.lib"

@@ -1,3 +1,20 @@
 # Strip partition sign-off
 include = ["signoff/scd_strip.limits.toml", "signoff/scd_strip.layout.toml"]
 design = "designs/scd_strip.json"
+
+# Hand-off abstract and timing views, as make views writes them
+[[rebuilt]]
+committed = "views/scd_strip.lef"
+built = "build/views/scd_strip.lef"
+
+[[rebuilt]]
+committed = "views/scd_strip_slow.lib"
+built = "build/views/scd_strip_slow.lib"
+
+[[rebuilt]]
+committed = "views/scd_strip_typ.lib"
+built = "build/views/scd_strip_typ.lib"
+
+[[rebuilt]]
+committed = "views/scd_strip_fast.lib"
+built = "build/views/scd_strip_fast.lib"
