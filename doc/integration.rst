@@ -1,0 +1,415 @@
+=================================================
+Snow and Cloud Discriminator Integration Notes
+=================================================
+
+The snow and cloud discriminator, ``scd``, is delivered as a hard block for
+the chip's top level. It sits between the radiometric-correction block on
+its west edge and the compressor on its east edge, takes AXI4-Lite and the
+TAP on its north edge, and is fed by five TopMetal2 supply taps per rail on
+its north and south edges. These notes give what you need to place, feed,
+clock and time it. Port behaviour and registers are in the *Snow and Cloud
+Discriminator Interface* document, and the power figures in the *Snow and
+Cloud Discriminator Power Integrity* document.
+
+The block is not signed off yet (section `Open items`_). Figures below
+name the run that made them. Runs top-eco-03 and strip-eco-02 are the last
+recorded layouts, and their figures will be replaced by those of the final
+databases.
+
+
+Outline and pins
+================
+
+The outline is 4,684.80 x 2,971.08 um (13.92 mm²), long side west to east,
+with its origin at the lower left corner. The block holds four copies of
+the hardened strip ``scd_strip`` (4,434.24 x 623.70 um each), stacked
+north to south, and two sun-table SRAMs at the east end of its north band.
+
+.. list-table:: Pins by edge (routed top of runs/top-eco-03)
+   :header-rows: 1
+   :widths: 12 10 14 64
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - West
+     - 229
+     - Metal3
+     - ``in_data`` lane ``k`` at the latitude of strip ``k`` (y = 177 to
+       2,297 um over the four lanes), ``in_tag``, ``in_sol``, ``in_eol``,
+       ``in_valid``, ``rst_n`` and ``clk`` near mid-height (y = 1,365 to
+       1,486 um). ``clk`` is at y = 1,485.54 um.
+   * - East
+     - 147
+     - Metal3
+     - ``out_data`` lane ``k`` at the latitude of strip ``k`` (y = 121 to
+       2,174 um), ``out_tag`` and the markers near mid-height (y = 1,428
+       to 1,543 um).
+   * - North
+     - 187
+     - Metal2
+     - ``aclk``, ``aresetn`` and the AXI4-Lite ports from x = 169 to
+       375 um, then ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` from
+       x = 2,362 to 2,511 um.
+   * - North and south
+     - 10
+     - TopMetal2
+     - Supply taps (section `Supply`_).
+
+Signal pins are 0.2 x 0.8 um, on the die edge. Take the exact places from
+the abstract ``scd.lef``.
+
+
+Interfaces and budgets
+======================
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, so the chip sees the block's insertion delay as part of its
+clock tree (section `Clocks`_). The SDC drives every input with
+``sg13g2_buf_2`` and loads every output with 20 fF, so drive the inputs no
+weaker and load the outputs no more.
+
+.. list-table:: Port budgets (``constraints/scd.sdc``)
+   :header-rows: 1
+   :widths: 28 12 20 40
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Notes
+   * - ``in_valid``, ``in_sol``, ``in_eol``, ``in_data``, ``in_tag``
+     - ``clk``
+     - 3.3 ns input delay
+     - Each input goes to a flop in the block's west column.
+   * - ``out_valid``, ``out_sol``, ``out_eol``, ``out_data``,
+       ``out_tag``
+     - ``clk``
+     - 3.8 ns output delay
+     - Each output comes straight from a flop in the east column.
+   * - ``s_axi_*`` inputs and outputs
+     - ``aclk``
+     - 7.5 ns each way
+     - Outputs come straight from flops.
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 40 ns each way
+     - ``tdo`` changes on the falling edge of ``tck``.
+   * - ``scan_en``, ``test_mode``, ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``clk``
+     - 25% of the period
+     - 10 ns in shift at 25 MHz.
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``aclk``
+     - 25% of the period
+     - The ``aclk`` chain.
+   * - ``rst_n``, ``aresetn``, ``trst_n``
+     - own domain
+     - one period of the domain, no hold check
+     - Asserted asynchronously, released through a synchronizer
+       (section `Resets`_).
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Clock
+     - Rate
+     - Pin
+     - What the chip must deliver
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+     - west
+     - The main clock.
+   * - ``aclk``
+     - 60 MHz (16.667 ns)
+     - north
+     - ``clk`` divided by 2 by the chip, with every rising edge of
+       ``aclk`` on a rising edge of ``clk``, at the block's pins.
+   * - ``tck``
+     - 10 MHz (100 ns)
+     - north
+     - Asynchronous to the others.
+
+Paths between ``clk`` and ``aclk`` are timed as paths between related
+clocks, with no synchronizer in the block, so ``aclk`` must be generated
+from ``clk`` and never from another source. Divide it with a flop that
+toggles on the rising edge of ``clk``, and balance the chip's tree so that
+the rising edge of ``aclk`` reaches the ``aclk`` pin when the matching
+rising edge of ``clk`` reaches the ``clk`` pin. The block's SDC states this
+as
+
+::
+
+    create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_ports aclk]
+
+so its timing assumes no skew between the two pins. Any skew that the chip
+leaves between them comes out of the slack of the block's paths between
+the two domains, and you should time it at the chip's level with the
+block's Liberty view and the divider in place. In scan shift the chip runs
+``aclk`` at the rate of ``clk`` (25 MHz, ``-divide_by 1`` in the shift SDC).
+
+Inside the block the clock reaches its registers late. The sign-off run of
+runs/top-eco-03 reports a mean arrival at the registers of 4.28 ns after the
+``clk`` pin, 4.69 ns after the ``aclk`` pin and 1.15 ns after the ``tck``
+pin at the slow corner, and 1.91, 1.93 and 0.45 ns at the fast corner. The
+Liberty views carry these delays in their arcs, since they are written
+with the clocks propagated and their source latency at 0.
+
+
+Resets
+======
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer. You can drive them from any
+glitch-free source, with no relation to the clocks.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 10 22 56
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - Clears the pixel pipeline, sequencer, loader, MBIST controller,
+       the strips and the error bits. The strips leave reset two ``clk``
+       edges after the top.
+   * - ``aresetn``
+     - ``aclk``
+     - 4 ``aclk`` cycles
+     - Clears the register file only. The ``clk`` domain runs on.
+   * - ``trst_n``
+     - ``tck``
+     - 2 ``tck`` cycles
+     - Hold ``tms`` at 1 for the first two rising edges of ``tck`` after
+       ``trst_n`` rises.
+
+The lengths and what each reset does alone are given in the *Snow and
+Cloud Discriminator Specification*, section Resets. While ``test_mode`` is
+1 every reset synchronizer passes its pin straight through, so the tester
+controls every reset.
+
+
+Modes and constraints
+=====================
+
+One SDC, ``constraints/scd.sdc``, serves every mode. It reads the mode from
+the environment variable ``SIGNOFF_MODE`` and uses the sign-off command's
+``at_mean_arrival`` for the port budgets. ``make views`` writes each mode
+out as plain SDC, read on the final database with the tree built, so the
+files below need neither. In them each port delay counts from a port
+register's clock pin (``-reference_pin``), which stands for the mean
+arrival, so they serve for timing the block's own netlist with its SPEF.
+At the chip's level the Liberty view carries the same budgets in its
+arcs.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Mode
+     - File
+     - Conditions
+   * - ``func``
+     - ``scd_func.sdc``
+     - ``clk`` at 8.333 ns, ``aclk`` at 16.667 ns, ``tck`` at 100 ns,
+       ``scan_en`` and ``test_mode`` held at 0.
+   * - ``shift``
+     - ``scd_shift.sdc``
+     - ``clk`` and ``aclk`` at 40 ns, ``scan_en`` and ``test_mode`` held
+       at 1.
+   * - ``mbist``
+     - ``scd_mbist.sdc``
+     - As ``func``. The memory test runs every clock at its functional
+       rate. In the strips the mode also holds ``bist_en`` at 1.
+
+Every mode uses 250 ps setup and 50 ps hold uncertainty, 5% early and late
+derates on cells and nets, and a 0.8 ns transition limit on every net.
+
+
+Supply
+======
+
+Supply enters only at ten TopMetal2 taps, 24 um wide, on the north and
+south edges. Each tap reaches from the die edge across its own TopMetal1
+bar. These are the only supply pins of the abstract.
+
+.. list-table:: Supply taps (centres, ``signoff/scd.layout.toml``)
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Rail
+     - Edge
+     - Centre x (um)
+   * - VDD
+     - north
+     - 454.34, 2,369.54, 4,204.94 (y = 2,958.08)
+   * - VDD
+     - south
+     - 1,411.94, 3,247.34 (y = 26.50)
+   * - VSS
+     - north
+     - 1,372.04, 3,287.24 (y = 2,944.58)
+   * - VSS
+     - south
+     - 494.24, 2,329.64, 4,244.84 (y = 13.00)
+
+The block's IR-drop figures assume an ideal supply at each tap, so the
+chip's grid must reach every tap on TopMetal2 and share the load among
+them. At 1.25 times the peak workload each tap carries 36 to 45 mA on
+runs/top-eco-03, and the *Snow and Cloud Discriminator Power Integrity*
+document gives each tap.
+
+
+Keep-out and routing layers
+===========================
+
+The block routes its signals on Metal1 to TopMetal1 and its supply on
+every layer up to TopMetal2. Its abstract therefore obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, and the chip can route nothing
+over the block. Around the block all layers are free. Bring signals to the
+west and east pins on Metal3 and to the north pins on Metal2, and the
+supply to the taps on TopMetal2.
+
+
+Hand-off views
+==============
+
+``make views`` writes every hand-off view into ``build/views`` from the
+final databases of both levels, after the stages that make them. The
+abstracts and timing views of both levels are also committed in
+``views/``, and each level's sign-off holds them equal to the ones just
+built.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``scd.gds``
+     - The block, with the strip's and the SRAMs' GDS merged.
+   * - ``scd_strip.gds``
+     - The strip alone.
+   * - ``scd.v``, ``scd_pg.v``, ``scd_strip.v``, ``scd_strip_pg.v``
+     - Final netlists without and with supply pins.
+   * - ``scd.lef``, ``scd_strip.lef``
+     - Abstracts.
+   * - ``scd_{slow,typ,fast}.lib``, ``scd_strip_{slow,typ,fast}.lib``
+     - Timing views at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C (the
+       SRAMs' fast view is at -55 C).
+   * - ``scd_{slow,typ,fast}.spef``, ``scd_strip_{slow,typ,fast}.spef``
+     - Extracted wires at each corner.
+   * - ``scd_{func,shift,mbist}.sdc``, ``scd_strip_{func,shift,mbist}.sdc``
+     - Constraints of each mode.
+
+The netlists rename a net that shares its name with an instance (suffix
+``_net``), since Verilog keeps both in one name space, and the SPEF is
+extracted after the rename, so the two agree. The SPEF uses the kit's RCX
+rules and the cut resistances of its technology LEF, with the wire
+capacitance taken 1.12 times at the slow corner and 0.88 times at the fast,
+the settings of the top's own extraction for its closing ECO
+(``flow/scd/extract.tcl``).
+
+How the abstracts were written
+------------------------------
+
+Each timing view is written by ``write_timing_model`` in an OpenROAD
+session that holds one corner only, from the final database and its
+extracted SPEF, with the clocks propagated and their source latency at 0.
+With several corners in one session every view took the slow corner's
+clock-to-output. The functional SDC is read with its ``set_driving_cell``
+lines left out, because ``write_timing_model`` counts a port's driving
+cell into every arc, the clock's too. The strip's views
+(``flow/scd_strip/views.tcl``) serve the top's own flow. The block's views
+(``flow/scd/views.tcl``) read the strips and sun tables through their
+Liberty views of the same corner. The abstracts come from
+``write_abstract_lef -bloat_occupied_layers``, which covers each used
+layer with one obstruction.
+
+Both timing views rest on one extraction, the final stage's SPEF, at every
+corner, where sign-off extracts maximum RC at the slow corner and minimum
+at the fast. Paths inside a strip are seen at the top only through the
+strip's view. On runs/top-eco-03 the closing ECO named one delay cell and
+two nets of the ``aclk`` root copy's branch with the prefix
+``u_axi_regs/u_axi_regs/``, which the timer reads as a hierarchy that does
+not exist, so those two nets have no parasitics in the block's views
+(warnings STA-1648 and STA-1650 in ``build/views/logs``).
+
+Distance from flat timing
+-------------------------
+
+.. note::
+
+   **Measured so far.** ``make check-flat`` times the top with four strip
+   netlists and their SPEF, against the top timed through the strip's
+   view. It was last run on the databases of runs/top-route-01 (commit
+   1a21895), not on runs/top-eco-03 or a later top. At the slow corner,
+   flat timing read setup -0.428 ns and hold -0.436 ns over 148
+   endpoints, where the top through the strip's view read -0.400 and
+   -0.046 ns. Between registers, flat hold was -0.018 ns on one
+   endpoint. The strip's view was therefore 0.03 ns optimistic for setup
+   and up to 0.39 ns optimistic for hold at the strip boundary on that
+   database. The block's own view (``scd_*.lib``) has not been compared
+   with flat timing at all. These figures are to be replaced by a run on
+   the final databases.
+
+
+Open items
+==========
+
+The strip is signed off (SIGNOFF PASS, runs/strip-eco-02) apart from its
+own current-density check. The top's whole sign-off run of
+runs/top-eco-03 ends in SIGNOFF OPEN, with every miss listed in
+``tb/pending``.
+
+.. list-table:: Open items (runs/top-eco-03 and runs/strip-eco-02)
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - State
+   * - Top setup
+     - -0.328 ns at the slow corner on 17 endpoints, from strip 3's
+       ``dem_ready`` into the DEM loader's write data.
+   * - Top hold
+     - -0.036 ns typical and -0.064 ns fast on one endpoint, ``scan_in[35]``
+       to a ``sun_low`` register's scan data.
+   * - Slew
+     - 124 pins over 0.8 ns, 114 of them on the hand-off nets between
+       strips (worst 1.181 ns), which need the strip's own buffering.
+   * - Clock slew
+     - 179.6 ps against 150 ps at the typical corner on 3 leaf pins under
+       the sun tables.
+   * - Antennas
+     - 149 nets over the ratio.
+   * - Gate-level start
+     - Every gate-level run of the top stops at the first ``clk`` edge on
+       the strip RTL's bank assertion, an RTL change.
+   * - Strip current density
+     - One VSS Metal1 rail segment at 70.6% of the derated limit, over
+       the 70% limit.
+   * - Clock trunk
+     - Six Metal2 pieces of 0.68 to 2.10 um on three trunk nets are
+       0.20 um wide, under twice minimum width (runs/top-eco-03).
+   * - Flat timing
+     - Not run on the last layout (section `Distance from flat timing`_).
+   * - Hand-off assertion
+     - The RTL assertion that every hand-off arrives in the cycle its
+       receiver uses it is not written.
+
+Two more items are the chip's. The TAP's IDCODE carries the manufacturer
+field 0x000, which is replaced by the chip's JEDEC code at integration
+(the *Snow and Cloud Discriminator Interface* document, section Test
+access port). The block's power figures leave out dynamic drop, which the
+chip's analysis must cover (the *Snow and Cloud Discriminator Power
+Integrity* document, section What was not analysed).

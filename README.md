@@ -33,8 +33,8 @@ figures use extracted parasitics.
 | Strip setup and hold, every mode, slow and fast | met | met: setup slack 0.959 ns, hold slack 0.036 ns, 45 of 45 slack items | b384f85 (ECO round 2), strip sign-off of runs/strip-eco-02 |
 | Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the kit's main DRC rules; its extra rules are left out over 10,000 cells, as at a release) | b384f85, whole run recorded, runs/strip-eco-02 |
 | Strip routing | no violation | 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-eco-02 |
-| Strip static IR drop | 0.6% (the strip's share) | passes (2 of 2 items) | runs/strip-eco-02 |
-| Supply current density, strip | under 70% of the derated limit | 100.9% on one VSS Metal1 rail segment, next worst 63.5% (fails) | b384f85, `make check-current-strip` on strip-eco-02 |
+| Strip static IR drop | 0.6% (the strip's share) | 0.075% VDD, 0.074% VSS, passes | runs/strip-eco-02 |
+| Supply current density, strip | under 70% of the derated limit | 70.6% on one VSS Metal1 rail segment (fails), next worst 44.5% | f6cdcf4, `make check-current-strip` on strip-eco-02 |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
 | Top setup and hold, every mode, slow and fast | met | setup -0.328 ns (17 endpoints, u_strip3/dem_ready to the DEM loader's write data); hold met at the slow corner (+0.008 ns), -0.036 ns typical and -0.064 ns fast (1 endpoint, scan_in[35] to a sun_low register's scan data) | 37e9282's layout, whole top sign-off of runs/top-eco-03 (commit 25b73d6) |
@@ -42,9 +42,9 @@ figures use extracted parasitics.
 | Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
-| Clock trunk widths | at least twice minimum | 0.40 um on the trunk's spans; one 0.20 x 1.46 um Metal2 piece of clk_trunk fails; 15 pin-access pieces of at most 4 um listed apart | `make check-trunk` (commit 1a21895) on the route before runs/top-eco-01's ECO |
-| Static IR drop, top | 1.0% (the top's share) | passes (2 of 2 items) | runs/top-eco-03 |
-| Supply current density, top | under 70% of the derated limit | 86.0% of that limit at worst (VDD Metal1), passes | 7fd7c17, `make check-current-top` |
+| Clock trunk widths | at least twice minimum | 0.40 um on the trunk's spans; six 0.20 um Metal2 pieces of 0.68 to 2.10 um on three of the seven trunk nets fail | f6cdcf4, `make check-trunk` on runs/top-eco-03 |
+| Static IR drop, top | 1.0% (the top's share) | 0.646% VSS, 0.602% VDD, passes; with the strip's added, 0.90% of 1.2 V at 1.25 times the workload | runs/top-eco-03 |
+| Supply current density, top | under 70% of the derated limit | 68.6% at worst (VDD Metal1, west column), passes | f6cdcf4, `make check-current-top` on runs/top-eco-03 |
 | Flat timing across the hierarchy, paths between registers | met | setup -0.428 ns, hold -0.018 ns at the slow corner (1 endpoint) | 1a21895's check on the databases of runs/top-route-01 |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 7fd7c17, `make check-handoff` on the final databases |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
