@@ -1056,12 +1056,13 @@ Structure
 ---------
 
 - A strip has Metal1 followpins, Metal5 straps east to west, and TopMetal1
-  straps north to south, 4 um wide at a pitch of 79.8 um per VDD and VSS
-  pair, which are its supply pins. The Metal5 straps cross the banks'
+  straps north to south, 2.4 um wide at a pitch of 39.9 um per rail, which
+  are its supply pins. A cell's Metal1 rail therefore runs at most 20 um to
+  a via stack. The Metal5 straps cross the banks'
   Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join them with Via4
   arrays.
 - The top lays TopMetal2 straps north to south over the strips' TopMetal1
-  straps, 8 um wide at the strip's pitch and offset, joined along the
+  straps, 4.8 um wide at the strip's pitch and offset, joined along the
   overlap.
 - In the north and south bands, which the top owns on every layer, a
   24 um TopMetal1 bar per rail and band runs east to west under the taps
@@ -1078,9 +1079,9 @@ its bar.
 A resistance estimate made for the first grid design (TopMetal2 straps
 30 um wide at a 100 um pitch per rail, a 100 um north bar, a 25 um south bar
 and the strips' current spread evenly) gave about 5 mV of the top's 12 mV. The
-grid as laid out has less TopMetal2 (8 um per rail every 79.8 um, about a
-third of that width), so this estimate does not carry over, and the top's
-IR run, which has not been made yet, gives the figure. The same estimate
+grid as laid out has less TopMetal2 (4.8 um per rail every 39.9 um, about
+two fifths of that width), so this estimate does not carry over, and the
+top's IR run gives the figure. The same estimate
 shows that the taps do not share evenly. The north VSS taps carry about
 70 mA each at the workload's power, 89 mA at 1.25 times, against 62 mA for
 an even share.
