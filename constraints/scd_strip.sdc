@@ -100,3 +100,11 @@ port_budget output 0.24 {hs_max_out hs_valid_out}
 # Scan and test control
 port_budget input 0.40 {scan_en scan_in*}
 port_budget output 0.30 scan_out
+
+# Give scan_en the whole period in the flow's own mode
+# scan_en is held at 0 in the functional modes and switches only around a shift at 40 ns, so no
+# sign-off mode times it at 8.3 ns. With the clock gates taken ahead of their registers, the
+# input share set every scan-enable pin against the shift's own tree.
+if {$mode eq "flow"} {
+    set_input_delay -max 0.0 {*}$outside [get_ports scan_en]
+}
