@@ -2,6 +2,12 @@
 include = ["signoff/scd_strip.limits.toml", "signoff/scd_strip.layout.toml"]
 design = "designs/scd_strip.json"
 
+# Power window: the sweep of line 9 with full pixel traffic, as at the top
+[power]
+workload = "test=workload"
+from_ns = "sweep_start_ns"
+to_ns = "sweep_end_ns"
+
 # Hand-off abstract and timing views, as make views writes them
 [[rebuilt]]
 committed = "views/scd_strip.lef"
