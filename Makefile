@@ -19,7 +19,7 @@ help:
 	@echo "  make strip-final       fill, final reports and GDS"
 	@echo "  make strip-eco         closing ECO on the routed strip, judged on its extraction"
 	@echo "  make strip-eco-final   fill, final reports and GDS of the ECO'd strip"
-	@echo "  make strip-views       abstract and slow, typical and fast timing views for the top"
+	@echo "  make strip-views       per-corner SPEF, abstract and slow, typical and fast timing views for the top"
 	@echo "  make strip-timing      worst paths at the slow corner on the placed strip"
 	@echo "  make strip-early       signoff --early on the placed strip"
 	@echo "  make strip-check       floorplan and scan targets on the placed strip"
@@ -110,19 +110,25 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 STRIP_VIEW_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
 STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(STRIP_ECO_RESULTS) \
-	STRIP_ODB=$(CURDIR)/$(STRIP_ECO_RESULTS)/6_final.odb STRIP_SPEF=$(CURDIR)/$(STRIP_ECO_RESULTS)/6_final.spef \
+	STRIP_ODB=$(CURDIR)/$(STRIP_ECO_RESULTS)/6_final.odb STRIP_SPEF=$(CURDIR)/$(STRIP_ECO_RESULTS)/scd_strip_$(1).spef \
 	STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	VIEW_LIBS="$(call STRIP_VIEW_LIBS,$(1))" \
 	openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/scd_strip/views.tcl \
 	>$(CURDIR)/$(STRIP_WORK)/logs/views_$(1).log 2>&1 \
 	|| { tail -20 $(CURDIR)/$(STRIP_WORK)/logs/views_$(1).log; exit 1; }
 
+# Each view reads its own corner's wires, extracted once from the final strip
+STRIP_EXTRACT = EXTRACT_ODB=$(STRIP_ECO_RESULTS)/6_final.odb EXTRACT_DIR=$(STRIP_ECO_RESULTS) \
+	openroad -no_init -threads 1 -exit flow/scd_strip/extract_corners.tcl \
+	>$(STRIP_WORK)/logs/extract_corners.log 2>&1 \
+	|| { tail -20 $(STRIP_WORK)/logs/extract_corners.log; exit 1; }
+
 .PHONY: strip-views
 strip-views: strip-eco-final
 	@mkdir -p $(STRIP_WORK)/logs
 	@$(STAGE) strip-views $(STRIP_STAMPS)/views $(STRIP_ECO_RESULTS)/scd_strip_slow.lib \
-		"" $(STRIP_STAMPS)/eco-final constraints/scd_strip.sdc flow/scd_strip/views.tcl \
-		-- sh -c '$(call STRIP_VIEW,fast) && $(call STRIP_VIEW,typ) && $(call STRIP_VIEW,slow)'
+		"" $(STRIP_STAMPS)/eco-final constraints/scd_strip.sdc flow/scd_strip/extract_corners.tcl flow/scd_strip/views.tcl \
+		-- sh -c '$(STRIP_EXTRACT) && $(call STRIP_VIEW,fast) && $(call STRIP_VIEW,typ) && $(call STRIP_VIEW,slow)'
 
 # Strip reports and checks
 .PHONY: strip-timing strip-early strip-check strip-picture

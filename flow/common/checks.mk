@@ -46,9 +46,12 @@ check-handoff:
 # top of runs/top-route-01 had nets named like their delay cells, which the flow's 6_final.v
 # keeps and the sign-off run's export renames.
 CHECK_TOP_NETLIST ?= build/signoff/scd/layout/final.v
-CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
 CHECK_STRIP_NETLIST ?= build/signoff/scd_strip/layout/final.v
-CHECK_STRIP_SPEF ?= $(CHECK_STRIP_RESULTS)/6_final.spef
+
+# Read each corner's own extraction at both levels
+# The final stages write one nominal SPEF, while sign-off scales the wires for each corner.
+CHECK_TOP_PARASITICS ?= build/signoff/scd/parasitics
+CHECK_STRIP_PARASITICS ?= build/signoff/scd_strip/parasitics
 CHECK_STRIP_VIEWS ?= $(or $(TOP_STRIP_VIEWS),build/scd/strip_views)
 CHECK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 CHECK_CELLS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell
@@ -69,7 +72,7 @@ endef
 
 # Run one sta session of a view and a corner
 flat_session = VIEW=$(1) CORNER=$(2) RESULT_FILE=$(CHECK_WORK)/flat/$(1)-$(2).txt TOP_DESIGN=scd STRIP_DESIGN=scd_strip \
-	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) TOP_SDC=constraints/scd.sdc \
-	STRIP_NETLIST=$(CHECK_STRIP_NETLIST) STRIP_SPEF=$(CHECK_STRIP_SPEF) STRIP_LIB=$(CHECK_STRIP_VIEWS)/scd_strip_$(2).lib \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_PARASITICS)/$(CORNER_$(2)).spef TOP_SDC=constraints/scd.sdc \
+	STRIP_NETLIST=$(CHECK_STRIP_NETLIST) STRIP_SPEF=$(CHECK_STRIP_PARASITICS)/$(CORNER_$(2)).spef STRIP_LIB=$(CHECK_STRIP_VIEWS)/scd_strip_$(2).lib \
 	LIBERTY_FILES="$(CHECK_LIBS_$(2))" \
 	sta -no_init -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl 2>&1 | tee $(CHECK_WORK)/flat/$(1)-$(2).log | grep '^== flat\|^FAIL\|^   '

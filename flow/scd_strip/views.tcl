@@ -26,8 +26,10 @@ foreach line [split $sdc_text "\n"] {
 }
 close $sdc_out
 
-# Take wires from the extracted routing, or estimate them from placement
+# Take wires from the corner's own extraction, or estimate them from placement
 # With a built tree the clock is propagated, so the view carries the strip's insertion delay.
+# The extraction must be this corner's, since the nominal wire capacitance is about 12% below
+# the slow corner's and above the fast corner's.
 if {[info exists ::env(STRIP_SPEF)] && $::env(STRIP_SPEF) ne ""} {
     set ::clock_tree_built 1
     read_sdc $sdc_file
