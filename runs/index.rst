@@ -268,3 +268,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules), LVS passes; 149 antenna nets
      - 338,030 um2 of the top's cells, 13.92 mm2 die
      - ``top-eco-03.rst``
+   * - project checks, flat timing on each corner's wires
+     - f4a2c58 on the databases of strip-eco-02 and top-eco-03
+     - checks
+     - -0.719 (flat, 46 endpoints)
+     - -14.30
+     - +0.008 slow, +0.027 fast
+     - none
+     - not run
+     - none
+     - ``checks-02.rst``

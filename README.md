@@ -45,7 +45,7 @@ figures use extracted parasitics.
 | Clock trunk widths | at least twice minimum | 0.40 um on the trunk's spans; one 0.20 x 1.46 um Metal2 piece of clk_trunk fails; 15 pin-access pieces of at most 4 um listed apart | `make check-trunk` (commit 1a21895) on the route before runs/top-eco-01's ECO |
 | Static IR drop, top | 1.0% (the top's share) | passes (2 of 2 items) | runs/top-eco-03 |
 | Supply current density, top | under 70% of the derated limit | 86.0% of that limit at worst (VDD Metal1), passes | 7fd7c17, `make check-current-top` |
-| Flat timing across the hierarchy, paths between registers | met | setup -0.428 ns, hold -0.018 ns at the slow corner (1 endpoint) | 1a21895's check on the databases of runs/top-route-01 |
+| Flat timing across the hierarchy, paths between registers | met | setup -0.719 ns at the slow corner (46 endpoints, 44 from u_strip3/dem_ready), on each corner's wires; hold met, +0.008 ns slow and +0.027 ns fast | f4a2c58's check on the databases of runs/strip-eco-02 and runs/top-eco-03, runs/checks-02 |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 7fd7c17, `make check-handoff` on the final databases |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 1a21895, `make gatesim` on runs/top-eco-01 and the strip of strip-eco-01 |
