@@ -121,7 +121,7 @@ and several corners in one session, are already out of ``views.tcl``.
 
 1. ``write_timing_model`` leaves out the 5% derate. The strip's setup and hold arcs are timing
    checks, which the top does not derate, so the strip's own clock latency and input logic go
-   without it. At ``px_data[42]``, slow corner, the strip's session reads a capture latency of
+   without it. At ``px_data[42]``, slow corner and nominal wires, the strip's session reads a capture latency of
    2.003 ns (late) and 0.100 ns of data (early) with a hold time of 0.239 ns, and the view's
    hold arc is 1.563 = 2.003 / 1.05 - 0.239 - 0.100 / 0.95. The setup arc of
    ``hn_max_in[41]`` is likewise -1.033 = 0.398 + 0.628 / 1.05 - 1.927 / 0.95.
@@ -131,11 +131,11 @@ and several corners in one session, are already out of ``views.tcl``.
    reads input hold and output setup optimistic and the opposite checks pessimistic.
 3. The input ports are also timed with ideal edges, and the arcs are single values. The top
    delivers up to 0.79 ns of slew at ``cfg_thresh`` and 1.31 ns at ``hn_max_in``, so the first
-   stage inside takes 0.1 to 0.2 ns longer flat. The view then reads input setup optimistic
+   stage inside takes longer flat (0.078 ns at ``px_data[42]``). The view then reads input setup optimistic
    and input hold pessimistic. At the outputs, the view's delay tables take the top's net as a
    lumped load.
 
-At ``px_data[42]`` these add up to the measured difference::
+At ``px_data[42]`` (slow corner, nominal wires) these add up to the measured difference::
 
     flat   clk pin 1.919 -> capture 4.030, data pin 4.427 -> D 4.605, hold 0.240   slack 0.785
     views  clk pin 1.919, hold arc 1.563                                          slack 0.915
@@ -144,7 +144,7 @@ At ``px_data[42]`` these add up to the measured difference::
 Written with the top's clock-pin slew (``set_input_transition`` on ``clk``, a trial on
 ``u_strip1``), the views' input hold fell to +0.105 ns at the slow corner and +0.055 ns at the
 fast one, but output hold rose to +0.250 and input setup to +0.464 ns. The slew only removes an
-error that offset the other two, so it was not kept.
+error that offset the others, so it was not kept.
 
 Margin
 ------
