@@ -45,7 +45,7 @@ figures use extracted parasitics.
 | Clock trunk widths | at least twice minimum | 0.40 um on the trunk's spans; six 0.20 um Metal2 pieces of 0.68 to 2.10 um on three of the seven trunk nets fail | f6cdcf4, `make check-trunk` on runs/top-eco-03 |
 | Static IR drop, top | 1.0% (the top's share) | 0.646% VSS, 0.602% VDD, passes; with the strip's added, 0.90% of 1.2 V at 1.25 times the workload | runs/top-eco-03 |
 | Supply current density, top | under 70% of the derated limit | 68.6% at worst (VDD Metal1, west column), passes | f6cdcf4, `make check-current-top` on runs/top-eco-03 |
-| Flat timing across the hierarchy, paths between registers | met | setup -0.428 ns, hold -0.018 ns at the slow corner (1 endpoint) | 1a21895's check on the databases of runs/top-route-01 |
+| Flat timing across the hierarchy, paths between registers | met | setup -0.719 ns at the slow corner (46 endpoints, 44 from u_strip3/dem_ready), on each corner's wires; hold met, +0.008 ns slow and +0.027 ns fast | f4a2c58's check on the databases of runs/strip-eco-02 and runs/top-eco-03, runs/checks-02 |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 7fd7c17, `make check-handoff` on the final databases |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 1a21895, `make gatesim` on runs/top-eco-01 and the strip of strip-eco-01 |
