@@ -107,10 +107,13 @@ top-route: top-grt
 # The extraction runs in a session of its own, the repairs write a placed database, and the
 # flow's global and detailed routes run again on it in a variant of their own. The strip
 # boundary's diodes are in place already, so the global route's first hook is left out, and the
-# antenna repair after it takes a wider margin (flow/scd/eco_antennas.tcl).
+# antenna repair after it takes a wider margin (flow/scd/eco_antennas.tcl). The nets that still
+# break the antenna rule after the detailed route get diodes and are routed again alone
+# (flow/scd/route_antennas.tcl), in place of the flow's own repair.
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb \
 		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
+		flow/scd/route_antennas.tcl \
 		flow/scd/extract.tcl flow/scd/eco.tcl flow/scd/clock_balance.tcl flow/scd/plan.tcl flow/scd/lead_crossings.tcl \
 		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
 			&& cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ \
@@ -119,6 +122,7 @@ top-eco: top-route
 			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL= SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 				POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
+				POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scd/route_antennas.tcl \
 				do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
