@@ -67,11 +67,16 @@ proc root_copies {driver} {
 # Timing repair ahead of the tree cloned aclk's root buffer and fed the copy from a long-wire
 # buffer of the port's net, ahead of the delay cells that the balance puts before the root, so
 # its 32 registers ran 2.7 ns early and the copy drove all 32 (runs/top-eco-01). aclk's tree
-# ends about 1.8 mm from them. The copy's registers get a branch that starts at the root's own
-# input, behind the delay cells: repeaters at most repeat_um apart along the way, a driver at
-# the registers' middle and one leaf buffer for each group of up to eight. The copy and the
-# buffers that fed it alone go. The procedure returns the branch's first cell, which the
-# balance delays to the mean of the clock's other registers.
+# ends about 1.8 mm from them. The copy's registers get a branch of their own: a repeater
+# beside the root, repeaters at most repeat_um apart along the way, a driver at the registers'
+# middle and one leaf buffer for each group of up to eight. The copy and the buffers that fed it
+# alone go. The procedure returns the branch's first cell, which the balance delays to the mean
+# of the clock's other registers.
+# The branch starts ahead of the root's delay cells, so that the balance delays it by the
+# difference alone. Fed behind them, as in runs/top-eco-03, the last delay cell drives the
+# 490 um to the first repeater. With that wire estimated, aclk's own registers came 0.43 ns
+# later at the slow corner and the branch 0.9 ns later still, so the balance would have
+# delayed every other branch by about 1 ns.
 proc adopt_clones {driver {group_size 8} {repeat_um 600.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -98,13 +103,26 @@ proc adopt_clones {driver {group_size 8} {repeat_um 600.0}} {
         }
         set cx [expr {$sx / [llength $sinks] / $dbu}]
         set cy [expr {$sy / [llength $sinks] / $dbu}]
-        # The branch's driver takes every register at their middle, fed from the root's input
+        # The branch's driver takes every register at their middle
         # insert_buffer appends a number to the names that it is given and returns the cell.
         set head [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 \
             -net [get_full_name [get_nets -of_objects [get_pins $clone_name/X]]] \
             -load_pins [lmap sink $sinks {lindex $sink 2}] -location [list $cx $cy] \
             -buffer_name ${driver}_adopted -net_name ${driver}_adopted_net]]
-        set root_input [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
+        set feed [[$block findInst $driver] findITerm A]
+        while {1} {
+            set feeder ""
+            foreach iterm [[$feed getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set feeder [$iterm getInst]
+                }
+            }
+            if {$feeder eq "" || ![string match ${driver}_delay* [$feeder getName]]} {
+                break
+            }
+            set feed [$feeder findITerm A]
+        }
+        set root_input [get_full_name [get_nets -of_objects [get_pins [[$feed getInst] getName]/A]]]
         disconnect_pin [get_nets [get_full_name [get_nets -of_objects [get_pins $head/A]]]] [get_pins $head/A]
         connect_pin [get_nets $root_input] [get_pins $head/A]
         [[[$block findInst $head] findITerm X] getNet] setSigType CLOCK
@@ -125,13 +143,13 @@ proc adopt_clones {driver {group_size 8} {repeat_um 600.0}} {
                 -buffer_name ${driver}_adopted_leaf -net_name ${driver}_adopted_leaf_net]]
             [[[$block findInst $leaf] findITerm X] getNet] setSigType CLOCK
         }
-        # Repeaters from the branch's driver back towards the root
+        # Repeaters from the branch's driver back to the root, the last beside it
         lassign [[$block findInst $driver] getLocation] rx ry
         set rx [expr {$rx / double($dbu)}]
         set ry [expr {$ry / double($dbu)}]
         set length [expr {abs($cx - $rx) + abs($cy - $ry)}]
         set count [expr {int(ceil($length / $repeat_um)) - 1}]
-        for {set k $count} {$k >= 1} {incr k -1} {
+        for {set k $count} {$k >= 0} {incr k -1} {
             set f [expr {double($k) / ($count + 1)}]
             set repeater [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $root_input -load_pins [list $head/A] \
                 -location [list [expr {$rx + $f * ($cx - $rx)}] [expr {$ry + $f * ($cy - $ry)}]] \
@@ -139,8 +157,8 @@ proc adopt_clones {driver {group_size 8} {repeat_um 600.0}} {
             [[[$block findInst $repeater] findITerm X] getNet] setSigType CLOCK
             set head $repeater
         }
-        puts [format "Registers of %s: %d on a branch of %d repeaters, a driver and %d leaves from %s's input, %.0f um" \
-            $clone_name [llength $sinks] $count [expr {([llength $sinks] + $group_size - 1) / $group_size}] $driver $length]
+        puts [format "Registers of %s: %d on a branch of %d repeaters, a driver and %d leaves from ahead of %s's delay cells, %.0f um" \
+            $clone_name [llength $sinks] [expr {$count + 1}] [expr {([llength $sinks] + $group_size - 1) / $group_size}] $driver $length]
         lappend heads $head
         # Remove the copy, then the buffers that fed it alone, back up the chain
         set old_net [[$inst findITerm A] getNet]

@@ -44,6 +44,42 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Return each net's pins, which tell later what the edits made or reconnected
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+# Estimate the wires of the nets that are new or reconnected since a list of net_pins
+# The extraction holds the nets as they were routed, and read_spef drops every other net's
+# parasitics, estimates included. Such nets are estimated one at a time.
+proc estimate_changed_nets {before when} {
+    set count 0
+    foreach net [get_nets -hierarchical *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$db_net getName]
+        set pins [lsort [lmap iterm [$db_net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            est::estimate_parasitic_net $net
+            incr count
+        }
+    }
+    # The estimate leaves the delays that were computed before it in place
+    sta::delays_invalid
+    puts "$when: estimated the wires of $count new or reconnected nets"
+}
+set routed_pins [net_pins]
+
 # Hang the aclk root copy's registers on aclk's tree, then balance the branches again on the
 # extracted wires
 # The tree's balance rests on placement estimates. Routed, the east column's spine runs on the
@@ -56,6 +92,76 @@ set adopted {}
 foreach head [adopt_clones aclk_root_buffer] {
     lappend adopted $head aclk
 }
+
+# Repeat the far loads of clock nets whose register clock pins switch slowly
+# The tree builder left a few registers and leaf buffers on branch nets 800 to 950 um from
+# their drivers, and sign-off of runs/top-eco-03 found three such clock pins at up to 179.6 ps
+# at the typical corner, against 150. Each group of far loads gets a chain of buffers from the
+# driver, one every span um, the last beside the group.
+proc repeat_far_clock_loads {slew_limit span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isBlock] && [get_property $pin slew_max] > $slew_limit} {
+            set net [get_nets -of_objects $pin]
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    dict for {name net} $nets {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+        set driver_x [expr {$driver_x / double($dbu)}]
+        set driver_y [expr {$driver_y / double($dbu)}]
+
+        # Group the loads beyond half a span from the driver by place
+        set groups {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            set x [expr {$x / double($dbu)}]
+            set y [expr {$y / double($dbu)}]
+            if {abs($x - $driver_x) + abs($y - $driver_y) < $span / 2} {
+                continue
+            }
+            set found -1
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] first_x first_y
+                if {abs($x - $first_x) + abs($y - $first_y) < $span / 2} {
+                    set found $index
+                }
+            }
+            if {$found < 0} {
+                lappend groups [list [list $x $y] [list [list $x $y [get_full_name $pin]]]]
+            } else {
+                lset groups $found 1 end+1 [list $x $y [get_full_name $pin]]
+            }
+        }
+
+        # Chain buffers toward each group
+        foreach group $groups {
+            set entries [lindex $group 1]
+            set group_x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
+            set group_y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+            set load_pins [lmap entry $entries {lindex $entry 2}]
+            set distance [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+            set stages [expr {max(1, int(ceil($distance / $span)))}]
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                set fraction [expr {double($stage) / $stages}]
+                set feed [get_full_name [get_nets -of_objects [get_pins [lindex $load_pins 0]]]]
+                set buffer [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $feed -load_pins $load_pins \
+                    -location [list [expr {$driver_x + $fraction * ($group_x - $driver_x)}] \
+                        [expr {$driver_y + $fraction * ($group_y - $driver_y)}]] \
+                    -buffer_name clock_repeat -net_name clock_repeat_net]]
+                [[[[ord::get_db_block] findInst $buffer] findITerm X] getNet] setSigType CLOCK
+            }
+            puts [format "Clock net %s: %d loads %.0f um from the driver, %d repeaters" $name [llength $entries] $distance $stages]
+        }
+    }
+}
+repeat_far_clock_loads 0.15 500.0
+
+# Balance the branches with the new nets' wires estimated
+estimate_changed_nets $routed_pins "After the clock edits"
 balance_branches [strip_insertion] 0 $adopted
 report_misses "After the balance"
 
@@ -73,6 +179,12 @@ suppress_message STA 1650
 read_corners 5_4_eco_before
 unsuppress_message STA 1648
 unsuppress_message STA 1650
+
+# Estimate again the nets that the balance made or reconnected
+# Without them the hold repair timed the aclk copy's new branch, 2,449 um of repeaters, with no
+# wire, and sign-off of runs/top-eco-03 found the scan input of one of its registers 0.064 ns
+# short of hold at the fast corner.
+estimate_changed_nets $routed_pins "After the balance"
 
 # Lead the long nets round the strips through the rows
 source $::env(PROJECT_ROOT)/flow/scd/plan.tcl
