@@ -216,6 +216,14 @@ dict for {net_name members} $groups {
 puts "Clock gate lead buffers: $lead_count"
 estimate_parasitics -placement
 
+# Budget the ports again from the new arrivals
+# The port budgets count from a register whose arrival lay at the mean when the constraints
+# were read. That register may sit behind a gate that now runs 0.7 ns earlier, which moved
+# every port's outside clock with it and set 1,168 input hold misses of up to 0.66 ns.
+read_sdc $::env(PROJECT_ROOT)/constraints/scd_strip.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Repair setup and hold, then legalize and connect the new cells
 repair_timing_helper
 detailed_placement
