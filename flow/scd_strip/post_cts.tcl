@@ -74,8 +74,11 @@ foreach bank [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_
 }
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize and connect the new cells
-repair_timing_helper
+# Repair setup, then legalize and connect the new cells
+# Hold waits for global route. On placement wires the clock leaves read late, and the hold
+# repair here put about 600 delay cells into the row copy for misses that global-route
+# parasitics do not show, which then stalled global routing.
+repair_timing_helper -setup
 detailed_placement
 global_connect
 estimate_parasitics -placement
