@@ -1012,6 +1012,15 @@ At the Metal3 pitch of 0.42 um the strip's west pins need about 120 um of
 its 586 um edge, and the 136 hand-off nets need about 65 um of Metal2 or
 Metal4 tracks across a channel.
 
+Every hand-off input is buffered by a ``sg13g2_buf_4`` in the row beside
+its pin, and every hand-off output is driven by a ``sg13g2_buf_8`` there,
+so the channel sees a few femtofarads and a strong edge instead of the
+strip's own wire. The registers behind ``dem_ready``, ``bist_fail`` and the
+class lane's outputs stand beside their pins, and the strip's wire lies
+ahead of them. ``dem_ready`` leaves its register in the bank row 2.3 mm
+from its pin otherwise, and the DEM loader behind it in the top needs most
+of the period.
+
 
 Power grid
 ==========
