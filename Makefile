@@ -74,7 +74,7 @@ strip-cts: strip-place
 
 strip-route: strip-cts
 	@$(STAGE) strip-route $(STRIP_STAMPS)/route $(STRIP_RESULTS)/5_route.odb \
-		"" $(STRIP_STAMPS)/cts $(STRIP_CONFIG) flow/scd_strip/route.mk \
+		"" $(STRIP_STAMPS)/cts $(STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
 		-- $(STRIP_FLOW) do-route
 
 strip-final: strip-route

@@ -15,13 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # TopMetal1 straps run north to south at a fixed pitch and offset and are the strip's supply
 # pins; the top lays its TopMetal2 straps over them at the same pitch and offset. Offsets
-# count from the core's lower left corner. The straps are 2.4 um wide every 39.9 um per rail,
-# so a cell's rail runs at most 20 um to a via stack: at 4 um every 79.8 um, the rail beside
-# one stack carried the current of the tree's upper buffers and reached the current-density
-# bar. At 2.0 um the Metal5 straps over the banks got no TopVia1 (PDN-0110).
+# count from the core's lower left corner.
 set rail_width 0.44
-set top_strap_width 2.4
-set top_strap_pitch 39.9
+set top_strap_width 4.0
+set top_strap_pitch 79.8
 set top_strap_offset 20.0
 set top_strap_spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
