@@ -278,3 +278,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - none
      - ``checks-02.rst``
+   * - scd_strip, second pass from synthesis with the closure fixes
+     - 519520a to 91ac54d, tries in turn
+     - global route, not cleared
+     - -0.092 after the tree (dem_ready), placement parasitics
+     - not read
+     - not read
+     - not cleared in three rounds of extra iterations
+     - not run
+     - not read
+     - ``strip-pass-03.rst``

@@ -20,6 +20,14 @@ the strips' hand-off pins (from the strip's own views), clock slew on three leaf
 antennas on 149 nets and the gate-level start. Every miss is listed in `tb/pending` with its
 figure and cause, as is the strip's own current-density miss. The outline below is frozen.
 
+A second strip pass from synthesis is under way for the closure fixes (runs/strip-pass-03):
+the hand-off assertion and the reset mark in the RTL, port budgets by group, buffers at the
+hand-off pins and the far outputs' registers beside their pins. Its placement and tree are
+built; its global route, with the row copy at the edge of its capacity, has not yet cleared,
+so no figure of this README comes from it. The strip's flow files at this commit therefore
+describe that pass, while the signed-off strip and the top's record above come from commits
+b384f85 and 37e9282.
+
 ## Targets and measured results
 
 Figures name the commit and run that made them. Timing is at the slow corner (1.08 V, 125 C)
@@ -34,7 +42,7 @@ figures use extracted parasitics.
 | Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the kit's main DRC rules; its extra rules are left out over 10,000 cells, as at a release) | b384f85, whole run recorded, runs/strip-eco-02 |
 | Strip routing | no violation | 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-eco-02 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.075% VDD, 0.074% VSS, passes | runs/strip-eco-02 |
-| Supply current density, strip | under 70% of the derated limit | 70.6% on one VSS Metal1 rail segment (fails), next worst 44.5% | f6cdcf4, `make check-current-strip` on strip-eco-02 |
+| Supply current density, strip | under 70% of the derated limit | 70.6% on one VSS Metal1 rail segment (fails), next worst 44.5%; 73.9% with the sweep window in the strip's power run | f6cdcf4, `make check-current-strip` on strip-eco-02; 7f540ec for the window |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
 | Top setup and hold, every mode, slow and fast | met | setup -0.328 ns (17 endpoints, u_strip3/dem_ready to the DEM loader's write data); hold met at the slow corner (+0.008 ns), -0.036 ns typical and -0.064 ns fast (1 endpoint, scan_in[35] to a sun_low register's scan data) | 37e9282's layout, whole top sign-off of runs/top-eco-03 (commit 25b73d6) |
