@@ -281,7 +281,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
    * - scd_strip, second pass from synthesis with the closure fixes
      - 519520a to 91ac54d, tries in turn
      - global route, not cleared
-     - -0.092 after the tree (dem_ready), placement parasitics
+     - -0.438 after the tree (hn_max_in_q[7], a hand-off input at its 24% share), placement parasitics
      - not read
      - not read
      - not cleared in three rounds of extra iterations
