@@ -62,6 +62,19 @@ Tries
        (commit 91ac54d)
      - The first round of 30 extra iterations ended with overflow and the router disabled the
        clock nets' non-default rule over the row copy, as in try 6.
+   * - 8
+     - The 40% Metal3 reserve set just before global routing (``PRE_GLOBAL_ROUTE_TCL``; the
+       floorplan stores the reserve in the database, so try 7's ``FASTROUTE_TCL`` at the route
+       stage changed nothing: Metal3 still showed a 52.16% reduction), with
+       ``-allow_congestion`` after 10 extra iterations
+     - Metal3 capacity rose to 408,592 (41.92% reduction), but the router kept starting new
+       rounds of extra iterations, 160 in all over 50 minutes, and had not handed over when
+       the session stopped.
+   * - 9
+     - Try 8 without the pin cells, to see whether they cause the overflow
+     - The placement repair fixed 1,061 slew misses with 956 buffers, as it did with them
+       (1,133 misses, 990 buffers), so the pin cells are not the cause. Its global route was
+       still in its extra iterations at the stop.
 
 Findings
 --------
