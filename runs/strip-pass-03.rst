@@ -73,11 +73,18 @@ Tries
    * - 9
      - Try 8 without the pin cells, to see whether they cause the overflow
      - The placement repair fixed 1,061 slew misses with 956 buffers, as it did with them
-       (1,133 misses, 990 buffers), so the pin cells are not the cause. Its global route was
-       still in its extra iterations at the stop.
+       (1,133 misses, 990 buffers), and its global route failed its first round of extra
+       iterations in the same way (``GRT-0273`` on the row copy's clock nets), so the pin cells
+       are not the cause.
 
 Findings
 --------
+
+What the tries share, apart from the pin cells, is the RTL of 519520a (assertion signals only,
+which synthesis removes), the port budgets by group (the timing-driven placement's own repair
+grew the area by 7.22% before legal placement) and the tree without the stage's hold repair.
+The route of runs/strip-eco-02 already needed 28 extra iterations in the same gcells, so the
+strip has little routing margin there, and which of these tipped it has not been isolated.
 
 The row copy's 3,072 registers fill the strip's densest gcells, where the last layout needed
 28 extra iterations to clear its global route. Every change of this pass that adds cells or
