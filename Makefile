@@ -29,6 +29,8 @@ help:
 	@echo "Every level:"
 	@echo "  make test              the project's test, as CI runs it (scripts/test.sh)"
 	@echo "  make signoff           sign-off of every level"
+	@echo "  make views             hand-off views of both levels under build/views"
+	@echo "  make checks            the project's own checks on the final databases (also make tap-currents)"
 	@echo "A stage runs again when the content of its inputs changes."
 	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
 	@$(if $(GATESIM_HELP),$(GATESIM_HELP))
