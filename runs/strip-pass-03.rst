@@ -80,6 +80,16 @@ Tries
 Findings
 --------
 
+The placement picture of try 7 (``scd_strip_place_pass03.png``, drawn with ``make
+strip-picture STRIP_PICTURE=runs/scd_strip_place_pass03.png`` from its ``3_place.odb``) set
+beside that of strip-place-07 (``scd_strip_place.png``) shows the likely cause. Before, the
+row copy stood as one block west of the corrector's own logic. Now the corrector's cells
+(``u_illum``) are spread through the row copy (``u_illum/u_copy``) over the west two thirds of
+the strip, so their nets cross the densest gcells. The timing-driven global placement saw
+-2.18 ns at placement with the new input shares, where strip-place-07 met setup, and weights
+the input paths from the west pins through the corrector accordingly. This has not been
+confirmed by a placement with the old shares.
+
 What the tries share, apart from the pin cells, is the RTL of 519520a (assertion signals only,
 which synthesis removes), the port budgets by group (the timing-driven placement's own repair
 grew the area by 7.22% before legal placement) and the tree without the stage's hold repair.

@@ -44,13 +44,18 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Return a net's pins by name
+proc pin_names {db_net} {
+    return [lsort [lmap iterm [$db_net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+}
+
 # Return each net's pins, which tell later what the edits made or reconnected
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]]
+        dict set pins [$net getName] [pin_names $net]
     }
     return $pins
 }
@@ -66,10 +71,7 @@ proc estimate_changed_nets {before when} {
             continue
         }
         set name [$db_net getName]
-        set pins [lsort [lmap iterm [$db_net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [pin_names $db_net]} {
             est::estimate_parasitic_net $net
             incr count
         }

@@ -75,9 +75,8 @@ foreach bank [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_
 estimate_parasitics -placement
 
 # Repair setup, then legalize and connect the new cells
-# Hold waits for global route. On placement wires the clock leaves read late, and the hold
-# repair here put about 600 delay cells into the row copy for misses that global-route
-# parasitics do not show, which then stalled global routing.
+# Hold waits for global route, whose parasitics left the last tree 30 hold misses. On
+# placement wires the hold repair here put about 600 delay cells into the row copy.
 repair_timing_helper -setup
 detailed_placement
 global_connect
