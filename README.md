@@ -23,10 +23,11 @@ figure and cause, as is the strip's own current-density miss. The outline below 
 A second strip pass from synthesis is under way for the closure fixes (runs/strip-pass-03):
 the hand-off assertion and the reset mark in the RTL, port budgets by group, buffers at the
 hand-off pins and the far outputs' registers beside their pins. Its placement and tree are
-built; its global route, with the row copy at the edge of its capacity, has not yet cleared,
-so no figure of this README comes from it. The strip's flow files at this commit therefore
-describe that pass, while the signed-off strip and the top's record above come from commits
-b384f85 and 37e9282.
+built; its global route has not cleared, most likely because the tighter input shares drew the
+corrector's logic into the row copy (`runs/scd_strip_place_pass03.png`), so no figure of this
+README comes from it. The strip's flow files and the top's closing ECO at this commit therefore
+describe work not yet run end to end, while the signed-off strip and the top's record above
+come from commits b384f85 and 37e9282.
 
 ## Targets and measured results
 
