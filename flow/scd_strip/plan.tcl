@@ -13,6 +13,12 @@ namespace eval plan {
     # Units held beyond the bank row's east end
     variable east_units {u_horizon u_classify}
 
+    # Row copy's block at the west end: its east edge and its north edge in microns
+    # The row copy holds about 332,000 um2 of cells; the block gives it 53% of its area.
+    variable copy_units {u_illum/u_copy}
+    variable copy_east 2150.0
+    variable copy_north 300.0
+
     # Find the bank row's west and east ends and a bank's size in microns
     proc bank_row {block} {
         variable bank_master

@@ -67,10 +67,13 @@ proc unit_region {block name box units} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        set unit [lindex [split [$inst getName] /] 0]
-        if {$unit in $units} {
-            $group addInst $inst
-            incr members
+        set name [$inst getName]
+        foreach unit $units {
+            if {[string first "$unit/" $name] == 0} {
+                $group addInst $inst
+                incr members
+                break
+            }
         }
     }
     puts "Region $name: $members cells of $units in $box"
@@ -84,3 +87,12 @@ set core [$block getCoreArea]
 set east_west [expr {round(($row_east + $plan::halo) * $dbu)}]
 unit_region $block east_end [list $east_west [$core yMin] [$core xMax] [$core yMax]] $plan::east_units
 
+
+# Hold the corrector's row copy in one block at the west end, under the banks' logic
+# Without it, the timing-driven placement of the second strip pass spread the corrector's own
+# cells through the row copy's registers over the west two thirds of the strip, and global
+# routing did not clear the overflow there. The region leaves the band under the banks and the
+# part east of it to the corrector, the ring and the rest of the west logic.
+set copy_box [list [$core xMin] [$core yMin] \
+    [expr {round($plan::copy_east * $dbu)}] [expr {round($plan::copy_north * $dbu)}]]
+unit_region $block row_copy $copy_box $plan::copy_units
