@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PDK_ROOT
+# Threads of each level's flow, pinned, since the router's results follow the count
 NUM_CORES ?= 4
+TOP_CORES ?= 8
 PLATFORM = ihp-sg13g2
 STAGE = flow/common/stage.sh
 

@@ -25,7 +25,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TOP_RTL="$(abspath $(TOP_RTL))" \
 	STRIP_VIEWS=$(abspath $(TOP_STRIP_VIEWS)) \
 	STRIP_GDS="$(abspath $(TOP_STRIP_GDS))" \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(TOP_CORES)
 TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(TOP_STRIP_FILES)
 
 TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from the strip's clock tree or placement"; \
