@@ -2,8 +2,10 @@
 
 # Set the limits and inputs
 set width_factor 2.0
-# A narrow piece that touches one of the net's pins and is no longer than this is the router's
-# access to that pin, drawn at the pin's own width, and is listed apart (about eight tracks)
+# A narrow piece no longer than this that lies wholly within this distance of one of the net's
+# pins is the router's access to that pin, drawn at the pin's own width, and is listed apart
+# (about eight tracks). The access path can take two or three such pieces, the first on the
+# pin and the next as a jog beside it, so the piece need not touch the pin itself.
 set pin_access_um [expr {[info exists ::env(PIN_ACCESS_UM)] ? $::env(PIN_ACCESS_UM) : 4.0}]
 set top_odb $::env(TOP_ODB)
 set tech_lef $::env(TECH_LEF)
@@ -138,9 +140,10 @@ foreach name $trunk {
             # Set pin access apart
             if {$length <= $pin_access_um} {
                 set touches 0
+                set reach [expr {round($pin_access_um * $dbu)}]
                 foreach box $pin_boxes {
-                    if {[$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin]
-                        && [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
+                    if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach
+                        && [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
                         set touches 1
                         break
                     }
