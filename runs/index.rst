@@ -288,3 +288,23 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - not read
      - ``strip-pass-03.rst``
+   * - scd_strip, pass from synthesis with the row copy in a region (try b)
+     - 5d6e07c
+     - routed (route stage, four threads)
+     - +0.001 after the route stage's repair, global-route parasitics
+     - 0.00
+     - -0.066 (1 endpoint, scan data), global-route parasitics
+     - 0 (global route, 32.57% used)
+     - 0 (router); antennas repaired to none
+     - cells grew 1.4% in hold repair; not read further
+     - ``strip-pass-04.rst``
+   * - scd_strip, closing ECO of that pass and whole sign-off
+     - 5d6e07c layout, run at the commit of the strip's views after 55939e5
+     - GDS, views and a whole sign-off run, SIGNOFF FAIL, recorded
+     - -0.345 (4 endpoints, sign-off)
+     - -0.50 (sign-off)
+     - +0.035
+     - 0
+     - 0 (kit's main DRC rules), LVS passes, 0 antenna nets; slew on 3 macro pins, port skew 0.513 ns
+     - 935,764 um2 of cells, 2.77 mm2 die
+     - ``strip-eco-03.rst``
