@@ -10,24 +10,21 @@ macros in all.
 
 ![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-eco-03](runs/scd_final.png)
 
-The strip partition is signed off: its whole sign-off run on the ECO'd strip ends in SIGNOFF
-PASS (runs/strip-eco-02), with the kit's main DRC rules. The top level is not. It is routed and
-streamed with the strip's GDS on the signed-off strip's views (runs/top-eco-03, layout of commit
-37e9282), and its whole sign-off run, recorded, ends in SIGNOFF OPEN: 25 checks pass, DRC (main
-rules) and LVS among them, and every failing item is a pending row. Open are setup by 0.33 ns
-on strip 3's ready into the DEM loader, hold by up to 0.064 ns on one scan-data input, slew on
-the strips' hand-off pins (from the strip's own views), clock slew on three leaf pins,
-antennas on 149 nets and the gate-level start. Every miss is listed in `tb/pending` with its
-figure and cause, as is the strip's own current-density miss. The outline below is frozen.
+Neither level is signed off at this commit. The strip was rebuilt from synthesis with the
+closure fixes (runs/strip-pass-04): the hand-off assertion and reset mark in the RTL, port
+budgets by group, buffers at the hand-off pins, the ready's register beside its pin, and the
+corrector's row copy held in a placement region, without which global routing had not cleared
+in nine tries (runs/strip-pass-03). Its whole sign-off run, recorded, ends in SIGNOFF FAIL
+(runs/strip-eco-03): setup misses by 0.345 ns on one path inside the corrector, three data pins
+of one bank's macro switch slower than the macro's own limit, and port skew reads 0.513 ns
+against 0.5. Hold, DRC (main rules), LVS, antennas, IR and the gate-level bench pass, and its
+supply current density now passes at 77.1% of the bar (it failed at 100.9% on the strip of
+runs/strip-eco-02, which was signed off). The three misses are pending rows in `tb/pending`.
 
-A second strip pass from synthesis is under way for the closure fixes (runs/strip-pass-03):
-the hand-off assertion and the reset mark in the RTL, port budgets by group, buffers at the
-hand-off pins and the far outputs' registers beside their pins. Its placement and tree are
-built; its global route has not cleared, most likely because the tighter input shares drew the
-corrector's logic into the row copy (`runs/scd_strip_place_pass03.png`), so no figure of this
-README comes from it. The strip's flow files and the top's closing ECO at this commit therefore
-describe work not yet run end to end, while the signed-off strip and the top's record above
-come from commits b384f85 and 37e9282.
+The top level is being rebuilt from synthesis on this strip's views (commit 6366887 and
+later); until its record in `runs/` says otherwise, its figures below come from
+runs/top-eco-03 (layout of commit 37e9282 on the strip of runs/strip-eco-02, SIGNOFF OPEN).
+The outline below is frozen.
 
 ## Targets and measured results
 
@@ -39,11 +36,11 @@ figures use extracted parasitics.
 |---|---|---|---|
 | Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
-| Strip setup and hold, every mode, slow and fast | met | met: setup slack 0.959 ns, hold slack 0.036 ns, 45 of 45 slack items | b384f85 (ECO round 2), strip sign-off of runs/strip-eco-02 |
-| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the kit's main DRC rules; its extra rules are left out over 10,000 cells, as at a release) | b384f85, whole run recorded, runs/strip-eco-02 |
-| Strip routing | no violation | 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-eco-02 |
-| Strip static IR drop | 0.6% (the strip's share) | 0.075% VDD, 0.074% VSS, passes | runs/strip-eco-02 |
-| Supply current density, strip | under 70% of the derated limit | 70.6% on one VSS Metal1 rail segment (fails), next worst 44.5%; 73.9% with the sweep window in the strip's power run | f6cdcf4, `make check-current-strip` on strip-eco-02; 7f540ec for the window |
+| Strip setup and hold, every mode, slow and fast | met | setup -0.345 ns in func and mbist (4 endpoints, u_illum/dot1_x_low_q[7] to dot2_x_q[22]); hold met, +0.035 ns | 5d6e07c layout, whole strip sign-off of runs/strip-eco-03 |
+| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass (DRC with the kit's main rules, LVS, antenna, IR, bench, coverage among them); failed: slack (above), electrical (3 macro data pins at up to 0.792 ns against the macro's 0.595 ns), clocks (port skew 0.513 ns against 0.5). The strip of runs/strip-eco-02 (b384f85) had SIGNOFF PASS | whole run recorded, runs/strip-eco-03 |
+| Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-eco-03 |
+| Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV) at worst, passes | runs/strip-eco-03 |
+| Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 6366887, `make check-current-strip` on the sign-off of runs/strip-eco-03 |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
 | Top setup and hold, every mode, slow and fast | met | setup -0.328 ns (17 endpoints, u_strip3/dem_ready to the DEM loader's write data); hold met at the slow corner (+0.008 ns), -0.036 ns typical and -0.064 ns fast (1 endpoint, scan_in[35] to a sun_low register's scan data) | 37e9282's layout, whole top sign-off of runs/top-eco-03 (commit 25b73d6) |
@@ -119,4 +116,5 @@ without supply pins, the abstracts and slow, typical and fast timing views of th
 strip, the SPEF of each corner and the SDC of each mode. The abstracts and timing views are
 also committed in `views/`, generated by that target, and each level's sign-off holds them
 equal to the ones in `build/views` (its `rebuilt` check), so `make signoff` writes the views
-first. Those now committed come from the databases of runs/strip-eco-02 and runs/top-eco-03.
+first. The strip's now committed come from the databases of runs/strip-eco-03; the block's from
+runs/top-eco-03 until the top's rebuild writes them again.
