@@ -367,10 +367,18 @@ Distance from flat timing
 Open items
 ==========
 
-The strip is signed off (SIGNOFF PASS, runs/strip-eco-02) apart from its
-own current-density check. The top's whole sign-off run of
-runs/top-eco-03 ends in SIGNOFF OPEN, with every miss listed in
-``tb/pending``.
+The strip of runs/strip-eco-02, on which the figures of this note rest, was
+signed off (SIGNOFF PASS) apart from its own current-density check. It has
+been rebuilt with the closure fixes (runs/strip-eco-03): the ready's register
+now stands at its pin (2.97 ns from the strip's ``clk`` pin to ``dem_ready``
+in the slow view, against 4.31 ns), each hand-off input shows 4.2 fF instead
+of 139 fF, and current density passes; its whole sign-off run ends in
+SIGNOFF FAIL on setup inside the corrector (-0.345 ns), slew on three data
+pins of one bank's macro and port skew (0.513 ns against 0.5), each a
+pending row. The committed strip views in ``views/`` are those of the
+rebuilt strip. The top's whole sign-off run of runs/top-eco-03 ends in
+SIGNOFF OPEN, with every miss listed in ``tb/pending``; the top is being
+rebuilt on the new strip views.
 
 .. list-table:: Open items (runs/top-eco-03 and runs/strip-eco-02)
    :header-rows: 1

@@ -18,6 +18,16 @@ be replaced by those of the final databases. The top is not signed off
 (the *Snow and Cloud Discriminator Integration Notes*, section Open
 items).
 
+The strip has since been rebuilt (runs/strip-pass-04 and runs/strip-eco-03,
+layout of commit 5d6e07c), and the top is being rebuilt on it. On that strip,
+with the sweep window in its power run, sign-off reads 95.1 mW and a static
+drop of 0.071% (0.855 mV) at worst, and ``make check-current-strip`` (commit
+6366887) reads 54.0% of the derated limit at worst (77.1% of the 70% bar),
+VDD Metal1 at (2,218.65, 128.52) um, 43.8% on VSS Metal1 and under 7% on
+every via layer, Metal5 and TopMetal1; it passes. The single hot VSS Metal1
+segment of runs/strip-eco-02 described below does not recur. The tables
+below still give the strip of runs/strip-eco-02 where they name it.
+
 .. list-table:: Summary at 1.25 times the peak workload
    :header-rows: 1
    :widths: 34 22 22 22
@@ -445,8 +455,12 @@ access and is listed apart.
 
 On runs/top-eco-03 (commit f6cdcf4) the trunk has seven nets, all routed by
 the ``clock_trunk`` rule at 0.40 um on Metal2 and Metal3, twice the
-0.20 um minimum. Six Metal2 pieces on three nets are 0.20 um wide and not
-pin access, so the check fails:
+0.20 um minimum. Six Metal2 pieces on three nets are 0.20 um wide. The
+check of that run counted only pieces that touch a pin as pin access and
+failed on them; each lies within 4 um of an input pin of the trunk's delay
+cells or buffers, as the router's access jog, and the check at commit
+55939e5 counts such pieces as pin access (the specification, section Clock
+structure) and passes on that layout:
 
 .. list-table:: Narrow trunk pieces (runs/top-eco-03)
    :header-rows: 1
