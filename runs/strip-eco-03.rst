@@ -63,6 +63,15 @@ Causes, as far as read:
   drives fewer than 8 loads and lies within 200 um, which these did not, and it estimated
   0.501 ns itself.
 
+A session on the final strip with each corner's own extraction (the SPEF files that
+``make strip-views`` writes with ``flow/scd_strip/extract_corners.tcl``) reads the same
+-0.345 ns and the same macro pins as sign-off, and one more (bank 1's ``A_ADDR[8]`` at 0.69 ns),
+so those files would serve an ECO round. The setup path is a 32-stage carry chain whose clock
+arrivals differ by 0.484 ns (launch 2.553 ns, capture 2.069 ns at the slow corner), so the miss
+is the skew between two of the corrector's registers more than its logic. The session's
+``repair_timing`` stopped with a crash in the global router's pin lookup, since that session had
+no global routes, so no repair was judged there.
+
 Before and after
 ----------------
 
