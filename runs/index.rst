@@ -308,3 +308,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules), LVS passes, 0 antenna nets; slew on 3 macro pins, port skew 0.513 ns
      - 935,764 um2 of cells, 2.77 mm2 die
      - ``strip-eco-03.rst``
+   * - scd, from synthesis on the strip of strip-eco-03
+     - 566df17 flow, eight threads
+     - ECO's detailed route (0 violations); post-route antenna stage not ended, no sign-off
+     - -0.021 (ECO, estimated wires)
+     - -0.02 (ECO, estimated wires)
+     - +0.117 slow, +0.101 fast (ECO, estimated wires)
+     - 0 (global route)
+     - 0 (router); 125 antenna nets before the antenna stage
+     - not read
+     - ``top-eco-04.rst``

@@ -21,9 +21,13 @@ against 0.5. Hold, DRC (main rules), LVS, antennas, IR and the gate-level bench 
 supply current density now passes at 77.1% of the bar (it failed at 100.9% on the strip of
 runs/strip-eco-02, which was signed off). The three misses are pending rows in `tb/pending`.
 
-The top level is being rebuilt from synthesis on this strip's views (commit 6366887 and
-later); until its record in `runs/` says otherwise, its figures below come from
-runs/top-eco-03 (layout of commit 37e9282 on the strip of runs/strip-eco-02, SIGNOFF OPEN).
+The top level was rebuilt from synthesis on this strip's views (runs/top-eco-04): placed,
+clocked, routed with no violation and taken through its closing ECO, whose detailed route
+ended with no violation; on the ECO's estimated wires setup read -0.021 ns and one slew miss
+remained, against -0.140 ns and 114 on the old strip's views. Its post-route antenna stage (125
+nets) had not ended at this commit, so the rebuilt top has no final database, GDS or sign-off
+run yet. The top's figures below therefore still come from runs/top-eco-03 (layout of commit
+37e9282 on the strip of runs/strip-eco-02, SIGNOFF OPEN).
 The outline below is frozen.
 
 ## Targets and measured results
