@@ -72,6 +72,9 @@ is the skew between two of the corrector's registers more than its logic. The se
 ``repair_timing`` stopped with a crash in the global router's pin lookup, since that session had
 no global routes, so no repair was judged there.
 
+The routed strip's picture is ``scd_strip_final.png`` (``make strip-final-picture`` on this
+run's final database); its placement, ``scd_strip_place.png``.
+
 Before and after
 ----------------
 
