@@ -46,10 +46,10 @@ before the ECO's route; only the sign-off run judges them.
 
 After the ECO's detailed route the router's antenna check found 125 nets. The antenna stage
 (``flow/scd/route_antennas.tcl``) put in its diodes and began its detailed route; it fell to 90
-violations within its first iterations and then ran for over 15 minutes on a few workers
-(about 2.6 cores busy of 8) without printing progress, as the flow's own post-route repair
-had stalled on the top before (runs/top-eco-03). Whether it ends, and the antenna count after
-it, are not known.
+violations within its first four iterations, and then took about half an hour more to reach
+88 in its fifth, on a few workers (about 2.6 cores busy of 8), as the flow's own post-route
+repair had stalled on the top before (runs/top-eco-03). Whether it ends, and the antenna count
+after it, are not known.
 
 Not done
 --------
