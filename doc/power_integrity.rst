@@ -458,9 +458,10 @@ the ``clock_trunk`` rule at 0.40 um on Metal2 and Metal3, twice the
 0.20 um minimum. Six Metal2 pieces on three nets are 0.20 um wide. The
 check of that run counted only pieces that touch a pin as pin access and
 failed on them; each lies within 4 um of an input pin of the trunk's delay
-cells or buffers, as the router's access jog, and the check at commit
-55939e5 counts such pieces as pin access (the specification, section Clock
-structure) and passes on that layout:
+cells or buffers and is joined to it through other such pieces, as the
+router's access jog. The check now counts such chained pieces as pin access
+(the specification, section Clock structure) and passes on that layout; with
+``PIN_ACCESS_UM=0`` it fails there:
 
 .. list-table:: Narrow trunk pieces (runs/top-eco-03)
    :header-rows: 1

@@ -670,9 +670,11 @@ the layer's minimum width, except the pin access. The router draws its
 access to a cell or macro pin at the pin's own width, whatever rule the net
 carries, and its path to the pin can take two or three such pieces: one on
 the pin and a jog or two beside it, which need not touch the pin. A piece
-therefore counts as pin access when it is at most 4 um long and lies wholly
-within 4 um of one of the net's cell or macro pins, about eight Metal2
-tracks. Such pieces are listed apart and not judged. The six narrow pieces
+therefore counts as pin access when it is at most 4 um long, lies wholly
+within 4 um of one of the net's cell or macro pins (about eight Metal2
+tracks), and touches that pin or, on its own layer, another piece already
+counted as the pin's access. A narrow piece that is joined to the pin only
+through a wide span is judged. Such pieces are listed apart and not judged. The six narrow pieces
 of runs/top-eco-03 all lie so beside an input pin of the trunk's delay cells
 or buffers; on a trial route of the top, one was a 0.20 x 0.68 um jog
 0.05 um below the input pin of ``clk_trunk_buffer_delay16131``. With the

@@ -2,10 +2,10 @@
 
 # Set the limits and inputs
 set width_factor 2.0
-# A narrow piece no longer than this that lies wholly within this distance of one of the net's
-# pins is the router's access to that pin, drawn at the pin's own width, and is listed apart
-# (about eight tracks). The access path can take two or three such pieces, the first on the
-# pin and the next as a jog beside it, so the piece need not touch the pin itself.
+# A piece no longer than this that lies wholly within this distance of one of the net's pins,
+# and touches that pin or, on its layer, a piece already taken as its access, is the router's
+# access to the pin, drawn at the pin's own width, and is listed apart (about eight tracks).
+# The access path can take two or three such pieces: one on the pin and a jog beside it.
 set pin_access_um [expr {[info exists ::env(PIN_ACCESS_UM)] ? $::env(PIN_ACCESS_UM) : 4.0}]
 set top_odb $::env(TOP_ODB)
 set tech_lef $::env(TECH_LEF)
@@ -128,38 +128,77 @@ foreach name $trunk {
     foreach iterm [$net getITerms] {
         lappend pin_boxes [$iterm getBBox]
     }
+    # Read the net's pieces, then set pin access apart: a short piece within reach of a pin
+    # that touches the pin, or touches on its layer a piece already taken as that pin's access
+    set pieces {}
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
             if {[$shape isVia]} continue
             set layer [[odb::dbWirePathShape_layer_get $path_shape] getName]
-            set width [expr {double(min([$shape getDX], [$shape getDY])) / $dbu}]
-            set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
-            incr count($layer)
-            # Set pin access apart
-            if {$length <= $pin_access_um} {
-                set touches 0
-                set reach [expr {round($pin_access_um * $dbu)}]
-                foreach box $pin_boxes {
-                    if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach
-                        && [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
-                        set touches 1
-                        break
-                    }
+            lappend pieces [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    set reach [expr {round($pin_access_um * $dbu)}]
+    set candidates {}
+    foreach piece $pieces {
+        lassign $piece layer x0 y0 x1 y1
+        if {max($x1 - $x0, $y1 - $y0) > $reach} continue
+        foreach box $pin_boxes {
+            if {$x0 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach
+                && $y0 >= [$box yMin] - $reach && $y1 <= [$box yMax] + $reach} {
+                lappend candidates $piece
+                break
+            }
+        }
+    }
+    proc overlaps {a b} {
+        lassign $a layer_a ax0 ay0 ax1 ay1
+        lassign $b layer_b bx0 by0 bx1 by1
+        return [expr {$layer_a eq $layer_b && $ax0 <= $bx1 && $ax1 >= $bx0 && $ay0 <= $by1 && $ay1 >= $by0}]
+    }
+    set taken {}
+    foreach piece $candidates {
+        lassign $piece layer x0 y0 x1 y1
+        foreach box $pin_boxes {
+            if {$x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} {
+                lappend taken $piece
+                break
+            }
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach piece $candidates {
+            if {$piece in $taken} continue
+            foreach other $taken {
+                if {[overlaps $piece $other]} {
+                    lappend taken $piece
+                    set grown 1
+                    break
                 }
-                if {$touches} {
-                    lappend access($layer) [format "%.3f x %.3f um" $width $length]
-                    continue
-                }
             }
-            if {![info exists narrowest($layer)] || $width < $narrowest($layer)} {
-                set narrowest($layer) $width
-            }
-            if {[info exists min_width($layer)] && $width < $width_factor * $min_width($layer) - 0.0005} {
-                lappend narrow($layer) [format "%.3f x %.3f um at (%.2f, %.2f)" $width $length \
-                    [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
-            }
+        }
+    }
+
+    # Judge every other piece
+    foreach piece $pieces {
+        lassign $piece layer x0 y0 x1 y1
+        set width [expr {double(min($x1 - $x0, $y1 - $y0)) / $dbu}]
+        set length [expr {double(max($x1 - $x0, $y1 - $y0)) / $dbu}]
+        incr count($layer)
+        if {$piece in $taken} {
+            lappend access($layer) [format "%.3f x %.3f um" $width $length]
+            continue
+        }
+        if {![info exists narrowest($layer)] || $width < $narrowest($layer)} {
+            set narrowest($layer) $width
+        }
+        if {[info exists min_width($layer)] && $width < $width_factor * $min_width($layer) - 0.0005} {
+            lappend narrow($layer) [format "%.3f x %.3f um at (%.2f, %.2f)" $width $length \
+                [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
         }
     }
     if {[array size count] == 0} {
