@@ -107,6 +107,13 @@ foreach sink $sinks {
 }
 puts "== clock trunk: [llength $trunk] trunk nets"
 
+# Tell whether two pieces, each {layer xMin yMin xMax yMax}, meet on one layer
+proc overlaps {a b} {
+    lassign $a layer_a ax0 ay0 ax1 ay1
+    lassign $b layer_b bx0 by0 bx1 by1
+    return [expr {$layer_a eq $layer_b && $ax0 <= $bx1 && $ax1 >= $bx0 && $ay0 <= $by1 && $ay1 >= $by0}]
+}
+
 # Measure the width of every routed segment
 set problems {}
 set rows {}
@@ -152,11 +159,6 @@ foreach name $trunk {
                 break
             }
         }
-    }
-    proc overlaps {a b} {
-        lassign $a layer_a ax0 ay0 ax1 ay1
-        lassign $b layer_b bx0 by0 bx1 by1
-        return [expr {$layer_a eq $layer_b && $ax0 <= $bx1 && $ax1 >= $bx0 && $ay0 <= $by1 && $ay1 >= $by0}]
     }
     set taken {}
     foreach piece $candidates {

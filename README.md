@@ -52,7 +52,7 @@ figures use extracted parasitics.
 | Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
-| Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access, passes; the six 0.20 um Metal2 pieces of runs/top-eco-03 lie within 4 um of the trunk cells' input pins, joined to them by other such pieces, and count as pin access | the commit after 430cf0e, `make check-trunk` on runs/top-eco-03 (it failed there at f6cdcf4, when only pieces touching a pin counted) |
+| Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access, passes; the six 0.20 um Metal2 pieces of runs/top-eco-03 lie within 4 um of the trunk cells' input pins, joined to them by other such pieces, and count as pin access | a5cde58, `make check-trunk` on runs/top-eco-03 (it failed there at f6cdcf4, when only pieces touching a pin counted) |
 | Static IR drop, top | 1.0% (the top's share) | 0.646% VSS, 0.602% VDD, passes; with the strip's added, 0.90% of 1.2 V at 1.25 times the workload | runs/top-eco-03 |
 | Supply current density, top | under 70% of the derated limit | 68.6% at worst (VDD Metal1, west column), passes | f6cdcf4, `make check-current-top` on runs/top-eco-03 |
 | Flat timing across the hierarchy, paths between registers | met | setup -0.719 ns at the slow corner (46 endpoints, 44 from u_strip3/dem_ready), on each corner's wires; hold met, +0.008 ns slow and +0.027 ns fast | f4a2c58's check on the databases of runs/strip-eco-02 and runs/top-eco-03, runs/checks-02 |
