@@ -20,7 +20,8 @@ help:
 	@echo "  make strip-route       global and detailed routing"
 	@echo "  make strip-final       fill, final reports and GDS"
 	@echo "  make strip-eco         closing ECO on the routed strip, judged on its extraction"
-	@echo "  make strip-eco-final   fill, final reports and GDS of the ECO'd strip"
+	@echo "  make strip-close       closing round on each corner's own extraction"
+	@echo "  make strip-eco-final   fill, final reports and GDS of the closed strip"
 	@echo "  make strip-views       per-corner SPEF, abstract and slow, typical and fast timing views for the top"
 	@echo "  make strip-timing      worst paths at the slow corner on the placed strip"
 	@echo "  make strip-early       signoff --early on the placed strip"
@@ -87,20 +88,30 @@ strip-final: strip-route
 		-- $(STRIP_FLOW) do-finish do-gds
 
 # Strip closing ECO on the routed database, judged on the first final stage's extraction
-STRIP_ECO_RESULTS = $(STRIP_WORK)/results/$(PLATFORM)/scd_strip/eco
-.PHONY: strip-eco strip-eco-final
+# Its result is then closed on each corner's own extraction in a variant of its own, which
+# the final stage, the views, the checks and the sign-off read.
+STRIP_ROUTE_ECO_RESULTS = $(STRIP_WORK)/results/$(PLATFORM)/scd_strip/eco
+STRIP_ECO_RESULTS = $(STRIP_WORK)/results/$(PLATFORM)/scd_strip/close
+.PHONY: strip-eco strip-close strip-eco-final
 strip-eco: strip-final
-	@$(STAGE) strip-eco $(STRIP_STAMPS)/eco $(STRIP_ECO_RESULTS)/5_route.odb \
+	@$(STAGE) strip-eco $(STRIP_STAMPS)/eco $(STRIP_ROUTE_ECO_RESULTS)/5_route.odb \
 		"" $(STRIP_STAMPS)/final $(STRIP_CONFIG) flow/scd_strip/eco.tcl flow/scd_strip/extract.tcl \
-		-- sh -c 'mkdir -p $(STRIP_ECO_RESULTS) \
-			&& cp $(STRIP_RESULTS)/5_route.odb $(STRIP_RESULTS)/5_route.sdc $(STRIP_ECO_RESULTS)/ \
+		-- sh -c 'mkdir -p $(STRIP_ROUTE_ECO_RESULTS) \
+			&& cp $(STRIP_RESULTS)/5_route.odb $(STRIP_RESULTS)/5_route.sdc $(STRIP_ROUTE_ECO_RESULTS)/ \
 			&& $(STRIP_FLOW) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(STRIP_RESULTS)/6_final.spef \
 				run RUN_SCRIPT=$(CURDIR)/flow/scd_strip/eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
-strip-eco-final: strip-eco
+strip-close: strip-eco
+	@$(STAGE) strip-close $(STRIP_STAMPS)/close $(STRIP_ECO_RESULTS)/5_route.odb \
+		"" $(STRIP_STAMPS)/eco $(STRIP_CONFIG) flow/scd_strip/close.tcl flow/scd_strip/extract_corners.tcl \
+		-- sh -c 'mkdir -p $(STRIP_ECO_RESULTS) \
+			&& cp $(STRIP_ROUTE_ECO_RESULTS)/5_route.odb $(STRIP_ROUTE_ECO_RESULTS)/5_route.sdc $(STRIP_ECO_RESULTS)/ \
+			&& $(STRIP_FLOW) FLOW_VARIANT=close run RUN_SCRIPT=$(CURDIR)/flow/scd_strip/close.tcl RUN_LOG_NAME_STEM=5_5_close'
+
+strip-eco-final: strip-close
 	@$(STAGE) strip-eco-final $(STRIP_STAMPS)/eco-final $(STRIP_ECO_RESULTS)/6_final.gds \
-		"" $(STRIP_STAMPS)/eco $(STRIP_CONFIG) \
-		-- $(STRIP_FLOW) FLOW_VARIANT=eco do-finish do-gds
+		"" $(STRIP_STAMPS)/close $(STRIP_CONFIG) \
+		-- $(STRIP_FLOW) FLOW_VARIANT=close do-finish do-gds
 
 # Strip views for the top: abstract and a timing view per corner, each in a session of its own
 # The slow view comes last, since the top takes these views once it exists.

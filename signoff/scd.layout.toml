@@ -27,9 +27,9 @@ sdc = ["constraints/scd.sdc"]
 # Strip partition, read through the views written from the routed strip
 [[macro]]
 name = "scd_strip"
-lef = "build/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip.lef"
-gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/eco/6_final.gds"
-lib = { slow = "build/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip_slow.lib", typical = "build/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip_typ.lib", fast = "build/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip_fast.lib" }
+lef = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip.lef"
+gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.gds"
+lib = { slow = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_slow.lib", typical = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_typ.lib", fast = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_fast.lib" }
 
 # Sun tables
 [[macro]]

@@ -2,8 +2,8 @@
 
 [files]
 synth = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/1_2_yosys.v"
-odb = "build/scd_strip/results/ihp-sg13g2/scd_strip/eco/6_final.odb"
-gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/eco/6_final.gds"
+odb = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.odb"
+gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.gds"
 
 # Modes: the functional one first
 [[mode]]

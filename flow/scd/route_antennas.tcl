@@ -1,4 +1,13 @@
-# Top antenna repair on the detailed routes
+# Top antenna repair on the detailed routes, in a session of its own
+
+# The session loads the routed database without the global route
+# In the detailed route's own session (the flow's hook after detailed routing) the router
+# still held the global route's guides and routed every net again after the repair: on the
+# top of runs/top-eco-04 that reroute began at 4,090 violations, stood at 88 after five
+# iterations and over an hour, and did not end. Loaded from the routed database, the router
+# routes only the nets whose wires the repair cleared, as in the trial on runs/top-eco-03.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
 
 # Repair the nets that the router's antenna check finds, a round at a time
 # The repair puts diodes beside the gates that break the rule and clears the wires of their
@@ -23,3 +32,8 @@ for {set round 1} {$round <= $antenna_rounds && $antenna_nets > 0} {incr round} 
     }
     set antenna_nets $remaining
 }
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+    error "Design has unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

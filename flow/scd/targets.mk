@@ -108,8 +108,9 @@ top-route: top-grt
 # flow's global and detailed routes run again on it in a variant of their own. The strip
 # boundary's diodes are in place already, so the global route's first hook is left out, and the
 # antenna repair after it takes a wider margin (flow/scd/eco_antennas.tcl). The nets that still
-# break the antenna rule after the detailed route get diodes and are routed again alone
-# (flow/scd/route_antennas.tcl), in place of the flow's own repair.
+# break the antenna rule after the detailed route get diodes and are routed again alone, in a
+# session of its own on the routed database (flow/scd/route_antennas.tcl), in place of the
+# flow's own repair.
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb \
 		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
@@ -122,8 +123,10 @@ top-eco: top-route
 			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL= SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 				POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
-				POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scd/route_antennas.tcl \
-				do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+				do-5_1_grt do-5_2_route \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl \
+				RUN_LOG_NAME_STEM=5_2_route_antennas \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
 # and it stops at once when the top was built on the placed strip's stand-in views
