@@ -17,8 +17,11 @@ views_session = $(1) openroad -no_init -exit -threads $(VIEWS_THREADS) $(2) >$(V
 	|| { tail -20 $(VIEWS_DIR)/logs/$(3).log; exit 1; }
 
 # Write the block's timing view of one corner, and its abstract with the slow one
+# Each corner's view reads that corner's own extraction, written with the netlists below, as
+# the strip's views and the sign-off do; the flow's one nominal extraction made the slow view
+# read the wires 1.12 times lighter than the sign-off reads them.
 views_top_corner = $(call views_session,VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS_DIR)/work \
-	TOP_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb TOP_SPEF=$(VIEWS_TOP_RESULTS)/6_final.spef \
+	TOP_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb TOP_SPEF=$(VIEWS_DIR)/scd_$(1).spef \
 	TOP_SDC=constraints/scd.sdc VIEW_LIBS="$(call VIEWS_TOP_LIBS,$(1))",flow/scd/views.tcl,scd_view_$(1))
 
 # Write a level's netlists and the SPEF of every corner
@@ -46,16 +49,16 @@ views:
 	cp $(VIEWS_STRIP_RESULTS)/scd_strip_slow.lib $(VIEWS_STRIP_RESULTS)/scd_strip_typ.lib \
 		$(VIEWS_STRIP_RESULTS)/scd_strip_fast.lib $(VIEWS_DIR)/
 
+	@echo "== views: netlists with and without supply pins, and the SPEF of each corner"
+	@$(call views_wires,scd_strip,$(VIEWS_STRIP_RESULTS))
+	@$(call views_wires,scd,$(VIEWS_TOP_RESULTS))
+
 	@echo "== views: the block's abstract and timing views, a session a corner"
 	@$(call views_top_corner,fast)
 	@$(call views_top_corner,typ)
 	@$(call views_top_corner,slow)
 	cp $(VIEWS_DIR)/work/scd.lef $(VIEWS_DIR)/work/scd_slow.lib $(VIEWS_DIR)/work/scd_typ.lib \
 		$(VIEWS_DIR)/work/scd_fast.lib $(VIEWS_DIR)/
-
-	@echo "== views: netlists with and without supply pins, and the SPEF of each corner"
-	@$(call views_wires,scd_strip,$(VIEWS_STRIP_RESULTS))
-	@$(call views_wires,scd,$(VIEWS_TOP_RESULTS))
 
 	@echo "== views: constraints of each mode"
 	@$(call views_mode,scd_strip,$(VIEWS_STRIP_RESULTS),$(call STRIP_VIEW_LIBS,typ),func)
