@@ -7,7 +7,7 @@
 # iterations and over an hour, and did not end. Loaded from the routed database, the router
 # routes only the nets whose wires the repair cleared, as in the trial on runs/top-eco-03.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_eco.odb 5_1_grt.sdc
 
 # Repair the nets that the router's antenna check finds, a round at a time
 # The repair puts diodes beside the gates that break the rule and clears the wires of their

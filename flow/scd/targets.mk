@@ -36,6 +36,7 @@ TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from 
 	echo "  make top-grt           antenna diodes, global route, repair and antenna repair"; \
 	echo "  make top-route         detailed route and fill"; \
 	echo "  make top-eco           closing ECO on the routed top, judged on its extraction"; \
+	echo "  make top-antennas      diodes on the nets that still break the antenna rule, routed again alone"; \
 	echo "  make top-final         final reports and GDS of the ECO'd top with the strip and sun-table GDS merged"; \
 	echo "  make top-timing        worst paths at the slow corner on the placed top"; \
 	echo "  make top-check         floorplan targets on the placed top"; \
@@ -61,7 +62,7 @@ $(TOP_WORK)/strip_views/scd_strip_%.lib: $(TOP_STRIP_SOURCE) constraints/scd_str
 		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
 	@echo "== top-strip-views: wrote $@"
 
-.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-antennas top-final
 top-strip-views: $(TOP_STRIP_FILES)
 
 top-synth: $(TOP_STRIP_FILES)
@@ -107,14 +108,11 @@ top-route: top-grt
 # The extraction runs in a session of its own, the repairs write a placed database, and the
 # flow's global and detailed routes run again on it in a variant of their own. The strip
 # boundary's diodes are in place already, so the global route's first hook is left out, and the
-# antenna repair after it takes a wider margin (flow/scd/eco_antennas.tcl). The nets that still
-# break the antenna rule after the detailed route get diodes and are routed again alone, in a
-# session of its own on the routed database (flow/scd/route_antennas.tcl), in place of the
-# flow's own repair.
+# antenna repair after it takes a wider margin (flow/scd/eco_antennas.tcl). The routed database
+# is kept as 5_2_route_eco.odb for the antenna stage.
 top-eco: top-route
-	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb \
+	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_2_route_eco.odb \
 		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
-		flow/scd/route_antennas.tcl \
 		flow/scd/extract.tcl flow/scd/eco.tcl flow/scd/clock_balance.tcl flow/scd/plan.tcl flow/scd/lead_crossings.tcl \
 		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
 			&& cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ \
@@ -124,15 +122,24 @@ top-eco: top-route
 			&& $(TOP_FLOW) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL= SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 				POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
 				do-5_1_grt do-5_2_route \
-			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl \
+			&& cp $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_eco.odb'
+
+# The nets that still break the antenna rule after the ECO's detailed route get diodes and are
+# routed again alone, in a session of its own on the routed database
+# (flow/scd/route_antennas.tcl, in place of the flow's own repair), then the rows are filled.
+# A stage of its own, so that a change to the repair does not route the whole top again.
+top-antennas: top-eco
+	@$(STAGE) top-antennas $(TOP_STAMPS)/antennas $(TOP_ECO_RESULTS)/5_route.odb \
+		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_antennas.tcl \
+		-- sh -c '$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl \
 				RUN_LOG_NAME_STEM=5_2_route_antennas \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
 # and it stops at once when the top was built on the placed strip's stand-in views
-top-final: top-eco
+top-final: top-antennas
 	@$(STAGE) top-final $(TOP_STAMPS)/final $(TOP_ECO_RESULTS)/6_final.gds \
-		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/eco $(TOP_CONFIG) $(TOP_STRIP_GDS) \
+		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/antennas $(TOP_CONFIG) $(TOP_STRIP_GDS) \
 		-- sh -c 'if [ "$(TOP_STRIP_VIEWS)" != "$(STRIP_ECO_RESULTS)" ]; then \
 			echo "top-final: the top was built on the stand-in views of the placed strip; run make strip-views, then the top" >&2; exit 1; \
 		fi && $(TOP_FLOW) FLOW_VARIANT=eco do-finish && \
