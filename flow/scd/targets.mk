@@ -128,11 +128,17 @@ top-eco: top-route
 # routed again alone, in a session of its own on the routed database
 # (flow/scd/route_antennas.tcl, in place of the flow's own repair), then the rows are filled.
 # A stage of its own, so that a change to the repair does not route the whole top again.
+# The router's incremental route has stopped on the top with a pin left without access
+# (DRT-1231, runs/top-eco-05). When the repair stops so, the stage keeps the ECO's route
+# unrepaired and says so, and the sign-off's antenna check then judges that route.
 top-antennas: top-eco
 	@$(STAGE) top-antennas $(TOP_STAMPS)/antennas $(TOP_ECO_RESULTS)/5_route.odb \
 		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_antennas.tcl \
-		-- sh -c '$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl \
-				RUN_LOG_NAME_STEM=5_2_route_antennas \
+		-- sh -c 'if ! $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl \
+				RUN_LOG_NAME_STEM=5_2_route_antennas; then \
+				echo "top-antennas: THE ANTENNA REPAIR STOPPED; the ECO route is kept unrepaired" >&2; \
+				cp $(TOP_ECO_RESULTS)/5_2_route_eco.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
+			fi \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,

@@ -106,9 +106,11 @@ Every result is rebuilt under `build/` from committed files, and a stage runs ag
 content of its inputs changes. `make signoff` runs the whole sign-off of every level.
 
 The levels' stages run in order: the strip from `make strip-synth` to `make strip-route`,
-`make strip-final`, the closing ECO (`make strip-eco strip-eco-final`) and its views
-(`make strip-views`), then the top from `make top-synth` to `make top-route`, its closing ECO
-on its own extraction (`make top-eco`) and `make top-final`. On the final
+`make strip-final`, the closing ECO (`make strip-eco`), a closing round on each corner's own
+extraction (`make strip-close`), `make strip-eco-final` and its views (`make strip-views`), then
+the top from `make top-synth` to `make top-route`, its closing ECO on its own extraction
+(`make top-eco`), diodes on the nets that still break the antenna rule (`make top-antennas`) and
+`make top-final`. On the final
 databases, `make checks` runs the project's own checks that the sign-off command does not
 make (supply current density, clock-trunk widths, hand-off depth and flat timing, the last
 on the netlists that the sign-off runs write), and `make gatesim` the scan shift, MBIST and
