@@ -318,3 +318,23 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (router); 125 antenna nets before the antenna stage
      - not read
      - ``top-eco-04.rst``
+   * - scd, post-route antenna stage on the top of top-eco-04, three tries
+     - 6c8660c, 494bb70, 788a6ab
+     - ECO's detailed route again (0 violations); each antenna repair stopped (DRT-1231)
+     - as top-eco-04
+     - as top-eco-04
+     - as top-eco-04
+     - 0 (global route)
+     - 125 antenna nets, not repaired
+     - not read
+     - ``top-eco-05.rst``
+   * - scd_strip, closing round on each corner's extraction and whole sign-off
+     - 6c8660c flow on the layout of strip-eco-03, sign-off at 59a7385
+     - GDS, views and a whole sign-off run, SIGNOFF PASS, recorded
+     - +0.013 (input hs_max_in[59], sign-off)
+     - 0.00
+     - +0.049 (sign-off)
+     - 0
+     - 0 (kit's main DRC rules), LVS passes, 0 antenna nets; worst macro-pin slew 0.5907 ns against 0.5952
+     - 939,170 um2 of cells, 2.77 mm2 die
+     - ``strip-close-01.rst``

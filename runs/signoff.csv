@@ -22,15 +22,15 @@ scd_strip,bench_line_cycles,512
 scd_strip,bench_sweep_cycles,727
 scd_strip,bench_sweep_end_ns,874803
 scd_strip,bench_sweep_start_ns,870656
-scd_strip,cell_area_um2,935764
+scd_strip,cell_area_um2,939168
 scd_strip,core_area_um2,2.7262e+06
 scd_strip,die_area_um2,2.76564e+06
 scd_strip,excepted_endpoints,0
 scd_strip,exceptions,3
-scd_strip,hold_slack_ns,0.035254
+scd_strip,hold_slack_ns,0.049463
 scd_strip,period_ns,8.333
-scd_strip,power_mw,95.0991
-scd_strip,setup_slack_ns,-0.345088
+scd_strip,power_mw,95.1806
+scd_strip,setup_slack_ns,0.013084
 scd_strip,synth_cells,35836
 scd_strip,timed_endpoints,45428
-scd_strip,wire_length_um,4.21708e+06
+scd_strip,wire_length_um,4.21957e+06

@@ -10,16 +10,16 @@ macros in all.
 
 ![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-eco-03](runs/scd_final.png)
 
-Neither level is signed off at this commit. The strip was rebuilt from synthesis with the
-closure fixes (runs/strip-pass-04): the hand-off assertion and reset mark in the RTL, port
-budgets by group, buffers at the hand-off pins, the ready's register beside its pin, and the
-corrector's row copy held in a placement region, without which global routing had not cleared
-in nine tries (runs/strip-pass-03). Its whole sign-off run, recorded, ends in SIGNOFF FAIL
-(runs/strip-eco-03): setup misses by 0.345 ns on one path inside the corrector, three data pins
-of one bank's macro switch slower than the macro's own limit, and port skew reads 0.513 ns
-against 0.5. Hold, DRC (main rules), LVS, antennas, IR and the gate-level bench pass, and its
-supply current density now passes at 77.1% of the bar (it failed at 100.9% on the strip of
-runs/strip-eco-02, which was signed off). The three misses are pending rows in `tb/pending`.
+The strip `scd_strip` is signed off: its whole sign-off run, recorded, ends in SIGNOFF PASS
+(runs/strip-close-01). It was rebuilt from synthesis with the closure fixes (runs/strip-pass-04):
+the hand-off assertion and reset mark in the RTL, port budgets by group, buffers at the
+hand-off pins, the ready's register beside its pin, and the corrector's row copy held in a
+placement region, without which global routing had not cleared in nine tries
+(runs/strip-pass-03). Its closing ECO left three misses that only each corner's own
+extraction shows (runs/strip-eco-03: setup -0.345 ns, three macro pins over their slew limit,
+port skew 0.513 ns); a closing round on those extractions fixed all three (setup +0.013 ns,
+hold +0.049 ns, port skew 0.424 ns against 0.5). Its supply current density passes at 77.1% of
+the bar, and its scan shift and four-state reset checks pass on its final netlist.
 
 The top level was rebuilt from synthesis on this strip's views (runs/top-eco-04): placed,
 clocked, routed with no violation and taken through its closing ECO, whose detailed route
@@ -40,11 +40,11 @@ figures use extracted parasitics.
 |---|---|---|---|
 | Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
-| Strip setup and hold, every mode, slow and fast | met | setup -0.345 ns in func and mbist (4 endpoints, u_illum/dot1_x_low_q[7] to dot2_x_q[22]); hold met, +0.035 ns | 5d6e07c layout, whole strip sign-off of runs/strip-eco-03 |
-| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass (DRC with the kit's main rules, LVS, antenna, IR, bench, coverage among them); failed: slack (above), electrical (3 macro data pins at up to 0.792 ns against the macro's 0.595 ns), clocks (port skew 0.513 ns against 0.5). The strip of runs/strip-eco-02 (b384f85) had SIGNOFF PASS | whole run recorded, runs/strip-eco-03 |
-| Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-eco-03 |
-| Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV) at worst, passes | runs/strip-eco-03 |
-| Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 6366887, `make check-current-strip` on the sign-off of runs/strip-eco-03 |
+| Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385, runs/strip-close-01 |
+| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | whole run recorded, 59a7385, runs/strip-close-01 |
+| Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-close-01 |
+| Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV, VSS) at worst, VDD 0.066%, passes | runs/strip-close-01 |
+| Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
 | Top setup and hold, every mode, slow and fast | met | setup -0.328 ns (17 endpoints, u_strip3/dem_ready to the DEM loader's write data); hold met at the slow corner (+0.008 ns), -0.036 ns typical and -0.064 ns fast (1 endpoint, scan_in[35] to a sun_low register's scan data) | 37e9282's layout, whole top sign-off of runs/top-eco-03 (commit 25b73d6) |
