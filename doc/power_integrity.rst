@@ -11,22 +11,21 @@ IR drop and the supply current density of both levels at 1.25 times the
 peak workload's power, the current of each tap and the width of the clock
 trunks, for the chip's integration.
 
-Every figure names the run it comes from. The last recorded layouts are
-runs/strip-eco-02 (strip, commit b384f85) and runs/top-eco-03 (top, layout
-of commit 37e9282, sign-off recorded at commit 25b73d6). Their figures will
-be replaced by those of the final databases. The top is not signed off
-(the *Snow and Cloud Discriminator Integration Notes*, section Open
-items).
+Every figure names the run it comes from. The strip's figures come from
+runs/strip-close-01, the strip of runs/strip-eco-03 (layout of commit
+5d6e07c) taken through a closing round on each corner's own extraction
+(flow commit 6c8660c). Its whole sign-off run at commit 59a7385 ended in
+SIGNOFF PASS (30 checks), and ``make check-current-strip`` on that run's
+current files (commit 23ff7e6) passes.
 
-The strip has since been rebuilt (runs/strip-pass-04 and runs/strip-eco-03,
-layout of commit 5d6e07c), and the top is being rebuilt on it. On that strip,
-with the sweep window in its power run, sign-off reads 95.1 mW and a static
-drop of 0.071% (0.855 mV) at worst, and ``make check-current-strip`` (commit
-6366887) reads 54.0% of the derated limit at worst (77.1% of the 70% bar),
-VDD Metal1 at (2,218.65, 128.52) um, 43.8% on VSS Metal1 and under 7% on
-every via layer, Metal5 and TopMetal1; it passes. The single hot VSS Metal1
-segment of runs/strip-eco-02 described below does not recur. The tables
-below still give the strip of runs/strip-eco-02 where they name it.
+The top's figures are still those of runs/top-eco-03 (layout of commit
+37e9282, sign-off recorded at commit 25b73d6) until the top's rebuild on the
+closing strip's views is signed off. That top was built on the strip of
+runs/strip-eco-02 (commit b384f85) and counts each strip at that strip's
+42.06 mW, where the closing strip reads 95.18 mW in the sweep window, so
+every top figure that carries strip current will change with the rebuild.
+The top is not signed off (the *Snow and Cloud Discriminator Integration
+Notes*, section Open items).
 
 .. list-table:: Summary at 1.25 times the peak workload
    :header-rows: 1
@@ -45,8 +44,8 @@ below still give the strip of runs/strip-eco-02 where they name it.
      - 47.4% (Metal1)
      - under 70% of the derated limit
    * - Worst current density, strip
-     - 36.5% (Metal1)
-     - 70.6% (Metal1), over
+     - 54.0% (Metal1)
+     - 43.8% (Metal1)
      - under 70% of the derated limit
    * - Worst tap current
      - 44.4 mA, 1.85 mA/um
@@ -57,6 +56,11 @@ below still give the strip of runs/strip-eco-02 where they name it.
      -
      - twice minimum width (0.40 um)
 
+The strip's current-density row comes from runs/strip-close-01 and the
+other rows from runs/top-eco-03. The static drop adds the worst drop of the
+top of runs/top-eco-03 to that of the strip of runs/strip-eco-02, on which
+that top was built, and not to that of the closing strip (section `Static
+IR drop`_).
 
 Workload and window
 ===================
@@ -76,7 +80,8 @@ The bench prints the window as ``FIGURE sweep_start_ns`` (20 ns after line
 ``signoff/scd.toml`` names them in its ``[power]`` table. In the recorded
 runs the window is 870,656 to 874,803 ns of the 935,100 ns run, 4,147 ns or
 498 ``clk`` cycles. The strip is measured in the same run of the top's
-bench, as ``dut.u_strip0``.
+bench, as ``dut.u_strip0``, and its own power run has used the same window
+since commit 7f540ec.
 
 Power in the window
 ===================
@@ -87,7 +92,7 @@ that follow are at 1.25 times this power, as the requirement sets them.
 Sign-off's own IR check measures at the workload's power, so its limits
 are the requirement's 2% divided by 1.25.
 
-.. list-table:: Power by level (runs/strip-eco-02 and runs/top-eco-03, recorded sign-off runs)
+.. list-table:: Power by level (one strip from runs/strip-close-01 at commit 59a7385, the other rows from runs/top-eco-03)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -96,9 +101,9 @@ are the requirement's 2% divided by 1.25.
      - 1.25 times
      - Current per rail at 1.25 times
    * - One strip
-     - 42.06 mW
-     - 52.58 mW
-     - 43.8 mA
+     - 95.18 mW
+     - 118.98 mW
+     - 99.1 mA
    * - Four strips, as the top counts them
      - 168.25 mW
      - 210.32 mW
@@ -116,11 +121,19 @@ are the requirement's 2% divided by 1.25.
      - 238.56 mW
      - 198.8 mA
 
+On runs/strip-close-01 the strip splits into 76.21 mW internal, 18.96 mW
+switching and 0.015 mW leakage power. Its clock network takes 22.86 mW and
+its four banks 30.68 mW.
+
+The top's rows count each strip at the 42.06 mW of runs/strip-eco-02's own
+run, which was made before the strip's power run took the sweep window.
 The top's own logic and sun tables split into 16.45 mW internal, 6.13 mW
 switching and 0.006 mW leakage power, and the top's clock network takes
 11.29 mW of it. The grid and taps were sized for 300 mW at the workload,
-so the block runs at 64% of that estimate (but see section `What the
-figures rest on`_ for the banks).
+so the block of runs/top-eco-03 runs at 64% of that estimate. Four strips
+at the 95.18 mW of runs/strip-close-01 come to 380.72 mW, over that
+estimate before the top's own logic is added, so the grid and taps must be
+judged again on the rebuilt top.
 
 
 Static IR drop
@@ -132,7 +145,7 @@ pins, and 0.6% for a strip, from its pins to its cells, both at the
 workload's power. The top is fed at the ten taps. A strip is fed with ideal
 supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
 
-.. list-table:: Worst static drop (``signoff run ... --only ir``)
+.. list-table:: Worst static drop (sign-off's IR check, top of runs/top-eco-03 and strip of runs/strip-close-01)
    :header-rows: 1
    :widths: 10 8 16 16 16 34
 
@@ -156,24 +169,25 @@ supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
      - ``clkbuf_4_12_0_clk_west_regs`` (134.64, 1,814.79), west column
    * - Strip
      - VDD
-     - 0.900 mV (0.075%)
-     - 1.13 mV (0.09%)
+     - 0.793 mV (0.066%)
+     - 0.99 mV (0.08%)
      - 0.6%
-     - ``clkbuf_leaf_149_clk`` (3,068.88, 401.19)
+     - ``clkbuf_7_21_0_clk`` (2,244.72, 129.027)
    * - Strip
      - VSS
-     - 0.893 mV (0.074%)
-     - 1.12 mV (0.09%)
+     - 0.855 mV (0.071%)
+     - 1.07 mV (0.09%)
      - 0.6%
-     - ``clkbuf_7_22_0_clk`` (1,964.88, 117.57)
+     - ``clkbuf_7_25_0_clk`` (2,226.48, 208.289)
 
 The top's figures come from its recorded sign-off run of runs/top-eco-03.
-The strip's come from ``signoff run signoff/scd_strip.toml --only ir`` on
-the saved databases of runs/strip-eco-02 (a copy of the configuration
-pointed at them, commit 5ee84ee), which gave the same 42.1 mW and the same
-current files as an earlier run on that database.
+The strip's come from the whole sign-off run of runs/strip-close-01 at
+commit 59a7385, with the sweep window in its power run (95.18 mW). On
+runs/strip-eco-02 the strip read 0.900 mV on VDD and 0.893 mV on VSS at its
+42.06 mW.
 
-Added down the hierarchy, the worst drops give 8.12 mV on VDD and 8.64 mV
+Added down the hierarchy, the worst drops of the top of runs/top-eco-03 and
+of the strip of runs/strip-eco-02 give 8.12 mV on VDD and 8.64 mV
 on VSS at the workload's power, 10.15 mV (0.85% of 1.2 V) and 10.80 mV
 (0.90%) at 1.25 times, against the requirement's 24 mV (2%). The sum is
 pessimistic, because the top's worst points are its own clock buffers in
@@ -197,7 +211,7 @@ and each cut is given the worst resistor's share. At the top the strips'
 TopMetal1 supply pins are judged as wires of the top's grid and listed
 apart.
 
-.. list-table:: Strip, worst segment per layer (runs/strip-eco-02, commit f6cdcf4)
+.. list-table:: Strip, worst segment per layer (runs/strip-close-01, check at commit 23ff7e6)
    :header-rows: 1
    :widths: 12 10 14 14 50
 
@@ -207,57 +221,65 @@ apart.
      - Of the derated limit
      - Place (um)
    * - Metal1
-     - VSS
-     - 0.353 mA/um
-     - **70.6%, over**
-     - rail segment (2,010.17 to 2,010.43, 117.18), 0.44 um wide
+     - VDD
+     - 0.2698 mA/um
+     - 54.0%
+     - rail segment (2,218.65 to 2,221.77, 128.52), 0.44 um wide
    * - Metal1
-     - VDD
-     - 0.182 mA/um
-     - 36.5%
-     - rail segment (1,980.16 to 1,980.74, 166.32)
+     - VSS
+     - 0.2188 mA/um
+     - 43.8%
+     - rail segment (2,184.87 to 2,185.13, 139.86), 0.44 um wide
    * - Via1 to Via4
      - VSS
-     - 0.0113 mA/cut
-     - 5.6%
-     - 10-cut arrays of the stack at (2,019.80, 117.18)
-   * - Via1 to Via4
-     - VDD
-     - 0.0105 mA/cut
+     - 0.0103 mA/cut
      - 5.2%
-     - 10-cut arrays of the stack at (1,979.90, 113.40)
+     - 10-cut arrays of the stack at (2,259.20, 132.30)
+   * - Via1 to Via4
+     - VDD
+     - 0.0093 mA/cut
+     - 4.7%
+     - 10-cut arrays of the stack at (2,299.10, 128.52)
    * - Metal5
-     - both
-     - 0.0001 mA/um
-     - 0.0%
-     - straps at y = 522 and 532
-   * - TopVia1
+     - VDD
+     - 0.0638 mA/um
+     - 6.4%
+     - strap (2,050.97 to 2,059.70, 522.14), 2 um wide
+   * - Metal5
      - VSS
-     - 0.0282 mA/cut
-     - 4.0%
-     - 4-cut array at (2,019.80, 117.18)
+     - 0.0394 mA/um
+     - 3.9%
+     - strap (1,610.73 to 1,620.80, 532.14), 2 um wide
    * - TopVia1
      - VDD
-     - 0.0262 mA/cut
-     - 3.7%
-     - 4-cut array at (1,979.90, 113.40)
+     - 0.0446 mA/cut
+     - 6.4%
+     - 4-cut array at (224.30, 442.14)
+   * - TopVia1
+     - VSS
+     - 0.0322 mA/cut
+     - 4.6%
+     - 4-cut array at (264.20, 532.14)
    * - TopMetal1
      - both
      - 0.0000 mA/um
      - 0.0%
      - supply pins
 
-The strip's Metal5 and TopMetal1 carry almost nothing in this analysis,
-because every TopMetal1 pin is an ideal source and the current goes
-straight down the via stacks. The strip's TopMetal1 is judged at the top,
-where it carries the current.
+The check reads the current files of the strip's sign-off run at commit
+59a7385, and its script is unchanged since commit 6366887. It passes, and
+its worst segment, on a VDD Metal1 rail, is at 77.1% of the 70% bar.
 
-One strip segment is over 70% of the derated limit, a pair of Metal1
-followpin segments beside the via stack at x = 2,019.80 um. The rails
-carry a 39.9 um half-pitch of cells to each stack. The fix is a denser
-TopMetal1 pitch or another via stack near x = 2,010 um, a floorplan change.
-The next worst VSS segment is at 44.5% of the derated limit (``make
-check-current-strip`` on runs/strip-eco-02 before commit f6cdcf4).
+The strip's TopMetal1 carries nothing in this analysis and its Metal5 at
+most 6.4% of the derated limit, because every TopMetal1 pin is an ideal
+source and the current goes down the via stacks. The strip's TopMetal1 is
+judged at the top, where it carries the current.
+
+On runs/strip-eco-02 (check at commit f6cdcf4) a pair of VSS Metal1
+followpin segments beside the via stack at x = 2,019.80 um read 70.6% of
+the derated limit, over the limit. The closing strip has the same grid
+(TopMetal1 straps 4 um wide every 79.8 um), and that hot segment did not
+recur on it.
 
 .. list-table:: Top, worst segment per layer (runs/top-eco-03, commit f6cdcf4)
    :header-rows: 1
@@ -502,22 +524,22 @@ The following figures are estimates.
 
 - Power is computed at the typical corner only, from the kit's Liberty
   tables.
-- The banks' and sun tables' power comes from the SRAM macro's Liberty,
-  which gives a bank about 9.3 uW in the window although it is read on
-  every cycle (0.037 mW for a strip's four banks, from the per-instance
-  power of the strip's run on runs/strip-eco-02). The plan estimated about
-  130 mW for the 16 banks at the typical corner. Which of the two is right
-  has not been checked. If the estimate is, the block draws about 320 mW in
-  the window, 1.7 times the figure used here, and every figure of this
-  note that carries bank current is understated.
+- The banks' and sun tables' power comes from the SRAM macro's Liberty.
+  In the sweep window the strip's four banks take 30.68 mW on
+  runs/strip-close-01, about 7.7 mW a bank, near the estimate of about
+  130 mW for the 16 banks at the typical corner (the specification,
+  section IR-drop budget). The strip of runs/strip-eco-02, on which the
+  top's figures rest, gave its four banks 0.037 mW (per-instance power of
+  its own run), so every top figure of this note that carries bank current
+  is understated.
 - Activity comes from a simulation without cell delays, so glitch power is
   left out.
 - All four strips are counted with the power of ``u_strip0``'s own run.
 - The top's IR run and current files see each strip as its abstract: a
-  load of 42.06 mW drawn through its TopMetal1 supply pins, not its own
-  grid and cells. The strip's own run is fed over every TopMetal1 pin at
-  an ideal voltage, so the two levels' drops are added and not solved
-  together.
+  load of 42.06 mW (runs/strip-eco-02) drawn through its TopMetal1 supply
+  pins, not its own grid and cells. The strip's own run is fed over every
+  TopMetal1 pin at an ideal voltage, so the two levels' drops are added and
+  not solved together.
 - The chip's supply is taken as ideal at each tap centre.
 - Layer and via resistances are the kit's. A via array is a few resistors
   in the current files, and the current-density check gives each cut the
