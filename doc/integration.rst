@@ -336,14 +336,14 @@ Liberty views of the same corner. The abstracts come from
 ``write_abstract_lef -bloat_occupied_layers``, which covers each used
 layer with one obstruction.
 
-Both timing views rest on one extraction, the final stage's SPEF, at every
-corner, where sign-off extracts maximum RC at the slow corner and minimum
-at the fast. Paths inside a strip are seen at the top only through the
-strip's view. On runs/top-eco-03 the closing ECO named one delay cell and
-two nets of the ``aclk`` root copy's branch with the prefix
-``u_axi_regs/u_axi_regs/``, which the timer reads as a hierarchy that does
-not exist, so those two nets have no parasitics in the block's views
-(warnings STA-1648 and STA-1650 in ``build/views/logs``).
+Each timing view reads its own corner's extraction, as sign-off does: the
+wire capacitance 1.12 times at the slow corner and 0.88 times at the fast.
+The strip's views read the extraction that ``make strip-views`` writes for
+each corner (``flow/scd_strip/extract_corners.tcl``); the block's views read
+the SPEF of each corner that ``make views`` writes with the netlists, ahead
+of them (commit def44f9; before it, the block's views of every corner read
+the final stage's one nominal SPEF). Paths inside a strip are seen at the
+top only through the strip's view.
 
 Distance from flat timing
 -------------------------
