@@ -343,7 +343,12 @@ each corner (``flow/scd_strip/extract_corners.tcl``); the block's views read
 the SPEF of each corner that ``make views`` writes with the netlists, ahead
 of them (commit def44f9; before it, the block's views of every corner read
 the final stage's one nominal SPEF). Paths inside a strip are seen at the
-top only through the strip's view.
+top only through the strip's view. The top's closing ECO names the nets of
+the ``aclk`` root copy's branch with the prefix ``u_axi_regs/u_axi_regs/``,
+which the timer reads as a hierarchy that does not exist, so those nets
+have no parasitics in the block's views (59 warnings STA-1650 in each
+corner's log under ``build/views/logs`` on runs/top-eco-06): the views time
+that branch without its wires.
 
 Distance from flat timing
 -------------------------
