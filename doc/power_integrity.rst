@@ -18,14 +18,19 @@ runs/strip-close-01, the strip of runs/strip-eco-03 (layout of commit
 SIGNOFF PASS (30 checks), and ``make check-current-strip`` on that run's
 current files (commit 23ff7e6) passes.
 
-The top's figures are still those of runs/top-eco-03 (layout of commit
-37e9282, sign-off recorded at commit 25b73d6) until the top's rebuild on the
-closing strip's views is signed off. That top was built on the strip of
-runs/strip-eco-02 (commit b384f85) and counts each strip at that strip's
-42.06 mW, where the closing strip reads 95.18 mW in the sweep window, so
-every top figure that carries strip current will change with the rebuild.
-The top is not signed off (the *Snow and Cloud Discriminator Integration
-Notes*, section Open items).
+The top's figures come from runs/top-eco-06, the top built from synthesis
+on the closing strip's views (layout of commits def44f9 to 788a6ab). Its
+whole sign-off run at commit 788a6ab, recorded at commit e74e24a, ended in
+SIGNOFF FAIL, and the top is not signed off. Its IR check fails on VSS, at
+1.088% of 1.2 V against the top's 1.0% share, and ``make
+check-current-top`` on that run's current files (commit e74e24a) fails on a
+VDD Metal1 rail at 70.9% of the derated limit. The run counts each strip at
+the closing strip's recorded 95.18 mW, where runs/top-eco-03 counted
+42.06 mW, so the block draws 402.9 mW at the workload against the 300 mW for
+which the top's grid and taps were sized. The grid (``flow/scd/pdn.tcl``)
+is unchanged since commit 6a15a85. A change of the grid is the open item,
+listed in ``tb/pending`` as ``scd:ir:drop/VSS``, and the run's other misses
+are in its record.
 
 .. list-table:: Summary at 1.25 times the peak workload
    :header-rows: 1
@@ -35,32 +40,36 @@ Notes*, section Open items).
      - VDD
      - VSS
      - Limit
+   * - Static drop, top alone
+     - 13.83 mV (1.15%)
+     - 16.32 mV (1.36%), over
+     - 15 mV (1.25%, the top's share)
    * - Static drop, top and strip added
-     - 10.15 mV (0.85%)
-     - 10.80 mV (0.90%)
+     - 14.82 mV (1.24%)
+     - 17.39 mV (1.45%)
      - 24 mV (2% of 1.2 V)
    * - Worst current density, top
-     - 68.6% (Metal1)
-     - 47.4% (Metal1)
+     - 70.9% (Metal1), over
+     - 68.9% (Metal1)
      - under 70% of the derated limit
    * - Worst current density, strip
      - 54.0% (Metal1)
      - 43.8% (Metal1)
      - under 70% of the derated limit
    * - Worst tap current
-     - 44.4 mA, 1.85 mA/um
-     - 43.3 mA, 1.80 mA/um
+     - 95.5 mA, 3.98 mA/um
+     - 91.0 mA, 3.79 mA/um
      - 5.6 mA/um on TopMetal2
    * - Clock trunk
-     - six Metal2 pieces at 0.20 um
+     - 0.40 um outside pin access on all six nets
      -
      - twice minimum width (0.40 um)
 
 The strip's current-density row comes from runs/strip-close-01 and the
-other rows from runs/top-eco-03. The static drop adds the worst drop of the
-top of runs/top-eco-03 to that of the strip of runs/strip-eco-02, on which
-that top was built, and not to that of the closing strip (section `Static
-IR drop`_).
+other rows from runs/top-eco-06. The static drop adds the worst drop of the
+top of runs/top-eco-06 to that of the strip of runs/strip-close-01, on
+which that top was built (section `Static IR drop`_). The sum is under the
+requirement's 2%, but the top alone is over its own share on VSS.
 
 Workload and window
 ===================
@@ -92,7 +101,7 @@ that follow are at 1.25 times this power, as the requirement sets them.
 Sign-off's own IR check measures at the workload's power, so its limits
 are the requirement's 2% divided by 1.25.
 
-.. list-table:: Power by level (one strip from runs/strip-close-01 at commit 59a7385, the other rows from runs/top-eco-03)
+.. list-table:: Power by level (one strip from runs/strip-close-01 at commit 59a7385, the other rows from runs/top-eco-06, recorded at commit e74e24a)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -105,35 +114,36 @@ are the requirement's 2% divided by 1.25.
      - 118.98 mW
      - 99.1 mA
    * - Four strips, as the top counts them
-     - 168.25 mW
-     - 210.32 mW
-     - 175.3 mA
+     - 380.72 mW
+     - 475.90 mW
+     - 396.6 mA
    * - Sun-table SRAMs
      - 0.02 mW
      - 0.03 mW
      - 0.02 mA
    * - Top's own logic
-     - 22.57 mW
-     - 28.21 mW
-     - 23.5 mA
+     - 22.19 mW
+     - 27.74 mW
+     - 23.1 mA
    * - Block
-     - 190.85 mW
-     - 238.56 mW
-     - 198.8 mA
+     - 402.94 mW
+     - 503.67 mW
+     - 419.7 mA
 
 On runs/strip-close-01 the strip splits into 76.21 mW internal, 18.96 mW
 switching and 0.015 mW leakage power. Its clock network takes 22.86 mW and
 its four banks 30.68 mW.
 
-The top's rows count each strip at the 42.06 mW of runs/strip-eco-02's own
-run, which was made before the strip's power run took the sweep window.
-The top's own logic and sun tables split into 16.45 mW internal, 6.13 mW
-switching and 0.006 mW leakage power, and the top's clock network takes
-11.29 mW of it. The grid and taps were sized for 300 mW at the workload,
-so the block of runs/top-eco-03 runs at 64% of that estimate. Four strips
-at the 95.18 mW of runs/strip-close-01 come to 380.72 mW, over that
-estimate before the top's own logic is added, so the grid and taps must be
-judged again on the rebuilt top.
+The top's rows count each strip at the 95.18 mW of runs/strip-close-01,
+the strip's recorded sign-off power. Sign-off's per-instance power of the
+top's run gives the top's own logic and sun tables 16.17 mW internal,
+6.03 mW switching and 0.006 mW leakage power, and the 748 cells of the
+top's clock network 10.57 mW of it. On runs/top-eco-03 each strip was
+counted at the 42.06 mW of runs/strip-eco-02's own run, made before the
+strip's power run took the sweep window, and the block came to 190.85 mW.
+The grid and taps were sized for 300 mW at the workload (the
+specification, section IR-drop budget), and the block of runs/top-eco-06
+draws 134% of that estimate.
 
 
 Static IR drop
@@ -145,7 +155,7 @@ pins, and 0.6% for a strip, from its pins to its cells, both at the
 workload's power. The top is fed at the ten taps. A strip is fed with ideal
 supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
 
-.. list-table:: Worst static drop (sign-off's IR check, top of runs/top-eco-03 and strip of runs/strip-close-01)
+.. list-table:: Worst static drop (sign-off's IR check, top of runs/top-eco-06 and strip of runs/strip-close-01)
    :header-rows: 1
    :widths: 10 8 16 16 16 34
 
@@ -157,16 +167,16 @@ supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
      - Worst instance and place (um)
    * - Top
      - VDD
-     - 7.22 mV (0.602%)
-     - 9.03 mV (0.75%)
+     - 11.06 mV (0.922%)
+     - 13.83 mV (1.15%)
      - 1.0%
-     - ``clkbuf_3_0__f_clk_east`` (4,648.56, 910.47), east column
+     - ``clkbuf_3_1_0_clk_east`` (4,646.64, 601.527), east column
    * - Top
      - VSS
-     - 7.75 mV (0.646%)
-     - 9.69 mV (0.81%)
-     - 1.0%
-     - ``clkbuf_4_12_0_clk_west_regs`` (134.64, 1,814.79), west column
+     - 13.06 mV (1.088%)
+     - 16.32 mV (1.36%)
+     - 1.0%, over
+     - ``clkbuf_3_5_0_clk_north_regs`` (3,500.4, 2,706.09), north band
    * - Strip
      - VDD
      - 0.793 mV (0.066%)
@@ -180,21 +190,27 @@ supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
      - 0.6%
      - ``clkbuf_7_25_0_clk`` (2,226.48, 208.289)
 
-The top's figures come from its recorded sign-off run of runs/top-eco-03.
-The strip's come from the whole sign-off run of runs/strip-close-01 at
-commit 59a7385, with the sweep window in its power run (95.18 mW). On
-runs/strip-eco-02 the strip read 0.900 mV on VDD and 0.893 mV on VSS at its
-42.06 mW.
+The top's figures come from the whole sign-off run of runs/top-eco-06 at
+commit 788a6ab (recorded at commit e74e24a), in which the VSS item fails and
+the VDD item passes. On runs/top-eco-03, with each strip at 42.06 mW, the
+top read 7.22 mV on VDD and 7.75 mV on VSS. The strip's figures come from
+the whole sign-off run of runs/strip-close-01 at commit 59a7385, with the
+sweep window in its power run (95.18 mW). On runs/strip-eco-02 the strip
+read 0.900 mV on VDD and 0.893 mV on VSS at its 42.06 mW.
 
-Added down the hierarchy, the worst drops of the top of runs/top-eco-03 and
-of the strip of runs/strip-eco-02 give 8.12 mV on VDD and 8.64 mV
-on VSS at the workload's power, 10.15 mV (0.85% of 1.2 V) and 10.80 mV
-(0.90%) at 1.25 times, against the requirement's 24 mV (2%). The sum is
+Added down the hierarchy, the worst drop of the top of runs/top-eco-06 and
+that of the strip of runs/strip-close-01 give 11.86 mV on VDD and 13.91 mV
+on VSS at the workload's power, 14.82 mV (1.24% of 1.2 V) and 17.39 mV
+(1.45%) at 1.25 times, against the requirement's 24 mV (2%). The sum is
 pessimistic, because the top's worst points are its own clock buffers in
-the west and east columns, which see no strip's drop. At the strips' supply
-pins the top's drop is at most 4.65 mV on VDD (``u_strip2``) and 4.64 mV on
-VSS (``u_strip1``), so a strip's cells see at most 5.55 mV and 5.53 mV in
-all at the workload's power.
+the east column and the north band, which see no strip's drop. The top's
+drop at the strips' supply pins was not read on this run.
+
+The sum is under the requirement, but each level is held to its own share,
+and the top's VSS drop is 0.088% of 1.2 V over the top's 1.0%. The cause
+of the drop at the places above is not analysed in this note. A change of
+the top's grid, sized for 300 mW at the workload, is the open item
+(``scd:ir:drop/VSS`` in ``tb/pending``).
 
 
 Supply current density
@@ -281,7 +297,7 @@ the derated limit, over the limit. The closing strip has the same grid
 (TopMetal1 straps 4 um wide every 79.8 um), and that hot segment did not
 recur on it.
 
-.. list-table:: Top, worst segment per layer (runs/top-eco-03, commit f6cdcf4)
+.. list-table:: Top, worst segment per layer (runs/top-eco-06, check at commit e74e24a)
    :header-rows: 1
    :widths: 14 8 14 14 50
 
@@ -292,90 +308,104 @@ recur on it.
      - Place (um)
    * - Metal1
      - VDD
-     - 0.343 mA/um
-     - 68.6%
-     - rail segment (54.68 to 54.94, 1,477.98) in the west column, beside
-       the clock trunk's buffers
+     - 0.3543 mA/um
+     - 70.9%, over
+     - rail segment (453.13 to 453.39, 2,876.58), 0.44 um wide, in the
+       north band below the west VDD tap of the north edge
    * - Metal1
      - VSS
-     - 0.237 mA/um
-     - 47.4%
-     - rail segment (95.24 to 97.44, 1,814.40), west column
+     - 0.3443 mA/um
+     - 68.9%
+     - rail segment (2,981.21 to 2,981.47, 2,706.48), 0.44 um wide, in the
+       north band
    * - Via1 to Via4
      - VDD
-     - 0.0111 mA/cut
-     - 5.6%
-     - 10-cut arrays at (4,603.94, 910.98), east column
+     - 0.0198 mA/cut
+     - 9.9%
+     - 10-cut arrays at (454.34, 2,899.26), north band
    * - Via1 to Via4
      - VSS
-     - 0.0105 mA/cut
-     - 5.3%
-     - 10-cut arrays at (95.24, 2,283.12), west column
+     - 0.0173 mA/cut
+     - 8.7%
+     - 10-cut arrays at (1,372.04, 2,903.04), north band
    * - Metal5
      - VSS
-     - 0.179 mA/um
-     - 17.9%
+     - 0.3763 mA/um
+     - 37.6%
      - sun-table strap (3,207.44 to 3,209.91, 2,906.60), 2 um wide
    * - Metal5
      - VDD
-     - 0.142 mA/um
-     - 14.2%
-     - sun-table strap (4,125.14 to 4,131.73, 2,896.60)
+     - 0.2984 mA/um
+     - 29.8%
+     - sun-table strap (4,125.14 to 4,131.73, 2,896.60), 2 um wide
    * - TopVia1
      - VSS
-     - 0.153 mA/cut
-     - 21.8%
+     - 0.3219 mA/cut
+     - 46.0%
      - 4-cut array at (3,207.44, 2,906.60), over the sun tables
    * - TopVia1
      - VDD
-     - 0.132 mA/cut
-     - 18.8%
+     - 0.2797 mA/cut
+     - 40.0%
      - 4-cut array at (4,284.74, 2,896.60)
    * - TopMetal1
      - VDD
-     - 0.932 mA/um
-     - 12.4%
+     - 2.0021 mA/um
+     - 26.7%
      - south bar (1,335.08 to 1,401.16, 47.86), 24 um wide, beside a tap
    * - TopMetal1
      - VSS
-     - 0.917 mA/um
-     - 12.2%
+     - 1.9276 mA/um
+     - 25.7%
      - north bar (3,210.38 to 3,276.46, 2,936.94), 24 um wide
    * - TopMetal1 of the strips' pins
      - VDD
-     - 0.835 mA/um
-     - 11.1%
-     - pin of ``u_strip3`` near (1,331.6, 368.9), 4 um wide
+     - 1.7925 mA/um
+     - 23.9%
+     - pin of ``u_strip3`` from (1,331.16, 365.47) to
+       (1,332.14, 372.33), 4 um wide
    * - TopMetal1 of the strips' pins
      - VSS
-     - 0.670 mA/um
-     - 8.9%
-     - pin of ``u_strip3`` near (2,409.0, 368.7), 4 um wide
+     - 1.4503 mA/um
+     - 19.3%
+     - pin of ``u_strip3`` from (4,323.66, 365.26) to
+       (4,324.64, 372.12), 4 um wide
    * - TopVia2
      - VDD
-     - 0.471 mA/cut
-     - 9.4%
+     - 1.0134 mA/cut
+     - 20.3%
      - 144-cut array of the south tap at (3,247.34, 41.00)
    * - TopVia2
      - VSS
-     - 0.447 mA/cut
-     - 8.9%
+     - 0.9405 mA/cut
+     - 18.8%
      - 144-cut array of the north tap at (3,287.24, 2,930.08)
    * - TopMetal2
-     - VSS
-     - 0.880 mA/um
-     - 11.0%
-     - strap (3,367.04, 2,905.00 to 2,915.00), 8 um wide
-   * - TopMetal2
      - VDD
-     - 0.862 mA/um
-     - 10.8%
-     - strap (3,167.54, 55.00 to 65.00), 8 um wide
+     - 1.8547 mA/um
+     - 23.2%
+     - strap (1,332.14, 55.00 to 65.00), 8 um wide
+   * - TopMetal2
+     - VSS
+     - 1.8516 mA/um
+     - 23.1%
+     - strap (3,367.04, 2,905.00 to 2,915.00), 8 um wide
 
-The top stays under 70% of the derated limit on every layer. Its worst
-figure, 68.6% on a VDD Metal1 rail in the west column beside the clock
-trunk's buffers, is close to the limit. The same check read 60.2% on
-runs/top-route-01.
+``make check-current-top`` fails on this top. Its worst segment, a VDD
+Metal1 rail in the north band below the west VDD tap of the north edge, is
+at 70.9% of the derated limit (101.2% of the 70% bar). The worst VSS Metal1
+rail, also in the north band, is at 68.9% (98.4% of the bar). Every other
+layer stays at or under 46.0%, and the strips' TopMetal1 supply pins at
+23.9% on VDD and 19.3% on VSS (34.1% and 27.6% of the bar). The check reads
+the current files of the top's sign-off run of runs/top-eco-06, and its
+scripts are unchanged since commit f6cdcf4.
+
+On runs/top-eco-03 (check at commit f6cdcf4), with each strip at 42.06 mW,
+the same check passed at 68.6% on a VDD Metal1 rail in the west column,
+with TopVia1 at 21.8% and the strips' pins at 11.1%. The grid is the same,
+and the cause of the two north-band Metal1 figures is not analysed in this
+note. The miss has no row of its own in ``tb/pending``, where the row
+``scd:ir:drop/VSS`` names the change of the top's grid.
 
 
 Supply taps
@@ -389,7 +419,7 @@ at the centres listed under ``[power]`` in ``signoff/scd.layout.toml``.
 leaves each tap in the top's current files and checks that the five taps
 of a rail carry its whole current.
 
-.. list-table:: Tap currents (runs/top-eco-03, commit f6cdcf4)
+.. list-table:: Tap currents (runs/top-eco-06, check at commit e74e24a)
    :header-rows: 1
    :widths: 8 8 24 18 18 24
 
@@ -402,68 +432,71 @@ of a rail carry its whole current.
    * - VDD
      - north
      - (454.34, 2,958.08)
-     - 29.18 mA
-     - 36.48 mA
-     - 27.1%
+     - 59.01 mA
+     - 73.76 mA
+     - 54.9%
    * - VDD
      - north
      - (2,369.54, 2,958.08)
-     - 29.43 mA
-     - 36.79 mA
-     - 27.4%
+     - 62.22 mA
+     - 77.77 mA
+     - 57.9%
    * - VDD
      - north
      - (4,204.94, 2,958.08)
-     - 29.33 mA
-     - 36.67 mA
-     - 27.3%
+     - 61.72 mA
+     - 77.15 mA
+     - 57.4%
    * - VDD
      - south
      - (1,411.94, 26.50)
-     - 35.54 mA
-     - 44.43 mA
-     - 33.1%
+     - 76.41 mA
+     - 95.51 mA
+     - 71.1%
    * - VDD
      - south
      - (3,247.34, 26.50)
-     - 35.55 mA
-     - 44.43 mA
-     - 33.1%
+     - 76.43 mA
+     - 95.53 mA
+     - 71.1%
    * - VSS
      - north
      - (1,372.04, 2,944.58)
-     - 32.54 mA
-     - 40.68 mA
-     - 30.3%
+     - 67.88 mA
+     - 84.85 mA
+     - 63.1%
    * - VSS
      - north
      - (3,287.24, 2,944.58)
-     - 34.60 mA
-     - 43.25 mA
-     - 32.2%
+     - 72.77 mA
+     - 90.96 mA
+     - 67.7%
    * - VSS
      - south
      - (494.24, 13.00)
-     - 30.95 mA
-     - 38.69 mA
-     - 28.8%
+     - 64.98 mA
+     - 81.22 mA
+     - 60.4%
    * - VSS
      - south
      - (2,329.64, 13.00)
-     - 30.98 mA
-     - 38.73 mA
-     - 28.8%
+     - 66.64 mA
+     - 83.30 mA
+     - 62.0%
    * - VSS
      - south
      - (4,244.84, 13.00)
-     - 29.97 mA
-     - 37.46 mA
-     - 27.9%
+     - 63.51 mA
+     - 79.38 mA
+     - 59.1%
 
-The taps of each rail carry 159.04 mA together, against 159.17 mA from the
-solver's power. No tap takes more than 22.3% of its rail, where an even
-share is 20%, so the bars spread the load as designed. A 24 um tap would
-reach 5.6 mA/um at 134 mA.
+The taps of each rail carry 335.77 mA together at the workload's power,
+against 335.83 mA from the solver's power. The check passes, and its worst
+taps are the two VDD taps of the south edge, each with 22.8% of its rail
+(an even share is 20%) and 95.5 mA at 1.25 times, 71.1% of the bar. A 24 um
+tap would reach 5.6 mA/um at 134 mA. On runs/top-eco-03 (commit f6cdcf4)
+the same taps carried 44.4 mA each at 1.25 times. The script is unchanged
+since commit f6cdcf4.
 
 
 Clock trunks
@@ -472,49 +505,53 @@ Clock trunks
 ``make check-trunk`` (``scripts/clock_trunk.tcl``) traces the routed top
 from the ``clk`` pin through the trunk's cells to each strip's ``clk`` pin
 and measures every wire piece against twice the layer's minimum width. A
-piece of at most 4 um that touches a pin of its net is the router's pin
-access and is listed apart.
+piece of at most 4 um that touches a pin of its net, or a piece already
+taken as that pin's access on the same layer, is the router's pin access
+and is listed apart (the specification, section Clock structure).
 
-On runs/top-eco-03 (commit f6cdcf4) the trunk has seven nets, all routed by
-the ``clock_trunk`` rule at 0.40 um on Metal2 and Metal3, twice the
-0.20 um minimum. Six Metal2 pieces on three nets are 0.20 um wide. The
-check of that run counted only pieces that touch a pin as pin access and
-failed on them; each lies within 4 um of an input pin of the trunk's delay
-cells or buffers and is joined to it through other such pieces, as the
-router's access jog. The check now counts such chained pieces as pin access
-(the specification, section Clock structure) and passes on that layout; with
-``PIN_ACCESS_UM=0`` it fails there:
+On the routed top of runs/top-eco-06 (recorded at commit e74e24a, with the
+check's script unchanged since commit 90490a4) the check reaches the four
+strips' ``clk`` pins from ``clk`` over six trunk nets, all routed by the
+``clock_trunk`` rule, and passes. Every piece outside pin access is at
+least 0.40 um wide on Metal2 and Metal3, twice the 0.20 um minimum. The
+check lists 23 pieces as pin access, 19 of them at 0.20 um. It lists none
+on ``clk_trunk_buffer_delayed16665``, whose one Metal3 piece is 0.40 um
+wide, and only pin-access pieces on ``clk_trunk_buffer_delayed16664``.
 
-.. list-table:: Narrow trunk pieces (runs/top-eco-03)
+.. list-table:: Pin-access pieces of the trunk (runs/top-eco-06)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 12 48
 
    * - Net
-     - Piece (um)
-     - Centre (um)
+     - Layer
+     - Pieces (um)
    * - ``clk_trunk``
-     - 0.20 x 1.16
-     - (133.44, 2,348.22)
+     - Metal2
+     - 0.200 x 1.460, 0.200 x 1.040
    * - ``clk_trunk``
-     - 0.20 x 1.46
-     - (133.92, 2,348.85)
-   * - ``clk_trunk``
-     - 0.20 x 1.64
-     - (134.16, 1,031.10)
-   * - ``clk_trunk_buffer_delayed16132``
-     - 0.20 x 0.68
-     - (76.08, 1,479.66)
-   * - ``clk_trunk_buffer_delayed16132``
-     - 0.20 x 1.46
-     - (75.84, 1,479.03)
-   * - ``clk_trunk_buffer_delayed16131``
-     - 0.20 x 2.10
-     - (66.24, 1,466.95)
+     - Metal3
+     - 0.200 x 1.540, 0.200 x 1.540, 0.200 x 1.540, 0.200 x 1.540, 0.400 x
+       1.660
+   * - ``clk_trunk_buffer_delayed18234``
+     - Metal2
+     - 0.200 x 1.460, 0.400 x 1.240, 0.200 x 1.880
+   * - ``clk_trunk_buffer_delayed16664``
+     - Metal2
+     - 0.200 x 1.040, 0.200 x 1.620, 0.400 x 2.340, 0.200 x 1.640
+   * - ``clk_root``
+     - Metal2
+     - 0.200 x 1.880, 0.400 x 1.120, 0.200 x 0.325, 0.200 x 0.325, 0.200 x
+       1.640, 0.200 x 1.460, 0.200 x 2.595, 0.200 x 1.880
+   * - ``clk``
+     - Metal2
+     - 0.200 x 2.300
 
-Every span between the pieces is at 0.40 um. Three pieces lie by the
-trunk's delay cells near the ``clk`` pin (y = 1,467 to 1,480 um), two near
-the branch to strip 0 (y = 2,348 um) and one near that to strip 2
-(y = 1,031 um).
+On runs/top-eco-03 (commit f6cdcf4) the trunk had seven nets, and six
+Metal2 pieces at 0.20 um on three of them lay within 4 um of an input pin of
+the trunk's delay cells or buffers, joined to it through other such pieces.
+The check then counted only pieces that touch a pin as pin access and
+failed on them. Since commit a5cde58 it also counts such chained pieces, so
+it passes on that layout, and with ``PIN_ACCESS_UM=0`` it fails there.
 
 
 What the figures rest on
@@ -528,15 +565,15 @@ The following figures are estimates.
   In the sweep window the strip's four banks take 30.68 mW on
   runs/strip-close-01, about 7.7 mW a bank, near the estimate of about
   130 mW for the 16 banks at the typical corner (the specification,
-  section IR-drop budget). The strip of runs/strip-eco-02, on which the
-  top's figures rest, gave its four banks 0.037 mW (per-instance power of
-  its own run), so every top figure of this note that carries bank current
-  is understated.
+  section IR-drop budget). The top of runs/top-eco-06 counts each strip
+  at the power of runs/strip-close-01, so its figures carry this bank
+  current. The strip of runs/strip-eco-02, on which runs/top-eco-03 was
+  built, gave its four banks 0.037 mW (per-instance power of its own run).
 - Activity comes from a simulation without cell delays, so glitch power is
   left out.
 - All four strips are counted with the power of ``u_strip0``'s own run.
 - The top's IR run and current files see each strip as its abstract: a
-  load of 42.06 mW (runs/strip-eco-02) drawn through its TopMetal1 supply
+  load of 95.18 mW (runs/strip-close-01) drawn through its TopMetal1 supply
   pins, not its own grid and cells. The strip's own run is fed over every
   TopMetal1 pin at an ideal voltage, so the two levels' drops are added and
   not solved together.
