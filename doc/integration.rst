@@ -353,72 +353,89 @@ that branch without its wires.
 Distance from flat timing
 -------------------------
 
-.. note::
+``make check-flat`` times the block with its four strip netlists and
+their SPEF, each corner with its own extraction, against the block timed
+through the strip's views. On the databases of runs/top-eco-06 and
+runs/strip-close-01 (commit e74e24a), between registers:
 
-   **Measured so far.** ``make check-flat`` times the top with four strip
-   netlists and their SPEF, against the top timed through the strip's
-   view. It was last run on the databases of runs/top-route-01 (commit
-   1a21895), not on runs/top-eco-03 or a later top. At the slow corner,
-   flat timing read setup -0.428 ns and hold -0.436 ns over 148
-   endpoints, where the top through the strip's view read -0.400 and
-   -0.046 ns. Between registers, flat hold was -0.018 ns on one
-   endpoint. The strip's view was therefore 0.03 ns optimistic for setup
-   and up to 0.39 ns optimistic for hold at the strip boundary on that
-   database. The block's own view (``scd_*.lib``) has not been compared
-   with flat timing at all. These figures are to be replaced by a run on
-   the final databases.
+.. list-table:: Flat against the strip's views, worst slack between registers (ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
 
+   * - Corner
+     - Setup, flat
+     - Setup, views
+     - Hold, flat
+     - Hold, views
+   * - slow
+     - -0.040
+     - -0.040
+     - 0.102
+     - 0.191
+   * - typical
+     - 3.142
+     - 3.214
+     - 0.087
+     - 0.119
+   * - fast
+     - 4.900
+     - 4.921
+     - 0.049
+     - 0.050
+
+The slow corner's setup miss is the same sun-table path in both, inside
+the block's own logic. At every corner the flat hold figure equals the
+strip's own worst hold in its sign-off (+0.102, +0.087 and +0.049 ns), a
+path inside a strip, which the views leave out by design; the worst hold
+that the block sees through the views is its own (+0.050 ns at the fast
+corner, into a sun-table data pin). The check compares worst slacks only,
+so it shows how far the views' worst figures lie from flat ones, not the
+views' error on each boundary path: setup 0.072 ns (typical) and 0.021 ns
+(fast) better through the views than flat, the slow corner equal. The
+check fails, on the setup miss.
 
 Open items
 ==========
 
-The strip of runs/strip-eco-02, on which the figures of this note rest, was
-signed off (SIGNOFF PASS) apart from its own current-density check. It has
-been rebuilt with the closure fixes (runs/strip-eco-03): the ready's register
-now stands at its pin (2.97 ns from the strip's ``clk`` pin to ``dem_ready``
-in the slow view, against 4.31 ns), each hand-off input shows 4.2 fF instead
-of 139 fF, and current density passes; its whole sign-off run ends in
-SIGNOFF FAIL on setup inside the corrector (-0.345 ns), slew on three data
-pins of one bank's macro and port skew (0.513 ns against 0.5), each a
-pending row. The committed strip views in ``views/`` are those of the
-rebuilt strip. The top's whole sign-off run of runs/top-eco-03 ends in
-SIGNOFF OPEN, with every miss listed in ``tb/pending``; the top is being
-rebuilt on the new strip views.
+The strip ``scd_strip`` of runs/strip-close-01 is signed off (SIGNOFF PASS,
+30 checks), and its current-density, scan-shift and four-state checks pass
+on its final database. The committed strip views in ``views/`` are its own.
 
-.. list-table:: Open items (runs/top-eco-03 and runs/strip-eco-02)
+The block ``scd`` of runs/top-eco-06, built on that strip's views, is not
+signed off: its whole sign-off run ends in SIGNOFF FAIL. Each miss is a
+row in ``tb/pending`` with its cause and next step.
+
+.. list-table:: Open items of the block (runs/top-eco-06)
    :header-rows: 1
    :widths: 26 74
 
    * - Item
      - State
-   * - Top setup
-     - -0.328 ns at the slow corner on 17 endpoints, from strip 3's
-       ``dem_ready`` into the DEM loader's write data.
-   * - Top hold
-     - -0.036 ns typical and -0.064 ns fast on one endpoint, ``scan_in[35]``
-       to a ``sun_low`` register's scan data.
+   * - Static IR drop
+     - VSS 1.088% of 1.2 V against the block's 1% (13.1 mV in the north
+       band beside the sun tables); VDD 0.922%. The strips now enter the
+       block's analysis at their measured 95.18 mW each, and the block
+       draws 402.9 mW on a grid sized for 300 mW.
+   * - Current density
+     - Two Metal1 rails of the north band at 101.2% (VDD) and 98.4% (VSS)
+       of the 70% bar (the project's own check).
+   * - Setup
+     - -0.040 ns at the slow corner on 4 endpoints: sun table 0's read data
+       to its read registers, through the output buffers and long-wire
+       buffers of the north band.
    * - Slew
-     - 124 pins over 0.8 ns, 114 of them on the hand-off nets between
-       strips (worst 1.181 ns), which need the strip's own buffering.
-   * - Clock slew
-     - 179.6 ps against 150 ps at the typical corner on 3 leaf pins under
-       the sun tables.
+     - 16 pins over their limit at the slow corner: 15 long top nets up to
+       0.945 ns against 0.8 ns, and one sun-table data pin at 0.677 ns
+       against the macro's 0.595 ns.
    * - Antennas
-     - 149 nets over the ratio.
-   * - Gate-level start
-     - Every gate-level run of the top stops at the first ``clk`` edge on
-       the strip RTL's bank assertion, an RTL change.
-   * - Strip current density
-     - One VSS Metal1 rail segment at 70.6% of the derated limit, over
-       the 70% limit.
-   * - Clock trunk
-     - Six Metal2 pieces of 0.68 to 2.10 um on three trunk nets are
-       0.20 um wide, under twice minimum width (runs/top-eco-03).
-   * - Flat timing
-     - Not run on the last layout (section `Distance from flat timing`_).
-   * - Hand-off assertion
-     - The RTL assertion that every hand-off arrives in the cycle its
-       receiver uses it is not written.
+     - 113 nets over the antenna ratio. The repair after detailed routing
+       stops the router on a sun-table pin (DRT-1231), so the next try is
+       diodes before the full route.
+
+The block's views are timed from the same databases, so a chip that
+reads them sees the setup miss above in the block's internal paths only;
+the ports' budgets and the clocks' behaviour at the pins are as given in
+the sections above.
 
 Two more items are the chip's. The TAP's IDCODE carries the manufacturer
 field 0x000, which is replaced by the chip's JEDEC code at integration

@@ -96,3 +96,31 @@ dropped. The misses, against runs/top-eco-03:
   at the strip's recorded power, now 95.18 mW in the workload's window (42.06 mW before), and
   the block draws 402.9 mW where its grid and taps were sized for 300 mW.
 - Clock slew 108.66 ps (was 179.6 ps) and hold +0.050 ns (was -0.064 ns) now pass.
+
+Why the antenna repair before the detailed route missed these nets
+------------------------------------------------------------------
+
+A measurement on this run's own databases (the ECO's database before its global route, the
+global route repeated with the flow's settings and the hook's repair, which reproduced the
+flow's guides byte for byte, and ``check_antennas -verbose`` on both the global and the
+detailed routes), comparing each of the 113 routed violators on the same gate and layer:
+
+- All 113 break the cumulative-area rule (limit 200), none with a diode: Metal4 75 nets,
+  Metal3 37, Metal2 1.
+- On the global route, 99 of them were judged on that layer against a limit of 12,648 to
+  68,580, since the gate and its driver were joined there and the driver's diffusion raises
+  the limit; 6 against 200; 8 had no global wire on that layer.
+- The detailed router took 100 of them a layer higher than their global route (Metal4 to
+  Metal5 in 57, Metal3 to Metal4 in 33, Metal3 to Metal5 in 10), so the gate loses its driver
+  on the failing layer and the limit falls back to 200. Across the design 5,683 of 29,021 gate
+  pins end on a higher top layer after the detailed route.
+- The routed and global ratios on the same layer differ little (median routed/global 0.96;
+  p90 3.14).
+- ``repair_antennas``' ratio margin does not reach this rule: the hook's first pass found
+  exactly the 137 nets over 100% of their limit, though 341 were over 60%, and a probe at a
+  margin of 90 found none. The ECO's change of margin from 20 to 40 therefore changed nothing.
+
+A rule before the detailed route would have to judge each layer's ratio against 200 without
+the driver: at 40% of 200 on the failing layer it takes 103 of the 113 nets, and such a rule
+flags a few thousand gate pins over the design, so it needs its own diode step and a detailed
+route to weigh it. Not tried in this run.
