@@ -338,3 +338,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules), LVS passes, 0 antenna nets; worst macro-pin slew 0.5907 ns against 0.5952
      - 939,170 um2 of cells, 2.77 mm2 die
      - ``strip-close-01.rst``
+   * - scd, from synthesis on the strip of strip-close-01, and whole sign-off
+     - def44f9 to 494bb70 flow, eight threads; sign-off at 788a6ab, recorded at e74e24a
+     - GDS, views and a whole sign-off run, SIGNOFF FAIL, recorded
+     - -0.040 (4 endpoints, sun-table reads, sign-off)
+     - -0.096 (sign-off)
+     - +0.050 fast, +0.191 slow (sign-off)
+     - 0 (global route)
+     - 0 (kit's main DRC rules), LVS passes; 113 antenna nets; slew on 16 pins; IR VSS 1.088%
+     - 341,069 um2 of top cells, 13.92 mm2 die
+     - ``top-eco-06.rst``, ``checks-03.rst``
