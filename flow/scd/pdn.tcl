@@ -168,8 +168,14 @@ add_pdn_connect -grid strips -layers {TopMetal1 TopMetal2}
 set table_strap_width 2.0
 set table_strap_pitch 20.0
 set table_strap_offset 5.0
+# The grid's halo runs 1 um inside the tables' placement halo in y: at the full halo its edge
+# (2,721.60 - 15.12 = 2,706.48 um) lay on the centre of the VSS rail below the tables, which
+# then had no via stack from x 2,975 to 4,643 um and was fed from its ends alone; on the
+# sign-off of runs/top-eco-06 that rail held the block's worst VSS drop (13.1 mV, 1.088%
+# against 1%). A rebuild of this grid with the halo 1 um smaller added exactly those stacks,
+# and a static solve with the same powers read 0.93% there.
 define_pdn_grid -name tables -macro -cells $plan::sram_master -grid_over_boundary \
-    -voltage_domains CORE -halo [list $plan::halo_x $plan::halo_y $plan::halo_x $plan::halo_y]
+    -voltage_domains CORE -halo [list $plan::halo_x [expr {$plan::halo_y - 1.0}] $plan::halo_x [expr {$plan::halo_y - 1.0}]]
 add_pdn_stripe -grid tables -layer Metal5 -width $table_strap_width -pitch $table_strap_pitch \
     -offset $table_strap_offset
 add_pdn_connect -grid tables -layers {Metal4 Metal5}
