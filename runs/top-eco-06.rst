@@ -124,3 +124,37 @@ A rule before the detailed route would have to judge each layer's ratio against 
 the driver: at 40% of 200 on the failing layer it takes 103 of the 113 nets, and such a rule
 flags a few thousand gate pins over the design, so it needs its own diode step and a detailed
 route to weigh it. Not tried in this run.
+
+Why the top's IR drop and current density fail
+------------------------------------------------
+
+Read from this run's IR voltage and current files and its grid (the grid rebuilt from the
+floorplan database with the flow's own scripts reproduced all 36,870 boxes; a static solve
+with the sign-off's powers and the kit's resistances reproduced VSS 13.0 mV, VDD 11.0 mV and
+VDD Metal1 at 101.0% of the bar):
+
+- A floor of 8 to 10 mV on both rails almost everywhere, set by the bars and TopMetal2 straps
+  that carry about 336 mA a rail from the taps to the strips.
+- VSS worst point: the Metal1 rail at y 2,706.48 um below the sun tables has no via stack
+  from x 2,975 to 4,643 um, because the tables' grid halo edge (2,721.60 - 15.12) lies on its
+  centre; it is fed from its ends over 1,675 um and its drop climbs from 8.8 mV to 13.1 mV at
+  x 3,480. Its load is the north band's own cells (336 cells, 137.6 uA, mostly five clock
+  buffers).
+- VDD Metal1 at (453, 2876): the ten straps under the taps stop short of their own tap and
+  bar (north straps end at y 2,914.60, south ones start at 63.63 or 64.04), so strip 0's
+  current reaches the tap's strap sideways through the north band's rails; the 34 stacks on
+  the strap at x 454.34 carry 3.27 mA, which is what that strap carries into strip 0.
+
+What-if grids in the same solve:
+
+::
+
+    grid                                         VSS IR   VDD IR   worst Metal1
+    as signed off (this run)                      1.09%    0.92%   101.0% (VDD)
+    a: tables' grid halo 1 um smaller in y        0.93%    0.92%   101.0% VDD, VSS 75.2%
+    a + b: TopMetal2 stem from each tap           0.86%    0.79%   114.1% VDD, VSS TopVia1 102%
+    a + c: band's TopMetal1 strap cut under taps  0.94%    0.92%   104.2% VDD
+    a + b + c                                     0.88%    0.81%    86.8% VDD, passes
+
+Change a is in the flow since commit a67f511; b and c are not (the current-density script
+would also need to place the stems' segments). The what-ifs were not routed or signed off.
