@@ -158,3 +158,26 @@ What-if grids in the same solve:
 
 Change a is in the flow since commit a67f511; b and c are not (the current-density script
 would also need to place the stems' segments). The what-ifs were not routed or signed off.
+
+The stricter antenna deck on the top's GDS
+-------------------------------------------
+
+The kit's ``antenna.drc`` with the changes that ``signoff help closing`` gives (a driver that
+only a higher metal joins does not protect a gate; a diode over 0.16 um2 does), run with
+KLayout on this run's ``6_final.gds`` (top cell ``scd``, the strips' and tables' GDS merged),
+28 minutes::
+
+    Ant.b_Metal2      6 gates marked
+    Ant.b_Metal3    141
+    Ant.b_Metal4    310
+    Ant.b_Metal5    310   (the cumulative rule carries each lower-layer mark upward)
+    Ant.b_TopMetal1 310
+    Ant.b_TopMetal2 310
+
+By place of the 310 markers: 302 in the top's own area (north band, columns and channels),
+4 inside a strip within 50 um of its edge and 4 deeper inside a strip. The markers carry the
+gates' shapes but not their ratios, so the help's allowance (a ratio up to 220 against 200 may
+stand) could not be applied, and which of the 8 inside the strips belong to nets that cross
+the strip's edge was not traced. The result stands as read: nets across the strip's edge are
+not shown clean by this deck, and the top's own antenna item is open (pending row
+``scd:antenna:nets``).
