@@ -23,16 +23,20 @@ the bar, and its scan shift and four-state reset checks pass on its final netlis
 
 The top level `scd` is not signed off. It was rebuilt from synthesis on the signed-off
 strip's views (runs/top-eco-06) and its whole sign-off run, recorded, ends in SIGNOFF FAIL:
-static IR drop on VSS reads 1.088% against the top's 1%, since the strips now enter the
-top's analysis at their measured 95.18 mW each and the block draws 402.9 mW on a grid sized
-for 300 mW; setup misses by 0.040 ns on four sun-table read paths; 16 pins switch slower than
+static IR drop on VSS reads 1.088% against the top's 1%, at a VSS rail under the sun tables
+that the grid had left without via stacks (the tables' grid halo edge lay on it; fixed in the
+flow since commit a67f511, not yet rebuilt and signed off), with the strips now entering the
+top's analysis at their measured 95.18 mW each; setup misses by 0.040 ns on four sun-table read paths; 16 pins switch slower than
 their limit; and 113 nets break the antenna rule, which the top's antenna stage could not
 repair because the router's incremental route stops on the top (runs/top-eco-05). The
 project's current-density check also fails on two Metal1 rails in the north band (101.2% and
 98.4% of the bar). DRC (main rules), LVS, routing, hold, clock slew, port skew, the clock
 trunk's widths, the hand-off depth and all 22 gate-level runs pass. Each open item is a row
 in `tb/pending` with its cause and next step.
-The outline below is frozen.
+
+Release 1.0 is not marked: the top is not signed off, and the clean-checkout `make signoff`
+run that the release needs has not been made (runs/release-01 records both levels under the
+release bars). The outline below is frozen.
 
 ## Targets and measured results
 
