@@ -27,10 +27,16 @@ check-current-top`` on that run's current files (commit e74e24a) fails on a
 VDD Metal1 rail at 70.9% of the derated limit. The run counts each strip at
 the closing strip's recorded 95.18 mW, where runs/top-eco-03 counted
 42.06 mW, so the block draws 402.9 mW at the workload against the 300 mW for
-which the top's grid and taps were sized. The grid (``flow/scd/pdn.tcl``)
-is unchanged since commit 6a15a85. A change of the grid is the open item,
-listed in ``tb/pending`` as ``scd:ir:drop/VSS``, and the run's other misses
-are in its record.
+which the top's grid and taps were sized. That run's grid (``flow/scd/pdn.tcl``)
+was unchanged since commit 6a15a85. Its worst VSS point is a Metal1 rail
+under the sun tables that had no via stack from x 2,975 to 4,643 um,
+since the tables' grid halo edge lay on its centre, and the worst VDD
+Metal1 density comes from strip 0's current crossing the north band's
+rails to a tap whose strap stops short of it (runs/top-eco-06, section on
+the causes). Commit a67f511 moves the tables' grid halo 1 um inwards; the
+other grid changes are not made. The items are listed in ``tb/pending``
+as ``scd:ir:drop/VSS`` and ``scd-current-density``, and the run's other
+misses are in its record.
 
 .. list-table:: Summary at 1.25 times the peak workload
    :header-rows: 1
