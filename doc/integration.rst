@@ -11,10 +11,12 @@ clock and time it. Port behaviour and registers are in the *Snow and Cloud
 Discriminator Interface* document, and the power figures in the *Snow and
 Cloud Discriminator Power Integrity* document.
 
-The block is not signed off yet (section `Open items`_). Figures below
-name the run that made them. Runs top-eco-03 and strip-eco-02 are the last
-recorded layouts, and their figures will be replaced by those of the final
-databases.
+The block is not signed off yet (section `Open items`_); its strip is.
+Figures below name the run that made them. The views in ``views/`` and
+the figures of the sections Hand-off views, Distance from flat timing and
+Open items come from runs/top-eco-07 (the block) and runs/strip-close-01
+(the strip); figures in other sections that name an earlier run are from
+that run.
 
 
 Outline and pins
@@ -346,8 +348,8 @@ the final stage's one nominal SPEF). Paths inside a strip are seen at the
 top only through the strip's view. The top's closing ECO names the nets of
 the ``aclk`` root copy's branch with the prefix ``u_axi_regs/u_axi_regs/``,
 which the timer reads as a hierarchy that does not exist, so those nets
-have no parasitics in the block's views (59 warnings STA-1650 in each
-corner's log under ``build/views/logs`` on runs/top-eco-06): the views time
+have no parasitics in the block's views (50 warnings STA-1650 in each
+corner's log under ``build/views/logs`` on runs/top-eco-07): the views time
 that branch without its wires.
 
 Distance from flat timing
@@ -355,8 +357,8 @@ Distance from flat timing
 
 ``make check-flat`` times the block with its four strip netlists and
 their SPEF, each corner with its own extraction, against the block timed
-through the strip's views. On the databases of runs/top-eco-06 and
-runs/strip-close-01 (commit e74e24a), between registers:
+through the strip's views. On the databases of runs/top-eco-07 and
+runs/strip-close-01 (commit 6a5627c), between registers:
 
 .. list-table:: Flat against the strip's views, worst slack between registers (ns)
    :header-rows: 1
@@ -368,31 +370,31 @@ runs/strip-close-01 (commit e74e24a), between registers:
      - Hold, flat
      - Hold, views
    * - slow
-     - -0.040
-     - -0.040
+     - -0.110
+     - -0.110
      - 0.102
-     - 0.191
+     - 0.162
    * - typical
      - 3.142
-     - 3.214
+     - 3.191
      - 0.087
-     - 0.119
+     - 0.168
    * - fast
      - 4.900
-     - 4.921
+     - 4.919
      - 0.049
-     - 0.050
+     - 0.105
 
-The slow corner's setup miss is the same sun-table path in both, inside
-the block's own logic. At every corner the flat hold figure equals the
-strip's own worst hold in its sign-off (+0.102, +0.087 and +0.049 ns), a
-path inside a strip, which the views leave out by design; the worst hold
-that the block sees through the views is its own (+0.050 ns at the fast
-corner, into a sun-table data pin). The check compares worst slacks only,
+The slow corner's setup miss is the same path in both, inside the block's
+own logic. At every corner the flat hold figure equals the strip's own
+worst hold in its sign-off (+0.102, +0.087 and +0.049 ns), a path inside a
+strip, which the views leave out by design; the worst hold that the block
+sees through the views is its own. The check compares worst slacks only,
 so it shows how far the views' worst figures lie from flat ones, not the
-views' error on each boundary path: setup 0.072 ns (typical) and 0.021 ns
+views' error on each boundary path: setup 0.049 ns (typical) and 0.019 ns
 (fast) better through the views than flat, the slow corner equal. The
-check fails, on the setup miss.
+check fails, on the setup miss. (On runs/top-eco-06 the same comparison
+read 0.072 and 0.021 ns.)
 
 Open items
 ==========
@@ -401,36 +403,37 @@ The strip ``scd_strip`` of runs/strip-close-01 is signed off (SIGNOFF PASS,
 30 checks), and its current-density, scan-shift and four-state checks pass
 on its final database. The committed strip views in ``views/`` are its own.
 
-The block ``scd`` of runs/top-eco-06, built on that strip's views, is not
-signed off: its whole sign-off run ends in SIGNOFF FAIL. Each miss is a
-row in ``tb/pending`` with its cause and next step.
+The block ``scd`` of runs/top-eco-07, built on that strip's views, is not
+signed off: its whole sign-off run ends in SIGNOFF OPEN (28 checks pass,
+IR among them). Each open item is a row in ``tb/pending`` with its cause
+and next step.
 
-.. list-table:: Open items of the block (runs/top-eco-06)
+.. list-table:: Open items of the block (runs/top-eco-07)
    :header-rows: 1
    :widths: 26 74
 
    * - Item
      - State
-   * - Static IR drop
-     - VSS 1.088% of 1.2 V against the block's 1% (13.1 mV in the north
-       band beside the sun tables); VDD 0.922%. The strips now enter the
-       block's analysis at their measured 95.18 mW each, and the block
-       draws 402.9 mW on a grid sized for 300 mW.
-   * - Current density
-     - Two Metal1 rails of the north band at 101.2% (VDD) and 98.4% (VSS)
-       of the 70% bar (the project's own check).
    * - Setup
-     - -0.040 ns at the slow corner on 4 endpoints: sun table 0's read data
-       to its read registers, through the output buffers and long-wire
-       buffers of the north band.
+     - -0.110 ns at the slow corner on 4 endpoints: two DEM loader
+       clock-gate enables from a register-interface register through
+       hold-delay cells, and two sun-table reads (up to -0.045 ns).
    * - Slew
-     - 16 pins over their limit at the slow corner: 15 long top nets up to
-       0.945 ns against 0.8 ns, and one sun-table data pin at 0.677 ns
-       against the macro's 0.595 ns.
+     - 3 sun-table data pins at up to 0.659 ns against the macro's
+       0.595 ns.
    * - Antennas
-     - 113 nets over the antenna ratio. The repair after detailed routing
-       stops the router on a sun-table pin (DRT-1231), so the next try is
-       diodes before the full route.
+     - 125 nets over the antenna ratio. The router lifts such nets above
+       their global route, where the gate loses its driver's protection;
+       the repair after detailed routing stops the router on a sun-table
+       pin (DRT-1231).
+   * - Current density
+     - One VDD Metal1 rail of the north band at 101.3% of the 70% bar
+       (the project's own check): strip 0's current crosses the band's
+       rails to a tap whose strap stops short of it.
+
+Static IR drop passes at 0.932% (VSS) and 0.922% (VDD) of 1.2 V against
+the block's 1% since the grid fix of commit a67f511; on runs/top-eco-06 it
+read 1.088% on VSS.
 
 The block's views are timed from the same databases, so a chip that
 reads them sees the setup miss above in the block's internal paths only;

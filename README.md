@@ -8,7 +8,7 @@ top level `scd` holds four copies of the hardened strip partition `scd_strip`, o
 quarter of the line, with 16 DEM banks in the strips and two sun-table SRAMs in the top, 18
 macros in all.
 
-![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-eco-06](runs/scd_final.png)
+![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-eco-07](runs/scd_final.png)
 
 The strip `scd_strip` is signed off: its whole sign-off run, recorded, ends in SIGNOFF PASS
 (runs/strip-close-01). It was rebuilt from synthesis with the closure fixes (runs/strip-pass-04):
@@ -21,18 +21,18 @@ port skew 0.513 ns); a closing round on those extractions fixed all three (setup
 hold +0.049 ns, port skew 0.424 ns against 0.5). Its supply current density passes at 77.1% of
 the bar, and its scan shift and four-state reset checks pass on its final netlist.
 
-The top level `scd` is not signed off. It was rebuilt from synthesis on the signed-off
-strip's views (runs/top-eco-06) and its whole sign-off run, recorded, ends in SIGNOFF FAIL:
-static IR drop on VSS reads 1.088% against the top's 1%, at a VSS rail under the sun tables
-that the grid had left without via stacks (the tables' grid halo edge lay on it; fixed in the
-flow since commit a67f511, not yet rebuilt and signed off), with the strips now entering the
-top's analysis at their measured 95.18 mW each; setup misses by 0.040 ns on four sun-table read paths; 16 pins switch slower than
-their limit; and 113 nets break the antenna rule, which the top's antenna stage could not
-repair because the router's incremental route stops on the top (runs/top-eco-05). The
-project's current-density check also fails on two Metal1 rails in the north band (101.2% and
-98.4% of the bar). DRC (main rules), LVS, routing, hold, clock slew, port skew, the clock
-trunk's widths, the hand-off depth and all 22 gate-level runs pass. Each open item is a row
-in `tb/pending` with its cause and next step.
+The top level `scd` is not signed off. It was rebuilt on the signed-off strip's views with a
+fix to its grid (runs/top-eco-07) and its whole sign-off run, recorded, ends in SIGNOFF OPEN:
+28 checks pass, IR drop among them (VSS 0.932%, VDD 0.922% against the top's 1%); open are
+setup, which misses by 0.110 ns on two DEM loader clock-gate enables (hold-delay cells on a
+path from the register interface) and by up to 0.045 ns on two sun-table reads; slew on three
+sun-table data pins (up to 0.659 ns against the macro's 0.595 ns); and 125 nets over the
+antenna rule, which the top's antenna stage cannot repair after routing, because the router's
+incremental route stops on the top (runs/top-eco-05; the cause is measured in
+runs/top-eco-06). The project's current-density check fails on one VDD Metal1 rail in the
+north band (101.3% of the bar). DRC (main rules), LVS, routing, hold, clock slew, port skew,
+the clock trunk's widths, the hand-off depth and all 22 gate-level runs pass. Each open item
+is a row in `tb/pending` with its cause and next step.
 
 Release 1.0 is not marked: the top is not signed off, and the clean-checkout `make signoff`
 run that the release needs has not been made (runs/release-01 records both levels under the
@@ -55,16 +55,16 @@ figures use extracted parasitics.
 | Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
 | Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
-| Top setup and hold, every mode, slow and fast | met | setup -0.040 ns in func and mbist (4 endpoints, sun table 0's read data to its read registers, u_sun_seq/u_table0/u_macro/A_DOUT[44] to rdata[44] the worst); hold met, +0.050 ns fast, +0.191 ns slow | layout of runs/top-eco-06, whole top sign-off at e74e24a |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass (DRC with the kit's main rules, LVS, routing, power, bench, coverage, mutants, levels among them; gatesim 22 of 22 runs); failed: ir (VSS 1.088% against 1%); open: slack (setup above), electrical (16 slew pins), antenna (113 nets). The recorded run also failed gatesim, clocks and hold on three pending rows of runs/top-eco-03 that matched nothing; those rows are dropped | whole run recorded, e74e24a, runs/top-eco-06 |
+| Top setup and hold, every mode, slow and fast | met | setup -0.110 ns in func and mbist (4 endpoints: DEM loader clock-gate enables from u_axi_regs/command_data[1], -0.110 and -0.106 ns; sun-table reads to rdata[45] and [44], -0.045 and -0.037 ns); hold met, +0.105 ns fast, +0.162 ns slow | layout of runs/top-eco-07, whole top sign-off recorded at 6a5627c |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (DRC with the kit's main rules, LVS, IR, routing, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them); open: slack (setup above), electrical (3 sun-table data pins up to 0.659 ns against 0.595), antenna (125 nets). runs/top-eco-06, on the grid before a67f511, ended SIGNOFF FAIL on IR | whole run recorded, 6a5627c, runs/top-eco-07 |
 | Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
-| Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | e74e24a, `make check-trunk` on runs/top-eco-06 |
-| Static IR drop, top | 1.0% (the top's share) | VSS 1.088% (13.1 mV at clkbuf_3_5_0_clk_north_regs, north band), fails; VDD 0.922%; with the strip's added and at 1.25 times the workload, 1.45% VSS and 1.24% VDD of 1.2 V against 2%. The block draws 402.9 mW with each strip at its measured 95.18 mW | runs/top-eco-06 |
-| Supply current density, top | under 70% of the derated limit | VDD Metal1 101.2% of the bar (70.9% of the derated limit) at (453.13, 2876.58), fails; VSS Metal1 98.4%; the strips' supply pins 34.1%; taps at most 71.1% of TopMetal2's bar | e74e24a, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-eco-06 |
-| Flat timing across the hierarchy, paths between registers | met | setup -0.040 ns at the slow corner (the same 4 sun-table paths, inside the top), fails; hold met, +0.102 ns slow, +0.087 ns typical, +0.049 ns fast (each the strip's own worst hold). Through the strip's views the top reads the same worst setup at the slow corner, and setup at most 0.072 ns better than flat at the other corners | e74e24a, `make check-flat` on runs/top-eco-06 and strip-close-01, each corner's own extraction |
-| Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | e74e24a, `make check-handoff` on runs/top-eco-06 and strip-close-01 |
+| Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | 6a5627c, `make check-trunk` on runs/top-eco-07 |
+| Static IR drop, top | 1.0% (the top's share) | VSS 0.932% (11.2 mV in the west column), VDD 0.922% (11.1 mV in the east column), passes; VSS read 1.088% on runs/top-eco-06, at a rail under the sun tables that the grid had left without via stacks (fixed in a67f511). The block draws 402.9 mW with each strip at its measured 95.18 mW | runs/top-eco-07 |
+| Supply current density, top | under 70% of the derated limit | VDD Metal1 101.3% of the bar (70.9% of the derated limit) at (453.13, 2876.58), fails; VSS Metal1 75.2%; taps at most 71.1% of TopMetal2's bar | 6a5627c, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-eco-07 |
+| Flat timing across the hierarchy, paths between registers | met | setup -0.110 ns at the slow corner (the same 4 paths as sign-off's, inside the top), fails; hold met, +0.102 ns slow, +0.087 ns typical, +0.049 ns fast (each the strip's own worst). Through the strip's views the top reads the same worst setup at the slow corner, and setup at most 0.049 ns better than flat at the other corners | 6a5627c, `make check-flat` on runs/top-eco-07 and strip-close-01, each corner's own extraction |
+| Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 6a5627c, `make check-handoff` on runs/top-eco-07 and strip-close-01 |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | e74e24a, `make gatesim` on runs/top-eco-06 and strip-close-01 (runs/checks-03) |
 | MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | e74e24a, `make gatesim` and `make gatesim-selftest` on runs/top-eco-06 and strip-close-01 (runs/checks-03) |
