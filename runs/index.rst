@@ -348,3 +348,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules), LVS passes; 113 antenna nets; slew on 16 pins; IR VSS 1.088%
      - 341,069 um2 of top cells, 13.92 mm2 die
      - ``top-eco-06.rst``, ``checks-03.rst``
+   * - scd, from the floorplan on the grid fix of a67f511, and whole sign-off
+     - a67f511 flow, eight threads; sign-off at f2d84de, recorded at 6a5627c
+     - GDS, views and a whole sign-off run, SIGNOFF OPEN, recorded
+     - -0.110 (4 endpoints, loader clock-gate enables and sun-table reads, sign-off)
+     - -0.297 (sign-off)
+     - +0.105 fast, +0.162 slow (sign-off)
+     - 0 (global route)
+     - 0 (kit's main DRC rules), LVS passes, IR passes (VSS 0.932%); 125 antenna nets; slew on 3 pins
+     - 13.92 mm2 die
+     - ``top-eco-07.rst``
