@@ -18,25 +18,32 @@ runs/strip-close-01, the strip of runs/strip-eco-03 (layout of commit
 SIGNOFF PASS (30 checks), and ``make check-current-strip`` on that run's
 current files (commit 23ff7e6) passes.
 
-The top's figures come from runs/top-eco-06, the top built from synthesis
-on the closing strip's views (layout of commits def44f9 to 788a6ab). Its
-whole sign-off run at commit 788a6ab, recorded at commit e74e24a, ended in
-SIGNOFF FAIL, and the top is not signed off. Its IR check fails on VSS, at
-1.088% of 1.2 V against the top's 1.0% share, and ``make
-check-current-top`` on that run's current files (commit e74e24a) fails on a
-VDD Metal1 rail at 70.9% of the derated limit. The run counts each strip at
-the closing strip's recorded 95.18 mW, where runs/top-eco-03 counted
-42.06 mW, so the block draws 402.9 mW at the workload against the 300 mW for
-which the top's grid and taps were sized. That run's grid (``flow/scd/pdn.tcl``)
-was unchanged since commit 6a15a85. Its worst VSS point is a Metal1 rail
-under the sun tables that had no via stack from x 2,975 to 4,643 um,
-since the tables' grid halo edge lay on its centre, and the worst VDD
-Metal1 density comes from strip 0's current crossing the north band's
-rails to a tap whose strap stops short of it (runs/top-eco-06, section on
-the causes). Commit a67f511 moves the tables' grid halo 1 um inwards; the
-other grid changes are not made. The items are listed in ``tb/pending``
-as ``scd:ir:drop/VSS`` and ``scd-current-density``, and the run's other
-misses are in its record.
+The top's figures come from runs/top-eco-07, the top rebuilt from its
+floorplan on the closing strip's views and on the grid of commit a67f511
+(views committed at f2d84de). Its whole sign-off run at commit f2d84de,
+recorded at commit 6a5627c, ended in SIGNOFF OPEN, and the top is not
+signed off. Its IR check passes on both rails, at 0.932% of 1.2 V on VSS
+and 0.922% on VDD against the top's 1.0% share. ``make check-current-top``
+on that run's current files (commit 6a5627c) fails on a VDD Metal1 rail at
+70.9% of the derated limit. The run counts each strip at the closing
+strip's recorded 95.18 mW, where runs/top-eco-03 counted 42.06 mW, so the
+block draws 402.9 mW at the workload against the 300 mW for which the top's
+grid and taps were sized.
+
+The top's grid (``flow/scd/pdn.tcl``) differs from that of runs/top-eco-06
+in one change. On that run the worst VSS point was a Metal1 rail under the
+sun tables that had no via stack from x 2,975 to 4,643 um, since the tables'
+grid halo edge lay on its centre, and the VSS drop was 1.088%, over the
+top's share. Commit a67f511 puts the tables' grid halo 1 um inside their
+placement halo in y, so that rail has its via stacks. The worst VDD Metal1
+density comes from strip 0's current crossing the north band's rails to a
+tap whose strap stops short of it (runs/top-eco-06, section on the causes).
+A what-if grid in that section, with the change of a67f511, a TopMetal2 stem
+from each tap and the band's TopMetal1 strap cut under the north taps,
+brought the worst Metal1 segment to 86.8% of the 70% bar in a static solve.
+It was not routed or signed off, and the stems and the cut are not in the
+flow. The VDD Metal1 item stays open as ``scd-current-density`` in
+``tb/pending``, and the run's other misses are in its record.
 
 .. list-table:: Summary at 1.25 times the peak workload
    :header-rows: 1
@@ -48,15 +55,15 @@ misses are in its record.
      - Limit
    * - Static drop, top alone
      - 13.83 mV (1.15%)
-     - 16.32 mV (1.36%), over
+     - 13.98 mV (1.17%)
      - 15 mV (1.25%, the top's share)
    * - Static drop, top and strip added
      - 14.82 mV (1.24%)
-     - 17.39 mV (1.45%)
+     - 15.05 mV (1.25%)
      - 24 mV (2% of 1.2 V)
    * - Worst current density, top
      - 70.9% (Metal1), over
-     - 68.9% (Metal1)
+     - 52.6% (Metal1)
      - under 70% of the derated limit
    * - Worst current density, strip
      - 54.0% (Metal1)
@@ -72,10 +79,11 @@ misses are in its record.
      - twice minimum width (0.40 um)
 
 The strip's current-density row comes from runs/strip-close-01 and the
-other rows from runs/top-eco-06. The static drop adds the worst drop of the
-top of runs/top-eco-06 to that of the strip of runs/strip-close-01, on
+other rows from runs/top-eco-07. The static drop adds the worst drop of the
+top of runs/top-eco-07 to that of the strip of runs/strip-close-01, on
 which that top was built (section `Static IR drop`_). The sum is under the
-requirement's 2%, but the top alone is over its own share on VSS.
+requirement's 2%, and each level is within its own share. The top's VDD
+Metal1 density is over the limit.
 
 Workload and window
 ===================
@@ -107,7 +115,7 @@ that follow are at 1.25 times this power, as the requirement sets them.
 Sign-off's own IR check measures at the workload's power, so its limits
 are the requirement's 2% divided by 1.25.
 
-.. list-table:: Power by level (one strip from runs/strip-close-01 at commit 59a7385, the other rows from runs/top-eco-06, recorded at commit e74e24a)
+.. list-table:: Power by level (one strip from runs/strip-close-01 at commit 59a7385, the other rows from runs/top-eco-07, recorded at commit 6a5627c)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -128,28 +136,27 @@ are the requirement's 2% divided by 1.25.
      - 0.03 mW
      - 0.02 mA
    * - Top's own logic
-     - 22.19 mW
-     - 27.74 mW
+     - 22.20 mW
+     - 27.75 mW
      - 23.1 mA
    * - Block
-     - 402.94 mW
-     - 503.67 mW
+     - 402.95 mW
+     - 503.68 mW
      - 419.7 mA
 
 On runs/strip-close-01 the strip splits into 76.21 mW internal, 18.96 mW
 switching and 0.015 mW leakage power. Its clock network takes 22.86 mW and
 its four banks 30.68 mW.
 
-The top's rows count each strip at the 95.18 mW of runs/strip-close-01,
-the strip's recorded sign-off power. Sign-off's per-instance power of the
-top's run gives the top's own logic and sun tables 16.17 mW internal,
-6.03 mW switching and 0.006 mW leakage power, and the 748 cells of the
-top's clock network 10.57 mW of it. On runs/top-eco-03 each strip was
-counted at the 42.06 mW of runs/strip-eco-02's own run, made before the
-strip's power run took the sweep window, and the block came to 190.85 mW.
-The grid and taps were sized for 300 mW at the workload (the
-specification, section IR-drop budget), and the block of runs/top-eco-06
-draws 134% of that estimate.
+The top's rows count each strip at the 95.18 mW of runs/strip-close-01, the
+strip's recorded sign-off power. Sign-off's power report of the top's run
+gives the top's own logic and sun tables 16.17 mW internal, 6.05 mW
+switching and 0.006 mW leakage power, and the top's clock network 10.59 mW
+of it. On runs/top-eco-03 each strip was counted at the 42.06 mW of
+runs/strip-eco-02's own run, made before the strip's power run took the
+sweep window, and the block came to 190.85 mW. The grid and taps were sized
+for 300 mW at the workload (the specification, section IR-drop budget), and
+the block of runs/top-eco-07 draws 134% of that estimate.
 
 
 Static IR drop
@@ -161,7 +168,7 @@ pins, and 0.6% for a strip, from its pins to its cells, both at the
 workload's power. The top is fed at the ten taps. A strip is fed with ideal
 supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
 
-.. list-table:: Worst static drop (sign-off's IR check, top of runs/top-eco-06 and strip of runs/strip-close-01)
+.. list-table:: Worst static drop (sign-off's IR check, top of runs/top-eco-07 and strip of runs/strip-close-01)
    :header-rows: 1
    :widths: 10 8 16 16 16 34
 
@@ -179,10 +186,10 @@ supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
      - ``clkbuf_3_1_0_clk_east`` (4,646.64, 601.527), east column
    * - Top
      - VSS
-     - 13.06 mV (1.088%)
-     - 16.32 mV (1.36%)
-     - 1.0%, over
-     - ``clkbuf_3_5_0_clk_north_regs`` (3,500.4, 2,706.09), north band
+     - 11.18 mV (0.932%)
+     - 13.98 mV (1.17%)
+     - 1.0%
+     - ``clkbuf_4_11__f_clk_west_regs`` (63.6, 2,260.05), west column
    * - Strip
      - VDD
      - 0.793 mV (0.066%)
@@ -196,27 +203,28 @@ supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
      - 0.6%
      - ``clkbuf_7_25_0_clk`` (2,226.48, 208.289)
 
-The top's figures come from the whole sign-off run of runs/top-eco-06 at
-commit 788a6ab (recorded at commit e74e24a), in which the VSS item fails and
-the VDD item passes. On runs/top-eco-03, with each strip at 42.06 mW, the
-top read 7.22 mV on VDD and 7.75 mV on VSS. The strip's figures come from
-the whole sign-off run of runs/strip-close-01 at commit 59a7385, with the
-sweep window in its power run (95.18 mW). On runs/strip-eco-02 the strip
-read 0.900 mV on VDD and 0.893 mV on VSS at its 42.06 mW.
+The top's figures come from the whole sign-off run of runs/top-eco-07 at
+commit f2d84de (recorded at commit 6a5627c), in which both items pass. On
+runs/top-eco-06, before the grid change of commit a67f511, the VSS item
+failed at 13.06 mV (1.088%) at ``clkbuf_3_5_0_clk_north_regs`` in the north
+band, and VDD read the same 11.06 mV. On runs/top-eco-03, with each strip at
+42.06 mW, the top read 7.22 mV on VDD and 7.75 mV on VSS. The strip's
+figures come from the whole sign-off run of runs/strip-close-01 at commit
+59a7385, with the sweep window in its power run (95.18 mW). On
+runs/strip-eco-02 the strip read 0.900 mV on VDD and 0.893 mV on VSS at its
+42.06 mW.
 
-Added down the hierarchy, the worst drop of the top of runs/top-eco-06 and
-that of the strip of runs/strip-close-01 give 11.86 mV on VDD and 13.91 mV
-on VSS at the workload's power, 14.82 mV (1.24% of 1.2 V) and 17.39 mV
-(1.45%) at 1.25 times, against the requirement's 24 mV (2%). The sum is
+Added down the hierarchy, the worst drop of the top of runs/top-eco-07 and
+that of the strip of runs/strip-close-01 give 11.86 mV on VDD and 12.04 mV
+on VSS at the workload's power, 14.82 mV (1.24% of 1.2 V) and 15.05 mV
+(1.25%) at 1.25 times, against the requirement's 24 mV (2%). The sum is
 pessimistic, because the top's worst points are its own clock buffers in
-the east column and the north band, which see no strip's drop. The top's
-drop at the strips' supply pins was not read on this run.
+the east and west columns, which see no strip's drop. The top's drop at
+the strips' supply pins was not read on this run.
 
-The sum is under the requirement, but each level is held to its own share,
-and the top's VSS drop is 0.088% of 1.2 V over the top's 1.0%. The cause
-of the drop at the places above is not analysed in this note. A change of
-the top's grid, sized for 300 mW at the workload, is the open item
-(``scd:ir:drop/VSS`` in ``tb/pending``).
+The sum is under the requirement, and each level is within its own share.
+The top's margins to its 1.0% share are 0.068% of 1.2 V on VSS and 0.078%
+on VDD.
 
 
 Supply current density
@@ -303,7 +311,7 @@ the derated limit, over the limit. The closing strip has the same grid
 (TopMetal1 straps 4 um wide every 79.8 um), and that hot segment did not
 recur on it.
 
-.. list-table:: Top, worst segment per layer (runs/top-eco-06, check at commit e74e24a)
+.. list-table:: Top, worst segment per layer (runs/top-eco-07, check at commit 6a5627c)
    :header-rows: 1
    :widths: 14 8 14 14 50
 
@@ -314,20 +322,20 @@ recur on it.
      - Place (um)
    * - Metal1
      - VDD
-     - 0.3543 mA/um
+     - 0.3545 mA/um
      - 70.9%, over
      - rail segment (453.13 to 453.39, 2,876.58), 0.44 um wide, in the
        north band below the west VDD tap of the north edge
    * - Metal1
      - VSS
-     - 0.3443 mA/um
-     - 68.9%
-     - rail segment (2,981.21 to 2,981.47, 2,706.48), 0.44 um wide, in the
-       north band
+     - 0.2631 mA/um
+     - 52.6%
+     - rail segment (4,642.88 to 4,643.14, 2,139.48), 0.44 um wide, in the
+       east column
    * - Via1 to Via4
      - VDD
-     - 0.0198 mA/cut
-     - 9.9%
+     - 0.0197 mA/cut
+     - 9.8%
      - 10-cut arrays at (454.34, 2,899.26), north band
    * - Via1 to Via4
      - VSS
@@ -336,7 +344,7 @@ recur on it.
      - 10-cut arrays at (1,372.04, 2,903.04), north band
    * - Metal5
      - VSS
-     - 0.3763 mA/um
+     - 0.3759 mA/um
      - 37.6%
      - sun-table strap (3,207.44 to 3,209.91, 2,906.60), 2 um wide
    * - Metal5
@@ -346,8 +354,8 @@ recur on it.
      - sun-table strap (4,125.14 to 4,131.73, 2,896.60), 2 um wide
    * - TopVia1
      - VSS
-     - 0.3219 mA/cut
-     - 46.0%
+     - 0.3216 mA/cut
+     - 45.9%
      - 4-cut array at (3,207.44, 2,906.60), over the sun tables
    * - TopVia1
      - VDD
@@ -378,7 +386,7 @@ recur on it.
        (4,324.64, 372.12), 4 um wide
    * - TopVia2
      - VDD
-     - 1.0134 mA/cut
+     - 1.0135 mA/cut
      - 20.3%
      - 144-cut array of the south tap at (3,247.34, 41.00)
    * - TopVia2
@@ -393,25 +401,31 @@ recur on it.
      - strap (1,332.14, 55.00 to 65.00), 8 um wide
    * - TopMetal2
      - VSS
-     - 1.8516 mA/um
-     - 23.1%
+     - 1.8531 mA/um
+     - 23.2%
      - strap (3,367.04, 2,905.00 to 2,915.00), 8 um wide
 
 ``make check-current-top`` fails on this top. Its worst segment, a VDD
 Metal1 rail in the north band below the west VDD tap of the north edge, is
-at 70.9% of the derated limit (101.2% of the 70% bar). The worst VSS Metal1
-rail, also in the north band, is at 68.9% (98.4% of the bar). Every other
-layer stays at or under 46.0%, and the strips' TopMetal1 supply pins at
-23.9% on VDD and 19.3% on VSS (34.1% and 27.6% of the bar). The check reads
-the current files of the top's sign-off run of runs/top-eco-06, and its
-scripts are unchanged since commit f6cdcf4.
+at 70.9% of the derated limit (101.3% of the 70% bar). The worst VSS Metal1
+rail is at 52.6% (75.2% of the bar). Every other layer stays at or under
+45.9%, and the strips' TopMetal1 supply pins at 23.9% on VDD and 19.3% on
+VSS (34.1% and 27.6% of the bar). The check reads the current files of the
+top's sign-off run of runs/top-eco-07, and its scripts are unchanged since
+commit f6cdcf4.
 
-On runs/top-eco-03 (check at commit f6cdcf4), with each strip at 42.06 mW,
-the same check passed at 68.6% on a VDD Metal1 rail in the west column,
-with TopVia1 at 21.8% and the strips' pins at 11.1%. The grid is the same,
-and the cause of the two north-band Metal1 figures is not analysed in this
-note. The miss has no row of its own in ``tb/pending``, where the row
-``scd:ir:drop/VSS`` names the change of the top's grid.
+On runs/top-eco-06 (check at commit e74e24a), before the grid change of
+commit a67f511, the VDD Metal1 rail read the same 70.9% and the worst VSS
+Metal1 rail, in the north band at (2,981.21 to 2,981.47, 2,706.48), read
+68.9% (98.4% of the bar). The VDD figure comes from strip 0's current,
+which reaches the west VDD tap of the north edge sideways through the
+north band's Metal1 rails, because the grid strap under that tap stops
+short of the tap and its bar (runs/top-eco-06, section on the causes). The
+grid change that would take that current off the rails is not in the flow,
+so the item stays open (``scd-current-density`` in ``tb/pending``). On
+runs/top-eco-03 (check at commit f6cdcf4), with each strip at 42.06 mW, the
+same check passed at 68.6% on a VDD Metal1 rail in the west column, with
+TopVia1 at 21.8% and the strips' pins at 11.1%.
 
 
 Supply taps
@@ -425,7 +439,7 @@ at the centres listed under ``[power]`` in ``signoff/scd.layout.toml``.
 leaves each tap in the top's current files and checks that the five taps
 of a rail carry its whole current.
 
-.. list-table:: Tap currents (runs/top-eco-06, check at commit e74e24a)
+.. list-table:: Tap currents (runs/top-eco-07, check at commit 6a5627c)
    :header-rows: 1
    :widths: 8 8 24 18 18 24
 
@@ -463,13 +477,13 @@ of a rail carry its whole current.
      - south
      - (3,247.34, 26.50)
      - 76.43 mA
-     - 95.53 mA
+     - 95.54 mA
      - 71.1%
    * - VSS
      - north
      - (1,372.04, 2,944.58)
-     - 67.88 mA
-     - 84.85 mA
+     - 67.90 mA
+     - 84.87 mA
      - 63.1%
    * - VSS
      - north
@@ -496,13 +510,13 @@ of a rail carry its whole current.
      - 79.38 mA
      - 59.1%
 
-The taps of each rail carry 335.77 mA together at the workload's power,
-against 335.83 mA from the solver's power. The check passes, and its worst
-taps are the two VDD taps of the south edge, each with 22.8% of its rail
-(an even share is 20%) and 95.5 mA at 1.25 times, 71.1% of the bar. A 24 um
-tap would reach 5.6 mA/um at 134 mA. On runs/top-eco-03 (commit f6cdcf4)
-the same taps carried 44.4 mA each at 1.25 times. The script is unchanged
-since commit f6cdcf4.
+The VDD taps carry 335.78 mA together at the workload's power and the VSS
+taps 335.79 mA, against 335.83 mA a rail from the solver's power. The check
+passes, and its worst taps are the two VDD taps of the south edge, each with
+22.8% of its rail (an even share is 20%) and 95.5 mA at 1.25 times, 71.1% of
+the bar. A 24 um tap would reach 5.6 mA/um at 134 mA. On runs/top-eco-03
+(commit f6cdcf4) the same taps carried 44.4 mA each at 1.25 times. The
+script is unchanged since commit f6cdcf4.
 
 
 Clock trunks
@@ -515,16 +529,16 @@ piece of at most 4 um that touches a pin of its net, or a piece already
 taken as that pin's access on the same layer, is the router's pin access
 and is listed apart (the specification, section Clock structure).
 
-On the routed top of runs/top-eco-06 (recorded at commit e74e24a, with the
+On the routed top of runs/top-eco-07 (recorded at commit 6a5627c, with the
 check's script unchanged since commit 90490a4) the check reaches the four
 strips' ``clk`` pins from ``clk`` over six trunk nets, all routed by the
 ``clock_trunk`` rule, and passes. Every piece outside pin access is at
 least 0.40 um wide on Metal2 and Metal3, twice the 0.20 um minimum. The
-check lists 23 pieces as pin access, 19 of them at 0.20 um. It lists none
+check lists 27 pieces as pin access, 19 of them at 0.20 um. It lists none
 on ``clk_trunk_buffer_delayed16665``, whose one Metal3 piece is 0.40 um
 wide, and only pin-access pieces on ``clk_trunk_buffer_delayed16664``.
 
-.. list-table:: Pin-access pieces of the trunk (runs/top-eco-06)
+.. list-table:: Pin-access pieces of the trunk (runs/top-eco-07)
    :header-rows: 1
    :widths: 40 12 48
 
@@ -533,21 +547,21 @@ wide, and only pin-access pieces on ``clk_trunk_buffer_delayed16664``.
      - Pieces (um)
    * - ``clk_trunk``
      - Metal2
-     - 0.200 x 1.460, 0.200 x 1.040
+     - 0.200 x 1.460, 0.200 x 1.040, 0.400 x 1.840
    * - ``clk_trunk``
      - Metal3
-     - 0.200 x 1.540, 0.200 x 1.540, 0.200 x 1.540, 0.200 x 1.540, 0.400 x
-       1.660
-   * - ``clk_trunk_buffer_delayed18234``
+     - 0.200 x 1.540, 0.200 x 1.540, 0.200 x 1.540, 0.200 x 1.540
+   * - ``clk_trunk_buffer_delayed18233``
      - Metal2
      - 0.200 x 1.460, 0.400 x 1.240, 0.200 x 1.880
    * - ``clk_trunk_buffer_delayed16664``
      - Metal2
-     - 0.200 x 1.040, 0.200 x 1.620, 0.400 x 2.340, 0.200 x 1.640
+     - 0.200 x 1.040, 0.400 x 2.320, 0.200 x 1.640, 0.400 x 1.240, 0.200 x
+       1.620, 0.400 x 0.420, 0.200 x 1.040
    * - ``clk_root``
      - Metal2
-     - 0.200 x 1.880, 0.400 x 1.120, 0.200 x 0.325, 0.200 x 0.325, 0.200 x
-       1.640, 0.200 x 1.460, 0.200 x 2.595, 0.200 x 1.880
+     - 0.200 x 1.880, 0.200 x 1.400, 0.400 x 1.120, 0.200 x 0.620, 0.200 x
+       0.680, 0.400 x 2.920, 0.200 x 1.880, 0.400 x 0.880, 0.200 x 2.300
    * - ``clk``
      - Metal2
      - 0.200 x 2.300
@@ -571,7 +585,7 @@ The following figures are estimates.
   In the sweep window the strip's four banks take 30.68 mW on
   runs/strip-close-01, about 7.7 mW a bank, near the estimate of about
   130 mW for the 16 banks at the typical corner (the specification,
-  section IR-drop budget). The top of runs/top-eco-06 counts each strip
+  section IR-drop budget). The top of runs/top-eco-07 counts each strip
   at the power of runs/strip-close-01, so its figures carry this bank
   current. The strip of runs/strip-eco-02, on which runs/top-eco-03 was
   built, gave its four banks 0.037 mW (per-instance power of its own run).
