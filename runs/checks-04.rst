@@ -35,6 +35,8 @@ Results
     gatesim: xcheck strip   pass    22 s
     gatesim: xcheck top     pass    93 s
     GATESIM PASS: 5 checks
+    selftest: 11 expectations met, 0 missed   (a cut scan chain fails and is found; a stuck bit
+                                              planted in one macro fails MBIST in that macro alone)
 
 (Columns of the flat-timing lines: setup WNS, TNS and failing endpoints, hold WNS, TNS and
 failing endpoints, then the same between registers.)

@@ -67,7 +67,7 @@ figures use extracted parasitics.
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 6a5627c, `make check-handoff` on runs/top-eco-07 and strip-close-01 |
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 6a5627c, `make gatesim` on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
-| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | `make gatesim` on runs/top-eco-07 (runs/checks-04); `make gatesim-selftest` on runs/top-eco-06 (runs/checks-03) |
+| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
 | Bench line and branch coverage | 90% | 99.84%, 99.09% | RTL of e623c46 and bench of ce1e316, `signoff run signoff/scd.toml --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | bench of 173e137, `signoff run ... --only bench,mutants` and runs/strip-eco-02 |
 
