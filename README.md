@@ -53,11 +53,11 @@ figures use extracted parasitics.
 | Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-close-01 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV, VSS) at worst, VDD 0.066%, passes | runs/strip-close-01 |
 | Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
-| Strip size | plan 17,000 cells | 34,152 logic cells, 7,295 flops (buffers and ties aside) | 28b3a5c, runs/strip-place-07 |
-| Strip utilization (cells and banks over the core) | 52% at freeze | 52% placed, 56% routed (core 4,424.64 x 616.14 um) | runs/strip-place-07, strip-route-01 |
+| Strip size | plan 17,000 cells | 33,986 logic cells of 35,836 after synthesis (sign-off's counts), 7,292 flops, all on scan chains | RTL of 519520a, runs/strip-close-01 and runs/checks-04 |
+| Strip utilization (cells and banks over the core) | 52% at freeze | 56% routed: 939,170 um2 of cells (sign-off) and 600,410 um2 of banks over a core of 2,726,200 um2 (4,424.64 x 616.14 um) | runs/strip-close-01 |
 | Top setup and hold, every mode, slow and fast | met | setup -0.110 ns in func and mbist (4 endpoints: DEM loader clock-gate enables from u_axi_regs/command_data[1], -0.110 and -0.106 ns; sun-table reads to rdata[45] and [44], -0.045 and -0.037 ns); hold met, +0.105 ns fast, +0.162 ns slow | layout of runs/top-eco-07, whole top sign-off recorded at 6a5627c |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (DRC with the kit's main rules, LVS, IR, routing, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them); open: slack (setup above), electrical (3 sun-table data pins up to 0.659 ns against 0.595), antenna (125 nets). runs/top-eco-06, on the grid before a67f511, ended SIGNOFF FAIL on IR | whole run recorded, 6a5627c, runs/top-eco-07 |
-| Top's own size | plan 13,000 cells | 6,716 logic cells, 2,420 flops | 28b3a5c, runs/top-place-02 |
+| Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock) | RTL of 519520a, runs/top-eco-07 and runs/checks-04 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
 | Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | 6a5627c, `make check-trunk` on runs/top-eco-07 |
@@ -65,11 +65,11 @@ figures use extracted parasitics.
 | Supply current density, top | under 70% of the derated limit | VDD Metal1 101.3% of the bar (70.9% of the derated limit) at (453.13, 2876.58), fails; VSS Metal1 75.2%; taps at most 71.1% of TopMetal2's bar | 6a5627c, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-eco-07 |
 | Flat timing across the hierarchy, paths between registers | met | setup -0.110 ns at the slow corner (the same 4 paths as sign-off's, inside the top), fails; hold met, +0.102 ns slow, +0.087 ns typical, +0.049 ns fast (each the strip's own worst). Through the strip's views the top reads the same worst setup at the slow corner, and setup at most 0.049 ns better than flat at the other corners | 6a5627c, `make check-flat` on runs/top-eco-07 and strip-close-01, each corner's own extraction |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 6a5627c, `make check-handoff` on runs/top-eco-07 and strip-close-01 |
-| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | runs/gatesim-01 |
+| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | `make gatesim` on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 6a5627c, `make gatesim` on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
 | MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
-| Bench line and branch coverage | 90% | 99.84%, 99.09% | RTL of e623c46 and bench of ce1e316, `signoff run signoff/scd.toml --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | bench of 173e137, `signoff run ... --only bench,mutants` and runs/strip-eco-02 |
+| Bench line and branch coverage | 90% | top 99.84% of lines, 99.09% of branches; strip 100%, 99.06% | RTL of 519520a, whole sign-off runs of runs/top-eco-07 and runs/strip-close-01 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | whole sign-off runs of runs/top-eco-07 and runs/strip-close-01 |
 
 The strip is twice the size that was estimated. Most of the excess is the corrector's 64-entry
 row copy (3,072 flops and its 48-bit read multiplexer) and its 16 half-width multipliers.
@@ -78,8 +78,10 @@ Every run is in the run table, `runs/index.rst`.
 
 ## RTL freeze
 
-The RTL is frozen as of commit e623c46, its last change, with the outline above: a strip of 4,434.24 x 623.70 um
-(core 4,424.64 x 616.14 um, 52% of cells and banks) and a block of 4,684.80 x 2,971.08 um.
+The RTL was frozen at commit e623c46 with the outline above: a strip of 4,434.24 x 623.70 um
+(core 4,424.64 x 616.14 um, 52% of cells and banks at the freeze) and a block of 4,684.80 x
+2,971.08 um. Its last change since is commit 519520a (the hand-off assertion and the reset mark
+that holds the strips' checks at a two-state start, with their reasons in runs/strip-pass-03).
 A later RTL change needs a reason from a report, a review or a failing test, recorded in
 `runs/`.
 
@@ -130,5 +132,5 @@ without supply pins, the abstracts and slow, typical and fast timing views of th
 strip, the SPEF of each corner and the SDC of each mode. The abstracts and timing views are
 also committed in `views/`, generated by that target, and each level's sign-off holds them
 equal to the ones in `build/views` (its `rebuilt` check), so `make signoff` writes the views
-first. The strip's now committed come from the databases of runs/strip-eco-03; the block's from
-runs/top-eco-03 until the top's rebuild writes them again.
+first. Those now committed come from the databases of runs/strip-close-01 (the strip) and
+runs/top-eco-07 (the block); each timing view reads its own corner's extraction.
