@@ -358,3 +358,33 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules), LVS passes, IR passes (VSS 0.932%); 125 antenna nets; slew on 3 pins
      - 13.92 mm2 die
      - ``top-eco-07.rst``
+   * - scd_strip, one tree for banks, gates and registers (no insertion delay)
+     - c221b2c
+     - clock tree, then a scratch global route
+     - -0.08 (global-route parasitics)
+     - -0.40
+     - -0.06 (global-route parasitics)
+     - not read
+     - not run
+     - not read
+     - ``strip-cts-03.rst``
+   * - scd and scd_strip, own checks and gate-level runs on the final databases
+     - 6a5627c on top-eco-07 and strip-close-01
+     - checks and gate-level simulation
+     - -0.110 (flat, slow)
+     - -0.297 (flat)
+     - +0.049 (flat, fast)
+     - none
+     - not run
+     - none
+     - ``checks-04.rst``
+   * - scd and scd_strip, sign-off under the release bars
+     - e74e24a on top-eco-06 and strip-close-01
+     - sign-off (not recorded): strip SIGNOFF PASS, top SIGNOFF FAIL
+     - as strip-close-01 and top-eco-06
+     - as those runs
+     - as those runs
+     - none
+     - as those runs
+     - none
+     - ``release-01.rst``
