@@ -108,8 +108,10 @@ top-route: top-grt
 # The extraction runs in a session of its own, the repairs write a placed database, and the
 # flow's global and detailed routes run again on it in a variant of their own. The strip
 # boundary's diodes are in place already, so the global route's first hook is left out, and the
-# antenna repair after it takes a wider margin (flow/scd/eco_antennas.tcl). The routed database
-# is kept as 5_2_route_eco.odb for the antenna stage.
+# antenna repair after it runs with a ratio margin of 40 (flow/scd/eco_antennas.tcl); on
+# runs/top-eco-06 that margin was measured not to reach the cumulative-area rule, so it
+# repairs only the nets over the rule itself. The routed database is kept as
+# 5_2_route_eco.odb for the antenna stage.
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_2_route_eco.odb \
 		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
@@ -129,14 +131,17 @@ top-eco: top-route
 # (flow/scd/route_antennas.tcl, in place of the flow's own repair), then the rows are filled.
 # A stage of its own, so that a change to the repair does not route the whole top again.
 # The router's incremental route has stopped on the top with a pin left without access
-# (DRT-1231, runs/top-eco-05). When the repair stops so, the stage keeps the ECO's route
-# unrepaired and says so, and the sign-off's antenna check then judges that route.
+# (DRT-1231, runs/top-eco-05 to top-eco-07). When the repair stops on that error, the stage
+# keeps the ECO's route unrepaired and says so, and the sign-off's antenna check then judges
+# that route; any other failure of the repair stops the stage.
+TOP_ANTENNA_LOG = $(TOP_WORK)/logs/$(PLATFORM)/scd/eco/5_2_route_antennas.log
 top-antennas: top-eco
 	@$(STAGE) top-antennas $(TOP_STAMPS)/antennas $(TOP_ECO_RESULTS)/5_route.odb \
 		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_antennas.tcl \
 		-- sh -c 'if ! $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl \
 				RUN_LOG_NAME_STEM=5_2_route_antennas; then \
-				echo "top-antennas: THE ANTENNA REPAIR STOPPED; the ECO route is kept unrepaired" >&2; \
+				grep -q "ERROR DRT-1231" $(TOP_ANTENNA_LOG) || exit 1; \
+				echo "top-antennas: THE ANTENNA REPAIR STOPPED (DRT-1231); the ECO route is kept unrepaired" >&2; \
 				cp $(TOP_ECO_RESULTS)/5_2_route_eco.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
 			fi \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc'
