@@ -125,6 +125,40 @@ def in_pin(pin_index, x, y):
     return any(contains(box, x, y) for box in pin_index.get(bucket_of(x, y), []))
 
 
+# Find the width of a metal segment that no single wire holds but several abutting ones carry
+# A tap, its stem and the strap that the stem joins are separate boxes of one rail on one layer,
+# and a segment can run from one into the next. The segment is cut where the boxes that cover
+# it begin or end; each piece takes the widest box that covers it, and the segment the
+# narrowest piece. A piece that no box covers leaves the segment unmatched (None).
+def chained_width(layer_index, x0, y0, x1, y1, horizontal):
+    low, high = (min(x0, x1), max(x0, x1)) if horizontal else (min(y0, y1), max(y0, y1))
+    across = y0 if horizontal else x0
+    boxes = []
+    seen = set()
+    for column in range(int(min(x0, x1) // BUCKET_UM), int(max(x0, x1) // BUCKET_UM) + 1):
+        for row in range(int(min(y0, y1) // BUCKET_UM), int(max(y0, y1) // BUCKET_UM) + 1):
+            for box in layer_index.get((column, row), []):
+                if box in seen:
+                    continue
+                seen.add(box)
+                start, end, side0, side1 = (box[0], box[2], box[1], box[3]) if horizontal else (box[1], box[3], box[0], box[2])
+                if side0 - TOLERANCE_UM <= across <= side1 + TOLERANCE_UM and start <= high + TOLERANCE_UM and end >= low - TOLERANCE_UM:
+                    boxes.append((start, end, side1 - side0))
+    if not boxes:
+        return None
+    if high - low <= TOLERANCE_UM:
+        return max(width for start, end, width in boxes)
+    cuts = sorted({low, high} | {value for start, end, width in boxes for value in (start, end) if low < value < high})
+    narrowest = None
+    for left, right in zip(cuts, cuts[1:]):
+        middle = (left + right) / 2
+        widths = [width for start, end, width in boxes if start - TOLERANCE_UM <= middle <= end + TOLERANCE_UM]
+        if not widths:
+            return None
+        narrowest = max(widths) if narrowest is None else min(narrowest, max(widths))
+    return narrowest
+
+
 failed = False
 summary = []
 for net in arguments.nets:
@@ -146,6 +180,7 @@ for net in arguments.nets:
     unmatched = []
     pin_segments = 0
     pin_worst = 0.0
+    chained = 0
     rows = 0
     with open(current_file, newline="") as handle:
         reader = csv.reader(handle)
@@ -179,15 +214,20 @@ for net in arguments.nets:
                 else:
                     candidates = [box for box in wire_index.get(layer0, {}).get(bucket_of(middle_x, middle_y), [])
                                   if contains(box, x0, y0) and contains(box, x1, y1)]
-                if not candidates:
+                horizontal = abs(y1 - y0) <= abs(x1 - x0)
+                if candidates:
+                    width = max((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box in candidates)
+                else:
+                    width = chained_width(wire_index.get(layer0, {}), x0, y0, x1, y1, horizontal)
+                if width is None:
                     if in_pin(pin_index, x0, y0) or in_pin(pin_index, x1, y1):
                         pin_segments += 1
                         pin_worst = max(pin_worst, milliamperes)
                         continue
                     unmatched.append(row)
                     continue
-                horizontal = abs(y1 - y0) <= abs(x1 - x0)
-                width = max((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box in candidates)
+                if not candidates:
+                    chained += 1
                 density = milliamperes / width
                 counts[label] += 1
                 if label not in worst or density > worst[label][0]:
@@ -231,7 +271,7 @@ for net in arguments.nets:
                 worst[cut] = (per_cut, "mA/cut", f"array of {item['cuts']} cuts at ({(box[0] + box[2]) / 2:.2f}, "
                               f"{(box[1] + box[3]) / 2:.2f}), {len(item['rows'])} segments", cut)
     print(f"== current density {net}: {rows} segments read, {pin_segments} of them inside instance pins "
-          f"(not judged, at most {pin_worst:.4f} mA)")
+          f"(not judged, at most {pin_worst:.4f} mA), {chained} across abutting wires")
 
     # Stop on segments that no grid shape carries
     if unmatched:

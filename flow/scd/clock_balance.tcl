@@ -312,7 +312,11 @@ proc balance_branches {insertion estimate {extra {}}} {
 
     # Clock the sun tables ahead of the sequencer's registers
     # The early macro clock gives the read path its time and covers most of the SRAM's input hold.
-    set table_lead 0.5
+    # At a lead of 0.5 ns the sign-off of runs/top-eco-07 found two table reads 0.045 ns short of
+    # setup (the table's 6.82 ns clock-to-output and four buffers to the read register), while
+    # the tables' inputs kept 4.2 ns of setup slack and 0.14 ns of hold at the fast corner, which
+    # an earlier table clock only widens. The lead is 0.8 ns.
+    set table_lead 0.8
     set sequencer {}
     foreach pin [branch_sinks clk_north_buffer] {
         if {[string match u_sun_seq/* $pin]} {

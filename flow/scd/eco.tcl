@@ -193,48 +193,83 @@ source $::env(PROJECT_ROOT)/flow/scd/plan.tcl
 source $::env(PROJECT_ROOT)/flow/scd/lead_crossings.tcl
 lead_crossings 800
 
-# Buffer the sun tables' outputs beside their pins
+# Buffer the sun tables' outputs and inputs beside their pins
 # The tables' outputs may drive 64 fF; the ECO'd top of runs/top-eco-01 had 87.7 fF on 32 of
 # them, with the sequencer's registers up to a few hundred um from the tables' south edge.
-proc buffer_table_outputs {min_um} {
+# The tables' inputs allow 0.595 ns of slew. On runs/top-eco-07 three write-data pins, each on
+# a net that a 2x buffer beside one table drives on to the other table 384 um east, switched in
+# up to 0.659 ns once routed again, although the repair before the route had them under the
+# limit with a margin of 20% on estimated wires. A pin whose net reaches farther than min_um
+# gets a buffer of its own beside it, so that the wire between the pin and its driver stays
+# short whatever the route.
+proc buffer_table_pins {direction min_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
+    set tied 0
     foreach table {u_sun_seq/u_table0/u_macro u_sun_seq/u_table1/u_macro} {
         set inst [$block findInst $table]
         if {$inst eq "NULL"} {
             error "no sun table $table"
         }
         foreach iterm [$inst getITerms] {
-            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            set pin_name [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+                continue
+            }
+            if {$direction eq "output" && (![$iterm isOutputSignal] || ![string match A_DOUT* $pin_name])} {
+                continue
+            }
+            if {$direction eq "input" && (![$iterm isInputSignal] || $pin_name eq "A_CLK")} {
                 continue
             }
             set pin [$iterm getBBox]
             set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set py [$pin yMin]
-            set loads {}
+            set others {}
             set far 0
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            set from_tie 0
+            foreach other [$net getITerms] {
+                if {$other eq $iterm || [[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
                     continue
                 }
-                set box [$load getBBox]
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    set from_tie 1
+                }
+                set box [$other getBBox]
                 set far [expr {max($far, abs([$box xMin] - $px) + abs([$box yMin] - $py))}]
-                lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                if {$direction eq "output" && ![$other isOutputSignal]} {
+                    lappend others "[[$other getInst] getName]/[[$other getMTerm] getName]"
+                }
             }
-            if {$far < $min_um * $dbu || [llength $loads] == 0} {
+            if {[llength [$net getBTerms]] > 0} {
+                set far [expr {$min_um * $dbu}]
+            }
+            if {$from_tie} {
+                incr tied
                 continue
             }
-            set name "table_out_[incr count]"
+            if {$far < $min_um * $dbu || ($direction eq "output" && [llength $others] == 0)} {
+                continue
+            }
+            if {$direction eq "output"} {
+                set name "table_out_[incr count]"
+                set loads $others
+            } else {
+                set name "table_in_[incr count]"
+                set loads [list "$table/$pin_name"]
+            }
             insert_buffer -buffer_cell sg13g2_buf_4 \
-                -net [get_full_name [get_nets -of_objects [get_pins "$table/[[$iterm getMTerm] getName]"]]] \
+                -net [get_full_name [get_nets -of_objects [get_pins "$table/$pin_name"]]] \
                 -load_pins $loads -location [list [expr {$px / double($dbu)}] [expr {($py / double($dbu)) - 20.0}]] \
                 -buffer_name $name -net_name ${name}_net
         }
     }
-    puts "Buffered $count sun-table outputs beside their pins"
+    puts "Buffered $count sun-table ${direction}s beside their pins; $tied tied pins left alone"
 }
-buffer_table_outputs 60
+buffer_table_pins output 60
+buffer_table_pins input 60
 
 # Repair slew and capacitance
 # test_mode is held at 0 by case analysis outside test, so the flow never buffered its
@@ -245,11 +280,112 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
+# Take out hold buffers that setup needs and hold does not
+# The tree stage's hold repair timed the new tree on placement estimates. On runs/top-eco-07
+# three of its delay cells after u_axi_regs/command_data[1] (2.1 ns at the slow corner) lay on
+# the path to two DEM loader clock-gate enables, which missed setup by 0.110 ns at sign-off,
+# while every path through them kept 1.03 ns of hold slack at the fast corner. A hold buffer on
+# a path with less than limit ns of setup slack goes when, at each corner, the hold slack
+# through its output less its delay there still leaves margin ns. With the two corners loaded,
+# a timing arc's largest delay is the slow corner's and its smallest the fast corner's. Each
+# removal is timed before the next is judged.
+proc hold_slack_through {pin corner} {
+    set path_ends [find_timing_paths -path_delay min -through $pin -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+        return ""
+    }
+    return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+}
+proc remove_spare_hold_buffers {limit margin} {
+    set removed {}
+    set judged [dict create]
+    while {1} {
+        set candidate ""
+        # The paths' cells are read first: a later search for paths frees these path ends
+        set paths {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $limit] {
+            set cells {}
+            foreach pin [[$path_end path] pins] {
+                lappend cells [get_cells -of_objects $pin]
+            }
+            lappend paths [list [sta::time_sta_ui [$path_end slack]] $cells]
+        }
+        foreach path $paths {
+            lassign $path setup_slack cells
+            foreach cell $cells {
+                set name [get_full_name $cell]
+                if {![regexp {(^|/)hold[0-9]+$} $name] || [dict exists $judged $name]} {
+                    continue
+                }
+                # A buffer that drives a port stays
+                set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                if {[llength [get_ports -quiet -of_objects $output_net]] > 0} {
+                    dict set judged $name 1
+                    continue
+                }
+                dict set judged $name 1
+                set input [get_pins -of_objects $cell -filter "direction == input"]
+                set output [get_pins -of_objects $cell -filter "direction == output"]
+                set delay(slow) 0.0
+                set delay(fast) 0.0
+                foreach edge [get_timing_edges -from $input -to $output] {
+                    foreach {corner property} {slow delay_max_rise slow delay_max_fall fast delay_min_rise fast delay_min_fall} {
+                        set delay($corner) [expr {max($delay($corner), [get_property $edge $property])}]
+                    }
+                }
+                set spare 1
+                set figures {}
+                foreach corner {slow fast} {
+                    set slack [hold_slack_through $output $corner]
+                    if {![string is double -strict $slack] || $slack - $delay($corner) < $margin} {
+                        set spare 0
+                    }
+                    lappend figures [format "%s hold slack %s ns, delay %.3f ns" $corner $slack $delay($corner)]
+                }
+                if {!$spare} {
+                    puts [format "Hold buffer %s on a path with %.3f ns of setup slack: %s; kept" $name $setup_slack [join $figures "; "]]
+                } else {
+                    set candidate $cell
+                    puts [format "Hold buffer %s (%s) on a path with %.3f ns of setup slack: %s; removed" \
+                        $name [get_property $cell ref_name] $setup_slack [join $figures "; "]]
+                    break
+                }
+            }
+            if {$candidate ne ""} {
+                break
+            }
+        }
+        if {$candidate eq ""} {
+            break
+        }
+        # The buffer's loads go back to its input net, whose wire is then estimated, since the
+        # extraction no longer describes that net
+        set input_net [get_nets -of_objects [get_pins -of_objects $candidate -filter "direction == input"]]
+        set output_net [get_nets -of_objects [get_pins -of_objects $candidate -filter "direction == output"]]
+        foreach load [get_pins -of_objects $output_net -filter "direction == input"] {
+            disconnect_pin $output_net $load
+            connect_pin $input_net $load
+        }
+        lappend removed [get_full_name $candidate]
+        delete_instance $candidate
+        delete_net $output_net
+        est::estimate_parasitic_net $input_net
+        sta::delays_invalid
+    }
+    puts "Removed [llength $removed] hold buffers from paths within $limit ns of setup"
+}
+remove_spare_hold_buffers 0.3 0.1
+report_misses "After the spare hold buffers"
+
 # Repair setup without cloning, then hold
 # The first routed top had an aclk root buffer cloned by setup repair, which left two aclk
 # registers ahead of the balanced tree. The hold margin is 0.1 ns, twice the flow's: the fresh
 # route after a repair at 0.05 ns missed input hold by up to 0.042 ns (runs/top-eco-01).
-repair_timing -setup -skip_gate_cloning -verbose
+# Setup is repaired to 0.1 ns and hold repair keeps 0.2 ns of setup slack: on runs/top-eco-07
+# the fresh route took 0.09 ns from the loader path and 0.05 ns from the table reads that the
+# estimated wires had met.
+repair_timing -setup -skip_gate_cloning -setup_margin 0.1 -verbose
 
 # Lead and repair again the nets that setup repair took round the strips
 # Setup repair removes buffers where it gains by it: in a trial it took corner buffers out and
@@ -259,7 +395,7 @@ lead_crossings 800
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.2 -verbose
 
 # Legalize the new and resized cells alone
 # Cells that the edits left as they were stay where they are, so the tree keeps its balance.

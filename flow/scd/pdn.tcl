@@ -109,6 +109,9 @@ foreach bar [list $south_outer $south_inner $north_outer $north_inner] {
 set tap_nets(north) {VDD VSS VDD VSS VDD}
 set tap_nets(south) {VSS VDD VSS VDD VSS}
 set taps {}
+set ::scd_strap_cuts {}
+lassign [plan::strip_origin $block 0] strip0_x strip0_y
+set band_south [expr {$strip0_y + [$strip_master getHeight] / double($dbu)}]
 foreach side {north south} {
     for {set i 0} {$i < 5} {incr i} {
         set net [lindex $tap_nets($side) $i]
@@ -129,6 +132,25 @@ foreach side {north south} {
         set x0 [expr {$center - $tap_width / 2}]
         set x1 [expr {$center + $tap_width / 2}]
         add_supply_box $net $top_layer $x0 $y0 $x1 $y1
+        # A stem of the top strap's width joins the tap to its strap over the band or the south
+        # rows, and the band's TopMetal1 strap stops under each north tap
+        # On runs/top-eco-06 the grid straps under the taps ended short of their own tap and bar
+        # (north at y 2,914.60 um, south from 63.63 um), so strip 0's current reached the VDD tap
+        # at x 454.34 um sideways through the north band's Metal1 rails, 101% of the current
+        # density bar there. A static solve of that run's grid with the stems read 114% (the
+        # band's TopMetal1 strap then fed the rails from the stem), and with the stems and the
+        # strap stopped under the north taps 86.8%, the band's rails then fed from the
+        # neighbouring straps; the blockage that stops the strap goes once the grid is built.
+        if {$side eq "north"} {
+            add_supply_box $net $top_layer [expr {$center - $strip_strap_width}] [expr {$band_south - 20.0}] \
+                [expr {$center + $strip_strap_width}] $y0
+            lappend ::scd_strap_cuts [odb::dbObstruction_create $block $bar_layer \
+                [expr {round(($center - $strip_strap_width / 2) * $dbu)}] [expr {round($band_south * $dbu)}] \
+                [expr {round(($center + $strip_strap_width / 2) * $dbu)}] [expr {round(($die_height - 56.70) * $dbu)}]]
+        } else {
+            add_supply_box $net $top_layer [expr {$center - $strip_strap_width}] $y1 \
+                [expr {$center + $strip_strap_width}] 75.0
+        }
         lappend taps [list $net $x0 $y0 $x1 $y1]
         puts [format "Tap %s %s TopMetal2 x %.2f to %.2f, y %.2f to %.2f, centre (%.2f, %.2f)" \
             $net $side $x0 $x1 $y0 $y1 $center [expr {($y0 + $y1) / 2}]]

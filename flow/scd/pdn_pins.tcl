@@ -9,6 +9,16 @@ set top_layer [$tech findLayer TopMetal2]
 # Give TopMetal2 back its preferred direction
 $top_layer setDirection HORIZONTAL
 
+# Take out the blockages that stopped the band's TopMetal1 straps under the north taps
+# They served the grid generator alone; the router may use TopMetal1 there.
+if {![info exists ::scd_strap_cuts] || [llength $::scd_strap_cuts] != 5} {
+    error "expected the grid's 5 TopMetal1 strap cuts under the north taps"
+}
+foreach obstruction $::scd_strap_cuts {
+    odb::dbObstruction_destroy $obstruction
+}
+puts "Removed [llength $::scd_strap_cuts] TopMetal1 strap cuts after the grid"
+
 # Find the taps
 # A tap is a TopMetal2 box at least 20 um wide that reaches the north or south die edge;
 # straps are narrower.

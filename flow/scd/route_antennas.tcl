@@ -15,6 +15,33 @@ load_design 5_2_route_eco.odb 5_1_grt.sdc
 # the diodes disturb, and keeps every other wire. The rounds end when no net breaks the rule or
 # when a round gains nothing. On the routed top of runs/top-eco-03, two rounds on four threads
 # took 149 nets to 9 and then to none in six and a half minutes, with 191 diodes.
+# Clear the wires of the nets on pins that a try before this one left without access
+# The router's incremental route on the top has stopped with DRT-1231 (a pin without access
+# point) on nets that the repair did not touch (runs/top-eco-05 to top-eco-07). The stage runs
+# the repair again with the named pin's net cleared as well, so the router routes it afresh.
+proc clear_listed_nets {} {
+    set block [ord::get_db_block]
+    foreach name [regexp -all -inline {\S+} $::env(ANTENNA_CLEAR_PINS)] {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "no instance for the listed pin $name"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "no net on the listed pin $name"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "Cleared the wires of [$net getName] on $name, which a try before this one left without access"
+        }
+    }
+}
+if {![info exists ::env(ANTENNA_CLEAR_PINS)]} {
+    set ::env(ANTENNA_CLEAR_PINS) ""
+}
+
 set antenna_rounds 4
 set antenna_nets [check_antennas]
 puts "Antenna nets after the detailed route: $antenna_nets"
@@ -23,6 +50,7 @@ for {set round 1} {$round <= $antenna_rounds && $antenna_nets > 0} {incr round} 
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     check_placement -verbose
     global_connect
+    clear_listed_nets
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_antennas_$round.rpt -verbose 1
     set remaining [check_antennas]
     puts [format "Antenna round %d: %d nets before, %d after, %d s" \

@@ -131,19 +131,31 @@ top-eco: top-route
 # (flow/scd/route_antennas.tcl, in place of the flow's own repair), then the rows are filled.
 # A stage of its own, so that a change to the repair does not route the whole top again.
 # The router's incremental route has stopped on the top with a pin left without access
-# (DRT-1231, runs/top-eco-05 to top-eco-07). When the repair stops on that error, the stage
-# keeps the ECO's route unrepaired and says so, and the sign-off's antenna check then judges
-# that route; any other failure of the repair stops the stage.
+# (DRT-1231, runs/top-eco-05 to top-eco-07), on nets that the repair had not touched. When a
+# try stops on that error, the stage runs it again with the named pin's net cleared too (each
+# try starts from the ECO's route), up to TOP_ANTENNA_TRIES tries. When the last try, or a try
+# that names a pin already cleared, stops on it, the stage keeps the ECO's route unrepaired
+# and says so, and the sign-off's antenna check then judges that route; any other failure of
+# the repair stops the stage.
 TOP_ANTENNA_LOG = $(TOP_WORK)/logs/$(PLATFORM)/scd/eco/5_2_route_antennas.log
+TOP_ANTENNA_TRIES = 6
 top-antennas: top-eco
 	@$(STAGE) top-antennas $(TOP_STAMPS)/antennas $(TOP_ECO_RESULTS)/5_route.odb \
 		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_antennas.tcl \
-		-- sh -c 'if ! $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl \
-				RUN_LOG_NAME_STEM=5_2_route_antennas; then \
-				grep -q "ERROR DRT-1231" $(TOP_ANTENNA_LOG) || exit 1; \
-				echo "top-antennas: THE ANTENNA REPAIR STOPPED (DRT-1231); the ECO route is kept unrepaired" >&2; \
-				cp $(TOP_ECO_RESULTS)/5_2_route_eco.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
-			fi \
+		-- sh -c 'set -f; pins=""; try=1; \
+			while ! ANTENNA_CLEAR_PINS="$$pins" $(TOP_FLOW) FLOW_VARIANT=eco run \
+					RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas; do \
+				pin=$$(sed -n "s/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p" $(TOP_ANTENNA_LOG) | head -n 1); \
+				[ -n "$$pin" ] || exit 1; \
+				cp $(TOP_ANTENNA_LOG) $(TOP_ANTENNA_LOG).try$$try; \
+				if [ $$try -ge $(TOP_ANTENNA_TRIES) ] || printf "%s\n" $$pins | grep -qxF "$$pin"; then \
+					echo "top-antennas: THE ANTENNA REPAIR STOPPED (DRT-1231 on $$pin, try $$try); the ECO route is kept unrepaired" >&2; \
+					cp $(TOP_ECO_RESULTS)/5_2_route_eco.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
+					break; \
+				fi; \
+				echo "top-antennas: try $$try stopped with DRT-1231 on $$pin; its net is cleared too in try $$((try + 1))" >&2; \
+				pins="$$pins $$pin"; try=$$((try + 1)); \
+			done \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
