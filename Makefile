@@ -201,9 +201,10 @@ test:
 
 # Sign-off of every level
 .PHONY: signoff
-# The top is made in a second pass, which reads the strip's routed views once they exist.
+# The top is made in a second pass, which reads the strip's routed views once they exist; the
+# views target makes both passes, then writes the hand-off views that each level's sign-off holds
+# equal to the committed ones ([[rebuilt]]).
 signoff:
-	$(MAKE) strip-views
-	$(if $(TOP_FINAL),$(MAKE) $(TOP_FINAL))
+	$(MAKE) views
 	signoff run signoff/scd_strip.toml
 	$(if $(TOP_FINAL),signoff run signoff/scd.toml)
