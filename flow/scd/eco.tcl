@@ -395,6 +395,55 @@ lead_crossings 800
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
+
+# Give the long nets' weak drivers the strength of the other long nets' drivers
+# The repair above judges nets that it left alone on the extraction of the route before the
+# ECO, and the ECO routes every net again. On runs/top-eco-08's first sign-off a 2x buffer
+# that drove 1,100 um of the north band to the MBIST controller reached 0.88 ns against 0.8
+# once routed again with a repair diode on it, where the estimate had it under the 20%
+# margin. Of that run's signal nets of 600 um or more, 61 had a 2x driver and 576 a 4x one,
+# none of which missed. A 1x or 2x buffer or inverter that drives a net whose pins span
+# min_um or more takes the 4x cell.
+proc size_long_net_drivers {min_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        set x0 ""
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x0 eq ""} {
+                lassign [list $x $x $y $y] x0 x1 y0 y1
+            }
+            set x0 [expr {min($x0, $x)}]
+            set x1 [expr {max($x1, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set y1 [expr {max($y1, $y)}]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || $x0 eq "" || ($x1 - $x0) + ($y1 - $y0) < $min_um * $dbu} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_(1|2)$} [[$driver getMaster] getName] -> kind]} {
+            set inst [sta::find_instance [$driver getName]]
+            if {$inst eq "NULL" || ![replace_cell $inst sg13g2_${kind}_4]} {
+                error "could not size [$driver getName] to sg13g2_${kind}_4"
+            }
+            incr sized
+        }
+    }
+    puts "Sized $sized weak drivers of nets spanning $min_um um or more to 4x"
+}
+size_long_net_drivers 600
+
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.2 -verbose
 
 # Legalize the new and resized cells alone

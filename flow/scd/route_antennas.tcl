@@ -42,6 +42,24 @@ if {![info exists ::env(ANTENNA_CLEAR_PINS)]} {
     set ::env(ANTENNA_CLEAR_PINS) ""
 }
 
+# Clear the wires of the nets with a non-default rule, the clock trunk's, so that the router
+# routes each of them whole
+# On runs/top-eco-08's first pass the router, routing the repaired nets, also changed the
+# trunk nets clk, clk_root and clk_trunk, which it had not been asked to route, and left each
+# open (sign-off's routing and LVS checks: clk in two pieces at clk_root_buffer/A, clk_trunk in
+# four); its own check counted no violation. The ECO's full route, which routes them whole,
+# left them connected on the sign-off of runs/top-eco-07.
+proc clear_rule_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend names [$net getName]
+        }
+    }
+    puts "Cleared the wires of [llength $names] nets with a non-default rule: [join $names {, }]"
+}
+
 set antenna_rounds 4
 set antenna_nets [check_antennas]
 puts "Antenna nets after the detailed route: $antenna_nets"
@@ -51,6 +69,7 @@ for {set round 1} {$round <= $antenna_rounds && $antenna_nets > 0} {incr round} 
     check_placement -verbose
     global_connect
     clear_listed_nets
+    clear_rule_nets
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_antennas_$round.rpt -verbose 1
     set remaining [check_antennas]
     puts [format "Antenna round %d: %d nets before, %d after, %d s" \
