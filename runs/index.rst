@@ -358,6 +358,31 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (kit's main DRC rules), LVS passes, IR passes (VSS 0.932%); 125 antenna nets; slew on 3 pins
      - 13.92 mm2 die
      - ``top-eco-07.rst``
+   * - scd, pass a: tap stems, tables clocked 0.8 ns early, table input buffers, spare hold
+       buffers out, antenna stage with retries
+     - 6bc3d5d flow from the floorplan, eight threads; sign-off at b9e1961 (not committed)
+     - GDS, views and a whole sign-off run, SIGNOFF FAIL (trunk nets left open by the antenna
+       stage's router)
+     - +0.197 (sign-off)
+     - 0.000 (sign-off)
+     - +0.072 fast (sign-off)
+     - 0 (global route)
+     - 0 (kit's main DRC rules); LVS and routing fail on 3 open trunk nets; 0 antenna nets;
+       slew on 1 net
+     - 13.92 mm2 die
+     - ``top-eco-08.rst``
+   * - scd, pass b: long-net drivers sized, trunk nets routed whole in the antenna stage
+     - 2105521 flow from the ECO, eight threads; sign-off at 2105521, recorded
+     - GDS, views and a whole sign-off run, SIGNOFF FAIL on two stale pending rows, open on
+       slew
+     - +0.256 (table read, sign-off)
+     - 0.000 (sign-off)
+     - +0.092 fast, +0.232 slow (sign-off)
+     - 0 (global route)
+     - 0 (kit's main DRC rules), LVS, routing and IR pass (VSS 0.960%); 0 antenna nets; slew
+       on 2 nets
+     - 13.92 mm2 die
+     - ``top-eco-08.rst``
    * - scd_strip, one tree for banks, gates and registers (no insertion delay)
      - c221b2c
      - clock tree, then a scratch global route
