@@ -11,12 +11,13 @@ clock and time it. Port behaviour and registers are in the *Snow and Cloud
 Discriminator Interface* document, and the power figures in the *Snow and
 Cloud Discriminator Power Integrity* document.
 
-The block is not signed off yet (section `Open items`_); its strip is.
-Figures below name the run that made them. The views in ``views/`` and
-the figures of the sections Hand-off views, Distance from flat timing and
-Open items come from runs/top-eco-07 (the block) and runs/strip-close-01
-(the strip); figures in other sections that name an earlier run are from
-that run.
+The block is not signed off yet, because slew is over its limit on two of
+its nets (section `Open items`_), and its strip is signed off. Figures
+below name the run that made them. The views in ``views/`` and the figures
+of the sections Clocks, Hand-off views, Distance from flat timing and Open
+items come from pass b of runs/top-eco-08 (the block, commit 2105521) and
+from runs/strip-close-01 (the strip). Figures in other sections that name
+an earlier run are from that run.
 
 
 Outline and pins
@@ -60,8 +61,9 @@ north to south, and two sun-table SRAMs at the east end of its north band.
      - TopMetal2
      - Supply taps (section `Supply`_).
 
-Signal pins are 0.2 x 0.8 um, on the die edge. Take the exact places from
-the abstract ``scd.lef``.
+Signal pins are 0.2 x 0.8 um, on the die edge. The places above were read
+on the routed top of runs/top-eco-03 and were not read again on
+runs/top-eco-08. Take the exact places from the abstract ``scd.lef``.
 
 
 Interfaces and budgets
@@ -157,11 +159,13 @@ block's Liberty view and the divider in place. In scan shift the chip runs
 ``aclk`` at the rate of ``clk`` (25 MHz, ``-divide_by 1`` in the shift SDC).
 
 Inside the block the clock reaches its registers late. The sign-off run of
-runs/top-eco-03 reports a mean arrival at the registers of 4.28 ns after the
-``clk`` pin, 4.69 ns after the ``aclk`` pin and 1.15 ns after the ``tck``
-pin at the slow corner, and 1.91, 1.93 and 0.45 ns at the fast corner. The
-Liberty views carry these delays in their arcs, since they are written
-with the clocks propagated and their source latency at 0.
+runs/top-eco-08 (pass b, commit 2105521) reports a mean arrival at the port
+registers of 3.92 ns after the ``clk`` pin, 3.94 ns after the ``aclk`` pin
+and 1.12 ns after the ``tck`` pin at the slow corner, and 1.75, 1.68 and
+0.44 ns at the fast corner. The port registers of ``clk`` lie within 0.228
+ns of their mean at the slow corner, against the specification's 0.5 ns. The
+Liberty views carry these delays in their arcs, since they are written with
+the clocks propagated and their source latency at 0.
 
 
 Resets
@@ -267,9 +271,10 @@ bar. These are the only supply pins of the abstract.
 
 The block's IR-drop figures assume an ideal supply at each tap, so the
 chip's grid must reach every tap on TopMetal2 and share the load among
-them. At 1.25 times the peak workload each tap carries 36 to 45 mA on
-runs/top-eco-03, and the *Snow and Cloud Discriminator Power Integrity*
-document gives each tap.
+them. At 1.25 times the peak workload each tap carries 72.8 to 97.8 mA on
+pass b of runs/top-eco-08 (check at commit 2105521), and the *Snow and
+Cloud Discriminator Power Integrity* document, section Supply taps, gives
+each tap.
 
 
 Keep-out and routing layers
@@ -347,18 +352,20 @@ of them (commit def44f9; before it, the block's views of every corner read
 the final stage's one nominal SPEF). Paths inside a strip are seen at the
 top only through the strip's view. The top's closing ECO names the nets of
 the ``aclk`` root copy's branch with the prefix ``u_axi_regs/u_axi_regs/``,
-which the timer reads as a hierarchy that does not exist, so those nets
-have no parasitics in the block's views (50 warnings STA-1650 in each
-corner's log under ``build/views/logs`` on runs/top-eco-07): the views time
-that branch without its wires.
+which the timer reads as a hierarchy that does not exist, so those nets have
+no parasitics in the block's views, and the views time that branch without
+its wires. On runs/top-eco-07 (views of commit f2d84de) each corner's log
+under ``build/views/logs`` held 50 warnings STA-1650 for them. The prefix
+recurs in the clock instances of runs/top-eco-08, whose warnings were not
+counted.
 
 Distance from flat timing
 -------------------------
 
 ``make check-flat`` times the block with its four strip netlists and
 their SPEF, each corner with its own extraction, against the block timed
-through the strip's views. On the databases of runs/top-eco-07 and
-runs/strip-close-01 (commit 6a5627c), between registers:
+through the strip's views. On the databases of pass b of runs/top-eco-08
+and of runs/strip-close-01 (check at commit 2105521), between registers:
 
 .. list-table:: Flat against the strip's views, worst slack between registers (ns)
    :header-rows: 1
@@ -370,31 +377,35 @@ runs/strip-close-01 (commit 6a5627c), between registers:
      - Hold, flat
      - Hold, views
    * - slow
-     - -0.110
-     - -0.110
+     - 0.069
+     - 0.256
      - 0.102
-     - 0.162
+     - 0.232
    * - typical
      - 3.142
-     - 3.191
+     - 3.270
      - 0.087
-     - 0.168
+     - 0.163
    * - fast
-     - 4.900
-     - 4.919
+     - 4.899
+     - 4.899
      - 0.049
-     - 0.105
+     - 0.092
 
-The slow corner's setup miss is the same path in both, inside the block's
-own logic. At every corner the flat hold figure equals the strip's own
-worst hold in its sign-off (+0.102, +0.087 and +0.049 ns), a path inside a
-strip, which the views leave out by design; the worst hold that the block
-sees through the views is its own. The check compares worst slacks only,
-so it shows how far the views' worst figures lie from flat ones, not the
-views' error on each boundary path: setup 0.049 ns (typical) and 0.019 ns
-(fast) better through the views than flat, the slow corner equal. The
-check fails, on the setup miss. (On runs/top-eco-06 the same comparison
-read 0.072 and 0.021 ns.)
+The check passes, with setup and hold met flat at every corner. At the slow
+and typical corners the worst flat setup path lies inside strip 0
+(``u_strip0/u_illum/sun_q[17]`` to ``u_strip0/u_illum/dot1_y_low_q[17]``),
+and the views leave such paths out by design. The worst setup that the
+block sees through the views is its own, at the slow corner a sun-table
+read (``u_sun_seq/u_table0/u_macro`` to ``u_sun_seq/u_table0/rdata[45]``),
+the figure of its sign-off. At the fast corner both timings end on the
+same path of the block's own logic at the same slack. At every corner the
+flat hold figure equals the strip's own worst hold in its sign-off
+(+0.102, +0.087 and +0.049 ns), a path inside a strip, and the worst hold
+through the views is the block's own. The check compares worst slacks
+only, so it does not give the views' error on each boundary path. On
+runs/top-eco-07 (commit 6a5627c) it failed on that run's setup miss of
+-0.110 ns at the slow corner, which both timings read the same.
 
 Open items
 ==========
@@ -403,42 +414,62 @@ The strip ``scd_strip`` of runs/strip-close-01 is signed off (SIGNOFF PASS,
 30 checks), and its current-density, scan-shift and four-state checks pass
 on its final database. The committed strip views in ``views/`` are its own.
 
-The block ``scd`` of runs/top-eco-07, built on that strip's views, is not
-signed off: its whole sign-off run ends in SIGNOFF OPEN (28 checks pass,
-IR among them). Each open item is a row in ``tb/pending`` with its cause
-and next step.
+The block ``scd`` of pass b of runs/top-eco-08, built on that strip's
+views, is not signed off. Slew is over its limit on two of the block's
+nets, and that is the one open sign-off item. The whole sign-off run at
+commit 2105521 ended in SIGNOFF FAIL, with 28 checks passed. Besides slew,
+it failed on two pending rows for setup and antennas, whose misses no
+longer fail there, and those rows were removed at commit ef23785. With
+them removed, a run of the slack, antenna and electrical checks alone reads
+slack and antenna passed and electrical open. A whole run without them was
+not made. The slew item is a row in ``tb/pending`` with its cause and next
+step.
 
-.. list-table:: Open items of the block (runs/top-eco-07)
+.. list-table:: Sign-off state of the block (pass b of runs/top-eco-08, sign-off at commit 2105521)
    :header-rows: 1
    :widths: 26 74
 
    * - Item
      - State
+   * - Slew, open
+     - 4 pins of 2 nets over the 0.8 ns limit at the slow corner, in every
+       mode: ``u_axi_regs/_1623_/Y`` to ``u_axi_regs/place12307/A`` at
+       0.868 ns, and ``u_dem_loader/_1252_/Y`` to the clock-gate enable
+       ``u_dem_loader/g_entry[3].u_gate/u_gate/GATE`` at 0.816 ns. No pin
+       is over at the typical and fast corners, and capacitance and fanout
+       pass.
    * - Setup
-     - -0.110 ns at the slow corner on 4 endpoints: two DEM loader
-       clock-gate enables from a register-interface register through
-       hold-delay cells, and two sun-table reads (up to -0.045 ns).
-   * - Slew
-     - 3 sun-table data pins at up to 0.659 ns against the macro's
-       0.595 ns.
+     - +0.256 ns at the slow corner, on a sun-table read.
+   * - Hold
+     - +0.092 ns at the fast corner and +0.232 ns at the slow corner.
    * - Antennas
-     - 125 nets over the antenna ratio. The router lifts such nets above
-       their global route, where the gate loses its driver's protection;
-       the repair after detailed routing stops the router on a sun-table
-       pin (DRT-1231).
+     - 0 nets over the antenna ratio. The strips' inputs are not checked
+       at this level, since their abstract carries no gate area.
+   * - Static IR drop
+     - 0.960% of 1.2 V on VSS (11.5 mV at ``strip_antenna_298``) and 0.835%
+       on VDD (10 mV at ``clkbuf_3_1_0_clk_east``), against the block's 1%,
+       at the workload's 402.97 mW.
    * - Current density
-     - One VDD Metal1 rail of the north band at 101.3% of the 70% bar
-       (the project's own check): strip 0's current crosses the band's
-       rails to a tap whose strap stops short of it.
+     - Worst segment, a VDD Metal1 rail of the north band, at 88.1% of the
+       70% bar (the project's own check, at commit 2105521).
+   * - Clocks
+     - Port skew 0.228 ns at the slow corner (limit 0.5 ns), clock slew
+       87.3 ps at the typical corner (limit 150 ps).
+   * - Routing, LVS and DRC
+     - 0 of 18,073 signal nets open and 0 router violations. LVS compares
+       311,766 instances, 18,300 nets and 565 ports with no fault. DRC
+       reports 0 violations of the 590 rules run. The kit's extra rules and
+       the density rules were not run on the block.
 
-Static IR drop passes at 0.932% (VSS) and 0.922% (VDD) of 1.2 V against
-the block's 1% since the grid fix of commit a67f511; on runs/top-eco-06 it
-read 1.088% on VSS.
+Against runs/top-eco-07 (sign-off at commit f2d84de), setup went from -0.110
+to +0.256 ns, the antenna nets from 125 to 0, and the VDD Metal1 current
+density from 101.3% to 88.1% of the bar, the last since the tap stems and
+the strap cut of commit 6bc3d5d. The sun-table pins that were over their
+slew limit on that run are under it.
 
-The block's views are timed from the same databases, so a chip that
-reads them sees the setup miss above in the block's internal paths only;
-the ports' budgets and the clocks' behaviour at the pins are as given in
-the sections above.
+The block's views are timed from the same database, with the two slow
+nets as routed. The ports' budgets and the clocks' behaviour at the pins
+are as given in the sections above.
 
 Two more items are the chip's. The TAP's IDCODE carries the manufacturer
 field 0x000, which is replaced by the chip's JEDEC code at integration
