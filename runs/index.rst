@@ -403,6 +403,16 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - none
      - ``checks-04.rst``
+   * - scd and scd_strip, own checks and gate-level runs on the final databases
+     - 2105521 on top-eco-08 (pass b) and strip-close-01
+     - checks and gate-level simulation, all pass
+     - +0.069 (flat, slow, inside strip 0)
+     - 0.000 (flat)
+     - +0.049 (flat, fast)
+     - none
+     - not run
+     - none
+     - ``checks-05.rst``
    * - scd and scd_strip, sign-off under the release bars
      - e74e24a on top-eco-06 and strip-close-01
      - sign-off (not recorded): strip SIGNOFF PASS, top SIGNOFF FAIL

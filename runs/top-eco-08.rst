@@ -142,6 +142,8 @@ worst point stays in the west column), hold at the fast corner from +0.105 to +0
 Open: slew on two top nets, 1.09 and 1.02 times the 0.8 ns limit (a row in ``tb/pending``
 with its cause: the ECO repairs slew on the wires it has and then routes every net again).
 
+Own checks and gate-level runs on this pass are in runs/checks-05.
+
 Own checks (``make checks`` at commit 2105521 on pass b and runs/strip-close-01)
 --------------------------------------------------------------------------------
 
@@ -166,4 +168,13 @@ The stricter antenna deck
 The kit's ``antenna.drc`` with the changes of ``signoff help closing``, on pass a's GDS (22
 minutes): 12 gate markers, 6 gates (2 polygons each): four in the west column at cumulative
 ratios (Metal1 to Metal4) of 220.7, 1,028, 281.8 and 359.4, one at the south edge (200.9) and
-one inside strip 3 (200.8). runs/top-eco-06's GDS read 310. Pass b's GDS: see below.
+one inside strip 3 (200.8). runs/top-eco-06's GDS read 310.
+
+On pass b's GDS (27 minutes): 10 gate markers, 5 gates. Four read 200.05 to 200.9 (at
+(2208.65, 2824.2) in the north band, (131.1, 643.4) in the west column, (3205.2, 38.5) at the
+south edge and (1237.4, 463.9) inside strip 3), under the ratio of 220 that ``signoff help
+closing`` lets stand. One reads 344.1 at (155.66, 2297.23), 5.4 um inside strip 0's west
+edge: a gate of the strip's own input logic on a net that the top drives, whose diode the
+stricter deck does not count. The sign-off does not see these (its antenna check reads the
+strip's abstract, which has no gate areas); this one gate is listed as a weakness, not
+repaired on this run.

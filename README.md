@@ -64,12 +64,12 @@ figures use extracted parasitics.
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
 | Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | 2105521, `make check-trunk` on runs/top-eco-08 |
 | Static IR drop, top | 1.0% (the top's share) | VSS 0.960% (11.5 mV in the west column), VDD 0.835% (10.0 mV in the east column), passes (runs/top-eco-07: 0.932% and 0.922%; runs/top-eco-06: VSS 1.088%). The block draws 403.0 mW with each strip at its measured 95.18 mW | runs/top-eco-08 |
-| Supply current density, top | under 70% of the derated limit | VDD Metal1 88.1% of the bar (61.6% of the derated limit) at (612.59, 2899.26), passes; VSS Metal1 75.3%; taps at most 65.7% of TopVia2's bar. runs/top-eco-07 read 101.3%, before the grid's tap stems (6bc3d5d) | 2105521, `make check-current-top` on the sign-off of runs/top-eco-08 |
-| Flat timing across the hierarchy, paths between registers | met | setup -0.110 ns at the slow corner (the same 4 paths as sign-off's, inside the top), fails; hold met, +0.102 ns slow, +0.087 ns typical, +0.049 ns fast (each the strip's own worst). Through the strip's views the top reads the same worst setup at the slow corner, and setup at most 0.049 ns better than flat at the other corners | 6a5627c, `make check-flat` on runs/top-eco-07 and strip-close-01, each corner's own extraction |
+| Supply current density, top | under 70% of the derated limit | VDD Metal1 88.1% of the bar (61.6% of the derated limit) at (612.59, 2899.26), passes; VSS Metal1 75.3%; the worst tap at 72.8% of TopMetal2's bar across its width. runs/top-eco-07 read 101.3%, before the grid's tap stems (6bc3d5d) | 2105521, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-eco-08 |
+| Flat timing across the hierarchy, paths between registers | met | met at every corner: setup +0.069 ns slow (inside a strip), +2.687 typical, +3.735 fast; hold +0.102 ns slow, +0.087 typical, +0.049 fast (each the strip's own worst). Through the strip's views the top reads setup +0.256, +2.809 and +3.721 ns and hold +0.232, +0.163 and +0.092 ns | 2105521, `make check-flat` on runs/top-eco-08 and strip-close-01, each corner's own extraction |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 2105521, `make check-handoff` on runs/top-eco-08 and strip-close-01 |
-| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | `make gatesim` on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
-| Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 6a5627c, `make gatesim` on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
-| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-eco-07 and strip-close-01 (runs/checks-04) |
+| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | `make gatesim` on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
+| Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 2105521, `make gatesim` on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
+| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
 | Bench line and branch coverage | 90% | top 99.84% of lines, 99.09% of branches; strip 100%, 99.06% | RTL of 519520a, whole sign-off runs of runs/top-eco-08 and runs/strip-close-01 |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | whole sign-off runs of runs/top-eco-08 and runs/strip-close-01 |
 
