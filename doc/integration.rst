@@ -417,13 +417,12 @@ on its final database. The committed strip views in ``views/`` are its own.
 The block ``scd`` of pass b of runs/top-eco-08, built on that strip's
 views, is not signed off. Slew is over its limit on two of the block's
 nets, and that is the one open sign-off item. The whole sign-off run at
-commit 2105521 ended in SIGNOFF FAIL, with 28 checks passed. Besides slew,
+commit 2105521 ended in SIGNOFF FAIL, with 28 checks passed: besides slew,
 it failed on two pending rows for setup and antennas, whose misses no
-longer fail there, and those rows were removed at commit ef23785. With
-them removed, a run of the slack, antenna and electrical checks alone reads
-slack and antenna passed and electrical open. A whole run without them was
-not made. The slew item is a row in ``tb/pending`` with its cause and next
-step.
+longer fail there, and those rows were removed at commit ef23785. Run again
+whole at commit 2daf212 on the same databases, recorded, it ends in SIGNOFF
+OPEN with 30 checks passed and slew open. The slew item is a row in
+``tb/pending`` with its cause, the tries and the next step.
 
 .. list-table:: Sign-off state of the block (pass b of runs/top-eco-08, sign-off at commit 2105521)
    :header-rows: 1

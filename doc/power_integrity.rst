@@ -23,9 +23,10 @@ floorplan on the closing strip's views in two passes. The first pass
 (commit 6bc3d5d) built the grid, the placement, the tree and the route, and
 the second (pass b, commit 2105521) ran the ECO and the later stages again
 on them. The figures are those of pass b. Its whole sign-off run at commit
-2105521, recorded at commit ef23785, ended in SIGNOFF FAIL, and the top is
-not signed off. Two of the failures are pending rows for setup and antennas,
-which both pass on this run (the rows were removed at commit ef23785), and
+2105521, recorded at commit ef23785, ended in SIGNOFF FAIL on two pending
+rows for setup and antennas, which both pass on this run (the rows were
+removed at commit ef23785); run again whole at commit 2daf212, recorded, it
+ends in SIGNOFF OPEN with the same figures, and the top is not signed off:
 the one item still open is slew on two of the top's nets. Its IR check
 passes on both rails, at 0.960% of 1.2 V on VSS and 0.835% on VDD against
 the top's 1.0% share. ``make check-current-top`` on that run's current files

@@ -372,15 +372,26 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 13.92 mm2 die
      - ``top-eco-08.rst``
    * - scd, pass b: long-net drivers sized, trunk nets routed whole in the antenna stage
-     - 2105521 flow from the ECO, eight threads; sign-off at 2105521, recorded
-     - GDS, views and a whole sign-off run, SIGNOFF FAIL on two stale pending rows, open on
-       slew
+     - 2105521 flow from the ECO, eight threads; sign-off at 2105521, recorded, and again at
+       2daf212, recorded
+     - GDS, views and whole sign-off runs: SIGNOFF FAIL on two stale pending rows, then
+       SIGNOFF OPEN on slew alone (30 checks pass)
      - +0.256 (table read, sign-off)
      - 0.000 (sign-off)
      - +0.092 fast, +0.232 slow (sign-off)
      - 0 (global route)
      - 0 (kit's main DRC rules), LVS, routing and IR pass (VSS 0.960%); 0 antenna nets; slew
        on 2 nets
+     - 13.92 mm2 die
+     - ``top-eco-08.rst``
+   * - scd, pass c (tried, not kept): ECO slew margin 35%
+     - e6981ad in a clone, from pass b's route, eight threads
+     - GDS, views and a sign-off run stopped after its timing groups
+     - not read (slack group passes)
+     - not read
+     - not read
+     - 0 (global route)
+     - not run; 0 antenna nets; slew on 1 net (0.886 ns)
      - 13.92 mm2 die
      - ``top-eco-08.rst``
    * - scd_strip, one tree for banks, gates and registers (no insertion delay)

@@ -129,10 +129,13 @@ Pass b, whole run at commit 2105521, recorded::
     lvs top/scd | compared 311766 instances, 18300 nets and 565 ports
     power total | 402.97 mW
 
-With the two pending rows removed (``tb/pending`` after this run),
-``signoff run signoff/scd.toml --only antenna,slack,electrical`` reads slack and antenna
-passed and electrical open (SIGNOFF PARTIAL). The whole run's verdict with the rows removed
-would be SIGNOFF OPEN, on slew alone; that whole run was not made.
+With the two pending rows removed (``tb/pending`` at ef23785),
+``signoff run signoff/scd.toml --only antenna,slack,electrical`` read slack and antenna
+passed and electrical open (SIGNOFF PARTIAL). The whole run made again on the same databases
+at commit 2daf212 with eight threads, recorded (figures unchanged)::
+
+    SIGNOFF OPEN scd (not signed off): 30 passed; open: electrical; not applicable: frozen,
+        faults, record
 
 Against runs/top-eco-07: setup from -0.110 to +0.256 ns (the loader enables' path freed of a
 hold buffer, the table reads 0.3 ns earlier), antenna nets from 125 to 0, sun-table pin
@@ -143,6 +146,29 @@ Open: slew on two top nets, 1.09 and 1.02 times the 0.8 ns limit (a row in ``tb/
 with its cause: the ECO repairs slew on the wires it has and then routes every net again).
 
 Own checks and gate-level runs on this pass are in runs/checks-05.
+
+Pass c, a tried fix not taken into the flow
+-------------------------------------------
+
+In a clone at commit e6981ad (pass b's flow with the ECO's slew margin raised from 20% to
+35%, a repair target of 0.52 ns), ``make top-final`` from pass b's route (ECO 954 s, antenna
+stage 104 nets to 4 to 0 after the same DRT-1231 retry, final 112 s), ``make views`` and a
+sign-off run with eight threads, stopped after its timing groups to free the machine::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        60 of 60 items passed
+    OPEN  electrical   25 of 28 items passed
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst place14712/A 0.8859 ns (at most 0.8),
+        place14713/X 0.8843 ns
+
+The net that missed is another one again: a 1x buffer (place14713) driving 390 um of the west
+column, 0.14 pF once routed, under the 35% target in the ECO. Three passes have each left one
+or two different nets over the limit, at 1.3 to 1.7 times the ECO's slew target, so a margin
+on the ECO's wires does not close this class: the nets that the ECO leaves alone are judged
+on the route before it, and the full reroute moves them. The margin change was not kept
+(main's flow stays at pass b's). Next: a closing round on the routed and extracted top after
+the antenna stage, which repairs the slews that the final wires show, as the strip's closing
+round does.
 
 Own checks (``make checks`` at commit 2105521 on pass b and runs/strip-close-01)
 --------------------------------------------------------------------------------

@@ -25,16 +25,15 @@ The top level `scd` is not signed off. It was rebuilt on the signed-off strip's 
 tap stems in its grid, the sun tables clocked 0.8 ns ahead of their sequencer, a closing ECO
 that buffers the tables' far inputs beside their pins and takes out hold buffers that setup
 needs, and an antenna stage that repairs after routing (runs/top-eco-08). Its whole sign-off
-run, recorded, passes setup (+0.256 ns), hold (+0.092 ns at the fast corner), IR drop (VSS
-0.960%, VDD 0.835% against the top's 1%), antennas (0 nets), routing, DRC (main rules) and
-LVS, and leaves one item open: slew on two top nets, 0.868 and 0.816 ns against 0.8 ns, which
-the ECO's full reroute takes past the margin that its repair left. The run's verdict reads
-SIGNOFF FAIL because two pending rows still named the setup and antenna misses of
-runs/top-eco-07, which no longer fail; with those rows removed the verdict is SIGNOFF OPEN on
-slew alone (checked on the slack, antenna and electrical groups; the whole run was not made
-again). The project's current-density check passes at 88.1% of the bar, and the clock trunk's
-widths, the hand-off depth and flat timing pass. The open item is a row in `tb/pending` with
-its cause and next step.
+run, recorded, ends in SIGNOFF OPEN: 30 checks pass, among them setup (+0.256 ns), hold
+(+0.092 ns at the fast corner), IR drop (VSS 0.960%, VDD 0.835% against the top's 1%),
+antennas (0 nets), routing, DRC (main rules), LVS and all 22 gate-level runs; one item is
+open: slew on two top nets, 0.868 and 0.816 ns against 0.8 ns, which the closing ECO's full
+reroute takes past the margin that its repair left (a larger margin was tried and left
+another net over). The project's own checks all pass on the same databases: current density
+at 88.1% of the bar, the clock trunk's widths, the hand-off depth, flat timing at every
+corner, and the scan, MBIST and four-state runs (runs/checks-05). The open item is a row in
+`tb/pending` with its cause, the tries and the next step.
 
 Release 1.0 is not marked: the top is not signed off, and the clean-checkout `make signoff`
 run that the release needs has not been made (runs/release-01 records both levels under the
@@ -57,8 +56,8 @@ figures use extracted parasitics.
 | Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
 | Strip size | plan 17,000 cells | 33,986 logic cells of 35,836 after synthesis (sign-off's counts), 7,292 flops, all on scan chains | RTL of 519520a, runs/strip-close-01 and runs/checks-04 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 56% routed: 939,170 um2 of cells (sign-off) and 600,410 um2 of banks over a core of 2,726,200 um2 (4,424.64 x 616.14 um) | runs/strip-close-01 |
-| Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.232 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-eco-08 (pass b), whole top sign-off recorded at 2105521 |
-| Top sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF FAIL as run, 28 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them); open: electrical (slew 0.868 and 0.816 ns against 0.8 on two top nets); failed: slack and antenna on pending rows that no longer failed (removed at ef23785; with them removed the slack and antenna groups pass, SIGNOFF PARTIAL on those groups) | whole run recorded, 2105521, runs/top-eco-08 |
+| Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.232 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-eco-08 (pass b), whole top sign-off recorded at 2105521 and again at 2daf212 |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them); open: electrical (slew 0.868 and 0.816 ns against 0.8 on two top nets). The first run at 2105521 read SIGNOFF FAIL on two pending rows that no longer failed, removed at ef23785 | whole run recorded at 2daf212, layout of runs/top-eco-08 (flow of 2105521) |
 | Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO | RTL of 519520a, runs/top-eco-08 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
