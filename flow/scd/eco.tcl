@@ -401,9 +401,9 @@ set_case_analysis 0 [get_ports test_mode]
 # ECO, and the ECO routes every net again. On runs/top-eco-08's first sign-off a 2x buffer
 # that drove 1,100 um of the north band to the MBIST controller reached 0.88 ns against 0.8
 # once routed again with a repair diode on it, where the estimate had it under the 20%
-# margin. Of that run's signal nets of 600 um or more, 61 had a 2x driver and 576 a 4x one,
-# none of which missed. A 1x or 2x buffer or inverter that drives a net whose pins span
-# min_um or more takes the 4x cell.
+# margin. Of that run's signal nets of 600 um or more, 61 had a 2x driver (that buffer among
+# them) and 576 a 4x one, none of which missed. A 1x or 2x buffer or inverter that drives a
+# net whose pins span min_um or more takes the 4x cell.
 proc size_long_net_drivers {min_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

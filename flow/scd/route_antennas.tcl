@@ -9,12 +9,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco.odb 5_1_grt.sdc
 
-# Repair the nets that the router's antenna check finds, a round at a time
-# The repair puts diodes beside the gates that break the rule and clears the wires of their
-# nets alone. The detailed router then routes those nets again, with the few neighbours that
-# the diodes disturb, and keeps every other wire. The rounds end when no net breaks the rule or
-# when a round gains nothing. On the routed top of runs/top-eco-03, two rounds on four threads
-# took 149 nets to 9 and then to none in six and a half minutes, with 191 diodes.
 # Clear the wires of the nets on pins that a try before this one left without access
 # The router's incremental route on the top has stopped with DRT-1231 (a pin without access
 # point) on nets that the repair did not touch (runs/top-eco-05 to top-eco-07). The stage runs
@@ -60,6 +54,12 @@ proc clear_rule_nets {} {
     puts "Cleared the wires of [llength $names] nets with a non-default rule: [join $names {, }]"
 }
 
+# Repair the nets that the router's antenna check finds, a round at a time
+# The repair puts diodes beside the gates that break the rule and clears the wires of their
+# nets alone. The detailed router then routes those nets again, with the few neighbours that
+# the diodes disturb, and keeps every other wire. The rounds end when no net breaks the rule or
+# when a round gains nothing. On the routed top of runs/top-eco-03, two rounds on four threads
+# took 149 nets to 9 and then to none in six and a half minutes, with 191 diodes.
 set antenna_rounds 4
 set antenna_nets [check_antennas]
 puts "Antenna nets after the detailed route: $antenna_nets"
