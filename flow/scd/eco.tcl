@@ -413,23 +413,18 @@ proc size_long_net_drivers {min_um} {
             continue
         }
         set driver ""
-        set x0 ""
+        set xs {}
+        set ys {}
         foreach iterm [$net getITerms] {
             set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x0 eq ""} {
-                lassign [list $x $x $y $y] x0 x1 y0 y1
-            }
-            set x0 [expr {min($x0, $x)}]
-            set x1 [expr {max($x1, $x)}]
-            set y0 [expr {min($y0, $y)}]
-            set y1 [expr {max($y1, $y)}]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || $x0 eq "" || ($x1 - $x0) + ($y1 - $y0) < $min_um * $dbu} {
+        if {$driver eq "" || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $min_um * $dbu} {
             continue
         }
         if {[regexp {^sg13g2_(buf|inv)_(1|2)$} [[$driver getMaster] getName] -> kind]} {

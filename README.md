@@ -58,17 +58,17 @@ figures use extracted parasitics.
 | Strip utilization (cells and banks over the core) | 52% at freeze | 56% routed: 939,170 um2 of cells (sign-off) and 600,410 um2 of banks over a core of 2,726,200 um2 (4,424.64 x 616.14 um) | runs/strip-close-01 |
 | Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.232 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-eco-08 (pass b), whole top sign-off recorded at 2105521 and again at 2daf212 |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them); open: electrical (slew 0.868 and 0.816 ns against 0.8 on two top nets). The first run at 2105521 read SIGNOFF FAIL on two pending rows that no longer failed, removed at ef23785 | whole run recorded at 2daf212, layout of runs/top-eco-08 (flow of 2105521) |
-| Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO | RTL of 519520a, runs/top-eco-08 |
+| Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO | RTL of 519520a, sign-off of runs/top-eco-08 at 2daf212 |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
 | Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | 2105521, `make check-trunk` on runs/top-eco-08 |
-| Static IR drop, top | 1.0% (the top's share) | VSS 0.960% (11.5 mV in the west column), VDD 0.835% (10.0 mV in the east column), passes (runs/top-eco-07: 0.932% and 0.922%; runs/top-eco-06: VSS 1.088%). The block draws 403.0 mW with each strip at its measured 95.18 mW | runs/top-eco-08 |
+| Static IR drop, top | 1.0% (the top's share) | VSS 0.960% (11.5 mV in the west column), VDD 0.835% (10.0 mV in the east column), passes (runs/top-eco-07: 0.932% and 0.922%; runs/top-eco-06: VSS 1.088%). The block draws 403.0 mW with each strip at its measured 95.18 mW | whole sign-off runs at 2105521 and 2daf212 on runs/top-eco-08 (pass b) |
 | Supply current density, top | under 70% of the derated limit | VDD Metal1 88.1% of the bar (61.6% of the derated limit) at (612.59, 2899.26), passes; VSS Metal1 75.3%; the worst tap at 72.8% of TopMetal2's bar across its width. runs/top-eco-07 read 101.3%, before the grid's tap stems (6bc3d5d) | 2105521, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-eco-08 |
 | Flat timing across the hierarchy, paths between registers | met | met at every corner: setup +0.069 ns slow (inside a strip), +2.687 typical, +3.735 fast; hold +0.102 ns slow, +0.087 typical, +0.049 fast (each the strip's own worst). Through the strip's views the top reads setup +0.256, +2.809 and +3.721 ns and hold +0.232, +0.163 and +0.092 ns | 2105521, `make check-flat` on runs/top-eco-08 and strip-close-01, each corner's own extraction |
 | Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 2105521, `make check-handoff` on runs/top-eco-08 and strip-close-01 |
-| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | `make gatesim` on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
+| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | 2105521, `make gatesim` on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 2105521, `make gatesim` on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
-| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
+| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | 2105521, `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
 | Bench line and branch coverage | 90% | top 99.84% of lines, 99.09% of branches; strip 100%, 99.06% | RTL of 519520a, whole sign-off runs of runs/top-eco-08 and runs/strip-close-01 |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | whole sign-off runs of runs/top-eco-08 and runs/strip-close-01 |
 
