@@ -37,6 +37,7 @@ TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from 
 	echo "  make top-route         detailed route and fill"; \
 	echo "  make top-eco           closing ECO on the routed top, judged on its extraction"; \
 	echo "  make top-antennas      diodes on the nets that still break the antenna rule, routed again alone"; \
+	echo "  make top-close         closing round: strong drivers on the nets over the slew target, routed again alone"; \
 	echo "  make top-final         final reports and GDS of the ECO'd top with the strip and sun-table GDS merged"; \
 	echo "  make top-timing        worst paths at the slow corner on the placed top"; \
 	echo "  make top-check         floorplan targets on the placed top"; \
@@ -62,7 +63,7 @@ $(TOP_WORK)/strip_views/scd_strip_%.lib: $(TOP_STRIP_SOURCE) constraints/scd_str
 		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
 	@echo "== top-strip-views: wrote $@"
 
-.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-antennas top-final
+.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-antennas top-close top-final
 top-strip-views: $(TOP_STRIP_FILES)
 
 top-synth: $(TOP_STRIP_FILES)
@@ -131,38 +132,52 @@ top-eco: top-route
 # (flow/scd/route_antennas.tcl, in place of the flow's own repair), then the rows are filled.
 # A stage of its own, so that a change to the repair does not route the whole top again.
 # The router's incremental route has stopped on the top with a pin left without access
-# (DRT-1231, runs/top-eco-05 to top-eco-07), on nets that the repair had not touched. When a
-# try stops on that error, the stage runs it again with the named pin's net cleared too (each
-# try starts from the ECO's route), up to TOP_ANTENNA_TRIES tries. When the last try, or a try
-# that names a pin already cleared, stops on it, the stage keeps the ECO's route unrepaired
-# and says so, and the sign-off's antenna check then judges that route; any other failure of
-# the repair stops the stage.
-TOP_ANTENNA_LOG = $(TOP_WORK)/logs/$(PLATFORM)/scd/eco/5_2_route_antennas.log
-TOP_ANTENNA_TRIES = 6
+# (DRT-1231, runs/top-eco-05 to top-eco-08), on nets that the repair had not touched; the
+# stage then runs again with the named pin's net cleared too (flow/scd/drt_retry.sh, each try
+# starting from the ECO's route), up to TOP_DRT_TRIES tries. When the tries run out, the stage
+# keeps the ECO's route unrepaired and says so, and the sign-off's antenna check then judges
+# that route; any other failure of the repair stops the stage.
+TOP_ECO_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/scd/eco
+TOP_DRT_TRIES = 6
 top-antennas: top-eco
-	@$(STAGE) top-antennas $(TOP_STAMPS)/antennas $(TOP_ECO_RESULTS)/5_route.odb \
-		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_antennas.tcl \
-		-- sh -c 'set -f; pins=""; try=1; \
-			while ! ANTENNA_CLEAR_PINS="$$pins" $(TOP_FLOW) FLOW_VARIANT=eco run \
-					RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas; do \
-				pin=$$(sed -n "s/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p" $(TOP_ANTENNA_LOG) | head -n 1); \
-				[ -n "$$pin" ] || exit 1; \
-				cp $(TOP_ANTENNA_LOG) $(TOP_ANTENNA_LOG).try$$try; \
-				if [ $$try -ge $(TOP_ANTENNA_TRIES) ] || printf "%s\n" $$pins | grep -qxF "$$pin"; then \
-					echo "top-antennas: THE ANTENNA REPAIR STOPPED (DRT-1231 on $$pin, try $$try); the ECO route is kept unrepaired" >&2; \
-					cp $(TOP_ECO_RESULTS)/5_2_route_eco.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
-					break; \
-				fi; \
-				echo "top-antennas: try $$try stopped with DRT-1231 on $$pin; its net is cleared too in try $$((try + 1))" >&2; \
-				pins="$$pins $$pin"; try=$$((try + 1)); \
-			done \
-			&& $(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc'
+	@$(STAGE) top-antennas $(TOP_STAMPS)/antennas $(TOP_ECO_RESULTS)/5_2_route.odb \
+		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_antennas.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh \
+		-- sh -c 'flow/scd/drt_retry.sh $(TOP_ECO_LOGS)/5_2_route_antennas.log $(TOP_DRT_TRIES) -- \
+				$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas; \
+			rc=$$?; \
+			if [ $$rc -eq 3 ]; then \
+				echo "top-antennas: THE ANTENNA REPAIR STOPPED on DRT-1231; the ECO route is kept unrepaired" >&2; \
+				cp $(TOP_ECO_RESULTS)/5_2_route_eco.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
+			elif [ $$rc -ne 0 ]; then exit 1; fi'
+
+# Closing round on the routed top's own extraction (flow/scd/close.tcl)
+# The antenna stage's route is filled and extracted in sessions of their own, and the round
+# gives a strong driver to each net whose slew at the slow corner exceeds its target, routes
+# the changed nets alone (with the antenna stage's retry on DRT-1231), repairs their antennas,
+# fills the rows and writes 5_route.odb. When the tries run out, the filled route of the
+# antenna stage stands unclosed, and the stage says so.
+top-close: top-antennas
+	@$(STAGE) top-close $(TOP_STAMPS)/close $(TOP_ECO_RESULTS)/5_route.odb \
+		"" $(TOP_STAMPS)/antennas $(TOP_CONFIG) flow/scd/close.tcl flow/scd/extract.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh \
+		-- sh -c '$(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_5_close_before \
+				run RUN_SCRIPT=$(CURDIR)/flow/scd/extract.tcl RUN_LOG_NAME_STEM=5_5_close_extract \
+			&& cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_5_close_in.odb \
+			&& cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_5_close_in.sdc \
+			&& flow/scd/drt_retry.sh $(TOP_ECO_LOGS)/5_5_close.log $(TOP_DRT_TRIES) -- \
+				$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/close.tcl RUN_LOG_NAME_STEM=5_5_close; \
+			rc=$$?; \
+			if [ $$rc -eq 3 ]; then \
+				echo "top-close: THE CLOSING ROUTE STOPPED on DRT-1231; the antenna stage route stands unclosed" >&2; \
+				cp $(TOP_ECO_RESULTS)/5_5_close_in.odb $(TOP_ECO_RESULTS)/5_route.odb; \
+				cp $(TOP_ECO_RESULTS)/5_5_close_in.sdc $(TOP_ECO_RESULTS)/5_route.sdc; \
+			elif [ $$rc -ne 0 ]; then exit 1; fi'
 
 # The GDS merges the strip's own GDS, so the stage stops before streaming when there is none,
 # and it stops at once when the top was built on the placed strip's stand-in views
-top-final: top-antennas
+top-final: top-close
 	@$(STAGE) top-final $(TOP_STAMPS)/final $(TOP_ECO_RESULTS)/6_final.gds \
-		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/antennas $(TOP_CONFIG) $(TOP_STRIP_GDS) \
+		"$(TOP_STRIP_GDS)" $(TOP_STAMPS)/close $(TOP_CONFIG) $(TOP_STRIP_GDS) \
 		-- sh -c 'if [ "$(TOP_STRIP_VIEWS)" != "$(STRIP_ECO_RESULTS)" ]; then \
 			echo "top-final: the top was built on the stand-in views of the placed strip; run make strip-views, then the top" >&2; exit 1; \
 		fi && $(TOP_FLOW) FLOW_VARIANT=eco do-finish && \

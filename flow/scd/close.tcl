@@ -1,0 +1,229 @@
+# Top closing round on the routed top's own extraction
+
+# The ECO (flow/scd/eco.tcl) repairs slew on the extraction of the route before it and then
+# routes every net again, so it judges the nets that it leaves alone on wires that they no
+# longer have. Each of runs/top-eco-08's three passes left one or two other nets over the
+# sign-off's 0.8 ns at the slow corner (0.816 to 0.886 ns), whatever its margin. This round
+# reads the extraction of the route that the sign-off reads, gives a strong driver to every net
+# whose slew there exceeds the round's target, and routes only the nets that it changes, so
+# that every other wire, and with it every other slew, stays as extracted.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_close_in.odb 5_5_close_in.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(SCD_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The round's slew target, ns: 7/8 of the 0.8 ns limit, for the changes' own wires and the
+# coupling that their new routes bring to their neighbours
+set slew_target 0.70
+
+# Each corner's wires, extracted by a session of its own from the routed database
+# (flow/scd/extract.tcl: extraction reorders the wires, which the router then cannot read)
+source $::env(PROJECT_ROOT)/flow/scd/extract.tcl
+source $::env(PROJECT_ROOT)/flow/scd/route_procs.tcl
+read_corners 5_5_close_before
+
+# Report timing and the pins whose slew exceeds a bound at the slow corner
+proc slow_slews {bound} {
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $bound} {
+            lappend pins [list $slew $pin]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $pins]
+}
+proc report_round {when} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s, corner %s: setup WNS %.3f ns, hold WNS %.3f ns" $when $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    set pins [slow_slews $::slew_target]
+    puts "$when: [llength $pins] pins over $::slew_target ns of slew, [sta::max_slew_violation_count] over the limit"
+    foreach entry [lrange $pins 0 19] {
+        lassign $entry slew pin
+        puts [format "  %.3f ns %s" $slew [get_full_name $pin]]
+    }
+}
+report_round "Before the round"
+
+# Note each net's pins and each instance's place and master before the edits
+proc pin_names {db_net} {
+    return [lsort [lmap iterm [$db_net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [pin_names $net]
+}
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# A strong driver for each net over the target
+# A 1x to 4x buffer or inverter is sized to the kit's 8x; any other driver (a logic gate, a
+# register, a macro or strip pin) gets an 8x buffer beside its pin that takes over every load,
+# so that the weak driver sees only a short stub. pass b's o21ai_1 drove 200 um at 0.868 ns.
+# The nets over the target, each by its driver, are listed before any edit, since a buffer
+# moves the loads that the list names onto its own new net.
+set drivers [dict create]
+foreach entry [slow_slews $slew_target] {
+    set net [get_nets -quiet -of_objects [lindex $entry 1]]
+    if {$net eq ""} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        puts "Net [get_full_name $net]: [llength $driver] driver pins, left alone"
+        continue
+    }
+    dict set drivers [get_full_name $driver] [list $driver $net]
+}
+set sized 0
+set buffered 0
+dict for {driver_name entry} $drivers {
+    lassign $entry driver net
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind strength] && $strength < 8} {
+        replace_cell $cell sg13g2_${kind}_8
+        incr sized
+        puts "Net [get_full_name $net]: driver [get_full_name $cell] sized from $master to sg13g2_${kind}_8"
+        continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[llength $loads] == 0 || [llength [$db_net getBTerms]] > 0} {
+        puts "Net [get_full_name $net]: no load pins or a port on it, left alone"
+        continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set name "close_buffer_[incr buffered]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    puts "Net [get_full_name $net]: $name after $master $driver_name, beside it, for [llength $loads] loads"
+}
+puts "Closing edits: $sized drivers sized, $buffered buffers"
+
+# Estimate the wires of the nets that the edits made or reconnected
+# read_spef keeps parasitics only for the nets that it read; a changed net is estimated from
+# its placement until it is routed and extracted again.
+set estimated 0
+foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$db_net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_names $db_net]} {
+        est::estimate_parasitic_net $net
+        incr estimated
+    }
+}
+sta::delays_invalid
+puts "Estimated the wires of $estimated new or reconnected nets"
+report_round "After the edits, their wires estimated"
+
+# Legalize the new and resized cells with every other cell locked, so that its wires stay
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
+        && [dict get $insts_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "Legalized with [llength $locked] cells locked"
+
+# Clear the wires of every net whose pins changed or whose cells moved or changed
+set cleared {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_names $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {![dict exists $insts_before $inst_name]
+            || [dict get $insts_before $inst_name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            set changed 1
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {$changed} {
+        lappend cleared $name
+    }
+}
+puts "Nets to route again: [llength $cleared]"
+global_route -end_incremental
+global_connect
+
+# Route the changed nets, then repair antennas on them until the router's check finds none
+clear_listed_nets
+clear_rule_nets
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_close_drc.rpt -verbose 1
+set antenna_nets [check_antennas]
+puts "Antenna nets after the closing route: $antenna_nets"
+for {set round 1} {$round <= 4 && $antenna_nets > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    global_connect
+    clear_listed_nets
+    clear_rule_nets
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_5_close_antennas_$round.rpt -verbose 1
+    set remaining [check_antennas]
+    puts "Closing antenna round $round: $antenna_nets nets before, $remaining after"
+    if {$remaining >= $antenna_nets} {
+        break
+    }
+    set antenna_nets $remaining
+}
+check_antennas -report_file $::env(REPORTS_DIR)/close_antennas.log
+if {![design_is_routed]} {
+    error "Design has unrouted nets."
+}
+
+# Fill the rows again and write the result
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Extract the result in a session of its own and report it
+set dir $::env(RESULTS_DIR)/close_after
+file mkdir $dir
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.sdc $dir
+exec env RESULTS_DIR=$dir EXTRACT_STEM=5_5_close_after $::env(OPENROAD_EXE) -no_init -exit -threads 1 \
+    $::env(PROJECT_ROOT)/flow/scd/extract.tcl >$::env(LOG_DIR)/5_5_close_extract_after.log 2>@1
+foreach corner {slow fast} {
+    read_spef -corner $corner $dir/5_5_close_after_$corner.spef
+}
+file delete -force $dir
+report_round "After the round, extracted"
