@@ -204,7 +204,9 @@ test:
 # The top is made in a second pass, which reads the strip's routed views once they exist; the
 # views target makes both passes, then writes the hand-off views that each level's sign-off holds
 # equal to the committed ones ([[rebuilt]]).
+# SIGNOFF_FLAGS passes options to both runs, for example SIGNOFF_FLAGS=--record to record them.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) views
-	signoff run signoff/scd_strip.toml
-	$(if $(TOP_FINAL),signoff run signoff/scd.toml)
+	signoff run signoff/scd_strip.toml $(SIGNOFF_FLAGS)
+	$(if $(TOP_FINAL),signoff run signoff/scd.toml $(SIGNOFF_FLAGS))
