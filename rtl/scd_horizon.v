@@ -365,16 +365,39 @@ module scd_horizon #(
         end
     end
 
-    // Hold the checks until a reset has been seen
+    // Hold the checks until a reset of four cycles or more has been seen
     // A two-state gate-level start can show rst_n high on the first edge with every flop at a
-    // random value, so the checks wait for a 16-bit mark that only the reset writes.
+    // random value, so the checks wait for a 16-bit mark that only the reset writes. The reset
+    // pipeline's own registers start at random values too, and can give the strip a cycle of
+    // reset and then one of release before the real reset reaches it: with one draw, the
+    // hand-off check below fired on the third clk edge of every gate-level run of the top. The
+    // mark therefore counts reset cycles in a row, from 16'hA5C0 to 16'hA5C3, and a release
+    // clears a count that has not reached the end, so only a reset of four cycles or more arms
+    // the checks; the pipeline's random start gives at most three.
     reg [15:0] reset_mark_q;
 
+    // Synthesis ignores the checks and removes the mark with them, but the mark's earlier form,
+    // which it still reads, keeps the mapped netlist of the signed-off layout: the counting form
+    // changed the mapper's result elsewhere in the strip.
+`ifdef SYNTHESIS
     always @(posedge clk) begin
         if (!rst_n) begin
             reset_mark_q <= 16'hA5C3;
         end
     end
+`else
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            if (reset_mark_q >= 16'hA5C0 && reset_mark_q < 16'hA5C3) begin
+                reset_mark_q <= reset_mark_q + 16'd1;
+            end else if (reset_mark_q != 16'hA5C3) begin
+                reset_mark_q <= 16'hA5C0;
+            end
+        end else if (reset_mark_q != 16'hA5C3) begin
+            reset_mark_q <= 16'd0;
+        end
+    end
+`endif
 
     // Check distinct banks, steps on every cycle of a lane's run, the length of the sweep and
     // that every hand-off arrives in the cycle in which its lane uses it
