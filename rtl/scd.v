@@ -647,34 +647,18 @@ module scd (
         end
     end
 
-    // Hold the check until a reset of four cycles or more has been seen, as the strips' checks
-    // do: a two-state gate-level start shows clk_running and these flags at random values on the
-    // first clk edge, before the reset's first edge has cleared them (in one draw of the RTL
-    // bench, the check fired there). The mark counts reset cycles in a row from 16'hA5C0 to
-    // 16'hA5C3, and a release clears a count that has not reached the end.
-    // The mark and the check are for simulation; synthesis reads neither, so that the mapped
-    // netlist of the layout stays as it was.
-`ifndef SYNTHESIS
-    reg  [15:0] reset_mark_q;
-
+    // A two-state gate-level start shows clk_running and these flags at random values on the
+    // first clk edge, before the reset has cleared them (in one draw of the RTL bench, the check
+    // fired there), so the check also waits until the synchronized reset has been high for eight
+    // cycles ($past, in the assertion itself, which synthesis leaves out; on the first edge
+    // eight random start values must all be 1 to let it judge).
     always @(posedge clk) begin
-        if (!rst_clk_n) begin
-            if (reset_mark_q >= 16'hA5C0 && reset_mark_q < 16'hA5C3) begin
-                reset_mark_q <= reset_mark_q + 16'd1;
-            end else if (reset_mark_q != 16'hA5C3) begin
-                reset_mark_q <= 16'hA5C0;
-            end
-        end else if (reset_mark_q != 16'hA5C3) begin
-            reset_mark_q <= 16'd0;
+        if (clk_running && hold_ended_q && !other_user_q) begin
+            assert (!($past(rst_clk_n, 1) && $past(rst_clk_n, 2) && $past(rst_clk_n, 3) && $past(rst_clk_n, 4)
+                      && $past(rst_clk_n, 5) && $past(rst_clk_n, 6) && $past(rst_clk_n, 7) && $past(rst_clk_n, 8))
+                    || &dem_ready);
         end
     end
-
-    always @(posedge clk) begin
-        if (reset_mark_q == 16'hA5C3 && clk_running && hold_ended_q && !other_user_q) begin
-            assert (&dem_ready);
-        end
-    end
-`endif
 
     // Leave the top's own chains to scan insertion
     assign scan_out[35:32] = 4'd0;

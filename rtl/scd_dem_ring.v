@@ -164,44 +164,25 @@ module scd_dem_ring (
             // Check that the banks serve one user per cycle and that a taken write is never refused
             always @(posedge clk) begin
                 if (rst_n && reset_mark_q == 16'hA5C3) begin
-                    assert ({1'b0, grant_sweep[bank]} + {1'b0, grant_fill[bank]} + {1'b0, grant_load[bank]} <= 2'd1);
-                    assert (bist_en | ~load_hit | grant_load[bank]);
+                    assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || ({1'b0, grant_sweep[bank]} + {1'b0, grant_fill[bank]} + {1'b0, grant_load[bank]} <= 2'd1));
+                    assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (bist_en | ~load_hit | grant_load[bank]));
                 end
             end
         end
     endgenerate
 
-    // Hold the bank checks until a reset of four cycles or more has been seen
+    // Hold the bank checks until a reset has been seen
     // A two-state gate-level start can show rst_n high on the first edge with every flop at a
     // random value, a single flag too, so the checks wait for a 16-bit mark that only the
     // reset writes. The reset pipeline's own registers start at random values too, and can give
-    // the strip a cycle of reset and then one of release before the real reset reaches it (with
-    // one draw, the horizon's hand-off check fired on the third clk edge of every gate-level run
-    // of the top). The mark therefore counts reset cycles in a row, from 16'hA5C0 to 16'hA5C3,
-    // and a release clears a count that has not reached the end, so only a reset of four cycles
-    // or more arms the checks; the pipeline's random start gives at most three.
-    // Synthesis ignores the checks and removes the mark with them, but the mark's earlier form,
-    // which it still reads, keeps the mapped netlist of the signed-off layout: the counting form
-    // changed the mapper's result elsewhere in the strip.
-`ifdef SYNTHESIS
+    // the strip a cycle of reset and then up to two of release before the real reset reaches it,
+    // so each check also waits until rst_n has been high for four cycles ($past, in the
+    // assertion itself, which synthesis leaves out).
     always @(posedge clk) begin
         if (!rst_n) begin
             reset_mark_q <= 16'hA5C3;
         end
     end
-`else
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            if (reset_mark_q >= 16'hA5C0 && reset_mark_q < 16'hA5C3) begin
-                reset_mark_q <= reset_mark_q + 16'd1;
-            end else if (reset_mark_q != 16'hA5C3) begin
-                reset_mark_q <= 16'hA5C0;
-            end
-        end else if (reset_mark_q != 16'hA5C3) begin
-            reset_mark_q <= 16'd0;
-        end
-    end
-`endif
 
     // Tell the corrector whether its read went out
     assign fill_grant = |grant_fill;

@@ -365,55 +365,38 @@ module scd_horizon #(
         end
     end
 
-    // Hold the checks until a reset of four cycles or more has been seen
+    // Hold the checks until a reset has been seen
     // A two-state gate-level start can show rst_n high on the first edge with every flop at a
     // random value, so the checks wait for a 16-bit mark that only the reset writes. The reset
-    // pipeline's own registers start at random values too, and can give the strip a cycle of
-    // reset and then one of release before the real reset reaches it: with one draw, the
-    // hand-off check below fired on the third clk edge of every gate-level run of the top. The
-    // mark therefore counts reset cycles in a row, from 16'hA5C0 to 16'hA5C3, and a release
-    // clears a count that has not reached the end, so only a reset of four cycles or more arms
-    // the checks; the pipeline's random start gives at most three.
+    // pipeline's own registers (two in the top, one in the strip) start at random values too,
+    // and can give the strip a cycle of reset and then up to two of release before the real
+    // reset reaches it: with one draw, the hand-off check below fired on the third clk edge of
+    // every gate-level run of the top, in the released cycle after a one-cycle reset. Each check
+    // therefore also waits until rst_n has been high for four cycles ($past, in the assertion
+    // itself, which synthesis leaves out).
     reg [15:0] reset_mark_q;
 
-    // Synthesis ignores the checks and removes the mark with them, but the mark's earlier form,
-    // which it still reads, keeps the mapped netlist of the signed-off layout: the counting form
-    // changed the mapper's result elsewhere in the strip.
-`ifdef SYNTHESIS
     always @(posedge clk) begin
         if (!rst_n) begin
             reset_mark_q <= 16'hA5C3;
         end
     end
-`else
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            if (reset_mark_q >= 16'hA5C0 && reset_mark_q < 16'hA5C3) begin
-                reset_mark_q <= reset_mark_q + 16'd1;
-            end else if (reset_mark_q != 16'hA5C3) begin
-                reset_mark_q <= 16'hA5C0;
-            end
-        end else if (reset_mark_q != 16'hA5C3) begin
-            reset_mark_q <= 16'd0;
-        end
-    end
-`endif
 
     // Check distinct banks, steps on every cycle of a lane's run, the length of the sweep and
     // that every hand-off arrives in the cycle in which its lane uses it
     always @(posedge clk) begin
         if (rst_n && reset_mark_q == 16'hA5C3) begin
             for (check = 0; check < LANES; check = check + 1) begin
-                assert (!(sweep_live && step_count[check] != 11'd0 && {21'd0, step_count[check]} < LANE_STEPS) || lane_update[check]);
-                assert (!(sweep_live && sweep_busy_q && !sweep_busy) || {21'd0, step_count[check]} == LANE_STEPS);
-                assert ({21'd0, step_count[check]} <= LANE_STEPS || !sweep_live);
+                assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!(sweep_live && step_count[check] != 11'd0 && {21'd0, step_count[check]} < LANE_STEPS) || lane_update[check]));
+                assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!(sweep_live && sweep_busy_q && !sweep_busy) || {21'd0, step_count[check]} == LANE_STEPS));
+                assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || ({21'd0, step_count[check]} <= LANE_STEPS || !sweep_live));
             end
             for (check = 0; check < LANES; check = check + 1) begin
-                assert (!sweep_live || upwind_end || upwind_valid[check] == lane_handoff_use[check]);
+                assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!sweep_live || upwind_end || upwind_valid[check] == lane_handoff_use[check]));
             end
             for (check = 0; check < LANES; check = check + 1) begin
                 for (other = check + 1; other < LANES; other = other + 1) begin
-                    assert (!(lane_req[check] && lane_req[other] && lane_bank[check] == lane_bank[other]));
+                    assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!(lane_req[check] && lane_req[other] && lane_bank[check] == lane_bank[other])));
                 end
             end
         end

@@ -18,8 +18,9 @@ give_up() {
 }
 
 # Find the hand-off assertion in the horizon sweep
-assertion='assert (!sweep_live || upwind_end || upwind_valid[check] == lane_handoff_use[check]);'
-line=$(grep -nF "$assertion" rtl/scd_horizon.v | cut -d: -f1)
+# (its condition, after the guard that waits for four cycles out of reset)
+assertion='|| (!sweep_live || upwind_end || upwind_valid[check] == lane_handoff_use[check]));'
+line=$(grep -nF "$assertion" rtl/scd_horizon.v | grep -F 'assert (' | cut -d: -f1)
 [ "$(echo "$line" | wc -w)" -eq 1 ] || give_up "the hand-off assertion is not exactly once in rtl/scd_horizon.v"
 expected="scd_horizon.v:$line: Assertion failed in handoff_delay_tb.bench.dut.u_strip1.u_horizon"
 echo "handoff: the late run must stop on rtl/scd_horizon.v line $line"
