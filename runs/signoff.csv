@@ -4,7 +4,7 @@ scd,bench_line_cycles,512
 scd,bench_sweep_cycles,727
 scd,bench_sweep_end_ns,874803
 scd,bench_sweep_start_ns,870656
-scd,cell_area_um2,345313
+scd,cell_area_um2,345478
 scd,core_area_um2,1.33152e+07
 scd,die_area_um2,1.39189e+07
 scd,excepted_endpoints,1012
@@ -12,11 +12,11 @@ scd,exceptions,14
 scd,hold_slack_ns,0.09154
 scd,max_delays_ns,164.999
 scd,period_ns,8.333
-scd,power_mw,402.972
-scd,setup_slack_ns,0.255571
+scd,power_mw,402.973
+scd,setup_slack_ns,0.255569
 scd,synth_cells,7296
 scd,timed_endpoints,20226
-scd,wire_length_um,2.83535e+06
+scd,wire_length_um,2.83583e+06
 scd_strip,bench_latency_cycles,23
 scd_strip,bench_line_cycles,512
 scd_strip,bench_sweep_cycles,727
