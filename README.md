@@ -8,7 +8,7 @@ top level `scd` holds four copies of the hardened strip partition `scd_strip`, o
 quarter of the line, with 16 DEM banks in the strips and two sun-table SRAMs in the top, 18
 macros in all.
 
-![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-eco-08](runs/scd_final.png)
+![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-close-01](runs/scd_final.png)
 
 The strip `scd_strip` is signed off: its whole sign-off run, recorded, ends in SIGNOFF PASS
 (runs/strip-close-01). It was rebuilt from synthesis with the closure fixes (runs/strip-pass-04):
@@ -21,23 +21,26 @@ port skew 0.513 ns); a closing round on those extractions fixed all three (setup
 hold +0.049 ns, port skew 0.424 ns against 0.5). Its supply current density passes at 77.1% of
 the bar, and its scan shift and four-state reset checks pass on its final netlist.
 
-The top level `scd` is not signed off. It was rebuilt on the signed-off strip's views with
-tap stems in its grid, the sun tables clocked 0.8 ns ahead of their sequencer, a closing ECO
-that buffers the tables' far inputs beside their pins and takes out hold buffers that setup
-needs, and an antenna stage that repairs after routing (runs/top-eco-08). Its whole sign-off
-run, recorded, ends in SIGNOFF OPEN: 30 checks pass, among them setup (+0.256 ns), hold
-(+0.092 ns at the fast corner), IR drop (VSS 0.960%, VDD 0.835% against the top's 1%),
-antennas (0 nets), routing, DRC (main rules), LVS and all 22 gate-level runs; one item is
-open: slew on two top nets, 0.868 and 0.816 ns against 0.8 ns, which the closing ECO's full
-reroute takes past the margin that its repair left (a larger margin was tried and left
-another net over). The project's own checks all pass on the same databases: current density
-at 88.1% of the bar, the clock trunk's widths, the hand-off depth, flat timing at every
-corner, and the scan, MBIST and four-state runs (runs/checks-05). The open item is a row in
-`tb/pending` with its cause, the tries and the next step.
+The top level `scd` is signed off: its whole sign-off run, recorded, ends in SIGNOFF PASS
+with 31 checks (runs/top-close-01, at commit a91480c), read on the views of the very strip
+that passed, whose own sign-off was run again at the same commit and passed. The top was
+rebuilt on those views with tap stems in its grid, the sun tables clocked 0.8 ns ahead of
+their sequencer, a closing ECO that buffers the tables' far inputs beside their pins and takes
+out hold buffers that setup needs, an antenna stage that repairs after routing
+(runs/top-eco-08), and a closing round on its own extraction that gives a strong driver to
+each net over 0.70 ns of slew and routes only those nets again (runs/top-close-01): setup
++0.256 ns, hold +0.092 ns at the fast corner, slew at worst 0.6995 ns against 0.8, IR drop VSS
+0.960% and VDD 0.835% against the top's 1%, 0 antenna nets, routing, DRC (main rules), LVS and
+all 22 gate-level runs pass. The gate-level runs had exposed a start-up weakness of the
+simulation checks (a check judged a strip that a random start had reset for one cycle); the
+checks now wait four cycles out of reset, an RTL change to assertions alone that leaves the
+netlists as they were. The project's own checks pass on the same databases (runs/checks-06):
+current density at 88.1% of the bar, the clock trunk's widths, the hand-off depth, flat timing
+at every corner, and the scan, MBIST and four-state runs.
 
-Release 1.0 is not marked: the top is not signed off, and the clean-checkout `make signoff`
-run that the release needs has not been made (runs/release-01 records both levels under the
-release bars on earlier layouts). The outline below is frozen.
+Release 1.0 is not marked: the clean-checkout `make signoff` run that the release needs has
+not ended (it takes about six hours, more than a working session; runs/release-01 records
+both levels under the release bars on earlier layouts). The outline below is frozen.
 
 ## Targets and measured results
 
@@ -49,28 +52,28 @@ figures use extracted parasitics.
 |---|---|---|---|
 | Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
-| Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385, runs/strip-close-01 |
-| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | whole run recorded, 59a7385, runs/strip-close-01 |
+| Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385 and again at a91480c (runs/strip-close-01, runs/top-close-01) |
+| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c on the same layout after the simulation checks' start-up change (runs/top-close-01) |
 | Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-close-01 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV, VSS) at worst, VDD 0.066%, passes | runs/strip-close-01 |
 | Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
 | Strip size | plan 17,000 cells | 33,986 logic cells of 35,836 after synthesis (sign-off's counts), 7,292 flops, all on scan chains | RTL of 519520a, runs/strip-close-01 and runs/checks-04 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 56% routed: 939,170 um2 of cells (sign-off) and 600,410 um2 of banks over a core of 2,726,200 um2 (4,424.64 x 616.14 um) | runs/strip-close-01 |
-| Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.232 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-eco-08 (pass b), whole top sign-off recorded at 2105521 and again at 2daf212 |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them); open: electrical (slew 0.868 and 0.816 ns against 0.8 on two top nets). The first run at 2105521 read SIGNOFF FAIL on two pending rows that no longer failed, removed at ef23785 | whole run recorded at 2daf212, layout of runs/top-eco-08 (flow of 2105521) |
-| Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO | RTL of 519520a, sign-off of runs/top-eco-08 at 2daf212 |
+| Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.230 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-close-01 (flow of a1ed0eb), whole top sign-off recorded at a91480c |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 ns on one top net), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | whole run recorded at a91480c, layout of runs/top-close-01 |
+| Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO and 6 buffers more after the closing round | RTL of 519520a (a91480c changes assertions alone), sign-off of runs/top-close-01 at a91480c |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
-| Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | 2105521, `make check-trunk` on runs/top-eco-08 |
-| Static IR drop, top | 1.0% (the top's share) | VSS 0.960% (11.5 mV in the west column), VDD 0.835% (10.0 mV in the east column), passes (runs/top-eco-07: 0.932% and 0.922%; runs/top-eco-06: VSS 1.088%). The block draws 403.0 mW with each strip at its measured 95.18 mW | whole sign-off runs at 2105521 and 2daf212 on runs/top-eco-08 (pass b) |
-| Supply current density, top | under 70% of the derated limit | VDD Metal1 88.1% of the bar (61.6% of the derated limit) at (612.59, 2899.26), passes; VSS Metal1 75.3%; the worst tap at 72.8% of TopMetal2's bar across its width. runs/top-eco-07 read 101.3%, before the grid's tap stems (6bc3d5d) | 2105521, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-eco-08 |
-| Flat timing across the hierarchy, paths between registers | met | met at every corner: setup +0.069 ns slow (inside a strip), +2.687 typical, +3.735 fast; hold +0.102 ns slow, +0.087 typical, +0.049 fast (each the strip's own worst). Through the strip's views the top reads setup +0.256, +2.809 and +3.721 ns and hold +0.232, +0.163 and +0.092 ns | 2105521, `make check-flat` on runs/top-eco-08 and strip-close-01, each corner's own extraction |
-| Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | 2105521, `make check-handoff` on runs/top-eco-08 and strip-close-01 |
-| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | 2105521, `make gatesim` on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
-| Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | 2105521, `make gatesim` on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
-| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | 2105521, `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-eco-08 and strip-close-01 (runs/checks-05) |
-| Bench line and branch coverage | 90% | top 99.84% of lines, 99.09% of branches; strip 100%, 99.06% | RTL of 519520a, whole sign-off runs of runs/top-eco-08 and runs/strip-close-01 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | whole sign-off runs of runs/top-eco-08 and runs/strip-close-01 |
+| Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | a91480c, `make check-trunk` on runs/top-close-01 (runs/checks-06) |
+| Static IR drop, top | 1.0% (the top's share) | VSS 0.960% (11.5 mV in the west column), VDD 0.835% (10.0 mV in the east column), passes (runs/top-eco-07: 0.932% and 0.922%; runs/top-eco-06: VSS 1.088%). The block draws 403.0 mW with each strip at its measured 95.18 mW | whole sign-off run at a91480c on runs/top-close-01 (the same figures as on runs/top-eco-08 pass b) |
+| Supply current density, top | under 70% of the derated limit | VDD Metal1 88.1% of the bar (61.6% of the derated limit) at (612.59, 2899.26), passes; VSS Metal1 75.3%; the worst tap at 72.8% of TopMetal2's bar across its width. runs/top-eco-07 read 101.3%, before the grid's tap stems (6bc3d5d) | a91480c, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-close-01 (runs/checks-06) |
+| Flat timing across the hierarchy, paths between registers | met | met at every corner: setup +0.069 ns slow (inside a strip), +2.687 typical, +3.735 fast; hold +0.102 ns slow, +0.087 typical, +0.049 fast (each the strip's own worst). Through the strip's views the top reads setup +0.256, +2.809 and +3.721 ns and hold +0.230, +0.163 and +0.092 ns | a91480c, `make check-flat` on runs/top-close-01 and strip-close-01, each corner's own extraction (runs/checks-06) |
+| Boundary hand-off depth | at most 4 cycles | 2 cycles on all 408 paths | a91480c, `make check-handoff` on runs/top-close-01 and strip-close-01 (runs/checks-06) |
+| Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | a91480c, `make gatesim` on runs/top-close-01 and strip-close-01 (runs/checks-06) |
+| Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | a91480c, `make gatesim` on runs/top-close-01 and strip-close-01 (runs/checks-06) |
+| MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | a91480c, `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-close-01 and strip-close-01 (runs/checks-06) |
+| Bench line and branch coverage | 90% | top 99.84% of lines, 99.09% of branches; strip 100%, 99.06% | RTL of a91480c, whole sign-off runs at a91480c (runs/top-close-01) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | whole sign-off runs at a91480c (runs/top-close-01) |
 
 The strip is twice the size that was estimated. Most of the excess is the corrector's 64-entry
 row copy (3,072 flops and its 48-bit read multiplexer) and its 16 half-width multipliers.
@@ -81,8 +84,10 @@ Every run is in the run table, `runs/index.rst`.
 
 The RTL was frozen at commit e623c46 with the outline above: a strip of 4,434.24 x 623.70 um
 (core 4,424.64 x 616.14 um, 52% of cells and banks at the freeze) and a block of 4,684.80 x
-2,971.08 um. Its last change since is commit 519520a (the hand-off assertion and the reset mark
-that holds the strips' checks at a two-state start, with their reasons in runs/strip-pass-03).
+2,971.08 um. Its changes since are commit 519520a (the hand-off assertion and the reset mark
+that holds the strips' checks at a two-state start, with their reasons in runs/strip-pass-03)
+and commit a91480c (the simulation checks wait four cycles out of reset, in the assertions
+alone, so the netlists are unchanged; its reason in runs/top-close-01).
 A later RTL change needs a reason from a report, a review or a failing test, recorded in
 `runs/`.
 
@@ -114,14 +119,16 @@ it needs and runs it.
 
 `make help` lists the stages of each level (`make strip-place`, `make top-place` and so on).
 Every result is rebuilt under `build/` from committed files, and a stage runs again when the
-content of its inputs changes. `make signoff` runs the whole sign-off of every level.
+content of its inputs changes. `make signoff` runs the whole sign-off of every level
+(`make signoff SIGNOFF_FLAGS=--record` records both runs in `runs/signoff.csv`).
 
 The levels' stages run in order: the strip from `make strip-synth` to `make strip-route`,
 `make strip-final`, the closing ECO (`make strip-eco`), a closing round on each corner's own
 extraction (`make strip-close`), `make strip-eco-final` and its views (`make strip-views`), then
 the top from `make top-synth` to `make top-route`, its closing ECO on its own extraction
-(`make top-eco`), diodes on the nets that still break the antenna rule (`make top-antennas`) and
-`make top-final`. On the final
+(`make top-eco`), diodes on the nets that still break the antenna rule (`make top-antennas`), a
+closing round that gives a strong driver to each net over the slew target on the routed top's
+own extraction and routes only those nets again (`make top-close`) and `make top-final`. On the final
 databases, `make checks` runs the project's own checks that the sign-off command does not
 make (supply current density, clock-trunk widths, hand-off depth and flat timing, the last
 on the netlists that the sign-off runs write), and `make gatesim` the scan shift, MBIST and
@@ -134,4 +141,4 @@ strip, the SPEF of each corner and the SDC of each mode. The abstracts and timin
 also committed in `views/`, generated by that target, and each level's sign-off holds them
 equal to the ones in `build/views` (its `rebuilt` check), so `make signoff` writes the views
 first. Those now committed come from the databases of runs/strip-close-01 (the strip) and
-runs/top-eco-08, pass b (the block); each timing view reads its own corner's extraction.
+runs/top-close-01 (the block); each timing view reads its own corner's extraction.
