@@ -11,13 +11,15 @@ clock and time it. Port behaviour and registers are in the *Snow and Cloud
 Discriminator Interface* document, and the power figures in the *Snow and
 Cloud Discriminator Power Integrity* document.
 
-The block is not signed off yet, because slew is over its limit on two of
-its nets (section `Open items`_), and its strip is signed off. Figures
-below name the run that made them. The views in ``views/`` and the figures
-of the sections Clocks, Hand-off views, Distance from flat timing and Open
-items come from pass b of runs/top-eco-08 (the block, commit 2105521) and
-from runs/strip-close-01 (the strip). Figures in other sections that name
-an earlier run are from that run.
+The block and its strip are signed off (section `Open items`_). Figures
+below name the run that made them. The views in ``views/`` come from
+runs/top-close-01 (the block, layout of the flow at commit a1ed0eb,
+sign-off at commit a91480c) and from runs/strip-close-01 (the strip).
+Sections that name pass b of runs/top-eco-08 give that pass's figures: the
+closing round of runs/top-close-01 changed 16 of its nets and none of its
+grid, and its sign-off and the project's own checks read the same figures
+except slew (runs/top-close-01, runs/checks-06). Figures in other sections
+that name an earlier run are from that run.
 
 
 Outline and pins
@@ -411,64 +413,59 @@ Open items
 ==========
 
 The strip ``scd_strip`` of runs/strip-close-01 is signed off (SIGNOFF PASS,
-30 checks), and its current-density, scan-shift and four-state checks pass
-on its final database. The committed strip views in ``views/`` are its own.
+30 checks, run whole at commit 59a7385 and again at commit a91480c), and
+its current-density, scan-shift and four-state checks pass on its final
+database. The committed strip views in ``views/`` are its own.
 
-The block ``scd`` of pass b of runs/top-eco-08, built on that strip's
-views, is not signed off. Slew is over its limit on two of the block's
-nets, and that is the one open sign-off item. The whole sign-off run at
-commit 2105521 ended in SIGNOFF FAIL, with 28 checks passed: besides slew,
-it failed on two pending rows for setup and antennas, whose misses no
-longer fail there, and those rows were removed at commit ef23785. Run again
-whole at commit 2daf212 on the same databases, recorded, it ends in SIGNOFF
-OPEN with 30 checks passed and slew open. The slew item is a row in
-``tb/pending`` with its cause, the tries and the next step.
+The block ``scd`` of runs/top-close-01, built on that strip's views, is
+signed off: its whole sign-off run at commit a91480c, recorded, ends in
+SIGNOFF PASS with 31 checks, and the project's own checks pass on the same
+databases (runs/checks-06). Release 1.0 is not yet marked (the README says
+why).
 
-.. list-table:: Sign-off state of the block (pass b of runs/top-eco-08, sign-off at commit 2105521)
+.. list-table:: Sign-off state of the block (runs/top-close-01, sign-off at commit a91480c)
    :header-rows: 1
    :widths: 26 74
 
    * - Item
      - State
-   * - Slew, open
-     - 4 pins of 2 nets over the 0.8 ns limit at the slow corner, in every
-       mode: ``u_axi_regs/_1623_/Y`` to ``u_axi_regs/place12307/A`` at
-       0.868 ns, and ``u_dem_loader/_1252_/Y`` to the clock-gate enable
-       ``u_dem_loader/g_entry[3].u_gate/u_gate/GATE`` at 0.816 ns. No pin
-       is over at the typical and fast corners, and capacitance and fanout
-       pass.
+   * - Slew
+     - 0 pins over the 0.8 ns limit; the worst is
+       ``u_ingress/line_index[2]$_SDFFE_PP0P_/SCE`` at 0.6995 ns at the slow
+       corner. The closing round gave 8x drivers to the nets over 0.70 ns,
+       among them the two nets that were over the limit on runs/top-eco-08.
    * - Setup
      - +0.256 ns at the slow corner, on a sun-table read.
    * - Hold
-     - +0.092 ns at the fast corner and +0.232 ns at the slow corner.
+     - +0.092 ns at the fast corner and +0.230 ns at the slow corner.
    * - Antennas
      - 0 nets over the antenna ratio. The strips' inputs are not checked
-       at this level, since their abstract carries no gate area.
+       at this level, since their abstract carries no gate area; a stricter
+       copy of the kit's deck marks a gate inside strip 0 (``tb/pending``,
+       row scd-strict-antenna).
    * - Static IR drop
      - 0.960% of 1.2 V on VSS (11.5 mV at ``strip_antenna_298``) and 0.835%
        on VDD (10 mV at ``clkbuf_3_1_0_clk_east``), against the block's 1%,
        at the workload's 402.97 mW.
    * - Current density
      - Worst segment, a VDD Metal1 rail of the north band, at 88.1% of the
-       70% bar (the project's own check, at commit 2105521).
+       70% bar (the project's own check, at commit a91480c).
    * - Clocks
      - Port skew 0.228 ns at the slow corner (limit 0.5 ns), clock slew
-       87.3 ps at the typical corner (limit 150 ps).
+       87.4 ps at the typical corner (limit 150 ps).
    * - Routing, LVS and DRC
-     - 0 of 18,073 signal nets open and 0 router violations. LVS compares
-       311,766 instances, 18,300 nets and 565 ports with no fault. DRC
+     - 0 of 18,079 signal nets open and 0 router violations. LVS compares
+       311,728 instances, 18,306 nets and 565 ports with no fault. DRC
        reports 0 violations of the 590 rules run. The kit's extra rules and
        the density rules were not run on the block.
+   * - Gate-level runs
+     - All 22 pass on the final netlists (with each of the sign-off's
+       initial-value draws).
 
 Against runs/top-eco-07 (sign-off at commit f2d84de), setup went from -0.110
 to +0.256 ns, the antenna nets from 125 to 0, and the VDD Metal1 current
 density from 101.3% to 88.1% of the bar, the last since the tap stems and
-the strap cut of commit 6bc3d5d. The sun-table pins that were over their
-slew limit on that run are under it.
-
-The block's views are timed from the same database, with the two slow
-nets as routed. The ports' budgets and the clocks' behaviour at the pins
-are as given in the sections above.
+the strap cut of commit 6bc3d5d.
 
 Two more items are the chip's. The TAP's IDCODE carries the manufacturer
 field 0x000, which is replaced by the chip's JEDEC code at integration

@@ -26,8 +26,14 @@ on them. The figures are those of pass b. Its whole sign-off run at commit
 2105521, recorded at commit ef23785, ended in SIGNOFF FAIL on two pending
 rows for setup and antennas, which both pass on this run (the rows were
 removed at commit ef23785); run again whole at commit 2daf212, recorded, it
-ends in SIGNOFF OPEN with the same figures, and the top is not signed off:
-the one item still open is slew on two of the top's nets. Its IR check
+ends in SIGNOFF OPEN with the same figures: the one item open was slew on
+two of the top's nets. The closing round of runs/top-close-01 gave those
+nets and six more 8x drivers and routed only them again (16 nets, no grid
+change); its whole sign-off run at commit a91480c, recorded, ends in
+SIGNOFF PASS (31 checks) with the same power and IR figures, and the
+project's own checks there (runs/checks-06) read the same current density
+and tap currents as on pass b, so the figures of pass b below stand for the
+signed-off top. Its IR check
 passes on both rails, at 0.960% of 1.2 V on VSS and 0.835% on VDD against
 the top's 1.0% share. ``make check-current-top`` on that run's current files
 (commit 2105521) passes, with its worst segment, a VDD Metal1 rail, at 61.6%

@@ -394,6 +394,21 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run; 0 antenna nets; slew on 1 net (0.886 ns)
      - 13.92 mm2 die
      - ``top-eco-08.rst``
+   * - scd: closing round on the routed top's own extraction (8x drivers on the nets over
+       0.70 ns, only those routed again)
+     - a1ed0eb flow from the ECO (which reproduced pass b of top-eco-08), eight threads;
+       sign-off at 6473036, recorded, and at a91480c, recorded, after the simulation checks'
+       start-up change; the strip signed off again at a91480c
+     - GDS, views and whole sign-off runs: SIGNOFF FAIL on the gate-level runs (a start-up
+       weakness of the checks), then SIGNOFF PASS (31 checks); the strip SIGNOFF PASS (30)
+     - +0.256 (table read, sign-off)
+     - 0.000 (sign-off)
+     - +0.092 fast, +0.230 slow (sign-off)
+     - 0 (global route)
+     - 0 (kit's main DRC rules), LVS, routing and IR pass (VSS 0.960%); 0 antenna nets; slew
+       passes (worst 0.6995 ns)
+     - 13.92 mm2 die
+     - ``top-close-01.rst``
    * - scd_strip, one tree for banks, gates and registers (no insertion delay)
      - c221b2c
      - clock tree, then a scratch global route
@@ -424,6 +439,16 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - none
      - ``checks-05.rst``
+   * - scd and scd_strip, own checks and gate-level runs on the final databases
+     - a91480c on top-close-01 and strip-close-01
+     - checks and gate-level simulation, all pass
+     - +0.069 (flat, slow, inside strip 0)
+     - 0.000 (flat)
+     - +0.049 (flat, fast)
+     - none
+     - not run
+     - none
+     - ``checks-06.rst``
    * - scd and scd_strip, sign-off under the release bars
      - e74e24a on top-eco-06 and strip-close-01
      - sign-off (not recorded): strip SIGNOFF PASS, top SIGNOFF FAIL
