@@ -1393,8 +1393,8 @@ and compares every output beat with the model.
 Assertions in the RTL check that every lane steps on every cycle of a
 sweep, that no bank has two users in a cycle, and that every hand-off
 arrives in the cycle that its receiver uses it. They judge from the fifth
-cycle after a reset has been released, and in the strips only once a reset
-has been seen, since a two-state gate-level start leaves every flop, the
+cycle after a reset has been released (the top's own check from the
+ninth), and in the strips only once a reset has been seen, since a two-state gate-level start leaves every flop, the
 reset pipeline's too, at a random value. A bench of its own
 (``handoff_delay_tb``) runs strip 1's first sweep twice, with its hand-off
 inputs on time and one cycle late, and the late run must stop on the

@@ -50,8 +50,7 @@ Reading
 - Flat timing meets at every corner. The slow corner's worst flat setup (+0.069 ns) is a path
   inside strip 0, which the strip's views leave out by design; the worst that the block sees
   through the views is its own (+0.256 ns, a sun-table read). The flat hold figures equal the
-  strip's own worst hold in its sign-off, and the views read no better than flat timing at
-  any corner.
+  strip's own worst hold in its sign-off.
 - Every gate-level run passes on the final netlists of both levels, and the self-test's
   broken inputs (a cut scan chain, crossed chains, a stuck bit planted in one macro, an unknown
   reset) each fail as expected.
