@@ -652,11 +652,15 @@ module scd (
     // fired there), so the check also waits until the synchronized reset has been high for eight
     // cycles ($past, in the assertion itself, which synthesis leaves out; on the first edge
     // eight random start values must all be 1 to let it judge).
+    // Icarus, which runs the four-state check (scripts/xcheck.sh), has no $past and skips
+    // these assertions.
     always @(posedge clk) begin
         if (clk_running && hold_ended_q && !other_user_q) begin
+`ifndef __ICARUS__
             assert (!($past(rst_clk_n, 1) && $past(rst_clk_n, 2) && $past(rst_clk_n, 3) && $past(rst_clk_n, 4)
                       && $past(rst_clk_n, 5) && $past(rst_clk_n, 6) && $past(rst_clk_n, 7) && $past(rst_clk_n, 8))
                     || &dem_ready);
+`endif
         end
     end
 

@@ -164,8 +164,12 @@ module scd_dem_ring (
             // Check that the banks serve one user per cycle and that a taken write is never refused
             always @(posedge clk) begin
                 if (rst_n && reset_mark_q == 16'hA5C3) begin
+`ifndef __ICARUS__
                     assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || ({1'b0, grant_sweep[bank]} + {1'b0, grant_fill[bank]} + {1'b0, grant_load[bank]} <= 2'd1));
+`endif
+`ifndef __ICARUS__
                     assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (bist_en | ~load_hit | grant_load[bank]));
+`endif
                 end
             end
         end
@@ -178,6 +182,8 @@ module scd_dem_ring (
     // the strip a cycle of reset and then up to two of release before the real reset reaches it,
     // so each check also waits until rst_n has been high for four cycles ($past, in the
     // assertion itself, which synthesis leaves out).
+    // Icarus, which runs the four-state check (scripts/xcheck.sh), has no $past and skips
+    // these assertions.
     always @(posedge clk) begin
         if (!rst_n) begin
             reset_mark_q <= 16'hA5C3;

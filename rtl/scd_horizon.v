@@ -374,6 +374,8 @@ module scd_horizon #(
     // every gate-level run of the top, in the released cycle after a one-cycle reset. Each check
     // therefore also waits until rst_n has been high for four cycles ($past, in the assertion
     // itself, which synthesis leaves out).
+    // Icarus, which runs the four-state check (scripts/xcheck.sh), has no $past and skips
+    // these assertions.
     reg [15:0] reset_mark_q;
 
     always @(posedge clk) begin
@@ -387,16 +389,26 @@ module scd_horizon #(
     always @(posedge clk) begin
         if (rst_n && reset_mark_q == 16'hA5C3) begin
             for (check = 0; check < LANES; check = check + 1) begin
+`ifndef __ICARUS__
                 assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!(sweep_live && step_count[check] != 11'd0 && {21'd0, step_count[check]} < LANE_STEPS) || lane_update[check]));
+`endif
+`ifndef __ICARUS__
                 assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!(sweep_live && sweep_busy_q && !sweep_busy) || {21'd0, step_count[check]} == LANE_STEPS));
+`endif
+`ifndef __ICARUS__
                 assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || ({21'd0, step_count[check]} <= LANE_STEPS || !sweep_live));
+`endif
             end
             for (check = 0; check < LANES; check = check + 1) begin
+`ifndef __ICARUS__
                 assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!sweep_live || upwind_end || upwind_valid[check] == lane_handoff_use[check]));
+`endif
             end
             for (check = 0; check < LANES; check = check + 1) begin
                 for (other = check + 1; other < LANES; other = other + 1) begin
+`ifndef __ICARUS__
                     assert (!($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)) || (!(lane_req[check] && lane_req[other] && lane_bank[check] == lane_bank[other])));
+`endif
                 end
             end
         end

@@ -179,3 +179,17 @@ The top (14 minutes)::
 Both levels are signed off on one consistent set of databases: the top reads the views of the
 strip that passed. Against runs/top-eco-08 pass b, the top's only change is the slew (worst
 0.868 ns over the limit to 0.6995 ns under it); setup, hold, IR, clocks and power read the same.
+
+Known weaknesses
+----------------
+
+- ``flow/scd/close.tcl`` repeats three pieces of other stages (the duplicates tool lists
+  them): the estimate of changed nets of ``flow/scd/eco.tcl``, the antenna repair loop of
+  ``flow/scd/route_antennas.tcl``, and the locked legalization of the strip's closing round.
+  Folding the first two into ``flow/scd/route_procs.tcl`` would run the top again from its
+  ECO, and the strip's files would run the strip again from its ECO, so they were left.
+- The round's target (0.70 ns) has no margin left on the worst pin after it
+  (``u_ingress/line_index[2]$_SDFFE_PP0P_/SCE`` at 0.6995 ns, a net the round did not touch);
+  the limit itself has 0.10 ns.
+- The round's session times setup with scan_en free and reads -0.074 ns on a scan-enable
+  path that the sign-off holds by case analysis; it does not repair setup.
