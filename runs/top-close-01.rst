@@ -180,6 +180,16 @@ Both levels are signed off on one consistent set of databases: the top reads the
 strip that passed. Against runs/top-eco-08 pass b, the top's only change is the slew (worst
 0.868 ns over the limit to 0.6995 ns under it); setup, hold, IR, clocks and power read the same.
 
+The stricter antenna deck
+-------------------------
+
+The kit's ``antenna.drc`` with the changes of ``signoff help closing``, on this run's GDS
+(20 minutes): 10 gate markers, 5 gates, the same as on pass b of runs/top-eco-08: four at
+cumulative ratios of 200.05 to 200.9 (under the 220 that may stand) and one at 344.1 at
+(155.66, 2297.23), a gate of strip 0's own input logic on a net that the top drives. It
+stands in ``tb/pending`` (row scd-strict-antenna), not repaired; the sign-off's antenna
+check does not see it, since the strip's abstract carries no gate areas.
+
 Known weaknesses
 ----------------
 
