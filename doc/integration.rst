@@ -14,7 +14,7 @@ Cloud Discriminator Power Integrity* document.
 The block and its strip are signed off (section `Open items`_). Figures
 below name the run that made them. The views in ``views/`` come from
 runs/top-close-01 (the block, layout of the flow at commit a1ed0eb,
-sign-off at commit a91480c) and from runs/strip-close-01 (the strip).
+sign-off at commits a91480c and e109982) and from runs/strip-close-01 (the strip).
 Sections that name pass b of runs/top-eco-08 give that pass's figures: the
 closing round of runs/top-close-01 changed 16 of its nets and none of its
 grid, and its sign-off and the project's own checks read the same figures
@@ -413,17 +413,18 @@ Open items
 ==========
 
 The strip ``scd_strip`` of runs/strip-close-01 is signed off (SIGNOFF PASS,
-30 checks, run whole at commit 59a7385 and again at commit a91480c), and
+30 checks, run whole at commit 59a7385 and again at commits a91480c and e109982), and
 its current-density, scan-shift and four-state checks pass on its final
 database. The committed strip views in ``views/`` are its own.
 
 The block ``scd`` of runs/top-close-01, built on that strip's views, is
-signed off: its whole sign-off run at commit a91480c, recorded, ends in
+signed off: its whole sign-off runs at commits a91480c and e109982,
+recorded, end in
 SIGNOFF PASS with 31 checks, and the project's own checks pass on the same
 databases (runs/checks-06). Release 1.0 is not yet marked (the README says
 why).
 
-.. list-table:: Sign-off state of the block (runs/top-close-01, sign-off at commit a91480c)
+.. list-table:: Sign-off state of the block (runs/top-close-01, sign-off at commits a91480c and e109982)
    :header-rows: 1
    :widths: 26 74
 

@@ -29,7 +29,7 @@ removed at commit ef23785); run again whole at commit 2daf212, recorded, it
 ends in SIGNOFF OPEN with the same figures: the one item open was slew on
 two of the top's nets. The closing round of runs/top-close-01 gave those
 nets and six more 8x drivers and routed only them again (16 nets, no grid
-change); its whole sign-off run at commit a91480c, recorded, ends in
+change); its whole sign-off runs at commits a91480c and e109982, recorded, end in
 SIGNOFF PASS (31 checks) with the same power and IR figures, and the
 project's own checks there (runs/checks-06) read the same current density
 and tap currents as on pass b, so the figures of pass b below stand for the

@@ -398,7 +398,8 @@ parasitics and ideal clocks, and overflow is that of global placement.
        0.70 ns, only those routed again)
      - a1ed0eb flow from the ECO (which reproduced pass b of top-eco-08), eight threads;
        sign-off at 6473036, recorded, and at a91480c, recorded, after the simulation checks'
-       start-up change; the strip signed off again at a91480c
+       start-up change, and again at e109982 (the Icarus guard); the strip signed
+       off again at a91480c and e109982
      - GDS, views and whole sign-off runs: SIGNOFF FAIL on the gate-level runs (a start-up
        weakness of the checks), then SIGNOFF PASS (31 checks); the strip SIGNOFF PASS (30)
      - +0.256 (table read, sign-off)

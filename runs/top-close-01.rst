@@ -180,6 +180,23 @@ Both levels are signed off on one consistent set of databases: the top reads the
 strip that passed. Against runs/top-eco-08 pass b, the top's only change is the slew (worst
 0.868 ns over the limit to 0.6995 ns under it); setup, hold, IR, clocks and power read the same.
 
+Icarus and the four-state check
+-------------------------------
+
+CI on commit c749fcf failed one step of ``make test``: the RTL four-state check
+(``scripts/xcheck.sh``, Icarus Verilog 13) does not know ``$past`` ("rtl/scd.v:657: Error:
+System task/function $past() is not defined by any module"). Commit e109982 leaves those
+assertions out of Icarus (```ifndef __ICARUS__`` around each assertion, assertions alone, which
+the sign-off's design check allows); the four-state check passes again, the netlist digests
+are unchanged and the delayed hand-off still stops its run. Both whole sign-off runs were made
+again at e109982 with twelve threads, recorded, on the same databases::
+
+    SIGNOFF PASS scd_strip: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS scd: 31 passed; not applicable: frozen, faults, record
+
+with every figure as at a91480c (setup +0.25557 ns, hold +0.09154 ns, power 402.97 mW for the
+top; setup +0.013084 ns, hold +0.049463 ns, power 95.181 mW for the strip).
+
 The stricter antenna deck
 -------------------------
 

@@ -22,7 +22,7 @@ hold +0.049 ns, port skew 0.424 ns against 0.5). Its supply current density pass
 the bar, and its scan shift and four-state reset checks pass on its final netlist.
 
 The top level `scd` is signed off: its whole sign-off run, recorded, ends in SIGNOFF PASS
-with 31 checks (runs/top-close-01, at commit a91480c), read on the views of the very strip
+with 31 checks (runs/top-close-01, at commit a91480c and again at e109982), read on the views of the very strip
 that passed, whose own sign-off was run again at the same commit and passed. The top was
 rebuilt on those views with tap stems in its grid, the sun tables clocked 0.8 ns ahead of
 their sequencer, a closing ECO that buffers the tables' far inputs beside their pins and takes
@@ -52,15 +52,15 @@ figures use extracted parasitics.
 |---|---|---|---|
 | Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
-| Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385 and again at a91480c (runs/strip-close-01, runs/top-close-01) |
-| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c on the same layout after the simulation checks' start-up change (runs/top-close-01) |
+| Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385 and again at a91480c and e109982 (runs/strip-close-01, runs/top-close-01) |
+| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c and e109982 on the same layout after the simulation checks' start-up change (runs/top-close-01) |
 | Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-close-01 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV, VSS) at worst, VDD 0.066%, passes | runs/strip-close-01 |
 | Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
 | Strip size | plan 17,000 cells | 33,986 logic cells of 35,836 after synthesis (sign-off's counts), 7,292 flops, all on scan chains | RTL of 519520a, runs/strip-close-01 and runs/checks-04 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 56% routed: 939,170 um2 of cells (sign-off) and 600,410 um2 of banks over a core of 2,726,200 um2 (4,424.64 x 616.14 um) | runs/strip-close-01 |
-| Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.230 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-close-01 (flow of a1ed0eb), whole top sign-off recorded at a91480c |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 and 0.816 ns on two top nets), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | whole run recorded at a91480c, layout of runs/top-close-01 |
+| Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.230 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-close-01 (flow of a1ed0eb), whole top sign-off recorded at a91480c and again at e109982 |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 and 0.816 ns on two top nets), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | whole run recorded at a91480c and again at e109982, layout of runs/top-close-01 |
 | Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO and 6 buffers more after the closing round | RTL of 519520a (a91480c changes assertions alone), sign-off of runs/top-close-01 at a91480c |
 | Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
@@ -72,8 +72,8 @@ figures use extracted parasitics.
 | Scan chain length | about 1,000 flops | strip 8 chains of 908 to 912; top 700, 700, 698 (clk) and 240 (aclk) | a91480c, `make gatesim` on runs/top-close-01 and strip-close-01 (runs/checks-06) |
 | Scan shift through every chain | every chain | strip 8 and top 36 chains pass on the final netlists | a91480c, `make gatesim` on runs/top-close-01 and strip-close-01 (runs/checks-06) |
 | MBIST over 18 macros and TAP access on the final netlist | shown | shown on the final netlists of both levels: IDCODE 0x15CD_0001, BYPASS, trst_n and MBIST done over all 18 macros with no failing macro; a stuck bit planted in strip 1's bank 1 fails MBIST and is reported in that macro alone | a91480c, `make gatesim` and `make gatesim-selftest` (11 expectations met) on runs/top-close-01 and strip-close-01 (runs/checks-06) |
-| Bench line and branch coverage | 90% | top 99.84% of lines, 99.09% of branches; strip 100%, 99.06% | RTL of a91480c, whole sign-off runs at a91480c (runs/top-close-01) |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | whole sign-off runs at a91480c (runs/top-close-01) |
+| Bench line and branch coverage | 90% | top 99.84% of lines, 99.09% of branches; strip 100%, 99.06% | RTL of e109982, whole sign-off runs at e109982 (runs/top-close-01) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20 | whole sign-off runs at a91480c and e109982 (runs/top-close-01) |
 
 The strip is twice the size that was estimated. Most of the excess is the corrector's 64-entry
 row copy (3,072 flops and its 48-bit read multiplexer) and its 16 half-width multipliers.
@@ -87,7 +87,8 @@ The RTL was frozen at commit e623c46 with the outline above: a strip of 4,434.24
 2,971.08 um. Its changes since are commit 519520a (the hand-off assertion and the reset mark
 that holds the strips' checks at a two-state start, with their reasons in runs/strip-pass-03)
 and commit a91480c (the simulation checks wait four cycles out of reset, in the assertions
-alone, so the netlists are unchanged; its reason in runs/top-close-01).
+alone, so the netlists are unchanged; its reason in runs/top-close-01), with commit e109982
+(those assertions left out of Icarus, which has no `$past`).
 A later RTL change needs a reason from a report, a review or a failing test, recorded in
 `runs/`.
 
