@@ -421,8 +421,9 @@ The block ``scd`` of runs/top-close-01, built on that strip's views, is
 signed off: its whole sign-off runs at commits a91480c and e109982,
 recorded, end in
 SIGNOFF PASS with 31 checks, and the project's own checks pass on the same
-databases (runs/checks-06). Release 1.0 is not yet marked (the README says
-why).
+databases (runs/checks-06). Release 1.0 is the design and flow of commit
+e109982 (runs/release-02: a clean-checkout ``make signoff`` and the release
+bars, both levels SIGNOFF PASS).
 
 .. list-table:: Sign-off state of the block (runs/top-close-01, sign-off at commits a91480c and e109982)
    :header-rows: 1

@@ -450,6 +450,18 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - none
      - ``checks-06.rst``
+   * - scd and scd_strip, release bars and the clean-checkout make signoff
+     - c08546d (release bars, main checkout); a fresh clone with an empty build/ at d342614,
+       c749fcf and e109982 (make signoff)
+     - release bars: strip SIGNOFF PASS (31), top SIGNOFF PASS (32); make signoff: both
+       SIGNOFF PASS, recorded, the same figures as top-close-01
+     - +0.256 (sign-off)
+     - 0.000 (sign-off)
+     - +0.092 fast (sign-off)
+     - 0 (global route)
+     - as top-close-01 (byte-equal DEF, netlist and views)
+     - 13.92 mm2 die
+     - ``release-02.rst``
    * - scd and scd_strip, sign-off under the release bars
      - e74e24a on top-eco-06 and strip-close-01
      - sign-off (not recorded): strip SIGNOFF PASS, top SIGNOFF FAIL

@@ -38,9 +38,15 @@ netlists as they were. The project's own checks pass on the same databases (runs
 current density at 88.1% of the bar, the clock trunk's widths, the hand-off depth, flat timing
 at every corner, and the scan, MBIST and four-state runs.
 
-Release 1.0 is not marked: the clean-checkout `make signoff` run that the release needs has
-not ended (it takes about six hours, more than a working session; runs/release-01 records
-both levels under the release bars on earlier layouts). The outline below is frozen.
+**Release 1.0**: the design and flow of commit e109982, tagged `v1.0` on the commit that
+records it. A clean-checkout `make signoff` (a fresh clone, an empty `build/`) rebuilt both
+levels and ends in SIGNOFF PASS on each, with the figures of the table below and the top's
+layout and views byte for byte those of runs/top-close-01; it ran in three steps of one clone
+across commits whose stage inputs are equal in content (runs/release-02 lists them). Both
+levels also pass under the release bars (`signoff run --release`, runs/release-02). Still
+open, outside the sign-off: a gate inside strip 0 that a stricter copy of the kit's antenna
+deck marks at a ratio of 344 (row scd-strict-antenna in `tb/pending`), and the surviving
+mutants argued there. The outline below is frozen.
 
 ## Targets and measured results
 
