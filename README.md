@@ -41,7 +41,7 @@ at every corner, and the scan, MBIST and four-state runs.
 **Release 1.0**: the design and flow of commit e109982, tagged `v1.0` on the commit that
 records it. A clean-checkout `make signoff` (a fresh clone, an empty `build/`) rebuilt both
 levels and ends in SIGNOFF PASS on each, with the figures of the table below and the top's
-layout and views byte for byte those of runs/top-close-01; it ran in three steps of one clone
+final DEF, netlist and views byte for byte those of runs/top-close-01; it ran in three steps of one clone
 across commits whose stage inputs are equal in content (runs/release-02 lists them). Both
 levels also pass under the release bars (`signoff run --release`, runs/release-02). Still
 open, outside the sign-off: a gate inside strip 0 that a stricter copy of the kit's antenna
