@@ -220,3 +220,7 @@ Known weaknesses
   the limit itself has 0.10 ns.
 - The round's session times setup with scan_en free and reads -0.074 ns on a scan-enable
   path that the sign-off holds by case analysis; it does not repair setup.
+- The RTL checks' guard (four ``$past`` terms of rst_n, and its ```ifndef __ICARUS__``) is
+  written out in each of the seven strip assertions rather than once. A shared form would be
+  another RTL edit, with both whole sign-off runs and the release run to make again, so it was
+  left as signed off.

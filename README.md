@@ -56,8 +56,8 @@ figures use extracted parasitics.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, mean cycles a line at the output | at most 512 | 512 | 292598a, bench run `test=workload` |
-| Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | 292598a, bench run `test=workload` |
+| Throughput, mean cycles a line at the output | at most 512 | 512 | bench run `test=workload` in the whole sign-off runs at e109982 (runs/top-close-01, figure bench_line_cycles); first at 292598a |
+| Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | bench run `test=workload` in the whole sign-off runs at e109982 (runs/top-close-01, figure bench_latency_cycles); first at 292598a |
 | Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385 and again at a91480c and e109982 (runs/strip-close-01, runs/top-close-01) |
 | Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c and e109982 on the same layout after the simulation checks' start-up change (runs/top-close-01) |
 | Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-close-01 |
@@ -68,8 +68,8 @@ figures use extracted parasitics.
 | Top setup and hold, every mode, slow and fast | met | setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.230 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-close-01 (flow of a1ed0eb), whole top sign-off recorded at a91480c and again at e109982 |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 and 0.816 ns on two top nets), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | whole run recorded at a91480c and again at e109982, layout of runs/top-close-01 |
 | Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO and 6 buffers more after the closing round | RTL of 519520a (a91480c changes assertions alone), sign-off of runs/top-close-01 at a91480c |
-| Channels between strips | at most 40 um | 30.24 um | runs/top-place-03 |
-| Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check` |
+| Channels between strips | at most 40 um | 30.24 um | b8b25b2, runs/top-place-03; the floorplan is frozen and unchanged in runs/top-close-01 |
+| Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check`; the sign-off's die-area goal passes at e109982 (runs/top-close-01, die_area_um2 13.919 mm2) |
 | Clock trunk widths | at least twice minimum | 0.40 um on every piece outside pin access on all 6 trunk nets to the 4 strips, passes | a91480c, `make check-trunk` on runs/top-close-01 (runs/checks-06) |
 | Static IR drop, top | 1.0% (the top's share) | VSS 0.960% (11.5 mV in the west column), VDD 0.835% (10.0 mV in the east column), passes (runs/top-eco-07: 0.932% and 0.922%; runs/top-eco-06: VSS 1.088%). The block draws 403.0 mW with each strip at its measured 95.18 mW | whole sign-off run at a91480c on runs/top-close-01 (the same figures as on runs/top-eco-08 pass b) |
 | Supply current density, top | under 70% of the derated limit | VDD Metal1 88.1% of the bar (61.6% of the derated limit) at (612.59, 2899.26), passes; VSS Metal1 75.3%; the worst tap at 72.8% of TopMetal2's bar across its width. runs/top-eco-07 read 101.3%, before the grid's tap stems (6bc3d5d) | a91480c, `make check-current-top` and `make tap-currents` on the sign-off of runs/top-close-01 (runs/checks-06) |
