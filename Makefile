@@ -124,26 +124,27 @@ SRAM_CORNER_typ = typ_1p20V_25C
 SRAM_CORNER_fast = fast_1p32V_m55C
 STRIP_VIEW_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
-STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(STRIP_ECO_RESULTS) \
-	STRIP_ODB=$(CURDIR)/$(STRIP_ECO_RESULTS)/6_final.odb STRIP_SPEF=$(CURDIR)/$(STRIP_ECO_RESULTS)/scd_strip_$(1).spef \
+# Arguments: the corner, then optionally the results and work folders of another build (release 1.1)
+STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(or $(2),$(STRIP_ECO_RESULTS)) \
+	STRIP_ODB=$(CURDIR)/$(or $(2),$(STRIP_ECO_RESULTS))/6_final.odb STRIP_SPEF=$(CURDIR)/$(or $(2),$(STRIP_ECO_RESULTS))/scd_strip_$(1).spef \
 	STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	VIEW_LIBS="$(call STRIP_VIEW_LIBS,$(1))" \
 	openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/scd_strip/views.tcl \
-	>$(CURDIR)/$(STRIP_WORK)/logs/views_$(1).log 2>&1 \
-	|| { tail -20 $(CURDIR)/$(STRIP_WORK)/logs/views_$(1).log; exit 1; }
+	>$(CURDIR)/$(or $(3),$(STRIP_WORK))/logs/views_$(1).log 2>&1 \
+	|| { tail -20 $(CURDIR)/$(or $(3),$(STRIP_WORK))/logs/views_$(1).log; exit 1; }
 
 # Each view reads its own corner's wires, extracted once from the final strip
-STRIP_EXTRACT = EXTRACT_ODB=$(STRIP_ECO_RESULTS)/6_final.odb EXTRACT_DIR=$(STRIP_ECO_RESULTS) \
+STRIP_EXTRACT = EXTRACT_ODB=$(or $(1),$(STRIP_ECO_RESULTS))/6_final.odb EXTRACT_DIR=$(or $(1),$(STRIP_ECO_RESULTS)) \
 	openroad -no_init -threads 1 -exit flow/scd_strip/extract_corners.tcl \
-	>$(STRIP_WORK)/logs/extract_corners.log 2>&1 \
-	|| { tail -20 $(STRIP_WORK)/logs/extract_corners.log; exit 1; }
+	>$(or $(2),$(STRIP_WORK))/logs/extract_corners.log 2>&1 \
+	|| { tail -20 $(or $(2),$(STRIP_WORK))/logs/extract_corners.log; exit 1; }
 
 .PHONY: strip-views
 strip-views: strip-eco-final
 	@mkdir -p $(STRIP_WORK)/logs
 	@$(STAGE) strip-views $(STRIP_STAMPS)/views $(STRIP_ECO_RESULTS)/scd_strip_slow.lib \
 		"" $(STRIP_STAMPS)/eco-final constraints/scd_strip.sdc flow/scd_strip/extract_corners.tcl flow/scd_strip/views.tcl \
-		-- sh -c '$(STRIP_EXTRACT) && $(call STRIP_VIEW,fast) && $(call STRIP_VIEW,typ) && $(call STRIP_VIEW,slow)'
+		-- sh -c '$(call STRIP_EXTRACT) && $(call STRIP_VIEW,fast) && $(call STRIP_VIEW,typ) && $(call STRIP_VIEW,slow)'
 
 # Strip reports and checks
 .PHONY: strip-timing strip-early strip-check strip-picture
@@ -193,6 +194,10 @@ clean-strip:
 
 # Hand-off views
 -include flow/common/views.mk
+
+# Release 1.1, an ECO on the 1.0 layout
+-include flow/eco1/eco1.mk
+-include flow/eco1/checks.mk
 
 # Project test
 .PHONY: test

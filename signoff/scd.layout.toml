@@ -6,11 +6,6 @@ patience = 3
 # aclk is divided from clk by the chip with rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
-[files]
-synth = "build/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v"
-odb = "build/scd/results/ihp-sg13g2/scd/eco/6_final.odb"
-gds = "build/scd/results/ihp-sg13g2/scd/eco/6_final.gds"
-
 # Modes: function first, then scan shift and the memory test
 [[mode]]
 name = "func"
@@ -23,13 +18,6 @@ sdc = ["constraints/scd.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/scd.sdc"]
-
-# Strip partition, read through the views written from the routed strip
-[[macro]]
-name = "scd_strip"
-lef = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip.lef"
-gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.gds"
-lib = { slow = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_slow.lib", typical = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_typ.lib", fast = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_fast.lib" }
 
 # Sun tables
 [[macro]]

@@ -2,6 +2,19 @@
 include = ["signoff/scd.limits.toml", "signoff/scd.layout.toml"]
 design = "design.json"
 
+# Release 1.0 databases
+[files]
+synth = "build/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v"
+odb = "build/scd/results/ihp-sg13g2/scd/eco/6_final.odb"
+gds = "build/scd/results/ihp-sg13g2/scd/eco/6_final.gds"
+
+# Strip partition, read through the views written from the routed strip
+[[macro]]
+name = "scd_strip"
+lef = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip.lef"
+gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.gds"
+lib = { slow = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_slow.lib", typical = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_typ.lib", fast = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_fast.lib" }
+
 # Power window: a sweep of line 9 with full pixel traffic and a DEM reload under way
 [power]
 workload = "test=workload"

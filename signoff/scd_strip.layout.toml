@@ -1,10 +1,5 @@
 # Strip partition: layout and timing configuration
 
-[files]
-synth = "build/scd_strip/results/ihp-sg13g2/scd_strip/base/1_2_yosys.v"
-odb = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.odb"
-gds = "build/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.gds"
-
 # Modes: the functional one first
 [[mode]]
 name = "func"
