@@ -197,6 +197,7 @@ clean-strip:
 
 # Release 1.1, an ECO on the 1.0 layout
 -include flow/eco1/eco1.mk
+-include flow/eco1/top.mk
 -include flow/eco1/checks.mk
 
 # Project test

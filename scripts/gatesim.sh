@@ -5,6 +5,8 @@
 #        scripts/gatesim.sh mbist [MACRO]     (MACRO 0 to 17 gets a stuck bit, and the run must fail)
 #        scripts/gatesim.sh xcheck strip|top  (four-state reset check in Icarus, scripts/xcheck.sh)
 # Databases: STRIP_ODB, TOP_ODB; stitch reports: STRIP_STITCH, TOP_STITCH.
+# CHAIN_SOURCE=netlist takes the chain lengths from the netlist's own trace instead of the stitch
+# reports; STRIP_EXPECT and TOP_EXPECT ("CHAIN=LENGTH ...") name lengths that chains must have.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,6 +18,9 @@ TOP_ODB=${TOP_ODB:-build/scd/results/ihp-sg13g2/scd/eco/6_final.odb}
 STRIP_STITCH=${STRIP_STITCH:-build/scd_strip/reports/ihp-sg13g2/scd_strip/base/scan_chains.txt}
 TOP_STITCH=${TOP_STITCH:-build/scd/reports/ihp-sg13g2/scd/base/scan_chains.txt}
 GATESIM=${GATESIM:-build/gatesim}
+CHAIN_SOURCE=${CHAIN_SOURCE:-stitch}
+STRIP_EXPECT=${STRIP_EXPECT:-}
+TOP_EXPECT=${TOP_EXPECT:-}
 CELL_LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS="$SRAMS/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -59,6 +64,27 @@ trace_chains() {
     local out=$1
     shift
     python3 scripts/scan_chains.py --models $CELL_MODELS "$SRAMS/RM_IHPSG13_1P_512x64_c2_bm_bist.v" --out "$out" "$@"
+}
+
+# Choose where the expected chain lengths come from
+chain_lengths() {
+    local stitch=$1
+    local expect=$2
+    case "$CHAIN_SOURCE" in
+        stitch)
+            [ -f "$stitch" ] || give_up "no stitch report $stitch"
+            lengths=(--stitch "$stitch")
+            ;;
+        netlist)
+            lengths=(--traced)
+            ;;
+        *)
+            give_up "unknown CHAIN_SOURCE '$CHAIN_SOURCE'; use stitch or netlist"
+            ;;
+    esac
+    for item in $expect; do
+        lengths+=(--expect-length "$item")
+    done
 }
 
 # Build a bench with Verilator and run it, judging its last lines
@@ -126,11 +152,11 @@ case "$mode" in
         strip_out=$GATESIM/scan-strip
         mkdir -p "$strip_out"
         write_netlist "$STRIP_ODB" "$strip_out/netlist.v"
-        [ -f "$STRIP_STITCH" ] || give_up "no stitch report $STRIP_STITCH"
+        chain_lengths "$STRIP_STITCH" "$STRIP_EXPECT"
         echo "gatesim: tracing the strip's chains"
         trace_status=0
         trace_chains "$strip_out" --netlist "$strip_out/netlist.v" --top scd_strip --chains 8 --clocks 0-7=clk \
-            --stitch "$STRIP_STITCH" || trace_status=1
+            "${lengths[@]}" || trace_status=1
         case "$level" in
             strip)
                 out=$strip_out
@@ -141,11 +167,11 @@ case "$mode" in
                 out=$GATESIM/scan-top
                 mkdir -p "$out"
                 write_netlist "$TOP_ODB" "$out/netlist.v"
-                [ -f "$TOP_STITCH" ] || give_up "no stitch report $TOP_STITCH"
+                chain_lengths "$TOP_STITCH" "$TOP_EXPECT"
                 echo "gatesim: tracing the top's chains"
                 trace_status=0
                 trace_chains "$out" --netlist "$out/netlist.v" --top scd --chains 36 --clocks 0-34=clk,35=aclk --unscanned-clock tck \
-                    --stitch "$TOP_STITCH" --strip-chains 32 \
+                    "${lengths[@]}" --strip-chains 32 \
                     --block "scd_strip=$strip_out/chains.json=$strip_out/netlist.v" || trace_status=1
                 sim_status=0
                 run_bench "$out" scan_shift_tb SCAN -DSCAN_TOP tb/scan_shift_tb.sv "$out/netlist.v" "$strip_out/netlist.v" \

@@ -55,6 +55,10 @@ pick() {
     python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["chains"][int(sys.argv[2])]["flops"][int(sys.argv[3])])' \
         "$broken/intact/scan-strip/chains.json" "$1" "$2" || { echo "selftest: FAIL: no flop $2 on chain $1"; exit 1; }
 }
+length_of() {
+    python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["chains"][int(sys.argv[2])]["length"])' \
+        "$broken/intact/scan-strip/chains.json" "$1" || { echo "selftest: FAIL: no chain $1"; exit 1; }
+}
 flop=$(pick 3 399)
 
 # Chain 3 cut at that flop's scan input
@@ -67,13 +71,28 @@ expect "cut chain found by the simulation" "$broken/cut.log" "scan: chain  3 FAI
 break_strip "$broken/scan_skip.odb" INST="$flop" BREAK=skip
 GATESIM=$broken/skip STRIP_ODB=$broken/scan_skip.odb scripts/gatesim.sh scan strip >"$broken/skip.log" 2>&1
 expect "short chain fails" "$broken/skip.log" "^GATESIM SCAN strip FAIL"
-expect "short chain found by the simulation" "$broken/skip.log" "scan: chain  3 FAIL.*comes out after 911 cycles"
+if [ "${CHAIN_SOURCE:-stitch}" = netlist ]; then
+    # The trace takes the shorter length from the netlist, so only the skipped flop shows it
+    expect "short chain found by the trace" "$broken/skip.log" "scan_chains: FAIL .*off chain: "
+else
+    expect "short chain found by the simulation" "$broken/skip.log" "scan: chain  3 FAIL.*comes out after $(($(length_of 3) - 1)) cycles"
+fi
 
 # Chains 2 and 5 crossed at their first flops
 break_strip "$broken/scan_swap.odb" INST="$(pick 2 0)" OTHER="$(pick 5 0)" BREAK=swap
 GATESIM=$broken/swap STRIP_ODB=$broken/scan_swap.odb scripts/gatesim.sh scan strip >"$broken/swap.log" 2>&1
 expect "crossed chains fail" "$broken/swap.log" "^GATESIM SCAN strip FAIL"
-expect "crossed chains found by the simulation" "$broken/swap.log" "scan: chain  2 FAIL.*the pattern of chain 5 comes out after 912 cycles"
+expect "crossed chains found by the simulation" "$broken/swap.log" "scan: chain  2 FAIL.*the pattern of chain 5 comes out after $(length_of 2) cycles"
+
+# Chain 3 expected one flop longer than the netlist traces
+# Only where the lengths come from the netlist, whose own trace would otherwise go unchecked.
+if [ "${CHAIN_SOURCE:-stitch}" = netlist ]; then
+    wrong=$(($(length_of 3) + 1))
+    GATESIM=$broken/length STRIP_EXPECT="3=$wrong" scripts/gatesim.sh scan strip >"$broken/length.log" 2>&1
+    expect "wrong length fails" "$broken/length.log" "^GATESIM SCAN strip FAIL"
+    expect "wrong length found by the trace" "$broken/length.log" "chain  3 FAIL .*traced $(length_of 3) flops, expected $wrong"
+    expect "wrong length found by the simulation" "$broken/length.log" "scan: chain  3 FAIL: $wrong flops expected.*its pattern comes out after $(length_of 3) cycles"
+fi
 
 # The strip's reset register cut from rst_n
 break_strip "$broken/reset_cut.odb" INST='rst_n_q$_DFF_P_' PIN=D BREAK=cut

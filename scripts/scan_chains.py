@@ -148,12 +148,22 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--clocks", required=True)
-    parser.add_argument("--stitch", required=True)
+    parser.add_argument("--stitch", help="the flow's stitch report, whose lengths and ends each chain must match")
+    parser.add_argument("--traced", action="store_true",
+                        help="take each chain's length and ends from the trace itself, as after an ECO that grew chains")
+    parser.add_argument("--expect-length", action="append", default=[], metavar="CHAIN=LENGTH",
+                        help="a length that the chain must have, in place of the stitched or traced one")
     parser.add_argument("--block", action="append", default=[], help="MODULE=CHAINS_JSON=NETLIST of a hardened block")
     parser.add_argument("--unscanned-clock", default="", help="the one clock whose flops stay off the chains")
     parser.add_argument("--strip-chains", type=int, default=0, help="chains below this run through u_strip<chain / 8>")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    if bool(options.stitch) == options.traced:
+        parser.error("give either --stitch or --traced")
+    overrides = {}
+    for item in options.expect_length:
+        chain, _, length = item.partition("=")
+        overrides[int(chain)] = int(length)
 
     failures = []
     report = []
@@ -262,7 +272,7 @@ def main():
 
     # Trace each chain back from its scan output
     expected_clocks = chain_ranges(options.clocks)
-    stitch = read_stitch(options.stitch)
+    stitch = read_stitch(options.stitch) if options.stitch else {}
     seen = {}
     results = []
     expected_lengths = []
@@ -336,13 +346,19 @@ def main():
             if found != [want_segment] or flops:
                 verdict = False
                 notes.append("expected only %s chain %d" % want_segment)
+        elif options.traced:
+            expected = (length, flops[0] if flops else None, flops[-1] if flops else None)
+        source = "stitched"
+        if chain in overrides:
+            expected = (overrides[chain], expected[1], expected[2]) if expected else (overrides[chain], None, None)
+            source = "expected"
         if expected is None:
             verdict = False
             notes.append("not in the stitch report")
         else:
             if length != expected[0]:
                 verdict = False
-                notes.append("traced %d flops, stitched %d" % (length, expected[0]))
+                notes.append("traced %d flops, %s %d" % (length, source, expected[0]))
             if expected[1] and flops and (flops[0] != expected[1] or flops[-1] != expected[2]):
                 verdict = False
                 notes.append("ends %s .. %s, stitched %s .. %s" % (flops[0], flops[-1], expected[1], expected[2]))
@@ -394,6 +410,15 @@ def main():
         report.append(line)
         print("scan_chains: " + line)
 
+    # Name the bench's lengths unless the stitch report gave them all
+    if options.traced or overrides:
+        line = "lengths expected from the %s%s: %s" % (
+            "trace" if options.traced else "stitch report",
+            "".join(", chain %d given as %d" % item for item in sorted(overrides.items())),
+            " ".join("%d=%d" % (chain, length) for chain, length in enumerate(expected_lengths)))
+        report.append(line)
+        print("scan_chains: " + line)
+
     # Write the report, the chain table and the bench's expected lengths
     with open(options.out + "/chains.txt", "w") as handle:
         handle.write("\n".join(report) + "\n")
@@ -401,7 +426,7 @@ def main():
     with open(options.out + "/chains.json", "w") as handle:
         json.dump({"chains": results}, handle)
     with open(options.out + "/chains.svh", "w") as handle:
-        handle.write("// Stitched chain lengths, written by scripts/scan_chains.py\n")
+        handle.write("// %s chain lengths, written by scripts/scan_chains.py\n" % ("Traced" if options.traced else "Stitched"))
         handle.write("localparam int CHAINS = %d;\n" % options.chains)
         handle.write("localparam logic [16 * CHAINS - 1:0] CHAIN_LENGTHS = {%s};\n"
                      % ", ".join("16'd%d" % length for length in reversed(expected_lengths)))

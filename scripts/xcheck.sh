@@ -3,6 +3,7 @@
 # Usage: scripts/xcheck.sh [RTL_FOLDER]                  (default rtl)
 #        scripts/xcheck.sh --netlist strip STRIP.v
 #        scripts/xcheck.sh --netlist top TOP.v STRIP.v
+# A netlist run works in XCHECK_WORK/xcheck-LEVEL (default build/tb).
 set -e
 cd "$(dirname "$0")/.."
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -12,7 +13,7 @@ sram_models="$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_
 if [ "${1:-}" = "--netlist" ]; then
     level=$2
     shift 2
-    out=build/tb/xcheck-$level
+    out=${XCHECK_WORK:-build/tb}/xcheck-$level
     mkdir -p $out
     for netlist in "$@"; do
         if [ ! -s "$netlist" ]; then

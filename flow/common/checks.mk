@@ -40,8 +40,9 @@ check-trunk:
 		openroad -no_init -exit -threads 1 scripts/clock_trunk.tcl
 
 # Count the hand-off depth between neighbouring strips
+CHECK_STRIP_RTL ?= rtl/scd_strip.v
 check-handoff:
-	STRIP_ODB=$(CHECK_STRIP_ODB) TOP_ODB=$(CHECK_TOP_ODB) STRIP_RTL=rtl/scd_strip.v \
+	STRIP_ODB=$(CHECK_STRIP_ODB) TOP_ODB=$(CHECK_TOP_ODB) STRIP_RTL=$(CHECK_STRIP_RTL) \
 		LIBERTY_FILES="$(wildcard $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib)" \
 		openroad -no_init -exit -threads 1 scripts/handoff_depth.tcl
 
