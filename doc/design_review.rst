@@ -334,3 +334,58 @@ After the first synthesis, testbench run and mutant analysis
      - Every testbench run on the RTL as Yosys reads it (the run of the
        mutant analysis with no mutant), and the gate-level simulation,
        which has not been run yet.
+
+Review of the release 1.1 plan
+==============================
+
+The plan of release 1.1 (the saturated code as an ECO on the 1.0 layout)
+was reviewed in the same way, from the requirements and the plan alone,
+before its ECO stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 10 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A new flop put on its cold flop's clock leaf. The kit's Liberty
+       allows a fanout of 8, which the sign-off's electrical check also
+       applies to clock nets, and a dense stage's leaves are full. A ninth
+       sink fails the check, and splitting the leaf moves sinks that the
+       frozen clock-tree check compares. A leaf with room can still make
+       the flop later than its cold flop.
+     - blocks sign-off
+     - Each new flop goes on a leaf with room under the fanout limit, and
+       its arrival is compared with its cold flop's. Where no leaf has
+       room, one new leaf buffer drives only new flops and is listed
+       under ``except``.
+     - The 1.1 sign-off runs (electrical, frozen, clocks, slack) and the
+       ECO report of each new flop's leaf, fanout and arrival.
+   * - E2
+     - The class register's fan-in cone copied from the new synthesis.
+       The 1.0 cone stays in place unused, and unsized new logic in
+       leftover whitespace takes over paths of a strip whose worst setup
+       slack is 13 ps. Deleting the old cone fails the frozen placement
+       check.
+     - costs margin
+     - The ECO patches at the register inputs: the 1.0 cone stays, and
+       only the gates that force code 5 go between its output and the
+       class register's D pins, with the saturated bit's test and stage
+       flops.
+     - The ECO's cell and net counts against its targets, setup and hold
+       of the class register in the 1.1 sign-off run, and equivalence
+       against the synthesized patched RTL.
+   * - E3
+     - A spare scan flop with its clock pin tied. It is an unclocked
+       register, which the sign-off's constrained check refuses, and it
+       breaks the rule that every flop but the TAP's is scanned.
+     - blocks sign-off
+     - Each spare flop is clocked from a leaf with room and stitched into
+       its nearest chain, and the spare flops are listed under ``except``
+       at both levels.
+     - The 1.1 sign-off runs (constrained, frozen) and scan shift through
+       every chain of the 1.1 netlists at its new length.

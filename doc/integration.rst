@@ -11,8 +11,10 @@ clock and time it. Port behaviour and registers are in the *Snow and Cloud
 Discriminator Interface* document, and the power figures in the *Snow and
 Cloud Discriminator Power Integrity* document.
 
-The block and its strip are signed off (section `Open items`_). Figures
-below name the run that made them. The views in ``views/`` come from
+Release 1.0 of the block and its strip is signed off (section
+`Open items`_), and release 1.1 is made as an ECO on its layout (section
+`Releases`_). Figures in these notes are those of release 1.0 and name the
+run that made them. The views in ``views/`` come from
 runs/top-close-01 (the block, layout of the flow at commit a1ed0eb,
 sign-off at commits a91480c and e109982) and from runs/strip-close-01 (the strip).
 Sections that name pass b of runs/top-eco-08 give that pass's figures: the
@@ -20,6 +22,68 @@ closing round of runs/top-close-01 changed 16 of its nets and none of its
 grid, and its sign-off and the project's own checks read the same figures
 except slew (runs/top-close-01, runs/checks-06). Figures in other sections
 that name an earlier run are from that run.
+
+
+Releases
+========
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 10 26 16 48
+
+   * - Release
+     - Design and flow
+     - Views
+     - Function
+   * - 1.0
+     - commit e109982
+     - ``views/``
+     - Class codes 0 to 4.
+   * - 1.1
+     - to be filled
+     - ``views_eco1/``
+     - Adds code 5 for a pixel whose green, NIR or SWIR sample is at full
+       scale.
+
+Release 1.1 is made as an ECO on the 1.0 layout, with every 1.0 cell kept
+in place, so you can exchange the block without a change to the chip's
+floorplan. The table gives what changes for chip integration.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1
+   * - Outline, floorplan and pins
+     - Unchanged, with the same pin places and layers.
+   * - Supply pins
+     - The same ten TopMetal2 taps.
+   * - GDS
+     - New, for the block and the strip.
+   * - Abstracts, netlists, timing views, SPEF and SDC
+     - Written again into ``views_eco1/``, with the same outlines, pin and
+       port names and modes. ``views/`` keeps release 1.0.
+   * - Port budgets, clocks and resets
+     - Unchanged.
+   * - Output data
+     - The class field can carry code 5, so the logic that reads
+       ``out_data`` must accept it.
+   * - Registers and IDCODE
+     - Unchanged, with the same values. Software cannot tell the two
+       releases apart from the block, so the chip's own records must say
+       which one it holds.
+   * - Scan
+     - The same 36 chains. Several of them are longer by a few flops, so
+       the chip's scan patterns must come from the 1.1 netlists.
+   * - Inside the block
+     - A diode beside each strip input pin except ``clk``, and spare cells
+       for later metal-only ECOs.
+
+Take the GDS, the netlists and the timing views of one release together.
+The figures of release 1.1 (timing, clock arrivals, IR drop and current
+density) are to be filled from its ECO's sign-off runs. Until then the
+figures in these notes hold for release 1.0 only.
 
 
 Outline and pins
@@ -412,7 +476,8 @@ runs/top-eco-07 (commit 6a5627c) it failed on that run's setup miss of
 Open items
 ==========
 
-The strip ``scd_strip`` of runs/strip-close-01 is signed off (SIGNOFF PASS,
+This section gives the state of release 1.0. The strip ``scd_strip`` of
+runs/strip-close-01 is signed off (SIGNOFF PASS,
 30 checks, run whole at commit 59a7385 and again at commits a91480c and e109982), and
 its current-density, scan-shift and four-state checks pass on its final
 database. The committed strip views in ``views/`` are its own.
@@ -444,7 +509,8 @@ bars, both levels SIGNOFF PASS).
      - 0 nets over the antenna ratio. The strips' inputs are not checked
        at this level, since their abstract carries no gate area; a stricter
        copy of the kit's deck marks a gate inside strip 0 (``tb/pending``,
-       row scd-strict-antenna).
+       row scd-strict-antenna). Release 1.1 places a diode beside each
+       strip input pin except ``clk``, which protects that gate.
    * - Static IR drop
      - 0.960% of 1.2 V on VSS (11.5 mV at ``strip_antenna_298``) and 0.835%
        on VDD (10 mV at ``clkbuf_3_1_0_clk_east``), against the block's 1%,

@@ -7,6 +7,12 @@ and cloud discriminator, ``scd``, and at the ports of its hardened strip,
 ``scd_strip``, for integration. How the design computes its results is
 given in the *Snow and Cloud Discriminator Specification*.
 
+The document covers releases 1.0 and 1.1. Release 1.1 adds code 5 for a
+saturated pixel (section `Class codes`_), and several of its scan chains
+are slightly longer (section `Scan ports`_). The ports, the registers and
+their values, the latency and every other output bit are the same in both
+releases.
+
 
 Top ports
 =========
@@ -280,8 +286,8 @@ the specification, section Behaviour at errors) never appear.
    * - Bits
      - Field
    * - [27:24]
-     - Class. Bit 3 is the shadow flag, bits 2:0 the code (0 land, 1 snow,
-       2 cloud, 3 water, 4 bright warm surface).
+     - Class. Bit 3 is the shadow flag, bits 2:0 the code (section
+       `Class codes`_).
    * - [23:12]
      - Corrected green, unsigned 12-bit.
    * - [11:0]
@@ -290,6 +296,45 @@ the specification, section Behaviour at errors) never appear.
 ``out_tag`` changes only on an ``out_sol`` beat, to the tag that was
 sampled with that line's ``in_sol`` beat. It holds 0 from reset to the
 first ``out_sol``.
+
+Class codes
+-----------
+
+.. list-table:: Class codes (bits 2:0 of the class)
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Code
+     - Class
+     - Release
+   * - 0
+     - land
+     - 1.0 and 1.1
+   * - 1
+     - snow
+     - 1.0 and 1.1
+   * - 2
+     - cloud
+     - 1.0 and 1.1
+   * - 3
+     - water
+     - 1.0 and 1.1
+   * - 4
+     - bright warm surface
+     - 1.0 and 1.1
+   * - 5
+     - saturated
+     - from release 1.1
+   * - 6, 7
+     - unused
+     - never given
+
+A pixel is saturated when its green, NIR or SWIR sample at the input (lane
+bits [11:0], [23:12] or [35:24]) is 4095. The thermal band is not tested.
+In release 1.1 code 5 comes ahead of every other code, and the shadow
+flag and the corrected green and NIR of a saturated pixel are the same as
+in release 1.0. Release 1.0 gives such a pixel one of codes 0 to 4. The
+rules for every code are in the specification, section Classifier.
 
 
 Port timing
@@ -401,7 +446,8 @@ Register map
      - ``ID``
      - RO
      - Reads 0x5CD0_0104. Bits [31:16] hold 0x5CD0, bits [15:8] the
-       revision 0x01, bits [7:0] the number of ray lanes.
+       revision 0x01, bits [7:0] the number of ray lanes. Releases 1.0 and
+       1.1 read the same value.
    * - 0x004
      - ``CTRL``
      - WO
@@ -815,6 +861,7 @@ falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
 The IDCODE holds version 1 in bits [31:28], part number 0x5CD0 in bits
 [27:12], the manufacturer field 0x000 in bits [11:1] and 1 in bit 0. The
 manufacturer field is replaced by the chip's JEDEC code at integration.
+Releases 1.0 and 1.1 carry the same IDCODE.
 
 .. list-table:: MBIST register
    :header-rows: 1
@@ -866,12 +913,17 @@ Scan ports
    * - Bits
      - Chains
    * - ``[8k+7:8k]``
-     - The eight chains of strip ``k``, about 912 flops each (bits [31:0]
-       for the four strips).
+     - The eight chains of strip ``k``, about 912 flops each in release
+       1.0 (bits [31:0] for the four strips).
    * - [34:32]
      - The top's three ``clk`` chains.
    * - [35]
      - The top's ``aclk`` chain.
+
+In release 1.1 the new flops and the spare flops join the chains of their
+nearest neighbours, so several chains of the strip and the top grow by a
+few flops each. The specification, section Chain lengths, gives every
+chain's length in both releases.
 
 The TAP's ``tck`` flops are not scanned. ``scan_en`` shifts every chain
 and opens every clock gate. ``test_mode`` passes the reset pins straight to

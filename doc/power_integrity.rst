@@ -3,100 +3,191 @@ Snow and Cloud Discriminator Power Integrity
 =========================================================
 
 The snow and cloud discriminator is fed at 1.2 V through ten TopMetal2
-taps, five per rail, on the north and south edges of the block. The top
-level ``scd`` carries the supply over TopMetal1 bars and TopMetal2 straps
-to the TopMetal1 supply pins of its four strips, and each strip spreads it
-over Metal5 and Metal1 to its cells and banks. This note gives the static
-IR drop and the supply current density of both levels at 1.25 times the
-peak workload's power, the current of each tap and the width of the clock
-trunks, for the chip's integration.
+taps, five per rail, on the north and south edges of the block. Each tap
+crosses its own TopMetal1 bar and continues as a TopMetal2 stem along its
+strap. The top level ``scd`` carries the supply over TopMetal1 bars and
+TopMetal2 straps to the TopMetal1 supply pins of its four strips, and each
+strip spreads it over Metal5 and Metal1 to its cells and banks. The two
+levels are analysed apart, each against its own share of the drop, and
+their drops are added.
 
-Every figure names the run it comes from. The strip's figures come from
-runs/strip-close-01, the strip of runs/strip-eco-03 (layout of commit
-5d6e07c) taken through a closing round on each corner's own extraction
-(flow commit 6c8660c). Its whole sign-off run at commit 59a7385 ended in
-SIGNOFF PASS (30 checks), and ``make check-current-strip`` on that run's
-current files (commit 23ff7e6) passes.
+Release 1.0 is the design and flow of commit e109982. Its top is that of
+runs/top-close-01 and its strip that of runs/strip-close-01, and both
+levels end in SIGNOFF PASS at commits a91480c and e109982. Release 1.1 is
+an ECO on the 1.0 layout and is being made now. Its columns are to be
+filled from its own sign-off runs and checks. Until then every figure in
+this note, in the table and in the sections below, is one of release 1.0.
 
-The top's figures come from runs/top-eco-08, the top rebuilt from its
-floorplan on the closing strip's views in two passes. The first pass
-(commit 6bc3d5d) built the grid, the placement, the tree and the route, and
-the second (pass b, commit 2105521) ran the ECO and the later stages again
-on them. The figures are those of pass b. Its whole sign-off run at commit
-2105521, recorded at commit ef23785, ended in SIGNOFF FAIL on two pending
-rows for setup and antennas, which both pass on this run (the rows were
-removed at commit ef23785); run again whole at commit 2daf212, recorded, it
-ends in SIGNOFF OPEN with the same figures: the one item open was slew on
-two of the top's nets. The closing round of runs/top-close-01 gave those
-nets and six more 8x drivers and routed only them again (16 nets, no grid
-change); its whole sign-off runs at commits a91480c and e109982, recorded, end in
-SIGNOFF PASS (31 checks) with the same power and IR figures, and the
-project's own checks there (runs/checks-06) read the same current density
-and tap currents as on pass b, so the figures of pass b below stand for the
-signed-off top. Its IR check
-passes on both rails, at 0.960% of 1.2 V on VSS and 0.835% on VDD against
-the top's 1.0% share. ``make check-current-top`` on that run's current files
-(commit 2105521) passes, with its worst segment, a VDD Metal1 rail, at 61.6%
-of the derated limit. The run counts each strip at the closing strip's
-recorded 95.18 mW, where runs/top-eco-03 counted 42.06 mW, so the block
-draws 402.97 mW at the workload against the 300 mW for which the top's grid
-and taps were sized.
-
-The top's grid (``flow/scd/pdn.tcl`` and ``flow/scd/pdn_pins.tcl``) has two
-changes since runs/top-eco-06. On that run the worst VSS point was a Metal1
-rail under the sun tables that had no via stack from x 2,975 to 4,643 um,
-since the tables' grid halo edge lay on its centre, and the VSS drop was
-1.088%, over the top's share. Commit a67f511 puts the tables' grid halo 1 um
-inside their placement halo in y, so that rail has its via stacks. The
-second change is in the flow since commit 6bc3d5d. Each tap now has a
-TopMetal2 stem along its strap, and the north band's TopMetal1 strap is
-stopped under each north tap by blockages that are removed after the grid is
-built. On runs/top-eco-07 (check at commit 6a5627c), without them, strip 0's
-current crossed the north band's Metal1 rails to a tap whose strap stops
-short of it (runs/top-eco-06, section on the causes), and a VDD Metal1 rail
-read 101.3% of the 70% bar. A static solve of the new grid in that section
-read 86.8% of the bar, and the routed top of runs/top-eco-08 reads 88.1%, so
-the VDD Metal1 density passes.
-
-.. list-table:: Summary at 1.25 times the peak workload
+.. list-table:: Signed-off figures per rail, release 1.0, with release 1.1 to be filled
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 17 6 15 17 17 14 14
 
    * - Figure
-     - VDD
-     - VSS
+     - Rail
      - Limit
-   * - Static drop, top alone
+     - Release 1.0
+     - Release 1.0 run and commit
+     - Release 1.1
+     - Release 1.1 run and commit
+   * - Static drop of the top alone, at the workload
+     - VDD
+     - 12 mV (1.0%, the top's share)
+     - 10.02 mV (0.835%)
+     - runs/top-close-01, sign-off at a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop of the top alone, at the workload
+     - VSS
+     - 12 mV (1.0%, the top's share)
+     - 11.52 mV (0.960%)
+     - runs/top-close-01, sign-off at a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop of the top alone, at 1.25 times
+     - VDD
+     - 15 mV (1.25%)
      - 12.52 mV (1.04%)
+     - runs/top-close-01, sign-off at a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop of the top alone, at 1.25 times
+     - VSS
+     - 15 mV (1.25%)
      - 14.40 mV (1.20%)
-     - 15 mV (1.25%, the top's share)
-   * - Static drop, top and strip added
-     - 13.51 mV (1.13%)
-     - 15.47 mV (1.29%)
+     - runs/top-close-01, sign-off at a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop of a strip alone, at the workload
+     - VDD
+     - 7.2 mV (0.6%, a strip's share)
+     - 0.793 mV (0.066%)
+     - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop of a strip alone, at the workload
+     - VSS
+     - 7.2 mV (0.6%, a strip's share)
+     - 0.855 mV (0.071%)
+     - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop of a strip alone, at 1.25 times
+     - VDD
+     - 9 mV (0.75%)
+     - 0.99 mV (0.083%)
+     - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop of a strip alone, at 1.25 times
+     - VSS
+     - 9 mV (0.75%)
+     - 1.07 mV (0.089%)
+     - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
+     - to be filled
+     - to be filled
+   * - Static drop added down the hierarchy, at the workload
+     - VDD
+     - 19.2 mV (1.6%, both shares)
+     - 10.81 mV (0.901%)
+     - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
+       and e109982
+     - to be filled
+     - to be filled
+   * - Static drop added down the hierarchy, at the workload
+     - VSS
+     - 19.2 mV (1.6%, both shares)
+     - 12.37 mV (1.031%)
+     - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
+       and e109982
+     - to be filled
+     - to be filled
+   * - Static drop added down the hierarchy, at 1.25 times
+     - VDD
      - 24 mV (2% of 1.2 V)
-   * - Worst current density, top
-     - 61.6% (Metal1)
-     - 52.7% (Metal1)
-     - under 70% of the derated limit
-   * - Worst current density, strip
-     - 54.0% (Metal1)
-     - 43.8% (Metal1)
-     - under 70% of the derated limit
-   * - Worst tap current
-     - 97.8 mA, 4.08 mA/um
-     - 93.2 mA, 3.88 mA/um
-     - 5.6 mA/um on TopMetal2
-   * - Clock trunk
-     - 0.40 um outside pin access on all six nets
-     -
-     - twice minimum width (0.40 um)
+     - 13.51 mV (1.13%)
+     - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
+       and e109982
+     - to be filled
+     - to be filled
+   * - Static drop added down the hierarchy, at 1.25 times
+     - VSS
+     - 24 mV (2% of 1.2 V)
+     - 15.47 mV (1.29%)
+     - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
+       and e109982
+     - to be filled
+     - to be filled
+   * - Worst current density of the top, at 1.25 times
+     - VDD
+     - under 70% of the derated limit (the bar)
+     - 61.6% of the derated limit on Metal1 (88.1% of the bar)
+     - runs/checks-06 on runs/top-close-01, at a91480c
+     - to be filled
+     - to be filled
+   * - Worst current density of the top, at 1.25 times
+     - VSS
+     - under 70% of the derated limit (the bar)
+     - 52.7% of the derated limit on Metal1 (75.3% of the bar)
+     - runs/checks-06 on runs/top-close-01, at a91480c
+     - to be filled
+     - to be filled
+   * - Worst current density of a strip, at 1.25 times
+     - VDD
+     - under 70% of the derated limit (the bar)
+     - 54.0% of the derated limit on Metal1 (77.1% of the bar)
+     - runs/checks-06 on runs/strip-close-01, at a91480c
+     - to be filled
+     - to be filled
+   * - Worst current density of a strip, at 1.25 times
+     - VSS
+     - under 70% of the derated limit (the bar)
+     - 43.8% of the derated limit on Metal1 (62.5% of the bar)
+     - runs/strip-close-01, check at 23ff7e6 and again at 2105521
+     - to be filled
+     - to be filled
+   * - Worst tap current, at 1.25 times
+     - VDD
+     - 5.6 mA/um across the tap's 24 um of TopMetal2 (the bar)
+     - 97.81 mA, 4.075 mA/um (72.8% of the bar)
+     - runs/checks-06 on runs/top-close-01, at a91480c
+     - to be filled
+     - to be filled
+   * - Worst tap current, at 1.25 times
+     - VSS
+     - 5.6 mA/um across the tap's 24 um of TopMetal2 (the bar)
+     - 93.21 mA, 3.884 mA/um (69.4% of the bar)
+     - runs/checks-06 on runs/top-close-01, at a91480c
+     - to be filled
+     - to be filled
+   * - Clock-trunk width
+     - none
+     - twice the layer's minimum width (0.40 um on Metal2 and Metal3)
+     - Every piece outside pin access is at least twice minimum width on
+       all 6 trunk nets to the 4 strips.
+     - runs/checks-06 on runs/top-close-01, at a91480c
+     - to be filled
+     - to be filled
+   * - Block power
+     - both
+     - none set (grid and taps sized for 300 mW at the workload)
+     - 402.97 mW at the workload, 503.72 mW at 1.25 times (419.8 mA a rail)
+     - runs/top-close-01, sign-off at a91480c and e109982
+     - to be filled
+     - to be filled
 
-The strip's current-density row comes from runs/strip-close-01 and the
-other rows from pass b of runs/top-eco-08 (commit 2105521). The static drop
-adds the worst drop of the top of runs/top-eco-08 to that of the strip of
-runs/strip-close-01, on which that top was built (section `Static IR
-drop`_). The sum is under the requirement's 2%, each level is within its
-own share, and every current density is under the limit.
+Every figure of release 1.0 that has a limit passes. The added drop is under the
+requirement's 2%, each level is within its own share (section `Static IR
+drop`_), and every current density is under the bar (section `Supply
+current density`_).
+
+The top of runs/top-close-01 is pass b of runs/top-eco-08 (commit 2105521)
+after a closing round that routed 16 nets and the clock trunk again and
+changed none of the grid. Its sign-off reads the power and drop of pass b, and
+runs/checks-06 reads pass b's worst current densities and tap currents, so
+the per-layer and per-tap tables below keep pass b's figures for release
+1.0. You can find the figures of the earlier runs, and the grid changes
+that led to release 1.0, in runs/power-history.rst.
+
 
 Workload and window
 ===================
@@ -116,8 +207,8 @@ The bench prints the window as ``FIGURE sweep_start_ns`` (20 ns after line
 ``signoff/scd.toml`` names them in its ``[power]`` table. In the recorded
 runs the window is 870,656 to 874,803 ns of the 935,100 ns run, 4,147 ns or
 498 ``clk`` cycles. The strip is measured in the same run of the top's
-bench, as ``dut.u_strip0``, and its own power run has used the same window
-since commit 7f540ec.
+bench, as ``dut.u_strip0``, and its own power run uses the same window.
+
 
 Power in the window
 ===================
@@ -128,7 +219,7 @@ that follow are at 1.25 times this power, as the requirement sets them.
 Sign-off's own IR check measures at the workload's power, so its limits
 are the requirement's 2% divided by 1.25.
 
-.. list-table:: Power by level (one strip from runs/strip-close-01 at commit 59a7385, the other rows from runs/top-eco-08 pass b at commit 2105521, recorded at commit ef23785)
+.. list-table:: Power by level, release 1.0 (one strip from runs/strip-close-01 and the block from runs/top-close-01, sign-off at a91480c and e109982, the top's rows split as in the power report of runs/top-eco-08 pass b at commit 2105521)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -162,14 +253,12 @@ switching and 0.015 mW leakage power. Its clock network takes 22.86 mW and
 its four banks 30.68 mW.
 
 The top's rows count each strip at the 95.18 mW of runs/strip-close-01, the
-strip's recorded sign-off power. Sign-off's power report of the top's run
-gives the top's own logic and sun tables 16.20 mW internal, 6.04 mW
-switching and 0.006 mW leakage power, and the top's clock network 10.57 mW
-of it. On runs/top-eco-03 each strip was counted at the 42.06 mW of
-runs/strip-eco-02's own run, made before the strip's power run took the
-sweep window, and the block came to 190.85 mW. The grid and taps were sized
-for 300 mW at the workload (the specification, section IR-drop budget), and
-the block of runs/top-eco-08 draws 134% of that estimate.
+strip's recorded sign-off power. The power report of pass b of
+runs/top-eco-08 gives the top's own logic and sun tables 16.20 mW internal,
+6.04 mW switching and 0.006 mW leakage power, and the top's clock network
+10.57 mW of it. The grid and taps were sized for 300 mW at the workload (the
+specification, section IR-drop budget), and the block draws 134% of that
+estimate.
 
 
 Static IR drop
@@ -181,7 +270,7 @@ pins, and 0.6% for a strip, from its pins to its cells, both at the
 workload's power. The top is fed at the ten taps. A strip is fed with ideal
 supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
 
-.. list-table:: Worst static drop (sign-off's IR check, top of runs/top-eco-08 pass b and strip of runs/strip-close-01)
+.. list-table:: Worst static drop, release 1.0 (sign-off's IR check, top of runs/top-close-01 at a91480c and e109982, strip of runs/strip-close-01 at 59a7385, a91480c and e109982)
    :header-rows: 1
    :widths: 10 8 16 16 16 34
 
@@ -206,44 +295,30 @@ supplies over all its TopMetal1 supply pins (56 VDD and 57 VSS pin shapes).
    * - Strip
      - VDD
      - 0.793 mV (0.066%)
-     - 0.99 mV (0.08%)
+     - 0.99 mV (0.083%)
      - 0.6%
      - ``clkbuf_7_21_0_clk`` (2,244.72, 129.027)
    * - Strip
      - VSS
      - 0.855 mV (0.071%)
-     - 1.07 mV (0.09%)
+     - 1.07 mV (0.089%)
      - 0.6%
      - ``clkbuf_7_25_0_clk`` (2,226.48, 208.289)
 
-The top's figures come from the whole sign-off run of pass b of
-runs/top-eco-08 at commit 2105521 (recorded at commit ef23785), in which
-both items pass. The VSS worst point is an antenna diode of the top. On
-runs/top-eco-07 (sign-off at commit f2d84de), before the tap stems and the
-strap cut, the top read 11.06 mV (0.922%) on VDD at the same clock buffer
-and 11.18 mV (0.932%) on VSS at ``clkbuf_4_11__f_clk_west_regs`` (63.6,
-2,260.05), also in the west column. On runs/top-eco-06, before the grid
-change of commit a67f511, the VSS item failed at 13.06 mV (1.088%) at
-``clkbuf_3_5_0_clk_north_regs`` in the north band. On runs/top-eco-03, with
-each strip at 42.06 mW, the top read 7.22 mV on VDD and 7.75 mV on VSS. The
-strip's figures come from the whole sign-off run of runs/strip-close-01 at
-commit 59a7385, with the sweep window in its power run (95.18 mW). On
-runs/strip-eco-02 the strip read 0.900 mV on VDD and 0.893 mV on VSS at its
-42.06 mW.
+Both items pass at both levels. The top's VSS worst point is one of its
+antenna diodes. The strip's figures come with the sweep window in its power
+run (95.18 mW).
 
-Added down the hierarchy, the worst drop of the top of runs/top-eco-08 and
-that of the strip of runs/strip-close-01 give 10.81 mV on VDD and 12.37 mV
-on VSS at the workload's power, 13.51 mV (1.13% of 1.2 V) and 15.47 mV
-(1.29%) at 1.25 times, against the requirement's 24 mV (2%). The sum is
-pessimistic, because the top's worst points are its own cells in the east
-and west columns (a clock buffer and an antenna diode), which see no
-strip's drop. The top's drop at the strips' supply pins was not read on
-this run.
+Added down the hierarchy, the worst drop of the top and that of the strip
+give 10.81 mV on VDD and 12.37 mV on VSS at the workload's power, 13.51 mV
+(1.13% of 1.2 V) and 15.47 mV (1.29%) at 1.25 times, against the
+requirement's 24 mV (2%). The sum is pessimistic, because the top's worst
+points are its own cells in the east and west columns (a clock buffer and
+an antenna diode), which see no strip's drop. The top's drop at the strips'
+supply pins was not read.
 
-The sum is under the requirement, and each level is within its own share.
 The top's margins to its 1.0% share are 0.040% of 1.2 V on VSS and 0.165%
-on VDD. Against runs/top-eco-07 the VDD drop fell by 0.087% and the VSS
-drop rose by 0.028%.
+on VDD.
 
 
 Supply current density
@@ -262,7 +337,7 @@ current files as a few resistors, and each cut is given the worst resistor's
 share. At the top the strips' TopMetal1 supply pins are judged as wires of
 the top's grid and listed apart.
 
-.. list-table:: Strip, worst segment per layer (runs/strip-close-01, check at commit 23ff7e6 and again at 2105521)
+.. list-table:: Strip, worst segment per layer, release 1.0 (runs/strip-close-01, check at commit 23ff7e6 and again at 2105521)
    :header-rows: 1
    :widths: 12 10 14 14 50
 
@@ -319,22 +394,15 @@ the top's grid and listed apart.
 
 The check reads the current files of the strip's sign-off run at commit
 59a7385. It passes, and its worst segment, on a VDD Metal1 rail, is at
-77.1% of the 70% bar. The script took the rule for abutting wires at commit
-6bc3d5d, and the check at commit 2105521 reads the same figures on the same
-files.
+77.1% of the 70% bar. On the current files of the strip's sign-off at
+commit a91480c, runs/checks-06 reads the same worst segment.
 
 The strip's TopMetal1 carries nothing in this analysis and its Metal5 at
 most 6.4% of the derated limit, because every TopMetal1 pin is an ideal
 source and the current goes down the via stacks. The strip's TopMetal1 is
 judged at the top, where it carries the current.
 
-On runs/strip-eco-02 (check at commit f6cdcf4) a pair of VSS Metal1
-followpin segments beside the via stack at x = 2,019.80 um read 70.6% of
-the derated limit, over the limit. The closing strip has the same grid
-(TopMetal1 straps 4 um wide every 79.8 um), and that hot segment did not
-recur on it.
-
-.. list-table:: Top, worst segment per layer (runs/top-eco-08 pass b, check at commit 2105521)
+.. list-table:: Top, worst segment per layer, release 1.0 (runs/top-eco-08 pass b, check at commit 2105521, with the worst Metal1 segments read again on runs/top-close-01 by runs/checks-06 at a91480c)
    :header-rows: 1
    :widths: 14 8 14 14 50
 
@@ -359,14 +427,14 @@ recur on it.
      - VDD
      - 0.0142 mA/cut
      - 7.1%
-     - 24-cut Via4 array at (3,805.77, 2,836.60); Via1 to Via3 at most
-       0.0121 mA/cut (6.1%), 10-cut arrays at (534.14, 2,891.70)
+     - 24-cut Via4 array at (3,805.77, 2,836.60). Via1 to Via3 reach at
+       most 0.0121 mA/cut (6.1%), 10-cut arrays at (534.14, 2,891.70).
    * - Via1 to Via4
      - VSS
      - 0.0134 mA/cut
      - 6.7%
-     - 24-cut Via4 array at (3,758.26, 2,826.60); Via1 to Via3 at most
-       0.0129 mA/cut (6.4%), 10-cut arrays at (4,643.84, 2,139.48)
+     - 24-cut Via4 array at (3,758.26, 2,826.60). Via1 to Via3 reach at
+       most 0.0129 mA/cut (6.4%), 10-cut arrays at (4,643.84, 2,139.48).
    * - Metal5
      - VSS
      - 0.3370 mA/um
@@ -437,27 +505,10 @@ the 70% bar), and the worst VSS Metal1 rail, in the east column, at 52.7%
 (75.3% of the bar). Every other layer stays at or under 46.0%, the TopVia2
 array of the south VDD tap at x = 3,247.34 um, and the strips' TopMetal1
 supply pins at 27.4% on VDD and 18.6% on VSS (39.2% and 26.5% of the bar).
-The check reads the current files of the top's sign-off run of
-runs/top-eco-08 at commit 2105521. On the current files of runs/top-eco-07
-and runs/strip-close-01 the script of commit 6bc3d5d reads the same figures
-as the one before it, so the fall since runs/top-eco-07 is not the rule's
-doing.
-
-On runs/top-eco-07 (check at commit 6a5627c), before the stems and the
-strap cut, the check failed. Its worst VDD Metal1 rail, in the north band
-below the west VDD tap of the north edge at (453.13 to 453.39, 2,876.58),
-read 70.9% of the derated limit (101.3% of the bar), and the worst VSS
-Metal1 rail, at the place of this run's, 52.6%. TopVia2 read 20.3% on VDD
-and the strips' pins 23.9%. The VDD figure came from strip 0's current,
-which reached that tap sideways through the north band's Metal1 rails,
-because the grid strap under the tap stopped short of the tap and its bar
-(runs/top-eco-06, section on the causes). On runs/top-eco-06 (check at
-commit e74e24a), before the grid change of commit a67f511, the VDD Metal1
-rail read the same 70.9% and the worst VSS Metal1 rail, in the north band at
-(2,981.21 to 2,981.47, 2,706.48), read 68.9% (98.4% of the bar). On
-runs/top-eco-03 (check at commit f6cdcf4), with each strip at 42.06 mW, the
-same check passed at 68.6% on a VDD Metal1 rail in the west column, with
-TopVia1 at 21.8% and the strips' pins at 11.1%.
+The table's check reads the current files of the top's sign-off run of pass
+b at commit 2105521. runs/checks-06 reads the current files of the sign-off
+of runs/top-close-01 at commit a91480c and finds the same two Metal1
+segments at the same densities.
 
 
 Supply taps
@@ -466,14 +517,14 @@ Supply taps
 Each tap is a 24 um TopMetal2 shape from the die edge across its own
 TopMetal1 bar, joined to the bar by a full TopVia2 array of 144 cuts
 (``flow/scd/pdn.tcl``, ``flow/scd/pdn_pins.tcl``), and a TopMetal2 stem
-continues from it along its strap (since commit 6bc3d5d). Sign-off feeds
-each rail at the centres listed under ``[power]`` in
-``signoff/scd.layout.toml``. ``make tap-currents``
-(``scripts/tap_currents.py``) sums the current that leaves each tap in the
-top's current files and checks that the five taps of a rail carry its whole
-current.
+continues from it along its strap. The north band's TopMetal1 strap is
+stopped under each north tap. Sign-off feeds each rail at the centres
+listed under ``[power]`` in ``signoff/scd.layout.toml``. ``make
+tap-currents`` (``scripts/tap_currents.py``) sums the current that leaves
+each tap in the top's current files and checks that the five taps of a rail
+carry its whole current.
 
-.. list-table:: Tap currents (runs/top-eco-08 pass b, check at commit 2105521)
+.. list-table:: Tap currents, release 1.0 (runs/top-eco-08 pass b, check at commit 2105521, with the worst tap of each rail read again on runs/top-close-01 by runs/checks-06 at a91480c)
    :header-rows: 1
    :widths: 8 8 24 18 18 24
 
@@ -548,12 +599,7 @@ The VDD taps carry 335.81 mA together at the workload's power and the VSS
 taps 335.81 mA, against 335.83 mA a rail from the solver's power. The check
 passes, and its worst taps are the two VDD taps of the south edge, each with
 23.3% of its rail (an even share is 20%) and up to 97.8 mA at 1.25 times,
-72.8% of the bar. A 24 um tap would reach 5.6 mA/um at 134 mA. On
-runs/top-eco-07 (check at commit 6a5627c) the same taps carried 95.5 mA
-each at 1.25 times, 71.1% of the bar, and on runs/top-eco-03 (commit
-f6cdcf4) 44.4 mA. Against runs/top-eco-07, 3.5 mA at the workload's
-power moved from the three north VDD taps to the two south ones. The script
-is unchanged since commit f6cdcf4.
+72.8% of the bar. A 24 um tap would reach 5.6 mA/um at 134 mA.
 
 
 Clock trunks
@@ -566,66 +612,23 @@ piece of at most 4 um that touches a pin of its net, or a piece already
 taken as that pin's access on the same layer, is the router's pin access
 and is listed apart (the specification, section Clock structure).
 
-On the routed top of pass b of runs/top-eco-08 (check at commit 2105521,
-with the check's script unchanged since commit 90490a4) the check reaches
-the four strips' ``clk`` pins from ``clk`` over six trunk nets, all routed
-by the ``clock_trunk`` rule, and passes. Every piece outside pin access is
-at least 0.40 um wide on Metal2 and Metal3, twice the 0.20 um minimum. The
-check lists 26 pieces as pin access, 20 of them at 0.20 um. On
-``clk_trunk_buffer_delayed18195`` and ``clk_trunk_buffer_delayed16664`` the
-only wire outside pin access is one Metal3 piece. In pass b the antenna
-stage clears the trunk's nets before it routes again, so that the router
-routes each of them whole by its rule. In pass a the router had changed
-``clk``, ``clk_root`` and ``clk_trunk`` while it repaired antennas and left
-them open.
+On the routed top of runs/top-close-01 (runs/checks-06, at commit a91480c)
+the check reaches the four strips' ``clk`` pins from ``clk`` over six trunk
+nets and passes::
 
-.. list-table:: Pin-access pieces of the trunk (runs/top-eco-08 pass b)
-   :header-rows: 1
-   :widths: 40 12 48
+    PASS: clock trunk: 6 trunk nets to 4 strips at least 2.0 times minimum width
 
-   * - Net
-     - Layer
-     - Pieces (um)
-   * - ``clk_trunk``
-     - Metal2
-     - 0.400 x 2.920, 0.200 x 1.460, 0.200 x 1.880, 0.200 x 2.510
-   * - ``clk_trunk``
-     - Metal3
-     - 0.200 x 1.540, 0.200 x 1.060, 0.200 x 0.680, 0.200 x 1.540, 0.200 x
-       1.060
-   * - ``clk_trunk_buffer_delayed18195``
-     - Metal2
-     - 0.200 x 2.720, 0.400 x 1.240
-   * - ``clk_trunk_buffer_delayed16665``
-     - Metal2
-     - 0.200 x 0.205, 0.200 x 0.655, 0.200 x 1.080, 0.400 x 0.995, 0.200 x
-       1.525, 0.200 x 1.460
-   * - ``clk_trunk_buffer_delayed16664``
-     - Metal2
-     - 0.200 x 0.380
-   * - ``clk_root``
-     - Metal2
-     - 0.200 x 2.120, 0.400 x 0.880, 0.200 x 1.880, 0.400 x 2.500, 0.200 x
-       1.880, 0.400 x 0.880, 0.200 x 1.880
-   * - ``clk``
-     - Metal2
-     - 0.200 x 2.300
-
-On runs/top-eco-07 (commit 6a5627c) the check passed as well, with 27
-pin-access pieces, 19 of them at 0.20 um.
-
-On runs/top-eco-03 (commit f6cdcf4) the trunk had seven nets, and six
-Metal2 pieces at 0.20 um on three of them lay within 4 um of an input pin of
-the trunk's delay cells or buffers, joined to it through other such pieces.
-The check then counted only pieces that touch a pin as pin access and
-failed on them. Since commit a5cde58 it also counts such chained pieces, so
-it passes on that layout, and with ``PIN_ACCESS_UM=0`` it fails there.
+The trunk's nets carry the ``clock_trunk`` rule. The antenna stage and the
+closing round clear them before they route again, so that the router
+routes each of them whole by its rule. The closing round routed them again
+after pass b of runs/top-eco-08, and the list of pin-access pieces given in
+runs/power-history.rst is that of pass b.
 
 
 What the figures rest on
 ========================
 
-The following figures are estimates.
+You should treat the following figures as estimates.
 
 - Power is computed at the typical corner only, from the kit's Liberty
   tables.
@@ -633,10 +636,9 @@ The following figures are estimates.
   In the sweep window the strip's four banks take 30.68 mW on
   runs/strip-close-01, about 7.7 mW a bank, near the estimate of about
   130 mW for the 16 banks at the typical corner (the specification,
-  section IR-drop budget). The top of runs/top-eco-08 counts each strip
+  section IR-drop budget). The top of runs/top-close-01 counts each strip
   at the power of runs/strip-close-01, so its figures carry this bank
-  current. The strip of runs/strip-eco-02, on which runs/top-eco-03 was
-  built, gave its four banks 0.037 mW (per-instance power of its own run).
+  current.
 - Activity comes from a simulation without cell delays, so glitch power is
   left out.
 - All four strips are counted with the power of ``u_strip0``'s own run.
@@ -654,10 +656,12 @@ The following figures are estimates.
 What was not analysed
 =====================
 
-- Dynamic drop: no vectorless or vector-based dynamic analysis was made,
+- Dynamic drop. No vectorless or vector-based dynamic analysis was made,
   and no on-chip decoupling was sized. The chip's analysis must cover it.
 - Power in the memory-test and scan-shift modes. The memory test runs
   March C- over all 18 SRAMs at once and may draw more than the workload.
 - Power at the slow and fast corners.
 - Current density in signal and clock wires.
 - The chip's grid and package up to the taps.
+- The figures of release 1.1, which are to be filled from its own
+  sign-off runs and checks.

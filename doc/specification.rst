@@ -19,6 +19,14 @@ TAP. At first synthesis a strip has 29,774 cells and the top 6,759 of its
 own, 125,855 in all, against estimates of 17,000, 13,000 and 81,000
 (section `Cell count`_).
 
+There are two releases. Release 1.0 is the design and flow of commit
+e109982. Release 1.1 adds a class code for pixels whose sensor sample is at
+full scale, and it is made as an ECO on the 1.0 layout (section
+`Release 1.1 ECO`_). Behaviour that belongs to release 1.1 alone is marked
+so where it is described, and the rest holds for both releases. Cell
+counts, floorplan figures and run results are those of release 1.0 unless
+a section names release 1.1.
+
 The ports, registers and data formats that you see from outside are given
 in the *Snow and Cloud Discriminator Interface* document. This document
 describes how the design works, how it is built and how it is verified.
@@ -65,10 +73,12 @@ the line's sun vector and the sweep geometry to the strips.
    * - ``scd_strip``
      - ``scd_illum``
      - The 64-entry row copy, the incidence cosine, the reciprocal, the
-       correction factor and the three band products.
+       correction factor and the three band products. In release 1.1
+       also the saturation test.
    * - ``scd_strip``
      - ``scd_classify``
-     - The NDSI, NIR, thermal and brightness tests and the 4-bit class.
+     - The NDSI, NIR, thermal and brightness tests and the 4-bit class,
+       with the saturated code in release 1.1.
    * - ``scd_strip``
      - ``scd_bist_collar``
      - Pattern writes and read comparison for the four banks, with a
@@ -131,8 +141,8 @@ total in this table is the latency that the testbench checks.
    * - Post pick
      - 1
      - Corrector. The beat is registered with its post from the row copy,
-       the cold test and the sun-vector copy taken at the line's first
-       beat.
+       the cold test, the saturation test (release 1.1) and the sun-vector
+       copy taken at the line's first beat.
    * - Dot product
      - 3
      - Corrector. Half products, then the three products from their
@@ -173,9 +183,10 @@ A line-start bit travels down the pipeline with each beat, together with a
 row-start bit that marks the first line of a pixel row. The corrector
 takes the line's sun vector and thresholds into its line copy with the
 line's first beat, as that beat enters the post pick stage. The cold test
-is made in the post pick stage, and each classifier stage that uses the
-NDSI, NIR or brightness threshold loads its own copy from the line copy
-when the line-start beat reaches it.
+and, in release 1.1, the saturation test are made in the post pick stage,
+and their bits travel with the beat to the classifier. Each classifier
+stage that uses the NDSI, NIR or brightness threshold loads its own copy
+from the line copy when the line-start beat reaches it.
 The classifier swaps its shadow row when the row-start beat reaches it. In
 this way the last pixels of a line never use the next line's values,
 however short the gap between lines. The one exception is a line of fewer
@@ -488,20 +499,46 @@ The factor ``f`` is ``(cos z + C) / (cos i + C)``. The lower clamp on
 ``den`` limits ``f`` on faces turned away from the sun. The sun vector is
 that of the pixel's own line.
 
+Saturation test
+---------------
+
+Release 1.1 tests the raw bands for the sensor's full scale. A sample at
+full scale no longer measures the reflectance, so the NDSI and NIR tests
+mean nothing for its pixel, and bright snow and cloud are where the green
+and NIR bands saturate. The post pick stage makes the test on the beat
+from the strip's input register, beside the cold test::
+
+    sat_t = (green == 4095) or (nir == 4095) or (swir == 4095)
+
+Green, NIR and SWIR are lane bits [11:0], [23:12] and [35:24] as they
+arrive. The thermal band is not tested. A corrected band that the factor
+clips to 4095 does not make a pixel saturated, since only the raw samples
+count.
+
+The saturated bit is registered beside the cold bit of each stage and
+travels with the beat as the cold bit does. It passes the post pick stage,
+the three dot-product stages, the clamp, the six reciprocal stages, the
+two factor stages, the two band-product stages and the classifier's two
+test stages, 17 flops in each strip. At the class register it selects
+code 5 (section `Classifier`_). The latency stays 23 cycles, and no
+register, port or threshold is added.
+
 
 Classifier
 ==========
 
 The classifier uses the corrected bands, the raw thermal band, the
 thresholds of the pixel's own line (``THR_NDSI``, ``THR_NIR``, ``THR_COLD``
-and ``THR_BRIGHT``) and the post's shadow bit::
+and ``THR_BRIGHT``), the post's shadow bit and, in release 1.1, the
+saturated bit from the corrector::
 
     ndsi_t   = (gc + sc != 0) and ((gc - sc) * 1024 > t_ndsi * (gc + sc))
     nir_t    = nc > t_nir
     cold_t   = thermal < t_cold
     bright_t = gc > t_bright
 
-    code = 1   if ndsi_t and nir_t and cold_t      snow
+    code = 5   if sat_t                            saturated (release 1.1)
+           1   else if ndsi_t and nir_t and cold_t snow
            2   else if bright_t and cold_t         cloud
            3   else if ndsi_t and not nir_t        water
            4   else if bright_t and not cold_t     bright warm surface
@@ -512,6 +549,14 @@ and ``THR_BRIGHT``) and the post's shadow bit::
 The NDSI test is a signed compare of exact products, so no division is
 needed. ``t_ndsi`` is signed Q1.10 and the other thresholds are unsigned.
 Each output lane carries the class, ``gc`` and ``nc``.
+
+Release 1.0 has no saturated code and starts the selection at snow, so a
+saturated pixel gets one of codes 0 to 4. In release 1.1 code 5 comes
+ahead of every other code. The shadow bit, ``gc`` and ``nc`` of a
+saturated pixel are the same as in release 1.0. Codes 6 and 7 are unused
+in both releases. The 1.0 class logic stays in place in release 1.1, and
+three gates between its output and the D pins of the code's flops force
+code 5 when the saturated bit is set.
 
 
 Scene control
@@ -900,7 +945,10 @@ at 25 MHz. The strip has no ``test_mode`` port, since nothing in it needs
 one. Its reset is synchronous and comes from the top, and its clock gates
 take ``scan_en`` as their test enable. The top's own flops (2,420 at
 synthesis, the TAP's included) form three ``clk`` chains and one ``aclk``
-chain. No chain exceeds the limit of about 1,000 flops.
+chain. No chain exceeds the limit of about 1,000 flops. Release 1.1
+stitches its new flops and spare flops into the chains of their nearest
+neighbours, so several chains grow by a few flops each (section
+`Chain lengths`_).
 
 
 Floorplan
@@ -1434,8 +1482,8 @@ finding. The five findings of the second review need runs of their own.
 Results
 -------
 
-The results below are from the latest runs of the testbench on the RTL.
-All eleven runs pass.
+The results below are from the latest runs of the testbench on the
+release 1.0 RTL. All eleven runs pass.
 
 .. list-table:: Testbench runs on the RTL
    :header-rows: 1
@@ -1519,3 +1567,354 @@ full loader queue. The mutants that still survive at either level are listed in
 the testbench's pending list, each with its reason. On the final netlists of both levels, the project's own simulations shift a
 pattern through all 8 strip chains and all 36 top chains, and run MBIST over the 18 macros
 through the TAP with no failing macro (``make gatesim``).
+
+Release 1.1 cases
+-----------------
+
+Release 1.1 repeats every run above on the patched RTL, model and
+testbench, and adds the directed cases below. Every output beat is compared
+with the patched model. Unless a case says otherwise, a saturated pixel
+must give code 5 with the shadow bit, ``gc`` and ``nc`` that release 1.0
+gives, and a pixel that is not saturated must give release 1.0's class.
+
+.. list-table:: Release 1.1 directed cases
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Stimulus and expected result
+   * - One band at full scale
+     - Green, NIR and SWIR in turn at 4095, with no other band at 4095.
+       Code 5.
+   * - One band just below
+     - Green, NIR and SWIR in turn at 4094, with no other band at 4095.
+       Not saturated.
+   * - All three at full scale
+     - Green, NIR and SWIR at 4095. Code 5.
+   * - Thermal alone
+     - Thermal at 4095, with no other band at 4095. Not saturated.
+   * - Saturated in shadow
+     - A saturated pixel on a shadowed post. Class 0xD (shadow flag and
+       code 5).
+   * - Line ends
+     - Saturated pixels at beats 0 and 511 of a line, with their
+       neighbours not saturated.
+   * - Line with gaps
+     - ``in_valid`` dropped before, between and after saturated beats.
+   * - Scene end
+     - Saturated beats in the last line before ``CTRL.END`` and in the
+       first line of the next scene.
+   * - Reset in mid-line
+     - ``rst_n`` while saturated beats are in the pipeline. No beat leaves
+       after the reset, and the next scene's beats carry their own codes.
+   * - Workload
+     - The workload scene with saturated pixels over snow and over cloud.
+       It checks 512 cycles per line and the latency of 23 cycles, as the
+       release 1.0 workload does.
+
+The results of these cases are to be filled from the release 1.1 runs.
+
+
+Release 1.1 ECO
+===============
+
+Release 1.1 is made as an ECO on the signed-off 1.0 layout, so that chip
+integration keeps the floorplan, the pins and the names in the timing
+views. It adds the saturation test and code 5 (sections `Saturation test`_
+and `Classifier`_). Two items of the base layers come with it, because the
+base layers change anyway: an antenna diode beside each strip input pin and
+spare cells for later metal-only ECOs. The 1.0 RTL, scripts and databases
+stay as they are, and ``make signoff`` still rebuilds release 1.0. The
+*Design Review* document, findings E1 to E3, gives the faults that the
+rules below avoid.
+
+How the ECO is made
+-------------------
+
+#. The patches in ``eco/eco1`` change the RTL, the model and the
+   testbench. ``make eco1-rtl`` copies ``rtl``, ``model`` and ``tb`` to
+   ``build/eco1`` and applies every patch to the copy in name order.
+#. ``make eco1-synth`` synthesizes the patched strip with the strip's own
+   synthesis settings. The ECO is proved equivalent to this netlist.
+#. A scripted ECO stage works on the closed strip's final 1.0 database,
+   with every 1.0 cell locked in place. It adds the saturation test beside
+   the post pick stage on the 36 band nets of the strip's input register,
+   the 17 stage flops of the saturated bit beside the cold flops, and three
+   gates between the 1.0 class logic and the D pins of the class
+   register's code bits [26:24]. The 1.0 class logic stays as it is. A
+   copy of it from the new synthesis would leave the old one unused and
+   put unsized logic into leftover whitespace, in a strip whose worst setup
+   slack is +0.013 ns (runs/strip-close-01).
+#. Each new flop is a scan flop on a leaf of the clock gate that drives
+   the cold flop of its stage, on a leaf that stays within the kit's
+   fanout limit of 8. Its clock arrival is checked against the cold
+   flop's. Where no leaf of that gate has room, one new leaf buffer drives
+   only new flops and is listed under ``except`` with its reason. The ECO
+   report lists each new flop's leaf, the leaf's fanout and the two
+   arrivals.
+#. Each new flop is stitched into the chain of its nearest neighbours.
+#. A diode (``sg13g2_antennanp``) is placed beside each strip input pin
+   except ``clk``. The stricter antenna deck found a gate inside strip 0
+   behind an input pin at ratio 344. The strip's abstract carries no gate
+   area on its inputs, so the top's antenna repair cannot see such a gate.
+#. The spare clusters are placed in whitespace (section `Spare cells`_).
+#. The nets that the stage touched are routed again, and the strip's
+   views are written again under the same names.
+#. The top's ECO stage works on the top's final 1.0 database with the new
+   strip. It places the top's spare clusters and routes the nets that they
+   touch. The top's RTL does not change.
+
+Each level has a sign-off configuration of its own,
+``signoff/scd_strip_eco1.toml`` and ``signoff/scd_eco1.toml``. Both include
+the locked limits of release 1.0 and add a ``[frozen]`` table against the
+1.0 database, which holds the pins, the pin order, the outline, the
+placement and the clock tree. The new stage flops, the spare flops and any
+new leaf buffer are listed under ``except``. The configurations also hold
+the targets below, and the strip's equivalence is checked against the
+synthesized copy.
+
+ECO targets
+-----------
+
+``cells_moved`` is 0 at both levels, since every 1.0 cell is locked.
+``cells_added`` and ``nets_rerouted`` are counted from the terms below. A
+rerouted net is one whose pins change, either a new net or a 1.0 net that
+gains or loses a pin. Each target adds a margin of 20% to its count,
+rounded up, for the repair buffers of the closing round.
+
+.. list-table:: Terms of the targets
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Term
+     - Meaning
+     - Count per strip
+   * - ``F``
+     - Stage flops of the saturated bit
+     - 17
+   * - ``T``
+     - Tie cells on the stage flops' reset pins
+     - 17
+   * - ``G``
+     - Gates of the saturation test (three 12-input AND trees and an OR)
+     - 12 to 14, to be filled from the ECO report
+   * - ``K``
+     - Gates that force code 5 at the class register's D pins
+     - 3
+   * - ``N``
+     - Diodes, one per input pin except ``clk``
+     - 410 (411 input bits of ``scd_strip`` less ``clk``)
+   * - ``S``
+     - Spare clusters of 8 cells
+     - About 15 (4,434.24 um at one per 300 um), to be filled from the ECO
+       report
+   * - ``L``
+     - New leaf buffers
+     - 0 if every new flop finds a leaf with room, to be filled from the
+       ECO report
+   * - ``C``
+     - Clock nets that gain a pin
+     - At most ``F + S + L``
+   * - ``E``
+     - Scan-enable nets that gain a pin
+     - At most ``F + S``
+
+The top's terms ``S_top``, ``L_top``, ``C_top`` and ``E_top`` have the same
+meaning and are to be filled from the ECO report. The counts are::
+
+    cells_added, strip    = F + T + G + K + N + 8*S + L
+
+    nets_rerouted, strip  = G + F + T + K + L + 3*S     new nets
+                          + 36 + 3 + N                  band, code and input nets
+                          + C + (F + S) + E             clock, chain and scan-enable nets
+
+    cells_added, top      = 8*S_top + L_top
+
+    nets_rerouted, top    = L_top + 3*S_top             new nets
+                          + C_top + S_top + E_top       clock, chain and scan-enable nets
+
+    target                = ceil(1.2 * count)
+
+The new nets of a spare cluster are its tie-low and tie-high nets and its
+flop's output. A stitched flop splits one chain net, so ``F + S`` chain
+nets change in a strip. The three code nets end at the new gates instead
+of the D pins, and the gates' outputs are new nets, counted in ``K``.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 20 10 26 22 22
+
+   * - Figure
+     - Level
+     - Estimate (``G`` = 13, ``S`` = 15, ``L`` = 0)
+     - With the margin
+     - Target
+   * - ``cells_added``
+     - strip
+     - 580
+     - 696
+     - to be filled from the ECO report
+   * - ``nets_rerouted``
+     - strip
+     - at most 640
+     - at most 768
+     - to be filled from the ECO report
+   * - ``cells_moved``
+     - strip
+     - 0
+     - 0
+     - 0
+   * - ``cells_added``
+     - top
+     - to be filled from the ECO report
+     - to be filled from the ECO report
+     - to be filled from the ECO report
+   * - ``nets_rerouted``
+     - top
+     - to be filled from the ECO report
+     - to be filled from the ECO report
+     - to be filled from the ECO report
+   * - ``cells_moved``
+     - top
+     - 0
+     - 0
+     - 0
+
+Spare cells
+-----------
+
+A spare cluster holds eight cells that a later metal-only ECO can connect
+without a change to the base layers. The clusters are placed in whitespace
+with every existing cell locked, about one per 300 um of a strip's length
+and several in each band and column of the top.
+
+.. list-table:: Contents of a spare cluster
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cell
+     - Connection
+   * - Inverter
+     - Input on the cluster's tie cells, output open.
+   * - Buffer
+     - Input on the tie cells, output open.
+   * - NAND2
+     - Inputs on the tie cells, output open.
+   * - NOR2
+     - Inputs on the tie cells, output open.
+   * - Multiplexer (mux2)
+     - Inputs on the tie cells, output open.
+   * - Scan flop
+     - Clock from a leaf with room under the fanout limit, scan input and
+       output stitched into its nearest chain, scan enable on the level's
+       scan-enable net, data input and reset on the tie cells.
+   * - Tie-low
+     - Drives the cluster's inputs that are tied low.
+   * - Tie-high
+     - Drives the cluster's inputs that are tied high, the flop's reset
+       among them.
+
+A spare flop with a tied clock would be an unclocked register and would
+break the rule that every flop except the TAP's is scanned. Each spare
+flop is therefore clocked and stitched like any other flop, and both ECO
+configurations list it under ``except``.
+
+.. list-table:: Places of the spare clusters
+   :header-rows: 1
+   :widths: 16 24 14 46
+
+   * - Level
+     - Region
+     - Clusters
+     - Centres (x, y in um) and cells
+   * - Strip
+     - Along the strip, west to east
+     - about 15
+     - to be filled from the ECO report
+   * - Top
+     - North band
+     - to be filled
+     - to be filled from the ECO report
+   * - Top
+     - South band
+     - to be filled
+     - to be filled from the ECO report
+   * - Top
+     - West column
+     - to be filled
+     - to be filled from the ECO report
+   * - Top
+     - East column
+     - to be filled
+     - to be filled from the ECO report
+
+The four strips are copies of one layout, so their clusters stand at the
+same places in each strip.
+
+Chain lengths
+-------------
+
+The new stage flops and the spare flops join the chains of their nearest
+neighbours, so several chains grow by a few flops each. The scan shift
+simulation runs through every chain of the 1.1 netlists with these
+lengths. The chains of a strip appear at the top as bits ``[8k+7:8k]`` of
+``scan_in`` and ``scan_out`` for strip ``k``.
+
+.. list-table:: Scan chain lengths (flops)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Chain
+     - Release 1.0
+     - Release 1.1
+     - Added
+   * - Strip chain 0
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Strip chain 1
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Strip chain 2
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Strip chain 3
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Strip chain 4
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Strip chain 5
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Strip chain 6
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Strip chain 7
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Top chain 32 (``clk``)
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Top chain 33 (``clk``)
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Top chain 34 (``clk``)
+     - to be filled
+     - to be filled
+     - to be filled
+   * - Top chain 35 (``aclk``)
+     - to be filled
+     - to be filled
+     - to be filled
+
+All lengths in this table are to be filled from the ECO report.
