@@ -59,6 +59,16 @@ mutants_start=$(date +%s)
 signoff run signoff/scd.toml --only mutants -j 4 --out build/signoff/scd.mutants >"$logs/mutants.log" 2>&1 &
 mutants_pid=$!
 
+# Check release 1.1's patched copy beside the placement: lock, design and bench of both levels
+step eco1-rtl make eco1-rtl
+echo "=== eco1-bench: started in the background, log in $logs/eco1-bench.log"
+eco1_start=$(date +%s)
+{
+    signoff run signoff/scd_eco1.toml --only lock,design,bench -j 3 --out build/signoff/scd_eco1.bench &&
+        signoff run signoff/scd_strip_eco1.toml --only lock,design,bench -j 3 --out build/signoff/scd_strip_eco1.bench
+} >"$logs/eco1-bench.log" 2>&1 &
+eco1_pid=$!
+
 step strip-place make strip-place
 step strip-early signoff run signoff/scd_strip.toml --early "$strip_results/3_place.odb" --out build/signoff/scd_strip.early
 step strip-check make strip-check
@@ -69,6 +79,12 @@ wait "$mutants_pid"
 mutants_status=$?
 tail -5 "$logs/mutants.log"
 record mutants "$mutants_status" $(($(date +%s) - mutants_start))
+
+echo "=== eco1-bench: waiting"
+wait "$eco1_pid"
+eco1_status=$?
+grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' "$logs/eco1-bench.log"
+record eco1-bench "$eco1_status" $(($(date +%s) - eco1_start))
 
 # Summarize
 echo "=== summary after $(($(date +%s) - test_start)) s"

@@ -1,0 +1,49 @@
+# Top level sign-off, release 1.1
+include = ["signoff/scd.limits.toml", "signoff/scd.layout.toml"]
+design = "designs/scd_eco1.json"
+
+# Release 1.1 databases: the top's ECO on the signed-off 1.0 top, whose RTL is unchanged
+[files]
+synth = "build/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v"
+odb = "build/eco1/scd/results/ihp-sg13g2/scd/eco/6_final.odb"
+gds = "build/eco1/scd/results/ihp-sg13g2/scd/eco/6_final.gds"
+
+# Strip partition of release 1.1, read through its views and judged by its own sign-off run
+[[macro]]
+name = "scd_strip"
+lef = "build/eco1/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip.lef"
+gds = "build/eco1/scd_strip/results/ihp-sg13g2/scd_strip/eco/6_final.gds"
+lib = { slow = "build/eco1/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip_slow.lib", typical = "build/eco1/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip_typ.lib", fast = "build/eco1/scd_strip/results/ihp-sg13g2/scd_strip/eco/scd_strip_fast.lib" }
+report = "build/signoff/scd_strip_eco1/report.json"
+
+# Frozen against the signed-off 1.0 top
+[frozen]
+start = "build/scd/results/ihp-sg13g2/scd/eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "spare_*",  # spare flops, each clocked from a leaf with room
+]
+reason = "the release 1.1 ECO adds one spare scan flop in each spare cluster, clocked from a leaf with room under the fanout limit and scanned like every other flop"
+
+# Power window: a sweep of line 9 with full pixel traffic and a DEM reload under way
+[power]
+workload = "test=workload"
+from_ns = "sweep_start_ns"
+to_ns = "sweep_end_ns"
+
+# Hand-off abstract and timing views of release 1.1, as make eco1-views writes them
+[[rebuilt]]
+committed = "views_eco1/scd.lef"
+built = "build/eco1/views/scd.lef"
+
+[[rebuilt]]
+committed = "views_eco1/scd_slow.lib"
+built = "build/eco1/views/scd_slow.lib"
+
+[[rebuilt]]
+committed = "views_eco1/scd_typ.lib"
+built = "build/eco1/views/scd_typ.lib"
+
+[[rebuilt]]
+committed = "views_eco1/scd_fast.lib"
+built = "build/eco1/views/scd_fast.lib"
