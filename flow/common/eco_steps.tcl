@@ -103,6 +103,10 @@ proc pad_new_hold {margin} {
             }
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             set net [get_nets -of_objects $pin]
+            if {$inst eq "NULL" || $net eq ""} {
+                puts "Hold pad: [get_full_name $pin] has no database cell or net, left alone"
+                continue
+            }
             if {[dict exists $::start_cells [$inst getName]]
                 && [dict exists $::start_nets [get_full_name $net]]} {
                 continue
@@ -114,13 +118,17 @@ proc pad_new_hold {margin} {
         }
         foreach {pin inst} $pins {
             set name "eco1_hold_[incr padded]"
-            insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
-                -buffer_name $name -net_name "${name}_net"
+            # The new cell takes the hierarchy of its load and a number after the given name
+            set added [insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $name -net_name "${name}_net"]
+            set buffer [sta::sta_to_db_inst $added]
+            if {$buffer eq "NULL"} {
+                error "hold pad $name was not added before [get_full_name $pin]"
+            }
             lassign [$inst getLocation] x y
-            set buffer [$::block findInst $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            puts "Hold pad $name before [get_full_name $pin] (round $round)"
+            puts "Hold pad [$buffer getName] before [get_full_name $pin] (round $round)"
         }
         legalize_changes
     }
