@@ -37,6 +37,7 @@ help:
 	@echo "A stage runs again when the content of its inputs changes."
 	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
 	@$(if $(GATESIM_HELP),$(GATESIM_HELP))
+	@$(if $(ECO1_HELP),$(ECO1_HELP))
 
 # Strip partition
 STRIP_WORK = build/scd_strip
@@ -188,6 +189,7 @@ clean-strip:
 
 # Project checks beside sign-off
 -include flow/common/checks.mk
+-include flow/common/strict_antennas.mk
 
 # Gate-level simulations
 -include flow/common/gatesim.mk

@@ -266,8 +266,8 @@ proc clock_leaf_near {x_um y_um {prefer_net ""}} {
 # Add a clock buffer beside a full leaf, fed from the net above it
 # from_net is a full leaf or a clock net to feed from directly. A full leaf's upper net feeds
 # the new buffer where it has room, or else the upper net of the nearest leaf under the same
-# clock gate and at the same depth; an empty from_net takes the nearest leaf of any gate. The
-# new buffer has the master of that leaf's buffer, so it stands at the leaf's depth.
+# clock gate and at the same depth; an empty from_net takes the nearest leaf of any gate, so
+# the new leaf stands at the depth of the leaf beside it.
 proc add_leaf_buffer {from_net x_um y_um name} {
     set limit $eco_cells::fanout_limit
     set feed ""
@@ -328,6 +328,11 @@ proc add_leaf_buffer {from_net x_um y_um name} {
     }
 
     # Make the buffer and its leaf
+    # A 4x buffer serves the few new flops of such a leaf. A copy of the tree's 16x leaf buffer
+    # loaded the net above it with its input and made the 1.0 registers on that net's other
+    # leaves later: on a first run of the top's ECO, hold at u_ingress/px_data[55] fell from
+    # +0.092 to +0.079 ns at the fast corner.
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
     set buffer [odb::dbInst_create $::block $master $name]
     set leaf [odb::dbNet_create $::block "${name}_net"]
     $leaf setSigType CLOCK
@@ -940,14 +945,24 @@ proc add_spare_cluster {name x_um y_um} {
 # Add a diode beside each input pin but the clock
 # A stricter antenna deck found a gate inside the strip behind a strip input pin, which the
 # top cannot see since the strip's abstract carries no gate area on its inputs. Each diode
-# stands on the free sites nearest its pin inside the core.
-proc add_input_diodes {} {
+# stands on the free sites nearest its pin inside the core. Ports that match a pattern in skip
+# get none.
+proc add_input_diodes {{skip {}}} {
     set dbu [eco_cells::dbu]
     set count 0
     set farthest 0.0
     foreach bterm [$::block getBTerms] {
         set port [$bterm getName]
         if {[$bterm getIoType] ne "INPUT" || $port eq $eco_cells::clock_port || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set skipped 0
+        foreach pattern $skip {
+            if {[string match $pattern $port]} {
+                set skipped 1
+            }
+        }
+        if {$skipped} {
             continue
         }
         set net [$bterm getNet]

@@ -63,3 +63,41 @@ eco1-strip-views: eco1-strip-final
 			&& $(call STRIP_VIEW,fast,$(ECO1_STRIP_RESULTS),$(ECO1_STRIP_WORK)) \
 			&& $(call STRIP_VIEW,typ,$(ECO1_STRIP_RESULTS),$(ECO1_STRIP_WORK)) \
 			&& $(call STRIP_VIEW,slow,$(ECO1_STRIP_RESULTS),$(ECO1_STRIP_WORK))'
+
+# Release 1.1 from committed files on top of 1.0's databases, and its sign-off
+# SIGNOFF_FLAGS passes options to both runs, as for make signoff.
+.PHONY: eco1 signoff-eco1
+eco1: eco1-synth eco1-views
+
+signoff-eco1: eco1
+	signoff run signoff/scd_strip_eco1.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/scd_eco1.toml $(SIGNOFF_FLAGS)
+
+ECO1_HELP = echo "Release 1.1 (eco1), an ECO on the 1.0 layout, under build/eco1:"; \
+	echo "  make eco1-rtl          copy of the RTL, model and testbench with eco/eco1/*.patch applied"; \
+	echo "  make eco1-synth        synthesis of the patched strip with the strip's settings"; \
+	echo "  make eco1-strip        strip ECO on the closed 1.0 strip (flow/scd_strip/eco1.tcl)"; \
+	echo "  make eco1-strip-final  fill, final reports and GDS of the 1.1 strip"; \
+	echo "  make eco1-strip-views  per-corner abstract and timing views of the 1.1 strip"; \
+	echo "  make eco1-top          top ECO on the 1.0 top with the 1.1 strip (flow/scd/eco1.tcl)"; \
+	echo "  make eco1-top-final    final reports and GDS of the 1.1 top, strips merged"; \
+	echo "  make eco1-views        hand-off views of release 1.1 under build/eco1/views"; \
+	echo "  make eco1              all of release 1.1"; \
+	echo "  make signoff-eco1      release 1.1 and the sign-off of both its levels"; \
+	echo "  make eco1-pictures     pictures of the routed 1.1 strip and top (runs/scd_strip_eco1_final.png, runs/scd_eco1_final.png)"; \
+	echo "  make checks-eco1, make gatesim-eco1   the project's own checks and gate-level runs on 1.1"
+
+# Draw the routed 1.1 strip's and top's layers
+.PHONY: eco1-pictures
+eco1-pictures: eco1-top-final
+	@mkdir -p $(ECO1_WORK)/picture
+	IN_ODB=$(ECO1_STRIP_RESULTS)/6_final.odb OUT_DEF=$(ECO1_WORK)/picture/scd_strip.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO1_WORK)/picture/scd_strip.def runs/scd_strip_eco1_final.png \
+		$(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+	IN_ODB=$(ECO1_TOP_ECO_RESULTS)/6_final.odb OUT_DEF=$(ECO1_WORK)/picture/scd.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO1_WORK)/picture/scd.def runs/scd_eco1_final.png \
+		--width 1600 $(addprefix --lef ,$(abspath $(TOP_SRAM_LEF) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+			$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ECO1_STRIP_RESULTS)/scd_strip.lef)) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp

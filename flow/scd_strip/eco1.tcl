@@ -119,7 +119,7 @@ set gate [add_cell "u_illum/eco1_sat_any" sg13g2_or3_1 $test_x $test_y]
 foreach pin {A B C} net $band_full {
     join_pin $gate $pin $net
 }
-set stage_input [output_net $gate X "u_illum/eco1_sat_any"]
+set stage_input [output_net $gate X "u_illum/eco1_sat_next"]
 
 # Stage flops beside the cold bit's flops
 # Each saturated bit's flop takes the place, clock branch and chain of its stage's cold flop,
@@ -183,7 +183,12 @@ foreach bit {24 25 26} master {sg13g2_or2_1 sg13g2_nor2b_1 sg13g2_or2_1} {
 }
 
 # Add the input pin diodes and the spare clusters
-add_input_diodes
+# The inputs from the neighbouring strips (hn_*, hs_*) get none: their nets are driven by the
+# neighbour's output buffers, or tied at the block's edges, and not by the top's logic. Their
+# port paths also hold the strip's least setup slack against the port budget: on a first run
+# of this stage a diode 39 um from hs_max_in[60] added 12 fF to its pin and failed its setup
+# by 0.021 ns.
+add_input_diodes {hn_* hs_*}
 source $::env(PROJECT_ROOT)/flow/scd_strip/spares.tcl
 
 # Place the new cells with every 1.0 cell locked
@@ -216,7 +221,7 @@ proc repair_changes {} {
     }
     repair_timing -hold -hold_margin 0.0 -verbose
     legalize_changes
-    pad_new_hold 0.03
+    pad_new_hold 0.06
     check_start_places
     check_fanouts
 }
