@@ -77,8 +77,9 @@ floorplan. The table gives what changes for chip integration.
      - The same 36 chains. Several of them are longer by a few flops, so
        the chip's scan patterns must come from the 1.1 netlists.
    * - Inside the block
-     - A diode beside each strip input pin except ``clk``, and spare cells
-       for later metal-only ECOs.
+     - A diode beside each strip input pin that the top drives (every
+       input but ``clk`` and the hand-off inputs ``hn_*`` and ``hs_*``),
+       and spare cells for later metal-only ECOs.
 
 Take the GDS, the netlists and the timing views of one release together.
 The figures of release 1.1 (timing, clock arrivals, IR drop and current
@@ -510,7 +511,7 @@ bars, both levels SIGNOFF PASS).
        at this level, since their abstract carries no gate area; a stricter
        copy of the kit's deck marks a gate inside strip 0 (``tb/pending``,
        row scd-strict-antenna). Release 1.1 places a diode beside each
-       strip input pin except ``clk``, which protects that gate.
+       strip input pin that the top drives.
    * - Static IR drop
      - 0.960% of 1.2 V on VSS (11.5 mV at ``strip_antenna_298``) and 0.835%
        on VDD (10 mV at ``clkbuf_3_1_0_clk_east``), against the block's 1%,

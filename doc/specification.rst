@@ -1622,8 +1622,8 @@ Release 1.1 is made as an ECO on the signed-off 1.0 layout, so that chip
 integration keeps the floorplan, the pins and the names in the timing
 views. It adds the saturation test and code 5 (sections `Saturation test`_
 and `Classifier`_). Two items of the base layers come with it, because the
-base layers change anyway: an antenna diode beside each strip input pin and
-spare cells for later metal-only ECOs. The 1.0 RTL, scripts and databases
+base layers change anyway: an antenna diode beside each strip input pin
+that the top drives and spare cells for later metal-only ECOs. The 1.0 RTL, scripts and databases
 stay as they are, and ``make signoff`` still rebuilds release 1.0. The
 *Design Review* document, findings E1 to E3, gives the faults that the
 rules below avoid.
@@ -1654,9 +1654,15 @@ How the ECO is made
    arrivals.
 #. Each new flop is stitched into the chain of its nearest neighbours.
 #. A diode (``sg13g2_antennanp``) is placed beside each strip input pin
-   except ``clk``. The stricter antenna deck found a gate inside strip 0
-   behind an input pin at ratio 344. The strip's abstract carries no gate
-   area on its inputs, so the top's antenna repair cannot see such a gate.
+   that the top drives, 274 in all. The stricter antenna deck found a gate
+   inside strip 0 behind an input pin at ratio 344. The strip's abstract
+   carries no gate area on its inputs, so the top's antenna repair cannot
+   see such a gate. ``clk`` gets none, and neither do the hand-off inputs
+   from the neighbouring strips (``hn_*`` and ``hs_*``), which the
+   neighbour's output buffers drive, or a tie cell at the block's edges.
+   Their port paths hold the strip's least setup slack against the port
+   budget, and a first run with diodes there failed setup by 0.021 ns at
+   ``hs_max_in[60]``, whose diode stood 39 um from the pin.
 #. The spare clusters are placed in whitespace (section `Spare cells`_).
 #. The nets that the stage touched are routed again, and the strip's
    views are written again under the same names.
@@ -1676,109 +1682,74 @@ synthesized copy.
 ECO targets
 -----------
 
-``cells_moved`` is 0 at both levels, since every 1.0 cell is locked.
-``cells_added`` and ``nets_rerouted`` are counted from the terms below. A
-rerouted net is one whose pins change, either a new net or a 1.0 net that
-gains or loses a pin. Each target adds a margin of 20% to its count,
-rounded up, for the repair buffers of the closing round.
+Each configuration holds four targets on the figures of the sign-off's
+frozen check. No 1.0 cell may move or go (``cells_moved`` and
+``cells_removed`` are 0), since the ECO locks every 1.0 cell and only adds
+cells. The other two follow from the edits. The sign-off counts fill and
+antenna diodes as physical cells and leaves them out of ``cells_added``,
+so the strip's 274 input diodes do not appear there.
 
 .. list-table:: Terms of the targets
    :header-rows: 1
-   :widths: 12 52 36
+   :widths: 10 56 17 17
 
    * - Term
      - Meaning
-     - Count per strip
+     - Strip
+     - Top
    * - ``F``
      - Stage flops of the saturated bit
      - 17
+     - 0
    * - ``T``
-     - Tie cells on the stage flops' reset pins
+     - Tie cells on those flops' reset pins
      - 17
+     - 0
    * - ``G``
-     - Gates of the saturation test (three 12-input AND trees and an OR)
-     - 12 to 14, to be filled from the ECO report
+     - Gates of the saturation test: nine NAND4, three NOR3 and an OR3
+     - 13
+     - 0
    * - ``K``
      - Gates that force code 5 at the class register's D pins
      - 3
-   * - ``N``
-     - Diodes, one per input pin except ``clk``
-     - 410 (411 input bits of ``scd_strip`` less ``clk``)
+     - 0
    * - ``S``
-     - Spare clusters of 8 cells
-     - About 15 (4,434.24 um at one per 300 um), to be filled from the ECO
-       report
+     - Spare clusters, of 9 cells each
+     - 15
+     - 16
    * - ``L``
-     - New leaf buffers
-     - 0 if every new flop finds a leaf with room, to be filled from the
-       ECO report
-   * - ``C``
-     - Clock nets that gain a pin
-     - At most ``F + S + L``
-   * - ``E``
-     - Scan-enable nets that gain a pin
-     - At most ``F + S``
-
-The top's terms ``S_top``, ``L_top``, ``C_top`` and ``E_top`` have the same
-meaning and are to be filled from the ECO report. The counts are::
-
-    cells_added, strip    = F + T + G + K + N + 8*S + L
-
-    nets_rerouted, strip  = G + F + T + K + L + 3*S     new nets
-                          + 36 + 3 + N                  band, code and input nets
-                          + C + (F + S) + E             clock, chain and scan-enable nets
-
-    cells_added, top      = 8*S_top + L_top
-
-    nets_rerouted, top    = L_top + 3*S_top             new nets
-                          + C_top + S_top + E_top       clock, chain and scan-enable nets
-
-    target                = ceil(1.2 * count)
-
-The new nets of a spare cluster are its tie-low and tie-high nets and its
-flop's output. A stitched flop splits one chain net, so ``F + S`` chain
-nets change in a strip. The three code nets end at the new gates instead
-of the D pins, and the gates' outputs are new nets, counted in ``K``.
-
-.. list-table:: ECO targets
-   :header-rows: 1
-   :widths: 20 10 26 22 22
-
-   * - Figure
-     - Level
-     - Estimate (``G`` = 13, ``S`` = 15, ``L`` = 0)
-     - With the margin
-     - Target
-   * - ``cells_added``
-     - strip
-     - 580
-     - 696
-     - to be filled from the ECO report
-   * - ``nets_rerouted``
-     - strip
-     - at most 640
-     - at most 768
-     - to be filled from the ECO report
-   * - ``cells_moved``
-     - strip
+     - New leaf buffers, at most
+     - 2
+     - 16
+   * - ``N``
+     - Input diodes (not counted in ``cells_added``)
+     - 274
      - 0
-     - 0
-     - 0
-   * - ``cells_added``
-     - top
-     - to be filled from the ECO report
-     - to be filled from the ECO report
-     - to be filled from the ECO report
-   * - ``nets_rerouted``
-     - top
-     - to be filled from the ECO report
-     - to be filled from the ECO report
-     - to be filled from the ECO report
-   * - ``cells_moved``
-     - top
-     - 0
-     - 0
-     - 0
+
+The counts are::
+
+    cells_added   = F + T + G + K + 9*S + L          strip 187, top 160
+    target        = 1.2 * cells_added, rounded up     strip 225, top 192
+
+    pins changed  = G + F + T + K + L + 4*S           new nets
+                  + 36 + 3 + N                        band, code and diode nets
+                  + (F + S) + (F + S) + (F + S) + L   clock leaves, chain and enable nets
+                                                      strip 523, top about 140
+    nets_rerouted = 1.7 times that in the strip and 2 times at the top,
+                    rounded up                        strip 900, top 300
+
+The 20% margin on ``cells_added`` is for the buffers that the ECO's slew
+and hold repairs add. A spare cluster's new nets are its two tie-low nets,
+its tie-high net and its flop's output. A stitched flop takes the place of
+its neighbour's scan output on the next flop's scan input, so one chain net
+changes for each stitched flop, and its clock leaf and scan-enable net each
+gain a pin. The detailed router also routes again the neighbours of the
+changed nets that it moves to clear its violations, and at the top the
+clock trunk's rule nets, which are cleared for it to route each whole.
+The factors of 1.7 and 2 leave room over the first runs of both stages,
+which rerouted 801 nets in the strip (1.2 times the nets whose pins changed
+then, with diodes on every input but ``clk``) and 229 at the top (1.65
+times).
 
 Spare cells
 -----------

@@ -25,6 +25,27 @@ except = [
 ]
 reason = "the release 1.1 ECO adds one spare scan flop in each spare cluster, clocked from a leaf with room under the fanout limit and scanned like every other flop"
 
+# The ECO's own targets, derived in the specification (section ECO targets): every 1.0 cell
+# stays (none moved or removed); cells added are 16 spare clusters of 9 cells and up to 16
+# leaf buffers, 160 in all, with 20% for the repairs' buffers; nets rerouted are the about 140
+# nets whose pins change, times 2 for the neighbours and the clock trunk's rule nets that the
+# detailed router routes again.
+[[goal]]
+figure = "cells_added"
+max = 192
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
 # Power window: a sweep of line 9 with full pixel traffic and a DEM reload under way
 [power]
 workload = "test=workload"

@@ -20,6 +20,28 @@ except = [
 ]
 reason = "the release 1.1 ECO adds scan flops to clock leaves that had room under the fanout limit: the saturated bit's 17 stage flops beside the cold bit's flops, and one spare flop in each spare cluster, which must be clocked and scanned like every other flop"
 
+# The ECO's own targets, derived in the specification (section ECO targets): every 1.0 cell
+# stays (none moved or removed); cells added are the saturated bit's 17 flops and their 17 tie
+# cells, the 13 gates of its test, 3 gates forcing code 5, 15 spare clusters of 9 cells and up
+# to 2 leaf buffers, 187 in all, with 20% for the repairs' buffers (the diodes are physical
+# cells, which the count leaves out, as it leaves out fill); nets rerouted are the nets
+# whose pins change (523), times 1.7 for the neighbours that the detailed router routes again.
+[[goal]]
+figure = "cells_added"
+max = 225
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
+
 # Power window: the sweep of line 9 with full pixel traffic, as at the top
 [power]
 workload = "test=workload"

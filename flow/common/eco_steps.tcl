@@ -101,14 +101,16 @@ proc pad_new_hold {margin} {
             if {[get_property $pin is_port]} {
                 continue
             }
+            # Compare database names, whose bus brackets are escaped, unlike the timer's
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             set net [get_nets -of_objects $pin]
             if {$inst eq "NULL" || $net eq ""} {
                 puts "Hold pad: [get_full_name $pin] has no database cell or net, left alone"
                 continue
             }
+            set db_net [sta::sta_to_db_net $net]
             if {[dict exists $::start_cells [$inst getName]]
-                && [dict exists $::start_nets [get_full_name $net]]} {
+                && [dict exists $::start_nets [$db_net getName]]} {
                 continue
             }
             lappend pins $pin $inst
