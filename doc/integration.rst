@@ -40,7 +40,7 @@ Releases
      - ``views/``
      - Class codes 0 to 4.
    * - 1.1
-     - to be filled
+     - commit 2618426
      - ``views_eco1/``
      - Adds code 5 for a pixel whose green, NIR or SWIR sample is at full
        scale.
@@ -82,9 +82,10 @@ floorplan. The table gives what changes for chip integration.
        and spare cells for later metal-only ECOs.
 
 Take the GDS, the netlists and the timing views of one release together.
-The figures of release 1.1 (timing, clock arrivals, IR drop and current
-density) are to be filled from its ECO's sign-off runs. Until then the
-figures in these notes hold for release 1.0 only.
+The figures of release 1.1 (timing, IR drop and current density) are in
+runs/strip-eco1-01, runs/top-eco1-01 and runs/checks-07, each against
+release 1.0's; the figures in the sections below are those of release
+1.0.
 
 
 Outline and pins

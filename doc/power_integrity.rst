@@ -13,12 +13,15 @@ their drops are added.
 
 Release 1.0 is the design and flow of commit e109982. Its top is that of
 runs/top-close-01 and its strip that of runs/strip-close-01, and both
-levels end in SIGNOFF PASS at commits a91480c and e109982. Release 1.1 is
-an ECO on the 1.0 layout and is being made now. Its columns are to be
-filled from its own sign-off runs and checks. Until then every figure in
-this note, in the table and in the sections below, is one of release 1.0.
+levels end in SIGNOFF PASS at commits a91480c and e109982. Release 1.1, the
+current release, is an ECO on the 1.0 layout: its top is that of
+runs/top-eco1-01 and its strip that of runs/strip-eco1-01, and both levels
+end in SIGNOFF PASS at commit 2618426. The ECO changed no part of either
+grid. The table gives both releases; the sections below give release
+1.0's figures, which release 1.1's differ from by the amounts in the
+table.
 
-.. list-table:: Signed-off figures per rail, release 1.0, with release 1.1 to be filled
+.. list-table:: Signed-off figures per rail, releases 1.0 and 1.1
    :header-rows: 1
    :widths: 17 6 15 17 17 14 14
 
@@ -34,148 +37,148 @@ this note, in the table and in the sections below, is one of release 1.0.
      - 12 mV (1.0%, the top's share)
      - 10.02 mV (0.835%)
      - runs/top-close-01, sign-off at a91480c and e109982
-     - to be filled
-     - to be filled
+     - 10.08 mV (0.840%)
+     - runs/top-eco1-01, sign-off at 2618426
    * - Static drop of the top alone, at the workload
      - VSS
      - 12 mV (1.0%, the top's share)
      - 11.52 mV (0.960%)
      - runs/top-close-01, sign-off at a91480c and e109982
-     - to be filled
-     - to be filled
+     - 11.54 mV (0.962%)
+     - runs/top-eco1-01, sign-off at 2618426
    * - Static drop of the top alone, at 1.25 times
      - VDD
      - 15 mV (1.25%)
      - 12.52 mV (1.04%)
      - runs/top-close-01, sign-off at a91480c and e109982
-     - to be filled
-     - to be filled
+     - 12.60 mV (1.05%)
+     - runs/top-eco1-01, sign-off at 2618426
    * - Static drop of the top alone, at 1.25 times
      - VSS
      - 15 mV (1.25%)
      - 14.40 mV (1.20%)
      - runs/top-close-01, sign-off at a91480c and e109982
-     - to be filled
-     - to be filled
+     - 14.43 mV (1.20%)
+     - runs/top-eco1-01, sign-off at 2618426
    * - Static drop of a strip alone, at the workload
      - VDD
      - 7.2 mV (0.6%, a strip's share)
      - 0.793 mV (0.066%)
      - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
-     - to be filled
-     - to be filled
+     - 0.796 mV (0.066%)
+     - runs/strip-eco1-01, sign-off at 2618426
    * - Static drop of a strip alone, at the workload
      - VSS
      - 7.2 mV (0.6%, a strip's share)
      - 0.855 mV (0.071%)
      - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
-     - to be filled
-     - to be filled
+     - 0.880 mV (0.073%)
+     - runs/strip-eco1-01, sign-off at 2618426
    * - Static drop of a strip alone, at 1.25 times
      - VDD
      - 9 mV (0.75%)
      - 0.99 mV (0.083%)
      - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
-     - to be filled
-     - to be filled
+     - 1.00 mV (0.083%)
+     - runs/strip-eco1-01, sign-off at 2618426
    * - Static drop of a strip alone, at 1.25 times
      - VSS
      - 9 mV (0.75%)
      - 1.07 mV (0.089%)
      - runs/strip-close-01, sign-off at 59a7385, a91480c and e109982
-     - to be filled
-     - to be filled
+     - 1.10 mV (0.092%)
+     - runs/strip-eco1-01, sign-off at 2618426
    * - Static drop added down the hierarchy, at the workload
      - VDD
      - 19.2 mV (1.6%, both shares)
      - 10.81 mV (0.901%)
      - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
        and e109982
-     - to be filled
-     - to be filled
+     - 10.88 mV (0.907%)
+     - runs/top-eco1-01 and runs/strip-eco1-01 added, sign-off at 2618426
    * - Static drop added down the hierarchy, at the workload
      - VSS
      - 19.2 mV (1.6%, both shares)
      - 12.37 mV (1.031%)
      - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
        and e109982
-     - to be filled
-     - to be filled
+     - 12.42 mV (1.035%)
+     - runs/top-eco1-01 and runs/strip-eco1-01 added, sign-off at 2618426
    * - Static drop added down the hierarchy, at 1.25 times
      - VDD
      - 24 mV (2% of 1.2 V)
      - 13.51 mV (1.13%)
      - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
        and e109982
-     - to be filled
-     - to be filled
+     - 13.60 mV (1.13%)
+     - runs/top-eco1-01 and runs/strip-eco1-01 added, sign-off at 2618426
    * - Static drop added down the hierarchy, at 1.25 times
      - VSS
      - 24 mV (2% of 1.2 V)
      - 15.47 mV (1.29%)
      - runs/top-close-01 and runs/strip-close-01 added, sign-off at a91480c
        and e109982
-     - to be filled
-     - to be filled
+     - 15.53 mV (1.29%)
+     - runs/top-eco1-01 and runs/strip-eco1-01 added, sign-off at 2618426
    * - Worst current density of the top, at 1.25 times
      - VDD
      - under 70% of the derated limit (the bar)
      - 61.6% of the derated limit on Metal1 (88.1% of the bar)
      - runs/checks-06 on runs/top-close-01, at a91480c
-     - to be filled
-     - to be filled
+     - 61.8% of the derated limit on Metal1 (88.3% of the bar)
+     - runs/checks-07, at 2618426
    * - Worst current density of the top, at 1.25 times
      - VSS
      - under 70% of the derated limit (the bar)
      - 52.7% of the derated limit on Metal1 (75.3% of the bar)
      - runs/checks-06 on runs/top-close-01, at a91480c
-     - to be filled
-     - to be filled
+     - 52.8% of the derated limit on Metal1 (75.4% of the bar)
+     - runs/checks-07, at 2618426
    * - Worst current density of a strip, at 1.25 times
      - VDD
      - under 70% of the derated limit (the bar)
      - 54.0% of the derated limit on Metal1 (77.1% of the bar)
      - runs/checks-06 on runs/strip-close-01, at a91480c
-     - to be filled
-     - to be filled
+     - 54.1% of the derated limit on Metal1 (77.3% of the bar)
+     - runs/checks-07, at 2618426
    * - Worst current density of a strip, at 1.25 times
      - VSS
      - under 70% of the derated limit (the bar)
      - 43.8% of the derated limit on Metal1 (62.5% of the bar)
      - runs/strip-close-01, check at 23ff7e6 and again at 2105521
-     - to be filled
-     - to be filled
+     - 44.6% of the derated limit on Metal1 (63.7% of the bar)
+     - runs/checks-07, at 2618426
    * - Worst tap current, at 1.25 times
      - VDD
      - 5.6 mA/um across the tap's 24 um of TopMetal2 (the bar)
      - 97.81 mA, 4.075 mA/um (72.8% of the bar)
      - runs/checks-06 on runs/top-close-01, at a91480c
-     - to be filled
-     - to be filled
+     - 98.18 mA, 4.091 mA/um (73.0% of the bar)
+     - runs/checks-07, at 2618426
    * - Worst tap current, at 1.25 times
      - VSS
      - 5.6 mA/um across the tap's 24 um of TopMetal2 (the bar)
      - 93.21 mA, 3.884 mA/um (69.4% of the bar)
      - runs/checks-06 on runs/top-close-01, at a91480c
-     - to be filled
-     - to be filled
+     - 93.54 mA, 3.898 mA/um (69.6% of the bar)
+     - runs/checks-07, at 2618426
    * - Clock-trunk width
      - none
      - twice the layer's minimum width (0.40 um on Metal2 and Metal3)
      - Every piece outside pin access is at least twice minimum width on
        all 6 trunk nets to the 4 strips.
      - runs/checks-06 on runs/top-close-01, at a91480c
-     - to be filled
-     - to be filled
+     - Every piece outside pin access is at least twice minimum width on all 6 trunk nets to the 4 strips.
+     - runs/checks-07, at 2618426
    * - Block power
      - both
      - none set (grid and taps sized for 300 mW at the workload)
      - 402.97 mW at the workload, 503.72 mW at 1.25 times (419.8 mA a rail)
      - runs/top-close-01, sign-off at a91480c and e109982
-     - to be filled
-     - to be filled
+     - 404.46 mW at the workload, 505.58 mW at 1.25 times (421.3 mA a rail)
+     - runs/top-eco1-01, sign-off at 2618426
 
-Every figure of release 1.0 that has a limit passes. The added drop is under the
+Every figure of both releases that has a limit passes. The added drop is under the
 requirement's 2%, each level is within its own share (section `Static IR
 drop`_), and every current density is under the bar (section `Supply
 current density`_).
@@ -663,5 +666,6 @@ What was not analysed
 - Power at the slow and fast corners.
 - Current density in signal and clock wires.
 - The chip's grid and package up to the taps.
-- The figures of release 1.1, which are to be filled from its own
-  sign-off runs and checks.
+- The per-layer and per-tap figures of release 1.1 beyond the worst
+  ones in the first table; runs/checks-07 prints the worst of each
+  level and rail.

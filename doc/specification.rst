@@ -1612,7 +1612,10 @@ gives, and a pixel that is not saturated must give release 1.0's class.
        It checks 512 cycles per line and the latency of 23 cycles, as the
        release 1.0 workload does.
 
-The results of these cases are to be filled from the release 1.1 runs.
+Every case passes in the bench of both release 1.1 sign-off runs at commit
+2618426 (runs/strip-eco1-01 and runs/top-eco1-01), the saturation run and
+the workload among them, with 512 cycles a line and a latency of 23
+cycles.
 
 
 Release 1.1 ECO
@@ -1645,13 +1648,16 @@ How the ECO is made
    copy of it from the new synthesis would leave the old one unused and
    put unsized logic into leftover whitespace, in a strip whose worst setup
    slack is +0.013 ns (runs/strip-close-01).
-#. Each new flop is a scan flop on a leaf of the clock gate that drives
-   the cold flop of its stage, on a leaf that stays within the kit's
-   fanout limit of 8. Its clock arrival is checked against the cold
-   flop's. Where no leaf of that gate has room, one new leaf buffer drives
-   only new flops and is listed under ``except`` with its reason. The ECO
-   report lists each new flop's leaf, the leaf's fanout and the two
-   arrivals.
+#. Each new flop is a scan flop on the clock leaf of the cold flop of its
+   stage where that leaf stays within the kit's fanout limit of 8, or else
+   on the leaf under the same clock gate and at the same depth nearest in
+   arrival. The cold flops hang on the free-running clock, so the new
+   flops do too. Its clock arrival is checked against the cold flop's.
+   Where no such leaf has room, one new 4x leaf buffer drives only new
+   flops and is listed under ``except`` with its reason. The ECO report
+   lists each new flop's leaf, the leaf's fanout and the two arrivals
+   (runs/strip-eco1-01: within -0.054 to +0.033 ns, one leaf buffer for
+   three flops).
 #. Each new flop is stitched into the chain of its nearest neighbours.
 #. A diode (``sg13g2_antennanp``) is placed beside each strip input pin
    that the top drives, 274 in all. The stricter antenna deck found a gate
@@ -1754,7 +1760,7 @@ times).
 Spare cells
 -----------
 
-A spare cluster holds eight cells that a later metal-only ECO can connect
+A spare cluster holds nine cells that a later metal-only ECO can connect
 without a change to the base layers. The clusters are placed in whitespace
 with every existing cell locked, about one per 300 um of a strip's length
 and several in each band and column of the top.
@@ -1779,8 +1785,9 @@ and several in each band and column of the top.
      - Clock from a leaf with room under the fanout limit, scan input and
        output stitched into its nearest chain, scan enable on the level's
        scan-enable net, data input and reset on the tie cells.
-   * - Tie-low
-     - Drives the cluster's inputs that are tied low.
+   * - Tie-low (two)
+     - Drive the cluster's inputs that are tied low, five each, since the
+       kit allows eight loads on a net.
    * - Tie-high
      - Drives the cluster's inputs that are tied high, the flop's reset
        among them.
@@ -1790,34 +1797,35 @@ break the rule that every flop except the TAP's is scanned. Each spare
 flop is therefore clocked and stitched like any other flop, and both ECO
 configurations list it under ``except``.
 
-.. list-table:: Places of the spare clusters
+.. list-table:: Places of the spare clusters (each cluster's scan flop, from the ECO reports of runs/strip-eco1-01 and runs/top-eco1-01)
    :header-rows: 1
-   :widths: 16 24 14 46
+   :widths: 10 20 10 60
 
    * - Level
      - Region
      - Clusters
-     - Centres (x, y in um) and cells
+     - Cluster and the place of its flop (x, y in um)
    * - Strip
      - Along the strip, west to east
-     - about 15
-     - to be filled from the ECO report
+     - 15
+     - spare_0 (117, 227), spare_1 (408, 272), spare_2 (763, 276), spare_3 (975, 189), spare_4 (1315, 268), spare_5 (1618, 321), spare_6 (1957, 238), spare_7 (2167, 215), spare_8 (2519, 219), spare_9 (2817, 374), spare_10 (3167, 231), spare_11 (3462, 136), spare_12 (3667, 174), spare_13 (3970, 166), spare_14 (4166, 223)
    * - Top
      - North band
-     - to be filled
-     - to be filled from the ECO report
-   * - Top
-     - South band
-     - to be filled
-     - to be filled from the ECO report
+     - 6
+     - spare_north_0 (284, 2771), spare_north_1 (660, 2722), spare_north_2 (1116, 2775), spare_north_3 (2267, 2820), spare_north_4 (2666, 2775), spare_north_5 (2916, 2824)
    * - Top
      - West column
-     - to be filled
-     - to be filled from the ECO report
+     - 5
+     - spare_west_0 (57, 318), spare_west_1 (67, 824), spare_west_2 (67, 1361), spare_west_3 (67, 2075), spare_west_4 (17, 2574)
    * - Top
      - East column
-     - to be filled
-     - to be filled from the ECO report
+     - 5
+     - spare_east_0 (4617, 223), spare_east_1 (4617, 722), spare_east_2 (4626, 1421), spare_east_3 (4618, 1671), spare_east_4 (4617, 2071)
+   * - Top
+     - South band
+     - 0
+     - none: the south band holds the taps and the strips' pins and has no
+       rows
 
 The four strips are copies of one layout, so their clusters stand at the
 same places in each strip.
@@ -1840,52 +1848,53 @@ lengths. The chains of a strip appear at the top as bits ``[8k+7:8k]`` of
      - Release 1.1
      - Added
    * - Strip chain 0
-     - to be filled
-     - to be filled
-     - to be filled
+     - 912
+     - 912
+     - 0
    * - Strip chain 1
-     - to be filled
-     - to be filled
-     - to be filled
+     - 912
+     - 912
+     - 0
    * - Strip chain 2
-     - to be filled
-     - to be filled
-     - to be filled
+     - 912
+     - 914
+     - 2
    * - Strip chain 3
-     - to be filled
-     - to be filled
-     - to be filled
+     - 912
+     - 920
+     - 8
    * - Strip chain 4
-     - to be filled
-     - to be filled
-     - to be filled
+     - 912
+     - 926
+     - 14
    * - Strip chain 5
-     - to be filled
-     - to be filled
-     - to be filled
+     - 912
+     - 917
+     - 5
    * - Strip chain 6
-     - to be filled
-     - to be filled
-     - to be filled
+     - 912
+     - 914
+     - 2
    * - Strip chain 7
-     - to be filled
-     - to be filled
-     - to be filled
+     - 908
+     - 909
+     - 1
    * - Top chain 32 (``clk``)
-     - to be filled
-     - to be filled
-     - to be filled
+     - 700
+     - 710
+     - 10
    * - Top chain 33 (``clk``)
-     - to be filled
-     - to be filled
-     - to be filled
+     - 700
+     - 702
+     - 2
    * - Top chain 34 (``clk``)
-     - to be filled
-     - to be filled
-     - to be filled
+     - 698
+     - 702
+     - 4
    * - Top chain 35 (``aclk``)
-     - to be filled
-     - to be filled
-     - to be filled
+     - 240
+     - 240
+     - 0
 
-All lengths in this table are to be filled from the ECO report.
+The lengths are those that the scan shift of ``make gatesim-eco1`` traces
+in the 1.1 netlists (runs/checks-07).

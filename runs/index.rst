@@ -472,3 +472,43 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - as those runs
      - none
      - ``release-01.rst``
+   * - scd_strip_eco1, the release 1.1 ECO on the closed 1.0 strip
+     - 2618426 on strip-close-01's database
+     - sign-off: SIGNOFF PASS, 31 checks, recorded
+     - +0.0104
+     - 0.000
+     - +0.0493
+     - none
+     - 0 (DRC main rules)
+     - 944,344 um2 of cells; 199 cells added, 0 moved, 659 nets rerouted
+     - ``strip-eco1-01.rst``
+   * - scd_eco1, the release 1.1 ECO on the signed-off 1.0 top with the 1.1 strip
+     - 2618426 on top-close-01's database
+     - sign-off: SIGNOFF PASS, 32 checks, recorded
+     - +0.2508
+     - 0.000
+     - +0.0950
+     - none
+     - 0 (DRC main rules)
+     - 347,855 um2 of cells; 158 cells added, 0 moved, 229 nets rerouted
+     - ``top-eco1-01.rst``
+   * - scd and scd_strip, own checks and gate-level runs on release 1.1
+     - 2618426 on top-eco1-01 and strip-eco1-01
+     - checks, gate-level simulation and the stricter antenna deck, all pass
+     - +0.043 (flat, slow, inside strip 0)
+     - 0.000 (flat)
+     - +0.049 (flat, fast)
+     - none
+     - not run
+     - none
+     - ``checks-07.rst``
+   * - scd and scd_strip, release 1.0 signed off again after the 1.1 work
+     - e5bc676 (1.0's scripts and databases unchanged; only the configurations' layout moved)
+     - make signoff: both SIGNOFF PASS (strip 31 checks, top 32), not recorded
+     - as strip-close-01 and top-close-01
+     - as those runs
+     - as those runs
+     - none
+     - as those runs
+     - as those runs
+     - ``strip-eco1-01.rst``

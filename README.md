@@ -38,17 +38,20 @@ netlists as they were. The project's own checks pass on the same databases (runs
 current density at 88.1% of the bar, the clock trunk's widths, the hand-off depth, flat timing
 at every corner, and the scan, MBIST and four-state runs.
 
-**Release 1.0**: the design and flow of commit e109982, tagged `v1.0` on the commit that
-records it. A clean-checkout `make signoff` (a fresh clone, an empty `build/`) rebuilt both
-levels and ends in SIGNOFF PASS on each, with the figures of the table below and the top's
+**Release 1.0** is the design and flow of commit e109982. A clean-checkout `make signoff` (a
+fresh clone, an empty `build/`) rebuilt both levels and ends in SIGNOFF PASS on each, with the figures of the table below and the top's
 final DEF, netlist and views byte for byte those of runs/top-close-01; it ran in three steps of one clone
 across commits whose stage inputs are equal in content (runs/release-02 lists them). Both
 levels also pass under the release bars (`signoff run --release`, runs/release-02). Still
-open, outside the sign-off: a gate inside strip 0 that a stricter copy of the kit's antenna
-deck marks at a ratio of 344 (row scd-strict-antenna in `tb/pending`), and the surviving
-mutants argued there. The outline below is frozen.
+open in 1.0, outside the sign-off: a gate inside strip 0 that a stricter copy of the kit's
+antenna deck marks at a ratio of 344 (runs/top-close-01; `make check-strict-antenna` fails on
+it), which release 1.1 removes, and the surviving mutants argued in `tb/pending`. The outline below is frozen.
 
-## Targets and measured results
+**Release 1.1** adds a class code for saturated pixels (code 5 for a pixel whose raw green, NIR
+or SWIR sample is 4095) as an ECO on the 1.0 layout, with a diode beside each strip input pin
+that the top drives and spare cells in both levels; its section below gives its own table.
+
+## Release 1.0: targets and measured results
 
 Figures name the commit and run that made them. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV and 250 ps setup uncertainty; hold is also judged at the fast corner. Sign-off
@@ -86,6 +89,60 @@ row copy (3,072 flops and its 48-bit read multiplexer) and its 16 half-width mul
 Nothing was padded or cut. The surviving mutants of both levels are argued in `tb/pending`.
 Every run is in the run table, `runs/index.rst`.
 
+## Release 1.1: the saturated-pixel class as an ECO
+
+Release 1.1 gives code 5 to a pixel whose raw green, NIR or SWIR sample is 4095, ahead of every
+other code; the thermal band is not tested, and the shadow bit, the corrected bands and the
+latency of 23 cycles stay as in 1.0. It is made as an ECO on the 1.0 layout, so that the
+floorplan, the pins and the names in the timing views stay. The 1.0 RTL, model, testbench and
+scripts are unchanged: the patches in `eco/eco1/` are applied to a copy under `build/eco1/`,
+which is synthesized with the strip's own settings, and the equivalence check proves the ECO's
+netlist against that synthesis. The strip's ECO stage (runs/strip-eco1-01) patches the closed
+1.0 strip at the class register's inputs with every 1.0 cell locked: the saturation test
+beside the pick stage, 17 stage flops beside the cold bit's flops, on clock leaves with room and
+stitched into their neighbours' chains, and three gates that force code 5. It also places a
+diode beside each of the 274 input pins that the top drives, which removes the gate that the
+stricter antenna deck marked inside strip 0 at a ratio of 344, and 15 spare clusters. The top's
+ECO stage (runs/top-eco1-01) adds 16 spare clusters on the new strip's views; the top's RTL
+does not change. Every spare flop is clocked from a leaf with room and scanned.
+
+![Routed 1.1 top level, with the 1.1 strips merged, from runs/top-eco1-01](runs/scd_eco1_final.png)
+
+![Routed 1.1 strip from runs/strip-eco1-01](runs/scd_strip_eco1_final.png)
+
+Both levels of release 1.1 are signed off (the strip SIGNOFF PASS with 31 checks and the top SIGNOFF PASS with 32, both whole runs recorded at commit 2618426, the top read on the views of that strip run). The release is the design and
+flow of commit 2618426; `make eco1` builds it from committed files on top of 1.0's
+databases, `make signoff-eco1` signs off both levels, and `make checks-eco1` and
+`make gatesim-eco1` run the project's own checks and gate-level runs on it. Its hand-off views
+are in `views_eco1/`.
+
+| Target | Limit | Measured (1.0 in brackets) | Commit, run |
+|---|---|---|---|
+| Saturated code | code 5 ahead of every other, thermal not tested | the saturation run (each band at 4095 and 4094, all three, thermal alone, shadow, line ends, gaps, scene end, reset in mid-line) and the workload with saturated pixels over snow and cloud pass, every output beat compared with the model | bench of both 1.1 sign-off runs at 2618426 (runs/strip-eco1-01, runs/top-eco1-01) |
+| Throughput and latency | 512 cycles a line, at most 32 cycles | 512 and 23 | the same runs (bench_line_cycles, bench_latency_cycles) |
+| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks (frozen, equiv against the patched synthesis, rtl, bench, gatesim, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/strip-eco1-01) |
+| Strip ECO figures | cells moved and removed 0, cells added at most 225, nets rerouted at most 900 | 0 moved, 0 removed, 0 resized, 199 added (the 274 diodes are physical cells, left out of the count), 659 nets rerouted | the same run, frozen and goals checks |
+| Strip setup and hold | met | setup +0.0104 ns (+0.0131), hold +0.0493 ns at the fast corner (+0.0495); the setup path is the same input against its budget, 2.7 ps less since the ECO's route laid the `clk` input net again with more wire | the same run (runs/strip-eco1-01) |
+| Strip macro-pin slew, port skew | 0.5952 ns, 0.5 ns | 0.5926 ns (0.5907), 0.425 ns (0.424) | the same run |
+| New flops' clock arrivals | checked against their cold flops | within -0.054 to +0.033 ns of the cold flop, leaves at most 8 loads, one new 4x leaf buffer for three flops | runs/strip-eco1-01 |
+| Strip static IR drop | 0.6% | 0.0733% (0.0713%) | the same run |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels on the 1.1 strip run, equiv, rtl, bench, gatesim 22 of 22, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Top ECO figures | cells moved and removed 0, cells added at most 192, nets rerouted at most 300 | 0 moved, 0 removed, 0 resized, 158 added, 229 nets rerouted | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Top setup and hold | met | setup +0.2508 ns (+0.2556: the table read's long repeated wire in the north band, 4.4 ps slower beside the ECO's new wires), hold +0.0950 ns at the fast corner (+0.0915) | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Top slew, port skew, clock slew | 0.8 ns, 0.5 ns | 0.695 ns (0.6995), 0.231 ns (0.228), 85.6 ps (87.4) | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Top static IR drop | 1.0% | VSS 0.962% (0.960%), VDD 0.840% (0.835%); the block draws 404.5 mW (403.0) with each strip at its 95.51 mW | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Stricter antenna deck | no gate over 220 | 4 gates at 200.05 to 200.90 (1.0: 5 gates, one at 344.09 inside strip 0) | `make check-strict-antenna-eco1` on the 1.1 top's GDS (runs/top-eco1-01) |
+| Supply current density and taps | under 70% of the derated limit | strip 77.3% of the bar (77.1%), top 88.3% (88.1%), both VDD Metal1; worst tap 73.0% (72.8%) | `make checks-eco1` and `make tap-currents-eco1` on the recorded 1.1 runs (runs/checks-07) |
+| Flat timing, hand-off depth, clock trunks | met, at most 4 cycles, twice minimum | flat timing met at every corner: setup +0.043 ns slow inside strip 0 (+0.069: the dot-product multiplier beside the saturated bit's new cells), hold +0.049 fast; hand-off depth 2 cycles on 408 paths; trunk at least twice minimum on all 6 nets | `make checks-eco1` and `make tap-currents-eco1` on the recorded 1.1 runs (runs/checks-07) |
+| Scan chains | every chain shifts at its length | strip chains 912, 912, 914, 920, 926, 917, 914 and 909 flops (1.0: 908 to 912); top chains 710, 702, 702 and 240 (1.0: 700, 700, 698, 240); 36 chains shift on the 1.1 netlists | `make gatesim-eco1` (runs/checks-07) |
+| MBIST, TAP and four-state checks | pass | MBIST over all 18 macros, IDCODE and BYPASS, and the four-state checks of both levels pass on the 1.1 netlists | `make gatesim-eco1` (runs/checks-07) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20, the 1.0 survivors | both 1.1 sign-off runs |
+| 1.0 unchanged | rebuilds and signs off | `make signoff` kept every 1.0 stage (inputs unchanged) and both levels end in SIGNOFF PASS with the recorded figures (strip 31 checks, top 32) | `make signoff` at e5bc676 |
+
+Still open in 1.1, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
+`tb/pending`), and the margins that the ECO gave up on a few picoseconds of setup and slew,
+each with its cause in the run records.
+
 ## RTL freeze
 
 The RTL was frozen at commit e623c46 with the outline above: a strip of 4,434.24 x 623.70 um
@@ -114,7 +171,7 @@ A later RTL change needs a reason from a report, a review or a failing test, rec
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout's Python module (`$PYTHON_EXE`).
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and its Python module (`$PYTHON_EXE`).
 
 ## Building and testing
 
@@ -140,6 +197,16 @@ databases, `make checks` runs the project's own checks that the sign-off command
 make (supply current density, clock-trunk widths, hand-off depth and flat timing, the last
 on the netlists that the sign-off runs write), and `make gatesim` the scan shift, MBIST and
 TAP, and four-state simulations of the final netlists.
+
+Release 1.1 is built by `make eco1` on top of 1.0's databases (the patched copy under
+`build/eco1`, its synthesis, the strip's ECO stage and views, the top's ECO stage and the 1.1
+hand-off views in `build/eco1/views`, of which `views_eco1/` holds the committed copies), and
+`make signoff-eco1` runs the whole sign-off of both 1.1 configurations
+(`signoff/scd_strip_eco1.toml`, `signoff/scd_eco1.toml`). `make checks-eco1`,
+`make tap-currents-eco1` and `make gatesim-eco1` run the project's own checks and gate-level
+runs on the 1.1 databases, and `make check-strict-antenna-eco1` (`make check-strict-antenna`
+for 1.0) runs the stricter copy of the kit's antenna deck on the top's GDS, about 25 minutes.
+CI checks the lock, design and testbench of both 1.1 configurations too.
 
 `make views` writes the hand-off views into `build/views` from the final databases of both
 levels: the block's GDS with the strips merged and the strip's, the final netlists with and
