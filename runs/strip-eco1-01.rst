@@ -8,8 +8,8 @@ What was run
 on the closed strip of runs/strip-close-01 (release 1.0). The stage ``make eco1-strip``
 (``flow/scd_strip/eco1.tcl``) took 1,534 s; the final stage (fill, final reports and GDS)
 180 s and the views, each corner in a session of its own, 76 s. The stage's scripts are
-those of commit 8f8963f with the fixes of e5bc676 and the hold comparison of the commit that
-adds this record.
+those of commit 2618426; ``make eco1-top-final`` at 8fff8f0 keeps every 1.1 stage (each
+``inputs unchanged``).
 
 The stage reads a copy of the 1.0 strip's final database, times it on each corner's own
 extraction, takes out the fill and notes every cell's place and size. It then adds, with
