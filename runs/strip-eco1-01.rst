@@ -200,6 +200,13 @@ sign-offs whole, not recorded: ``SIGNOFF PASS scd_strip: 31 passed`` and ``SIGNO
 ``runs/signoff.csv``. The 1.0 configurations changed only in where their databases are named
 (moved from the layout files into ``signoff/scd_strip.toml`` and ``signoff/scd.toml``).
 
+Release bars
+------------
+
+``signoff run signoff/scd_strip_eco1.toml --release`` (4 threads, at 8fff8f0 on the same
+databases, out of the record) ends in ``SIGNOFF PASS scd_strip_eco1: 32 passed``, the record
+check within 2% of the recorded 1.1 row.
+
 What was not run
 ----------------
 

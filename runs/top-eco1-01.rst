@@ -105,3 +105,9 @@ The setup path is the same table read in both, ``u_sun_seq/u_table0/u_macro`` to
 the north band is 4.4 ps slower, beside the wires that the ECO laid for the north band's spare
 clusters and routed again around them. The stricter antenna deck on this GDS and the project's
 own checks are in runs/checks-07.
+
+Release bars
+------------
+
+``signoff run signoff/scd_eco1.toml --release`` (14 threads, at 8fff8f0 on the same databases,
+out of the record) ends in ``SIGNOFF PASS scd_eco1: 33 passed``, DRC and LVS among them.

@@ -137,6 +137,7 @@ are in `views_eco1/`.
 | Scan chains | every chain shifts at its length | strip chains 912, 912, 914, 920, 926, 917, 914 and 909 flops (1.0: 908 to 912); top chains 710, 702, 702 and 240 (1.0: 700, 700, 698, 240); 36 chains shift on the 1.1 netlists | `make gatesim-eco1` (runs/checks-07) |
 | MBIST, TAP and four-state checks | pass | MBIST over all 18 macros, IDCODE and BYPASS, and the four-state checks of both levels pass on the 1.1 netlists | `make gatesim-eco1` (runs/checks-07) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20; strip 28 of 30 and 16 of 20, the 1.0 survivors | both 1.1 sign-off runs |
+| Release bars | SIGNOFF PASS under `--release` | strip SIGNOFF PASS, 32 checks; top SIGNOFF PASS, 33 checks | `signoff run --release` at 8fff8f0 on the same databases (runs/strip-eco1-01, runs/top-eco1-01) |
 | 1.0 unchanged | rebuilds and signs off | `make signoff` kept every 1.0 stage (inputs unchanged) and both levels end in SIGNOFF PASS with the recorded figures (strip 31 checks, top 32) | `make signoff` at e5bc676 |
 
 Still open in 1.1, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
