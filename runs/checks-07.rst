@@ -60,6 +60,16 @@ Top through the strip views, setup      +0.256 ns          +0.251 ns
 Stricter antenna deck, worst gate       344.09             200.90
 ======================================  =================  =================
 
+The stricter deck is a project check (``scripts/strict_antennas.sh``), since the sign-off's
+antenna check reads each strip through its abstract. On the 1.0 top's GDS (``make
+check-strict-antenna``, 1,540 s) it fails, which is its run on a bad input::
+
+    gate 1: ratio 344.09 cumulative Metal1 to Metal4, first over the limit on Metal3, 2 gate polygons, FAIL (over 220)
+    STRICT ANTENNA FAIL: 1 of 5 gates fail, worst ratio 344.09
+
+On the top of the first 1.1 run, whose strip had diodes on every input but ``clk`` (410), it
+passed with the same four gates as below.
+
 The flat setup path is the same in both, from ``u_illum/sun_q[17]`` to
 ``u_illum/dot1_y_low_q[17]`` inside strip 0, the first dot-product stage's multiplier. In 1.1
 its gates switch 2 to 9 ps slower each (``_12849_`` by 9 ps), beside the saturated bit's new

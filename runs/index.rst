@@ -472,6 +472,28 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - as those runs
      - none
      - ``release-01.rst``
+   * - scd_strip_eco1, first ECO runs (diodes on every input but clk), not recorded
+     - f7c5ca7 to e5bc676 on strip-close-01's database
+     - sign-off: netlist refused (a cell and a net of one name); on a copy with the net renamed,
+       slack failed at hs_max_in[60] and every other check run passed
+     - -0.0206
+     - -0.037
+     - +0.0386
+     - none
+     - not run
+     - 197 cells added, 0 moved, 801 nets rerouted
+     - ``strip-eco1-01.rst``
+   * - scd_eco1, first top ECO run on the first 1.1 strip's views, not recorded
+     - f7c5ca7
+     - sign-off (partial): all run checks passed; hold fell to +0.079 behind 16x spare leaf
+       buffers
+     - +0.2508
+     - 0.000
+     - +0.0789
+     - none
+     - not run
+     - 157 cells added, 0 moved, 229 nets rerouted
+     - ``top-eco1-01.rst``
    * - scd_strip_eco1, the release 1.1 ECO on the closed 1.0 strip
      - 2618426 on strip-close-01's database
      - sign-off: SIGNOFF PASS, 31 checks, recorded
@@ -512,3 +534,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - as those runs
      - as those runs
      - ``strip-eco1-01.rst``
+   * - scd_strip_eco1 and scd_eco1 under the release bars, not recorded
+     - 8fff8f0 on strip-eco1-01 and top-eco1-01
+     - signoff run --release: strip SIGNOFF PASS (32), top SIGNOFF PASS (33)
+     - as those runs
+     - as those runs
+     - as those runs
+     - none
+     - 0 (DRC main rules)
+     - as those runs
+     - ``strip-eco1-01.rst``, ``top-eco1-01.rst``

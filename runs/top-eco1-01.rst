@@ -60,11 +60,13 @@ Chain  1.0    1.1
 A first run
 -----------
 
-A first run in a scratch folder, on the 1.0 strip's views, copied the tree's 16x leaf buffer
-for each spare leaf. Its input loaded the net above it, and the 1.0 registers on that net's
-other leaves came later: the sign-off's hold at ``u_ingress/px_data[55]`` fell from +0.092
-to +0.079 ns at the fast corner. The leaf buffers are now 4x, which serves the one spare
-flop of each such leaf.
+The stage was first run in a scratch folder on the 1.0 strip's views, then by ``make
+eco1-views`` on the views of the first 1.1 strip (runs/strip-eco1-01, its tries). That run
+copied the tree's 16x leaf buffer for each spare leaf, and its sign-off (all checks but those
+that need the strip's own run, not recorded) passed with setup +0.2508 ns. Each such buffer's
+input loaded the net above it, and the 1.0 registers on that net's other leaves came later: the
+sign-off's hold at ``u_ingress/px_data[55]`` fell from +0.092 to +0.079 ns at the fast corner.
+The leaf buffers are now 4x, which serves the one spare flop of each such leaf.
 
 Sign-off
 --------

@@ -22,11 +22,10 @@ ECO1_STRIP_WORK = $(ECO1_WORK)/scd_strip
 ECO1_SYNTH_RESULTS = $(ECO1_STRIP_WORK)/results/$(PLATFORM)/scd_strip/base
 ECO1_STRIP_RTL = $(patsubst rtl/%,$(ECO1_WORK)/rtl/%,$(STRIP_RTL))
 ECO1_STAMPS = $(ECO1_WORK)/stamps
-ECO1_STRIP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/scd_strip/config.mk \
-	WORK_HOME=$(CURDIR)/$(ECO1_STRIP_WORK) \
-	STRIP_RTL="$(abspath $(ECO1_STRIP_RTL))" \
-	NUM_CORES=$(NUM_CORES)
+# The strip's flow, in the 1.1 work folder on the patched RTL; the later assignments on the
+# flow's command line win over those in STRIP_FLOW
+ECO1_STRIP_FLOW = $(STRIP_FLOW) WORK_HOME=$(CURDIR)/$(ECO1_STRIP_WORK) \
+	STRIP_RTL="$(abspath $(ECO1_STRIP_RTL))"
 
 .PHONY: eco1-synth
 eco1-synth: eco1-rtl

@@ -142,7 +142,16 @@ are in `views_eco1/`.
 
 Still open in 1.1, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
 `tb/pending`), and the margins that the ECO gave up on a few picoseconds of setup and slew,
-each with its cause in the run records.
+each with its cause in the run records. Not run: `make gatesim-selftest-eco1` on the 1.1
+databases (the selftest ran through the same targets on 1.0's), and a clean-checkout
+`make signoff-eco1` in one commit (the 1.1 databases were built in the main checkout across
+this release's commits; every 1.1 stage is kept at 8fff8f0). Known weaknesses of the ECO
+scripts: the strip stage keeps the copied 1.0 constraints, since writing them after the
+routing rounds stopped with an error that was not explained; `add_leaf_buffer` still works
+out the master of its leaf's buffer, which the fixed 4x master now overrides; the top's and the
+strip's stage scripts share their opening lines and their closing fill and write steps with the
+1.0 closing rounds. Each of these stays as it is, since a change to a stage's input makes the
+1.1 stages and sign-offs run again.
 
 ## RTL freeze
 
