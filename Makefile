@@ -38,6 +38,8 @@ help:
 	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
 	@$(if $(GATESIM_HELP),$(GATESIM_HELP))
 	@$(if $(ECO1_HELP),$(ECO1_HELP))
+	@$(if $(ECO2_HELP),$(ECO2_HELP))
+	@$(if $(ECO2_CHECKS_HELP),$(ECO2_CHECKS_HELP))
 
 # Strip partition
 STRIP_WORK = build/scd_strip
@@ -201,6 +203,11 @@ clean-strip:
 -include flow/eco1/eco1.mk
 -include flow/eco1/top.mk
 -include flow/eco1/checks.mk
+
+# Release 1.2, a metal-only ECO on the 1.1 layout
+-include flow/eco2/eco2.mk
+-include flow/eco2/top.mk
+-include flow/eco2/checks.mk
 
 # Project test
 .PHONY: test

@@ -389,3 +389,74 @@ before its ECO stage was written.
        at both levels.
      - The 1.1 sign-off runs (constrained, frozen) and scan shift through
        every chain of the 1.1 netlists at its new length.
+
+Review of the release 1.2 plan
+==============================
+
+The plan of release 1.2 (a metal-only ECO on the 1.1 layout with its spare
+cells) was reviewed from the requirements, the whole plan and the release
+1.1 scripts and records, before its stages were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 10 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A moved load keeps its old wire. A spare multiplexer in front of the
+       class register's shadow D pin leaves the shadow net's pin count as
+       it was, and the 1.1 procedure that clears changed nets compares
+       pin counts and cell places only. The old wire then stays on the D
+       pin, which now belongs to the multiplexer's output net: a short
+       there and an open at the multiplexer.
+     - blocks sign-off
+     - A net is changed when its set of pins changes, compared pin by pin.
+       Such nets are cleared and routed again, and the stage lists each
+       with its pins before and after.
+     - The 1.2 sign-off runs (routing, LVS, equiv) at both levels, and the
+       stage's list of changed nets in runs/strip-eco2-01 and
+       runs/top-eco2-01.
+   * - M2
+     - The router lays untouched nets again: the 1.1 strip route laid the
+       strip's ``clk`` input again and the 1.1 top stage clears the
+       trunk's rule nets. The frozen clock-tree check compares cells,
+       places and sinks only, and the strip's east end holds +0.0104 ns
+       of setup slack that no buffer may win back.
+     - blocks sign-off
+     - Only the changed nets are routed, in a session read from the DEF
+       with every other net held as special wiring, and their wires are
+       spliced back. The held layers are chosen before the run.
+     - The ``nets_rerouted`` goal at both levels, the stage's comparison
+       of every other net's DEF entry with its 1.1 entry, ``make
+       check-trunk-eco2``, and the strip's setup and slew against 1.1's.
+   * - M3
+     - Mending the 1.1 procedures in place rebuilds 1.0 and 1.1, since
+       1.0's closing rounds and both 1.1 stages read them, and 1.2 would
+       start from databases that were never signed off.
+     - blocks sign-off
+     - The 1.2 stages and every procedure that they change are new files.
+     - The stage log of ``make eco2``, which reports every 1.0 and 1.1
+       stage "inputs unchanged" before the 1.2 stages run.
+   * - M4
+     - The identification bits have no tie cell to swap, and the obvious
+       gates break the TAP or the AXI read. A gate on the IDCODE
+       instruction's decode alone keeps bit 29 at 1 through Shift-DR; a
+       tie-high on Capture-DR captures 1 under MBIST and BYPASS too; a
+       gate on the ID address decode at ``rdata``'s D pins changes a
+       response that waits with ``rready`` low.
+     - breaks function
+     - Each bit's cells and nets are chosen from the 1.1 netlist before
+       the run: bit 29 takes the IDCODE decode on Capture-DR and keeps the
+       shift and hold paths, the ID bits are changed ahead of the load
+       enable, and each register takes cells from two north-band
+       clusters.
+     - The 1.2 bench at RTL and gate level (ID, IDCODE, BYPASS and the
+       MBIST register read after the change, an ID read accepted while
+       another response waits with ``rready`` low) and equiv at the top.
+       The bench cannot see a tie-high on bit 29's Capture-DR, since
+       BYPASS and MBIST shift that bit out before it reaches ``tdo``; only
+       equiv covers it.

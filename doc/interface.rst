@@ -7,11 +7,13 @@ and cloud discriminator, ``scd``, and at the ports of its hardened strip,
 ``scd_strip``, for integration. How the design computes its results is
 given in the *Snow and Cloud Discriminator Specification*.
 
-The document covers releases 1.0 and 1.1. Release 1.1 adds code 5 for a
-saturated pixel (section `Class codes`_), and several of its scan chains
-are slightly longer (section `Scan ports`_). The ports, the registers and
-their values, the latency and every other output bit are the same in both
-releases.
+The document covers releases 1.0, 1.1 and 1.2. Release 1.1 adds code 5
+for a saturated pixel (section `Class codes`_), and several of its scan
+chains are slightly longer (section `Scan ports`_). Release 1.2 gives a
+saturated pixel shadow flag 0, so its class is 0x5, and reads revision
+0x02 in ``ID`` and version 2 in the IDCODE (section `Releases and
+identification`_). The ports, the other registers and their values, the
+latency and every other output bit are the same in all three releases.
 
 
 Top ports
@@ -331,9 +333,12 @@ Class codes
 
 A pixel is saturated when its green, NIR or SWIR sample at the input (lane
 bits [11:0], [23:12] or [35:24]) is 4095. The thermal band is not tested.
-In release 1.1 code 5 comes ahead of every other code, and the shadow
-flag and the corrected green and NIR of a saturated pixel are the same as
-in release 1.0. Release 1.0 gives such a pixel one of codes 0 to 4. The
+From release 1.1 code 5 comes ahead of every other code, and the
+corrected green and NIR of a saturated pixel are the same as in release
+1.0. In release 1.1 its shadow flag is the post's, so its class reads 0x5
+or 0xD. In release 1.2 its shadow flag is 0, since a sample at full scale
+is directly lit while the flag belongs to a post of 8 x 8 pixels, so its
+class reads 0x5. Release 1.0 gives such a pixel one of codes 0 to 4. The
 rules for every code are in the specification, section Classifier.
 
 
@@ -445,9 +450,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - Reads 0x5CD0_0104. Bits [31:16] hold 0x5CD0, bits [15:8] the
-       revision 0x01, bits [7:0] the number of ray lanes. Releases 1.0 and
-       1.1 read the same value.
+     - Reads 0x5CD0_0204 in release 1.2. Bits [31:16] hold 0x5CD0, bits
+       [15:8] the revision, bits [7:0] the number of ray lanes. Section
+       `Releases and identification`_ gives each release's value.
    * - 0x004
      - ``CTRL``
      - WO
@@ -847,7 +852,7 @@ falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
      - Data register
    * - 4'b0001
      - IDCODE
-     - 32-bit device identification, 0x15CD_0001.
+     - 32-bit device identification, 0x25CD_0001 in release 1.2.
    * - 4'b1000
      - MBIST
      - 21-bit MBIST register.
@@ -858,10 +863,38 @@ falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
      - BYPASS
      - 1-bit bypass, captures 0.
 
-The IDCODE holds version 1 in bits [31:28], part number 0x5CD0 in bits
+The IDCODE holds the version in bits [31:28], part number 0x5CD0 in bits
 [27:12], the manufacturer field 0x000 in bits [11:1] and 1 in bit 0. The
 manufacturer field is replaced by the chip's JEDEC code at integration.
-Releases 1.0 and 1.1 carry the same IDCODE.
+
+Releases and identification
+---------------------------
+
+Software and test tell the releases apart by the ``ID`` register's
+revision and the IDCODE's version. Releases 1.0 and 1.1 carry the same
+values, so the saturated class of release 1.1 cannot be told from them.
+
+.. list-table:: Identification of each release
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Release
+     - ``ID``
+     - IDCODE
+     - Function
+   * - 1.0
+     - 0x5CD0_0104
+     - 0x15CD_0001
+     - Classes 0x0 to 0x4, with the post's shadow bit.
+   * - 1.1
+     - 0x5CD0_0104
+     - 0x15CD_0001
+     - Adds code 5 for a saturated pixel. Its shadow bit is the post's, so
+       it reads 0x5 or 0xD.
+   * - 1.2
+     - 0x5CD0_0204
+     - 0x25CD_0001
+     - A saturated pixel reads class 0x5, its shadow bit 0.
 
 .. list-table:: MBIST register
    :header-rows: 1

@@ -529,7 +529,7 @@ Classifier
 
 The classifier uses the corrected bands, the raw thermal band, the
 thresholds of the pixel's own line (``THR_NDSI``, ``THR_NIR``, ``THR_COLD``
-and ``THR_BRIGHT``), the post's shadow bit and, in release 1.1, the
+and ``THR_BRIGHT``), the post's shadow bit and, from release 1.1, the
 saturated bit from the corrector::
 
     ndsi_t   = (gc + sc != 0) and ((gc - sc) * 1024 > t_ndsi * (gc + sc))
@@ -544,7 +544,8 @@ saturated bit from the corrector::
            4   else if bright_t and not cold_t     bright warm surface
            0   otherwise                           land
 
-    class = {shadow, code[2:0]}
+    class = {shadow, code[2:0]}              release 1.0 and 1.1
+    class = {shadow and not sat_t, code[2:0]}  release 1.2
 
 The NDSI test is a signed compare of exact products, so no division is
 needed. ``t_ndsi`` is signed Q1.10 and the other thresholds are unsigned.
@@ -554,9 +555,14 @@ Release 1.0 has no saturated code and starts the selection at snow, so a
 saturated pixel gets one of codes 0 to 4. In release 1.1 code 5 comes
 ahead of every other code. The shadow bit, ``gc`` and ``nc`` of a
 saturated pixel are the same as in release 1.0. Codes 6 and 7 are unused
-in both releases. The 1.0 class logic stays in place in release 1.1, and
+in every release. The 1.0 class logic stays in place in release 1.1, and
 three gates between its output and the D pins of the code's flops force
-code 5 when the saturated bit is set.
+code 5 when the saturated bit is set. Release 1.2 gives a saturated pixel
+shadow bit 0, so its class is 0x5: a sample at full scale is directly lit,
+while the shadow bit belongs to a post of 8 x 8 pixels, and the
+compressor's class table has one saturated entry. A spare multiplexer
+ahead of the shadow bit's register makes the change (section `Release 1.2
+patch`_).
 
 
 Scene control
@@ -1898,3 +1904,226 @@ lengths. The chains of a strip appear at the top as bits ``[8k+7:8k]`` of
 
 The lengths are those that the scan shift of ``make gatesim-eco1`` traces
 in the 1.1 netlists (runs/checks-07).
+
+
+Release 1.2 patch
+=================
+
+Release 1.2 is a metal-only ECO on the release 1.1 layout. It changes two
+things. A saturated pixel's shadow bit is 0, so its class is 0x5 whatever
+its post's shadow bit says (section `Classifier`_). The ``ID`` register
+reads revision 0x02 (0x5CD0_0204) and the IDCODE reads version 2
+(0x25CD_0001). Every cell, fill cell included, stays in its place at its
+size, and only the nets below change. The *Design Review* document,
+findings M1 to M4, gives the faults that the rules here avoid.
+
+How the patch is made
+---------------------
+
+#. The patches in ``eco/eco2`` change the RTL, the model and the
+   testbench. ``make eco2-rtl`` copies ``rtl``, ``model`` and ``tb`` to
+   ``build/eco2`` and applies the patches of ``eco/eco1`` and then those of
+   ``eco/eco2``. ``make eco2-synth`` and ``make eco2-top-synth`` synthesize
+   the copy with each level's own settings, and each level's equivalence is
+   proved against its netlist.
+#. A scripted stage on each level's 1.1 final database moves pins between
+   nets, as the tables below give, and nothing else. A net is changed when
+   its set of pins changes, compared pin by pin. The stage lists each
+   changed net with its pins before and after, stops if any cell was
+   added, removed, moved, turned or resized, and clears the changed nets'
+   wires.
+#. A routing session reads the patched design from its DEF, holds every
+   other routed net as special wiring with its own shapes, and routes only
+   the changed nets, on Metal1 to Metal3. The changed nets' wires are then
+   taken from that session's DEF into the patched database. A check holds
+   every other net's DEF entry, wires included, to its 1.1 entry and each
+   changed net's entry to its route.
+#. The patched level is timed on each corner's own extraction. Nothing is
+   repaired, since a repair would add or resize a cell.
+#. The 1.2 stages and the procedures that they use or change are new
+   files (``flow/common/metal_eco.tcl``, ``flow/common/metal_route.tcl``,
+   ``flow/common/metal_check.tcl``, ``flow/scd_strip/eco2.tcl``,
+   ``flow/scd_strip/eco2_close.tcl``, ``flow/scd/eco2.tcl``,
+   ``flow/scd/eco2_close.tcl``). No input of a 1.0 or 1.1 stage changes.
+
+Strip patch
+-----------
+
+The class register's shadow bit is ``cl_data[27]``. In the 1.1 netlist its
+D pin is driven by buffer ``u_classify/wire26822`` from net
+``u_classify/shadow``, and the saturated bit ``u_classify/test2_sat_q``
+reaches the class register's code bits through buffer ``wire29068`` on net
+``net28995``. The spare cluster nearest the register is ``spare_14``, 228
+um west of it. Its multiplexer gates the shadow bit ahead of the buffer.
+
+.. list-table:: Strip patch (cluster ``spare_14``)
+   :header-rows: 1
+   :widths: 26 16 28 30
+
+   * - Cell
+     - Pin
+     - Net in 1.1
+     - Net in 1.2
+   * - ``spare_14_mux2``
+     - A0
+     - ``spare_14_tielo_1_net``
+     - ``u_classify/shadow``
+   * - ``spare_14_mux2``
+     - S
+     - ``spare_14_tielo_1_net``
+     - ``net28995`` (saturated bit)
+   * - ``spare_14_mux2``
+     - A1
+     - ``spare_14_tielo_1_net``
+     - unchanged (0)
+   * - ``spare_14_mux2``
+     - X
+     - open
+     - ``u_classify/shadow_lit`` (new)
+   * - ``u_classify/wire26822``
+     - A
+     - ``u_classify/shadow``
+     - ``u_classify/shadow_lit``
+
+The changed nets are ``u_classify/shadow``, ``net28995``,
+``spare_14_tielo_1_net`` and ``u_classify/shadow_lit``, four in all.
+
+Top patch
+---------
+
+Synthesis folded both constants into logic, so each bit is changed where
+its own logic takes the constant. Bits 8 of ``ID`` and 28 of the IDCODE go
+from 1 to 0, and bits 9 and 29 from 0 to 1.
+
+* ``ID`` bit 8. The decode of an ID read, ``u_axi_regs/_0910_`` (high on an
+  aligned read of address 0x000), sets bit 8 of the read value through pin
+  B1 of ``u_axi_regs/_2054_`` alone. That pin goes to a tie-low of cluster
+  ``spare_north_1``, so the gate passes the other registers' bit 8 only.
+* ``ID`` bit 9. The read value's bit 9 is the NAND of ``u_axi_regs/_0659_``
+  and ``u_axi_regs/_0665_`` (gate ``u_axi_regs/_2050_``). The multiplexer of
+  ``spare_north_0`` forces the NAND's B input low on an ID read, which
+  drives the read value to 1. Its tie-low net runs on Metal4 in release
+  1.1, so the top's patch changes Metal4 and Via3. The multiplexer of
+  ``spare_north_1``, nearer and without Metal4, was tried first: its
+  tie-low net also ties the cluster's spare flop, and routed again it could
+  not reach the flop's D pin beside the flop's scan-input wire (one Metal2
+  spacing violation after 64 router passes). That cluster's other gates
+  were tried next: the output pins of its inverter and buffer lie under
+  other nets' Metal2 wires, and the router left a short at the buffer's
+  output.
+* Both gates stand ahead of the load enable of ``rdata`` (gates ``_2066_``
+  and ``_2051_`` and the register's hold path), so a response that waits
+  with ``rready`` low keeps its value while an ID read is accepted behind
+  it.
+* IDCODE bit 28. Capture-DR loads bit 28 through pin B of
+  ``u_tap/_402_``, whose net ``u_tap/_158_`` is low only on Capture-DR with
+  IDCODE selected. That pin goes to the tie-high of ``spare_north_1``, so
+  the gate keeps only its shift and hold terms and Capture-DR loads 0 under
+  every instruction.
+* IDCODE bit 29. Capture-DR is state bit ``u_tap/state_q[12]``, and
+  ``u_tap/_134_`` is low when IDCODE is selected. The inverter of
+  ``spare_north_2`` gives the IDCODE decode, and the multiplexer of
+  ``spare_north_2`` takes it on Capture-DR and the 1.1 shift and hold
+  logic (net ``u_tap/_036_``) in every other state. Under BYPASS and MBIST
+  the bit captures 0, as before.
+
+.. list-table:: Top patch
+   :header-rows: 1
+   :widths: 26 10 32 32
+
+   * - Cell
+     - Pin
+     - Net in 1.1
+     - Net in 1.2
+   * - ``u_axi_regs/_2054_``
+     - B1
+     - ``u_axi_regs/_0910_``
+     - ``spare_north_1_tielo_0_net``
+   * - ``spare_north_0_mux2``
+     - A0
+     - ``spare_north_0_tielo_1_net``
+     - ``u_axi_regs/_0665_``
+   * - ``spare_north_0_mux2``
+     - S
+     - ``spare_north_0_tielo_1_net``
+     - ``u_axi_regs/_0910_``
+   * - ``spare_north_0_mux2``
+     - X
+     - open
+     - ``u_axi_regs/read_9_term`` (new)
+   * - ``u_axi_regs/_2050_``
+     - B
+     - ``u_axi_regs/_0665_``
+     - ``u_axi_regs/read_9_term``
+   * - ``u_tap/_402_``
+     - B
+     - ``u_tap/_158_``
+     - ``spare_north_1_tiehi_net``
+   * - ``spare_north_2_inv``
+     - A
+     - ``spare_north_2_tielo_0_net``
+     - ``u_tap/_134_``
+   * - ``spare_north_2_inv``
+     - Y
+     - open
+     - ``u_tap/select_idcode`` (new)
+   * - ``spare_north_2_mux2``
+     - A0
+     - ``spare_north_2_tielo_1_net``
+     - ``u_tap/_036_``
+   * - ``spare_north_2_mux2``
+     - A1
+     - ``spare_north_2_tielo_1_net``
+     - ``u_tap/select_idcode``
+   * - ``spare_north_2_mux2``
+     - S
+     - ``spare_north_2_tielo_1_net``
+     - ``u_tap/state_q[12]`` (Capture-DR)
+   * - ``spare_north_2_mux2``
+     - X
+     - open
+     - ``u_tap/idcode_29`` (new)
+   * - ``u_tap/dr_shift_q[29]``
+     - D
+     - ``u_tap/_036_``
+     - ``u_tap/idcode_29``
+
+The ``ID`` register takes cells of clusters ``spare_north_1`` (bit 8) and
+``spare_north_0`` (bit 9), and the IDCODE those of ``spare_north_1`` (bit
+28) and ``spare_north_2`` (bit 29). The changed nets are ``u_axi_regs/_0910_``,
+``spare_north_1_tielo_0_net``, ``u_axi_regs/_0665_``,
+``u_axi_regs/read_9_term``, ``spare_north_0_tielo_1_net``,
+``u_tap/_158_``, ``spare_north_1_tiehi_net``, ``u_tap/_134_``,
+``spare_north_2_tielo_0_net``, ``u_tap/select_idcode``, ``u_tap/_036_``,
+``u_tap/idcode_29``, ``u_tap/state_q[12]`` and
+``spare_north_2_tielo_1_net``, fourteen in all.
+
+Held layers and targets
+-----------------------
+
+The patch routes on Metal1 to Metal3 only. Every changed net of the strip
+runs on Metal1 to Metal3 in release 1.1. At the top, every changed net does
+too except ``spare_north_0_tielo_1_net``, which has a Metal4 wire and two
+Via3 cuts. Each level's ``[frozen]`` table holds the layers that the patch
+leaves as they were.
+
+.. list-table:: Held layers and ECO targets
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Held layers
+     - Targets
+   * - Strip
+     - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 (the strip has no
+       TopMetal2)
+     - ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` 0, ``nets_rerouted`` at most 4
+   * - Top
+     - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` 0, ``nets_rerouted`` at most 14
+
+So the masks that change are Metal1, Via1, Metal2, Via2 and Metal3 in the
+strip, and Metal1 to Metal4 with Via1 to Via3 at the top. The strip's configuration covers the masks of its four copies at
+the top, which the top sees only through their abstract.

@@ -7,6 +7,8 @@
 # Databases: STRIP_ODB, TOP_ODB; stitch reports: STRIP_STITCH, TOP_STITCH.
 # CHAIN_SOURCE=netlist takes the chain lengths from the netlist's own trace instead of the stitch
 # reports; STRIP_EXPECT and TOP_EXPECT ("CHAIN=LENGTH ...") name lengths that chains must have.
+# IDCODE_EXPECT and ID_EXPECT (hex) name the IDCODE and ID register that the MBIST bench must
+# read, where they are not those of releases 1.0 and 1.1.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,6 +23,8 @@ GATESIM=${GATESIM:-build/gatesim}
 CHAIN_SOURCE=${CHAIN_SOURCE:-stitch}
 STRIP_EXPECT=${STRIP_EXPECT:-}
 TOP_EXPECT=${TOP_EXPECT:-}
+IDCODE_EXPECT=${IDCODE_EXPECT:-}
+ID_EXPECT=${ID_EXPECT:-}
 CELL_LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS="$SRAMS/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -197,7 +201,8 @@ case "$mode" in
         python3 scripts/sram_faults.py --top "$out/top.v" --strip "$out/strip.v" --out "$out/sram_faults.svh" \
             || give_up "the 18 macros are not all in the netlists"
         status=0
-        run_bench "$out" mbist_tap_tb MBIST tb/mbist_tap_tb.sv "$out/top.v" "$out/strip.v" ${level:++fault=$level} || status=1
+        run_bench "$out" mbist_tap_tb MBIST tb/mbist_tap_tb.sv "$out/top.v" "$out/strip.v" ${level:++fault=$level} \
+            ${IDCODE_EXPECT:++idcode=$IDCODE_EXPECT} ${ID_EXPECT:++id=$ID_EXPECT} || status=1
         if [ $status -ne 0 ]; then
             echo "GATESIM MBIST FAIL"
             exit 1

@@ -59,14 +59,18 @@ mutants_start=$(date +%s)
 signoff run signoff/scd.toml --only mutants -j 4 --out build/signoff/scd.mutants >"$logs/mutants.log" 2>&1 &
 mutants_pid=$!
 
-# Check release 1.1's patched copy beside the placement: lock, design and bench of both levels
+# Check releases 1.1's and 1.2's patched copies beside the placement: lock, design and bench of both levels
 step eco1-rtl make eco1-rtl
-echo "=== eco1-bench: started in the background, log in $logs/eco1-bench.log"
+step eco2-rtl make eco2-rtl
+step nets-diff bash scripts/def_nets_diff_test.sh
+echo "=== eco-bench: started in the background, log in $logs/eco-bench.log"
 eco1_start=$(date +%s)
 {
     signoff run signoff/scd_eco1.toml --only lock,design,bench -j 3 --out build/signoff/scd_eco1.bench &&
-        signoff run signoff/scd_strip_eco1.toml --only lock,design,bench -j 3 --out build/signoff/scd_strip_eco1.bench
-} >"$logs/eco1-bench.log" 2>&1 &
+        signoff run signoff/scd_strip_eco1.toml --only lock,design,bench -j 3 --out build/signoff/scd_strip_eco1.bench &&
+        signoff run signoff/scd_eco2.toml --only lock,design,bench -j 3 --out build/signoff/scd_eco2.bench &&
+        signoff run signoff/scd_strip_eco2.toml --only lock,design,bench -j 3 --out build/signoff/scd_strip_eco2.bench
+} >"$logs/eco-bench.log" 2>&1 &
 eco1_pid=$!
 
 step strip-place make strip-place
@@ -80,11 +84,11 @@ mutants_status=$?
 tail -5 "$logs/mutants.log"
 record mutants "$mutants_status" $(($(date +%s) - mutants_start))
 
-echo "=== eco1-bench: waiting"
+echo "=== eco-bench: waiting"
 wait "$eco1_pid"
 eco1_status=$?
-grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' "$logs/eco1-bench.log"
-record eco1-bench "$eco1_status" $(($(date +%s) - eco1_start))
+grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' "$logs/eco-bench.log"
+record eco-bench "$eco1_status" $(($(date +%s) - eco1_start))
 
 # Summarize
 echo "=== summary after $(($(date +%s) - test_start)) s"

@@ -41,7 +41,6 @@ module mbist_tap_tb;
     localparam logic [11:0] A_ID = 12'h000;
     localparam logic [11:0] A_STATUS = 12'h008;
     localparam logic [11:0] A_MBIST_FAIL = 12'h040;
-    localparam logic [31:0] ID_VALUE = 32'h5CD0_0104;
     localparam logic [20:0] MBIST_PASSED = 21'h04_0000;
 
     int errors = 0;
@@ -107,6 +106,28 @@ module mbist_tap_tb;
     `include "scd_tb_axi.svh"
     `include "scd_tb_tap.svh"
     `include "sram_faults.svh"
+
+    // Take the identification to expect, that of releases 1.0 and 1.1 unless given
+    logic [31:0] expected_idcode = IDCODE;
+    logic [31:0] expected_id = 32'h5CD0_0104;
+
+    initial begin
+        if ($value$plusargs("idcode=%h", expected_idcode))
+            $display("mbist: expecting IDCODE 0x%08x", expected_idcode);
+        if ($value$plusargs("id=%h", expected_id))
+            $display("mbist: expecting ID 0x%08x in bits 31 to 8", expected_id);
+    end
+
+    // Read the identification code against the expected one
+    task automatic check_idcode(input string what);
+        logic [63:0] captured;
+
+        tap_shift(0, 32, 64'h0, captured);
+        if (captured[31:0] !== expected_idcode)
+            fail($sformatf("%s: IDCODE read 0x%08x, expected 0x%08x", what, captured[31:0], expected_idcode));
+        else
+            $display("[%0t] %s: IDCODE 0x%08x", $time, what, captured[31:0]);
+    endtask
 
     // Run clk at 120 MHz and aclk at half of it with aligned rising edges
     initial begin
@@ -216,13 +237,13 @@ module mbist_tap_tb;
 
         // Identification over the TAP and AXI4-Lite
         tap_reset();
-        tap_check_idcode("after the TAP reset");
+        check_idcode("after the TAP reset");
         tap_check_bypass();
         tap_instruction(IR_IDCODE);
-        tap_check_idcode("IDCODE instruction");
+        check_idcode("IDCODE instruction");
         axi_read_ok(A_ID, data);
-        if (data[31:8] !== ID_VALUE[31:8])
-            fail($sformatf("ID reads 0x%08x, expected 0x%06x in bits 31 to 8", data, ID_VALUE[31:8]));
+        if (data[31:8] !== expected_id[31:8])
+            fail($sformatf("ID reads 0x%08x, expected 0x%06x in bits 31 to 8", data, expected_id[31:8]));
         else
             $display("[%0t] ID register 0x%08x", $time, data);
 
@@ -259,7 +280,7 @@ module mbist_tap_tb;
             tap_clock(0, 1, unused);
         pulse_trst_n(2);
         tap_idle(1);
-        tap_check_idcode("first access after trst_n in a shift");
+        check_idcode("first access after trst_n in a shift");
 
         if (errors == 0)
             $display("MBIST PASS: IDCODE, BYPASS, trst_n and the memory test of all 18 macros over the TAP");

@@ -86,17 +86,20 @@ ECO1_HELP = echo "Release 1.1 (eco1), an ECO on the 1.0 layout, under build/eco1
 	echo "  make eco1-pictures     pictures of the routed 1.1 strip and top (runs/scd_strip_eco1_final.png, runs/scd_eco1_final.png)"; \
 	echo "  make checks-eco1, make gatesim-eco1   the project's own checks and gate-level runs on 1.1"
 
-# Draw the routed 1.1 strip's and top's layers
+# Draw the routed strip's and top's layers of a release
+# Arguments: the picture folder, the strip's and the top's results, and the pictures' stem.
+RELEASE_PICTURES = mkdir -p $(1) \
+	&& IN_ODB=$(2)/6_final.odb OUT_DEF=$(1)/scd_strip.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl \
+	&& $(PYTHON_EXE) scripts/layout_picture.py $(1)/scd_strip.def runs/scd_strip_$(4)_final.png \
+		$(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp \
+	&& IN_ODB=$(3)/6_final.odb OUT_DEF=$(1)/scd.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl \
+	&& $(PYTHON_EXE) scripts/layout_picture.py $(1)/scd.def runs/scd_$(4)_final.png \
+		--width 1600 $(addprefix --lef ,$(abspath $(TOP_SRAM_LEF) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+			$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(2)/scd_strip.lef)) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+
 .PHONY: eco1-pictures
 eco1-pictures: eco1-top-final
-	@mkdir -p $(ECO1_WORK)/picture
-	IN_ODB=$(ECO1_STRIP_RESULTS)/6_final.odb OUT_DEF=$(ECO1_WORK)/picture/scd_strip.def \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO1_WORK)/picture/scd_strip.def runs/scd_strip_eco1_final.png \
-		$(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
-	IN_ODB=$(ECO1_TOP_ECO_RESULTS)/6_final.odb OUT_DEF=$(ECO1_WORK)/picture/scd.def \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO1_WORK)/picture/scd.def runs/scd_eco1_final.png \
-		--width 1600 $(addprefix --lef ,$(abspath $(TOP_SRAM_LEF) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
-			$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ECO1_STRIP_RESULTS)/scd_strip.lef)) \
-		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+	$(call RELEASE_PICTURES,$(ECO1_WORK)/picture,$(ECO1_STRIP_RESULTS),$(ECO1_TOP_ECO_RESULTS),eco1)
