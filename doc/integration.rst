@@ -12,7 +12,8 @@ Discriminator Interface* document, and the power figures in the *Snow and
 Cloud Discriminator Power Integrity* document.
 
 Release 1.0 of the block and its strip is signed off (section
-`Open items`_), and release 1.1 is made as an ECO on its layout (section
+`Open items`_). Release 1.1 is made as an ECO on its layout, and release
+1.2 as a metal-only ECO on the layout of release 1.1 (section
 `Releases`_). Figures in these notes are those of release 1.0 and name the
 run that made them. The views in ``views/`` come from
 runs/top-close-01 (the block, layout of the flow at commit a1ed0eb,
@@ -29,21 +30,35 @@ Releases
 
 .. list-table:: Releases
    :header-rows: 1
-   :widths: 10 26 16 48
+   :widths: 9 18 15 22 36
 
    * - Release
      - Design and flow
      - Views
+     - ``ID`` and IDCODE
      - Function
    * - 1.0
      - commit e109982
      - ``views/``
+     - 0x5CD0_0104 and 0x15CD_0001
      - Class codes 0 to 4.
    * - 1.1
      - commit 2618426
      - ``views_eco1/``
+     - 0x5CD0_0104 and 0x15CD_0001
      - Adds code 5 for a pixel whose green, NIR or SWIR sample is at full
        scale.
+   * - 1.2
+     - not yet signed off
+     - ``views_eco2/``
+     - 0x5CD0_0204 and 0x25CD_0001
+     - A saturated pixel's shadow bit is 0, so its class is 0x5.
+
+Software and test tell release 1.2 from the earlier two by the ``ID``
+register's revision and the IDCODE's version. Releases 1.0 and 1.1 read
+the same values, so the chip's own records must say which of the two it
+holds (the *Snow and Cloud Discriminator Interface* document, section
+Releases and identification).
 
 Release 1.1 is made as an ECO on the 1.0 layout, with every 1.0 cell kept
 in place, so you can exchange the block without a change to the chip's
@@ -79,13 +94,56 @@ floorplan. The table gives what changes for chip integration.
    * - Inside the block
      - A diode beside each strip input pin that the top drives (every
        input but ``clk`` and the hand-off inputs ``hn_*`` and ``hs_*``),
-       and spare cells for later metal-only ECOs.
+       and spare cells for later metal-only ECOs (section `Spare cells`_).
+
+Release 1.2 is made as a metal-only ECO on the 1.1 layout. Every 1.1 cell,
+fill cells included, stays in its place at its size, and the patch only
+connects spare cells that release 1.1 placed (section `Spare cells`_). The
+table gives what changes for chip integration against release 1.1.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - Outline, floorplan and pins
+     - Unchanged, with the same pins, pin order, places and layers.
+   * - Supply pins
+     - The same ten TopMetal2 taps.
+   * - Cells
+     - Every cell of release 1.1, in its place at its size. No cell is
+       added, removed or moved.
+   * - Masks
+     - New Metal1, Via1, Metal2, Via2 and Metal3 in the strip, and new
+       Metal1 to Metal4 and Via1 to Via3 at the top. The strip's masks
+       cover all four of its copies in the block. Every other mask is that
+       of release 1.1.
+   * - GDS
+     - New, for the block and the strip.
+   * - Abstracts, netlists, timing views, SPEF and SDC
+     - Written again into ``views_eco2/``, with the names of
+       ``views_eco1/``. ``views_eco1/`` keeps release 1.1.
+   * - Port budgets, clocks and resets
+     - Unchanged.
+   * - Output data
+     - A saturated pixel reads class 0x5 only. Code 0xD no longer occurs.
+   * - Registers and IDCODE
+     - ``ID`` reads 0x5CD0_0204 and the IDCODE 0x25CD_0001. Every other
+       register is unchanged.
+   * - Scan
+     - The same 36 chains as in release 1.1, with the same lengths. The
+       patch changes logic in the strips and in the register file, so the
+       chip's scan patterns must come from the 1.2 netlists.
+   * - Inside the block
+     - Cells or tie outputs of four spare clusters are connected
+       (section `Spare cells`_).
 
 Take the GDS, the netlists and the timing views of one release together.
 The figures of release 1.1 (timing, IR drop and current density) are in
 runs/strip-eco1-01, runs/top-eco1-01 and runs/checks-07, each against
-release 1.0's; the figures in the sections below are those of release
-1.0.
+release 1.0's. The figures of release 1.2 are in the README's table of
+release 1.2. The figures in the sections below are those of release 1.0.
 
 
 Outline and pins
@@ -363,7 +421,10 @@ Hand-off views
 final databases of both levels, after the stages that make them. The
 abstracts and timing views of both levels are also committed in
 ``views/``, and each level's sign-off holds them equal to the ones just
-built.
+built. ``make eco1-views`` and ``make eco2-views`` write the views of
+releases 1.1 and 1.2 in the same way into ``build/eco1/views`` and
+``build/eco2/views``, and their abstracts and timing views are committed
+in ``views_eco1/`` and ``views_eco2/`` under the same names.
 
 .. list-table:: Views
    :header-rows: 1
@@ -474,6 +535,221 @@ through the views is the block's own. The check compares worst slacks
 only, so it does not give the views' error on each boundary path. On
 runs/top-eco-07 (commit 6a5627c) it failed on that run's setup miss of
 -0.110 ns at the slow corner, which both timings read the same.
+
+Spare cells
+===========
+
+Release 1.1 placed spare clusters in the strip and at the top for later
+metal-only ECOs. Each cluster holds an inverter, a buffer, a NAND2, a NOR2,
+a multiplexer (mux2), a scan flop, two tie-lows and a tie-high. Tie-low 0
+ties the inverter, the buffer, the NAND2 and input A of the NOR2. Tie-low 1
+ties input B of the NOR2, the three inputs of the multiplexer and the
+flop's D input. The tie-high ties the flop's reset. The spare flop is
+clocked and stitched into a scan chain like any other flop, and release
+1.1 left the gates' outputs open. The *Snow and Cloud Discriminator Specification*,
+sections Spare cells and Release 1.2 patch, gives the clusters and the
+patch.
+
+The tables give each cluster after release 1.2. A cluster's place is that
+of its scan flop, in the coordinates of its level, and its other cells
+stand within 30 um of it. The tie loads count the input pins on each tie
+output. A tie output may drive at most eight loads, the kit's fanout
+limit, so a later patch that takes a tie output can add at most the
+difference.
+
+.. list-table:: Strip spare clusters after release 1.2 (the same in each of the four copies)
+   :header-rows: 1
+   :widths: 12 14 26 12 36
+
+   * - Cluster
+     - Place (x, y um)
+     - Cells still free
+     - Tie loads (low 0, low 1, high)
+     - Taken by release 1.2
+   * - spare_0
+     - 117, 227
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_1
+     - 408, 272
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_2
+     - 763, 276
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_3
+     - 975, 189
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_4
+     - 1315, 268
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_5
+     - 1618, 321
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_6
+     - 1957, 238
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_7
+     - 2167, 215
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_8
+     - 2519, 219
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_9
+     - 2817, 374
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_10
+     - 3167, 231
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_11
+     - 3462, 136
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_12
+     - 3667, 174
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_13
+     - 3970, 166
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_14
+     - 4166, 223
+     - Inverter, buffer, NAND2, NOR2, scan flop, tie outputs
+     - 5, 3, 1
+     - The multiplexer, which clears the class register's shadow bit
+       when the saturated bit is 1 (output ``u_classify/shadow_lit``).
+       Its input A1 stays on tie-low 1.
+
+.. list-table:: Top spare clusters after release 1.2
+   :header-rows: 1
+   :widths: 16 14 24 12 34
+
+   * - Cluster
+     - Place (x, y um)
+     - Cells still free
+     - Tie loads (low 0, low 1, high)
+     - Taken by release 1.2
+   * - spare_north_0
+     - 284, 2771
+     - Inverter, buffer, NAND2, NOR2, scan flop, tie outputs
+     - 5, 3, 1
+     - The multiplexer, which sets ``ID`` bit 9 (output
+       ``u_axi_regs/read_9_term``). Its input A1 stays on tie-low 1.
+   * - spare_north_1
+     - 660, 2722
+     - All, still tied, with the limits on pin access given below
+     - 6, 5, 2
+     - The tie-low 0 output, which now also ties pin B1 of
+       ``u_axi_regs/_2054_`` to clear ``ID`` bit 8. The tie-high output,
+       which now also ties pin B of ``u_tap/_402_`` to clear IDCODE bit
+       28.
+   * - spare_north_2
+     - 1116, 2775
+     - Buffer, NAND2, NOR2, scan flop, tie outputs
+     - 4, 2, 1
+     - The inverter and the multiplexer, which set IDCODE bit 29 (outputs
+       ``u_tap/select_idcode`` and ``u_tap/idcode_29``).
+   * - spare_north_3
+     - 2267, 2820
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_north_4
+     - 2666, 2775
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_north_5
+     - 2916, 2824
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_west_0
+     - 57, 318
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_west_1
+     - 67, 824
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_west_2
+     - 67, 1361
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_west_3
+     - 67, 2075
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_west_4
+     - 17, 2574
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_east_0
+     - 4617, 223
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_east_1
+     - 4617, 722
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_east_2
+     - 4626, 1421
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_east_3
+     - 4618, 1671
+     - All
+     - 5, 5, 1
+     - Nothing
+   * - spare_east_4
+     - 4617, 2071
+     - All
+     - 5, 5, 1
+     - Nothing
+
+A spare gate's output pin may lie under another net's Metal2 wire in the
+1.1 layout, where a patch that holds every other net's wires may not reach
+it. In ``spare_north_1`` the outputs of the inverter and the buffer lie
+so, and the router left a short at the buffer's output when the 1.2 patch
+tried it. The tie-low 1 net of the same cluster, routed again for its
+multiplexer, could not reach the spare flop's D pin beside the flop's
+scan-input wire, so a patch that moves a pin of that net (the multiplexer
+or input B of the NOR2) can meet the same fault. Before you choose a spare
+cell for a later metal-only patch, check that each of its pins can be
+reached on the layers that the patch may change.
+
 
 Open items
 ==========

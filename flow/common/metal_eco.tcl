@@ -285,7 +285,8 @@ proc metal_encode_statement {encoder tech net statement} {
                 set y [lindex $values 1]
             }
             if {[llength $values] == 3} {
-                $encoder addPoint $x $y [lindex $values 2] 0
+                # Three numbers take the overload with an extension, as the DEF reader does
+                $encoder addPoint $x $y [lindex $values 2]
             } else {
                 $encoder addPoint $x $y
             }
