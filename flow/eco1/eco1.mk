@@ -6,15 +6,14 @@
 ECO1_WORK = build/eco1
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 
+# Copy the sources into a release's work folder and apply its patches in order
+# Arguments: the work folder, the patches and the target's name.
+RELEASE_RTL = rm -rf $(1)/rtl $(1)/model $(1)/tb && mkdir -p $(1) && cp -r rtl model tb $(1)/ \
+	&& for patch in $(2); do echo "== $(3): applying $$patch"; patch -s -p1 -d $(1) <$$patch || exit 1; done
+
 .PHONY: eco1-rtl
 eco1-rtl:
-	@rm -rf $(ECO1_WORK)/rtl $(ECO1_WORK)/model $(ECO1_WORK)/tb
-	@mkdir -p $(ECO1_WORK)
-	@cp -r rtl model tb $(ECO1_WORK)/
-	@for patch in $(ECO1_PATCHES); do \
-		echo "== eco1-rtl: applying $$patch"; \
-		patch -s -p1 -d $(ECO1_WORK) <$$patch || exit 1; \
-	done
+	@$(call RELEASE_RTL,$(ECO1_WORK),$(ECO1_PATCHES),eco1-rtl)
 
 # Synthesis of the patched strip with the strip's own settings
 # The ECO's equivalence is proved against this netlist.

@@ -10,13 +10,7 @@ ECO2_STAMPS = $(ECO2_WORK)/stamps
 
 .PHONY: eco2-rtl
 eco2-rtl:
-	@rm -rf $(ECO2_WORK)/rtl $(ECO2_WORK)/model $(ECO2_WORK)/tb
-	@mkdir -p $(ECO2_WORK)
-	@cp -r rtl model tb $(ECO2_WORK)/
-	@for patch in $(ECO2_PATCHES); do \
-		echo "== eco2-rtl: applying $$patch"; \
-		patch -s -p1 -d $(ECO2_WORK) <$$patch || exit 1; \
-	done
+	@$(call RELEASE_RTL,$(ECO2_WORK),$(ECO2_PATCHES),eco2-rtl)
 
 # Synthesis of the patched strip and top, each with its own settings
 # The ECO's equivalence is proved against these netlists. The top reads the strip through the

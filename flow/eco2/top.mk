@@ -30,8 +30,7 @@ eco2-top-final: eco2-top
 # The committed copies stand in views_eco2, which the 1.2 sign-off holds equal to these.
 ECO2_VIEWS_DIR ?= build/eco2/views
 eco2-views:
-	@$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_STAGES="eco2-strip-views eco2-top-final" \
-		VIEWS_STRIP_RESULTS=$(ECO2_STRIP_RESULTS) VIEWS_TOP_RESULTS=$(ECO2_TOP_RESULTS)
+	@+$(call RELEASE_VIEWS,$(ECO2_VIEWS_DIR),eco2-strip-views eco2-top-final,$(ECO2_STRIP_RESULTS),$(ECO2_TOP_RESULTS))
 
 # Release 1.2 from committed files on top of 1.1's databases, and its sign-off
 # SIGNOFF_FLAGS passes options to both runs, as for make signoff.
