@@ -21,6 +21,16 @@ grid. The table gives both releases; the sections below give release
 1.0's figures, which release 1.1's differ from by the amounts in the
 table.
 
+Release 1.2 is a metal-only ECO on the 1.1 layout (runs/strip-eco2-01 and
+runs/top-eco2-01, both levels SIGNOFF PASS at commit dd57f30). It changes
+no part of either grid and routes 4 signal nets in the strip and 14 at the
+top. Every figure of the table reads as release 1.1's: the top's static
+drop at the workload is 11.54 mV (0.962%) on VSS and 10.08 mV (0.840%) on
+VDD, the strip's 0.880 mV (0.073%) and 0.796 mV (0.066%), the block draws
+404.47 mW and a strip 95.52 mW, and the current density of the top, of a
+strip and of the worst tap is 88.3%, 77.3% and 73.0% of the bar
+(runs/checks-08).
+
 .. list-table:: Signed-off figures per rail, releases 1.0 and 1.1
    :header-rows: 1
    :widths: 17 6 15 17 17 14 14

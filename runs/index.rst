@@ -544,3 +544,54 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (DRC main rules)
      - as those runs
      - ``strip-eco1-01.rst``, ``top-eco1-01.rst``
+   * - scd_eco2, first patch runs (ID bit 9 from spare_north_1), not signed off
+     - 157cc77 and working trees before dd57f30, on top-eco1-01's database
+     - the patch stage: the routing session left one Metal2 spacing violation at spare_north_1's
+       spare flop, then a short at its buffer's output
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 1 and 2 router violations
+     - none
+     - ``top-eco2-01.rst``
+   * - scd_strip_eco2, the release 1.2 metal-only patch on the 1.1 strip
+     - dd57f30 on strip-eco1-01's database
+     - sign-off: SIGNOFF PASS, 31 checks, recorded
+     - +0.0104
+     - 0.000
+     - +0.0493
+     - none
+     - 0 (DRC main rules)
+     - 944,344 um2 of cells; 0 cells added, removed, moved or resized, 4 nets rerouted
+     - ``strip-eco2-01.rst``
+   * - scd_eco2, the release 1.2 metal-only patch on the 1.1 top with the 1.2 strip
+     - dd57f30 on top-eco1-01's database
+     - sign-off: SIGNOFF PASS, 32 checks, recorded
+     - +0.2508
+     - 0.000
+     - +0.0950
+     - none
+     - 0 (DRC main rules)
+     - 347,855 um2 of cells; 0 cells added, removed, moved or resized, 14 nets rerouted
+     - ``top-eco2-01.rst``
+   * - scd and scd_strip, own checks and gate-level runs on release 1.2
+     - c721771 on top-eco2-01 and strip-eco2-01
+     - checks, gate-level simulation, selftest and the stricter antenna deck, all pass
+     - +0.043 (flat, slow, inside strip 0)
+     - 0.000 (flat)
+     - +0.049 (flat, fast)
+     - none
+     - not run
+     - none
+     - ``checks-08.rst``
+   * - the release chain from a clean checkout, step 1
+     - 21f8c03, an empty build folder
+     - make signoff under way: the strip through its final stage
+     - not yet
+     - not yet
+     - not yet
+     - none
+     - not yet
+     - none
+     - ``release-03.rst``

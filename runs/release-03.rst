@@ -1,0 +1,34 @@
+release-03: the release chain from a clean checkout (1.0, 1.1 and 1.2), in steps
+=================================================================================
+
+What is run
+-----------
+
+A fresh clone of the repository in its own folder, with an empty ``build/``, runs ``make
+signoff`` (release 1.0), then ``make signoff-eco1`` (release 1.1) and ``make signoff-eco2``
+(release 1.2). A whole chain takes longer than the part of a working session that a run may
+use (about six hours for 1.0 at the project's pinned thread counts, the strip four and the top
+eight, and about one and a half for 1.1 and 1.2), so it runs in steps in one clone and one
+``build/``, each step a fast-forward of the checkout. A stage is kept when the content of its
+inputs is unchanged, and no input of a 1.0 or 1.1 stage changed in the commits between the
+steps (design review M3), so each step continues the chain of the one before. The steps are
+listed as they run.
+
+Steps
+-----
+
+1. Commit 21f8c03, ``make signoff SIGNOFF_FLAGS="-j 6"`` from the empty ``build/``, started
+   at 08:38 UTC beside the release 1.2 work of the main checkout. Stages finished so far::
+
+       strip-synth 22 s, strip-floorplan 14 s, strip-place 761 s, strip-cts 78 s,
+       strip-route 4138 s, strip-final 165 s
+
+   ``strip-eco`` was running when this record was written; the step is not finished.
+
+Still to run
+------------
+
+The rest of step 1 (the strip's closing ECO and round, its views, the top from synthesis to
+its final stage, the views and both 1.0 sign-offs), then ``make signoff-eco1`` and ``make
+signoff-eco2`` in the same clone after a fast-forward to the commit of release 1.2's records.
+Each level must end in SIGNOFF PASS with the figures of the README's tables.

@@ -51,6 +51,11 @@ it), which release 1.1 removes, and the surviving mutants argued in `tb/pending`
 or SWIR sample is 4095) as an ECO on the 1.0 layout, with a diode beside each strip input pin
 that the top drives and spare cells in both levels; its section below gives its own table.
 
+**Release 1.2** gives a saturated pixel shadow bit 0 (class 0x5) and reads revision 0x02 in `ID`
+and version 2 in the IDCODE, as a metal-only ECO on the 1.1 layout with its spare cells: no
+cell added, moved or resized, and only Metal1 to Metal3 changed in the strip and Metal1 to
+Metal4 at the top; its section below gives its own table.
+
 ## Release 1.0: targets and measured results
 
 Figures name the commit and run that made them. Timing is at the slow corner (1.08 V, 125 C)
@@ -142,16 +147,81 @@ are in `views_eco1/`.
 
 Still open in 1.1, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
 `tb/pending`), and the margins that the ECO gave up on a few picoseconds of setup and slew,
-each with its cause in the run records. Not run: `make gatesim-selftest-eco1` on the 1.1
-databases (the selftest ran through the same targets on 1.0's), and a clean-checkout
+each with its cause in the run records. `make gatesim-selftest-eco1` has since run on the 1.1
+databases: 14 expectations met, 0 missed (runs/checks-08). Not run: a clean-checkout
 `make signoff-eco1` in one commit (the 1.1 databases were built in the main checkout across
-this release's commits; every 1.1 stage is kept at 8fff8f0). Known weaknesses of the ECO
-scripts: the strip stage keeps the copied 1.0 constraints, since writing them after the
-routing rounds stopped with an error that was not explained; `add_leaf_buffer` still works
-out the master of its leaf's buffer, which the fixed 4x master now overrides; the top's and the
-strip's stage scripts share their opening lines and their closing fill and write steps with the
-1.0 closing rounds. Each of these stays as it is, since a change to a stage's input makes the
-1.1 stages and sign-offs run again.
+this release's commits; every 1.1 stage is kept at 8fff8f0; the release chain of runs/release-03
+is under way). Known weaknesses of the ECO scripts: the strip stage keeps the copied 1.0
+constraints, since writing them at its end once stopped with an error; its cause was found
+later: the stage's script was rewritten in place while the stage ran, and the Tcl interpreter,
+which reads a script piece by piece, read the new text from the old position (a 13-byte
+longer comment gives exactly the error "invalid command name /5_route.sdc"; reproduced on the
+1.1 database, runs/checks-08). `add_leaf_buffer` still works out the master of its leaf's
+buffer, which the fixed 4x master now overrides; the top's and the strip's stage scripts share
+their opening lines and their closing fill and write steps with the 1.0 closing rounds. Each
+of these stays as it is, since a change to a stage's input makes the 1.1 stages and sign-offs
+run again.
+
+## Release 1.2: a metal-only ECO with the 1.1 spare cells
+
+Release 1.2 gives a saturated pixel shadow bit 0, so its class is 0x5 (a sample at full scale
+is directly lit, while the shadow bit belongs to a post of 8 x 8 pixels), and reads revision
+0x02 in `ID` (0x5CD0_0204) and version 2 in the IDCODE (0x25CD_0001); its code, `gc`, `nc`,
+every other pixel and the latency of 23 cycles stay as in 1.1. It is made with the 1.1 spare
+cells and new metal alone: the patches in `eco/eco2/` are applied after those of `eco/eco1/`
+to a copy under `build/eco2/`, synthesized with each level's settings for the equivalence
+check, and a scripted stage at each level moves pins between nets on the 1.1 final database
+(the specification's section Release 1.2 patch tables every cell and net). A net counts as
+changed when its set of pins changes, compared pin by pin; only those nets are cleared and
+routed, in a session read from the DEF in which every other net is held as special wiring, and
+their wires are spliced back, after which every other net's DEF entry is held to its 1.1 entry.
+The strip takes spare_14's multiplexer at the class register's shadow bit (4 nets); the top
+takes cells of three north-band clusters for `ID` bits 8 and 9 and IDCODE bits 28 and 29 (14
+nets), both `ID` changes ahead of `rdata`'s load enable and IDCODE bit 29 taking the IDCODE
+decode on Capture-DR only. Masks that change: Metal1, Via1, Metal2, Via2 and Metal3 in the
+strip (its four copies), and Metal1 to Metal4 with Via1 to Via3 at the top (one spare tie-low
+net there had a Metal4 wire); every other layer, every cell and the fill are those of 1.1.
+
+![Routed 1.2 top level, with the 1.2 strips merged, from runs/top-eco2-01](runs/scd_eco2_final.png)
+
+![Routed 1.2 strip from runs/strip-eco2-01](runs/scd_strip_eco2_final.png)
+
+Both levels of release 1.2 are signed off (the strip SIGNOFF PASS with 31 checks and the top
+SIGNOFF PASS with 32, both whole runs recorded at commit dd57f30, the top read on the views of
+that strip run). The release is the design and flow of commit dd57f30; later commits change
+only make recipes that are no stage's input, records and documents. `make eco2` builds it from
+committed files on top of 1.1's databases, `make signoff-eco2` signs off both levels, and
+`make checks-eco2`, `make tap-currents-eco2`, `make gatesim-eco2`, `make gatesim-selftest-eco2`
+and `make check-strict-antenna-eco2` run the project's own checks on it. Its hand-off views are
+in `views_eco2/`.
+
+| Target | Limit | Measured (1.1 in brackets) | Commit, run |
+|---|---|---|---|
+| Saturated class | 0x5 for a saturated pixel, shadow bit 0 | the saturation run (755 saturated lanes on shadowed posts) and the workload pass, every beat compared with the model; on the 1.1 RTL the same bench fails with class 0xD | bench of both 1.2 sign-off runs at dd57f30 (runs/strip-eco2-01, runs/top-eco2-01) |
+| Identification | `ID` 0x5CD0_0204, IDCODE 0x25CD_0001, BYPASS and MBIST as before | every run reads them; an `ID` read accepted behind a response waiting with `rready` low leaves it unchanged; equiv proves the top's patched registers | the same runs; equiv of runs/top-eco2-01 |
+| Throughput and latency | 512 cycles a line, at most 32 cycles | 512 and 23 | the same runs |
+| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | whole run recorded at dd57f30 (runs/strip-eco2-01) |
+| Strip ECO figures | cells added, removed, moved and resized 0, nets rerouted at most 4 | 0, 0, 0, 0 and 4; Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 unchanged, base layers and clock tree unchanged | the same run, frozen and goals checks |
+| Strip setup, hold, macro-pin slew, port skew | met, 0.5952 ns, 0.5 ns | +0.0104 ns (+0.0104), +0.0493 ns fast (+0.0493), 0.5926 ns (0.5926), 0.425 ns (0.425): no change over 1 ps | the same run |
+| Strip static IR drop, power | 0.6% | 0.0733% (0.0733%), 95.52 mW (95.51) | the same run |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks | whole run recorded at dd57f30 (runs/top-eco2-01) |
+| Top ECO figures | cells added, removed, moved and resized 0, nets rerouted at most 14 | 0, 0, 0, 0 and 14; Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged, base layers and clock tree unchanged | the same run |
+| Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns | +0.2508 ns (+0.2508), +0.0950 ns fast (+0.0950), 0.695 ns (0.695), 0.231 ns (0.231), 85.6 ps (85.6) | the same run |
+| Top static IR drop, power | 1.0% | VSS 0.962% (0.962%), VDD 0.840% (0.840%); 404.5 mW (404.5) | the same run |
+| Stricter antenna deck | no gate over 220 | 4 gates at 200.05 to 200.90 (the same) | `make check-strict-antenna-eco2` on the 1.2 top's GDS (runs/checks-08) |
+| Supply current density and taps | under 70% of the derated limit | strip 77.3% of the bar (77.3%), top 88.3% (88.3%), both VDD Metal1; worst tap @TAP@ | `make checks-eco2` and `make tap-currents-eco2` (runs/checks-08) |
+| Flat timing, hand-off depth, clock trunks | met, at most 4 cycles, twice minimum | setup +0.043 ns slow inside strip 0 (+0.043), hold +0.049 ns fast (+0.049); 2 cycles on 408 paths; trunk at least twice minimum on all 6 nets | `make checks-eco2` (runs/checks-08) |
+| Scan chains | every chain shifts at its 1.1 length | strip 912, 912, 914, 920, 926, 917, 914 and 909; top 710, 702, 702 and 240; 36 chains shift | `make gatesim-eco2` (runs/checks-08) |
+| MBIST, TAP and four-state checks | pass | MBIST over all 18 macros with IDCODE 0x25CD_0001, `ID` 0x5CD0_0204 and BYPASS, and the four-state checks of both levels pass on the 1.2 netlists; the selftest meets 14 of 14 expectations | `make gatesim-eco2`, `make gatesim-selftest-eco2` (runs/checks-08) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, strip 28 of 30 and 16 of 20, the 1.1 survivors | both 1.2 sign-off runs |
+| Release bars | SIGNOFF PASS under `--release` | @RELEASE@ | `signoff run --release` at c721771 on the same databases |
+| 1.0 and 1.1 unchanged | every stage kept | `make eco2` reported every 1.0 and 1.1 stage of both levels "inputs unchanged" before the 1.2 stages ran | runs/strip-eco2-01, runs/top-eco2-01 |
+
+Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
+`tb/pending`); the bench cannot tell a tie-high on IDCODE bit 29's Capture-DR from the right
+gate, since BYPASS and MBIST shift that bit out before it reaches `tdo`, so only the top's
+equivalence covers it; the release chain from a clean checkout (runs/release-03) has not yet
+reached `make signoff-eco2`.
 
 ## RTL freeze
 
