@@ -209,7 +209,7 @@ in `views_eco2/`.
 | Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns | +0.2508 ns (+0.2508), +0.0950 ns fast (+0.0950), 0.695 ns (0.695), 0.231 ns (0.231), 85.6 ps (85.6) | the same run |
 | Top static IR drop, power | 1.0% | VSS 0.962% (0.962%), VDD 0.840% (0.840%); 404.5 mW (404.5) | the same run |
 | Stricter antenna deck | no gate over 220 | 4 gates at 200.05 to 200.90 (the same) | `make check-strict-antenna-eco2` on the 1.2 top's GDS (runs/checks-08) |
-| Supply current density and taps | under 70% of the derated limit | strip 77.3% of the bar (77.3%), top 88.3% (88.3%), both VDD Metal1; worst tap @TAP@ | `make checks-eco2` and `make tap-currents-eco2` (runs/checks-08) |
+| Supply current density and taps | under 70% of the derated limit | strip 77.3% of the bar (77.3%), top 88.3% (88.3%), both VDD Metal1; worst tap 73.0% (73.0%) | `make checks-eco2` and `make tap-currents-eco2` (runs/checks-08) |
 | Flat timing, hand-off depth, clock trunks | met, at most 4 cycles, twice minimum | setup +0.043 ns slow inside strip 0 (+0.043), hold +0.049 ns fast (+0.049); 2 cycles on 408 paths; trunk at least twice minimum on all 6 nets | `make checks-eco2` (runs/checks-08) |
 | Scan chains | every chain shifts at its 1.1 length | strip 912, 912, 914, 920, 926, 917, 914 and 909; top 710, 702, 702 and 240; 36 chains shift | `make gatesim-eco2` (runs/checks-08) |
 | MBIST, TAP and four-state checks | pass | MBIST over all 18 macros with IDCODE 0x25CD_0001, `ID` 0x5CD0_0204 and BYPASS, and the four-state checks of both levels pass on the 1.2 netlists; the selftest meets 14 of 14 expectations | `make gatesim-eco2`, `make gatesim-selftest-eco2` (runs/checks-08) |
