@@ -49,7 +49,7 @@ Releases
      - Adds code 5 for a pixel whose green, NIR or SWIR sample is at full
        scale.
    * - 1.2
-     - not yet signed off
+     - commit dd57f30
      - ``views_eco2/``
      - 0x5CD0_0204 and 0x25CD_0001
      - A saturated pixel's shadow bit is 0, so its class is 0x5.

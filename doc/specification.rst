@@ -1601,7 +1601,7 @@ gives, and a pixel that is not saturated must give release 1.0's class.
      - Thermal at 4095, with no other band at 4095. Not saturated.
    * - Saturated in shadow
      - A saturated pixel on a shadowed post. Class 0xD (shadow flag and
-       code 5).
+       code 5) in release 1.1, class 0x5 in release 1.2.
    * - Line ends
      - Saturated pixels at beats 0 and 511 of a line, with their
        neighbours not saturated.
@@ -1942,9 +1942,11 @@ How the patch is made
    repaired, since a repair would add or resize a cell.
 #. The 1.2 stages and the procedures that they use or change are new
    files (``flow/common/metal_eco.tcl``, ``flow/common/metal_route.tcl``,
-   ``flow/common/metal_check.tcl``, ``flow/scd_strip/eco2.tcl``,
-   ``flow/scd_strip/eco2_close.tcl``, ``flow/scd/eco2.tcl``,
-   ``flow/scd/eco2_close.tcl``). No input of a 1.0 or 1.1 stage changes.
+   ``flow/common/metal_close.tcl``, ``flow/common/metal_check.tcl``,
+   ``flow/scd_strip/eco2.tcl``, ``flow/scd/eco2.tcl`` and
+   ``scripts/def_nets_diff.py``). They take the 1.1 stages' extraction
+   and report procedures as those files stand. No input of a 1.0 or 1.1
+   stage changes.
 
 Strip patch
 -----------

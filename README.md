@@ -197,7 +197,7 @@ in `views_eco2/`.
 
 | Target | Limit | Measured (1.1 in brackets) | Commit, run |
 |---|---|---|---|
-| Saturated class | 0x5 for a saturated pixel, shadow bit 0 | the saturation run (755 saturated lanes on shadowed posts) and the workload pass, every beat compared with the model; on the 1.1 RTL the same bench fails with class 0xD | bench of both 1.2 sign-off runs at dd57f30 (runs/strip-eco2-01, runs/top-eco2-01) |
+| Saturated class | 0x5 for a saturated pixel, shadow bit 0 | the saturation run (1,712 saturated lanes compared, 755 on shadowed posts) and the workload pass, every beat compared with the model; on the 1.1 RTL the same bench fails with class 0xD | bench of both 1.2 sign-off runs at dd57f30 (runs/strip-eco2-01, runs/top-eco2-01) |
 | Identification | `ID` 0x5CD0_0204, IDCODE 0x25CD_0001, BYPASS and MBIST as before | every run reads them; an `ID` read accepted behind a response waiting with `rready` low leaves it unchanged; equiv proves the top's patched registers | the same runs; equiv of runs/top-eco2-01 |
 | Throughput and latency | 512 cycles a line, at most 32 cycles | 512 and 23 | the same runs |
 | Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | whole run recorded at dd57f30 (runs/strip-eco2-01) |
@@ -215,7 +215,7 @@ in `views_eco2/`.
 | MBIST, TAP and four-state checks | pass | MBIST over all 18 macros with IDCODE 0x25CD_0001, `ID` 0x5CD0_0204 and BYPASS, and the four-state checks of both levels pass on the 1.2 netlists; the selftest meets 14 of 14 expectations | `make gatesim-eco2`, `make gatesim-selftest-eco2` (runs/checks-08) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, strip 28 of 30 and 16 of 20, the 1.1 survivors | both 1.2 sign-off runs |
 | Release bars | SIGNOFF PASS under `--release` | @RELEASE@ | `signoff run --release` at c721771 on the same databases |
-| 1.0 and 1.1 unchanged | every stage kept | `make eco2` reported every 1.0 and 1.1 stage of both levels "inputs unchanged" before the 1.2 stages ran | runs/strip-eco2-01, runs/top-eco2-01 |
+| 1.0 and 1.1 unchanged | every stage kept | `make eco2-top` and `make eco2-views` reported every 1.0 and 1.1 stage of both levels "inputs unchanged" before the 1.2 stages ran | runs/strip-eco2-01, runs/top-eco2-01 |
 
 Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
 `tb/pending`); the bench cannot tell a tie-high on IDCODE bit 29's Capture-DR from the right
@@ -287,6 +287,20 @@ hand-off views in `build/eco1/views`, of which `views_eco1/` holds the committed
 runs on the 1.1 databases, and `make check-strict-antenna-eco1` (`make check-strict-antenna`
 for 1.0) runs the stricter copy of the kit's antenna deck on the top's GDS, about 25 minutes.
 CI checks the lock, design and testbench of both 1.1 configurations too.
+
+Release 1.2 is built by `make eco2` on top of 1.1's databases: the patched copy under
+`build/eco2` (the 1.1 and 1.2 patches), its synthesis at both levels (`make eco2-synth`,
+`make eco2-top-synth`), the strip's patch stage and views (`make eco2-strip` to
+`make eco2-strip-views`), the top's patch stage (`make eco2-top`, `make eco2-top-final`) and
+the 1.2 hand-off views in `build/eco2/views`, of which `views_eco2/` holds the committed
+copies. `make signoff-eco2` runs the whole sign-off of both 1.2 configurations
+(`signoff/scd_strip_eco2.toml`, `signoff/scd_eco2.toml`), and `make checks-eco2`,
+`make tap-currents-eco2`, `make gatesim-eco2`, `make gatesim-selftest-eco2` and
+`make check-strict-antenna-eco2` run the project's own checks on it. Each patch stage runs
+three sessions: the patch on the database, the routing of the changed nets alone in a session
+read from the DEF, and the timing on each corner's extraction; `scripts/def_nets_diff.py` then
+holds every other net to its 1.1 wires. CI checks the lock, design and testbench of both 1.2
+configurations and runs `scripts/def_nets_diff_test.sh`.
 
 `make views` writes the hand-off views into `build/views` from the final databases of both
 levels: the block's GDS with the strips merged and the strip's, the final netlists with and
