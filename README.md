@@ -221,7 +221,14 @@ Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, ar
 `tb/pending`); the bench cannot tell a tie-high on IDCODE bit 29's Capture-DR from the right
 gate, since BYPASS and MBIST shift that bit out before it reaches `tdo`, so only the top's
 equivalence covers it; the release chain from a clean checkout (runs/release-03) has not yet
-reached `make signoff-eco2`.
+reached `make signoff-eco2`. Known weaknesses of the 1.2 scripts: the routing session counts the
+router's violations from its report file and would read a missing file as none (the router
+wrote it, empty, in both runs); the timing session's opening lines repeat those of the 1.0 and
+1.1 stage scripts (the `duplicates` tool lists the pairs), which stay as they are since their
+files are 1.0 and 1.1 stage inputs; and a spare cell's output pin may lie under a neighbour's
+Metal2 wire, which the held routing cannot move, so a later patch must check pin access first
+(the *Snow and Cloud Discriminator Integration Notes*, section Spare cells, list each cluster's cells and what 1.2 took). Each stays as it is, since
+a change to a 1.2 stage's input makes the 1.2 stages and sign-offs run again.
 
 ## RTL freeze
 
