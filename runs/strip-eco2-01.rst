@@ -115,6 +115,14 @@ where it holds its least setup slack, as it was. The strip's timing views differ
 up to 2.5 ps on the class outputs' arcs (``cl_valid`` and ``cl_data``), the port registers
 beside the patch's new wires; the top's sign-off reads them (runs/top-eco2-01).
 
+Release bars
+------------
+
+``signoff run signoff/scd_strip_eco2.toml --release -j 6 --out build/signoff/scd_strip_eco2.release``
+at commit c721771, on the same databases, not recorded, ends in ``SIGNOFF PASS scd_strip_eco2:
+32 passed; not applicable: levels, faults``, its record check (19 items) within 2% of the
+recorded 1.2 row.
+
 What was not run
 ----------------
 

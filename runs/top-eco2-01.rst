@@ -129,6 +129,14 @@ The power rises by 0.009 mW, of which the four strips give 0.004 mW (runs/strip-
 rest and the VDD drop's 0.1 uV are likely the patched gates, which now switch, and were not
 traced further.
 
+Release bars
+------------
+
+``signoff run signoff/scd_eco2.toml --release -j 6 --out build/signoff/scd_eco2.release`` at
+commit c721771, after the strip's, on the same databases, not recorded, ends in ``SIGNOFF PASS
+scd_eco2: 33 passed; not applicable: faults``, its record check (20 items) within 2% of the
+recorded 1.2 row.
+
 What was not run
 ----------------
 
