@@ -595,3 +595,23 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not yet
      - none
      - ``release-03.rst``
+   * - scd_strip_eco2 and scd_eco2 under the release bars, not recorded
+     - c721771 on strip-eco2-01 and top-eco2-01
+     - signoff run --release: strip SIGNOFF PASS (32), top SIGNOFF PASS (33)
+     - as those runs
+     - as those runs
+     - as those runs
+     - none
+     - 0 (DRC main rules)
+     - as those runs
+     - ``strip-eco2-01.rst``, ``top-eco2-01.rst``
+   * - releases 1.0 and 1.1 signed off again after the 1.2 work, not recorded
+     - 1b5daf1 (every 1.0 and 1.1 stage kept)
+     - make signoff-eco1 and make signoff: all four SIGNOFF PASS (31 to 33 checks)
+     - as the recorded runs
+     - as the recorded runs
+     - as the recorded runs
+     - none
+     - as the recorded runs
+     - as the recorded runs
+     - ``strip-eco2-01.rst``

@@ -23,12 +23,20 @@ Steps
        strip-synth 22 s, strip-floorplan 14 s, strip-place 761 s, strip-cts 78 s,
        strip-route 4138 s, strip-final 165 s
 
-   ``strip-eco`` was running when this record was written; the step is not finished.
+   Later in the same step::
+
+       strip-eco 4690 s, strip-close 2077 s, strip-eco-final 202 s, strip-views 63 s,
+       top-synth 6 s, top-floorplan 9 s, top-place 313 s, top-cts 59 s, top-grt 76 s
+
+   The strip's final netlist, DEF, abstract and slow, typical and fast timing views are byte
+   for byte those of the main checkout's 1.0 build (runs/strip-close-01); its GDS differs, as
+   in runs/release-02, only in its stream header (24 bytes among the first 60, the write date). ``top-route`` was running when this record was
+   last written (12:20 UTC); the step is not finished.
 
 Still to run
 ------------
 
-The rest of step 1 (the strip's closing ECO and round, its views, the top from synthesis to
-its final stage, the views and both 1.0 sign-offs), then ``make signoff-eco1`` and ``make
+The rest of step 1 (the top from its detailed route to its final stage, the views and both
+1.0 sign-offs), then ``make signoff-eco1`` and ``make
 signoff-eco2`` in the same clone after a fast-forward to the commit of release 1.2's records.
 Each level must end in SIGNOFF PASS with the figures of the README's tables.

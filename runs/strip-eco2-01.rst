@@ -123,6 +123,19 @@ at commit c721771, on the same databases, not recorded, ends in ``SIGNOFF PASS s
 32 passed; not applicable: levels, faults``, its record check (19 items) within 2% of the
 recorded 1.2 row.
 
+Releases 1.0 and 1.1 after the work
+-----------------------------------
+
+At commit 1b5daf1, in the main checkout, ``make signoff-eco1 SIGNOFF_FLAGS="-j 5"`` and then
+``make signoff SIGNOFF_FLAGS="-j 5"`` kept every stage of both releases (each ``inputs
+unchanged``, no stage ran) and ran the four sign-offs whole, not recorded, their record checks
+comparing the figures with the recorded rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS scd_strip_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS scd_eco1: 33 passed; not applicable: faults
+    SIGNOFF PASS scd_strip: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS scd: 32 passed; not applicable: frozen, faults
+
 What was not run
 ----------------
 

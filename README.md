@@ -215,7 +215,7 @@ in `views_eco2/`.
 | MBIST, TAP and four-state checks | pass | MBIST over all 18 macros with IDCODE 0x25CD_0001, `ID` 0x5CD0_0204 and BYPASS, and the four-state checks of both levels pass on the 1.2 netlists; the selftest meets 14 of 14 expectations | `make gatesim-eco2`, `make gatesim-selftest-eco2` (runs/checks-08) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, strip 28 of 30 and 16 of 20, the 1.1 survivors | both 1.2 sign-off runs |
 | Release bars | SIGNOFF PASS under `--release` | strip SIGNOFF PASS, 32 checks; top SIGNOFF PASS, 33 checks; the record check within 2% of the recorded 1.2 rows | `signoff run --release` at c721771 on the same databases, not recorded (runs/strip-eco2-01, runs/top-eco2-01) |
-| 1.0 and 1.1 unchanged | every stage kept | `make eco2-top` and `make eco2-views` reported every 1.0 and 1.1 stage of both levels "inputs unchanged" before the 1.2 stages ran | runs/strip-eco2-01, runs/top-eco2-01 |
+| 1.0 and 1.1 unchanged | every stage kept, both still sign off | `make eco2-top` and `make eco2-views` reported every 1.0 and 1.1 stage of both levels "inputs unchanged" before the 1.2 stages ran; after the work `make signoff-eco1` and `make signoff` kept every stage and end in SIGNOFF PASS at both levels of both releases, their figures within 2% of the recorded rows | runs/strip-eco2-01, runs/top-eco2-01; the sign-offs at 1b5daf1, not recorded |
 
 Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
 `tb/pending`); the bench cannot tell a tie-high on IDCODE bit 29's Capture-DR from the right
