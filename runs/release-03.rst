@@ -29,9 +29,9 @@ Steps
        top-synth 6 s, top-floorplan 9 s, top-place 313 s, top-cts 59 s, top-grt 76 s
 
    The strip's final netlist, DEF, abstract and slow, typical and fast timing views are byte
-   for byte those of the main checkout's 1.0 build (runs/strip-close-01). Its GDS differs in
-   1,688 of its 75,503,482 bytes, all within its first 0.9 MB, where the stream's and the
-   cells' dates stand (not decoded further). ``top-route`` was running when this record was
+   for byte those of the main checkout's 1.0 build (runs/strip-close-01). Its GDS differs only in
+   its BGNLIB record and 210 BGNSTR records, the library's and the structures' dates
+   (``scripts/gds_records_diff.py``, record by record). ``top-route`` was running when this record was
    last written (12:20 UTC); the step is not finished.
 
 Still to run

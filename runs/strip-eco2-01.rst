@@ -136,6 +136,19 @@ comparing the figures with the recorded rows of ``runs/signoff.csv``::
     SIGNOFF PASS scd_strip: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS scd: 32 passed; not applicable: frozen, faults
 
+Stage after the record
+----------------------
+
+The routing session's guard was mended after the recorded runs: it now fails when the router
+writes no violation report, where it had read a missing report as none (the report was there,
+empty, in both runs). With that change ``make eco2-views`` (commit FIXCOMMIT's flow) ran both 1.2
+levels' stages again (strip stage 149 s, top stage 120 s, both ``0 differences outside the
+changed nets' new wires``): the final DEF and netlist of both levels and all eight views equal
+those of the recorded runs byte for byte, and ``scripts/gds_records_diff.py`` finds the GDS of
+each level differing only in its BGNLIB record and BGNSTR records (the library's and the
+structures' dates: 211 in the strip, 223 at the top). The recorded sign-offs therefore stand for
+the flow of that commit.
+
 What was not run
 ----------------
 

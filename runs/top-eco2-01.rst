@@ -137,6 +137,19 @@ commit c721771, after the strip's, on the same databases, not recorded, ends in 
 scd_eco2: 33 passed; not applicable: faults``, its record check (20 items) within 2% of the
 recorded 1.2 row.
 
+Stage after the record
+----------------------
+
+The routing session's guard was mended after the recorded runs: it now fails when the router
+writes no violation report, where it had read a missing report as none (the report was there,
+empty, in both runs). With that change ``make eco2-views`` (commit FIXCOMMIT's flow) ran both 1.2
+levels' stages again (strip stage 149 s, top stage 120 s, both ``0 differences outside the
+changed nets' new wires``): the final DEF and netlist of both levels and all eight views equal
+those of the recorded runs byte for byte, and ``scripts/gds_records_diff.py`` finds the GDS of
+each level differing only in its BGNLIB record and BGNSTR records (the library's and the
+structures' dates: 211 in the strip, 223 at the top). The recorded sign-offs therefore stand for
+the flow of that commit.
+
 What was not run
 ----------------
 

@@ -58,19 +58,22 @@ puts "metal_route: held [llength $held] routed nets as special wiring, [dict siz
 set top_layer $::env(METAL_TOP_LAYER)
 set_routing_layers -signal Metal1-$top_layer
 global_route -verbose
+file delete -force $::env(REPORTS_DIR)/eco2_route_drc.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -verbose 1
 
-# Stop on any violation the router left
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/eco2_route_drc.rpt]} {
-    set in [open $::env(REPORTS_DIR)/eco2_route_drc.rpt]
-    foreach line [split [read $in] "\n"] {
-        if {[string match "violation type*" [string trim $line]]} {
-            incr violations
-        }
-    }
-    close $in
+# Stop on any violation the router left, or on a missing report
+# The router writes the report, empty when it leaves no violation.
+if {![file exists $::env(REPORTS_DIR)/eco2_route_drc.rpt]} {
+    error "metal_route: the router wrote no violation report"
 }
+set violations 0
+set in [open $::env(REPORTS_DIR)/eco2_route_drc.rpt]
+foreach line [split [read $in] "\n"] {
+    if {[string match "violation type*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $in
 if {$violations > 0} {
     error "metal_route: the router left $violations violations"
 }

@@ -189,7 +189,10 @@ net there had a Metal4 wire); every other layer, every cell and the fill are tho
 Both levels of release 1.2 are signed off (the strip SIGNOFF PASS with 31 checks and the top
 SIGNOFF PASS with 32, both whole runs recorded at commit dd57f30, the top read on the views of
 that strip run). The release is the design and flow of commit dd57f30; later commits change
-only make recipes that are no stage's input, records and documents. `make eco2` builds it from
+make recipes that are no stage's input, records and documents, and the routing session's guard
+against a missing violation report, with which `make eco2-views` rebuilt both levels with the
+same DEF, netlists and views byte for byte and the GDS differing only in its date records
+(runs/strip-eco2-01). `make eco2` builds it from
 committed files on top of 1.1's databases, `make signoff-eco2` signs off both levels, and
 `make checks-eco2`, `make tap-currents-eco2`, `make gatesim-eco2`, `make gatesim-selftest-eco2`
 and `make check-strict-antenna-eco2` run the project's own checks on it. Its hand-off views are
@@ -221,9 +224,9 @@ Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, ar
 `tb/pending`); the bench cannot tell a tie-high on IDCODE bit 29's Capture-DR from the right
 gate, since BYPASS and MBIST shift that bit out before it reaches `tdo`, so only the top's
 equivalence covers it; the release chain from a clean checkout (runs/release-03) has not yet
-reached `make signoff-eco2`. Known weaknesses of the 1.2 scripts: the routing session counts the
-router's violations from its report file and would read a missing file as none (the router
-wrote it, empty, in both runs); the timing session's opening lines repeat those of the 1.0 and
+reached `make signoff-eco2`. Known weaknesses of the 1.2 scripts: the routing session's guard against a missing violation
+report has not been seen to fail (its violation count has, on the first top patches); the
+timing session's opening lines repeat those of the 1.0 and
 1.1 stage scripts (the `duplicates` tool lists the pairs), which stay as they are since their
 files are 1.0 and 1.1 stage inputs; and a spare cell's output pin may lie under a neighbour's
 Metal2 wire, which the held routing cannot move, so a later patch must check pin access first
