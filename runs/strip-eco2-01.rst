@@ -141,7 +141,7 @@ Stage after the record
 
 The routing session's guard was mended after the recorded runs: it now fails when the router
 writes no violation report, where it had read a missing report as none (the report was there,
-empty, in both runs). With that change ``make eco2-views`` (commit FIXCOMMIT's flow) ran both 1.2
+empty, in both runs). With that change ``make eco2-views`` (commit 67f8806's flow) ran both 1.2
 levels' stages again (strip stage 149 s, top stage 120 s, both ``0 differences outside the
 changed nets' new wires``): the final DEF and netlist of both levels and all eight views equal
 those of the recorded runs byte for byte, and ``scripts/gds_records_diff.py`` finds the GDS of
