@@ -200,7 +200,7 @@ in `views_eco2/`.
 
 | Target | Limit | Measured (1.1 in brackets) | Commit, run |
 |---|---|---|---|
-| Saturated class | 0x5 for a saturated pixel, shadow bit 0 | the saturation run (1,712 saturated lanes compared, 755 on shadowed posts) and the workload pass, every beat compared with the model; on the 1.1 RTL the same bench fails with class 0xD | bench of both 1.2 sign-off runs at dd57f30 (runs/strip-eco2-01, runs/top-eco2-01) |
+| Saturated class | 0x5 for a saturated pixel, shadow bit 0 | the saturation run (1,712 saturated lanes compared, 755 on shadowed posts) and the workload pass, every beat compared with the model; on the 1.1 RTL the same bench fails with class 0xD | bench of both 1.2 sign-off runs at dd57f30 (runs/strip-eco2-01, runs/top-eco2-01); the 1.1 RTL run in runs/checks-08 |
 | Identification | `ID` 0x5CD0_0204, IDCODE 0x25CD_0001, BYPASS and MBIST as before | every run reads them; an `ID` read accepted behind a response waiting with `rready` low leaves it unchanged; equiv proves the top's patched registers | the same runs; equiv of runs/top-eco2-01 |
 | Throughput and latency | 512 cycles a line, at most 32 cycles | 512 and 23 | the same runs |
 | Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | whole run recorded at dd57f30 (runs/strip-eco2-01) |
