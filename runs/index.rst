@@ -587,7 +587,8 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - ``checks-08.rst``
    * - the release chain from a clean checkout, step 1
      - 21f8c03, an empty build folder
-     - make signoff under way: the strip through its final stage
+     - make signoff under way: both levels built through their final stages and views, the
+       DEFs, netlists and views byte for byte the 1.0 build's; the sign-offs not ended
      - not yet
      - not yet
      - not yet

@@ -26,18 +26,22 @@ Steps
    Later in the same step::
 
        strip-eco 4690 s, strip-close 2077 s, strip-eco-final 202 s, strip-views 63 s,
-       top-synth 6 s, top-floorplan 9 s, top-place 313 s, top-cts 59 s, top-grt 76 s
+       top-synth 6 s, top-floorplan 9 s, top-place 313 s, top-cts 59 s, top-grt 76 s,
+       top-route 695 s, top-eco 4142 s, top-antennas 1162 s, top-close 167 s, top-final 110 s,
+       views (26 files)
 
-   The strip's final netlist, DEF, abstract and slow, typical and fast timing views are byte
-   for byte those of the main checkout's 1.0 build (runs/strip-close-01). Its GDS differs only in
-   its BGNLIB record and 210 BGNSTR records, the library's and the structures' dates
-   (``scripts/gds_records_diff.py``, record by record). ``top-route`` was running when this record was
-   last written (12:20 UTC); the step is not finished.
+   Both levels' final netlists and DEFs and all the views that ``make views`` writes for the
+   sign-offs (the block's and the strip's abstracts and slow, typical and fast timing views)
+   are byte for byte those of the main checkout's 1.0 build (runs/strip-close-01,
+   runs/top-close-01). Each level's GDS differs only in its BGNLIB record and its BGNSTR
+   records (210 in the strip, 222 in the block), the library's and the structures' dates
+   (``scripts/gds_records_diff.py``, record by record). The strip's sign-off had started when
+   this record was last written (14:00 UTC); the step's two sign-offs have not ended.
 
 Still to run
 ------------
 
-The rest of step 1 (the top from its detailed route to its final stage, the views and both
-1.0 sign-offs), then ``make signoff-eco1`` and ``make
+The rest of step 1 (both 1.0 sign-offs: ``make signoff`` again in the clone keeps every
+stage), then ``make signoff-eco1`` and ``make
 signoff-eco2`` in the same clone after a fast-forward to the commit of release 1.2's records.
 Each level must end in SIGNOFF PASS with the figures of the README's tables.
