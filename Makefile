@@ -199,6 +199,9 @@ clean-strip:
 # Hand-off views
 -include flow/common/views.mk
 
+# Recipes shared by the ECO releases
+-include flow/common/releases.mk
+
 # Release 1.1, an ECO on the 1.0 layout
 -include flow/eco1/eco1.mk
 -include flow/eco1/top.mk

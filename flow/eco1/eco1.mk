@@ -6,11 +6,6 @@
 ECO1_WORK = build/eco1
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 
-# Copy the sources into a release's work folder and apply its patches in order
-# Arguments: the work folder, the patches and the target's name.
-RELEASE_RTL = rm -rf $(1)/rtl $(1)/model $(1)/tb && mkdir -p $(1) && cp -r rtl model tb $(1)/ \
-	&& for patch in $(2); do echo "== $(3): applying $$patch"; patch -s -p1 -d $(1) <$$patch || exit 1; done
-
 .PHONY: eco1-rtl
 eco1-rtl:
 	@$(call RELEASE_RTL,$(ECO1_WORK),$(ECO1_PATCHES),eco1-rtl)
@@ -84,20 +79,6 @@ ECO1_HELP = echo "Release 1.1 (eco1), an ECO on the 1.0 layout, under build/eco1
 	echo "  make signoff-eco1      release 1.1 and the sign-off of both its levels"; \
 	echo "  make eco1-pictures     pictures of the routed 1.1 strip and top (runs/scd_strip_eco1_final.png, runs/scd_eco1_final.png)"; \
 	echo "  make checks-eco1, make gatesim-eco1   the project's own checks and gate-level runs on 1.1"
-
-# Draw the routed strip's and top's layers of a release
-# Arguments: the picture folder, the strip's and the top's results, and the pictures' stem.
-RELEASE_PICTURES = mkdir -p $(1) \
-	&& IN_ODB=$(2)/6_final.odb OUT_DEF=$(1)/scd_strip.def \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl \
-	&& $(PYTHON_EXE) scripts/layout_picture.py $(1)/scd_strip.def runs/scd_strip_$(4)_final.png \
-		$(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp \
-	&& IN_ODB=$(3)/6_final.odb OUT_DEF=$(1)/scd.def \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl \
-	&& $(PYTHON_EXE) scripts/layout_picture.py $(1)/scd.def runs/scd_$(4)_final.png \
-		--width 1600 $(addprefix --lef ,$(abspath $(TOP_SRAM_LEF) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
-			$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(2)/scd_strip.lef)) \
-		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
 
 .PHONY: eco1-pictures
 eco1-pictures: eco1-top-final

@@ -45,10 +45,6 @@ eco1-top-final: eco1-top
 
 # Hand-off views of release 1.1
 # The committed copies stand in views_eco1, which the 1.1 sign-off holds equal to these.
-# Arguments of RELEASE_VIEWS: the views folder, the stages that make the databases, and the
-# strip's and the top's results.
-RELEASE_VIEWS = $(MAKE) --no-print-directory views VIEWS_DIR=$(1) VIEWS_STAGES="$(2)" \
-	VIEWS_STRIP_RESULTS=$(3) VIEWS_TOP_RESULTS=$(4)
 ECO1_VIEWS_DIR ?= build/eco1/views
 eco1-views:
 	@+$(call RELEASE_VIEWS,$(ECO1_VIEWS_DIR),eco1-strip-views eco1-top-final,$(ECO1_STRIP_RESULTS),$(ECO1_TOP_ECO_RESULTS))
