@@ -544,6 +544,17 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (DRC main rules)
      - as those runs
      - ``strip-eco1-01.rst``, ``top-eco1-01.rst``
+   * - scd_strip_eco2, first patch sessions, not signed off
+     - 157cc77 and working trees before dd57f30, on strip-eco1-01's database
+     - the patch stage: the routing session stopped on a patch read as a layer and on a
+       deprecated router option; one kept held nets unrouted (hold -0.357 ns in the stage)
+     - +0.043 (stage, OpenROAD)
+     - not timed
+     - -0.357 (unrouted held nets)
+     - none
+     - 0 router violations
+     - none
+     - ``strip-eco2-01.rst``
    * - scd_eco2, first patch runs (ID bit 9 from spare_north_1), not signed off
      - 157cc77 and working trees before dd57f30, on top-eco1-01's database
      - the patch stage: the routing session left one Metal2 spacing violation at spare_north_1's
@@ -587,8 +598,9 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - ``checks-08.rst``
    * - the release chain from a clean checkout, step 1
      - 21f8c03, an empty build folder
-     - make signoff under way: both levels built through their final stages and views, the
-       DEFs, netlists and views byte for byte the 1.0 build's; the sign-offs not ended
+     - make signoff: both levels built through their final stages and views, the DEFs,
+       netlists and views byte for byte the 1.0 build's; the strip's sign-off ran out of disk
+       space (power and IR could not build their bench) and is to be run again
      - not yet
      - not yet
      - not yet

@@ -35,8 +35,10 @@ Steps
    are byte for byte those of the main checkout's 1.0 build (runs/strip-close-01,
    runs/top-close-01). Each level's GDS differs only in its BGNLIB record and its BGNSTR
    records (210 in the strip, 222 in the block), the library's and the structures' dates
-   (``scripts/gds_records_diff.py``, record by record). The strip's sign-off had started when
-   this record was last written (14:00 UTC); the step's two sign-offs have not ended.
+   (``scripts/gds_records_diff.py``, record by record). The strip's sign-off that followed ran
+   out of disk space (the machine's disk filled with old scratch builds, since removed): its
+   power and IR checks stopped with ``Can't write file`` while building the activity bench.
+   That run does not count; the step's two sign-offs are to be run again.
 
 Still to run
 ------------
