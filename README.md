@@ -225,8 +225,8 @@ Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, ar
 gate, since BYPASS and MBIST shift that bit out before it reaches `tdo`, so only the top's
 equivalence covers it; the release chain from a clean checkout (runs/release-03) has rebuilt
 release 1.0 from an empty build folder, both levels byte for byte the recorded databases (GDS
-dates aside), but its sign-offs and `make signoff-eco1` and `make signoff-eco2` have not yet
-run. Known weaknesses of the 1.2 scripts: the routing session's guard against a missing violation
+dates aside), but its sign-offs (the strip's first one stopped when the machine's disk filled) and
+`make signoff-eco1` and `make signoff-eco2` are still to run. Known weaknesses of the 1.2 scripts: the routing session's guard against a missing violation
 report has not been seen to fail (its violation count has, on the first top patches); the
 timing session's opening lines repeat those of the 1.0 and
 1.1 stage scripts (the `duplicates` tool lists the pairs), which stay as they are since their
