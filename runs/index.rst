@@ -600,13 +600,25 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 21f8c03, an empty build folder
      - make signoff: both levels built through their final stages and views, the DEFs,
        netlists and views byte for byte the 1.0 build's; the strip's sign-off ran out of disk
-       space (power and IR could not build their bench) and is to be run again
-     - not yet
-     - not yet
-     - not yet
+       space (power and IR could not build their bench) and does not count
+     - not timed
+     - not timed
+     - not timed
      - none
-     - not yet
+     - not run
      - none
+     - ``release-03.rst``
+   * - the release chain from a clean checkout, step 2: releases 1.0, 1.1 and 1.2
+     - 8bfe548, the clone of step 1 fast-forwarded
+     - make signoff, make signoff-eco1, make signoff-eco2: SIGNOFF PASS at both levels of
+       every release (1.0 strip 31, top 32; 1.1 strip 32, top 33; 1.2 strip 32, top 33), not
+       recorded; every figure equal to the main checkout's runs
+     - +0.2556, +0.2508, +0.2508 (top); +0.0131, +0.0104, +0.0104 (strip)
+     - 0.000
+     - +0.0915, +0.0950, +0.0950 (top); +0.0495, +0.0493, +0.0493 (strip)
+     - none
+     - 0 (DRC main rules)
+     - as the releases' recorded runs
      - ``release-03.rst``
    * - scd_strip_eco2 and scd_eco2 under the release bars, not recorded
      - c721771 on strip-eco2-01 and top-eco2-01

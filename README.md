@@ -56,6 +56,12 @@ and version 2 in the IDCODE, as a metal-only ECO on the 1.1 layout with its spar
 cell added, moved or resized, and only Metal1 to Metal3 changed in the strip and Metal1 to
 Metal4 at the top; its section below gives its own table.
 
+**Release chain.** A fresh clone with an empty `build/` ran `make signoff`, `make
+signoff-eco1` and `make signoff-eco2` at commit 8bfe548 (its 1.0 stages built at 21f8c03 and
+kept, their inputs unchanged): SIGNOFF PASS at both levels of all three releases, with every
+figure of the main checkout's runs, and databases and views byte for byte the main build's
+(GDS and SPEF dates aside); runs/release-03 lists the steps.
+
 ## Release 1.0: targets and measured results
 
 Figures name the commit and run that made them. Timing is at the slow corner (1.08 V, 125 C)
@@ -148,10 +154,10 @@ are in `views_eco1/`.
 Still open in 1.1, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
 `tb/pending`), and the margins that the ECO gave up on a few picoseconds of setup and slew,
 each with its cause in the run records. `make gatesim-selftest-eco1` has since run on the 1.1
-databases: 14 expectations met, 0 missed (runs/checks-08). Not run: a clean-checkout
-`make signoff-eco1` in one commit (the 1.1 databases were built in the main checkout across
-this release's commits; every 1.1 stage is kept at 8fff8f0; the release chain of runs/release-03
-is under way). Known weaknesses of the ECO scripts: the strip stage keeps the copied 1.0
+databases: 14 expectations met, 0 missed (runs/checks-08). The release chain of
+runs/release-03 has since built 1.1 from a clean clone and run `make signoff-eco1` there at
+8bfe548: both levels SIGNOFF PASS with every figure of the main checkout's runs, and the
+databases byte for byte the main build's. Known weaknesses of the ECO scripts: the strip stage keeps the copied 1.0
 constraints, since writing them at its end once stopped with an error; its cause was found
 later: the stage's script was rewritten in place while the stage ran, and the Tcl interpreter,
 which reads a script piece by piece, read the new text from the old position (a 13-byte
@@ -218,15 +224,13 @@ in `views_eco2/`.
 | MBIST, TAP and four-state checks | pass | MBIST over all 18 macros with IDCODE 0x25CD_0001, `ID` 0x5CD0_0204 and BYPASS, and the four-state checks of both levels pass on the 1.2 netlists; the selftest meets 14 of 14 expectations | `make gatesim-eco2`, `make gatesim-selftest-eco2` (runs/checks-08) |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, strip 28 of 30 and 16 of 20, the 1.1 survivors | both 1.2 sign-off runs |
 | Release bars | SIGNOFF PASS under `--release` | strip SIGNOFF PASS, 32 checks; top SIGNOFF PASS, 33 checks; the record check within 2% of the recorded 1.2 rows | `signoff run --release` at c721771 on the same databases, not recorded (runs/strip-eco2-01, runs/top-eco2-01) |
+| Release chain from a clean checkout | `make signoff`, `make signoff-eco1` and `make signoff-eco2` in a fresh clone with an empty `build/`, at one commit, all SIGNOFF PASS with the README's figures | SIGNOFF PASS at both levels of all three releases (1.0 strip 31 and top 32 checks, 1.1 32 and 33, 1.2 32 and 33), every figure equal to the main checkout's runs but the bench's wall time; databases, DEFs, netlists and views byte for byte the main build's, GDS and SPEF but for their dates. The 1.0 stages were built at 21f8c03 and kept at 8bfe548 (inputs unchanged), where all three targets ran | 8bfe548, not recorded (runs/release-03) |
 | 1.0 and 1.1 unchanged | every stage kept, both still sign off | `make eco2-top` and `make eco2-views` reported every 1.0 and 1.1 stage of both levels "inputs unchanged" before the 1.2 stages ran; after the work `make signoff-eco1` and `make signoff` kept every stage and end in SIGNOFF PASS at both levels of both releases, their figures within 2% of the recorded rows | runs/strip-eco2-01, runs/top-eco2-01; the sign-offs at 1b5daf1, not recorded |
 
 Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
 `tb/pending`); the bench cannot tell a tie-high on IDCODE bit 29's Capture-DR from the right
 gate, since BYPASS and MBIST shift that bit out before it reaches `tdo`, so only the top's
-equivalence covers it; the release chain from a clean checkout (runs/release-03) has rebuilt
-release 1.0 from an empty build folder, both levels byte for byte the recorded databases (GDS
-dates aside), but its sign-offs (the strip's first one stopped when the machine's disk filled) and
-`make signoff-eco1` and `make signoff-eco2` are still to run. Known weaknesses of the 1.2 scripts: the routing session's guard against a missing violation
+equivalence covers it. Known weaknesses of the 1.2 scripts: the routing session's guard against a missing violation
 report has not been seen to fail (its violation count has, on the first top patches); the
 timing session's opening lines repeat those of the 1.0 and
 1.1 stage scripts (the `duplicates` tool lists the pairs), which stay as they are since their
