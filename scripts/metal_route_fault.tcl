@@ -8,8 +8,16 @@
 #   held_listed a routed net that the patch did not change stands in the list of changed nets
 set fault $::env(METAL_FAULT)
 rename detailed_route metal_selftest_detailed_route
+if {$fault ni {none no_report violation unrouted held_listed}} {
+    puts "metal_route_fault: unknown fault $fault"
+    exit 1
+}
 proc detailed_route {args} {
-    set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+    set flag [lsearch -exact $args -output_drc]
+    if {$flag < 0} {
+        error "metal_route_fault: the routing script called the router without -output_drc"
+    }
+    set report [lindex $args [expr {$flag + 1}]]
     switch -- $::fault {
         none {
             metal_selftest_detailed_route {*}$args
@@ -30,7 +38,7 @@ proc detailed_route {args} {
             close [open $report w]
             puts "metal_route_fault: the router routes nothing and writes an empty report"
         }
-        default {
+        held_listed {
             metal_selftest_detailed_route {*}$args
         }
     }

@@ -24,10 +24,9 @@ ECO2_CHECKS_HELP = echo "Release 1.2 checks and gate-level runs, under build/eco
 # The session runs once as the stage ran it (its routes must equal the stage's) and once with
 # each fault of scripts/metal_route_fault.tcl (no violation report, a violation, no routing, a
 # routed net listed as changed), where it must stop with that guard's message.
-ECO2_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 .PHONY: metal-route-selftest-eco2
 metal-route-selftest-eco2: eco2-top
 	bash scripts/metal_route_selftest.sh $(ECO2_STRIP_RESULTS) build/eco2/selftest/metal_route_strip \
-		$(ECO2_TOP_LAYER) $(ECO2_SRAM_LEF)
+		$(ECO2_TOP_LAYER) $(TOP_SRAM_LEF)
 	bash scripts/metal_route_selftest.sh $(ECO2_TOP_RESULTS) build/eco2/selftest/metal_route_top \
-		$(ECO2_TOP_LAYER) $(ECO2_SRAM_LEF) $(abspath $(ECO2_STRIP_RESULTS))/scd_strip.lef
+		$(ECO2_TOP_LAYER) $(TOP_SRAM_LEF) $(abspath $(ECO2_STRIP_RESULTS))/scd_strip.lef
