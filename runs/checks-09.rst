@@ -39,6 +39,12 @@ Results
     metal_route_selftest: held_listed  pass (exit 1; ... metal_route: changed net aclk is missing or still has wires)
     metal_route_selftest: 5 of 5 cases as expected          (the top)
 
+At commit 493257a the wrapper was made to stop on an unknown fault name and on a router call
+without ``-output_drc`` (it had run the router as a control for any other name), and the SRAM
+LEF comes from the top's existing variable; ``make metal-route-selftest-eco2`` then gave the
+same ten lines (5 of 5 at both levels, 320 s). An unknown fault name stops the wrapper with
+exit 1 (``METAL_FAULT=typo``: "metal_route_fault: unknown fault typo").
+
 The guard against a missing violation report, mended after the recorded 1.2 runs, is thereby
 seen to fail; so are the violation count, the check that each changed net is routed, and the
 check that each listed net came without wires.

@@ -597,7 +597,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - none
      - ``checks-08.rst``
    * - scd and scd_strip, release 1.2 routing session's guards under faults
-     - 94b7e28 on strip-eco2-01 and top-eco2-01
+     - 94b7e28 and 493257a on strip-eco2-01 and top-eco2-01
      - make metal-route-selftest-eco2: 5 of 5 cases at both levels, the control's routes equal
        to the stage's; fails (3 of 5) with the guards taken out of a scratch copy
      - not timed

@@ -226,7 +226,7 @@ in `views_eco2/`.
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, strip 28 of 30 and 16 of 20, the 1.1 survivors | both 1.2 sign-off runs |
 | Release bars | SIGNOFF PASS under `--release` | strip SIGNOFF PASS, 32 checks; top SIGNOFF PASS, 33 checks; the record check within 2% of the recorded 1.2 rows | `signoff run --release` at c721771 on the same databases, not recorded (runs/strip-eco2-01, runs/top-eco2-01) |
 | Release chain from a clean checkout | `make signoff`, `make signoff-eco1` and `make signoff-eco2` in a fresh clone with an empty `build/`, at one commit, all SIGNOFF PASS with the README's figures | SIGNOFF PASS at both levels of all three releases (1.0 strip 31 and top 32 checks, 1.1 32 and 33, 1.2 32 and 33), every figure equal to the main checkout's runs but the bench's wall time; databases, DEFs, netlists and views byte for byte the main build's, GDS and SPEF but for their dates. The 1.0 stages were built at 21f8c03 and kept at 8bfe548 (inputs unchanged), where all three targets ran | 8bfe548, not recorded (runs/release-03) |
-| Routing session's guards | each seen to fail | 5 of 5 cases at both levels: the session as run writes the stage's routes byte for byte, and a missing report, a violation, no routing and a routed net listed as changed each stop it with their own message | `make metal-route-selftest-eco2` at 94b7e28 (runs/checks-09) |
+| Routing session's guards | each seen to fail | 5 of 5 cases at both levels: the session as run writes the stage's routes byte for byte, and a missing report, a violation, no routing and a routed net listed as changed each stop it with their own message | `make metal-route-selftest-eco2` at 94b7e28 and 493257a (runs/checks-09) |
 | 1.0 and 1.1 unchanged | every stage kept, both still sign off | `make eco2-top` and `make eco2-views` reported every 1.0 and 1.1 stage of both levels "inputs unchanged" before the 1.2 stages ran; after the work `make signoff-eco1` and `make signoff` kept every stage and end in SIGNOFF PASS at both levels of both releases, their figures within 2% of the recorded rows | runs/strip-eco2-01, runs/top-eco2-01; the sign-offs at 1b5daf1, not recorded |
 
 Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, argued in
@@ -234,7 +234,7 @@ Still open in 1.2, outside the sign-off: the surviving mutants (the 1.0 ones, ar
 gate, since BYPASS and MBIST shift that bit out before it reaches `tdo`, so only the top's
 equivalence covers it. The routing session's guards (a missing violation report, a violation
 left, a changed net left unrouted, a routed net listed as changed) have each been seen to stop
-it, at both levels, by `make metal-route-selftest-eco2` (runs/checks-09, 94b7e28). Known
+it, at both levels, by `make metal-route-selftest-eco2` (runs/checks-09, 94b7e28 and 493257a). Known
 weaknesses of the 1.2 scripts: the timing session's opening lines repeat those of the 1.0 and
 1.1 stage scripts (the `duplicates` tool lists the pairs), which stay as they are since their
 files are 1.0 and 1.1 stage inputs; and a spare cell's output pin may lie under a neighbour's
