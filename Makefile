@@ -212,6 +212,9 @@ clean-strip:
 -include flow/eco2/top.mk
 -include flow/eco2/checks.mk
 
+# Release 2.0, the two-lane derivative rebuilt from synthesis
+-include flow/l2/l2.mk
+
 # Project test
 .PHONY: test
 test:

@@ -2129,3 +2129,547 @@ leaves as they were.
 So the masks that change are Metal1, Via1, Metal2, Via2 and Metal3 in the
 strip, and Metal1 to Metal4 with Via1 to Via3 at the top. The strip's configuration covers the masks of its four copies at
 the top, which the top sees only through their abstract.
+
+
+Release 2.0 derivative
+======================
+
+Release 2.0 is a derivative of the block with two ray lanes per strip in
+place of four. It keeps release 1.2's function, every output bit and the
+latency of 23 cycles at full line rate, at the same ports, outline, pin
+places and supply taps. Both levels are rebuilt from synthesis. The
+*Design Review* document, findings L1 to L5, gives the faults that the
+rules here avoid.
+
+What the lane count changes
+---------------------------
+
+.. list-table:: Release 2.0 against release 1.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Lanes per strip (``LANES``)
+     - 4
+     - 2
+   * - Sweep hold along track and across track (section `Sweep length`_)
+     - 526 and 722 cycles
+     - 1,038 and 1,232 cycles
+   * - ``ID`` register
+     - 0x5CD0_0204
+     - 0x5CD0_0302 (revision 0x03, two lanes in bits [7:0])
+   * - IDCODE
+     - 0x25CD_0001 (version 2)
+     - 0x35CD_0001 (version 3)
+   * - Strip hand-off ports, each way
+     - 64 maximum bits and 4 valid bits
+     - 32 maximum bits and 2 valid bits, lane ``i`` on its 1.0 pins
+
+``STATUS`` shows a sweep busy for up to 1,232 cycles, and a scene start is
+refused for that long. The across-track sweep still ends within the 3,584
+cycles that the row swap allows at full line rate, and the loader keeps at
+least 2,798 of every 4,096 cycles, more than the 2,116 that a DEM row needs
+(sections `Sweep length`_ and `Loader bandwidth`_).
+
+How the derivative is made
+--------------------------
+
+#. The patches in ``eco/l2`` change the RTL, the testbench and the
+   project's own benches. ``make l2-rtl`` copies ``rtl``, ``model`` and
+   ``tb`` to ``build/l2`` and applies the patches of ``eco/eco1``,
+   ``eco/eco2`` and then ``eco/l2``.
+#. ``LANES`` is defined once, in ``scd_lanes.vh`` of the copy, which
+   ``scd.v``, ``scd_strip.v`` and the register file read. The strip is
+   hardened on its own and read at the top as a cell, so a count passed
+   down from ``scd`` would never reach it (finding L2).
+#. The strip's synthesis stops when a hand-off port of its netlist is not
+   16 x ``LANES`` maximum bits or ``LANES`` valid bits wide
+   (``scripts/handoff_width.sh``). On the four-lane 1.2 strip netlist the
+   check stops with eight failures.
+#. Both levels run the 1.0 stage scripts in the ``build/l2`` work folders.
+   The strip's flow hooks point to ``flow/l2``, whose scripts call the 1.0
+   ones and add the steps below. The top's stages are the 1.0 targets, run
+   with the 2.0 folders, RTL and hooks. No input of a 1.0, 1.1 or 1.2 stage
+   changes.
+
+Savings that change no output
+-----------------------------
+
+Two register groups of release 1.2 loaded on every cycle of a sweep with
+no new data to hold (section `Release 2.0 power goals`_, candidates).
+
+.. list-table:: Register groups loaded only with new data
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Change
+   * - Row copy write register (``u_illum/u_copy``)
+     - The 48 data bits and 6 index bits load only with a write. The
+       bank read data passed here on every sweep cycle and drove the
+       write bus to all 3,072 entry inputs. An entry loads only in the
+       cycle after a write, when the register holds that write.
+   * - Hand-off maximum (``u_horizon``)
+     - One 16-bit register per lane serves both neighbours and loads only
+       when its lane sends. The neighbour reads a maximum only with its
+       valid bit, which carries the direction.
+
+Floorplan items
+---------------
+
+The floorplan is 1.0's: the outline, the four strips, the channels, the
+bank row along each strip's north edge, the pin sides and the top's bands
+and columns. Inside a strip the lanes, shadow rows and classifier keep the
+east end. What release 1.1 added by ECO is designed into the base flow.
+
+.. list-table:: Release 2.0 floorplan items
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Rule
+   * - Strip pins
+     - Every port of the two-lane strip lies on its shape in the 1.0
+       strip abstract. The placement stage stops when a port has no 1.0
+       shape or lands off it.
+   * - Input pin diodes
+     - A diode beside each strip input pin that the top drives, added
+       once the pin cells have their places. The clock and the hand-off
+       inputs from the neighbouring strips get none.
+   * - Spare clusters
+     - The 1.1 clusters, 15 per strip and 16 at the top, at their 1.1
+       places, added before global placement and held there. Each flop
+       takes the level's clock port and scan enable, so the tree builder
+       clocks it and the stitching puts it in a chain.
+   * - Scan chains
+     - The stitching deals the flops, spare flops included, into chains of
+       equal count by place, as in 1.0.
+
+Sweep end and row swap
+----------------------
+
+A sweep starts at the first beat of line ``8R+1``, and line ``8R+8`` both
+swaps the shadow rows and starts the next corrector fill. At full line rate
+line ``8R+8`` starts 3,584 cycles after line ``8R+1``, far beyond the sweep
+bound. Short lines can bring it much closer. Their shadow bits are then not
+specified (section `Behaviour at errors`_), but the testbench's ``sun`` run
+sends seven one-beat lines in every pixel row and still compares every
+output with the reference model. That comparison holds only when line
+``8R+8`` starts late enough for the sweep to have finished.
+
+Cycles are counted at the block's pins. Cycle 0 holds the first beat of line
+``8R+1``, and cycle ``T`` the first beat of line ``8R+8``. Edge ``n`` is the
+rising edge of ``clk`` that starts cycle ``n``.
+
+.. list-table:: Sweep events, from the first beat of line ``8R+1``
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Event
+     - Cycle or edge
+     - ``LANES`` = 4
+     - ``LANES`` = 2
+   * - ``sun_start`` leaves the top (ingress stage 1, sequencer)
+     - cycle
+     - 2
+     - 2
+   * - Last cycle of the sweep hold ``H`` (section `Sweep length`_)
+     - cycle ``H + 1``
+     - 723
+     - 1,233
+   * - Last sweep read in any strip (the lane read and the update, 5
+       cycles, follow it within the hold)
+     - cycle ``H - 4``
+     - 718
+     - 1,228
+   * - Last shadow bit written into the next shadow row, at the latest
+     - edge ``H + 2``
+     - 724
+     - 1,234
+
+The first beat of line ``8R+8`` reaches the strip's port in cycle ``T + 2``
+and its input register in cycle ``T + 3``, so the fill reads the banks from
+cycle ``T + 5``. The fill must come after the last sweep read, so
+``T + 5 > H - 4`` and ``T >= H - 8``.
+
+The same beat passes the 18 stages ahead of the classifier (ingress to band
+products in section `Pipeline and latency`_). It enters the classifier at
+edge ``T + 19``, and the classifier loads the new shadow row at edge
+``T + 20``. A bit written into the next row at that same edge would be
+missed, so the swap needs ``T + 20 > H + 2`` and ``T >= H - 17``.
+
+The fill is the tighter condition. Line ``8R+8`` must therefore start at least
+``H - 8`` cycles after line ``8R+1``, 714 cycles with four lanes and 1,224
+with two. This is the same rule as the strip's (the *Snow and Cloud
+Discriminator Interface* document, section Strip timing), seen from the
+pins.
+
+In the ``sun`` run each of lines ``8R+1`` to ``8R+7`` is one beat followed
+by ``I`` idle cycles, so ``T = 7 (1 + I)``. Two lanes need
+``7 (1 + I) >= 1,224``, so ``I`` must be at least 174.
+
+.. list-table:: Idle cycles after a one-beat line
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Idle cycles ``I``
+     - ``T``
+     - Fill bound
+     - Swap bound
+     - Margin to the fill
+   * - 111 (release 1.2, four lanes)
+     - 784
+     - 714
+     - 705
+     - 70
+   * - 111 at two lanes
+     - 784
+     - 1,224
+     - 1,215
+     - fails by 440
+   * - 174 (least for two lanes)
+     - 1,225
+     - 1,224
+     - 1,215
+     - 1
+   * - 180 (release 2.0)
+     - 1,267
+     - 1,224
+     - 1,215
+     - 43
+
+The release 2.0 testbench uses 180 idle cycles. Line ``8R+8`` then starts
+43 cycles after the fill bound and 52 after the swap bound, so the run
+stays valid if the hold grows by up to 43 cycles. A pixel row of the run
+takes 520 + 7 x 181 = 1,787 cycles in place of 1,304, and every other part
+of the run is unchanged.
+
+Release 2.0 power goals
+-----------------------
+
+The power goals of the two-lane derivative come from one split of release 1.2's
+sign-off power. Both levels were split from the power runs of their recorded
+sign-off (runs/strip-eco2-01 and runs/top-eco2-01). The strip draws 95.515 mW and
+the block 404.469 mW in the power window, the sweep of pixel row 1 with full pixel
+traffic, at the typical corner. These are the ``power_mw`` figures of
+``runs/signoff.csv``. All figures in this section are at the workload's own power,
+as sign-off measures them, and not at 1.25 times.
+
+You can repeat the split with the command below. It reads each run's instance
+power table, the clock and register groups of the sign-off's power check and the
+run's total. It stops with an error when a line of the table can't be read or when
+the split differs from the run's ``power_mw`` by more than 0.1 mW.
+
+.. code-block:: sh
+
+   python3 scripts/power_split.py build/signoff/scd_eco2 \
+       --block scd_strip=build/signoff/scd_strip_eco2 --record runs/signoff.csv
+
+
+Classes
+~~~~~~~
+
+Every instance falls in exactly one class.
+
+.. list-table:: Power classes
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Class
+     - Contents
+   * - Banks
+     - The SRAM macros. At the top these are the two sun tables.
+   * - Clock network
+     - Clock buffers and inverters, clock gates and the switching of every clock
+       net. The switching of a net is counted in the cell that drives it, so the
+       capacitance of the registers' clock pins is in this class.
+   * - Registers
+     - Flip-flops. Their internal power includes the internal power of their clock
+       pins.
+   * - Logic
+     - Every other cell, placement and hold buffers included.
+
+A register whose clock runs draws about 5.2 uW of internal power in the window
+even when its data never changes, and its share of the clock network adds about
+6.2 uW more. Of the strip's 30.84 mW of register power, about 19.3 mW is this
+clock-pin power of the 3,708 registers with a running clock. The 3,616 registers
+behind stopped clock gates draw 7.18 mW, almost all of it in the row copy's
+entries, whose inputs follow the bank read data during the sweep.
+
+
+Split of the strip
+~~~~~~~~~~~~~~~~~~
+
+The units are the strip's own instances. The four banks are the bank wrappers,
+each with its macro and its read data register.
+
+.. list-table:: Strip power by unit and class, release 1.2 (mW)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - Banks
+     - Clock network
+     - Registers
+     - Logic
+     - Total
+     - Share
+   * - ``u_illum``
+     - 0
+     - 0.134
+     - 19.251
+     - 4.562
+     - 23.947
+     - 25.1%
+   * - ``u_horizon``, four lanes
+     - 0
+     - 0
+     - 3.011
+     - 0.828
+     - 3.839
+     - 4.0%
+   * - ``u_horizon``, without the lanes
+     - 0
+     - 0.335
+     - 1.633
+     - 0.599
+     - 2.567
+     - 2.7%
+   * - ``u_classify``
+     - 0
+     - 0.082
+     - 1.447
+     - 0.907
+     - 2.436
+     - 2.6%
+   * - ``u_ring``, four banks
+     - 30.682
+     - 0.115
+     - 2.546
+     - 0.098
+     - 33.441
+     - 35.0%
+   * - ``u_ring``, without the banks
+     - 0
+     - 0.007
+     - 0.453
+     - 0.681
+     - 1.142
+     - 1.2%
+   * - Port registers
+     - 0
+     - 0
+     - 2.466
+     - 0
+     - 2.466
+     - 2.6%
+   * - Clock tree
+     - 0
+     - 22.262
+     - 0
+     - 0
+     - 22.262
+     - 23.3%
+   * - Buffers and ties outside the units
+     - 0
+     - 0
+     - 0
+     - 3.377
+     - 3.377
+     - 3.5%
+   * - Spare cells
+     - 0
+     - 0
+     - 0.037
+     - 0
+     - 0.038
+     - 0.0%
+   * - Strip
+     - 30.682
+     - 22.936
+     - 30.844
+     - 11.052
+     - 95.515
+     - 100%
+
+Each lane draws 0.95 to 0.99 mW and each bank 8.26 to 8.47 mW. The banks read on
+96% of the window's cycles and never write in it, and the macro's Liberty gives no
+power in a cycle without an access, so the bank power is the sweep's reads.
+
+
+Split of the block
+~~~~~~~~~~~~~~~~~~
+
+The sign-off counts each strip of the top at its own run's power, the 95.515 mW
+above, so the four strips add 382.060 mW.
+
+.. list-table:: Top's own power by unit, release 1.2 (mW)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Power
+     - Share of the top's own
+   * - ``u_ingress``
+     - 3.955
+     - 17.6%
+   * - ``u_egress``
+     - 2.636
+     - 11.8%
+   * - ``u_sun_seq``, sun tables included (0.023)
+     - 2.385
+     - 10.6%
+   * - ``u_axi_regs``
+     - 0.792
+     - 3.5%
+   * - ``u_dem_loader``
+     - 0.604
+     - 2.7%
+   * - ``u_mbist``
+     - 0.378
+     - 1.7%
+   * - ``u_tag_fifo``, ``u_tap``, ``u_host_cmd`` and the reset units
+     - 0.202
+     - 0.9%
+   * - Clock tree
+     - 10.343
+     - 46.2%
+   * - Buffers and ties outside the units
+     - 0.989
+     - 4.4%
+   * - Spare cells
+     - 0.127
+     - 0.6%
+   * - Top's own
+     - 22.409
+     - 100%
+
+.. list-table:: Block power by class, release 1.2 (mW)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Class
+     - Top's own
+     - Four strips
+     - Block
+   * - Banks
+     - 0.023
+     - 122.729
+     - 122.753
+   * - Clock network
+     - 10.639
+     - 91.743
+     - 102.382
+   * - Registers
+     - 9.905
+     - 123.378
+     - 133.283
+   * - Logic
+     - 1.842
+     - 44.210
+     - 46.052
+   * - Total
+     - 22.409
+     - 382.060
+     - 404.469
+
+
+Derivation
+~~~~~~~~~~
+
+With two lanes a sweep still reads every post once, but over twice the cycles, so
+each bank reads on every other cycle of the window and its power halves. The two
+lanes that go take their own cells and their share of the clock network with them.
+That share is estimated from the registers, since a lane holds 119 of the strip's
+3,708 registers with a running clock.
+
+.. list-table:: Strip power at two lanes, estimate (mW)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Change
+     - Strip
+   * - Release 1.2
+     -
+     - 95.52
+   * - Half of the sweep's bank reads (30.68 / 2)
+     - -15.34
+     - 80.18
+   * - Two lanes' cells (2 x 0.96)
+     - -1.92
+     - 78.26
+   * - Two lanes' share of the clock network (238 / 3,708 of 22.94)
+     - -1.47
+     - 76.79
+   * - Goal for a strip
+     -
+     - 77
+
+The top's own logic does not depend on the lane count, so the block's goal is four
+strips at their goal and the top's own power, 4 x 77 + 22.4 = 330.4 mW, rounded up
+to 331 mW. The strip's goal keeps only 0.2 mW over the estimate. The estimate
+leaves out the savings that follow from fewer reads and narrower hand-off ports, so
+a strip that misses 77 mW points to a fault in the derivative and not to the goal.
+
+.. list-table:: Release 2.0 goals
+   :header-rows: 1
+   :widths: 34 14 24 14 14
+
+   * - Figure
+     - Level
+     - Release 1.2
+     - Goal
+     - Where it is set
+   * - ``power_mw``
+     - strip
+     - 95.52 mW
+     - at most 77 mW
+     - strip configuration
+   * - ``power_mw``
+     - block
+     - 404.47 mW
+     - at most 331 mW
+     - top configuration
+   * - Static drop of the top
+     - top
+     - 0.962% (VSS), 0.840% (VDD)
+     - at most 0.85%
+     - top configuration
+   * - Current density, the project's figure
+     - strip
+     - 77.3% of the bar
+     - at most 80% of the bar
+     - current-density check
+   * - Current density, the project's figure
+     - top
+     - 88.3% of the bar
+     - at most 80% of the bar
+     - current-density check
+
+If the top's drop scaled with block power, 331 mW would give 0.79% on VSS. It
+does not scale exactly, because the top's own 22.4 mW stays, and in release 1.0
+the worst points of both rails were the top's own cells in its west and east
+columns. The drop goal is therefore judged
+by the derivative's own IR run and not by this estimate.
+
+The current-density goal does not follow from the power saving. The worst segment
+of each level is a Metal1 rail that carries only the cells of its own row. At the
+top that row is the north band's own logic. In the strip it lies among the clock
+tree's buffers, and the clock network changes little with the lane count. You meet
+the goal at the top with a denser grid or a cap on cell density in the top's own
+logic areas, and in the strip by checking the rebuilt placement.
+
+
+What the split rests on
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Power is the sign-off's, at the typical corner, from activity without cell
+  delays, so glitch power is left out.
+- The four strips count at the power of ``u_strip0``. The top ties that strip's
+  north hand-off inputs, so its north input registers see no data, and the middle
+  strips draw slightly more than the figure.
+- The clock network's share of a lane is proportional to its registers. The
+  rebuilt clock tree can differ.

@@ -1,0 +1,14 @@
+# Release 2.0 checks and gate-level simulations
+
+# Chain lengths of the two-lane strip and top
+# The strip's eight chains share its 6,949 flops, spare flops included, as the stitching deals them.
+L2_STRIP_EXPECT ?= 0=869 1=869 2=869 3=869 4=869 5=869 6=869 7=866
+
+# Expect the 2.0 identification
+L2_IDCODE_EXPECT ?= 35CD0001
+L2_ID_EXPECT ?= 5CD00302
+
+# Define the 2.0 targets on the closed strip and the ECO'd top, with the release recipes of flow/common/release_checks.mk
+L2_STRIP_RESULTS ?= $(L2_STRIP_ECO_RESULTS)
+L2_TOP_RESULTS ?= $(L2_TOP_ECO)
+$(eval $(call release_checks,l2,L2))

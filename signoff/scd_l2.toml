@@ -1,0 +1,53 @@
+# Top level sign-off, release 2.0 (two lanes)
+include = ["signoff/scd.limits.toml", "signoff/scd.layout.toml"]
+design = "designs/scd_l2.json"
+
+# Release 2.0 databases: the top rebuilt from synthesis of the patched RTL
+[files]
+synth = "build/l2/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v"
+odb = "build/l2/scd/results/ihp-sg13g2/scd/eco/6_final.odb"
+gds = "build/l2/scd/results/ihp-sg13g2/scd/eco/6_final.gds"
+
+# Strip partition of release 2.0, read through its views and judged by its own sign-off run
+[[macro]]
+name = "scd_strip"
+lef = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip.lef"
+gds = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/6_final.gds"
+lib = { slow = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_slow.lib", typical = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_typ.lib", fast = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_fast.lib" }
+report = "build/signoff/scd_strip_l2/report.json"
+
+# Static drop tightened from the 1.0% share to 0.85% (specification, section Release 2.0 power goals)
+# The sign-off command refuses this as a [limits] entry over the locked file's 1.0, so a goal on
+# the same figure holds it.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.85
+
+# Power goal: four strips at their goal and the top's own logic (specification, section
+# Release 2.0 power goals)
+[[goal]]
+figure = "power_mw"
+max = 331
+
+# Power window: a sweep of line 9 with full pixel traffic and a DEM reload under way
+[power]
+workload = "test=workload"
+from_ns = "sweep_start_ns"
+to_ns = "sweep_end_ns"
+
+# Hand-off abstract and timing views of release 2.0, as make l2-views writes them
+[[rebuilt]]
+committed = "views_l2/scd.lef"
+built = "build/l2/views/scd.lef"
+
+[[rebuilt]]
+committed = "views_l2/scd_slow.lib"
+built = "build/l2/views/scd_slow.lib"
+
+[[rebuilt]]
+committed = "views_l2/scd_typ.lib"
+built = "build/l2/views/scd_typ.lib"
+
+[[rebuilt]]
+committed = "views_l2/scd_fast.lib"
+built = "build/l2/views/scd_fast.lib"
