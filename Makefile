@@ -31,6 +31,7 @@ help:
 	@echo "  make clean-strip       remove build/scd_strip"
 	@echo "Every level:"
 	@echo "  make test              the project's test, as CI runs it (scripts/test.sh)"
+	@echo "  make release-benches   the benches of releases 1.0, 1.1 and 1.2, which CI leaves out"
 	@echo "  make signoff           sign-off of every level"
 	@echo "  make views             hand-off views of both levels under build/views"
 	@echo "  make checks            the project's own checks on the final databases (also make tap-currents)"
@@ -219,6 +220,19 @@ clean-strip:
 .PHONY: test
 test:
 	bash scripts/test.sh
+
+# Benches of the released configurations, which CI no longer runs
+# Run before each landing that touches rtl/, eco/ or tb/: the testbench and coverage of 1.0, the
+# testbench of 1.1 and 1.2 at both levels, and 1.0's four-state and hand-off benches.
+.PHONY: release-benches
+release-benches: eco1-rtl eco2-rtl
+	signoff run signoff/scd.toml --only lock,design,bench,coverage -j 3 --out build/signoff/scd.bench
+	signoff run signoff/scd_strip.toml --only lock,design,bench -j 3 --out build/signoff/scd_strip.bench
+	for config in scd_eco1 scd_strip_eco1 scd_eco2 scd_strip_eco2; do \
+		signoff run signoff/$$config.toml --only lock,design,bench -j 3 --out build/signoff/$$config.bench || exit 1; \
+	done
+	bash scripts/xcheck.sh
+	bash scripts/handoff_delay.sh
 
 # Sign-off of every level
 .PHONY: signoff

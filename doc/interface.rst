@@ -7,13 +7,21 @@ and cloud discriminator, ``scd``, and at the ports of its hardened strip,
 ``scd_strip``, for integration. How the design computes its results is
 given in the *Snow and Cloud Discriminator Specification*.
 
-The document covers releases 1.0, 1.1 and 1.2. Release 1.1 adds code 5
-for a saturated pixel (section `Class codes`_), and several of its scan
+The document covers releases 1.0, 1.1, 1.2 and 2.0. Release 1.1 adds code
+5 for a saturated pixel (section `Class codes`_), and several of its scan
 chains are slightly longer (section `Scan ports`_). Release 1.2 gives a
 saturated pixel shadow flag 0, so its class is 0x5, and reads revision
 0x02 in ``ID`` and version 2 in the IDCODE (section `Releases and
-identification`_). The ports, the other registers and their values, the
-latency and every other output bit are the same in all three releases.
+identification`_).
+
+Release 2.0 is a derivative of release 1.2 with two ray lanes per strip in
+place of four, and it keeps release 1.2's function. Its sweep hold is
+longer (``STATUS`` in section `Register map`_), the strip's hand-off ports
+are narrower (section `Strip ports`_) and the strip's scan chains are
+shorter. It reads revision 0x03 in ``ID`` and version 3 in the IDCODE. The
+specification, section Release 2.0 derivative, lists the differences.
+Otherwise the block's ports, the registers, the latency and every output
+bit are the same in all four releases.
 
 
 Top ports
@@ -311,19 +319,19 @@ Class codes
      - Release
    * - 0
      - land
-     - 1.0 and 1.1
+     - every release
    * - 1
      - snow
-     - 1.0 and 1.1
+     - every release
    * - 2
      - cloud
-     - 1.0 and 1.1
+     - every release
    * - 3
      - water
-     - 1.0 and 1.1
+     - every release
    * - 4
      - bright warm surface
-     - 1.0 and 1.1
+     - every release
    * - 5
      - saturated
      - from release 1.1
@@ -450,9 +458,10 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - Reads 0x5CD0_0204 in release 1.2. Bits [31:16] hold 0x5CD0, bits
-       [15:8] the revision, bits [7:0] the number of ray lanes. Section
-       `Releases and identification`_ gives each release's value.
+     - Reads 0x5CD0_0302 in release 2.0 and 0x5CD0_0204 in release 1.2.
+       Bits [31:16] hold 0x5CD0, bits [15:8] the revision, bits [7:0] the
+       number of ray lanes per strip. Section `Releases and
+       identification`_ gives each release's value.
    * - 0x004
      - ``CTRL``
      - WO
@@ -551,9 +560,11 @@ back their 12 bits with zeros above, not sign-extended.
    * - [2]
      - sweep busy
      - The sequencer holds a sweep word, for the sweep hold given in the
-       specification (section Sweep length), 722 ``clk`` cycles across
-       track and 526 along track at four lanes. After ``CTRL.END`` it
-       stays 1 until the hold ends.
+       specification (section Sweep length). The hold is 722 ``clk``
+       cycles across track and 526 along track in releases 1.0 to 1.2
+       (four lanes), and 1,232 and 1,038 cycles in release 2.0 (two
+       lanes). A ``CTRL.START`` is refused while this bit is 1. After
+       ``CTRL.END`` it stays 1 until the hold ends.
    * - [3]
      - mbist busy
      - The memory test is running. A refused request does not set it.
@@ -852,7 +863,8 @@ falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
      - Data register
    * - 4'b0001
      - IDCODE
-     - 32-bit device identification, 0x25CD_0001 in release 1.2.
+     - 32-bit device identification, 0x35CD_0001 in release 2.0 and
+       0x25CD_0001 in release 1.2.
    * - 4'b1000
      - MBIST
      - 21-bit MBIST register.
@@ -873,6 +885,10 @@ Releases and identification
 Software and test tell the releases apart by the ``ID`` register's
 revision and the IDCODE's version. Releases 1.0 and 1.1 carry the same
 values, so the saturated class of release 1.1 cannot be told from them.
+The low byte of ``ID`` is the number of ray lanes per strip, 4 in releases
+1.0 to 1.2 and 2 in release 2.0, and the sweep hold follows from it. The
+scan chains of release 2.0 differ in length from those of release 1.2, so
+a tester reads the IDCODE before it shifts them.
 
 .. list-table:: Identification of each release
    :header-rows: 1
@@ -895,6 +911,12 @@ values, so the saturated class of release 1.1 cannot be told from them.
      - 0x5CD0_0204
      - 0x25CD_0001
      - A saturated pixel reads class 0x5, its shadow bit 0.
+   * - 2.0
+     - 0x5CD0_0302
+     - 0x35CD_0001
+     - Release 1.2's function with two ray lanes per strip. The sweep
+       hold is longer, the strip's hand-off ports are narrower and its
+       scan chains are shorter.
 
 .. list-table:: MBIST register
    :header-rows: 1
@@ -947,7 +969,8 @@ Scan ports
      - Chains
    * - ``[8k+7:8k]``
      - The eight chains of strip ``k``, about 912 flops each in release
-       1.0 (bits [31:0] for the four strips).
+       1.0 and 866 to 869 in release 2.0 (bits [31:0] for the four
+       strips).
    * - [34:32]
      - The top's three ``clk`` chains.
    * - [35]
@@ -956,7 +979,28 @@ Scan ports
 In release 1.1 the new flops and the spare flops join the chains of their
 nearest neighbours, so several chains of the strip and the top grow by a
 few flops each. The specification, section Chain lengths, gives every
-chain's length in both releases.
+chain's length in releases 1.0 and 1.1.
+
+A strip of release 2.0 has fewer flops, and its spare flops are stitched
+into its chains like any other flop. Chain ``c`` of strip ``k`` is bit
+``8k+c`` of ``scan_in`` and ``scan_out``.
+
+.. list-table:: Strip scan chains in release 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chain ``c``
+     - Flops
+   * - 0 to 6
+     - 869 each
+   * - 7
+     - 866
+
+.. Release 2.0: replace the next sentence with the lengths of chains 32 to
+   35 once the top's layout is stitched.
+
+The lengths of the top's own chains (bits [35:32]) in release 2.0 are
+given with the top's layout.
 
 The TAP's ``tck`` flops are not scanned. ``scan_en`` shifts every chain
 and opens every clock gate. ``test_mode`` passes the reset pins straight to
@@ -1093,19 +1137,19 @@ ports use ``clk`` and its reset is synchronous.
      - Sticky fail bit per bank.
    * - ``hn_max_in``, ``hn_valid_in``
      - in
-     - 64, 4
+     - 16W, W
      - Running maxima (16 bits per lane) from the north neighbour.
    * - ``hn_max_out``, ``hn_valid_out``
      - out
-     - 64, 4
+     - 16W, W
      - Running maxima to the north neighbour.
    * - ``hs_max_in``, ``hs_valid_in``
      - in
-     - 64, 4
+     - 16W, W
      - Running maxima from the south neighbour.
    * - ``hs_max_out``, ``hs_valid_out``
      - out
-     - 64, 4
+     - 16W, W
      - Running maxima to the south neighbour.
    * - ``scan_en``
      - in
@@ -1116,17 +1160,51 @@ ports use ``clk`` and its reset is synchronous.
      - 8, 8
      - The strip's eight scan chains.
 
-The hand-off ports are four lanes wide for any ``LANES``, and unused
-lanes are tied to 0. Lane ``i`` uses bits ``[16i+15:16i]`` and valid bit
-``i``. The end strips' unused hand-off inputs are tied to 0 in the top, and
-their unused outputs are left open.
+``W`` is the number of lanes at the hand-off ports.
+
+.. list-table:: Hand-off lanes
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Release
+     - Ray lanes (``LANES``)
+     - Hand-off lanes ``W``
+     - Bits of each maximum port
+   * - 1.0 to 1.2
+     - 4
+     - 4
+     - 64
+   * - 2.0
+     - 2
+     - 2
+     - 32
+
+In releases 1.0 to 1.2 the hand-off ports are four lanes wide for any
+``LANES``, and unused lanes are tied to 0. In release 2.0 they are
+``LANES`` lanes wide, so no pin or tie cell serves an absent lane. In every
+release lane ``i`` uses bits ``[16i+15:16i]`` and valid bit ``i``, so each
+lane of release 2.0 keeps the pins that it has in release 1.0. The end
+strips' unused hand-off inputs are tied to 0 in the top, and their unused
+outputs are left open.
+
+A valid bit of 1 marks a maximum sent to the neighbour on that port in that
+cycle, and the receiver reads a maximum only with its valid bit.
+``hn_max_out`` and ``hs_max_out`` carry the same value, so the valid bits
+give the direction, and ``hn_valid_out[i]`` and ``hs_valid_out[i]`` are
+never 1 together. In releases 1.0 to 1.2 the maximum outputs are loaded
+with every lane's running maximum in every cycle. In release 2.0 each
+lane's 16 bits are one register, loaded only in a cycle in which the lane
+sends, and they hold that value until its next send. This register has no
+reset, so its bits are unknown in simulation until the lane first sends.
 
 Strip timing
 ------------
 
 In this section cycle ``t`` is the cycle in which a signal is at the
 strip's port, and edge ``n`` is the rising edge of ``clk`` that starts cycle
-``n``.
+``n``. ``H`` is the across-track sweep hold of the specification (section
+Sweep length), 722 cycles in releases 1.0 to 1.2 and 1,232 in release 2.0.
+An along-track sweep is shorter, so the bounds below hold for both axes.
 
 .. list-table:: Strip port timing
    :header-rows: 1
@@ -1136,17 +1214,18 @@ strip's port, and edge ``n`` is the rising edge of ``clk`` that starts cycle
      - Rule
    * - Sweep and loader
      - ``dem_ready`` is 0 from cycle 2 after ``sun_start`` until the
-       strip's sweep is done, at the latest in cycle 723 after
+       strip's sweep is done, at the latest in cycle ``H + 1`` after
        ``sun_start``.
    * - Sweep and corrector fill
      - A ``px_sol`` beat with ``px_row`` must not be at the port before
-       cycle 714 after a ``sun_start``. The fill starts 2 cycles after the
-       beat reaches the strip's input register and reads the banks for 64
-       cycles, with ``dem_ready`` at 0. A beat in cycle 714 starts the
-       fill's reads in cycle 717, after the last sweep read, which comes
-       in cycle 716 at the latest. If the fill meets the sweep on a bank,
-       the sweep keeps the bank and the fill waits, so posts of the line
-       may reach the row copy too late.
+       cycle ``H - 8`` after a ``sun_start``. The fill starts 2 cycles
+       after the beat reaches the strip's input register and reads the
+       banks for 64 cycles, with ``dem_ready`` at 0. A beat in cycle
+       ``H - 8`` starts the fill's reads in cycle ``H - 5``, after the
+       last sweep read, which comes in cycle ``H - 6`` at the latest. If
+       the fill meets the sweep on a bank, the sweep keeps the bank and
+       the fill waits, so posts of the line may reach the row copy too
+       late.
    * - Beats past 511
      - The strip's beat counter stops at 511, so later beats of the line
        use post 63 and shadow bit 63.
@@ -1166,6 +1245,31 @@ strip's port, and edge ``n`` is the rising edge of ``clk`` that starts cycle
    * - Memory test start
      - ``dem_ready`` is 0 from 2 cycles after ``bist_en`` rises. ``bist_en``
        stops a running sweep or corrector fill.
+
+.. list-table:: Sweep bounds at the strip's port, in cycles after ``sun_start``
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Event
+     - Cycle
+     - Releases 1.0 to 1.2
+     - Release 2.0
+   * - Last sweep read, at the latest
+     - ``H - 6``
+     - 716
+     - 1,226
+   * - Earliest ``px_sol`` beat with ``px_row``
+     - ``H - 8``
+     - 714
+     - 1,224
+   * - First fill read from a beat in cycle ``H - 8``
+     - ``H - 5``
+     - 717
+     - 1,227
+   * - Sweep done, at the latest
+     - ``H + 1``
+     - 723
+     - 1,233
 
 Every strip output comes straight from a flop, and the top drives every
 strip input from a flop (``strip_id`` is a constant). The top registers the

@@ -40,42 +40,49 @@ step() {
     record "$name" $? $(($(date +%s) - start))
 }
 
-# Synthesize the top, then judge its constraints on the netlist
+# Synthesize the 2.0 top on the placed strip's stand-in views, then judge its constraints on the netlist
 top_early() {
-    make top-synth && signoff run signoff/scd.toml --early build/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v --out build/signoff/scd.early
+    make l2-top-synth && signoff run signoff/scd_l2.toml --early build/l2/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v --out build/signoff/scd_l2.early
 }
 
-strip_results=build/scd_strip/results/ihp-sg13g2/scd_strip/base
+strip_results=build/l2/scd_strip/results/ihp-sg13g2/scd_strip/base
 
-# Check the RTL: sign-off's bench and coverage, the four-state reset check and the hand-off assertion
+# Check release 2.0's RTL: sign-off's bench and coverage at both levels, the four-state reset
+# check and the hand-off assertion
 step lock signoff lock
-step bench-coverage signoff run signoff/scd.toml --only lock,design,bench,coverage -j 3 --out build/signoff/scd.bench
-step xcheck bash scripts/xcheck.sh
-step handoff bash scripts/handoff_delay.sh
+step l2-rtl make l2-rtl
+step bench-coverage signoff run signoff/scd_l2.toml --only lock,design,bench,coverage -j 3 --out build/signoff/scd_l2.bench
+step strip-bench signoff run signoff/scd_strip_l2.toml --only lock,design,bench,coverage -j 3 --out build/signoff/scd_strip_l2.bench
+step xcheck bash scripts/xcheck_release.sh build/l2 build/test/xcheck
+step handoff bash scripts/handoff_delay_release.sh build/l2 build/test/handoff
 
-# Draw mutants beside the strip's placement, since neither needs the other
+# Draw mutants of both 2.0 levels beside the strip's placement, since neither needs the other
 echo "=== mutants: started in the background, log in $logs/mutants.log"
 mutants_start=$(date +%s)
-signoff run signoff/scd.toml --only mutants -j 4 --out build/signoff/scd.mutants >"$logs/mutants.log" 2>&1 &
+{
+    signoff run signoff/scd_l2.toml --only mutants -j 4 --out build/signoff/scd_l2.mutants &&
+        signoff run signoff/scd_strip_l2.toml --only mutants -j 4 --out build/signoff/scd_strip_l2.mutants
+} >"$logs/mutants.log" 2>&1 &
 mutants_pid=$!
 
-# Check releases 1.1's and 1.2's patched copies beside the placement: lock, design and bench of both levels
+# Check the released configurations beside the placement: lock and design of both levels of
+# releases 1.0, 1.1 and 1.2 (their benches run in make release-benches)
 step eco1-rtl make eco1-rtl
 step eco2-rtl make eco2-rtl
 step nets-diff bash scripts/def_nets_diff_test.sh
-echo "=== eco-bench: started in the background, log in $logs/eco-bench.log"
-eco1_start=$(date +%s)
+echo "=== released: started in the background, log in $logs/released.log"
+released_start=$(date +%s)
 {
-    signoff run signoff/scd_eco1.toml --only lock,design,bench -j 3 --out build/signoff/scd_eco1.bench &&
-        signoff run signoff/scd_strip_eco1.toml --only lock,design,bench -j 3 --out build/signoff/scd_strip_eco1.bench &&
-        signoff run signoff/scd_eco2.toml --only lock,design,bench -j 3 --out build/signoff/scd_eco2.bench &&
-        signoff run signoff/scd_strip_eco2.toml --only lock,design,bench -j 3 --out build/signoff/scd_strip_eco2.bench
-} >"$logs/eco-bench.log" 2>&1 &
-eco1_pid=$!
+    for config in scd scd_strip scd_eco1 scd_strip_eco1 scd_eco2 scd_strip_eco2; do
+        signoff run signoff/$config.toml --only lock,design -j 2 --out build/signoff/$config.design || exit 1
+    done
+} >"$logs/released.log" 2>&1 &
+released_pid=$!
 
-step strip-place make strip-place
-step strip-early signoff run signoff/scd_strip.toml --early "$strip_results/3_place.odb" --out build/signoff/scd_strip.early
-step strip-check make strip-check
+# Place the 2.0 strip, the main partition, and judge its constraints and floorplan
+step strip-place make l2-strip-place
+step strip-early signoff run signoff/scd_strip_l2.toml --early "$strip_results/3_place.odb" --out build/signoff/scd_strip_l2.early
+step strip-check make l2-strip-check
 step top-early top_early
 
 echo "=== mutants: waiting"
@@ -84,11 +91,11 @@ mutants_status=$?
 tail -5 "$logs/mutants.log"
 record mutants "$mutants_status" $(($(date +%s) - mutants_start))
 
-echo "=== eco-bench: waiting"
-wait "$eco1_pid"
-eco1_status=$?
-grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' "$logs/eco-bench.log"
-record eco-bench "$eco1_status" $(($(date +%s) - eco1_start))
+echo "=== released: waiting"
+wait "$released_pid"
+released_status=$?
+grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' "$logs/released.log"
+record released "$released_status" $(($(date +%s) - released_start))
 
 # Summarize
 echo "=== summary after $(($(date +%s) - test_start)) s"
