@@ -41,6 +41,7 @@ help:
 	@$(if $(ECO1_HELP),$(ECO1_HELP))
 	@$(if $(ECO2_HELP),$(ECO2_HELP))
 	@$(if $(ECO2_CHECKS_HELP),$(ECO2_CHECKS_HELP))
+	@$(if $(L2_HELP),$(L2_HELP))
 
 # Strip partition
 STRIP_WORK = build/scd_strip

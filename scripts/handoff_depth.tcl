@@ -18,10 +18,12 @@ foreach liberty $::env(LIBERTY_FILES) {
 }
 
 # List the hand-off ports of the strip RTL
+# A synthesized netlist serves too, where the RTL sizes its ports by a parameter: its port
+# lines carry the widths as numbers and no wire keyword.
 set ports {}
 set stream [open $strip_rtl]
 foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*(input|output)\s+wire\s+(?:\[(\d+):(\d+)\]\s+)?(h[ns]_\w+)} $line -> direction high low name]} {
+    if {[regexp {^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(h[ns]_\w+)} $line -> direction high low name]} {
         if {$high eq ""} {
             lappend ports [list $direction $name]
             continue

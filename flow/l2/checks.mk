@@ -10,5 +10,8 @@ L2_ID_EXPECT ?= 5CD00302
 
 # Define the 2.0 targets on the closed strip and the ECO'd top, with the release recipes of flow/common/release_checks.mk
 L2_STRIP_RESULTS ?= $(L2_STRIP_ECO_RESULTS)
+# The hand-off depth check reads the strip's ports from its synthesized netlist, whose widths
+# are numbers where the RTL's follow the lane count
+L2_STRIP_SOURCE ?= $(L2_STRIP_BASE)/1_2_yosys.v
 L2_TOP_RESULTS ?= $(L2_TOP_ECO)
 $(eval $(call release_checks,l2,L2))

@@ -29,3 +29,19 @@ l2: l2-strip-synth l2-views
 signoff-l2: l2
 	signoff run signoff/scd_strip_l2.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/scd_l2.toml $(SIGNOFF_FLAGS)
+
+# Draw the routed 2.0 strip's and top's layers
+.PHONY: l2-pictures
+l2-pictures: l2-top-final
+	$(call RELEASE_PICTURES,$(L2_WORK)/picture,$(L2_STRIP_ECO_RESULTS),$(L2_TOP_ECO),l2)
+
+L2_HELP = echo "Release 2.0 (l2), the two-lane derivative rebuilt from synthesis, under build/l2:"; \
+	echo "  make l2-rtl            copy of the RTL, model and testbench with eco/eco1, eco/eco2 and eco/l2 patches applied"; \
+	echo "  make l2-strip-synth ... l2-strip-views   the strip's stages (synth, floorplan, place, cts, route, final, eco, close, eco-final, views)"; \
+	echo "  make l2-strip-timing, l2-strip-check, l2-strip-early   reports and checks on the placed 2.0 strip"; \
+	echo "  make l2-top-synth ... l2-top-final   the top's 1.0 stages on the 2.0 RTL and strip"; \
+	echo "  make l2-views          hand-off views of release 2.0 under build/l2/views"; \
+	echo "  make l2                all of release 2.0"; \
+	echo "  make signoff-l2        release 2.0 and the sign-off of both its levels"; \
+	echo "  make l2-pictures       pictures of the routed 2.0 strip and top (runs/scd_strip_l2_final.png, runs/scd_l2_final.png)"; \
+	echo "  make checks-l2, make tap-currents-l2, make gatesim-l2, make gatesim-selftest-l2, make check-strict-antenna-l2"
