@@ -460,3 +460,68 @@ cells) was reviewed from the requirements, the whole plan and the release
        The bench cannot see a tie-high on bit 29's Capture-DR, since
        BYPASS and MBIST shift that bit out before it reaches ``tdo``; only
        equiv covers it.
+
+
+Review of the release 2.0 plan
+==============================
+
+The plan of release 2.0 (the two-lane derivative, rebuilt from synthesis)
+was reviewed once, from the requirements, the whole plan and the released
+design's documents, RTL and bench, before its stages were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 10 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The ``sun`` run fails at two lanes because of the bench's short
+       lines, not the RTL. Line ``8R+8`` comes 784 cycles after the sweep
+       starts, before a two-lane sweep (1,232 cycles) has captured its
+       last shadow bits, and the specification leaves shadow bits after
+       short lines unspecified.
+     - blocks sign-off
+     - One bench patch gives each short line of the ``sun`` run 180 idle
+       cycles, derived in the specification (section Sweep end and row
+       swap). The RTL does not change for it.
+     - The derivative's bench at RTL and gate level, ``sun`` included.
+   * - L2
+     - A lane count set in ``scd`` never reaches the hardened strip, which
+       is synthesized on its own and read at the top as a cell, so the
+       strip stays at four lanes with 64-bit hand-off ports.
+     - blocks sign-off
+     - ``LANES`` is defined once, in an include file that ``scd.v`` and
+       ``scd_strip.v`` both read, and the strip's synthesis stops when its
+       hand-off ports are not 16 x ``LANES`` and ``LANES`` bits wide.
+     - The width check, seen to fail on the four-lane 1.2 strip netlist;
+       the top's gate-level bench on the derivative's netlists.
+   * - L3
+     - The strip and block power goals contradicted each other: four
+       strips at 78 mW and the top's own 22.4 mW give 334.4 mW against a
+       block goal of 330.
+     - blocks sign-off
+     - Both goals come from one split of release 1.2's power, at most 77 mW
+       a strip and 331 mW for the block.
+     - The ``power_mw`` goals of both derivative configurations; the split
+       in the specification (section Release 2.0 power goals).
+   * - L4
+     - The same IDCODE on a part with other scan chains would let a tester
+       apply release 1.2's patterns.
+     - breaks function
+     - ``ID`` reads 0x5CD0_0302 and the IDCODE 0x35CD_0001, and the bench
+       patch expects them.
+     - The bench's ``ID`` and IDCODE reads at RTL and gate level; the MBIST
+       and TAP simulation on the final netlist.
+   * - L5
+     - The top's worst current density does not depend on strip power: it
+       is a Metal1 rail of the top's own north-band logic, which a rebuilt
+       placement can raise as easily as lower.
+     - costs margin
+     - The top's own logic areas may get a denser grid or a cap on cell
+       density, and the project's current-density figure has a goal of at
+       most 80% of the bar at both levels.
+     - The project's current-density check on both derivative levels.

@@ -15,3 +15,10 @@ L2_STRIP_RESULTS ?= $(L2_STRIP_ECO_RESULTS)
 L2_STRIP_SOURCE ?= $(L2_STRIP_BASE)/1_2_yosys.v
 L2_TOP_RESULTS ?= $(L2_TOP_ECO)
 $(eval $(call release_checks,l2,L2))
+
+# Check that each spare gate's open output is free of other nets' Metal1, Via1 and Metal2 at
+# both levels, as a later metal-only patch needs it
+.PHONY: check-spare-access-l2
+check-spare-access-l2:
+	SPARE_ODB=$(L2_STRIP_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/spare_access.tcl
+	SPARE_ODB=$(L2_TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/spare_access.tcl

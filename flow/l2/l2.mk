@@ -44,4 +44,5 @@ L2_HELP = echo "Release 2.0 (l2), the two-lane derivative rebuilt from synthesis
 	echo "  make l2                all of release 2.0"; \
 	echo "  make signoff-l2        release 2.0 and the sign-off of both its levels"; \
 	echo "  make l2-pictures       pictures of the routed 2.0 strip and top (runs/scd_strip_l2_final.png, runs/scd_l2_final.png)"; \
-	echo "  make checks-l2, make tap-currents-l2, make gatesim-l2, make gatesim-selftest-l2, make check-strict-antenna-l2"
+	echo "  make checks-l2, make tap-currents-l2, make gatesim-l2, make gatesim-selftest-l2, make check-strict-antenna-l2"; \
+	echo "  make check-spare-access-l2   each spare gate's open output free of other nets' Metal1, Via1 and Metal2 at both levels"

@@ -16,8 +16,10 @@ L2_STRIP_HOOKS = VERILOG_INCLUDE_DIRS=$(abspath $(L2_WORK)/rtl) \
 	PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/l2/strip_spares.tcl \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/strip_pins.tcl \
 	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/strip_release.tcl
+# The routing hook, the stage's own setting, keeps the spare outputs free of other wires.
+L2_STRIP_ROUTE_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/strip_grt.tcl
 L2_STRIP_FLOW = $(STRIP_FLOW) WORK_HOME=$(CURDIR)/$(L2_STRIP_WORK) \
-	STRIP_RTL="$(abspath $(L2_STRIP_RTL))" $(L2_STRIP_HOOKS)
+	STRIP_RTL="$(abspath $(L2_STRIP_RTL))" $(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS)
 L2_STRIP_CONFIG = $(STRIP_CONFIG)
 
 # Synthesis, stopped when the netlist's hand-off ports are not 16 x LANES and LANES bits wide
@@ -53,7 +55,8 @@ l2-strip-cts: l2-strip-place
 
 l2-strip-route: l2-strip-cts
 	@$(STAGE) l2-strip-route $(L2_STRIP_STAMPS)/route $(L2_STRIP_BASE)/5_route.odb \
-		"$(L2_STRIP_HOOKS)" $(L2_STRIP_STAMPS)/cts $(L2_STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
+		"$(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS)" $(L2_STRIP_STAMPS)/cts $(L2_STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
+		flow/l2/strip_grt.tcl flow/l2/spare_pins.tcl \
 		-- $(L2_STRIP_FLOW) do-route
 
 l2-strip-final: l2-strip-route
