@@ -54,7 +54,7 @@ step l2-rtl make l2-rtl
 step bench-coverage signoff run signoff/scd_l2.toml --only lock,design,bench,coverage -j 3 --out build/signoff/scd_l2.bench
 step strip-bench signoff run signoff/scd_strip_l2.toml --only lock,design,bench,coverage -j 3 --out build/signoff/scd_strip_l2.bench
 step xcheck bash scripts/xcheck_release.sh build/l2 build/test/xcheck
-step handoff bash scripts/handoff_delay_release.sh build/l2 build/test/handoff
+step handoff bash scripts/handoff_delay.sh build/l2 build/test/handoff
 
 # Draw mutants of both 2.0 levels beside the strip's placement, since neither needs the other
 echo "=== mutants: started in the background, log in $logs/mutants.log"
