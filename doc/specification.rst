@@ -2197,8 +2197,9 @@ How the derivative is made
 Savings that change no output
 -----------------------------
 
-Two register groups of release 1.2 loaded on every cycle of a sweep with
-no new data to hold (section `Release 2.0 power goals`_, candidates).
+The power split of release 1.2 (section `Release 2.0 power goals`_) showed
+two register groups that loaded on every cycle of a sweep with no new data
+to hold. Release 2.0 loads each only with new data.
 
 .. list-table:: Register groups loaded only with new data
    :header-rows: 1
@@ -2215,6 +2216,100 @@ no new data to hold (section `Release 2.0 power goals`_, candidates).
      - One 16-bit register per lane serves both neighbours and loads only
        when its lane sends. The neighbour reads a maximum only with its
        valid bit, which carries the direction.
+
+Measured gain
+~~~~~~~~~~~~~
+
+Each saving was measured on the two-lane strip after the clock tree was built,
+before routing. Two more databases were made from that one, with the load of
+release 1.2 put back. In the first the hand-off maximum loads on every cycle, and
+in the second the row copy write data does as well. The enable multiplexer in
+front of each of those register bits was removed and its data input tied to the
+register, so the placement, the clock tree and every other cell are the same in
+all three. The six index bits of the row copy keep their enable in this
+comparison, because synthesis merged it into other logic.
+
+For each database the sign-off's power check ran the workload on that database's
+netlist, with the other three strips at their matching RTL. Every output was
+compared and the bench passed. The check then stopped, because extraction found
+no routed net, so it gave no figure. Power was therefore computed with OpenSTA
+from the activity of that run. The window is the sweep from 874,923 ns to
+879,070 ns. The corner is typical, with the sign-off's Liberty and its 20 fF load
+on each output, and wire capacitance is estimated from the placement with the
+platform's layer values. These figures are not sign-off figures. The routed
+strip has longer wires, so the switching part of each gain will be somewhat
+larger there. With pin capacitance alone the two gains are 3.70 mW and 0.25 mW.
+
+.. list-table:: Gain of each saving, one strip, typical corner (mW)
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Cells
+     - Class
+     - Row copy write
+     - Hand-off maximum
+   * - Row copy entries, 3,072 bits behind stopped clock gates
+     - Registers
+     - 3.346
+     -
+   * - Write bus repeaters to the entries (484 cells)
+     - Logic
+     - 0.593
+     -
+   * - Write register and its input cells
+     - Registers and logic
+     - 0.061
+     -
+   * - Other row copy logic
+     - Logic
+     - 0.047
+     -
+   * - Hand-off maximum register (32 bits)
+     - Registers
+     -
+     - 0.119
+   * - Repeaters from that register to the output pins (75 cells)
+     - Logic
+     -
+     - 0.139
+   * - Repeaters from the input pins to the input registers (79 cells)
+     - Logic
+     -
+     - 0.065
+   * - Hand-off input registers (64 bits)
+     - Registers
+     -
+     - 0.076
+   * - Upwind multiplexer and lane hand-off logic (625 cells)
+     - Logic
+     -
+     - 0.032
+   * - Remaining cells
+     - Registers and logic
+     - 0.001
+     - 0.019
+   * - Total
+     -
+     - 4.048
+     - 0.450
+
+Together the two savings take 4.50 mW from the strip (3.67 mW registers and 0.83
+mW logic, with no change in banks or clock network). Almost all of the row copy's
+gain is in its entries. A flip-flop whose clock is stopped still draws internal
+power when its data input toggles, and without the saving every entry's input
+followed the bank read data on every sweep read.
+
+The same gains were also measured between strips synthesized, placed and given a
+clock tree from each patched RTL, where the row copy's gain includes the index
+bits. The cells that the savings touch change by about the same amounts there,
+for example 3.351 mW in the entries, 0.603 mW in the write bus and 0.118 mW in
+the hand-off register. The strip totals do not, because every rebuild gives
+another placement and clock tree. The rebuilt strips differ by 4.90 mW for the
+row copy and by only 0.10 mW for the hand-off, since the clock tree of the strip
+without the hand-off saving draws 0.40 mW less than that of the release. The
+table above is therefore taken from the single layout. The strip without either
+saving could be placed only with the placement step limit lowered to 1.00,
+because global placement diverged at the flow's 1.05 and at 1.04.
 
 Floorplan items
 ---------------

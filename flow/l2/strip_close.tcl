@@ -1,0 +1,14 @@
+# Release 2.0 strip closing round
+
+# Run the 1.0 closing round with the scan hops padded after each of its hold repairs
+# The 1.0 script repairs hold with the resizer on each corner's wires, then legalizes, routes and
+# extracts the changes; the delay cells added here join those changes.
+source $::env(PROJECT_ROOT)/flow/l2/scan_hold.tcl
+rename repair_timing flow_repair_timing
+proc repair_timing {args} {
+    flow_repair_timing {*}$args
+    if {"-hold" in $args} {
+        pad_scan_hold $::env(HOLD_SLACK_MARGIN)
+    }
+}
+source $::env(PROJECT_ROOT)/flow/scd_strip/close.tcl
