@@ -16,10 +16,12 @@ L2_STRIP_HOOKS = VERILOG_INCLUDE_DIRS=$(abspath $(L2_WORK)/rtl) \
 	PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/l2/strip_spares.tcl \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/strip_pins.tcl \
 	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/strip_release.tcl
-# The routing hook, the stage's own setting, keeps the spare outputs free of other wires.
+# The clock tree's and the routing's hooks, settings of those stages alone, pad the scan hops'
+# hold and keep the spare outputs free of other wires.
+L2_STRIP_CTS_HOOKS = POST_CTS_TCL=$(CURDIR)/flow/l2/strip_post_cts.tcl
 L2_STRIP_ROUTE_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/strip_grt.tcl
 L2_STRIP_FLOW = $(STRIP_FLOW) WORK_HOME=$(CURDIR)/$(L2_STRIP_WORK) \
-	STRIP_RTL="$(abspath $(L2_STRIP_RTL))" $(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS)
+	STRIP_RTL="$(abspath $(L2_STRIP_RTL))" $(L2_STRIP_HOOKS) $(L2_STRIP_CTS_HOOKS) $(L2_STRIP_ROUTE_HOOKS)
 L2_STRIP_CONFIG = $(STRIP_CONFIG)
 
 # Synthesis, stopped when the netlist's hand-off ports are not 16 x LANES and LANES bits wide
@@ -50,7 +52,8 @@ l2-strip-place: l2-strip-floorplan
 .PHONY: l2-strip-cts l2-strip-route l2-strip-final l2-strip-eco l2-strip-close l2-strip-eco-final l2-strip-views
 l2-strip-cts: l2-strip-place
 	@$(STAGE) l2-strip-cts $(L2_STRIP_STAMPS)/cts $(L2_STRIP_BASE)/4_cts.odb \
-		"$(L2_STRIP_HOOKS)" $(L2_STRIP_STAMPS)/place $(L2_STRIP_CONFIG) flow/scd_strip/cts.mk flow/scd_strip/post_cts.tcl \
+		"$(L2_STRIP_HOOKS) $(L2_STRIP_CTS_HOOKS)" $(L2_STRIP_STAMPS)/place $(L2_STRIP_CONFIG) flow/scd_strip/cts.mk flow/scd_strip/post_cts.tcl \
+		flow/l2/strip_post_cts.tcl flow/l2/scan_hold.tcl \
 		-- $(L2_STRIP_FLOW) do-cts
 
 l2-strip-route: l2-strip-cts
