@@ -274,11 +274,17 @@ off), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, 
 
 ## Building and testing
 
-The test command is `make test`. It runs the lock, design, testbench and coverage checks, the
-four-state check, the hand-off assertion check (`scripts/handoff_delay.sh`), the mutants, the
-strip through placement with its gate, the early sign-off of both levels and the strip's
-floorplan check, and ends with a line of passed and failed steps. CI (`.ci/run`) installs what
-it needs and runs it.
+The test command is `make test`. It works on release 2.0, the main partition: the lock, and
+the design, testbench and coverage checks of both 2.0 levels, the four-state check
+(`scripts/xcheck_release.sh build/l2`), the hand-off assertion check
+(`scripts/handoff_delay.sh build/l2`), the mutants of both 2.0 levels, the 2.0 strip through
+placement with its gate, the early sign-off of both 2.0 levels and the strip's floorplan check;
+for releases 1.0, 1.1 and 1.2 it runs the lock and design checks of both levels and
+`scripts/def_nets_diff_test.sh`. It ends with a line of passed and failed steps. CI (`.ci/run`)
+installs what it needs and runs it. The benches of releases 1.0, 1.1 and 1.2 left CI to keep it
+near 20 minutes: `make release-benches` runs them (1.0's testbench and coverage, 1.1's and
+1.2's testbench at both levels, 1.0's four-state and hand-off checks), and it is run before
+each landing that touches `rtl/`, `eco/` or `tb/`.
 
 `make help` lists the stages of each level (`make strip-place`, `make top-place` and so on).
 Every result is rebuilt under `build/` from committed files, and a stage runs again when the
