@@ -6,14 +6,16 @@
 # registers under the banks that feed their scan inputs. The resizer's hold repair left such
 # hops at -0.57 ns on the 2.0 strip's global routes. A scan data pin is the end of its hop
 # alone, so a delay cell in front of it changes no other path. Each round adds one cell before
-# each pin still under the margin, beside its register, for up to six rounds.
-proc pad_scan_hold {margin} {
+# each pin still under the margin, beside its register, for up to six rounds. Only registers
+# whose names match the pattern are padded.
+proc pad_scan_hold {margin {pattern *}} {
     set padded 0
     for {set round 1} {$round <= 6} {incr round} {
         set pins {}
         foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
             set pin [get_property $path endpoint]
-            if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "SCD"} {
+            if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "SCD"
+                || ![string match $pattern [get_full_name [get_cells -of_objects $pin]]]} {
                 continue
             }
             lappend pins $pin
