@@ -2341,6 +2341,20 @@ east end. What release 1.1 added by ECO is designed into the base flow.
    * - Scan chains
      - The stitching deals the flops, spare flops included, into chains of
        equal count by place, as in 1.0.
+   * - Top grid over the north band
+     - Each TopMetal1 strap of the north band's rows gets a twin of its
+       width three eighths of a pitch (29.93 um) east of it, joined to it
+       by TopMetal1 at both ends, with the 1.0 via stack down to each
+       rail of its supply under it. A rail's stacks then lie 29.9 and
+       49.9 um apart in place of 79.8 um, so a rail collects at most
+       22.9 um of cells on a side of a stack in place of 37.9 um. The
+       twins are drawn once the grid generator has built the 1.0 grid,
+       since it stopped on such straps when it drew them itself
+       (PDN-0179). A stack that would come within 4 um of the other
+       supply's via or Metal2 to Metal5 shape is left out, and the stage
+       stops if a twin would come within 4 um of the other supply's
+       TopMetal1. The strips' grid, the TopMetal2 straps, the bars, the
+       taps and the clock trunk are 1.0's.
 
 Sweep end and row swap
 ----------------------
@@ -2755,7 +2769,11 @@ of each level is a Metal1 rail that carries only the cells of its own row. At th
 top that row is the north band's own logic. In the strip it lies among the clock
 tree's buffers, and the clock network changes little with the lane count. You meet
 the goal at the top with a denser grid or a cap on cell density in the top's own
-logic areas, and in the strip by checking the rebuilt placement.
+logic areas, and in the strip by checking the rebuilt placement. Release 2.0 takes
+the denser grid over the north band (the twin straps of section `Floorplan
+items`_). Its effect is judged by the current-density check on the rebuilt top;
+the rail's length gives about 0.6 times the current at the stack, not a measured
+figure.
 
 
 What the split rests on

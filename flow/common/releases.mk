@@ -1,9 +1,16 @@
 # Recipes that every ECO release shares
 
 # Copy the sources into a release's work folder and apply its patches in order
-# Arguments: the work folder, the patches and the target's name.
-RELEASE_RTL = rm -rf $(1)/rtl $(1)/model $(1)/tb && mkdir -p $(1) && cp -r rtl model tb $(1)/ \
-	&& for patch in $(2); do echo "== $(3): applying $$patch"; patch -s -p1 -d $(1) <$$patch || exit 1; done
+# Arguments: the work folder, the patches and the target's name. The copy is made beside the
+# folder and each of rtl, model and tb replaced only where its content differs, so that runs
+# that read the copy meanwhile (a sign-off's simulations) keep their files.
+RELEASE_RTL = rm -rf $(1)/.new && mkdir -p $(1)/.new && cp -r rtl model tb $(1)/.new/ \
+	&& for patch in $(2); do echo "== $(3): applying $$patch"; patch -s -p1 -d $(1)/.new <$$patch || exit 1; done \
+	&& for part in rtl model tb; do \
+		if ! diff -r -q $(1)/.new/$$part $(1)/$$part >/dev/null 2>&1; then \
+			echo "== $(3): $$part changed"; rm -rf $(1)/$$part && mv $(1)/.new/$$part $(1)/$$part || exit 1; \
+		fi; \
+	done && rm -rf $(1)/.new
 
 # Write a release's hand-off views
 # Arguments: the views folder, the stages that make the databases, and the strip's and the
