@@ -59,7 +59,7 @@ l2-strip-cts: l2-strip-place
 l2-strip-route: l2-strip-cts
 	@$(STAGE) l2-strip-route $(L2_STRIP_STAMPS)/route $(L2_STRIP_BASE)/5_route.odb \
 		"$(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS)" $(L2_STRIP_STAMPS)/cts $(L2_STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
-		flow/l2/strip_grt.tcl flow/l2/spare_pins.tcl \
+		flow/l2/strip_grt.tcl flow/l2/spare_pins.tcl flow/l2/scan_hold.tcl \
 		-- $(L2_STRIP_FLOW) do-route
 
 l2-strip-final: l2-strip-route
