@@ -2343,11 +2343,13 @@ east end. What release 1.1 added by ECO is designed into the base flow.
        equal count by place, as in 1.0.
    * - Top grid over the north band
      - Each TopMetal1 strap of the north band's rows gets a twin of its
-       width three eighths of a pitch (29.93 um) east of it, joined to it
-       by TopMetal1 at both ends, with the 1.0 via stack down to each
-       rail of its supply under it. A rail's stacks then lie 29.9 and
-       49.9 um apart in place of 79.8 um, so a rail collects at most
-       22.9 um of cells on a side of a stack in place of 37.9 um. The
+       width about three eighths of a pitch east of it (29.76 um, a whole
+       number of routing tracks, so that its via cuts stand to the tracks
+       as the 1.0 stack's do), joined to it by TopMetal1 at both ends,
+       with the 1.0 via stack down to each rail of its supply under it.
+       A rail's stacks then lie 29.8 and 50.0 um apart in place of
+       79.8 um, so a rail collects at most 23.0 um of cells on a side of
+       a stack in place of 37.9 um. The
        twins are drawn once the grid generator has built the 1.0 grid,
        since it stopped on such straps when it drew them itself
        (PDN-0179). A stack that would come within 4 um of the other

@@ -51,3 +51,11 @@ built = "build/l2/views/scd_typ.lib"
 [[rebuilt]]
 committed = "views_l2/scd_fast.lib"
 built = "build/l2/views/scd_fast.lib"
+
+# Tall terrain and line markers while in_valid is 0, every output beat against the model
+[[extra_bench]]
+top = "scd_l2_extra_tb"
+files = ["build/l2/model/scd_model_pkg.sv", "tb/scd_l2_extra_tb.sv"]
+inc = ["build/l2/tb", "build/l2/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tall"]

@@ -35,3 +35,21 @@ built = "build/l2/views/scd_strip_typ.lib"
 [[rebuilt]]
 committed = "views_l2/scd_strip_fast.lib"
 built = "build/l2/views/scd_strip_fast.lib"
+
+# Strip-level bench: hand-off sends against the ray schedule, and memory test writes
+[[extra_bench]]
+top = "scd_strip_l2_handoff_tb"
+files = ["build/l2/model/scd_model_pkg.sv", "tb/scd_strip_l2_handoff_tb.sv"]
+inc = ["build/l2/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=handoff +seed=1", "+test=handoff +seed=2", "+test=bist_write +seed=1"]
+
+# Top-level bench with the strips in place: tall terrain and line markers while in_valid is 0
+[[extra_bench]]
+top = "scd_l2_extra_tb"
+files = ["build/l2/rtl/scd.v", "build/l2/rtl/scd_axi_regs.v", "build/l2/rtl/scd_dem_loader.v", "build/l2/rtl/scd_egress.v", "build/l2/rtl/scd_host_cmd.v",
+         "build/l2/rtl/scd_ingress.v", "build/l2/rtl/scd_mbist.v", "build/l2/rtl/scd_reset_pipe.v", "build/l2/rtl/scd_reset_sync.v", "build/l2/rtl/scd_sun_seq.v",
+         "build/l2/rtl/scd_sync.v", "build/l2/rtl/scd_tag_fifo.v", "build/l2/rtl/scd_tap.v", "build/l2/model/scd_model_pkg.sv", "tb/scd_l2_extra_tb.sv"]
+inc = ["build/l2/tb", "build/l2/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tall"]

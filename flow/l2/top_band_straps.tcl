@@ -5,11 +5,12 @@
 # the current of the cells of its two rows to the nearest via stack of its supply. The 1.0
 # grid puts a stack of each supply on every rail once a pitch (79.8 um), with the other
 # supply's strap half a pitch away, so a rail collects up to (79.8 - 4) / 2 = 37.9 um of cells
-# on each side of its stack. Here each band strap gets a twin of its width three eighths of a
-# pitch (29.9 um) east of it, which stays 10 um from the other supply's strap, joined to it by
-# TopMetal1 at both ends, with a copy of the 1.0 via stack down to each rail of its supply
-# that runs under it. The stacks of a rail then lie 29.9 and 49.9 um apart, so a rail collects
-# at most (49.9 - 4) / 2 = 22.9 um a side, about 0.6 times as much. The strips, the TopMetal2
+# on each side of its stack. Here each band strap gets a twin of its width about three eighths
+# of a pitch (29.76 um, 62 routing tracks) east of it, which stays 10 um from the other
+# supply's strap, joined to it by TopMetal1 at both ends, with a copy of the 1.0 via stack
+# down to each rail of its supply that runs under it. The stacks of a rail then lie 29.8 and
+# 50.0 um apart, so a rail collects at most (50.0 - 4) / 2 = 23.0 um a side, about 0.6 times
+# as much. The strips, the TopMetal2
 # straps, the bars, the taps and the 1.0 straps stay as they are. The grid generator stopped
 # on such straps when it drew them itself (PDN-0179, TopMetal1 channels reported over the
 # whole core), and it takes existing TopMetal1 shapes as obstructions of its own straps, so
@@ -40,7 +41,15 @@ proc band_straps::add {} {
     lassign [plan::strip_origin $block 0] strip0_x strip0_y
     set band_south [expr {round(($strip0_y + [$strip_master getHeight] / double($dbu)) * $dbu)}]
     set width [expr {round($::strip_strap_width * $dbu)}]
-    set offset [expr {round($::strap_pitch * $twin_fraction * $dbu)}]
+    # The offset is a whole number of the vertical routing tracks' pitch, so that each twin's
+    # via cuts and pads stand to the tracks as the 1.0 stack's do. Off that pitch (29.93 um)
+    # the stand-in top's detailed route kept about 125 Via1 and Metal2 violations.
+    set grid [$block findTrackGrid [$tech findLayer Metal2]]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
+        error "band_straps: Metal2 has no single vertical track pattern"
+    }
+    set track_step [lindex [$grid getGridPatternX 0] 2]
+    set offset [expr {round($::strap_pitch * $twin_fraction * $dbu / $track_step) * $track_step}]
     set joint [expr {round($joint_height * $dbu)}]
     set spacing [expr {round($least_spacing * $dbu)}]
 
