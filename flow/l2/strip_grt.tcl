@@ -3,11 +3,10 @@
 # Set the strip's layer reserve as 1.0 does
 source $::env(PROJECT_ROOT)/flow/scd_strip/fastroute.tcl
 
-# Keep the spare outputs reachable
-source $::env(PROJECT_ROOT)/flow/l2/spare_pins.tcl
-if {[block_spare_outputs [ord::get_db_block]] == 0} {
-    error "strip_grt: no spare output pin found"
-}
+# The spare outputs are not held free of other wires here: routing obstructions over them
+# (Via1 and Metal2 of each pin's size) left the stand-in top's detailed route with about 130
+# violations that did not clear, each a cluster's own tie net shorted to an obstruction beside
+# the gate's inputs. Their access is checked after routing (scripts/spare_access.tcl).
 
 # Bound the flow's repair on the global routes, then pad the scan hops that it leaves
 # On the first route of the 2.0 strip the resizer took the hold misses from 1,317 endpoints

@@ -10,7 +10,7 @@ L2_TOP_ECO = $(L2_TOP_WORK)/results/$(PLATFORM)/scd/eco
 L2_TOP_RTL = $(patsubst rtl/%,$(L2_WORK)/rtl/%,$(TOP_RTL))
 L2_TOP_VIEWS = $(if $(wildcard $(L2_STRIP_ECO_RESULTS)/scd_strip_slow.lib),$(L2_STRIP_ECO_RESULTS),$(L2_TOP_WORK)/strip_views)
 L2_TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(addprefix $(L2_TOP_VIEWS)/,scd_strip.lef \
-	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl flow/l2/spare_pins.tcl \
+	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
 	flow/l2/strip_spares.tcl flow/common/eco_cells.tcl flow/common/source_procs.tcl flow/scd/spares.tcl $(L2_LANES_FILE) \
 	flow/l2/top_pdn_post.tcl flow/l2/top_band_straps.tcl
 L2_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(L2_TOP_WORK) STRIP_WORK=$(L2_STRIP_WORK) \

@@ -3,8 +3,5 @@
 # Put the antenna diodes at the strip boundary as 1.0 does
 source $::env(PROJECT_ROOT)/flow/scd/antenna_diodes.tcl
 
-# Keep the spare outputs reachable
-source $::env(PROJECT_ROOT)/flow/l2/spare_pins.tcl
-if {[block_spare_outputs [ord::get_db_block]] == 0} {
-    error "top_grt: no spare output pin found"
-}
+# The spare outputs are not held free of other wires before routing (flow/l2/strip_grt.tcl
+# says why); their access is checked after routing (scripts/spare_access.tcl).
