@@ -2338,6 +2338,13 @@ east end. What release 1.1 added by ECO is designed into the base flow.
        places, added before global placement and held there. Each flop
        takes the level's clock port and scan enable, so the tree builder
        clocks it and the stitching puts it in a chain.
+   * - Spare output access
+     - After routing, no net's Metal1, Via1 or Metal2 lies on the pin of a
+       spare gate's open output, except a net on one of that gate's own
+       inputs, whose pins a patch that takes the gate changes anyway
+       (``make check-spare-access-l2``). Routing obstructions over the
+       pins before routing were tried and dropped: the cluster's own tie
+       nets then shorted to them and the detailed route did not clear.
    * - Scan chains
      - The stitching deals the flops, spare flops included, into chains of
        equal count by place, as in 1.0.

@@ -70,23 +70,27 @@ l2-strip-final: l2-strip-route
 # Closing ECO on the routed strip, then a closing round on each corner's own extraction, as 1.0,
 # each with the scan hops padded after its hold repairs (flow/l2/scan_hold.tcl)
 L2_STRIP_ROUTE_ECO_RESULTS = $(L2_STRIP_WORK)/results/$(PLATFORM)/scd_strip/eco
+# The ECO and the closing round are mostly detailed routing, which scales with threads, so
+# they run at a thread count of their own, part of their settings (a route repeats exactly at
+# a fixed count).
+L2_STRIP_CLOSE_CORES = 8
 L2_STRIP_ECO_RESULTS = $(L2_STRIP_WORK)/results/$(PLATFORM)/scd_strip/close
 l2-strip-eco: l2-strip-final
 	@$(STAGE) l2-strip-eco $(L2_STRIP_STAMPS)/eco $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.odb \
-		"$(L2_STRIP_HOOKS)" $(L2_STRIP_STAMPS)/final $(L2_STRIP_CONFIG) flow/scd_strip/eco.tcl flow/scd_strip/extract.tcl \
+		"$(L2_STRIP_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/final $(L2_STRIP_CONFIG) flow/scd_strip/eco.tcl flow/scd_strip/extract.tcl \
 		flow/l2/strip_eco.tcl flow/l2/scan_hold.tcl \
 		-- sh -c 'mkdir -p $(L2_STRIP_ROUTE_ECO_RESULTS) \
 			&& cp $(L2_STRIP_BASE)/5_route.odb $(L2_STRIP_BASE)/5_route.sdc $(L2_STRIP_ROUTE_ECO_RESULTS)/ \
-			&& $(L2_STRIP_FLOW) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(L2_STRIP_BASE)/6_final.spef \
+			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(L2_STRIP_BASE)/6_final.spef \
 				run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
 l2-strip-close: l2-strip-eco
 	@$(STAGE) l2-strip-close $(L2_STRIP_STAMPS)/close $(L2_STRIP_ECO_RESULTS)/5_route.odb \
-		"$(L2_STRIP_HOOKS)" $(L2_STRIP_STAMPS)/eco $(L2_STRIP_CONFIG) flow/scd_strip/close.tcl flow/scd_strip/extract_corners.tcl \
+		"$(L2_STRIP_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/eco $(L2_STRIP_CONFIG) flow/scd_strip/close.tcl flow/scd_strip/extract_corners.tcl \
 		flow/l2/strip_close.tcl flow/l2/scan_hold.tcl \
 		-- sh -c 'mkdir -p $(L2_STRIP_ECO_RESULTS) \
 			&& cp $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.odb $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.sdc $(L2_STRIP_ECO_RESULTS)/ \
-			&& $(L2_STRIP_FLOW) FLOW_VARIANT=close run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_close.tcl RUN_LOG_NAME_STEM=5_5_close'
+			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=close run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_close.tcl RUN_LOG_NAME_STEM=5_5_close'
 
 l2-strip-eco-final: l2-strip-close
 	@$(STAGE) l2-strip-eco-final $(L2_STRIP_STAMPS)/eco-final $(L2_STRIP_ECO_RESULTS)/6_final.gds \
