@@ -12,12 +12,13 @@ L2_TOP_VIEWS = $(if $(wildcard $(L2_STRIP_ECO_RESULTS)/scd_strip_slow.lib),$(L2_
 L2_TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(addprefix $(L2_TOP_VIEWS)/,scd_strip.lef \
 	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
 	flow/l2/strip_spares.tcl flow/common/eco_cells.tcl flow/common/source_procs.tcl flow/scd/spares.tcl $(L2_LANES_FILE) \
-	flow/l2/top_pdn_post.tcl flow/l2/top_band_straps.tcl
+	flow/l2/top_pdn_post.tcl flow/l2/top_band_straps.tcl flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl
 L2_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(L2_TOP_WORK) STRIP_WORK=$(L2_STRIP_WORK) \
 	TOP_RTL="$(L2_TOP_RTL)" TOP_CONFIG="$(L2_TOP_CONFIG)" \
 	VERILOG_INCLUDE_DIRS=$(abspath $(L2_WORK)/rtl) \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
-	POST_PDN_TCL=$(CURDIR)/flow/l2/top_pdn_post.tcl
+	POST_PDN_TCL=$(CURDIR)/flow/l2/top_pdn_post.tcl \
+	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 
 # Run a 1.0 top target on release 2.0
 .PHONY: l2-top-strip-views l2-top-synth l2-top-floorplan l2-top-place l2-top-cts l2-top-grt l2-top-route \
