@@ -59,7 +59,7 @@ l2-strip-cts: l2-strip-place
 l2-strip-route: l2-strip-cts
 	@$(STAGE) l2-strip-route $(L2_STRIP_STAMPS)/route $(L2_STRIP_BASE)/5_route.odb \
 		"$(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS)" $(L2_STRIP_STAMPS)/cts $(L2_STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
-		flow/l2/strip_grt.tcl flow/l2/scan_hold.tcl \
+		flow/l2/strip_grt.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl \
 		-- $(L2_STRIP_FLOW) do-route
 
 l2-strip-final: l2-strip-route
@@ -78,7 +78,7 @@ L2_STRIP_ECO_RESULTS = $(L2_STRIP_WORK)/results/$(PLATFORM)/scd_strip/close
 l2-strip-eco: l2-strip-final
 	@$(STAGE) l2-strip-eco $(L2_STRIP_STAMPS)/eco $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.odb \
 		"$(L2_STRIP_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/final $(L2_STRIP_CONFIG) flow/scd_strip/eco.tcl flow/scd_strip/extract.tcl \
-		flow/l2/strip_eco.tcl flow/l2/scan_hold.tcl \
+		flow/l2/strip_eco.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl \
 		-- sh -c 'mkdir -p $(L2_STRIP_ROUTE_ECO_RESULTS) \
 			&& cp $(L2_STRIP_BASE)/5_route.odb $(L2_STRIP_BASE)/5_route.sdc $(L2_STRIP_ROUTE_ECO_RESULTS)/ \
 			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(L2_STRIP_BASE)/6_final.spef \
@@ -87,7 +87,7 @@ l2-strip-eco: l2-strip-final
 l2-strip-close: l2-strip-eco
 	@$(STAGE) l2-strip-close $(L2_STRIP_STAMPS)/close $(L2_STRIP_ECO_RESULTS)/5_route.odb \
 		"$(L2_STRIP_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/eco $(L2_STRIP_CONFIG) flow/scd_strip/close.tcl flow/scd_strip/extract_corners.tcl \
-		flow/l2/strip_close.tcl flow/l2/scan_hold.tcl flow/l2/spare_pins.tcl \
+		flow/l2/strip_close.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl flow/l2/spare_pins.tcl \
 		-- sh -c 'mkdir -p $(L2_STRIP_ECO_RESULTS) \
 			&& cp $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.odb $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.sdc $(L2_STRIP_ECO_RESULTS)/ \
 			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=close run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_close.tcl RUN_LOG_NAME_STEM=5_5_close'
