@@ -2342,9 +2342,16 @@ east end. What release 1.1 added by ECO is designed into the base flow.
      - After routing, no net's Metal1, Via1 or Metal2 lies on the pin of a
        spare gate's open output, except a net on one of that gate's own
        inputs, whose pins a patch that takes the gate changes anyway
-       (``make check-spare-access-l2``). Routing obstructions over the
-       pins before routing were tried and dropped: the cluster's own tie
-       nets then shorted to them and the detailed route did not clear.
+       (``make check-spare-access-l2``). Each full detailed route of both
+       levels holds other nets' Metal2 off the pins' own Metal1 shapes by
+       routing obstructions, which are taken out after it. The strip's
+       closing round then clears any pin that the ECO's routes of changed
+       nets left covered: the covering nets are routed again around the
+       same obstructions. Obstructions of the pins' bounding boxes on Via1
+       and Metal2 from global routing on were tried and dropped: the boxes
+       reached the gates' own inputs, the cluster's tie nets shorted to
+       them, and the stand-in top's detailed route kept about 130
+       violations.
    * - Scan chains
      - The stitching deals the flops, spare flops included, into chains of
        equal count by place, as in 1.0.

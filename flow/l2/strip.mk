@@ -17,9 +17,10 @@ L2_STRIP_HOOKS = VERILOG_INCLUDE_DIRS=$(abspath $(L2_WORK)/rtl) \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/strip_pins.tcl \
 	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/strip_release.tcl
 # The clock tree's and the routing's hooks, settings of those stages alone, pad the scan hops'
-# hold.
+# hold and hold other nets' Metal2 off the spare outputs during the detailed route.
 L2_STRIP_CTS_HOOKS = POST_CTS_TCL=$(CURDIR)/flow/l2/strip_post_cts.tcl
-L2_STRIP_ROUTE_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/strip_grt.tcl
+L2_STRIP_ROUTE_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/strip_grt.tcl \
+	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 L2_STRIP_FLOW = $(STRIP_FLOW) WORK_HOME=$(CURDIR)/$(L2_STRIP_WORK) \
 	STRIP_RTL="$(abspath $(L2_STRIP_RTL))" $(L2_STRIP_HOOKS) $(L2_STRIP_CTS_HOOKS) $(L2_STRIP_ROUTE_HOOKS)
 L2_STRIP_CONFIG = $(STRIP_CONFIG)
@@ -60,6 +61,7 @@ l2-strip-route: l2-strip-cts
 	@$(STAGE) l2-strip-route $(L2_STRIP_STAMPS)/route $(L2_STRIP_BASE)/5_route.odb \
 		"$(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS)" $(L2_STRIP_STAMPS)/cts $(L2_STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
 		flow/l2/strip_grt.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl \
+		flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl \
 		-- $(L2_STRIP_FLOW) do-route
 
 l2-strip-final: l2-strip-route
