@@ -242,6 +242,47 @@ Metal2 wire, which the held routing cannot move, so a later patch must check pin
 (the *Snow and Cloud Discriminator Integration Notes*, section Spare cells, list each cluster's cells and what 1.2 took). Each stays as it is, since
 a change to a 1.2 stage's input makes the 1.2 stages and sign-offs run again.
 
+## Release 2.0: the two-lane derivative (in progress)
+
+Release 2.0 (`l2`) is the block with `LANES` = 2 in place of 4, to recover power-integrity
+margin: the same function, ports, outline, pin places and taps, `ID` 0x5CD0_0302 and IDCODE
+0x35CD_0001, both levels rebuilt from synthesis. Its RTL is release 1.2's with the patch in
+`eco/l2/` (`make l2-rtl` copies it to `build/l2`), its stages are the files of `flow/l2`, and
+its sign-off configurations are `signoff/scd_strip_l2.toml` and `signoff/scd_l2.toml`, with the
+goals that the specification derives from release 1.2's power split (section Release 2.0 power
+goals): `power_mw` at most 77 for the strip and 331 for the block, the top's static drop at
+most 0.85%, and the project's current-density figure at most 80% of the bar at both levels.
+
+**Not signed off yet.** Neither level has been through `make signoff-l2`: the strip has been
+placed, its clock tree built and its route is being closed (runs/strip-l2-01), and the top has
+been built only on stand-in strip views (runs/top-l2-01), which its final stage refuses. The
+hand-off views (`views_l2/`) are not written yet, so the `rebuilt` checks of both 2.0
+configurations cannot pass. Releases 1.0 to 1.2 were not built again in this work: no input of
+their stages changed, but `make signoff`, `make signoff-eco1` and `make signoff-eco2` have not
+been run since on a build of them.
+
+| Target | Limit | Measured (1.2 in brackets) | Commit, run |
+|---|---|---|---|
+| Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass | CI of 982f7b3 (fresh clone, empty HOME) |
+| Coverage | 90% of lines and branches | pass at both levels | CI of 982f7b3 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches, 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release (28 of 30, 16 of 20) | CI of 982f7b3; the survivors argued in `tb/pending` |
+| Hand-off width after strip synthesis | 16 x `LANES` bits each way | 32 and 2 valid bits each way; fails on the 1.2 four-lane netlist | `scripts/handoff_width.sh` in `make l2-strip-synth` (runs/strip-l2-01) |
+| Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | runs/strip-l2-01 |
+| Strip early sign-off | constraints and taps | sdc, constrained and exceptions pass on the placed strip | CI of 982f7b3 |
+| Spare output access | each open output reachable after routing | stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | runs/top-l2-01 |
+| Power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run | |
+
+Still open in 2.0: the strip's route, closing ECO and round, views and sign-off; the top on
+the strip's own views, its sign-off and the current-density goal (its grid has a twin
+TopMetal1 strap beside each strap of the north band, whose effect is not measured yet);
+`make checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2` and the
+stricter antenna deck on the 2.0 databases; the power-integrity note's 2.0 figures; the release
+chain of `make signoff-l2` from a fresh clone; `make signoff`, `make signoff-eco1` and
+`make signoff-eco2` on a build of releases 1.0 to 1.2. Known weaknesses: the strip's mutant
+figures meet the bar exactly with the sign-off bench alone; the locked bench's input skew is 0,
+not 1 ps (`tb/pending`); the strip's gated clock branches come 0.5 to 1 ns after the free
+registers that feed them, which makes its hold repair at global route take about 40 minutes.
+
 ## RTL freeze
 
 The RTL was frozen at commit e623c46 with the outline above: a strip of 4,434.24 x 623.70 um
