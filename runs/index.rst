@@ -651,3 +651,34 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - as the recorded runs
      - as the recorded runs
      - ``strip-eco2-01.rst``
+   * - scd_strip_l2 (release 2.0 strip), placement and clock tree
+     - 5b708a4 to c1082d4, make l2-strip-cts
+     - clock tree, scan hops into the banks' write data padded (380 cells)
+     - +0.037 (placement)
+     - not read
+     - -0.54 on placement wires before the route's repair
+     - none (global placement converged)
+     - not run
+     - 51% of the core after placement
+     - ``strip-l2-01.rst``
+   * - scd_strip_l2, route tries 1 to 6
+     - c1082d4 to 10ebc6f, make l2-strip-route
+     - global route and its repairs; tries 1 to 5 stopped
+     - +0.007 after the repair (try 6)
+     - 0.0
+     - +0.051 on functional endpoints after the repair (try 6)
+     - not read
+     - not yet run
+     - as placed
+     - ``strip-l2-01.rst``
+   * - scd_l2 on stand-in strip views, not for release
+     - 8f0174a to 10ebc6f, make l2-top-route with TOP_CORES=6
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0 router violations with the spare outputs held during the route; 124 to 132 with
+       bounding-box obstructions
+     - not read
+     - ``top-l2-01.rst``
