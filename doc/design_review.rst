@@ -523,5 +523,7 @@ design's documents, RTL and bench, before its stages were written.
      - costs margin
      - The top's own logic areas may get a denser grid or a cap on cell
        density, and the project's current-density figure has a goal of at
-       most 80% of the bar at both levels.
+       most 80% of the bar at both levels. Release 2.0 gives each TopMetal1
+       strap of the north band a twin 29.76 um east of it, with via stacks
+       to its rails (the specification's section Floorplan items).
      - The project's current-density check on both derivative levels.

@@ -2354,7 +2354,9 @@ east end. What release 1.1 added by ECO is designed into the base flow.
        violations.
    * - Scan chains
      - The stitching deals the flops, spare flops included, into chains of
-       equal count by place, as in 1.0.
+       equal count by place, as in 1.0. The two-lane strip's 6,949 flops
+       make chains of 869 flops (chains 0 to 6) and 866 (chain 7), against
+       909 to 926 in release 1.2.
    * - Top grid over the north band
      - Each TopMetal1 strap of the north band's rows gets a twin of its
        width about three eighths of a pitch east of it (29.76 um, a whole
