@@ -84,3 +84,10 @@ A try of clearing the covered pins after the route instead (the covering nets ro
 around obstructions, ``clear_spare_outputs``) stopped in the router on DRT-1231, a sun table's
 data pin (``u_sun_seq/u_table0/u_macro/A_DIN[1]``) without an access point, the trap that the
 1.0 top's own repair stages meet; at the top the hold during the full route serves instead.
+
+The stand-in top then went through ``make l2-top-eco`` (4,628 s): the ECO's full detailed
+route, with the spare outputs held, ended with 0 violations after 13 iterations (70 minutes on
+six threads, about four used). ``make l2-top-antennas`` stopped in its first try on DRT-1231
+at a sun table's clock pin (``u_sun_seq/u_table1/u_macro/A_CLK``) and went on to its second
+try with that net cleared, as the 1.0 stage does; the run was stopped there to free the
+machine for CI, since the stand-in top serves no release.
