@@ -73,10 +73,16 @@ Route tries
      - hold repair on 704 functional endpoints (-35.4 ns) ended in 710 iterations with 66
        hold buffers at +0.051 ns; setup after repair +0.007 ns. Padding the scan hops on the
        global route's parasitics took about 4 s a delay cell (insert_buffer with those
-       parasitics)
+       parasitics): 666 delay cells in two rounds (584, 82) in about 50 minutes. The
+       incremental global route after them ended without congestion. The detailed route,
+       holding other nets' Metal2 off 75 spare output pins, took 35 minutes on four threads:
+       19,159, 3,315, 2,636, 44, 13, 2, 2 and 0 violations. The flow's antenna check then
+       found 13 nets, and its repair's detailed route was running when the session stopped
 
-Not yet run on this strip: the detailed route's end, the final stage, the closing ECO, the
-closing round and the views; these and the strip's sign-off follow in strip-l2-02.
+Not yet run on this strip: the end of the route stage (its antenna repair), the final stage,
+the closing ECO, the closing round and the views; these and the strip's sign-off follow in
+strip-l2-02. Where the route stage has not written its stamp, ``make l2-strip-route`` runs it
+again from the clock tree's database.
 
 Known weaknesses
 ----------------
