@@ -263,7 +263,7 @@ been run since on a build of them.
 
 | Target | Limit | Measured (1.2 in brackets) | Commit, run |
 |---|---|---|---|
-| Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass | CI of 982f7b3 (fresh clone, empty HOME) |
+| Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass | CI of 982f7b3 and 31bf7c6 (fresh clone, empty HOME, 15 of 15 steps each) |
 | Coverage | 90% of lines and branches | pass at both levels | CI of 982f7b3 |
 | Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches, 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release (28 of 30, 16 of 20) | CI of 982f7b3; the survivors argued in `tb/pending` |
 | Hand-off width after strip synthesis | 16 x `LANES` bits each way | 32 and 2 valid bits each way; fails on the 1.2 four-lane netlist | `scripts/handoff_width.sh` in `make l2-strip-synth` (runs/strip-l2-01) |
