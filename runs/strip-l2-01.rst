@@ -84,6 +84,31 @@ the closing ECO, the closing round and the views; these and the strip's sign-off
 strip-l2-02. Where the route stage has not written its stamp, ``make l2-strip-route`` runs it
 again from the clock tree's database.
 
+Report excerpts
+---------------
+
+From the route stage's log of try 6 (``make l2-strip-route``)::
+
+    [INFO RSZ-0046] Found 704 endpoints with hold violations.
+        final |       0 |      66 |            0 |    +0.4% |   0.051 |   0.000 | u_illum/sun_q[27]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 66 hold buffers.
+    Scan hold round 1: 584 scan data pins padded
+    Scan hold round 2: 82 scan data pins padded
+    Scan hold: 666 delay cells before scan data pins under 0.05 ns of hold slack
+    hold_spare_outputs: Metal2 held off 75 spare output pins (240 shapes)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:18:03, elapsed time = 00:35:44, memory = 2667.24 (MB), peak = 2947.50 (MB)
+    [INFO GRT-0012] Found 13 antenna violations.
+
+From try 1 (stopped)::
+
+    [INFO RSZ-0046] Found 1317 endpoints with hold violations.
+         1230 |       0 |      53 |            0 |    +0.9% |  -0.217 |  -0.627 | u_illum/sun_q[30]$_DFF_P_/SCD
+
+The placed strip by unit (``make l2-work-pictures``): ``scd_strip_l2_place.png``. The row copy
+(blue) holds the strip's west half under the banks, the corrector (red) the middle, and the
+lanes (orange) and classifier (pink) the east end beyond the bank row.
+
 Known weaknesses
 ----------------
 

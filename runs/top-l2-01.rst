@@ -91,3 +91,25 @@ six threads, about four used). ``make l2-top-antennas`` stopped in its first try
 at a sun table's clock pin (``u_sun_seq/u_table1/u_macro/A_CLK``) and went on to its second
 try with that net cleared, as the 1.0 stage does; the run was stopped there to free the
 machine for CI, since the stand-in top serves no release.
+
+Report excerpts
+---------------
+
+The grid generator on the 1.0 grid with a second TopMetal1 stripe of each supply::
+
+    [WARNING PDN-0178] Remaining channel (9.6000, 60.2600) - (4675.2000, 2914.6000) on TopMetal1 for nets: VSS, VDD
+    [ERROR PDN-0179] Unable to repair all channels.
+
+The first detailed route, report after iteration 5 (``5_route_drc.rpt-5.rpt``)::
+
+    violation type: Short
+        srcs: obstruction:  obstruction:  net:spare_west_0_tielo_1_net
+        bbox = (75.2950, 319.0550) - (75.4900, 319.3450) on Layer Metal2
+
+``scripts/spare_access.tcl`` on the route without and with the hold during the route::
+
+    FAIL: spare access: 40 of 80 spare output pins under another net's Metal1, Via1 or Metal2
+    PASS: spare access: 80 spare output pins, none under another net's Metal1, Via1 or Metal2 than its own inputs' nets
+
+The stand-in top after its ECO route (``make l2-work-pictures``): ``scd_l2_standin_route.png``,
+with the twins visible as the denser TopMetal1 straps over the north band.

@@ -46,3 +46,18 @@ L2_HELP = echo "Release 2.0 (l2), the two-lane derivative rebuilt from synthesis
 	echo "  make l2-pictures       pictures of the routed 2.0 strip and top (runs/scd_strip_l2_final.png, runs/scd_l2_final.png)"; \
 	echo "  make checks-l2, make tap-currents-l2, make gatesim-l2, make gatesim-selftest-l2, make check-strict-antenna-l2"; \
 	echo "  make check-spare-access-l2   each spare gate's open output free of other nets' Metal1, Via1 and Metal2 at both levels"
+
+# Pictures of the placed 2.0 strip and of the 2.0 top's latest route (the stand-in top's ECO
+# route before the strip's views exist), as committed in runs/
+.PHONY: l2-work-pictures
+l2-work-pictures:
+	@mkdir -p $(L2_WORK)/picture
+	IN_ODB=$(L2_STRIP_BASE)/3_place.odb OUT_DEF=$(L2_WORK)/picture/strip_3_place.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(L2_WORK)/picture/strip_3_place.def runs/scd_strip_l2_place.png \
+		--units --split u_illum $(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+	IN_ODB=$(L2_TOP_ECO)/5_2_route.odb OUT_DEF=$(L2_WORK)/picture/top_route.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(L2_WORK)/picture/top_route.def runs/scd_l2_standin_route.png \
+		--width 1600 $(addprefix --lef ,$(TOP_SRAM_LEF) $(abspath $(L2_TOP_VIEWS)/scd_strip.lef) $(STRIP_LEFS)) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
