@@ -266,11 +266,14 @@ been run since on a build of them.
 | Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass | CI of 982f7b3 and 31bf7c6 (fresh clone, empty HOME, 15 of 15 steps each) |
 | Coverage | 90% of lines and branches | pass at both levels | CI of 982f7b3 |
 | Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches, 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release (28 of 30, 16 of 20) | CI of 982f7b3; the survivors argued in `tb/pending` |
-| Hand-off width after strip synthesis | 16 x `LANES` bits each way | 32 and 2 valid bits each way; fails on the 1.2 four-lane netlist | `scripts/handoff_width.sh` in `make l2-strip-synth` (runs/strip-l2-01) |
-| Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | runs/strip-l2-01 |
+| Hand-off width after strip synthesis | 16 x `LANES` bits each way | 32 and 2 valid bits each way; fails on the 1.2 four-lane netlist | `scripts/handoff_width.sh` in `make l2-strip-synth`, flow of c1082d4 (runs/strip-l2-01) |
+| Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | placement at c1082d4 (runs/strip-l2-01) |
 | Strip early sign-off | constraints and taps | sdc, constrained and exceptions pass on the placed strip | CI of 982f7b3 |
-| Spare output access | each open output reachable after routing | stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | runs/top-l2-01 |
+| Spare output access | each open output reachable after routing | stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
 | Power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run | |
+
+Pictures so far: the placed 2.0 strip (`runs/scd_strip_l2_place.png`) and the stand-in top's
+ECO route (`runs/scd_l2_standin_route.png`), drawn by `make l2-work-pictures`.
 
 Still open in 2.0: the strip's route, closing ECO and round, views and sign-off; the top on
 the strip's own views, its sign-off and the current-density goal (its grid has a twin
