@@ -2344,10 +2344,9 @@ east end. What release 1.1 added by ECO is designed into the base flow.
        inputs, whose pins a patch that takes the gate changes anyway
        (``make check-spare-access-l2``). Each full detailed route of both
        levels holds other nets' Metal2 off the pins' own Metal1 shapes by
-       routing obstructions, which are taken out after it. The strip's
-       closing round then clears any pin that the ECO's routes of changed
-       nets left covered: the covering nets are routed again around the
-       same obstructions. Obstructions of the pins' bounding boxes on Via1
+       routing obstructions, which are taken out after it, and so do the
+       strip's closing ECO and round in their routes of changed nets.
+       Obstructions of the pins' bounding boxes on Via1
        and Metal2 from global routing on were tried and dropped: the boxes
        reached the gates' own inputs, the cluster's tie nets shorted to
        them, and the stand-in top's detailed route kept about 130

@@ -1,4 +1,4 @@
-# Spare cell output pins: which wires cover them, and clearing them after routing
+# Spare cell output pins: which wires cover them, and holding other nets off them while routing
 
 # List the open output pins of the spare gates
 # A cluster's gates leave their outputs open for a later metal-only ECO, which reaches such a
@@ -133,78 +133,6 @@ proc spare_covers {block} {
     return $covers
 }
 
-# Clear the spare output pins that other nets' wires cover, on a routed block
-# Each covered pin's Metal1 shapes get Metal2 routing obstructions of their own size, the
-# covering nets lose their wires, the global and detailed routes run again on those nets alone,
-# and the obstructions go. The gate's own tie nets keep their wires. Returns the number of
-# pins cleared; stops when the route leaves a violation or a pin still covered.
-proc clear_spare_outputs {block drc_report} {
-    set tech [[$block getDataBase] getTech]
-    set metal2 [$tech findLayer Metal2]
-    set covers [spare_covers $block]
-    set obstructions {}
-    set nets {}
-    set pins 0
-    dict for {pin entry} $covers {
-        lassign $entry shapes own_nets own foreign
-        if {[llength $foreign] == 0} {
-            continue
-        }
-        puts "clear_spare_outputs: $pin under [join $foreign {, }]"
-        foreach box $shapes {
-            lassign $box x0 y0 x1 y1
-            lappend obstructions [odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1]
-        }
-        lappend nets {*}$foreign
-        incr pins
-    }
-    if {$pins == 0} {
-        puts "clear_spare_outputs: no spare output pin under another net"
-        return 0
-    }
-    set nets [lsort -unique $nets]
-    set antennas_before [check_antennas]
-    global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            error "clear_spare_outputs: no wire on net $name"
-        }
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report -verbose 1
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    set violations 0
-    if {[file exists $drc_report]} {
-        set report [open $drc_report]
-        set violations [regexp -all -line {^violation type} [read $report]]
-        close $report
-    }
-    if {$violations > 0} {
-        error "clear_spare_outputs: the route of [llength $nets] nets left $violations violations ($drc_report)"
-    }
-    set antennas [check_antennas]
-    if {$antennas > $antennas_before} {
-        error "clear_spare_outputs: the route left $antennas antenna nets, $antennas_before before"
-    }
-    set still 0
-    dict for {pin entry} [spare_covers $block] {
-        if {[llength [lindex $entry 3]] > 0} {
-            puts "clear_spare_outputs: $pin still under [join [lindex $entry 3] {, }]"
-            incr still
-        }
-    }
-    if {$still > 0} {
-        error "clear_spare_outputs: $still spare output pins still under another net"
-    }
-    puts "clear_spare_outputs: $pins spare output pins cleared, [llength $nets] nets routed again"
-    return $pins
-}
-
 # Hold other nets' Metal2 off the spare output pins during a detailed route
 # Each open output pin's Metal1 shapes get Metal2 routing obstructions of their own size, kept
 # in ::spare_obstructions until release_spare_outputs takes them out after the route, so that
@@ -235,4 +163,19 @@ proc release_spare_outputs {block} {
     }
     puts "release_spare_outputs: took out [llength $::spare_obstructions] spare output obstructions"
     set ::spare_obstructions {}
+}
+
+# Hold the spare outputs during every detailed route that a stage script calls itself
+# The closing ECO and round of the strip route their changed nets with the 1.0 scripts, which
+# call the router directly, so no hook of the flow reaches those routes.
+proc hold_spare_outputs_in_routes {} {
+    if {[info commands flow_detailed_route] eq ""} {
+        rename detailed_route flow_detailed_route
+    }
+    proc ::detailed_route {args} {
+        hold_spare_outputs [ord::get_db_block]
+        catch {flow_detailed_route {*}$args} result options
+        release_spare_outputs [ord::get_db_block]
+        return -options $options $result
+    }
 }

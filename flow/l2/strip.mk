@@ -80,7 +80,7 @@ L2_STRIP_ECO_RESULTS = $(L2_STRIP_WORK)/results/$(PLATFORM)/scd_strip/close
 l2-strip-eco: l2-strip-final
 	@$(STAGE) l2-strip-eco $(L2_STRIP_STAMPS)/eco $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.odb \
 		"$(L2_STRIP_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/final $(L2_STRIP_CONFIG) flow/scd_strip/eco.tcl flow/scd_strip/extract.tcl \
-		flow/l2/strip_eco.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl \
+		flow/l2/strip_eco.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl flow/l2/spare_pins.tcl \
 		-- sh -c 'mkdir -p $(L2_STRIP_ROUTE_ECO_RESULTS) \
 			&& cp $(L2_STRIP_BASE)/5_route.odb $(L2_STRIP_BASE)/5_route.sdc $(L2_STRIP_ROUTE_ECO_RESULTS)/ \
 			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(L2_STRIP_BASE)/6_final.spef \

@@ -5,16 +5,9 @@
 # The 1.0 script repairs hold with the resizer on each corner's wires, then legalizes, routes and
 # extracts the changes; the delay cells added here join those changes.
 source $::env(PROJECT_ROOT)/flow/l2/scan_repair.tcl
+# Its routes of the changed nets hold other nets' Metal2 off the spare outputs, as the route
+# stage's detailed route does
+source $::env(PROJECT_ROOT)/flow/l2/spare_pins.tcl
+hold_spare_outputs_in_routes
 source $::env(PROJECT_ROOT)/flow/scd_strip/close.tcl
 
-# Clear the spare outputs that the routes left under other nets, then write the result again
-# The ECO's and this round's detailed routes run inside the 1.0 scripts, so the spare outputs
-# are cleared once, after the last of them: each covered pin's Metal1 shapes get Metal2
-# obstructions, the covering nets are routed again around them, and the obstructions go.
-source $::env(PROJECT_ROOT)/flow/l2/spare_pins.tcl
-clear_spare_outputs [ord::get_db_block] $::env(REPORTS_DIR)/5_close_spare_drc.rpt
-if {![design_is_routed]} {
-    error "Design has unrouted nets after the spare outputs were cleared."
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
