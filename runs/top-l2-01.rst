@@ -83,7 +83,8 @@ Detailed routes
 A try of clearing the covered pins after the route instead (the covering nets routed again
 around obstructions, ``clear_spare_outputs``) stopped in the router on DRT-1231, a sun table's
 data pin (``u_sun_seq/u_table0/u_macro/A_DIN[1]``) without an access point, the trap that the
-1.0 top's own repair stages meet; at the top the hold during the full route serves instead.
+1.0 top's own repair stages meet. The hold during each route serves instead, and that procedure
+was removed (5b4d7ca).
 
 The stand-in top then went through ``make l2-top-eco`` (4,628 s): the ECO's full detailed
 route, with the spare outputs held, ended with 0 violations after 13 iterations (70 minutes on

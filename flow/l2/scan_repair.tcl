@@ -1,9 +1,9 @@
 # The resizer's repairs with the scan hops left to delay cells
 #
-# On the first two routes of the 2.0 strip the resizer's hold repair on the global routes took
+# On the first three routes of the 2.0 strip the resizer's hold repair on the global routes took
 # the misses from about 1,300 endpoints and -128 ns to -0.63 ns, then went on past 1,230
 # passes with its worst endpoint, a scan hop (into u_illum/sun_q[30] at -0.217 ns, and into
-# u_illum/first_post_q[3] at -0.133 ns), unchanged, and both stages were stopped;
+# u_illum/first_post_q[3] at -0.133 ns), unchanged, and the stages were stopped;
 # -max_passes did not end it. Here the scan data pins are held out of each repair by a hold
 # false path, taken out again as soon as the repair returns, so it never reaches a written
 # constraint file and sign-off judges every scan hop. After a repair that fixes hold, each
