@@ -26,6 +26,26 @@ proc repair_timing {args} {
     flow_repair_timing {*}$args
     unset_path_exceptions -hold -to $scan_data
     if {"-setup" ni $args} {
-        pad_scan_hold $::env(HOLD_SLACK_MARGIN)
+        if {[info exists ::scan_pad_placement] && $::scan_pad_placement} {
+            pad_scan_hold_on_placement $::env(HOLD_SLACK_MARGIN)
+        } else {
+            pad_scan_hold $::env(HOLD_SLACK_MARGIN)
+        }
     }
+}
+
+# Pad the scan hops on the placement's wire estimates, inside an incremental global route
+# On the global route's estimates each delay cell took about 4 s (666 cells in about 50 minutes
+# on the 2.0 strip's sixth route), mostly the router's update of the changed nets after each
+# insertion. On the placement's estimates the padding decides on Steiner wires; the new cells
+# are legalized and their nets routed by the incremental global route, and the global route's
+# estimates are restored for what follows. The closing ECO pads again on extracted wires.
+proc pad_scan_hold_on_placement {margin} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+    set padded [pad_scan_hold $margin]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return $padded
 }

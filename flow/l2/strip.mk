@@ -57,12 +57,14 @@ l2-strip-cts: l2-strip-place
 		flow/l2/strip_post_cts.tcl flow/l2/scan_hold.tcl \
 		-- $(L2_STRIP_FLOW) do-cts
 
+# The route is mostly its detailed route and the antenna rounds' routes, which scale with
+# threads, so it runs at the closing stages' thread count, part of its settings.
 l2-strip-route: l2-strip-cts
 	@$(STAGE) l2-strip-route $(L2_STRIP_STAMPS)/route $(L2_STRIP_BASE)/5_route.odb \
-		"$(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS)" $(L2_STRIP_STAMPS)/cts $(L2_STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
+		"$(L2_STRIP_HOOKS) $(L2_STRIP_ROUTE_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/cts $(L2_STRIP_CONFIG) flow/scd_strip/route.mk flow/scd_strip/fastroute.tcl \
 		flow/l2/strip_grt.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl \
 		flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl \
-		-- $(L2_STRIP_FLOW) do-route
+		-- $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) do-route
 
 l2-strip-final: l2-strip-route
 	@$(STAGE) l2-strip-final $(L2_STRIP_STAMPS)/final $(L2_STRIP_BASE)/6_final.gds \
