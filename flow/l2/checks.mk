@@ -3,6 +3,9 @@
 # Chain lengths of the two-lane strip and top
 # The strip's eight chains share its 6,949 flops, spare flops included, as the stitching deals them.
 L2_STRIP_EXPECT ?= 0=869 1=869 2=869 3=869 4=869 5=869 6=869 7=866
+# The top's own four chains, as its stitching deals its 2,114 scanned flops and its 240 on the
+# AXI clock (the stitch report of the 2.0 top's placement)
+L2_TOP_EXPECT ?= 32=705 33=705 34=704 35=240
 
 # Expect the 2.0 identification
 L2_IDCODE_EXPECT ?= 35CD0001
