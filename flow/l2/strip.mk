@@ -50,7 +50,7 @@ l2-strip-place: l2-strip-floorplan
 		flow/l2/strip_spares.tcl flow/l2/strip_pins.tcl flow/l2/strip_release.tcl views/scd_strip.lef \
 		-- $(L2_STRIP_FLOW) do-place
 
-.PHONY: l2-strip-cts l2-strip-route l2-strip-final l2-strip-eco l2-strip-close l2-strip-eco-final l2-strip-views
+.PHONY: l2-strip-cts l2-strip-route l2-strip-final l2-strip-eco l2-strip-close l2-strip-fix l2-strip-eco-final l2-strip-views
 l2-strip-cts: l2-strip-place
 	@$(STAGE) l2-strip-cts $(L2_STRIP_STAMPS)/cts $(L2_STRIP_BASE)/4_cts.odb \
 		"$(L2_STRIP_HOOKS) $(L2_STRIP_CTS_HOOKS)" $(L2_STRIP_STAMPS)/place $(L2_STRIP_CONFIG) flow/scd_strip/cts.mk flow/scd_strip/post_cts.tcl \
@@ -88,17 +88,27 @@ l2-strip-eco: l2-strip-final
 			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=eco ECO_SPEF=$(CURDIR)/$(L2_STRIP_BASE)/6_final.spef \
 				run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_eco.tcl RUN_LOG_NAME_STEM=5_4_eco'
 
+# The round's result is kept as 5_5_close_out.odb, which the last fixes read.
 l2-strip-close: l2-strip-eco
-	@$(STAGE) l2-strip-close $(L2_STRIP_STAMPS)/close $(L2_STRIP_ECO_RESULTS)/5_route.odb \
+	@$(STAGE) l2-strip-close $(L2_STRIP_STAMPS)/close $(L2_STRIP_ECO_RESULTS)/5_5_close_out.odb \
 		"$(L2_STRIP_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/eco $(L2_STRIP_CONFIG) flow/scd_strip/close.tcl flow/scd_strip/extract_corners.tcl \
 		flow/l2/strip_close.tcl flow/l2/scan_hold.tcl flow/l2/scan_repair.tcl flow/l2/spare_pins.tcl \
 		-- sh -c 'mkdir -p $(L2_STRIP_ECO_RESULTS) \
 			&& cp $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.odb $(L2_STRIP_ROUTE_ECO_RESULTS)/5_route.sdc $(L2_STRIP_ECO_RESULTS)/ \
-			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=close run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_close.tcl RUN_LOG_NAME_STEM=5_5_close'
+			&& $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=close run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_close.tcl RUN_LOG_NAME_STEM=5_5_close \
+			&& cp $(L2_STRIP_ECO_RESULTS)/5_route.odb $(L2_STRIP_ECO_RESULTS)/5_5_close_out.odb'
 
-l2-strip-eco-final: l2-strip-close
+# Last fixes on the closed route (flow/l2/strip_fix.tcl): output ports that miss their budget
+# behind a buffer chain with other loads get the chain's last buffer fed from its source.
+l2-strip-fix: l2-strip-close
+	@$(STAGE) l2-strip-fix $(L2_STRIP_STAMPS)/fix $(L2_STRIP_ECO_RESULTS)/5_route.odb \
+		"$(L2_STRIP_HOOKS) NUM_CORES=$(L2_STRIP_CLOSE_CORES)" $(L2_STRIP_STAMPS)/close $(L2_STRIP_CONFIG) flow/l2/strip_fix.tcl \
+		flow/l2/spare_pins.tcl flow/scd_strip/extract_corners.tcl \
+		-- $(L2_STRIP_FLOW) NUM_CORES=$(L2_STRIP_CLOSE_CORES) FLOW_VARIANT=close run RUN_SCRIPT=$(CURDIR)/flow/l2/strip_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
+
+l2-strip-eco-final: l2-strip-fix
 	@$(STAGE) l2-strip-eco-final $(L2_STRIP_STAMPS)/eco-final $(L2_STRIP_ECO_RESULTS)/6_final.gds \
-		"$(L2_STRIP_HOOKS)" $(L2_STRIP_STAMPS)/close $(L2_STRIP_CONFIG) \
+		"$(L2_STRIP_HOOKS)" $(L2_STRIP_STAMPS)/fix $(L2_STRIP_CONFIG) \
 		-- $(L2_STRIP_FLOW) FLOW_VARIANT=close do-finish do-gds
 
 # Abstract and timing views of the 2.0 strip, each corner in a session of its own
