@@ -671,6 +671,17 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not yet run
      - as placed
      - ``strip-l2-01.rst``
+   * - scd_strip_l2, route try 7, closing ECO, closing round, last fixes
+     - 5881da4 to a1c6b1d, make l2-strip-route, l2-strip-views (l2-strip-fix at a1c6b1d)
+     - views; sign-off (see ``signoff.csv``)
+     - -0.035 at sign-off of the closing round's result; after the last fixes see
+       ``signoff.csv``
+     - 0.0 after the last fixes
+     - +0.051 (fast) at sign-off of the closing round's result
+     - 0 (global route)
+     - 0 router violations after each route
+     - 0.893 mm2 of cells (sign-off)
+     - ``strip-l2-02.rst``
    * - scd_l2 on stand-in strip views, not for release
      - 8f0174a to 10ebc6f, make l2-top-route with TOP_CORES=6
      - detailed route
