@@ -253,38 +253,52 @@ goals that the specification derives from release 1.2's power split (section Rel
 goals): `power_mw` at most 77 for the strip and 331 for the block, the top's static drop at
 most 0.85%, and the project's current-density figure at most 80% of the bar at both levels.
 
-**Not signed off yet.** Neither level has been through `make signoff-l2`: the strip has been
-placed, its clock tree built and its route is being closed (runs/strip-l2-01), and the top has
-been built only on stand-in strip views (runs/top-l2-01), which its final stage refuses. The
-hand-off views (`views_l2/`) are not written yet, so the `rebuilt` checks of both 2.0
-configurations cannot pass. Releases 1.0 to 1.2 were not built again in this work: no input of
-their stages changed, but `make signoff`, `make signoff-eco1` and `make signoff-eco2` have not
-been run since on a build of them.
+**The strip is signed off; the top is not yet.** The 2.0 strip ends in SIGNOFF PASS (30
+checks, recorded at commit a1c6b1d; runs/strip-l2-02), its views are in `views_l2/`, and it
+meets its power goal (57.1 mW against 77). It misses the current-density goal: 89.3% of the
+bar on a VDD Metal1 rail under two stacked clock-tree buffers, against 80% (1.2: 77.3%); no
+attempt at that goal has been made on the strip yet. The top has been built so far only on
+stand-in strip views (runs/top-l2-01); its build on the strip's own views started at the end
+of this work and has not reached its ECO, so the top's figures, its sign-off and the top's
+current-density goal are open. Releases 1.0 to 1.2: no input of their stages changed; a
+rebuild of release 1.0 from an empty build folder (`make views`) had built the 1.0 strip and
+had routed the 1.0 top (its ECO was started and then stopped, to leave the threads to the 2.0 top), and `make signoff`, `make signoff-eco1`
+and `make signoff-eco2` have not been run on it yet.
 
 | Target | Limit | Measured (1.2 in brackets) | Commit, run |
 |---|---|---|---|
-| Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass | CI of 982f7b3 and 31bf7c6 (fresh clone, empty HOME, 15 of 15 steps each) |
-| Coverage | 90% of lines and branches | pass at both levels | CI of 982f7b3 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches, 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release (28 of 30, 16 of 20) | CI of 982f7b3; the survivors argued in `tb/pending` |
+| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | whole run recorded at a1c6b1d (runs/strip-l2-02) |
+| Strip power | goal at most 77 mW | 57.13 mW (95.52) | the same run |
+| Strip setup, hold, port skew | met, 0.5 ns | +0.0523 ns (+0.0104), +0.0509 ns fast (+0.0493), 0.368 ns (0.425) | the same run |
+| Strip static IR drop | 0.6% | VDD 1.07 mV (0.089%), VSS 0.866 mV (0.072%) (worst 0.0733%) | the same run |
+| Strip current density | goal at most 80% of the bar | 89.3% of the bar, VDD Metal1 (77.3%): missed, no attempt yet | `make check-current-strip-l2` on that run's IR files (runs/strip-l2-02) |
+| Strip cells | none | 50,077 placed, 0.893 mm2 of cell area (54.8% of the core), 33,506 after synthesis | the same run |
+| Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass; the strip's sign-off bench passes on its final netlist | CI of 982f7b3 and 31bf7c6 (fresh clone, empty HOME, 15 of 15 steps each); the strip run above |
+| Coverage | 90% of lines and branches | pass at both levels; strip 100% of lines and 99.1% of branches | CI of 982f7b3; the strip run above |
+| Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches (28 of 30, 16 of 20), 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release | the strip run above; CI of 982f7b3; the survivors argued in `tb/pending` |
 | Hand-off width after strip synthesis | 16 x `LANES` bits each way | 32 and 2 valid bits each way; fails on the 1.2 four-lane netlist | `scripts/handoff_width.sh` in `make l2-strip-synth`, flow of c1082d4 (runs/strip-l2-01) |
 | Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | placement at c1082d4 (runs/strip-l2-01) |
-| Strip early sign-off | constraints and taps | sdc, constrained and exceptions pass on the placed strip | CI of 982f7b3 |
-| Spare output access | each open output reachable after routing | stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
-| Power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run | |
+| Spare output access | each open output reachable after routing | stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without; not yet run on the signed-off strip | 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
+| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run | |
 
 Pictures so far: the placed 2.0 strip (`runs/scd_strip_l2_place.png`) and the stand-in top's
-ECO route (`runs/scd_l2_standin_route.png`), drawn by `make l2-work-pictures`.
+ECO route (`runs/scd_l2_standin_route.png`), drawn by `make l2-work-pictures`. The routed
+strip's picture waits for `make l2-pictures`, which needs the top.
 
-Still open in 2.0: the strip's route, closing ECO and round, views and sign-off; the top on
-the strip's own views, its sign-off and the current-density goal (its grid has a twin
-TopMetal1 strap beside each strap of the north band, whose effect is not measured yet);
-`make checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2` and the
-stricter antenna deck on the 2.0 databases; the power-integrity note's 2.0 figures; the release
-chain of `make signoff-l2` from a fresh clone; `make signoff`, `make signoff-eco1` and
-`make signoff-eco2` on a build of releases 1.0 to 1.2. Known weaknesses: the strip's mutant
-figures meet the bar exactly with the sign-off bench alone; the locked bench's input skew is 0,
-not 1 ps (`tb/pending`); the strip's gated clock branches come 0.5 to 1 ns after the free
-registers that feed them, which makes its hold repair at global route take about 40 minutes.
+Still open in 2.0: the top on the strip's own views (about two hours at eight threads), its
+sign-off and the current-density goal at both levels (the top's grid has a twin TopMetal1
+strap beside each strap of the north band, whose effect is not measured yet); `make
+checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
+`make check-spare-access-l2` and the stricter antenna deck on the 2.0 databases; the
+power-integrity note's 2.0 figures (and that the bench's 500-cycle window lies inside the
+two-lane sweep); `--release` runs; the release chain of `make signoff-l2` from a fresh clone;
+`make signoff`, `make signoff-eco1` and `make signoff-eco2` on a build of releases 1.0 to 1.2.
+Known weaknesses: the strip's mutant figures meet the bar exactly with the sign-off bench
+alone; the locked bench's input skew is 0, not 1 ps (`tb/pending`); the strip's gated clock
+branches come 0.5 to 1 ns after the free registers that feed them, which makes its hold repair
+at global route take about 40 minutes and its scan padding about 40 more; the closing round chooses the port budgets' reference
+register before its extraction is read, 0.09 ns from sign-off's choice, which the last-fix
+stage corrects (runs/strip-l2-02).
 
 ## RTL freeze
 
