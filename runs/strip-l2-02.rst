@@ -203,5 +203,19 @@ shared by two ``sg13g2_buf_16`` of the clock tree stacked in adjacent rows at x 
 12 um to the west and a leaf buffer 19 um to the east. No attempt at this goal has been made on
 the strip yet; a fix belongs to the clock tree's placement (the strip's grid stays 1.0's).
 
-Not yet run on this strip: ``make check-spare-access-l2`` and the gate-level checks of
-``make gatesim-l2``; the top on these views (started, see top-l2-02).
+Checks on the signed-off strip
+------------------------------
+
+- Spare outputs (``scripts/spare_access.tcl`` on ``close/6_final.odb``, the strip half of
+  ``make check-spare-access-l2``)::
+
+      spare access: 0 of 75 spare output pins under a net of the gate's own inputs
+      PASS: spare access: 75 spare output pins, none under another net's Metal1, Via1 or Metal2 than its own inputs' nets
+
+- Scan (``make gatesim-scan-strip-l2``): the trace finds 6,949 scan flops on 8 chains, 869 in
+  chains 0 to 6 and 866 in chain 7, as expected, and every chain shifts its bits out in order
+  (``GATESIM SCAN strip PASS``).
+
+Not yet run on this strip: the other gate-level checks of ``make gatesim-l2`` and
+``make checks-l2``, which need the top; the top on these views had passed its global route
+when this work stopped.
