@@ -216,6 +216,9 @@ Checks on the signed-off strip
   chains 0 to 6 and 866 in chain 7, as expected, and every chain shifts its bits out in order
   (``GATESIM SCAN strip PASS``).
 
+- Four-state reset check (``make gatesim-xcheck-strip-l2``, Icarus): ``XCHECK PASS``,
+  ``GATESIM XCHECK strip PASS``.
+
 Not yet run on this strip: the other gate-level checks of ``make gatesim-l2`` and
-``make checks-l2``, which need the top; the top on these views had passed its global route
-when this work stopped.
+``make checks-l2``, which need the top; the top on these views had passed its detailed route
+and started its ECO when this work stopped.
