@@ -259,7 +259,7 @@ meets its power goal (57.1 mW against 77). It misses the current-density goal: 8
 bar on a VDD Metal1 rail under two stacked clock-tree buffers, against 80% (1.2: 77.3%); no
 attempt at that goal has been made on the strip yet. The top has been built so far only on
 stand-in strip views (runs/top-l2-01); its build on the strip's own views started at the end
-of this work and has not reached its ECO, so the top's figures, its sign-off and the top's
+of this work and had passed its detailed route and not finished its ECO when this work stopped, so the top's figures, its sign-off and the top's
 current-density goal are open. Releases 1.0 to 1.2: no input of their stages changed; a
 rebuild of release 1.0 from an empty build folder (`make views`) had built the 1.0 strip and
 had routed the 1.0 top (its ECO was started and then stopped, to leave the threads to the 2.0 top), and `make signoff`, `make signoff-eco1`
