@@ -219,6 +219,11 @@ Checks on the signed-off strip
 - Four-state reset check (``make gatesim-xcheck-strip-l2``, Icarus): ``XCHECK PASS``,
   ``GATESIM XCHECK strip PASS``.
 
+The miss stands in ``tb/pending`` (row l2-strip-current-density).
+
+Picture of the signed-off strip (``make l2-route-pictures``): ``scd_strip_l2_final.png``; the
+banks along the north edge, the row copy, corrector, lanes and classifier below and east.
+
 Not yet run on this strip: the other gate-level checks of ``make gatesim-l2`` and
 ``make checks-l2``, which need the top; the top on these views had passed its detailed route
 and started its ECO when this work stopped.

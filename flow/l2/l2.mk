@@ -30,6 +30,21 @@ signoff-l2: l2
 	signoff run signoff/scd_strip_l2.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/scd_l2.toml $(SIGNOFF_FLAGS)
 
+# Pictures of the signed-off 2.0 strip and of the 2.0 top's detailed route on its views, before
+# the top's ECO (make l2-pictures draws both final levels once the top is done)
+.PHONY: l2-route-pictures
+l2-route-pictures:
+	@mkdir -p $(L2_WORK)/picture
+	IN_ODB=$(L2_STRIP_ECO_RESULTS)/6_final.odb OUT_DEF=$(L2_WORK)/picture/scd_strip.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(L2_WORK)/picture/scd_strip.def runs/scd_strip_l2_final.png \
+		$(addprefix --lef ,$(STRIP_LEFS)) --lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+	IN_ODB=$(L2_TOP_BASE)/5_route.odb OUT_DEF=$(L2_WORK)/picture/top_base_route.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(L2_WORK)/picture/top_base_route.def runs/scd_l2_route.png \
+		--width 1600 $(addprefix --lef ,$(TOP_SRAM_LEF) $(abspath $(L2_TOP_VIEWS)/scd_strip.lef) $(STRIP_LEFS)) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp
+
 # Draw the routed 2.0 strip's and top's layers
 .PHONY: l2-pictures
 l2-pictures: l2-top-final

@@ -271,7 +271,7 @@ and `make signoff-eco2` have not been run on it yet.
 | Strip power | goal at most 77 mW | 57.13 mW (95.52) | the same run |
 | Strip setup, hold, port skew | met, 0.5 ns | +0.0523 ns (+0.0104), +0.0509 ns fast (+0.0493), 0.368 ns (0.425) | the same run |
 | Strip static IR drop | 0.6% | VDD 1.07 mV (0.089%), VSS 0.866 mV (0.072%) (worst 0.0733%) | the same run |
-| Strip current density | goal at most 80% of the bar | 89.3% of the bar, VDD Metal1 (77.3%): missed, no attempt yet | `make check-current-strip-l2` on that run's IR files (runs/strip-l2-02) |
+| Strip current density | goal at most 80% of the bar | 89.3% of the bar, VDD Metal1 (77.3%): missed, no attempt yet; listed in `tb/pending` (l2-strip-current-density) | `make check-current-strip-l2` on that run's IR files (runs/strip-l2-02) |
 | Strip cells | none | 50,077 placed, 0.893 mm2 of cell area (54.8% of the core), 33,506 after synthesis | the same run |
 | Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass; the strip's sign-off bench passes on its final netlist | CI of 982f7b3 and 31bf7c6 (fresh clone, empty HOME, 15 of 15 steps each); the strip run above |
 | Coverage | 90% of lines and branches | pass at both levels; strip 100% of lines and 99.1% of branches | CI of 982f7b3; the strip run above |
@@ -282,9 +282,15 @@ and `make signoff-eco2` have not been run on it yet.
 | Strip scan and four-state check at gate level | every chain shifts; no X after reset | 8 chains (869 x 7 and 866) traced and shifted on the final netlist; the four-state check passes | `make gatesim-scan-strip-l2` and `make gatesim-xcheck-strip-l2` on the strip of a1c6b1d (runs/strip-l2-02) |
 | Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run | |
 
-Pictures so far: the placed 2.0 strip (`runs/scd_strip_l2_place.png`) and the stand-in top's
-ECO route (`runs/scd_l2_standin_route.png`), drawn by `make l2-work-pictures`. The routed
-strip's picture waits for `make l2-pictures`, which needs the top.
+Pictures: the signed-off 2.0 strip (`runs/scd_strip_l2_final.png`) and the 2.0 top's detailed
+route on that strip's views, before its ECO (`runs/scd_l2_route.png`), drawn by
+`make l2-route-pictures` at commit abf91f5's build; the placed 2.0 strip
+(`runs/scd_strip_l2_place.png`) and the stand-in top's ECO route
+(`runs/scd_l2_standin_route.png`), drawn by `make l2-work-pictures`.
+
+![Signed-off 2.0 strip from runs/strip-l2-02](runs/scd_strip_l2_final.png)
+
+![2.0 top's detailed route on the strip's views, before its ECO](runs/scd_l2_route.png)
 
 Still open in 2.0: the top on the strip's own views (about two hours at eight threads), its
 sign-off and the current-density goal at both levels (the top's grid has a twin TopMetal1
