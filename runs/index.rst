@@ -682,6 +682,16 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 router violations after each route
      - 0.893 mm2 of cells (sign-off)
      - ``strip-l2-02.rst``
+   * - scd_l2 on the signed-off strip's views, stopped in its ECO
+     - a1c6b1d to abf91f5, make l2-top-final (TOP_CORES=8)
+     - detailed route (synthesis to route stamped); the ECO stopped by the end of the work
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``strip-l2-02.rst`` (picture ``scd_l2_route.png``)
    * - scd_l2 on stand-in strip views, not for release
      - 8f0174a to 10ebc6f, make l2-top-route with TOP_CORES=6
      - detailed route

@@ -284,7 +284,7 @@ and `make signoff-eco2` have not been run on it yet.
 
 Pictures: the signed-off 2.0 strip (`runs/scd_strip_l2_final.png`) and the 2.0 top's detailed
 route on that strip's views, before its ECO (`runs/scd_l2_route.png`), drawn by
-`make l2-route-pictures` at commit abf91f5's build; the placed 2.0 strip
+`make l2-route-pictures` from the strip of a1c6b1d and the top built on its views; the placed 2.0 strip
 (`runs/scd_strip_l2_place.png`) and the stand-in top's ECO route
 (`runs/scd_l2_standin_route.png`), drawn by `make l2-work-pictures`.
 
