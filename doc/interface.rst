@@ -421,28 +421,38 @@ Responses
 - A write to a read-only register gets OKAY and is ignored.
 - A read of an unmapped or unaligned address returns 0 with SLVERR.
 - A read of a write-only register returns 0 with OKAY.
-- A write that reaches the ``clk`` domain while that domain is in reset
-  gets SLVERR and is not applied.
+- A write to ``CTRL``, ``ERROR``, ``DEM_HI``, ``DEM_ROW_DONE``, ``SUN_HI``
+  or ``SUN_DONE`` that reaches the ``clk`` domain while that domain is in
+  reset gets SLVERR and is not applied. Writes to the other registers are
+  held in the register file and are applied in ``rst_n`` too.
 - Other refusals are given with each register below. A refused write
   changes nothing.
 
 Order and throughput
 --------------------
 
-The write address and the write data are accepted independently, in
-either order. A write goes to the ``clk`` domain in the cycle in which its
-second half is accepted, and ``s_axi_bvalid`` rises one ``aclk`` edge after
-the ``clk`` side has acted on it, so a read that follows the response sees
-its effect. Writes take effect in the order in which they are accepted. A
-read is served only when no complete write is on its way to the ``clk``
-side, and when a read and a write are presented in the same cycle, the
-write goes first. With ``s_axi_bready`` held at 1, the register file
-sustains one write every two ``aclk`` cycles.
+The write address and the write data are accepted independently, in either
+order. A write to ``CTRL``, ``ERROR``, ``DEM_HI``, ``DEM_ROW_DONE``,
+``SUN_HI`` or ``SUN_DONE`` goes to the ``clk`` domain in the cycle in which
+its second half is accepted, and ``s_axi_bvalid`` rises one ``aclk`` edge
+after the ``clk`` side has acted on it, so a read that follows the response
+sees its effect. Writes take effect in the order in which they are
+accepted. A read is served only when no complete write is on its way to the
+``clk`` side, and when a read and a write are presented in the same cycle,
+the write goes first. A read is served in the first ``aclk`` cycle in which
+no write is being issued or answered, so writes at the full rate of one
+every two ``aclk`` cycles hold reads back until they pause for one cycle.
+With ``s_axi_bready`` held at 1, the register file sustains one write every
+two ``aclk`` cycles.
 
-``s_axi_awready`` and ``s_axi_wready`` are low while the DEM loader queue
-is full, and at no other time in normal operation. Reads are still
+Each of ``s_axi_awready`` and ``s_axi_wready`` is low from the acceptance
+of its half of a write until the write has been issued (one ``aclk`` cycle
+when both halves come together), while two write responses wait for
+``s_axi_bready``, and while the DEM loader queue is full. Reads are still
 answered then, so you can poll ``STATUS``. A DEM write that finds the ring
-full is answered with SLVERR at once and does not wait.
+full is answered with SLVERR at once and does not wait, unless the loader
+queue is also full. Then it waits, like every write, until the queue has
+room.
 
 Register map
 ------------
@@ -567,10 +577,13 @@ back their 12 bits with zeros above, not sign-extended.
        ``CTRL.END`` it stays 1 until the hold ends.
    * - [3]
      - mbist busy
-     - The memory test is running. A refused request does not set it.
+     - A test has been requested and has not ended, including the wait
+       for the sweep hold after ``CTRL.END``. A refused request does not
+       set it.
    * - [4]
      - mbist done
-     - A test has ended. Holds until the next test starts or ``rst_n``.
+     - A test has ended. Holds until the next request that is not
+       refused, or ``rst_n``.
    * - [5]
      - mbist fail
      - The last test found a fault in at least one SRAM.
@@ -691,7 +704,8 @@ Loading the DEM and the sun tables
 A DEM row of the swath is 256 posts. You write each post as ``DEM_LO``
 then ``DEM_HI``, in any order of ``DEM_POS``, and then write
 ``DEM_ROW_DONE``. Rows are numbered in the order of their marks, from 0
-after reset, scene end or a memory test. Pixel row ``P`` (lines ``8P`` to
+after reset, scene end or a memory test. A post that you do not write
+keeps what its slot held. Pixel row ``P`` (lines ``8P`` to
 ``8P+7``) uses DEM row ``P+15``.
 
 A ``DEM_HI`` or ``DEM_ROW_DONE`` write is refused with SLVERR when the
@@ -776,6 +790,8 @@ write is judged against the new state.
        then is refused with SLVERR.
    * - Memory test request after ``CTRL.END``
      - The test waits until the sweep hold ends and then starts.
+       Meanwhile ``STATUS`` shows mbist busy and DEM and sun writes are
+       refused.
    * - Write address and write data
      - The order is free. The write goes ahead when its second half is
        accepted.
@@ -819,7 +835,8 @@ logic behind it is in reset.
    * - ``out_*``
      - ``rst_n``
      - ``out_valid``, ``out_sol`` and ``out_eol`` are 0 from the moment
-       ``rst_n`` falls, and ``out_tag`` is 0.
+       ``rst_n`` falls, and ``out_tag`` from the first ``clk`` edge after
+       it.
      - No beat appears until a scene runs.
    * - ``s_axi_*``
      - ``aresetn``
@@ -850,9 +867,11 @@ logic behind it is in reset.
 Test access port
 ================
 
-The TAP follows IEEE 1149.1. Its instruction register has 4 bits, and its
-reset value is IDCODE. Capture-IR loads 4'b0001. ``tdo`` changes on the
-falling edge of ``tck``, and outside Shift-IR and Shift-DR it is 0.
+The TAP has the IEEE 1149.1 state machine, instruction register, BYPASS
+and IDCODE, but no boundary-scan register, so SAMPLE/PRELOAD, EXTEST and
+every other unlisted code select BYPASS. Its instruction register has 4
+bits, and its reset value is IDCODE. Capture-IR loads 4'b0001. ``tdo``
+changes on the falling edge of ``tck``.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -943,17 +962,19 @@ Raising the request clears the TAP's copies of done, refused and fail. The
 request stays raised until the TAP sees the synchronized done, and then the
 TAP copies refused and the fail bits and lowers the request. A request
 made before the previous handshake has finished starts its test once it
-has. The test is refused while a scene runs. Otherwise it clears the DEM
+has. A 1 written while the request is still raised changes nothing. The
+test is refused while a scene runs. Otherwise it clears the DEM
 rows, the loader queue and both sun loaded flags, runs March C- over all
 18 SRAMs and reports per SRAM. ``STATUS`` and ``MBIST_FAIL`` show the same
 result over AXI4-Lite.
 
-The TAP deviates from IEEE 1149.1 in one point. The instruction register
-and the MBIST request are updated on the rising edge of ``tck`` that
-leaves Update-IR or Update-DR, half a ``tck`` cycle later than the
-falling edge in that state that the standard names. The difference is not
-visible at the pins, because nothing uses the new instruction or request
-before that edge.
+The TAP differs from IEEE 1149.1 in two points. ``tdo`` is driven 0 outside
+Shift-IR and Shift-DR, where the standard makes it inactive (high
+impedance). The instruction register and the MBIST request are updated on
+the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a
+``tck`` cycle later than the falling edge in that state that the standard
+names. The later update is not visible at the pins, because nothing uses the
+new instruction or request before that edge.
 
 
 Scan ports

@@ -587,24 +587,25 @@ the segment after next. A scene of ``N`` pixel rows (``8N`` lines) needs
 DEM rows 0 to ``N+30``, because the sweep in the last pixel row reads row
 ``N+30`` although no line uses its result.
 
-You end a scene by writing ``CTRL.END``. The scene then stops at once: ready
-clears, no further sweep starts, all 32 slots become free (``W``, ``C`` and
-``Dbase`` return to 0), the loader queue is discarded, both sun tables
-become unloaded and table 0 becomes active. A sweep already under way runs
-to its end, because the strips have no abort, and its result is never
-used. ``STATUS`` shows sweep busy until the sequencer releases the sweep
-word (section `Sweep length`_), and a memory test requested in that time
-waits for the release. Beats already in the pipeline leave the block
-normally. The next
-scene starts from the same state as after ``rst_n``, apart from the
-thresholds, the error bits and the MBIST result.
+You end a scene by writing ``CTRL.END``. The scene then stops at once:
+ready and priming clear, the line index returns to 0, no further sweep
+starts, all 32 slots become free (``W``, ``C`` and ``Dbase`` return to 0),
+the loader queue is discarded, both sun tables become unloaded and table 0
+becomes active. A sweep already under way runs to its end, because the
+strips have no abort, and its result is never used. ``STATUS`` shows sweep
+busy until the sequencer releases the sweep word (section `Sweep length`_),
+and a memory test requested in that time waits for the release, and shows
+as busy meanwhile. Beats already in the pipeline leave the block normally.
+The next scene starts from the same state as after ``rst_n``, apart from
+the thresholds, the error bits and the MBIST result.
 
 
 Behaviour at errors
 ===================
 
 The block never stalls the pixel stream and never holds the AXI write
-channel for longer than the loader queue stays full. Errors set sticky bits
+channel for longer than the loader queue stays full or the master holds
+``s_axi_bready`` low. Errors set sticky bits
 in the ``ERROR`` register or are answered with SLVERR.
 
 .. list-table:: Errors
@@ -641,7 +642,9 @@ in the ``ERROR`` register or are answered with SLVERR.
      - ``SUN_UNDERRUN``
    * - DEM underrun (row ``Dbase+30`` not complete at a sweep start)
      - The sweep runs anyway on whatever the slots hold. Shadow bits of
-       that pixel row are not specified.
+       that pixel row are not specified. If DEM row ``P+15`` is not
+       complete when the sweep before pixel row ``P`` starts, the
+       corrected values of pixel row ``P`` are not specified either.
      - ``DEM_UNDERRUN``
    * - DEM write to a full ring
      - Nothing is queued.
@@ -907,7 +910,8 @@ reset of one domain never presents a half-cleared word to the other.
    * - ``trst_n``
      - 2 ``tck`` cycles
      - Puts the TAP in Test-Logic-Reset with IDCODE in the instruction
-       register and clears the MBIST request. The TAP stays in
+       register and clears the MBIST request and the TAP's copies of done,
+       refused and fail. The TAP stays in
        Test-Logic-Reset for the first two rising edges of ``tck`` after
        ``trst_n`` rises, so hold TMS at 1 for those two edges. A test
        under way completes on the ``clk`` side, and its result stays
