@@ -130,7 +130,8 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 STRIP_VIEW_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SRAM_CORNER_$(1)).lib
 # Arguments: the corner, then optionally the results and work folders of another build (release 1.1)
-STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_DIR=$(CURDIR)/$(or $(2),$(STRIP_ECO_RESULTS)) \
+# and the constraints' mode (func when left out)
+STRIP_VIEW = cd $(FLOW_HOME) && VIEW_CORNER=$(1) VIEW_MODE=$(or $(4),func) VIEW_DIR=$(CURDIR)/$(or $(2),$(STRIP_ECO_RESULTS)) \
 	STRIP_ODB=$(CURDIR)/$(or $(2),$(STRIP_ECO_RESULTS))/6_final.odb STRIP_SPEF=$(CURDIR)/$(or $(2),$(STRIP_ECO_RESULTS))/scd_strip_$(1).spef \
 	STRIP_SDC=$(CURDIR)/constraints/scd_strip.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	VIEW_LIBS="$(call STRIP_VIEW_LIBS,$(1))" \

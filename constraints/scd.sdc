@@ -50,9 +50,9 @@ if {$mode in {flow func mbist}} {
 }
 
 # Shift the chains
+# Shift holds no case on scan_en, so that its switch between shift and capture is timed at every
+# scan flop's select and every clock gate's test enable against its port budget below.
 if {$mode eq "shift"} {
-    # Select the scan inputs of every scan flop for shift.
-    set_case_analysis 1 [get_ports scan_en]
     # Open every clock gate and hand the resets to the tester, as shift needs.
     set_case_analysis 1 [get_ports test_mode]
 }

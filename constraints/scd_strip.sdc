@@ -37,10 +37,8 @@ if {$mode eq "mbist"} {
 }
 
 # Shift the chains
-if {$mode eq "shift"} {
-    # Select the scan inputs of every scan flop for shift.
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Shift holds no case on scan_en, so that its switch between shift and capture is timed at every
+# scan flop's select and every clock gate's test enable against its port budget below.
 
 # Limit transitions
 # The kit's Liberty allows 2.5 ns, which lets repair leave long nets on small drivers. Hold

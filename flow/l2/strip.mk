@@ -112,14 +112,15 @@ l2-strip-eco-final: l2-strip-fix
 		-- $(L2_STRIP_FLOW) FLOW_VARIANT=close do-finish do-gds
 
 # Abstract and timing views of the 2.0 strip, each corner in a session of its own
+# The views are written in shift, so that the top times scan_en into the strips.
 l2-strip-views: l2-strip-eco-final
 	@mkdir -p $(L2_STRIP_WORK)/logs
 	@$(STAGE) l2-strip-views $(L2_STRIP_STAMPS)/views $(L2_STRIP_ECO_RESULTS)/scd_strip_slow.lib \
-		"$(L2_STRIP_HOOKS)" $(L2_STRIP_STAMPS)/eco-final constraints/scd_strip.sdc flow/scd_strip/extract_corners.tcl flow/scd_strip/views.tcl \
+		"$(L2_STRIP_HOOKS) VIEW_MODE=shift" $(L2_STRIP_STAMPS)/eco-final constraints/scd_strip.sdc flow/scd_strip/extract_corners.tcl flow/scd_strip/views.tcl \
 		-- sh -c '$(call STRIP_EXTRACT,$(L2_STRIP_ECO_RESULTS),$(L2_STRIP_WORK)) \
-			&& $(call STRIP_VIEW,fast,$(L2_STRIP_ECO_RESULTS),$(L2_STRIP_WORK)) \
-			&& $(call STRIP_VIEW,typ,$(L2_STRIP_ECO_RESULTS),$(L2_STRIP_WORK)) \
-			&& $(call STRIP_VIEW,slow,$(L2_STRIP_ECO_RESULTS),$(L2_STRIP_WORK))'
+			&& $(call STRIP_VIEW,fast,$(L2_STRIP_ECO_RESULTS),$(L2_STRIP_WORK),shift) \
+			&& $(call STRIP_VIEW,typ,$(L2_STRIP_ECO_RESULTS),$(L2_STRIP_WORK),shift) \
+			&& $(call STRIP_VIEW,slow,$(L2_STRIP_ECO_RESULTS),$(L2_STRIP_WORK),shift)'
 
 # Strip reports on the placed 2.0 strip
 .PHONY: l2-strip-timing l2-strip-early l2-strip-check

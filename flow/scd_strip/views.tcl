@@ -10,10 +10,15 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 
-# Read the strip's functional constraints without port drivers
+# Read the strip's constraints of the view's mode without port drivers
 # write_timing_model counts a port's driving cell into every arc, the clock's too, so the
-# view is written from the constraints with set_driving_cell left out.
+# view is written from the constraints with set_driving_cell left out. A view written in shift
+# holds no case on scan_en, so besides the functional arcs it carries the scan enable's arcs,
+# which the top times in shift while its own constraints hold scan_en at 0 in the other modes.
 set ::env(SIGNOFF_MODE) func
+if {[info exists ::env(VIEW_MODE)]} {
+    set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+}
 set sdc_in [open $::env(STRIP_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
