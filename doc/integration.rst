@@ -357,8 +357,10 @@ arcs.
        ``scan_en`` and ``test_mode`` held at 0.
    * - ``shift``
      - ``scd_shift.sdc``
-     - ``clk`` and ``aclk`` at 40 ns, ``scan_en`` and ``test_mode`` held
-       at 1.
+     - ``clk`` and ``aclk`` at 40 ns, ``test_mode`` held at 1. ``scan_en``
+       is timed against its budget, so its switch between shift and
+       capture is checked at every scan flop and clock gate, the strips'
+       included.
    * - ``mbist``
      - ``scd_mbist.sdc``
      - As ``func``. The memory test runs every clock at its functional
@@ -463,9 +465,12 @@ Each timing view is written by ``write_timing_model`` in an OpenROAD
 session that holds one corner only, from the final database and its
 extracted SPEF, with the clocks propagated and their source latency at 0.
 With several corners in one session every view took the slow corner's
-clock-to-output. The functional SDC is read with its ``set_driving_cell``
-lines left out, because ``write_timing_model`` counts a port's driving
-cell into every arc, the clock's too. The strip's views
+clock-to-output. The SDC is read with its ``set_driving_cell`` lines left
+out, because ``write_timing_model`` counts a port's driving cell into every
+arc, the clock's too. The block's views and the strip's views of releases
+1.0 to 1.2 read the functional SDC. From release 1.3 the strip's views read
+the shift SDC, which holds no case on ``scan_en``, so they carry the scan
+enable's arcs for the top's shift timing besides every functional arc. The strip's views
 (``flow/scd_strip/views.tcl``) serve the top's own flow. The block's views
 (``flow/scd/views.tcl``) read the strips and sun tables through their
 Liberty views of the same corner. The abstracts come from

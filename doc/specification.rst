@@ -937,8 +937,8 @@ Modes and scan
    * - ``func``
      - All clocks at their functional rates.
    * - ``shift``
-     - Scan shift at 25 MHz on ``clk`` and ``aclk``, with ``scan_en`` and
-       ``test_mode`` at 1.
+     - Scan shift at 25 MHz on ``clk`` and ``aclk``, with ``test_mode`` at
+       1. ``scan_en`` is timed against its port budget.
    * - ``mbist``
      - 120 MHz with the memory test running.
 
