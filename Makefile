@@ -38,9 +38,12 @@ help:
 	@echo "A stage runs again when the content of its inputs changes."
 	@$(if $(TOP_HELP),echo "Top level (scd):"; $(TOP_HELP))
 	@$(if $(GATESIM_HELP),$(GATESIM_HELP))
+	@$(if $(ASYNC_SAMPLES_HELP),$(ASYNC_SAMPLES_HELP))
+	@$(if $(REPAIR_TESTS_HELP),$(REPAIR_TESTS_HELP))
 	@$(if $(ECO1_HELP),$(ECO1_HELP))
 	@$(if $(ECO2_HELP),$(ECO2_HELP))
 	@$(if $(ECO2_CHECKS_HELP),$(ECO2_CHECKS_HELP))
+	@$(if $(ECO3_HELP),$(ECO3_HELP))
 	@$(if $(L2_HELP),$(L2_HELP))
 
 # Strip partition
@@ -195,6 +198,8 @@ clean-strip:
 # Project checks beside sign-off
 -include flow/common/checks.mk
 -include flow/common/strict_antennas.mk
+-include flow/common/async_samples.mk
+-include flow/common/repair_tests.mk
 
 # Gate-level simulations
 -include flow/common/gatesim.mk
@@ -214,6 +219,9 @@ clean-strip:
 -include flow/eco2/eco2.mk
 -include flow/eco2/top.mk
 -include flow/eco2/checks.mk
+
+# Release 1.3, an RTL repair of the top on release 1.2
+-include flow/eco3/eco3.mk
 
 # Release 2.0, the two-lane derivative rebuilt from synthesis
 -include flow/l2/l2.mk

@@ -802,7 +802,9 @@ write is judged against the new state.
    * - Read of ``STATUS``, ``ERROR`` or ``MBIST_FAIL`` and a change in the
        ``clk`` domain
      - The order is free. The read returns the value from before or after
-       the change, never a mix within one field.
+       the change, never a mix within one field. The one exception is a
+       read in the ``aclk`` cycle in which ``rst_n`` falls, which can
+       return a field partly cleared.
    * - ``ERROR`` clear and a new error on the same bit
      - The bit stays set.
    * - Threshold write and a line start
@@ -816,7 +818,9 @@ Resets at the ports
 
 The minimum length and the domain-wide effect of each reset are given in
 the specification, section Resets. No port accepts a transfer while the
-logic behind it is in reset.
+logic behind it is in reset, apart from a write at the first ``aclk`` edge
+after ``rst_n`` falls, which the table's ``rst_n`` row for ``s_axi_*``
+describes.
 
 .. list-table:: Ports during and after reset
    :header-rows: 1
@@ -849,8 +853,9 @@ logic behind it is in reset.
        change nothing until the matching low word is written again.
    * - ``s_axi_*``
      - ``rst_n``
-     - ``awready`` and ``wready`` are 0 from the moment ``rst_n`` falls.
-       Reads are answered with the reset values of the ``clk`` domain. A
+     - ``awready`` and ``wready`` change only at ``aclk`` edges. They are
+       0 from the first ``aclk`` edge after ``rst_n`` falls, so a write
+       can still be accepted at that edge. Reads are answered with the reset values of the ``clk`` domain. A
        write that reaches the ``clk`` side in reset is answered with
        SLVERR and not applied.
      - Writes are accepted again about 6 ``clk`` cycles and 1 or 2
@@ -960,10 +965,18 @@ a tester reads the IDCODE before it shifts them.
 
 Raising the request clears the TAP's copies of done, refused and fail. The
 request stays raised until the TAP sees the synchronized done, and then the
-TAP copies refused and the fail bits and lowers the request. A request
+TAP copies refused and the fail bits and lowers the request. The words
+that it copies hold still from the rise of done until the next test ends,
+``rst_n`` included. If ``rst_n`` clears done after the TAP has sampled it,
+the TAP reports the refusal or result of the test that raised done. If
+``rst_n`` clears done before that, the request stays raised and the TAP
+reports the test that starts when ``rst_n`` ends. In the first case the
+request can still be raised when ``rst_n`` ends, and the test that it then
+starts shows its result only in ``STATUS`` and ``MBIST_FAIL``. A request
 made before the previous handshake has finished starts its test once it
 has. A 1 written while the request is still raised changes nothing. The
-test is refused while a scene runs. Otherwise it clears the DEM
+test is refused while a scene runs, and the TAP then reports done 1,
+refused 1 and fail bits 0. Otherwise it clears the DEM
 rows, the loader queue and both sun loaded flags, runs March C- over all
 18 SRAMs and reports per SRAM. ``STATUS`` and ``MBIST_FAIL`` show the same
 result over AXI4-Lite.

@@ -414,7 +414,11 @@ The priming sweep uses line 0's sun word, and the sweep of pixel row ``R``
 uses line ``8R+1``'s. A sweep starts only once the hold of the previous
 one has ended. If the previous hold is still running when line ``8R+1``
 starts (which can only follow short lines), the new sweep waits for it, and
-a later start replaces a waiting one.
+a later start replaces a waiting one. The waiting sweep starts in the first
+cycle after the hold, in which ``STATUS`` shows sweep busy 0, with ``Dbase``
+``R+1`` and line ``8R+1``'s sweep word. If a line ``8R'+1`` of a later row
+starts in that same cycle, its own sweep starts then and the waiting one is
+dropped.
 
 
 Bank arbitration
@@ -656,7 +660,9 @@ in the ``ERROR`` register or are answered with SLVERR.
      - Nothing is written or queued.
      - SLVERR
    * - MBIST request while a scene runs
-     - The test is refused and the memories are not touched.
+     - The test is refused and the memories are not touched. The TAP
+       reports done 1, refused 1 and fail bits 0, and ``STATUS`` bits [4]
+       and [5] and ``MBIST_FAIL`` are unchanged.
      - TAP ``refused`` bit
    * - ``CTRL.START`` while a scene runs, a sweep word is held, MBIST
        runs, rows are missing or sun table 0 is unloaded
@@ -873,8 +879,10 @@ rises, so the domain's logic first runs on the third edge. The
 strips take a synchronous ``rst_n`` from a two-stage register pipeline in
 the top, so no asynchronous reset crosses a partition boundary, and they
 leave reset two ``clk`` edges after the top. An ``aclk`` register that
-feeds the ``clk`` domain takes a reset whose assertion is clocked too, so a
-reset of one domain never presents a half-cleared word to the other.
+feeds the ``clk`` domain takes a reset whose assertion passes two ``aclk``
+flops too, so that an ``aclk`` reset never presents a half-cleared word to
+the ``clk`` domain and one settled value masks the commands on the ``clk``
+side.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -890,11 +898,16 @@ reset of one domain never presents a half-cleared word to the other.
        tables unloaded, line index 0), the loader queue, the MBIST
        controller, the strips, the threshold copy (to the reset values)
        and the error bits. From the moment ``rst_n`` falls, ``out_valid``,
-       ``out_sol`` and ``out_eol`` are 0 and the register file holds
-       ``s_axi_awready`` and ``s_axi_wready`` low. Reads are answered, and
-       a write that reaches the ``clk`` side while it is in reset gets
-       SLVERR and is not applied. A TAP request that is still raised when
-       ``rst_n`` ends starts a new test.
+       ``out_sol`` and ``out_eol`` are 0, and from the first ``aclk`` edge
+       after it the register file holds ``s_axi_awready`` and
+       ``s_axi_wready`` low. Reads are answered, and a write that reaches
+       the ``clk`` side while it is in reset gets SLVERR and is not
+       applied. ``rst_n`` lowers the memory test's done and clears
+       ``STATUS`` bits [4] and [5] and ``MBIST_FAIL``, but it keeps the
+       refused and fail words that the TAP copies, so a TAP that has
+       already sampled done reports the refusal or result of the test
+       that raised it. A TAP request that is still raised when ``rst_n``
+       ends starts a new test.
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - Clears the register file: thresholds to their reset values,
@@ -1459,6 +1472,18 @@ inputs on time and one cycle late, and the late run must stop on the
 hand-off assertion. Separate runs cover a scan shift through every chain
 and a short four-state simulation in which no control output is unknown
 after reset.
+
+A further bench (``scd_repair_tb``) runs six cases on releases 1.3 and 2.0:
+beats before the first ``in_sol`` after ready, the tag of every line when
+line starts come 1 to 6 cycles apart, a row sweep that meets a running
+hold (pixel row 3 against the model), a refused memory test against
+``STATUS`` and ``MBIST_FAIL``, ``rst_n`` falling 1 to 6 ns before the
+``aclk`` edge at which a write would be taken, and ``rst_n`` falling 13 to
+35 ``clk`` cycles after a memory test request. Each case fails on release
+1.2 and on the unrepaired two-lane RTL. A structural check of the RTL
+(``scripts/async_samples.py``) requires every flop that samples a reset or
+a signal of an unrelated clock to be a synchronizer's first stage, or to
+stand in ``constraints/async_samples.allow`` with its reason.
 
 The *Design Review* document names the test or run that covers every
 finding. The five findings of the second review need runs of their own.

@@ -49,30 +49,11 @@ from = ["rst_n", "aresetn", "trst_n"]
 modes = ["shift"]
 reason = "in test mode each reset bypasses its synchronizer and the tester holds it steady during shift"
 
-# Resets in function and memory test
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "aresetn", "trst_n"]
-modes = ["func", "mbist"]
-reason = "outside pins, each asserted at once and released through its own two-flop synchronizer"
-
 # Memory-test request from the TAP
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_request"]
 reason = "tck level held until the TAP sees done, synchronized into clk by two flops"
-
-# Memory-test done back to the TAP
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.done"]
-reason = "clk level held until the request falls, synchronized into tck by two flops"
-
-# Memory-test result words
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.refused", "u_mbist.fail"]
-reason = "held while done is high and copied into tck registers only once the synchronized done has risen"
 
 # Scan ports that the flow stitches
 [[inserted]]

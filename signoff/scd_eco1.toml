@@ -68,3 +68,24 @@ built = "build/eco1/views/scd_typ.lib"
 [[rebuilt]]
 committed = "views_eco1/scd_fast.lib"
 built = "build/eco1/views/scd_fast.lib"
+
+# Crossings whose reasons rest on the release's RTL: the resets, and the memory test's done and
+# result words
+# Resets in function and memory test
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, each asserted at once and released through its own two-flop synchronizer"
+
+# Memory-test done back to the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "clk level held until the request falls, synchronized into tck by two flops"
+
+# Memory-test result words
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.refused", "u_mbist.fail"]
+reason = "held while done is high and copied into tck registers only once the synchronized done has risen"

@@ -59,3 +59,33 @@ files = ["build/l2/model/scd_model_pkg.sv", "tb/scd_l2_extra_tb.sv"]
 inc = ["build/l2/tb", "build/l2/rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=tall"]
+
+# Repair cases: beats before the first line start, tags of short lines, a sweep that meets a
+# running hold, a refused memory test, the write readies and the TAP's report against rst_n
+[[extra_bench]]
+top = "scd_repair_tb"
+files = ["build/l2/model/scd_model_pkg.sv", "tb/scd_repair_tb.sv"]
+inc = ["build/l2/tb", "build/l2/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=pre_sol", "+test=tag_burst", "+test=sweep_wait", "+test=refused_status", "+test=axi_reset", "+test=tap_reset"]
+
+# Crossings whose reasons rest on the release's RTL: the resets, and the memory test's done and
+# result words
+# Resets in function and memory test
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, each asserted at once and released through its own two-flop synchronizer; aresetn reaches the register file's synchronous resets through two aclk flops, and rst_n reaches its write readies through one aclk flop on the clk domain's running flag, so the readies change only at aclk edges"
+
+# Memory-test done back to the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "clk level held until the request falls or rst_n clears it, synchronized into tck by two flops"
+
+# Memory-test result words
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.refused", "u_mbist.fail"]
+reason = "loaded only in the cycle that raises done and kept through rst_n until the next test ends, copied into tck registers only once the synchronized done has risen"

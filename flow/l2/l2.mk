@@ -1,10 +1,11 @@
 # Release 2.0 (l2): the two-lane derivative, rebuilt from synthesis at both levels
 
 # Patched copy of the RTL, model and testbench
-# The 1.0 sources stay as they are; the patches of eco/eco1, eco/eco2 and eco/l2 are applied in
-# that order to a copy under build/l2, which the 2.0 flows, sign-off configurations and benches read.
+# The 1.0 sources stay as they are; the patches of eco/eco1, eco/eco2, eco/l2 and eco/eco3 are
+# applied in that order to a copy under build/l2, which the 2.0 flows, sign-off configurations and
+# benches read. The repair of release 1.3 comes last, since it applies to both lane counts.
 L2_WORK = build/l2
-L2_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard eco/l2/*.patch))
+L2_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard eco/l2/*.patch)) $(sort $(wildcard eco/eco3/*.patch))
 
 .PHONY: l2-rtl
 l2-rtl:
@@ -51,7 +52,7 @@ l2-pictures: l2-top-final
 	$(call RELEASE_PICTURES,$(L2_WORK)/picture,$(L2_STRIP_ECO_RESULTS),$(L2_TOP_ECO),l2)
 
 L2_HELP = echo "Release 2.0 (l2), the two-lane derivative rebuilt from synthesis, under build/l2:"; \
-	echo "  make l2-rtl            copy of the RTL, model and testbench with eco/eco1, eco/eco2 and eco/l2 patches applied"; \
+	echo "  make l2-rtl            copy of the RTL, model and testbench with eco/eco1, eco/eco2, eco/l2 and eco/eco3 patches applied"; \
 	echo "  make l2-strip-synth ... l2-strip-views   the strip's stages (synth, floorplan, place, cts, route, final, eco, close, eco-final, views)"; \
 	echo "  make l2-strip-timing, l2-strip-check, l2-strip-early   reports and checks on the placed 2.0 strip"; \
 	echo "  make l2-top-synth ... l2-top-final   the top's 1.0 stages on the 2.0 RTL and strip"; \

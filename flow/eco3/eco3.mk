@@ -1,0 +1,20 @@
+# Release 1.3 (eco3): RTL repair of the top on release 1.2
+
+# Patched copy of the RTL, model and testbench
+# The 1.0 sources stay as they are; the patches of eco/eco1, eco/eco2 and then those of eco/eco3
+# are applied, in name order, to a copy under build/eco3, which the 1.3 sign-off configurations
+# and benches read.
+ECO3_WORK = build/eco3
+ECO3_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
+
+.PHONY: eco3-rtl
+eco3-rtl:
+	@$(call RELEASE_RTL,$(ECO3_WORK),$(ECO3_PATCHES),eco3-rtl)
+
+ECO3_HELP = echo "Release 1.3 (eco3), an RTL repair of the top on release 1.2, under build/eco3:"; \
+	echo "  make eco3-rtl          copy of the RTL, model and testbench with eco/eco1, eco/eco2 and eco/eco3 patches applied"; \
+	echo "  make eco3-strip-views  the 1.2 strip's final database and GDS, with its timing views written in shift"; \
+	echo "  make eco3-top-synth ... eco3-top-final   the top's 1.0 stages on the 1.3 RTL, laid out anew on the 1.2 strip"
+
+# Layout of release 1.3
+include flow/eco3/layout.mk

@@ -1,0 +1,56 @@
+# Release 1.3 layout: the 1.2 strip as it stands, and the top laid out anew
+
+ECO3_STAMPS ?= $(ECO3_WORK)/stamps
+
+# Strip: the 1.2 strip's final database and GDS, with its timing views written in shift
+# The repair leaves the strip's RTL as it is, so the 1.2 layout stands. Its views are written
+# again from the same database and extractions, in shift, so that they carry the scan enable's
+# arcs for the top.
+ECO3_STRIP_WORK = $(ECO3_WORK)/scd_strip
+ECO3_STRIP_RESULTS = $(ECO3_STRIP_WORK)/results/$(PLATFORM)/scd_strip/eco
+ECO3_STRIP_COPIED = 6_final.odb 6_final.gds 6_final.sdc scd_strip_slow.spef scd_strip_typ.spef scd_strip_fast.spef
+
+.PHONY: eco3-strip-views
+eco3-strip-views: eco2-strip-views
+	@mkdir -p $(ECO3_STRIP_RESULTS) $(ECO3_STRIP_WORK)/logs
+	@$(STAGE) eco3-strip-views $(ECO3_STAMPS)/strip-views $(ECO3_STRIP_RESULTS)/scd_strip_slow.lib \
+		"VIEW_MODE=shift" $(ECO2_STAMPS)/strip-views constraints/scd_strip.sdc flow/scd_strip/views.tcl \
+		-- sh -c 'cp $(addprefix $(ECO2_STRIP_RESULTS)/,$(ECO3_STRIP_COPIED)) $(ECO3_STRIP_RESULTS)/ \
+			&& $(call STRIP_VIEW,fast,$(ECO3_STRIP_RESULTS),$(ECO3_STRIP_WORK),shift) \
+			&& $(call STRIP_VIEW,typ,$(ECO3_STRIP_RESULTS),$(ECO3_STRIP_WORK),shift) \
+			&& $(call STRIP_VIEW,slow,$(ECO3_STRIP_RESULTS),$(ECO3_STRIP_WORK),shift)'
+
+# Top: the 1.0 top stages on the repaired RTL, with the 1.1 spare clusters designed in
+# Each make target of the 1.0 top runs again with the 1.3 work folder and RTL on the command
+# line, with release 2.0's steps that place the spare clusters and hold their outputs free in
+# the detailed routes. The flow reads the 1.2 strip's committed views, which the strip's
+# layout keeps; the final stage merges the strip's GDS, and the sign-off reads its views in shift.
+ECO3_TOP_WORK = $(ECO3_WORK)/scd
+ECO3_TOP_BASE = $(ECO3_TOP_WORK)/results/$(PLATFORM)/scd/base
+ECO3_TOP_ECO = $(ECO3_TOP_WORK)/results/$(PLATFORM)/scd/eco
+ECO3_TOP_RTL = $(patsubst rtl/%,$(ECO3_WORK)/rtl/%,$(TOP_RTL))
+ECO3_STRIP_VIEWS = views_eco2
+ECO3_TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(addprefix $(ECO3_STRIP_VIEWS)/,scd_strip.lef \
+	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
+	flow/l2/strip_spares.tcl flow/common/eco_cells.tcl flow/common/source_procs.tcl flow/scd/spares.tcl \
+	flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl
+ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
+	TOP_RTL="$(ECO3_TOP_RTL)" TOP_CONFIG="$(ECO3_TOP_CONFIG)" \
+	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
+	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds \
+	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
+	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
+
+# Run a 1.0 top target on release 1.3
+# The final stage merges the strip's GDS, so it waits for the strip's views stage.
+.PHONY: eco3-top-synth eco3-top-floorplan eco3-top-place eco3-top-cts eco3-top-grt eco3-top-route \
+	eco3-top-eco eco3-top-antennas eco3-top-close eco3-top-final eco3-top-timing eco3-top-check eco3-top-early
+eco3-top-synth eco3-top-floorplan eco3-top-place eco3-top-cts eco3-top-grt eco3-top-route \
+eco3-top-eco eco3-top-antennas eco3-top-close eco3-top-timing eco3-top-check: eco3-rtl
+	@$(ECO3_TOP_MAKE) $(patsubst eco3-%,%,$@)
+
+eco3-top-final: eco3-rtl eco3-strip-views
+	@$(ECO3_TOP_MAKE) top-final
+
+eco3-top-early: eco3-top-place
+	signoff run signoff/scd_eco3.toml --early $(ECO3_TOP_BASE)/3_place.odb --out build/signoff/scd_eco3.early
