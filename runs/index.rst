@@ -703,3 +703,15 @@ parasitics and ideal clocks, and overflow is that of global placement.
        bounding-box obstructions
      - not read
      - ``top-l2-01.rst``
+   * - scd and scd_strip, release 1.3 and the repaired 2.0 at RTL: repair runs, structural
+       check, sign-off bench, coverage and mutants
+     - e5e0e86, make repair-tests, make check-async-samples, signoff run --only
+       lock,design,bench,coverage and --only mutants
+     - RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,393 cells of the top's own logic at synthesis (1.2: 5,920)
+     - ``repair-01.rst``

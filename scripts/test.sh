@@ -56,6 +56,17 @@ step strip-bench signoff run signoff/scd_strip_l2.toml --only lock,design,bench,
 step xcheck bash scripts/xcheck_release.sh build/l2 build/test/xcheck
 step handoff bash scripts/handoff_delay.sh build/l2 build/test/handoff
 
+# Check release 1.3's repair: the structural check of asynchronous samples on both lane counts and
+# on the 1.2 RTL, where it must fail, then the corner-case bench in the background, which must fail
+# on the unrepaired RTL of both lane counts and pass on the repaired
+step eco3-rtl make eco3-rtl
+step async-samples make check-async-samples
+step async-selftest make check-async-samples-selftest
+echo "=== repair: started in the background, log in $logs/repair.log"
+repair_start=$(date +%s)
+make repair-tests >"$logs/repair.log" 2>&1 &
+repair_pid=$!
+
 # Draw mutants of both 2.0 levels beside the strip's placement, since neither needs the other
 echo "=== mutants: started in the background, log in $logs/mutants.log"
 mutants_start=$(date +%s)
@@ -66,16 +77,18 @@ mutants_start=$(date +%s)
 mutants_pid=$!
 
 # Check the released configurations beside the placement: lock and design of both levels of
-# releases 1.0, 1.1 and 1.2 (their benches run in make release-benches)
+# releases 1.0 to 1.3, and release 1.3's bench and coverage (the benches of releases 1.0, 1.1 and
+# 1.2 run in make release-benches)
 step eco1-rtl make eco1-rtl
 step eco2-rtl make eco2-rtl
 step nets-diff bash scripts/def_nets_diff_test.sh
 echo "=== released: started in the background, log in $logs/released.log"
 released_start=$(date +%s)
 {
-    for config in scd scd_strip scd_eco1 scd_strip_eco1 scd_eco2 scd_strip_eco2; do
+    for config in scd scd_strip scd_eco1 scd_strip_eco1 scd_eco2 scd_strip_eco2 scd_strip_eco3; do
         signoff run signoff/$config.toml --only lock,design -j 2 --out build/signoff/$config.design || exit 1
     done
+    signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage -j 2 --out build/signoff/scd_eco3.bench
 } >"$logs/released.log" 2>&1 &
 released_pid=$!
 
@@ -90,6 +103,12 @@ wait "$mutants_pid"
 mutants_status=$?
 tail -5 "$logs/mutants.log"
 record mutants "$mutants_status" $(($(date +%s) - mutants_start))
+
+echo "=== repair: waiting"
+wait "$repair_pid"
+repair_status=$?
+grep -E '^(REPAIR TESTS|repair-tests: FAIL)' "$logs/repair.log"
+record repair "$repair_status" $(($(date +%s) - repair_start))
 
 echo "=== released: waiting"
 wait "$released_pid"

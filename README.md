@@ -56,6 +56,12 @@ and version 2 in the IDCODE, as a metal-only ECO on the 1.1 layout with its spar
 cell added, moved or resized, and only Metal1 to Metal3 changed in the strip and Metal1 to
 Metal4 at the top; its section below gives its own table.
 
+**Release 1.3** repairs seven defects of the 1.2 RTL (beats before the first line start, the
+tags of short lines, a sweep that meets a running hold, a refused memory test's status, the
+write readies and the TAP's report against `rst_n`, and the register file's reset sample) and
+times `scan_en` in shift. Its RTL and benches pass; its layout and sign-off are in progress
+(section below). Release 2.0 carries the same repair.
+
 **Release chain.** A fresh clone with an empty `build/` ran `make signoff`, `make
 signoff-eco1` and `make signoff-eco2` at commit 8bfe548 (its 1.0 stages built at 21f8c03 and
 kept, their inputs unchanged): SIGNOFF PASS at both levels of all three releases, with every
@@ -242,6 +248,64 @@ Metal2 wire, which the held routing cannot move, so a later patch must check pin
 (the *Snow and Cloud Discriminator Integration Notes*, section Spare cells, list each cluster's cells and what 1.2 took). Each stays as it is, since
 a change to a 1.2 stage's input makes the 1.2 stages and sign-offs run again.
 
+## Release 1.3: the repair of seven defects and the scan enable's timing (in progress)
+
+Release 1.3 repairs seven defects of the 1.2 RTL and restores the timing of `scan_en` in scan
+shift. The same repair goes into release 2.0. The defects, each with the bench run that shows it
+(`tb/scd_repair_tb.sv`, run by `make repair-tests`) or the check that finds it:
+
+| Defect in 1.2 | Repair | Shown by |
+|---|---|---|
+| Beats after ready and before the first `in_sol` left the block | the ingress keeps "no line yet" apart from "past beat 511", so such beats are dropped and beats past 511 still pass | run `pre_sol` |
+| `out_tag` wrong when line starts come fewer than 6 cycles apart | the tag queue holds 23 tags (it held 4): one-beat lines back to back keep 22 line starts between push and pop, and the push that shares a cycle with a pop needs one more | run `tag_burst` |
+| A row sweep that met a running hold never ran | the start waits for the hold, and a later start replaces a waiting one; a line `8R+1` that starts in the cycle the hold ends runs its own sweep | run `sweep_wait` (pixel row 3 against the model) |
+| A refused memory test request changed `STATUS` [4] and [5] and `MBIST_FAIL` | a refusal writes only the TAP's refused and done | run `refused_status` |
+| `rst_n` could change the write readies between `aclk` edges and hang the write channel | the readies follow the `clk` domain's running flag through an `aclk` flop, so they change only at edges, and ports and take logic read the same flop | run `axi_reset` (`rst_n` 1 to 6 ns before the edge) |
+| `rst_n` just after the memory test's done could make the TAP report a passed test that did not run | the refused and fail words hold still from done's rise until the next test ends, `rst_n` included | run `tap_reset` (`rst_n` 13 to 35 cycles after the request) |
+| The register file's synchronous reset sampled `aresetn`'s assertion with one flop | two `aclk` flops synchronize the assertion | `make check-async-samples` (`scripts/async_samples.py`), whose selftest fails on the 1.2 RTL at that flop |
+| `scan_en` was held by case analysis in every mode, so no mode timed it | shift holds no case on `scan_en` (`test_mode` stays at 1) and times it against its port budget; the strip's views of 1.3 and 2.0 are written in shift, so the top times `scan_en` into the strips | the shift timing report of the 1.3 and 2.0 sign-offs (not run yet) |
+
+The RTL change is one patch, `eco/eco3/rtl.patch`, applied after the 1.2 patches (`make
+eco3-rtl` into `build/eco3`) and last in the two-lane chain. It changes the top's modules
+only: the strip's RTL comes out byte for byte as before at both lane counts. `ID` and the
+IDCODE stay 1.2's (0x5CD0_0204, 0x25CD_0001), since the locked bench reads them and the repair
+adds no function, so software cannot tell 1.3 from 1.2 by them. The 1.2 strip's layout stands
+(`make eco3-strip-views` copies its final database and GDS and writes its views in shift), and
+the top is laid out anew from synthesis on the repaired RTL with the 1.1 spare clusters designed
+in (`flow/eco3/layout.mk`), since the tag queue alone adds 614 flops (synthesis of the top's
+own logic: 7,393 cells against 1.2's 5,920, 3,074 flops against 2,420). Its sign-off
+configurations are `signoff/scd_eco3.toml` and `signoff/scd_strip_eco3.toml`; the strip's holds
+every cell and wire of the 1.2 strip through `[frozen]`.
+
+The constraints' change for `scan_en` is an input of every stage of releases 1.0 to 1.2 as well.
+It changes only the shift mode, which no stage reads, so their layouts should come out as before
+(their sign-offs hold the committed views equal to the rebuilt ones), and their sign-offs now time
+`scan_en` in shift too; neither has been run yet.
+
+**Status.** The RTL, its benches and the structural check pass. The layout of either level and
+every sign-off of 1.3 are still to run: the top's stages were started at commit e5e0e86, and
+the 1.2 strip, whose GDS and extractions the 1.3 top and strip need, was being rebuilt from an
+empty build folder (`make eco2-strip-views`).
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Repair runs | each fails on 1.2 and on the unrepaired two-lane RTL, passes on 1.3 and 2.0 | 6 of 6 fail on each unrepaired copy with their own check's message; 6 of 6 pass on both repaired copies | `scripts/repair_tests.sh` on the copies of e5e0e86 (runs/repair-01) |
+| Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at e5e0e86 (runs/repair-01) |
+| Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
+| Layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run | |
+
+Known weaknesses of the repair: the write readies must fall at the `aclk` edge after the first
+one that sees `rst_n` low (the locked bench checks it), so the running flag is sampled by a
+single `aclk` flop, which has a whole `aclk` period to settle before the readies and the take
+logic, both on that flop, are sampled; the `clk` registers that the register file reads
+(`STATUS`, `ERROR`, the command error, the loader queue's room) take the `clk` domain's
+synchronous reset, whose assertion is asynchronous, so a read in the `aclk` cycle in which
+`rst_n` falls can return a field partly cleared (the interface document says so, and the
+structural check's allow list gives each register's reason); a refused request that is still
+raised when `rst_n` ends starts a test whose result shows only in `STATUS` and `MBIST_FAIL`
+(the interface document says so); and the repair runs judge one pixel row and one geometry for
+the waiting sweep, which the locked bench never reaches.
+
 ## Release 2.0: the two-lane derivative (in progress)
 
 Release 2.0 (`l2`) is the block with `LANES` = 2 in place of 4, to recover power-integrity
@@ -253,17 +317,19 @@ goals that the specification derives from release 1.2's power split (section Rel
 goals): `power_mw` at most 77 for the strip and 331 for the block, the top's static drop at
 most 0.85%, and the project's current-density figure at most 80% of the bar at both levels.
 
-**The strip is signed off; the top is not yet.** The 2.0 strip ends in SIGNOFF PASS (30
-checks, recorded at commit a1c6b1d; runs/strip-l2-02), its views are in `views_l2/`, and it
-meets its power goal (57.1 mW against 77). It misses the current-density goal: 89.3% of the
-bar on a VDD Metal1 rail under two stacked clock-tree buffers, against 80% (1.2: 77.3%); no
-attempt at that goal has been made on the strip yet. The top has been built so far only on
-stand-in strip views (runs/top-l2-01); its build on the strip's own views started at the end
-of this work and had passed its detailed route and not finished its ECO when this work stopped, so the top's figures, its sign-off and the top's
-current-density goal are open. Releases 1.0 to 1.2: no input of their stages changed; a
-rebuild of release 1.0 from an empty build folder (`make views`) had built the 1.0 strip and
-had routed the 1.0 top (its ECO was started and then stopped, to leave the threads to the 2.0 top), and `make signoff`, `make signoff-eco1`
-and `make signoff-eco2` have not been run on it yet.
+Release 2.0 carries release 1.3's repair: its RTL is release 1.2's with the patches of `eco/l2`
+and then `eco/eco3`. **Neither level is signed off on it yet.** The repair leaves the strip's
+RTL as it was, so the strip's layout of runs/strip-l2-02 stands, which ended in SIGNOFF PASS (30
+checks, recorded at commit a1c6b1d, before the repair) and meets its power goal (57.1 mW
+against 77). Its sign-off must run again, since its bench reads the repaired top and its views
+are now written in shift; the rows below are those of a1c6b1d. The strip misses the
+current-density goal: 89.3% of the bar on a VDD Metal1 rail under two stacked clock-tree
+buffers, against 80% (1.2: 77.3%); no attempt at that goal has been made yet. The top has to be
+laid out on the repaired RTL; its earlier build on the strip's views (before the repair) had
+passed its detailed route (picture below). The build folder was empty at the start of the
+repair's work, so the 2.0 strip was being rebuilt from its committed stages (`make
+l2-strip-views`), and releases 1.0 to 1.2 from theirs; `make signoff`, `make signoff-eco1` and
+`make signoff-eco2` have not run on a build of them since.
 
 | Target | Limit | Measured (1.2 in brackets) | Commit, run |
 |---|---|---|---|
@@ -292,8 +358,9 @@ route on that strip's views, before its ECO (`runs/scd_l2_route.png`), drawn by
 
 ![2.0 top's detailed route on the strip's views, before its ECO](runs/scd_l2_route.png)
 
-Still open in 2.0: the top on the strip's own views (about two hours at eight threads), its
-sign-off and the current-density goal at both levels (the top's grid has a twin TopMetal1
+Still open in 2.0: the strip's sign-off on the repaired RTL, with `scan_en` timed in shift; the
+top laid out on the repaired RTL and the strip's views, its sign-off and the current-density
+goal at both levels (the top's grid has a twin TopMetal1
 strap beside each strap of the north band, whose effect is not measured yet); `make
 checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
 `make check-spare-access-l2` and the stricter antenna deck on the 2.0 databases; the
