@@ -292,6 +292,7 @@ empty build folder (`make eco2-strip-views`).
 | Repair runs | each fails on 1.2 and on the unrepaired two-lane RTL, passes on 1.3 and 2.0 | 6 of 6 fail on each unrepaired copy with their own check's message; 6 of 6 pass on both repaired copies | `scripts/repair_tests.sh` on the copies of e5e0e86 (runs/repair-01) |
 | Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at e5e0e86 (runs/repair-01) |
 | Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | `signoff run signoff/scd_eco3.toml --only mutants` at e5e0e86 (runs/repair-01) |
 | Layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run | |
 
 Known weaknesses of the repair: the write readies must fall at the `aclk` edge after the first
@@ -341,7 +342,7 @@ l2-strip-views`), and releases 1.0 to 1.2 from theirs; `make signoff`, `make sig
 | Strip cells | none | 50,077 placed, 0.893 mm2 of cell area (54.8% of the core), 33,506 after synthesis | the same run |
 | Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass; the strip's sign-off bench passes on its final netlist | CI of 982f7b3 and 31bf7c6 (fresh clone, empty HOME, 15 of 15 steps each); the strip run above |
 | Coverage | 90% of lines and branches | pass at both levels; strip 100% of lines and 99.1% of branches | CI of 982f7b3; the strip run above |
-| Mutants caught | 26 of 30 and 14 of 20 | top 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches (28 of 30, 16 of 20), 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release | the strip run above; CI of 982f7b3; the survivors argued in `tb/pending` |
+| Mutants caught | 26 of 30 and 14 of 20 | top with the repair 28 of 30 and 19 of 20 (signoff run --only mutants at e5e0e86, runs/repair-01), before it 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches (28 of 30, 16 of 20), 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release | the strip run above; CI of 982f7b3; the survivors argued in `tb/pending` |
 | Hand-off width after strip synthesis | 16 x `LANES` bits each way | 32 and 2 valid bits each way; fails on the 1.2 four-lane netlist | `scripts/handoff_width.sh` in `make l2-strip-synth`, flow of c1082d4 (runs/strip-l2-01) |
 | Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | placement at c1082d4 (runs/strip-l2-01) |
 | Spare output access | each open output reachable after routing | signed-off strip: 75 of 75 free; stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | `scripts/spare_access.tcl` on the strip of a1c6b1d (runs/strip-l2-02); 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
