@@ -68,6 +68,28 @@ Sign-off's bench and coverage: top of 1.3, the 12 sign-off runs pass, lines 99.8
 99.30% with the repair runs (99.7% and 99.1% with the sign-off bench alone); the two-lane top
 likewise; both strip configurations pass their bench and coverage.
 
+Mutants (``--only mutants -j 3``, 942 s and 1,001 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - ``scd_eco3``
+     - 29 of 30
+     - 19 of 20
+     - 3 and 108 (1.0's 4 and 106)
+   * - ``scd_l2``
+     - 28 of 30
+     - 19 of 20
+     - 2, 27 and 108 (1.0's 4, the two-lane draw's 29 before the repair, 1.0's 106)
+
+The sign-off bench alone gives the same counts. The draw of ``scd_eco3`` put 17 mutants into the
+modules that the repair changes; all were caught or hung. The strips' draws were not run with
+the repaired top.
+
 The readies' first repair
 -------------------------
 
