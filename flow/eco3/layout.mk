@@ -23,7 +23,7 @@ eco3-strip-views: eco2-strip-views
 # Top: the 1.0 top stages on the repaired RTL, with the 1.1 spare clusters designed in
 # Each make target of the 1.0 top runs again with the 1.3 work folder and RTL on the command
 # line, with release 2.0's steps that place the spare clusters and hold their outputs free in
-# the detailed routes, and a density cap on the west column beside strip 0. The flow reads the
+# the detailed routes, and more of Metal2 open to global routing. The flow reads the
 # 1.2 strip's committed views, which the strip's layout keeps; the final stage merges the
 # strip's GDS, and the sign-off reads its views in shift.
 ECO3_TOP_WORK = $(ECO3_WORK)/scd
@@ -32,14 +32,14 @@ ECO3_TOP_ECO = $(ECO3_TOP_WORK)/results/$(PLATFORM)/scd/eco
 ECO3_TOP_RTL = $(patsubst rtl/%,$(ECO3_WORK)/rtl/%,$(TOP_RTL))
 ECO3_STRIP_VIEWS = views_eco2
 ECO3_TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(addprefix $(ECO3_STRIP_VIEWS)/,scd_strip.lef \
-	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/eco3/top_pre_place.tcl flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
+	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
 	flow/l2/strip_spares.tcl flow/common/eco_cells.tcl flow/common/source_procs.tcl flow/scd/spares.tcl \
-	flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl
+	flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl flow/eco3/fastroute.tcl flow/scd/fastroute.tcl
 ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_RTL="$(ECO3_TOP_RTL)" TOP_CONFIG="$(ECO3_TOP_CONFIG)" \
 	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
-	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds \
-	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eco3/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
+	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds FASTROUTE_TCL=$(CURDIR)/flow/eco3/fastroute.tcl \
+	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 
 # Run a 1.0 top target on release 1.3
@@ -55,3 +55,8 @@ eco3-top-final: eco3-rtl eco3-strip-views
 
 eco3-top-early: eco3-top-place
 	signoff run signoff/scd_eco3.toml --early $(ECO3_TOP_BASE)/3_place.odb --out build/signoff/scd_eco3.early
+
+# Draw the placed 1.3 top by unit
+.PHONY: eco3-top-picture
+eco3-top-picture: eco3-rtl
+	@$(ECO3_TOP_MAKE) TOP_PICTURE=runs/scd_eco3_place.png top-picture
