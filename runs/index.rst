@@ -715,3 +715,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - 7,393 cells of the top's own logic at synthesis (1.2: 5,920)
      - ``repair-01.rst``
+   * - scd release 1.3, laid out anew on the repaired RTL, global route tries 1 to 3
+     - e5e0e86, b4dce87 and 917d8a2, make eco3-top-route (TOP_CORES=8)
+     - global route (try 3; detailed route running at the end of the work)
+     - +0.002 at the clock tree (flow's parasitics)
+     - 0.0 at the clock tree
+     - +0.050 (fast) at the clock tree
+     - 50, 155, 0
+     - not run
+     - 7,393 cells of the top's own logic at synthesis
+     - ``top-eco3-01.rst`` (picture ``scd_eco3_place.png``)

@@ -282,10 +282,13 @@ It changes only the shift mode, which no stage reads, so their layouts should co
 (their sign-offs hold the committed views equal to the rebuilt ones), and their sign-offs now time
 `scan_en` in shift too; neither has been run yet.
 
-**Status.** The RTL, its benches and the structural check pass. The layout of either level and
-every sign-off of 1.3 are still to run: the top's stages were started at commit e5e0e86, and
-the 1.2 strip, whose GDS and extractions the 1.3 top and strip need, was being rebuilt from an
-empty build folder (`make eco2-strip-views`).
+**Status.** The RTL, its benches and the structural check pass. The top's layout has passed
+its global route without overflow at the third try (runs/top-eco3-01: the first overflowed by
+50 units in the west column beside strip 0, where the added logic crowded the DEM loader and the
+register file; a density cap there made it 155; holding back 10% of Metal2 in place of 20%
+cleared it) and was in its detailed route at the end of this work. Its ECO, closing stages and
+every sign-off of 1.3 are still to run, and so is the 1.2 strip's rebuild from an empty build
+folder (`make eco2-strip-views`), whose GDS and extractions the 1.3 top and strip need.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
