@@ -290,6 +290,8 @@ cleared it) and was in its detailed route at the end of this work. Its ECO, clos
 every sign-off of 1.3 are still to run, and so is the 1.2 strip's rebuild from an empty build
 folder (`make eco2-strip-views`), whose GDS and extractions the 1.3 top and strip need.
 
+![Placed 1.3 top by unit: the tag queue in red in the north band, from runs/top-eco3-01](runs/scd_eco3_place.png)
+
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Repair runs | each fails on 1.2 and on the unrepaired two-lane RTL, passes on 1.3 and 2.0 | 6 of 6 fail on each unrepaired copy with their own check's message; 6 of 6 pass on both repaired copies | `scripts/repair_tests.sh` on the copies of e5e0e86 (runs/repair-01) |
