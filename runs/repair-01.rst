@@ -132,6 +132,27 @@ release 1.2 5,920 cells, 2,420 flops, 12 clock gates, 152,261 um2; release 1.3 7
 3,074 flops, 31 clock gates, 193,713 um2. Of the 654 added flops, 614 are in the tag queue, 37
 hold the waiting sweep, 1 is in the ingress and 2 synchronize ``aresetn``'s assertion.
 
+The scan enable in shift
+------------------------
+
+A first look at ``scan_en`` in shift, before any layout of the repair: an OpenROAD session on
+the 2.0 strip's clock-tree database (``4_cts.odb`` of the rebuild), the slow corner's libraries,
+``constraints/scd_strip.sdc`` read in shift after the clocks were marked built (so that the
+port budgets count from the mean clock arrival, 2.87 ns there), placement parasitics and
+propagated clocks, then ``report_checks -from [get_ports scan_en]`` for setup and hold::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_illum/u_copy/g_entry[54].u_gate/u_gate
+      24.000   27.173 ^ input external delay
+                8.084   slack (MET)
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_ring/g_bank[3].wdata_q[51]$_DFF_P_
+       0.000    2.871 v input external delay
+                0.086   slack (MET)
+
+The route's hold repair, which sees ``scan_en`` free in the flow's own mode, comes after this
+database. This is not a sign-off figure; the sign-off's shift timing of either level has not run.
+
 What was not run
 ----------------
 
