@@ -418,7 +418,11 @@ the design, testbench and coverage checks of both 2.0 levels, the four-state che
 (`scripts/handoff_delay.sh build/l2`), the mutants of both 2.0 levels, the 2.0 strip through
 placement with its gate, the early sign-off of both 2.0 levels and the strip's floorplan check;
 for releases 1.0, 1.1 and 1.2 it runs the lock and design checks of both levels and
-`scripts/def_nets_diff_test.sh`. It ends with a line of passed and failed steps. CI (`.ci/run`)
+`scripts/def_nets_diff_test.sh`; for the repair it runs the structural check of asynchronous
+samples and its selftest (`make check-async-samples`, `make check-async-samples-selftest`), the
+corner-case bench on the unrepaired and repaired RTL of both lane counts (`make repair-tests`),
+and the lock, design, testbench and coverage of release 1.3. It ends with a line of passed and
+failed steps. CI (`.ci/run`)
 installs what it needs and runs it. The benches of releases 1.0, 1.1 and 1.2 left CI to keep it
 near 20 minutes: `make release-benches` runs them (1.0's testbench and coverage, 1.1's and
 1.2's testbench at both levels, 1.0's four-state and hand-off checks), and it is run before
