@@ -15,7 +15,9 @@ ECO3_HELP = echo "Release 1.3 (eco3), an RTL repair of the top on release 1.2, u
 	echo "  make eco3-rtl          copy of the RTL, model and testbench with eco/eco1, eco/eco2 and eco/eco3 patches applied"; \
 	echo "  make eco3-strip-views  the 1.2 strip's final database and GDS, with its timing views written in shift"; \
 	echo "  make eco3-top-synth ... eco3-top-final   the top's 1.0 stages on the 1.3 RTL, laid out anew on the 1.2 strip"; \
-	echo "  make eco3-top-early, eco3-top-picture    signoff --early and a picture by unit (runs/scd_eco3_place.png) of the placed 1.3 top"
+	echo "  make eco3-top-early, eco3-top-picture    signoff --early and a picture by unit (runs/scd_eco3_place.png) of the placed 1.3 top"; \
+	echo "  make checks-eco3, make tap-currents-eco3, make gatesim-eco3, make gatesim-selftest-eco3   the project's own checks and gate-level runs on the 1.3 databases"
 
 # Layout of release 1.3
 include flow/eco3/layout.mk
+include flow/eco3/checks.mk
