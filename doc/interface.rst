@@ -909,6 +909,8 @@ Releases and identification
 Software and test tell the releases apart by the ``ID`` register's
 revision and the IDCODE's version. Releases 1.0 and 1.1 carry the same
 values, so the saturated class of release 1.1 cannot be told from them.
+Releases 1.2 and 1.3 carry the same values too, since 1.3 only brings the
+block's behaviour in line with this document.
 The low byte of ``ID`` is the number of ray lanes per strip, 4 in releases
 1.0 to 1.2 and 2 in release 2.0, and the sweep hold follows from it. The
 scan chains of release 2.0 differ in length from those of release 1.2, so
@@ -935,10 +937,15 @@ a tester reads the IDCODE before it shifts them.
      - 0x5CD0_0204
      - 0x25CD_0001
      - A saturated pixel reads class 0x5, its shadow bit 0.
+   * - 1.3
+     - 0x5CD0_0204
+     - 0x25CD_0001
+     - Release 1.2's function, with seven defects repaired (the
+       specification's section Verification lists their cases).
    * - 2.0
      - 0x5CD0_0302
      - 0x35CD_0001
-     - Release 1.2's function with two ray lanes per strip. The sweep
+     - Release 1.3's function with two ray lanes per strip. The sweep
        hold is longer, the strip's hand-off ports are narrower and its
        scan chains are shorter.
 
