@@ -2208,7 +2208,8 @@ How the derivative is made
 #. The patches in ``eco/l2`` change the RTL, the testbench and the
    project's own benches. ``make l2-rtl`` copies ``rtl``, ``model`` and
    ``tb`` to ``build/l2`` and applies the patches of ``eco/eco1``,
-   ``eco/eco2`` and then ``eco/l2``.
+   ``eco/eco2``, ``eco/l2`` and then the repair of release 1.3
+   (``eco/eco3``), which applies at both lane counts.
 #. ``LANES`` is defined once, in ``scd_lanes.vh`` of the copy, which
    ``scd.v``, ``scd_strip.v`` and the register file read. The strip is
    hardened on its own and read at the top as a cell, so a count passed
