@@ -725,3 +725,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - 7,393 cells of the top's own logic at synthesis
      - ``top-eco3-01.rst`` (picture ``scd_eco3_place.png``)
+   * - scd_strip_l2 rebuilt from an empty build folder for its sign-off with the repair
+     - a112c09 and later (the strip's inputs unchanged since), make l2-strip-views
+     - route done (13,511 s on a loaded machine), closing ECO running at the end of the work
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0 router violations, 0 antenna nets after the route's antenna rounds
+     - not read
+     - ``repair-01.rst`` (what the rebuild is for); its own record follows its sign-off
