@@ -27,13 +27,13 @@ check-async-samples: $(ASYNC_SAMPLES_RTL)
 	done; \
 	exit $$failed
 
-# Copy the 1.2 RTL without the repair
-ASYNC_SAMPLES_BAD = $(ASYNC_SAMPLES_WORK)/pre4
+# Copy the 1.2 RTL without the repair, into the folder that the corner-case bench's runs use too
+ASYNC_SAMPLES_BAD = build/repair/pre4
 ASYNC_SAMPLES_BAD_LOG = $(ASYNC_SAMPLES_WORK)/selftest.log
 
 # Require the check to finish with a failure that names the register file's clocked reset
 check-async-samples-selftest:
-	@mkdir -p $(ASYNC_SAMPLES_BAD)
+	@mkdir -p $(ASYNC_SAMPLES_BAD) $(ASYNC_SAMPLES_WORK)
 	@$(call RELEASE_RTL,$(ASYNC_SAMPLES_BAD),$(ECO2_PATCHES),check-async-samples-selftest)
 	@status=0; \
 	$(ASYNC_SAMPLES) --design designs/scd_eco2.json --copy $(ASYNC_SAMPLES_BAD) --work $(ASYNC_SAMPLES_WORK)/selftest \
