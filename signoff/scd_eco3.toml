@@ -2,7 +2,7 @@
 include = ["signoff/scd.limits.toml", "signoff/scd.layout.toml"]
 design = "designs/scd_eco3.json"
 
-# Release 1.3 databases, built from the patched RTL; the layout of the release is not made yet
+# Release 1.3 databases: the top laid out anew from synthesis of the patched RTL
 [files]
 synth = "build/eco3/scd/results/ihp-sg13g2/scd/base/1_2_yosys.v"
 odb = "build/eco3/scd/results/ihp-sg13g2/scd/eco/6_final.odb"
@@ -30,6 +30,23 @@ files = ["build/eco3/model/scd_model_pkg.sv", "tb/scd_repair_tb.sv"]
 inc = ["build/eco3/tb", "build/eco3/rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=pre_sol", "+test=tag_burst", "+test=sweep_wait", "+test=refused_status", "+test=axi_reset", "+test=tap_reset"]
+
+# Hand-off views of release 1.3, written by make eco3-views and committed in views_eco3
+[[rebuilt]]
+committed = "views_eco3/scd.lef"
+built = "build/eco3/views/scd.lef"
+
+[[rebuilt]]
+committed = "views_eco3/scd_slow.lib"
+built = "build/eco3/views/scd_slow.lib"
+
+[[rebuilt]]
+committed = "views_eco3/scd_typ.lib"
+built = "build/eco3/views/scd_typ.lib"
+
+[[rebuilt]]
+committed = "views_eco3/scd_fast.lib"
+built = "build/eco3/views/scd_fast.lib"
 
 # Crossings whose reasons rest on the release's RTL: the resets, and the memory test's done and
 # result words

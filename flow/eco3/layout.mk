@@ -60,3 +60,23 @@ eco3-top-early: eco3-top-place
 .PHONY: eco3-top-picture
 eco3-top-picture: eco3-rtl
 	@$(ECO3_TOP_MAKE) TOP_PICTURE=runs/scd_eco3_place.png top-picture
+
+# Hand-off views of release 1.3
+# The committed copies stand in views_eco3, which the 1.3 sign-off of each level holds equal to
+# these: the strip's timing views in shift, the top's abstract and timing views.
+ECO3_VIEWS_DIR ?= build/eco3/views
+.PHONY: eco3-views eco3 signoff-eco3 eco3-pictures
+eco3-views:
+	@+$(call RELEASE_VIEWS,$(ECO3_VIEWS_DIR),eco3-strip-views eco3-top-final,$(ECO3_STRIP_RESULTS),$(ECO3_TOP_ECO))
+
+# Release 1.3 from committed files, and the sign-off of both its levels
+# SIGNOFF_FLAGS passes options to both runs, as for make signoff.
+eco3: eco3-rtl eco3-views
+
+signoff-eco3: eco3
+	signoff run signoff/scd_strip_eco3.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/scd_eco3.toml $(SIGNOFF_FLAGS)
+
+# Draw the routed 1.3 strip's and top's layers
+eco3-pictures: eco3-top-final
+	$(call RELEASE_PICTURES,$(ECO3_WORK)/picture,$(ECO3_STRIP_RESULTS),$(ECO3_TOP_ECO),eco3)
