@@ -19,22 +19,23 @@ workload = "test=workload"
 from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
 
-# Hand-off abstract and timing views of release 2.0, as make l2-views writes them
+# Hand-off abstract and timing views of release 2.0, as make l2-strip-views writes them (make
+# l2-views copies them into the release's views folder)
 [[rebuilt]]
 committed = "views_l2/scd_strip.lef"
-built = "build/l2/views/scd_strip.lef"
+built = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip.lef"
 
 [[rebuilt]]
 committed = "views_l2/scd_strip_slow.lib"
-built = "build/l2/views/scd_strip_slow.lib"
+built = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_slow.lib"
 
 [[rebuilt]]
 committed = "views_l2/scd_strip_typ.lib"
-built = "build/l2/views/scd_strip_typ.lib"
+built = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_typ.lib"
 
 [[rebuilt]]
 committed = "views_l2/scd_strip_fast.lib"
-built = "build/l2/views/scd_strip_fast.lib"
+built = "build/l2/scd_strip/results/ihp-sg13g2/scd_strip/close/scd_strip_fast.lib"
 
 # Strip-level bench: hand-off sends against the ray schedule, and memory test writes
 [[extra_bench]]
