@@ -63,3 +63,17 @@ with 0 nets (161, 38, 6, 2 and 0 violations over its rounds). At the clock tree 
 setup +0.002 ns at the slow corner and hold +0.050 ns at the fast corner (the flow's own
 parasitics). Its placement by unit is ``scd_eco3_place.png`` (``make eco3-top-picture``): the
 tag queue (red) in the north band east of the DEM loader (green) and the register file.
+
+Detailed route of try 3
+-----------------------
+
+``make eco3-top-close TOP_CORES=8`` (commit 8ce1da9; every stage through the global route kept,
+inputs unchanged) ran the detailed route again from the start, on a machine loaded at 10 to 18
+threads by the 1.2 strip's rebuild and the 2.0 strip's closing stages. Its violations over the
+iterations: 26,143, 14,008, 12,606, 2,676, 843, 461, 367, 309, 222, 204, 100, 49, 29, 27, 27,
+27, then 5, 1, 1 and 0. The stage took 11,979 s (the 1.0 top's route, 674 s). The violations
+that stayed longest all lay in the west column beside strip 0: at iteration 10 all 100 within
+x < 200 um and y = 2,000 to 2,800 um (55 shorts, 45 spacing), and at iteration 15 a knot of
+shorts on Metal3 to Metal5 around (149, 2,647) um among register-file, DEM-loader and memory-test
+nets and the north clock trunk, and shorts against the VDD and VSS straps at x = 94 to 96 and
+134 um. The router cleared them in its late iterations; no setting was changed.
