@@ -107,17 +107,17 @@ scd_strip_eco2,wire_length_um,4.24273e+06
 scd_strip_l2,bench_latency_cycles,23
 scd_strip_l2,bench_line_cycles,512
 scd_strip_l2,bench_sweep_cycles,4317
-scd_strip_l2,bench_sweep_end_ns,879070
-scd_strip_l2,bench_sweep_start_ns,874923
+scd_strip_l2,bench_sweep_end_ns,879086
+scd_strip_l2,bench_sweep_start_ns,874939
 scd_strip_l2,cell_area_um2,893149
 scd_strip_l2,core_area_um2,2.7262e+06
 scd_strip_l2,die_area_um2,2.76564e+06
 scd_strip_l2,excepted_endpoints,0
-scd_strip_l2,exceptions,3
+scd_strip_l2,exceptions,2
 scd_strip_l2,hold_slack_ns,0.050917
 scd_strip_l2,period_ns,8.333
-scd_strip_l2,power_mw,57.1251
+scd_strip_l2,power_mw,57.1225
 scd_strip_l2,setup_slack_ns,0.052328
 scd_strip_l2,synth_cells,33506
-scd_strip_l2,timed_endpoints,43124
+scd_strip_l2,timed_endpoints,50149
 scd_strip_l2,wire_length_um,4.0508e+06
