@@ -726,12 +726,35 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 7,393 cells of the top's own logic at synthesis
      - ``top-eco3-01.rst`` (picture ``scd_eco3_place.png``)
    * - scd_strip_l2 rebuilt from an empty build folder for its sign-off with the repair
-     - a112c09 and later (the strip's inputs unchanged since), make l2-strip-views
-     - route done (13,511 s on a loaded machine), closing ECO running at the end of the work
-     - not read
-     - not read
-     - not read
+     - a112c09 and later (the strip's inputs unchanged since), make l2-strip-views; signoff run
+       at 6022cb4
+     - views in shift; SIGNOFF FAIL on one item (port skew in shift, 1.549 ns against 1.2 at the
+       slow corner, 17 of 6,949 flops), listed in tb/pending
+     - +0.0523 (as at a1c6b1d)
+     - 0.0
+     - +0.0509 (fast)
      - 0 (global route)
-     - 0 router violations, 0 antenna nets after the route's antenna rounds
+     - 0 (DRC main rules)
+     - 0.893 mm2 of cells, as at a1c6b1d
+     - ``repair-02.rst``
+   * - scd release 2.0 on the repaired RTL
+     - 6022cb4, make l2-top-final (TOP_CORES=8, nice 19)
+     - global route failed (clock tree stamped)
      - not read
-     - ``repair-01.rst`` (what the rebuild is for); its own record follows its sign-off
+     - not read
+     - not read
+     - 8,636 (99 nets over strip 0); 2,142 in a scratch route with 10% of Metal2 held back
+     - not run
+     - not read
+     - ``repair-02.rst``
+   * - scd release 1.3, detailed route and ECO
+     - 8ce1da9, make eco3-top-close (TOP_CORES=8)
+     - detailed route (0 violations, 11,979 s); the ECO's global route failed
+     - not read
+     - not read
+     - not read
+     - 0 at the route; 11 at the ECO's global route (0 in a scratch route with 5% of Metal2
+       held back)
+     - 0 router violations
+     - not read
+     - ``top-eco3-01.rst``, ``repair-02.rst``

@@ -282,13 +282,18 @@ It changes only the shift mode, which no stage reads, so their layouts should co
 (their sign-offs hold the committed views equal to the rebuilt ones), and their sign-offs now time
 `scan_en` in shift too; neither has been run yet.
 
-**Status.** The RTL, its benches and the structural check pass. The top's layout has passed
-its global route without overflow at the third try (runs/top-eco3-01: the first overflowed by
-50 units in the west column beside strip 0, where the added logic crowded the DEM loader and the
+**Status.** The RTL, its benches and the structural check pass. The top's layout passed its
+global route without overflow at the third try (runs/top-eco3-01: the first overflowed by 50
+units in the west column beside strip 0, where the added logic crowded the DEM loader and the
 register file; a density cap there made it 155; holding back 10% of Metal2 in place of 20%
-cleared it) and was in its detailed route at the end of this work. Its ECO, closing stages and
-every sign-off of 1.3 are still to run, and so is the 1.2 strip's rebuild from an empty build
-folder (`make eco2-strip-views`), whose GDS and extractions the 1.3 top and strip need.
+cleared it), and its detailed route ended with 0 violations after 11,979 s, its last violations
+in that column. Its ECO stage, which routes the whole top again after the repair, stopped at its
+global route with 11 units of overflow, one track over in a row of gcells across the same
+column (runs/repair-02); a scratch global route with 5% of Metal2 held back cleared it, and that
+setting is not in the stage yet. The ECO's route, the closing stages and every sign-off of 1.3
+are still to run. The 1.2 strip's rebuild from an empty build folder (`make eco2-strip-views`,
+whose GDS and extractions the 1.3 top and strip need) had passed its closing stages and was in
+the 1.1 strip ECO at the end of this work.
 
 ![Placed 1.3 top by unit: the tag queue in red in the north band, from runs/top-eco3-01](runs/scd_eco3_place.png)
 
@@ -324,27 +329,36 @@ goals): `power_mw` at most 77 for the strip and 331 for the block, the top's sta
 most 0.85%, and the project's current-density figure at most 80% of the bar at both levels.
 
 Release 2.0 carries release 1.3's repair: its RTL is release 1.2's with the patches of `eco/l2`
-and then `eco/eco3`. **Neither level is signed off on it yet.** The repair leaves the strip's
-RTL as it was, so the strip's layout of runs/strip-l2-02 stands, which ended in SIGNOFF PASS (30
-checks, recorded at commit a1c6b1d, before the repair) and meets its power goal (57.1 mW
-against 77). Its sign-off must run again, since its bench reads the repaired top and its views
-are now written in shift; the rows below are those of a1c6b1d. The strip misses the
-current-density goal: 89.3% of the bar on a VDD Metal1 rail under two stacked clock-tree
-buffers, against 80% (1.2: 77.3%); no attempt at that goal has been made yet. The top has to be
-laid out on the repaired RTL; its earlier build on the strip's views (before the repair) had
-passed its detailed route (picture below). The build folder was empty at the start of the
-repair's work, so the 2.0 strip was being rebuilt from its committed stages (`make
-l2-strip-views`), and releases 1.0 to 1.2 from theirs; `make signoff`, `make signoff-eco1` and
-`make signoff-eco2` have not run on a build of them since.
+and then `eco/eco3`. **Neither level is signed off on it.** The repair leaves the strip's RTL as
+it was, and the strip rebuilt from its committed stages in an empty build folder came out with
+the figures of its sign-off before the repair (runs/strip-l2-02, SIGNOFF PASS with 30 checks at
+a1c6b1d): the same setup and hold slack to 0.1 ps, cell area and wire length. Its sign-off on
+the repaired bench, with its views written in shift and `scan_en` timed there (whole run at
+6022cb4, runs/repair-02), passed 29 checks and failed one item: in shift every scan flop's
+select is on a port path, so all 6,949 flops count as port registers, and at the slow corner 17
+of them, bank 3's write-data registers, arrive more than 1.2 ns (3% of the 40 ns shift period)
+from their mean (the worst 1.549 ns). That miss stands in `tb/pending` with its figure and cause
+(a whole run with that row would end in SIGNOFF OPEN, not PASS; not run again); mending it needs a strip layout whose tree
+keeps every scan flop within that bar. `scan_en` itself meets its budget in shift (setup
++8.67 ns slow, hold +0.209 ns fast). The strip also misses the current-density goal: 89.3% of
+the bar on a VDD Metal1 rail under two stacked clock-tree buffers, against 80% (1.2: 77.3%); no
+attempt at that goal has been made yet. The top laid out on the repaired RTL failed its global
+route: 8,636 units of overflow, about a hundred nets between the west column beside strip 0 and
+the north band pushed over strip 0, where there is no capacity (runs/repair-02); the 1.3 top's
+Metal2 setting cleared only part of it (2,142 units in a scratch global route). Its earlier build
+on the strip's views, before the repair, had passed its detailed route (picture below).
+Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
+for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
 
 | Target | Limit | Measured (1.2 in brackets) | Commit, run |
 |---|---|---|---|
-| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | whole run recorded at a1c6b1d (runs/strip-l2-02) |
-| Strip power | goal at most 77 mW | 57.13 mW (95.52) | the same run |
-| Strip setup, hold, port skew | met, 0.5 ns | +0.0523 ns (+0.0104), +0.0509 ns fast (+0.0493), 0.368 ns (0.425) | the same run |
-| Strip static IR drop | 0.6% | VDD 1.07 mV (0.089%), VSS 0.866 mV (0.072%) (worst 0.0733%) | the same run |
-| Strip current density | goal at most 80% of the bar | 89.3% of the bar, VDD Metal1 (77.3%): missed, no attempt yet; listed in `tb/pending` (l2-strip-current-density) | `make check-current-strip-l2` on that run's IR files (runs/strip-l2-02) |
-| Strip cells | none | 50,077 placed, 0.893 mm2 of cell area (54.8% of the core), 33,506 after synthesis | the same run |
+| Strip sign-off verdict | SIGNOFF PASS | with the repair: SIGNOFF FAIL on one item (29 checks pass; clocks: port skew in shift at the slow corner, 1.549 ns against 1.2), the item since listed in `tb/pending`; before the repair SIGNOFF PASS, 30 checks | whole run recorded at 6022cb4 (runs/repair-02); a1c6b1d (runs/strip-l2-02) |
+| Strip `scan_en` in shift | budget met, every scan flop within 1.2 ns of the mean | setup +8.67 ns slow, hold +0.209 ns fast; 17 of 6,949 flops more than 1.2 ns from the mean (1.549 ns): missed | the run at 6022cb4 (runs/repair-02) |
+| Strip power | goal at most 77 mW | 57.12 mW (95.52); 57.13 before the repair | the run at 6022cb4; a1c6b1d |
+| Strip setup, hold, port skew | met, 0.5 ns | +0.0523 ns (+0.0104), +0.0509 ns fast (+0.0493), port skew in func 0.368 ns (0.425); all three as before the repair | the run at 6022cb4 |
+| Strip static IR drop | 0.6% | VDD 1.07 mV (0.089%), VSS 0.866 mV (0.072%) (worst 0.0733%), as before the repair | the run at 6022cb4 |
+| Strip current density | goal at most 80% of the bar | 89.3% of the bar, VDD Metal1 (77.3%): missed, no attempt yet; listed in `tb/pending` (l2-strip-current-density) | `make check-current-strip-l2` on the IR files of a1c6b1d's run (runs/strip-l2-02); the layout is the same |
+| Strip cells | none | 50,077 placed, 0.893 mm2 of cell area (54.8% of the core), 33,506 after synthesis | a1c6b1d (runs/strip-l2-02); the run at 6022cb4 reads the same cell area and synthesis count |
 | Bench, both levels | every output beat against the model, `sun` with 180 idle cycles a one-beat line | top 17 of 17 runs, strip 10 of 10 pass; the strip's sign-off bench passes on its final netlist | CI of 982f7b3 and 31bf7c6 (fresh clone, empty HOME, 15 of 15 steps each); the strip run above |
 | Coverage | 90% of lines and branches | pass at both levels; strip 100% of lines and 99.1% of branches | CI of 982f7b3; the strip run above |
 | Mutants caught | 26 of 30 and 14 of 20 | top with the repair 28 of 30 and 19 of 20 (signoff run --only mutants at e5e0e86, runs/repair-01), before it 28 of 30 and 18 of 20 (29 of 30, 18 of 20); strip 29 of 30 and 16 of 20 with the 2.0 extra benches (28 of 30, 16 of 20), 28 of 30 and 14 of 20 with the sign-off bench alone, which binds at a release | the strip run above; CI of 982f7b3; the survivors argued in `tb/pending` |
@@ -364,8 +378,8 @@ route on that strip's views, before its ECO (`runs/scd_l2_route.png`), drawn by
 
 ![2.0 top's detailed route on the strip's views, before its ECO](runs/scd_l2_route.png)
 
-Still open in 2.0: the strip's sign-off on the repaired RTL, with `scan_en` timed in shift; the
-top laid out on the repaired RTL and the strip's views, its sign-off and the current-density
+Still open in 2.0: the strip's port skew in shift (above); the
+top's global route on the repaired RTL, then the top laid out and the strip's views, its sign-off and the current-density
 goal at both levels (the top's grid has a twin TopMetal1
 strap beside each strap of the north band, whose effect is not measured yet); `make
 checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
