@@ -23,9 +23,9 @@ eco3-strip-views: eco2-strip-views
 # Top: the 1.0 top stages on the repaired RTL, with the 1.1 spare clusters designed in
 # Each make target of the 1.0 top runs again with the 1.3 work folder and RTL on the command
 # line, with release 2.0's steps that place the spare clusters and hold their outputs free in
-# the detailed routes, and more of Metal2 open to global routing. The flow reads the
-# 1.2 strip's committed views, which the strip's layout keeps; the final stage merges the
-# strip's GDS, and the sign-off reads its views in shift.
+# the detailed routes, and more of Metal2 open to global routing (more again in the ECO's route).
+# The flow reads the 1.2 strip's committed views, which the strip's layout keeps; the final stage
+# merges the strip's GDS, and the sign-off reads its views in shift.
 ECO3_TOP_WORK = $(ECO3_WORK)/scd
 ECO3_TOP_BASE = $(ECO3_TOP_WORK)/results/$(PLATFORM)/scd/base
 ECO3_TOP_ECO = $(ECO3_TOP_WORK)/results/$(PLATFORM)/scd/eco
@@ -39,6 +39,7 @@ ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_RTL="$(ECO3_TOP_RTL)" TOP_CONFIG="$(ECO3_TOP_CONFIG)" \
 	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
 	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds FASTROUTE_TCL=$(CURDIR)/flow/eco3/fastroute.tcl \
+	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 

@@ -113,10 +113,14 @@ top-route: top-grt
 # runs/top-eco-06 that margin was measured not to reach the cumulative-area rule, so it
 # repairs only the nets over the rule itself. The routed database is kept as
 # 5_2_route_eco.odb for the antenna stage.
+# A release may give the ECO's route of the whole top its own global-route layer settings
+# (TOP_ECO_FASTROUTE_TCL, a file under the project); the 1.0 top's ECO uses the route's.
+TOP_ECO_FASTROUTE_TCL ?=
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_2_route_eco.odb \
 		"" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
 		flow/scd/extract.tcl flow/scd/eco.tcl flow/scd/clock_balance.tcl flow/scd/plan.tcl flow/scd/lead_crossings.tcl \
+		$(TOP_ECO_FASTROUTE_TCL) \
 		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
 			&& cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_4_eco_before \
@@ -124,6 +128,7 @@ top-eco: top-route
 			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL= SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 				POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
+				$(if $(TOP_ECO_FASTROUTE_TCL),FASTROUTE_TCL=$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
 				do-5_1_grt do-5_2_route \
 			&& cp $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_eco.odb'
 
