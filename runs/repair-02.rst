@@ -48,7 +48,8 @@ at the end of the tree's latest branches; in func they are on no port path, and 
 closing stages balance only port registers. ``scan_en``'s own paths meet the budget: the worst
 setup slack from it in shift is +8.67 ns at the slow corner (a row-copy clock gate's test enable)
 and the worst hold slack +0.209 ns at the fast corner (bank 3's write data). Timed endpoints went
-from 43,124 to 50,149. The miss is listed in ``tb/pending`` with its figure and cause; a strip
+from 43,124 to 50,149. The miss is listed in ``tb/pending`` with its figure and cause (27216c2), and a whole run
+at eaa4967, not recorded, then ended in SIGNOFF OPEN: 30 checks pass, clocks open; a strip
 layout whose tree keeps every scan flop within 1.2 ns of the mean at the slow corner is not made
 yet.
 
@@ -96,3 +97,13 @@ State at the end of this work
 - 1.3 top: routed (0 violations); its ECO's global route fails (11 units).
 - 1.2 strip: being rebuilt (1.1 ECO running); the 1.3 strip's views and sign-off follow it.
 - Releases 1.0 to 1.2: not signed off again since the constraints' change.
+
+The 1.2 strip rebuilt
+---------------------
+
+``make eco3-strip-views`` rebuilt the 1.2 strip in the empty build folder from the committed
+1.0 stages, the 1.1 ECO (3,134 s) and the 1.2 patch (248 s), with the constraints that now time
+``scan_en`` in shift. Its func views (``make eco2-strip-views``) came out byte for byte equal to
+the committed ``views_eco2/scd_strip.lef`` and ``scd_strip_*.lib`` (compared with ``cmp``), so
+the constraints' change left the 1.0 to 1.2 strip stages' results as they were. The 1.3 strip's
+views, written from it in shift, are committed in ``views_eco3/`` (e4b787c).
