@@ -104,6 +104,6 @@ The 1.2 strip rebuilt
 ``make eco3-strip-views`` rebuilt the 1.2 strip in the empty build folder from the committed
 1.0 stages, the 1.1 ECO (3,134 s) and the 1.2 patch (248 s), with the constraints that now time
 ``scan_en`` in shift. Its func views (``make eco2-strip-views``) came out byte for byte equal to
-the committed ``views_eco2/scd_strip.lef`` and ``scd_strip_*.lib`` (compared with ``cmp``), so
-the constraints' change left the 1.0 to 1.2 strip stages' results as they were. The 1.3 strip's
+the committed ``views_eco2/scd_strip.lef`` and ``scd_strip_*.lib`` (compared with ``cmp``); the
+rebuilt databases and GDS were not compared with the 1.2 build's, which this machine no longer has. The 1.3 strip's
 views, written from it in shift, are committed in ``views_eco3/`` (e4b787c).
