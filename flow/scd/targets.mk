@@ -114,7 +114,8 @@ top-route: top-grt
 # repairs only the nets over the rule itself. The routed database is kept as
 # 5_2_route_eco.odb for the antenna stage.
 # A release may give the ECO's route of the whole top its own global-route layer settings
-# (TOP_ECO_FASTROUTE_TCL, a file under the project); the 1.0 top's ECO uses the route's.
+# (TOP_ECO_FASTROUTE_TCL, a file under the project, sourced before that global route); the 1.0
+# top's ECO keeps those that its floorplan stored, as the flow reads FASTROUTE_TCL only there.
 TOP_ECO_FASTROUTE_TCL ?=
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_2_route_eco.odb \
@@ -126,9 +127,9 @@ top-eco: top-route
 			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_4_eco_before \
 				run RUN_SCRIPT=$(CURDIR)/flow/scd/extract.tcl RUN_LOG_NAME_STEM=5_3_extract \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			&& $(TOP_FLOW) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL= SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-				POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
-				$(if $(TOP_ECO_FASTROUTE_TCL),FASTROUTE_TCL=$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco \
+				PRE_GLOBAL_ROUTE_TCL=$(if $(TOP_ECO_FASTROUTE_TCL),$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
+				SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
 				do-5_1_grt do-5_2_route \
 			&& cp $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_eco.odb'
 
