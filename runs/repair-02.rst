@@ -89,13 +89,38 @@ used). That setting is not in the stage yet; the detailed route in that column a
 longest (11,979 s for the base route), and a full second route of the top at that pace is about
 as long again.
 
+The 1.3 strip's sign-off
+------------------------
+
+``signoff run signoff/scd_strip_eco3.toml -j 6 --record`` at e4b787c, on the 1.2 strip rebuilt
+here and its views in shift. Among its checks, ``clocks`` failed on the same item as the 2.0
+strip's::
+
+    fail port_skew/shift/slow_1p08V_125C/clk: 1.4351 ns (at most 1.2),
+         u_ring/g_bank[3].wdata_q[13]$_DFF_P_/CLK at 4.17, mean 2.735;
+         17 of 7324 port registers over
+
+and ``gatesim`` stopped on a missing input::
+
+    error synth/build: files.synth: there is no file
+          build/eco2/scd_strip/results/ihp-sg13g2/scd_strip/base/1_2_yosys.v
+
+That file is the 1.2 strip's synthesis, which ``make eco2-synth`` writes and which the rebuild
+of the strip's layout does not need; ``make eco3`` (and so ``make signoff-eco3``) now makes it
+first. ``scan_en``'s own paths in shift: setup +8.95 ns at the slow corner, hold +0.321 ns at the
+fast corner. The port skew miss is listed in ``tb/pending``. The run was still in its last checks
+at the end of this work; a run of ``--only gatesim`` with the synthesis made was started then.
+
 State at the end of this work
 -----------------------------
 
 - 2.0 strip: rebuilt, views in shift committed, sign-off failed on the shift port skew (listed).
 - 2.0 top: global route fails (8,636 units).
-- 1.3 top: routed (0 violations); its ECO's global route fails (11 units).
-- 1.2 strip: being rebuilt (1.1 ECO running); the 1.3 strip's views and sign-off follow it.
+- 1.3 top: routed (0 violations); its ECO's global route failed (11 units); the ECO runs again with
+  5% of Metal2 held back for that route (its global route's result not read at the end of this
+  work).
+- 1.2 strip: rebuilt, func views equal to ``views_eco2``; the 1.3 strip's views in shift committed,
+  its sign-off failed on the shift port skew (listed) and on gatesim's missing synthesis.
 - Releases 1.0 to 1.2: not signed off again since the constraints' change.
 
 The 1.2 strip rebuilt

@@ -72,7 +72,8 @@ eco3-views:
 
 # Release 1.3 from committed files, and the sign-off of both its levels
 # SIGNOFF_FLAGS passes options to both runs, as for make signoff.
-eco3: eco3-rtl eco3-views
+# The 1.3 strip's sign-off reads the 1.2 strip's synthesis, which make eco2-synth writes.
+eco3: eco3-rtl eco2-synth eco3-views
 
 signoff-eco3: eco3
 	signoff run signoff/scd_strip_eco3.toml $(SIGNOFF_FLAGS)

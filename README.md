@@ -291,9 +291,9 @@ in that column. Its ECO stage, which routes the whole top again after the repair
 global route with 11 units of overflow, one track over in a row of gcells across the same
 column (runs/repair-02); a scratch global route with 5% of Metal2 held back cleared it, and that
 setting is not in the stage yet. The ECO's route, the closing stages and every sign-off of 1.3
-are still to run. The 1.2 strip's rebuild from an empty build folder (`make eco2-strip-views`,
-whose GDS and extractions the 1.3 top and strip need) had passed its closing stages and was in
-the 1.1 strip ECO at the end of this work.
+are still to run. The 1.2 strip, rebuilt from an empty build folder (`make
+eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
+are in `views_eco3/`; the 1.3 strip's sign-off on them misses only the port skew in shift (table).
 
 ![Placed 1.3 top by unit: the tag queue in red in the north band, from runs/top-eco3-01](runs/scd_eco3_place.png)
 
@@ -303,7 +303,10 @@ the 1.1 strip ECO at the end of this work.
 | Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at e5e0e86 (runs/repair-01) |
 | Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | `signoff run signoff/scd_eco3.toml --only mutants` at e5e0e86 (runs/repair-01) |
-| Layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run | |
+| Strip sign-off verdict | SIGNOFF PASS | not signed off. The whole run at e4b787c failed on clocks: port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`; and its gatesim check stopped on a missing input, the 1.2 strip's synthesis, which `make eco2-synth` writes and `make eco3` now makes first | whole run at e4b787c, still running at the end of this work for its last checks (runs/repair-02) |
+| Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the same run |
+| Strip layout unchanged | the 1.2 strip whole | `[frozen]` against the 1.2 strip rebuilt in the same build, and its func views byte for byte `views_eco2`'s | the same run; runs/repair-02 |
+| Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations, its ECO not finished | runs/top-eco3-01, runs/repair-02 |
 
 Known weaknesses of the repair: the write readies must fall at the `aclk` edge after the first
 one that sees `rst_n` low (the locked bench checks it), so the running flag is sampled by a
