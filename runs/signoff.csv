@@ -104,6 +104,22 @@ scd_strip_eco2,setup_slack_ns,0.01036
 scd_strip_eco2,synth_cells,36050
 scd_strip_eco2,timed_endpoints,45575
 scd_strip_eco2,wire_length_um,4.24273e+06
+scd_strip_eco3,bench_latency_cycles,23
+scd_strip_eco3,bench_line_cycles,512
+scd_strip_eco3,bench_sweep_cycles,727
+scd_strip_eco3,bench_sweep_end_ns,874820
+scd_strip_eco3,bench_sweep_start_ns,870673
+scd_strip_eco3,cell_area_um2,944344
+scd_strip_eco3,core_area_um2,2.7262e+06
+scd_strip_eco3,die_area_um2,2.76564e+06
+scd_strip_eco3,excepted_endpoints,0
+scd_strip_eco3,exceptions,2
+scd_strip_eco3,hold_slack_ns,0.049329
+scd_strip_eco3,period_ns,8.333
+scd_strip_eco3,power_mw,95.5202
+scd_strip_eco3,setup_slack_ns,0.01036
+scd_strip_eco3,timed_endpoints,52974
+scd_strip_eco3,wire_length_um,4.24273e+06
 scd_strip_l2,bench_latency_cycles,23
 scd_strip_l2,bench_line_cycles,512
 scd_strip_l2,bench_sweep_cycles,4317

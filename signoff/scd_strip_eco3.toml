@@ -9,32 +9,9 @@ synth = "build/eco2/scd_strip/results/ihp-sg13g2/scd_strip/base/1_2_yosys.v"
 odb = "build/eco3/scd_strip/results/ihp-sg13g2/scd_strip/eco/6_final.odb"
 gds = "build/eco3/scd_strip/results/ihp-sg13g2/scd_strip/eco/6_final.gds"
 
-# Frozen against the 1.2 strip: every cell, wire and pin as it was
-[frozen]
-start = "build/eco2/scd_strip/results/ihp-sg13g2/scd_strip/eco/6_final.odb"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-
-# The release's own targets: the 1.2 layout unchanged
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The layout is the 1.2 strip's: make eco3-strip-views copies its final database and GDS byte
+# for byte (cp), so no ECO figure applies. [frozen] cannot hold a layout against itself (the
+# sign-off refuses a start that is the final layout), and is left out.
 
 # Power window: the sweep of line 9 with full pixel traffic, as at the top
 [power]

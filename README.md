@@ -274,8 +274,8 @@ adds no function, so software cannot tell 1.3 from 1.2 by them. The 1.2 strip's 
 the top is laid out anew from synthesis on the repaired RTL with the 1.1 spare clusters designed
 in (`flow/eco3/layout.mk`), since the tag queue alone adds 614 flops (synthesis of the top's
 own logic: 7,393 cells against 1.2's 5,920, 3,074 flops against 2,420). Its sign-off
-configurations are `signoff/scd_eco3.toml` and `signoff/scd_strip_eco3.toml`; the strip's holds
-every cell and wire of the 1.2 strip through `[frozen]`.
+configurations are `signoff/scd_eco3.toml` and `signoff/scd_strip_eco3.toml`; the strip's reads
+the 1.2 strip's final database and GDS, copied byte for byte.
 
 The constraints' change for `scan_en` is an input of every stage of releases 1.0 to 1.2 as well.
 It changes only the shift mode, which no stage reads, so their layouts should come out as before
@@ -303,9 +303,9 @@ are in `views_eco3/`; the 1.3 strip's sign-off on them misses only the port skew
 | Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at e5e0e86 (runs/repair-01) |
 | Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | `signoff run signoff/scd_eco3.toml --only mutants` at e5e0e86 (runs/repair-01) |
-| Strip sign-off verdict | SIGNOFF PASS | not signed off. The whole run at e4b787c failed on clocks: port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`; and its gatesim check stopped on a missing input, the 1.2 strip's synthesis, which `make eco2-synth` writes and `make eco3` now makes first | whole run at e4b787c, still running at the end of this work for its last checks (runs/repair-02) |
+| Strip sign-off verdict | SIGNOFF PASS | not signed off. The whole run at e4b787c failed on clocks: port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`; `[frozen]` and the ECO goals stopped with errors, since the layout is the 1.2 strip's itself (both since left out of the configuration); and gatesim, size and equiv stopped on a missing input, the 1.2 strip's synthesis, which `make eco2-synth` writes and `make eco3` now makes first | whole run recorded at e4b787c: SIGNOFF FAIL, 25 checks pass (runs/repair-02) |
 | Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the same run |
-| Strip layout unchanged | the 1.2 strip whole | `[frozen]` against the 1.2 strip rebuilt in the same build, and its func views byte for byte `views_eco2`'s | the same run; runs/repair-02 |
+| Strip layout unchanged | the 1.2 strip whole | final database and GDS byte for byte the 1.2 strip's rebuilt in the same build (`cmp`), whose func views are byte for byte `views_eco2`'s; the sign-off's `[frozen]` refused a start equal to the final layout (error), so the configuration no longer has it | runs/repair-02 |
 | Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations, its ECO not finished | runs/top-eco3-01, runs/repair-02 |
 
 Known weaknesses of the repair: the write readies must fall at the `aclk` edge after the first
