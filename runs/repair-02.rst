@@ -20,8 +20,10 @@ through its route, the 1.3 top through its global route). On a machine of 15 cor
   (runs/top-eco3-01 has the route).
 - ``make l2-top-final TOP_CORES=8`` (nice 19): the 2.0 top on the repaired RTL, through
   synthesis, floorplan, placement and clock tree, to its global route, which failed.
-- Two scratch global routes, in sessions of their own outside the stages (scripts under
-  ``/var/cache``, not committed), to judge a setting before a stage is changed.
+- Two scratch global routes, in sessions of their own outside the stages, to judge a setting
+  before a stage is changed. Their commands are now ``scripts/grt_trial.tcl`` (2.0: the clock
+  tree database with ``flow/l2/top_grt.tcl`` first; 1.3: the ECO's database); the committed
+  script itself was not run.
 - ``make eco3-strip-views`` (four threads): the 1.0 strip's closing ECO (9,854 s on the loaded
   machine), closing round (4,066 s) and final stage (308 s), then the 1.1 strip's ECO.
 
@@ -115,6 +117,9 @@ fast corner. The port skew miss is listed in ``tb/pending``. The run ended in SI
 passed (failed: gatesim, size, equiv, frozen, clocks, goals) and wrote its figures to
 ``signoff.csv``. A run of ``--only gatesim`` with the synthesis made was started at the end of
 this work; its result was not read.
+
+Picture: ``scd_eco3_route.png`` (``make eco3-route-picture``), the 1.3 top's detailed route
+before its ECO; the west column beside strip 0 is the dense band on the left.
 
 State at the end of this work
 -----------------------------

@@ -82,3 +82,14 @@ signoff-eco3: eco3
 # Draw the routed 1.3 strip's and top's layers
 eco3-pictures: eco3-top-final
 	$(call RELEASE_PICTURES,$(ECO3_WORK)/picture,$(ECO3_STRIP_RESULTS),$(ECO3_TOP_ECO),eco3)
+
+# Draw the 1.3 top's detailed route (before its ECO), strips from the 1.2 strip's abstract
+.PHONY: eco3-route-picture
+eco3-route-picture:
+	mkdir -p $(ECO3_WORK)/picture
+	IN_ODB=$(ECO3_TOP_BASE)/5_route.odb OUT_DEF=$(ECO3_WORK)/picture/scd_route.def \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO3_WORK)/picture/scd_route.def runs/scd_eco3_route.png \
+		--width 1600 $(addprefix --lef ,$(abspath $(TOP_SRAM_LEF) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+			$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ECO3_STRIP_VIEWS)/scd_strip.lef)) \
+		--lyp $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp

@@ -295,6 +295,8 @@ are still to run. The 1.2 strip, rebuilt from an empty build folder (`make
 eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
 are in `views_eco3/`; the 1.3 strip's sign-off on them misses only the port skew in shift (table).
 
+![Routed 1.3 top before its ECO, from runs/top-eco3-01 (make eco3-route-picture)](runs/scd_eco3_route.png)
+
 ![Placed 1.3 top by unit: the tag queue in red in the north band, from runs/top-eco3-01](runs/scd_eco3_place.png)
 
 | Target | Limit | Measured | Commit, run |
