@@ -758,3 +758,16 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 router violations
      - not read
      - ``top-eco3-01.rst``, ``repair-02.rst``
+   * - scd_strip release 1.2 rebuilt, and the 1.3 strip's sign-off on it
+     - make eco3-strip-views (1.0 strip ECO and closing round, 1.1 ECO, 1.2 patch, views in
+       shift); signoff run at e4b787c
+     - final; func views byte for byte views_eco2's; sign-off SIGNOFF FAIL, 25 checks pass
+       (port skew in shift 1.4351 ns against 1.2, listed; frozen, goals, gatesim, size and equiv
+       stopped with errors on the configuration, mended since)
+     - as 1.2
+     - as 1.2
+     - as 1.2
+     - as 1.2
+     - as 1.2
+     - as 1.2
+     - ``repair-02.rst``

@@ -20,6 +20,7 @@ ECO3_HELP = echo "Release 1.3 (eco3), an RTL repair of the top on release 1.2, u
 	echo "  make eco3              all of release 1.3"; \
 	echo "  make signoff-eco3      release 1.3 and the sign-off of both its levels"; \
 	echo "  make eco3-pictures     pictures of the routed 1.3 strip and top (runs/scd_strip_eco3_final.png, runs/scd_eco3_final.png)"; \
+	echo "  make eco3-route-picture  the 1.3 top's detailed route before its ECO (runs/scd_eco3_route.png)"; \
 	echo "  make checks-eco3, make tap-currents-eco3, make gatesim-eco3, make gatesim-selftest-eco3   the project's own checks and gate-level runs on the 1.3 databases"
 
 # Layout of release 1.3
