@@ -1,0 +1,9 @@
+# Release 2.0 top settings that differ from the 1.0 top's
+
+# Placement density
+# At the 1.0 top's 0.50 the placer spread the DEM loader and the register file along the west
+# column beside strip 0, so that 162 of their own nets crossed the column's latitude y = 2,300 um
+# (508 crossing nets in all, against about 550 vertical tracks). At 0.60 the loader keeps
+# together (455 crossing nets, runs/top-l2-02); 0.70 left a cell that detailed placement could
+# not legalize.
+L2_TOP_PLACE_DENSITY = 0.60
