@@ -771,3 +771,25 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - as 1.2
      - as 1.2
      - ``repair-02.rst``
+   * - scd release 2.0 on the repaired RTL, global route trials
+     - 157a251, make l2-top-cts (TOP_CORES=8) and scratch builds and routes
+     - clock tree; global route trials only
+     - not read
+     - not read
+     - not read
+     - 8,785 as built (20% of Metal2 held back), 8,570 without the band's twin straps, 26 with no
+       Metal2 held back; at density 0.60: 1,691 (20%), 73 (10%), 0 (5%)
+     - not run
+     - not read
+     - ``top-l2-02.rst``
+   * - scd release 1.3 rebuilt from an empty build folder, and its ECO
+     - a6a4c57, make eco3-top-route, make eco3-top-close (TOP_CORES=8)
+     - detailed route (0 violations, 8,263 s); ECO repaired and globally routed, its detailed
+       route running at the end of this work
+     - ECO estimate +0.108 (before it -1.189 on the routed extraction)
+     - 0.00 (-30.03 before)
+     - +0.169 (-0.190 before)
+     - 0 at the route and at the ECO's global route (5% of Metal2 held back)
+     - 0 router violations at the base route
+     - not read
+     - ``top-eco3-01.rst``

@@ -77,3 +77,25 @@ x < 200 um and y = 2,000 to 2,800 um (55 shorts, 45 spacing), and at iteration 1
 shorts on Metal3 to Metal5 around (149, 2,647) um among register-file, DEM-loader and memory-test
 nets and the north clock trunk, and shorts against the VDD and VSS straps at x = 94 to 96 and
 134 um. The router cleared them in its late iterations; no setting was changed.
+
+Rebuild and ECO on a new machine
+--------------------------------
+
+The build folder was empty at the start of the next work, so ``make eco3-top-route
+TOP_CORES=8`` rebuilt the top from synthesis on the same inputs. Placement took 366 s, the clock
+tree 130 s, the global route 170 s, and the detailed route passed through the same violation
+counts (26,143, 14,008, 12,606, 2,676, 843, 461, ... 27, 27, 27, 5, 5, 5, 1, 1, 0) in 8,263 s,
+on a machine loaded at 7 to 14 threads.
+
+``make eco3-top-close TOP_CORES=8`` then ran the ECO stage (``flow/scd/eco.tcl`` on the routed
+top's own extraction, then a global and detailed route of the whole top). Its report at the slow
+corner::
+
+    Before the ECO, corner slow: setup WNS -1.189 ns, TNS -30.03 ns, hold WNS -0.190 ns
+    After the balance, corner slow: setup WNS -0.739 ns, TNS -10.78 ns, hold WNS -0.164 ns
+    After the repairs, new wires estimated, corner slow: setup WNS 0.108 ns, TNS 0.00 ns, hold WNS 0.169 ns
+    After the repairs, new wires estimated, corner fast: setup WNS 3.719 ns, TNS 0.00 ns, hold WNS 0.100 ns
+
+401 slew, capacitance and fanout violations before it and 5 after. Its global route, with 5% of
+Metal2 held back (``flow/eco3/eco_fastroute.tcl``), ended with no overflow (Metal2 18.82% used of
+633,082). Its detailed route started with 29,579 violations after the first pass.

@@ -286,14 +286,17 @@ It changes only the shift mode, which no stage reads, so their layouts should co
 global route without overflow at the third try (runs/top-eco3-01: the first overflowed by 50
 units in the west column beside strip 0, where the added logic crowded the DEM loader and the
 register file; a density cap there made it 155; holding back 10% of Metal2 in place of 20%
-cleared it), and its detailed route ended with 0 violations after 11,979 s, its last violations
-in that column. Its ECO stage, which routes the whole top again after the repair, stopped at its
-global route with 11 units of overflow, one track over in a row of gcells across the same
-column (runs/repair-02); a scratch global route with 5% of Metal2 held back cleared it, and that
-setting is not in the stage yet. The ECO's route, the closing stages and every sign-off of 1.3
-are still to run. The 1.2 strip, rebuilt from an empty build folder (`make
+cleared it), and its detailed route ended with 0 violations, its last violations in that column
+(11,979 s on a loaded machine, and 8,263 s when rebuilt from an empty build folder, through the
+same violation counts). Its ECO stage repairs timing on the routed top's extraction (setup
+-1.189 ns and hold -0.190 ns before it, +0.108 ns and +0.169 ns after it on estimated new wires)
+and routes the whole top again; that global route, with 5% of Metal2 held back
+(`flow/eco3/eco_fastroute.tcl`), ends with no overflow, and its detailed route was running at the
+end of this work (runs/top-eco3-01). The closing stages and every sign-off of the 1.3 top are
+still to run. The 1.2 strip, rebuilt from an empty build folder (`make
 eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
-are in `views_eco3/`; the 1.3 strip's sign-off on them misses only the port skew in shift (table).
+are in `views_eco3/`; the 1.3 strip's sign-off on them misses only the port skew in shift
+(table). That sign-off has to run again whole, once the 1.2 strip is rebuilt on this machine.
 
 ![Routed 1.3 top before its ECO, from runs/top-eco3-01 (make eco3-route-picture)](runs/scd_eco3_route.png)
 
@@ -349,10 +352,17 @@ keeps every scan flop within that bar. `scan_en` itself meets its budget in shif
 +8.67 ns slow, hold +0.209 ns fast). The strip also misses the current-density goal: 89.3% of
 the bar on a VDD Metal1 rail under two stacked clock-tree buffers, against 80% (1.2: 77.3%); no
 attempt at that goal has been made yet. The top laid out on the repaired RTL failed its global
-route: 8,636 units of overflow, about a hundred nets between the west column beside strip 0 and
-the north band pushed over strip 0, where there is no capacity (runs/repair-02); the 1.3 top's
-Metal2 setting cleared only part of it (2,142 units in a scratch global route). Its earlier build
-on the strip's views, before the repair, had passed its detailed route (picture below).
+route: 8,636 units of overflow, about a hundred nets of the west column beside strip 0 pushed
+over strip 0, where there is no capacity (runs/repair-02). The cause is the placement
+(runs/top-l2-02): the two tops hold the same logic within 5% per unit, but at the 1.0 top's
+density of 0.50 the 2.0 placer split the DEM loader and the register file along that column, so
+that 508 nets cross its latitude y = 2,300 um against the 1.3 top's 438; no Metal2 setting
+clears that (26 units with none held back), and the north band's twin straps are not the cause
+(8,570 units without them). At a density of 0.60 455 nets cross, and a global route with 5% of
+Metal2 held back ends with no overflow; the 2.0 top takes both settings
+(`flow/l2/top_settings.mk`, `flow/l2/fastroute.tcl`), and its layout was running at the end of
+this work. Its earlier build on the strip's views, before the repair, had passed its detailed
+route (picture below).
 Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
 for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
 
@@ -385,9 +395,10 @@ route on that strip's views, before its ECO (`runs/scd_l2_route.png`), drawn by
 ![2.0 top's detailed route on the strip's views, before its ECO](runs/scd_l2_route.png)
 
 Still open in 2.0: the strip's port skew in shift (above); the
-top's global route on the repaired RTL, then the top laid out and the strip's views, its sign-off and the current-density
+top's layout on the repaired RTL (its global route with the new settings, then its detailed
+route, ECO and closing stages), its sign-off and the current-density
 goal at both levels (the top's grid has a twin TopMetal1
-strap beside each strap of the north band, whose effect is not measured yet); `make
+strap beside each strap of the north band, whose effect on current density is not measured yet); `make
 checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
 `make check-spare-access-l2` and the stricter antenna deck on the 2.0 databases; the
 power-integrity note's 2.0 figures (and that the bench's 500-cycle window lies inside the
