@@ -136,6 +136,25 @@ by global route:
 At 0.60 the placer kept the DEM loader together. The flow's setup report after the clock tree
 read -1.67 ns against -1.71 at 0.50 (the ECO repairs timing later, on extracted wires). The
 2.0 top now takes that density (``flow/l2/top_settings.mk``) and holds back 5% of Metal2 in its
-global routes, the ECO's included (``flow/l2/fastroute.tcl``), and ``make l2-top-close`` runs
-with them. The 1.3 top's own detailed route with 10% held back took 8,263 s on this machine
-(runs/top-eco3-01), so the 2.0 top's, with 5%, is expected to be long too.
+global routes, the ECO's included (``flow/l2/fastroute.tcl``).
+
+The global route stage with them
+--------------------------------
+
+``make l2-top-close TOP_CORES=8`` at 3aa09e9 rebuilt the top with both settings. The placement
+came out as in the scratch build (460 crossing nets at placement in both), and the stage's global
+route ended with no overflow (Metal2 17.65% used of 610,081). The antenna repair after it
+(``flow/scd/repair_antennas.tcl``, a ratio margin of 20) then failed in its own incremental
+route::
+
+    [INFO GRT-0012] Found 185 antenna violations.
+    [INFO GRT-0302] Inserted 158 jumpers for 142 nets.
+    [INFO GRT-0012] Found 52 antenna violations.
+    [INFO GRT-0015] Inserted 66 diodes.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk
+    [WARNING GRT-0704] Try reduce the layer adjustment from 5% to 0%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The 1.3 top's repair, with 10% held back, ended its rounds at 161, 38, 6, 2 and 0 violations
+(runs/top-eco3-01). The jumpers move wire segments up through the layers, and at 5% the column
+has no room left for them.
