@@ -156,5 +156,32 @@ route::
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 The 1.3 top's repair, with 10% held back, ended its rounds at 161, 38, 6, 2 and 0 violations
-(runs/top-eco3-01). The jumpers move wire segments up through the layers, and at 5% the column
-has no room left for them.
+(runs/top-eco3-01). Three scratch routes of the 2.0 clock tree database with the 2.0 settings,
+each followed by a repair in the same session, judged whether the jumpers were the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Result
+   * - as the stage (ratio margin 20, jumpers and diodes)
+     - 163 violations, 138 jumpers for 122 nets, 48 violations, 60 diodes; NDR of ``clk_trunk``
+       disabled, then GRT-0232
+   * - diodes only, ratio margin 20
+     - 163 violations, 234 diodes; NDR of ``clk_trunk`` disabled, then GRT-0232
+   * - diodes only, ratio margin 40
+     - the same as with 20
+
+With diodes only the incremental route stops in the same way, so the repair's kind is not the
+cause: once the diodes are legalized and their nets routed again, the west column has no room
+left at 5%. The column needs less demand still.
+
+Next
+----
+
+The register file still puts 73 of its own nets across y = 2,300 um at density 0.60, and the
+sequencer's 68 nets to the four strips cross there in both tops. The next placement to judge
+keeps the register file in the north band without a fence (the fence made global placement
+diverge), for example by moving its cells that lie in the column after global placement and
+legalizing, then the crossing count, the global route and the antenna repair's incremental
+route, all before a detailed route is started.

@@ -359,9 +359,11 @@ density of 0.50 the 2.0 placer split the DEM loader and the register file along 
 that 508 nets cross its latitude y = 2,300 um against the 1.3 top's 438; no Metal2 setting
 clears that (26 units with none held back), and the north band's twin straps are not the cause
 (8,570 units without them). At a density of 0.60 455 nets cross, and a global route with 5% of
-Metal2 held back ends with no overflow; the 2.0 top takes both settings
-(`flow/l2/top_settings.mk`, `flow/l2/fastroute.tcl`), and its layout was running at the end of
-this work. Its earlier build on the strip's views, before the repair, had passed its detailed
+Metal2 held back ends with no overflow. The 2.0 top takes both settings
+(`flow/l2/top_settings.mk`, `flow/l2/fastroute.tcl`): its global route stage ends without
+overflow, but the antenna repair after it stops in its own incremental route on congestion
+(GRT-0232, after 158 jumpers and 66 diodes), and a repair with diodes only meets the same
+congestion in a scratch route, so the column still needs more room. Its earlier build on the strip's views, before the repair, had passed its detailed
 route (picture below).
 Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
 for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
@@ -395,8 +397,8 @@ route on that strip's views, before its ECO (`runs/scd_l2_route.png`), drawn by
 ![2.0 top's detailed route on the strip's views, before its ECO](runs/scd_l2_route.png)
 
 Still open in 2.0: the strip's port skew in shift (above); the
-top's layout on the repaired RTL (its global route with the new settings, then its detailed
-route, ECO and closing stages), its sign-off and the current-density
+top's layout on the repaired RTL (a placement that leaves the west column room for the antenna
+repair, then its detailed route, ECO and closing stages), its sign-off and the current-density
 goal at both levels (the top's grid has a twin TopMetal1
 strap beside each strap of the north band, whose effect on current density is not measured yet); `make
 checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
