@@ -793,3 +793,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 router violations at the base route
      - not read
      - ``top-eco3-01.rst``
+   * - scd_strip release 1.3, whole sign-off on the 1.2 strip rebuilt from an empty build folder
+     - fce004d, make eco2-strip-views, make eco2-synth, make eco3-strip-views, signoff run --record
+     - SIGNOFF OPEN, 29 checks pass, clocks open (port skew in shift 1.4351 ns against 1.2, listed)
+     - +0.01036
+     - 0
+     - +0.049329
+     - as 1.2
+     - 0 (drc passes)
+     - 0.944 mm2 of cells
+     - ``repair-02.rst``

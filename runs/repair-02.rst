@@ -143,3 +143,22 @@ The 1.2 strip rebuilt
 the committed ``views_eco2/scd_strip.lef`` and ``scd_strip_*.lib`` (compared with ``cmp``); the
 rebuilt databases and GDS were not compared with the 1.2 build's, which this machine no longer has. The 1.3 strip's
 views, written from it in shift, are committed in ``views_eco3/`` (e4b787c).
+
+The 1.3 strip's sign-off again, on a new machine
+------------------------------------------------
+
+On an empty build folder, ``make eco2-strip-views`` (four threads) rebuilt the 1.0 strip, its
+closing ECO and round, the 1.1 ECO and the 1.2 patch; the 1.2 views came out byte for byte
+``views_eco2``'s, and ``make eco3-strip-views`` then wrote views in shift byte for byte
+``views_eco3``'s (``cmp``). With ``make eco2-synth`` made first, ``signoff run
+signoff/scd_strip_eco3.toml -j 6 --record`` at fce004d ran every check in 1,284 s::
+
+    OPEN  clocks       14 of 15 items passed, 545 s
+            fail port_skew/shift/slow_1p08V_125C/clk: 1.4351 ns (at most 1.2),
+                 u_ring/g_bank[3].wdata_q[13]$_DFF_P_/CLK at 4.17, mean 2.735;
+                 17 of 7324 port registers over [open: ...]
+    SIGNOFF OPEN scd_strip_eco3 (not signed off): 29 passed; open: clocks;
+        not applicable: frozen, levels, faults, record
+
+gatesim, size and equiv, which had stopped on the missing synthesis, now pass. Setup slack
++0.01036 ns and hold +0.049329 ns, the 1.2 strip's figures.

@@ -118,6 +118,7 @@ scd_strip_eco3,hold_slack_ns,0.049329
 scd_strip_eco3,period_ns,8.333
 scd_strip_eco3,power_mw,95.5202
 scd_strip_eco3,setup_slack_ns,0.01036
+scd_strip_eco3,synth_cells,36050
 scd_strip_eco3,timed_endpoints,52974
 scd_strip_eco3,wire_length_um,4.24273e+06
 scd_strip_l2,bench_latency_cycles,23

@@ -295,8 +295,8 @@ and routes the whole top again; that global route, with 5% of Metal2 held back
 end of this work (runs/top-eco3-01). The closing stages and every sign-off of the 1.3 top are
 still to run. The 1.2 strip, rebuilt from an empty build folder (`make
 eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
-are in `views_eco3/`; the 1.3 strip's sign-off on them misses only the port skew in shift
-(table). That sign-off has to run again whole, once the 1.2 strip is rebuilt on this machine.
+are in `views_eco3/`; the 1.3 strip's whole sign-off on them, run again on the strip rebuilt
+from an empty build folder, ends in SIGNOFF OPEN with only the port skew in shift open (table).
 
 ![Routed 1.3 top before its ECO, from runs/top-eco3-01 (make eco3-route-picture)](runs/scd_eco3_route.png)
 
@@ -308,7 +308,7 @@ are in `views_eco3/`; the 1.3 strip's sign-off on them misses only the port skew
 | Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at e5e0e86 (runs/repair-01) |
 | Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | `signoff run signoff/scd_eco3.toml --only mutants` at e5e0e86 (runs/repair-01) |
-| Strip sign-off verdict | SIGNOFF PASS | not signed off. The whole run at e4b787c failed on clocks: port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`; `[frozen]` and the ECO goals stopped with errors, since the layout is the 1.2 strip's itself (both since left out of the configuration); and gatesim, size and equiv stopped on a missing input, the 1.2 strip's synthesis, which `make eco2-synth` writes and `make eco3` now makes first | whole run recorded at e4b787c: SIGNOFF FAIL, 25 checks pass (runs/repair-02) |
+| Strip sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 checks pass, clocks open on the one listed miss, port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`. The first whole run, at e4b787c, had also stopped on configuration errors since mended | whole run recorded at fce004d on the 1.2 strip rebuilt from an empty build folder (runs/repair-02) |
 | Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the same run |
 | Strip layout unchanged | the 1.2 strip whole | final database and GDS byte for byte the 1.2 strip's rebuilt in the same build (`cmp`), whose func views are byte for byte `views_eco2`'s; the sign-off's `[frozen]` refused a start equal to the final layout (error), so the configuration no longer has it | runs/repair-02 |
 | Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations, its ECO not finished | runs/top-eco3-01, runs/repair-02 |
