@@ -803,3 +803,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (drc passes)
      - 0.944 mm2 of cells
      - ``repair-02.rst``
+   * - scd_strip release 2.0 rebuilt from an empty build folder, whole sign-off
+     - 10a3ad0, make l2-strip-views, signoff run --record
+     - SIGNOFF OPEN, 29 checks pass, clocks open (port skew in shift 1.5493 ns against 1.2, listed)
+     - +0.052328
+     - 0
+     - +0.050917
+     - 0 (global route)
+     - 0 (drc passes)
+     - as at a1c6b1d
+     - ``repair-02.rst``

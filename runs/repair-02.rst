@@ -162,3 +162,9 @@ signoff/scd_strip_eco3.toml -j 6 --record`` at fce004d ran every check in 1,284 
 
 gatesim, size and equiv, which had stopped on the missing synthesis, now pass. Setup slack
 +0.01036 ns and hold +0.049329 ns, the 1.2 strip's figures.
+
+The 2.0 strip was rebuilt on the same machine from an empty build folder (``make
+l2-strip-views``: route 7,352 s, closing ECO 3,786 s, closing round 1,167 s, last fix 1,005 s),
+its views byte for byte ``views_l2``'s. ``signoff run signoff/scd_strip_l2.toml -j 6 --record``
+at 10a3ad0 ended in SIGNOFF OPEN with 29 checks passed and clocks open on the listed port skew
+in shift (1.5493 ns); setup +0.052328 ns, hold +0.050917 ns, 57.122 mW, as before.

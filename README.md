@@ -370,7 +370,7 @@ for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not r
 
 | Target | Limit | Measured (1.2 in brackets) | Commit, run |
 |---|---|---|---|
-| Strip sign-off verdict | SIGNOFF PASS | with the repair: SIGNOFF FAIL on one item (29 checks pass; clocks: port skew in shift at the slow corner, 1.549 ns against 1.2), the item since listed in `tb/pending`, with which the same run at eaa4967 (not recorded) ends in SIGNOFF OPEN, 30 checks pass; before the repair SIGNOFF PASS, 30 checks | whole run recorded at 6022cb4 (runs/repair-02); a1c6b1d (runs/strip-l2-02) |
+| Strip sign-off verdict | SIGNOFF PASS | with the repair: not signed off, SIGNOFF OPEN, 29 checks pass, clocks open on the one listed miss (port skew in shift at the slow corner, 1.549 ns against 1.2); before the repair SIGNOFF PASS, 30 checks | whole run recorded at 10a3ad0 on the strip rebuilt from an empty build folder, views byte for byte `views_l2` (runs/repair-02); first recorded at 6022cb4; a1c6b1d (runs/strip-l2-02) |
 | Strip `scan_en` in shift | budget met, every scan flop within 1.2 ns of the mean | setup +8.67 ns slow, hold +0.209 ns fast; 17 of 6,949 flops more than 1.2 ns from the mean (1.549 ns): missed | the run at 6022cb4 (runs/repair-02) |
 | Strip power | goal at most 77 mW | 57.12 mW (95.52); 57.13 before the repair | the run at 6022cb4; a1c6b1d |
 | Strip setup, hold, port skew | met, 0.5 ns | +0.0523 ns (+0.0104), +0.0509 ns fast (+0.0493), port skew in func 0.368 ns (0.425); all three as before the repair | the run at 6022cb4 |
