@@ -185,3 +185,6 @@ keeps the register file in the north band without a fence (the fence made global
 diverge), for example by moving its cells that lie in the column after global placement and
 legalizing, then the crossing count, the global route and the antenna repair's incremental
 route, all before a detailed route is started.
+
+Picture: ``scd_l2_place.png``, the 2.0 top placed at density 0.60 by unit (the top's picture
+target on the 2.0 work folder, at 468dc2a).

@@ -309,7 +309,7 @@ from an empty build folder, ends in SIGNOFF OPEN with only the port skew in shif
 | Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | `signoff run signoff/scd_eco3.toml --only mutants` at e5e0e86 (runs/repair-01) |
 | Strip sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 checks pass, clocks open on the one listed miss, port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`. The first whole run, at e4b787c, had also stopped on configuration errors since mended | whole run recorded at fce004d on the 1.2 strip rebuilt from an empty build folder (runs/repair-02) |
-| Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the same run |
+| Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the whole run at e4b787c (runs/repair-02); the run at fce004d passed slack and constrained but its scan_en figures were not read |
 | Strip layout unchanged | the 1.2 strip whole | final database and GDS byte for byte the 1.2 strip's rebuilt in the same build (`cmp`), whose func views are byte for byte `views_eco2`'s; the sign-off's `[frozen]` refused a start equal to the final layout (error), so the configuration no longer has it | runs/repair-02 |
 | Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations, its ECO not finished | runs/top-eco3-01, runs/repair-02 |
 
