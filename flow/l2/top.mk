@@ -16,15 +16,15 @@ L2_TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(addprefix $(L2_TOP_VIEW
 	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
 	flow/l2/strip_spares.tcl flow/common/eco_cells.tcl flow/common/source_procs.tcl flow/scd/spares.tcl $(L2_LANES_FILE) \
 	flow/l2/top_pdn_post.tcl flow/l2/top_band_straps.tcl flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl \
-	flow/l2/top_settings.mk flow/l2/fastroute.tcl
+	flow/l2/top_settings.mk flow/l2/fastroute.tcl $(L2_TOP_POST_GRT_TCL)
 L2_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(L2_TOP_WORK) STRIP_WORK=$(L2_STRIP_WORK) \
 	TOP_RTL="$(L2_TOP_RTL)" TOP_CONFIG="$(L2_TOP_CONFIG)" \
 	TOP_STRIP_VIEWS=$(L2_TOP_VIEWS) STRIP_ECO_RESULTS=$(L2_TOP_VIEWS) \
 	TOP_STRIP_GDS=$(L2_STRIP_ECO_RESULTS)/6_final.gds \
 	VERILOG_INCLUDE_DIRS=$(abspath $(L2_WORK)/rtl) PLACE_DENSITY=$(L2_TOP_PLACE_DENSITY) \
-	FASTROUTE_TCL=$(CURDIR)/flow/l2/fastroute.tcl TOP_ECO_FASTROUTE_TCL=flow/l2/fastroute.tcl \
+	FASTROUTE_TCL=$(CURDIR)/flow/l2/fastroute.tcl TOP_ECO_FASTROUTE_TCL=flow/l2/fastroute.tcl TOP_ECO_ROUTE=incremental \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
-	POST_PDN_TCL=$(CURDIR)/flow/l2/top_pdn_post.tcl \
+	POST_PDN_TCL=$(CURDIR)/flow/l2/top_pdn_post.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(L2_TOP_POST_GRT_TCL) \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 
 # Run a 1.0 top target on release 2.0

@@ -7,3 +7,9 @@
 # together (455 crossing nets, runs/top-l2-02); 0.70 left a cell that detailed placement could
 # not legalize.
 L2_TOP_PLACE_DENSITY = 0.60
+
+# Antenna repair after global routing
+# The 1.0 top's repair after the global route stopped the 2.0 top's stage on congestion
+# (GRT-0232, runs/top-l2-02); the step after the 2.0 top's global route only counts the
+# violations, which the antenna stage after the ECO repairs on the detailed routes.
+L2_TOP_POST_GRT_TCL = flow/l2/grt_antenna_check.tcl
