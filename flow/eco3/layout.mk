@@ -39,7 +39,7 @@ ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_RTL="$(ECO3_TOP_RTL)" TOP_CONFIG="$(ECO3_TOP_CONFIG)" \
 	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
 	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds FASTROUTE_TCL=$(CURDIR)/flow/eco3/fastroute.tcl \
-	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl TOP_ECO_ROUTE=incremental \
+	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl LEAD_SPREAD="12 20 14" \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 

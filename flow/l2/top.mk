@@ -22,7 +22,7 @@ L2_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(L2_TOP_WORK) STRIP_WORK=$(
 	TOP_STRIP_VIEWS=$(L2_TOP_VIEWS) STRIP_ECO_RESULTS=$(L2_TOP_VIEWS) \
 	TOP_STRIP_GDS=$(L2_STRIP_ECO_RESULTS)/6_final.gds \
 	VERILOG_INCLUDE_DIRS=$(abspath $(L2_WORK)/rtl) PLACE_DENSITY=$(L2_TOP_PLACE_DENSITY) \
-	FASTROUTE_TCL=$(CURDIR)/flow/l2/fastroute.tcl TOP_ECO_FASTROUTE_TCL=flow/l2/fastroute.tcl TOP_ECO_ROUTE=incremental \
+	FASTROUTE_TCL=$(CURDIR)/flow/l2/fastroute.tcl TOP_ECO_FASTROUTE_TCL=flow/l2/fastroute.tcl LEAD_SPREAD="12 20 14" \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	POST_PDN_TCL=$(CURDIR)/flow/l2/top_pdn_post.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(L2_TOP_POST_GRT_TCL) \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl

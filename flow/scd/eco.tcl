@@ -82,29 +82,6 @@ proc estimate_changed_nets {before when} {
 }
 set routed_pins [net_pins]
 
-# Route the ECO's changes alone, or every net again
-# With TOP_ECO_ROUTE = incremental the routed wires of every net that the ECO leaves alone
-# stay, and only the nets whose pins changed or whose cells moved or changed are routed again,
-# between global_route -start_incremental and -end_incremental and by a detailed route in this
-# session, as the closing round (flow/scd/close.tcl) routes its changes. The 1.3 top's fresh
-# route of every net after its ECO still had 264 shorts and spacing violations after 14
-# iterations and 3.5 hours, in a knot of about 30 um around (145, 2,645) um in the west column
-# beside strip 0, which its base route had cleared. Each instance's place and master are noted
-# before the first edit, and the fill goes first, as the closing round takes it out.
-set incremental [expr {[info exists ::env(TOP_ECO_ROUTE)] && $::env(TOP_ECO_ROUTE) eq "incremental"}]
-if {$incremental} {
-    set places_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    remove_fillers
-    if {[info exists ::env(ECO_FASTROUTE_TCL)] && $::env(ECO_FASTROUTE_TCL) ne ""} {
-        source $::env(ECO_FASTROUTE_TCL)
-    }
-    global_route -start_incremental
-    puts "Incremental route: started with [dict size $places_before] instances noted"
-}
-
 # Hang the aclk root copy's registers on aclk's tree, then balance the branches again on the
 # extracted wires
 # The tree's balance rests on placement estimates. Routed, the east column's spine runs on the
@@ -408,14 +385,7 @@ report_misses "After the spare hold buffers"
 # Setup is repaired to 0.1 ns and hold repair keeps 0.2 ns of setup slack: on runs/top-eco-07
 # the fresh route took 0.09 ns from the loader path and 0.05 ns from the table reads that the
 # estimated wires had met.
-# With the incremental route the repair removes no buffer: the 1.3 top's first try stopped
-# there with GRT-0703 (no segment at a pin position) when the removal merged two nets' global
-# routes.
-set setup_options {}
-if {$incremental} {
-    lappend setup_options -skip_buffer_removal
-}
-repair_timing -setup -skip_gate_cloning {*}$setup_options -setup_margin 0.1 -verbose
+repair_timing -setup -skip_gate_cloning -setup_margin 0.1 -verbose
 
 # Lead and repair again the nets that setup repair took round the strips
 # Setup repair removes buffers where it gains by it: in a trial it took corner buffers out and
@@ -505,58 +475,17 @@ check_placement -verbose
 global_connect
 report_misses "After the repairs, new wires estimated"
 
-if {!$incremental} {
-    # Clear every signal and clock wire for a fresh route
-    # An incremental detailed route of the edited top stopped on wires that it could not read
-    # (DRT-1010) and on pins without access (DRT-1231), and once it ran, it kept 9,802 shorts
-    # against the untouched wires (runs/top-eco-01, before the extraction ran in a session of
-    # its own and before the closing round's clearing of moved cells' and rule nets); the global
-    # and detailed routes then run again in full in the flow's own stages.
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
+# Clear every signal and clock wire for a fresh route
+# An incremental detailed route of the edited top stopped on wires that it could not read
+# (DRT-1010) and on pins without access (DRT-1231), and once it ran, it kept 9,802 shorts
+# against the untouched wires; the global and detailed routes run again in full instead.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
-    puts "Cleared the wires of $cleared nets"
-    orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
-} else {
-    # Clear the wires of every net whose pins changed or whose cells moved or changed
-    set cleared {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        set name [$net getName]
-        set changed [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [pin_names $net]}]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set inst_name [$inst getName]
-            if {![dict exists $places_before $inst_name]
-                || [dict get $places_before $inst_name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-                set changed 1
-            }
-        }
-        if {$changed && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {$changed} {
-            lappend cleared $name
-        }
-    }
-    puts "Incremental route: [llength $cleared] nets to route again"
-    global_route -end_incremental
-    global_connect
-
-    # Clear the clock trunk's rule nets too, so that the detailed route routes each of them
-    # whole, as the closing round does, and write the database for the detailed route
-    # The detailed route runs in a session of its own (flow/scd/eco_route.tcl): in this
-    # session, which holds the global route of every net, the 1.3 top's router routed every net
-    # again over the wires that it kept, 53,184 violations after its first pass.
-    source $::env(PROJECT_ROOT)/flow/scd/route_procs.tcl
-    clear_rule_nets
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }
+puts "Cleared the wires of $cleared nets"
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -96,6 +96,30 @@ namespace eval lead {
         return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 
+    # Return the place of a corner's n-th buffer
+    # With LEAD_SPREAD set, the corner's buffers stand on a grid of columns in the north band, from
+    # the corner point inwards (east of the north-west corner, west of the north-east one) and
+    # northwards, a buffer a point, instead of all at the corner point. On the 1.3 top's ECO,
+    # 142 of the 164 corner buffers went to the north-west corner, where the west column meets
+    # the north band beside strip 0's corner, and the fresh route of every net stalled at 264
+    # violations in a knot of about 30 um there, which the base route without them had cleared.
+    # The spread is "COLUMNS PITCH_X PITCH_Y" in um.
+    proc spread_point {geo corner index point} {
+        lassign $point cx cy
+        if {![info exists ::env(LEAD_SPREAD)] || $::env(LEAD_SPREAD) eq ""} {
+            return $point
+        }
+        lassign $::env(LEAD_SPREAD) columns pitch_x pitch_y
+        set dbu [dict get $geo dbu]
+        set slot [expr {$index - 1}]
+        set dx [expr {round(($slot % $columns) * $pitch_x * $dbu)}]
+        set dy [expr {round(($slot / $columns) * $pitch_y * $dbu)}]
+        if {$corner eq "NE"} {
+            set dx [expr {-$dx}]
+        }
+        return [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
+    }
+
     proc port_point {bterm} {
         set box [$bterm getBBox]
         return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -117,6 +141,10 @@ proc lead_crossings {min_um {cell sg13g2_buf_8}} {
     set count 0
     set nets 0
     set made {}
+    # The count of each corner's buffers runs on over the calls, so that later calls take new places
+    if {![array exists ::lead::placed]} {
+        array set ::lead::placed {NW 0 NE 0}
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
             continue
@@ -176,7 +204,8 @@ proc lead_crossings {min_um {cell sg13g2_buf_8}} {
                 }
                 if {[llength $way] == 2} {
                     set name lead_[incr count]
-                    lassign [dict get $corner_point [lindex $way 1]] cx cy
+                    lassign [lead::spread_point $geo [lindex $way 1] [incr ::lead::placed([lindex $way 1])] \
+                        [dict get $corner_point [lindex $way 1]]] cx cy
                     # insert_buffer appends a number to the names that it is given and returns the cell
                     set far [insert_buffer -buffer_cell $cell -net [get_full_name $sta_net] -load_pins $pins \
                         -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
@@ -189,7 +218,7 @@ proc lead_crossings {min_um {cell sg13g2_buf_8}} {
             }
             if {[llength $near] > 0} {
                 set name lead_[incr count]
-                lassign [dict get $corner_point $first] cx cy
+                lassign [lead::spread_point $geo $first [incr ::lead::placed($first)] [dict get $corner_point $first]] cx cy
                 lappend made [get_full_name [insert_buffer -buffer_cell $cell -net [get_full_name $sta_net] -load_pins $near \
                     -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
                     -buffer_name $name -net_name ${name}_net]]

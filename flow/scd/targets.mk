@@ -116,39 +116,24 @@ top-route: top-grt
 # A release may give the ECO's route of the whole top its own global-route layer settings
 # (TOP_ECO_FASTROUTE_TCL, a file under the project, sourced before that global route); the 1.0
 # top's ECO keeps those that its floorplan stored, as the flow reads FASTROUTE_TCL only there.
-# TOP_ECO_ROUTE = incremental routes the ECO's changed nets alone: the ECO's session
-# (flow/scd/eco.tcl) clears their wires between the incremental global route's start and end,
-# with the ECO's layer settings sourced before the start, and a detailed route in a session
-# of its own (flow/scd/eco_route.tcl) routes them, the trunk's rule nets whole, and keeps every
-# other net's wires. A try of that route that stops on a pin without access runs again with the
-# pin's net cleared too, as the antenna stage does (flow/scd/drt_retry.sh). The default, full,
-# routes every net again.
+# A release may also spread the corner buffers of the crossing nets over a grid in the north
+# band (LEAD_SPREAD, "columns pitch_x pitch_y" in um, flow/scd/lead_crossings.tcl).
 TOP_ECO_FASTROUTE_TCL ?=
-TOP_ECO_ROUTE ?= full
+LEAD_SPREAD ?=
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_2_route_eco.odb \
-		"TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl \
-		flow/scd/eco_antennas.tcl flow/scd/extract.tcl flow/scd/eco.tcl flow/scd/clock_balance.tcl flow/scd/plan.tcl \
-		flow/scd/lead_crossings.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh flow/scd/eco_route.tcl $(TOP_ECO_FASTROUTE_TCL) \
+		"$(if $(LEAD_SPREAD),LEAD_SPREAD=$(LEAD_SPREAD))" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
+		flow/scd/extract.tcl flow/scd/eco.tcl flow/scd/clock_balance.tcl flow/scd/plan.tcl flow/scd/lead_crossings.tcl \
+		$(TOP_ECO_FASTROUTE_TCL) \
 		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
-			&& rm -f $(TOP_ECO_RESULTS)/4_cts.odb $(TOP_ECO_RESULTS)/5_1_grt.odb $(TOP_ECO_RESULTS)/5_2_route.odb \
 			&& cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_4_eco_before \
 				run RUN_SCRIPT=$(CURDIR)/flow/scd/extract.tcl RUN_LOG_NAME_STEM=5_3_extract \
-			&& if [ "$(TOP_ECO_ROUTE)" = incremental ]; then \
-				$(TOP_FLOW) FLOW_VARIANT=eco TOP_ECO_ROUTE=incremental \
-					ECO_FASTROUTE_TCL=$(if $(TOP_ECO_FASTROUTE_TCL),$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
-					run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
-				flow/scd/drt_retry.sh $(TOP_ECO_LOGS)/5_4_eco_route.log $(TOP_DRT_TRIES) -- \
-					$(TOP_FLOW) FLOW_VARIANT=eco \
-					run RUN_SCRIPT=$(CURDIR)/flow/scd/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || exit 1; \
-			else \
-				$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-				&& $(TOP_FLOW) FLOW_VARIANT=eco \
-					PRE_GLOBAL_ROUTE_TCL=$(if $(TOP_ECO_FASTROUTE_TCL),$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
-					SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
-					do-5_1_grt do-5_2_route || exit 1; \
-			fi \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco LEAD_SPREAD="$(LEAD_SPREAD)" run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco \
+				PRE_GLOBAL_ROUTE_TCL=$(if $(TOP_ECO_FASTROUTE_TCL),$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
+				SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
+				do-5_1_grt do-5_2_route \
 			&& cp $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_eco.odb'
 
 # The nets that still break the antenna rule after the ECO's detailed route get diodes and are
