@@ -385,7 +385,23 @@ report_misses "After the spare hold buffers"
 # Setup is repaired to 0.1 ns and hold repair keeps 0.2 ns of setup slack: on runs/top-eco-07
 # the fresh route took 0.09 ns from the loader path and 0.05 ns from the table reads that the
 # estimated wires had met.
+# A release whose top reads strip views written in shift holds scan_en at 0 for the setup repair
+# (ECO_SCAN_EN_CASE = 1), as the sign-off's functional mode does
+# The flow's constraints leave scan_en free at the functional clock's period, so that shift
+# paths get hold repair. Views in shift carry the scan enable's arcs into the strips, and on the
+# 2.0 top the setup repair chased them from its first pass to its last (u_strip2/scan_en and
+# u_strip3/scan_en, -3.18 ns, runs/top-l2-03); the sign-off times them only in shift, at the
+# tester's period. Hold repair below keeps scan_en free.
+set scan_en_case [expr {[info exists ::env(ECO_SCAN_EN_CASE)] && $::env(ECO_SCAN_EN_CASE) eq "1"}]
+if {$scan_en_case} {
+    set_case_analysis 0 [get_ports scan_en]
+    report_misses "Before the setup repair, scan_en held at 0"
+}
 repair_timing -setup -skip_gate_cloning -setup_margin 0.1 -verbose
+if {$scan_en_case} {
+    report_misses "After the setup repair, scan_en held at 0"
+    unset_case_analysis [get_ports scan_en]
+}
 
 # Lead and repair again the nets that setup repair took round the strips
 # Setup repair removes buffers where it gains by it: in a trial it took corner buffers out and
@@ -474,6 +490,11 @@ foreach entry [lrange $moved 0 9] {
 check_placement -verbose
 global_connect
 report_misses "After the repairs, new wires estimated"
+if {$scan_en_case} {
+    set_case_analysis 0 [get_ports scan_en]
+    report_misses "After the repairs, new wires estimated, scan_en held at 0"
+    unset_case_analysis [get_ports scan_en]
+}
 
 # Clear every signal and clock wire for a fresh route
 # An incremental detailed route of the edited top stopped on wires that it could not read

@@ -120,16 +120,19 @@ top-route: top-grt
 # band (LEAD_SPREAD, "columns pitch_x pitch_y" in um, flow/scd/lead_crossings.tcl).
 TOP_ECO_FASTROUTE_TCL ?=
 LEAD_SPREAD ?=
+# A release whose top reads strip views in shift holds scan_en at 0 in the ECO's setup repair
+# (ECO_SCAN_EN_CASE = 1, flow/scd/eco.tcl).
+ECO_SCAN_EN_CASE ?=
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_2_route_eco.odb \
-		"$(if $(LEAD_SPREAD),LEAD_SPREAD=$(LEAD_SPREAD))" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
+		"$(if $(LEAD_SPREAD),LEAD_SPREAD=$(LEAD_SPREAD))$(if $(ECO_SCAN_EN_CASE), ECO_SCAN_EN_CASE=$(ECO_SCAN_EN_CASE))" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
 		flow/scd/extract.tcl flow/scd/eco.tcl flow/scd/clock_balance.tcl flow/scd/plan.tcl flow/scd/lead_crossings.tcl \
 		$(TOP_ECO_FASTROUTE_TCL) \
 		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
 			&& cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_4_eco_before \
 				run RUN_SCRIPT=$(CURDIR)/flow/scd/extract.tcl RUN_LOG_NAME_STEM=5_3_extract \
-			&& $(TOP_FLOW) FLOW_VARIANT=eco LEAD_SPREAD="$(LEAD_SPREAD)" run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			&& $(TOP_FLOW) FLOW_VARIANT=eco LEAD_SPREAD="$(LEAD_SPREAD)" ECO_SCAN_EN_CASE="$(ECO_SCAN_EN_CASE)" run RUN_SCRIPT=$(CURDIR)/flow/scd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco \
 				PRE_GLOBAL_ROUTE_TCL=$(if $(TOP_ECO_FASTROUTE_TCL),$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
 				SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
