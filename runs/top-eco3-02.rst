@@ -1,0 +1,65 @@
+top-eco3-02: the 1.3 top's ECO route, incremental and with the corner buffers spread
+======================================================================================
+
+What was run
+------------
+
+The build folder of the work before survived, so ``make eco3-top-route TOP_CORES=8`` kept every
+stage of the 1.3 top up to its detailed route (inputs unchanged, runs/top-eco3-01). The ECO
+stage had not ended: its fresh route of every net had stood at 264 violations after 14
+iterations and 3.5 hours, on a loaded machine, when that work ended. This run judged that stall
+and tried two ways round it, each with ``make eco3-top-eco TOP_CORES=8``, while the 2.0 top's
+detailed route ran beside it on eight threads (runs/top-l2-03).
+
+Where the fresh route stalled
+-----------------------------
+
+The fresh route's report after its tenth iteration (``5_route_drc.rpt-10.rpt``, 304 markers:
+264 shorts and 40 spacing) put 261 of them within x = 0 to 200 um, y = 2,600 to 2,800 um, and
+204 in a knot of about 30 um around (145, 2,645) um: where the west column beside strip 0 meets
+the north band, at strip 0's north-west corner (strip 0 spans x = 150.24 to 4,584.48 um and
+ends at y = 2,646.00 um). The nets in the knot are register-file, DEM-loader, memory-test and
+sequencer nets, a DEM-loader clock net and the VSS strap at x = 95 um. The base route had a
+knot there too (27 violations for several iterations, cleared in its late ones).
+
+The ECO's corner buffers (``flow/scd/lead_crossings.tcl``, which lead the nets that pass round
+the strips through the rows) all go to one point a corner: of the 164 on the ECO'd top, 142
+stood in x = 0 to 200 um, y = 2,550 to 2,750 um, about the north-west corner point (75, 2,666)
+um. A 60 by 70 um window over the knot held 84 cells in the base route and 98 after the ECO,
+13 of them new 8x buffers.
+
+Try 1 to 3: the changed nets routed alone (commit 7bd10f1, not kept)
+--------------------------------------------------------------------
+
+The ECO's session noted each instance's place and master and started the incremental global
+route before its first edit, cleared the wires of the nets whose pins changed or whose cells
+moved or changed (2,043 nets), ended the incremental global route, and cleared the clock trunk's
+rule nets, as the closing round does (``flow/scd/close.tcl``).
+
+- Try 1 stopped in setup repair with GRT-0703 (no segment at a pin position) when the repair
+  removed a buffer and merged two nets' global routes. Tries 2 and 3 repaired setup without
+  buffer removal; the ECO's figures stayed those of runs/top-eco3-01 (setup +0.108 ns, hold
+  +0.169 ns at the slow corner on estimated new wires).
+- Try 2 ran the detailed route in the ECO's session: 53,184 violations after the first pass
+  (Metal2 27,979 shorts and 4,655 spacing, Metal3 8,325 shorts), against 29,579 for the fresh
+  route of every net. Stopped.
+- Try 3 ran it in a session of its own from the written database (4,515 nets without wires,
+  those on resized cells included): the same 53,184, then 31,200, 29,312, 22,884 and 18,828
+  after the fifth pass, 12 to 33 minutes a pass. Stopped, since at that pace it would not end
+  within the work's time.
+
+So on this top the router does not keep the wires of the unchanged nets apart from those it
+routes again, as top-eco-01 found (9,802 shorts kept there). The ECO went back to the route of
+every net.
+
+Try 4: the corner buffers spread (commit 040b228)
+-------------------------------------------------
+
+``LEAD_SPREAD = 12 20 14`` puts each corner's buffers on a grid of 12 columns 20 um apart and
+rows 14 um apart, from the corner point into the north band, in the order in which they are
+made, one a point. On the ECO'd top the 171 corner buffers then stood over x = 50 to 300 um,
+y = 2,650 to 2,800 um; the window over the knot held 91 cells, 7 of them 8x buffers. The ECO's
+figures: setup +0.114 ns, hold +0.169 ns at the slow corner, hold +0.100 ns at the fast (new
+wires estimated); 5 slew, capacitance and fanout items left.
+
+ROUTE_RESULT_PLACEHOLDER

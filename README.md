@@ -291,8 +291,13 @@ cleared it), and its detailed route ended with 0 violations, its last violations
 same violation counts). Its ECO stage repairs timing on the routed top's extraction (setup
 -1.189 ns and hold -0.190 ns before it, +0.108 ns and +0.169 ns after it on estimated new wires)
 and routes the whole top again; that global route, with 5% of Metal2 held back
-(`flow/eco3/eco_fastroute.tcl`), ends with no overflow, and its detailed route was running at the
-end of this work (runs/top-eco3-01). The closing stages and every sign-off of the 1.3 top are
+(`flow/eco3/eco_fastroute.tcl`), ends with no overflow, but its detailed route stalled at 264
+violations after 14 iterations and 3.5 hours, in a knot at strip 0's north-west corner, where
+142 of the ECO's 164 corner buffers (which lead the crossing nets round the strips) stood at one
+point (runs/top-eco3-02). Routing only the ECO's changed nets and keeping the other wires
+diverged (53,184 violations after the first pass, 18,828 after the fifth). The corner buffers
+now stand on a grid in the north band (`LEAD_SPREAD`, commit 040b228), and the ECO's fresh route
+with them was running at the end of this work (runs/top-eco3-02). The closing stages and every sign-off of the 1.3 top are
 still to run. The 1.2 strip, rebuilt from an empty build folder (`make
 eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
 are in `views_eco3/`; the 1.3 strip's whole sign-off on them, run again on the strip rebuilt
@@ -311,7 +316,7 @@ from an empty build folder, ends in SIGNOFF OPEN with only the port skew in shif
 | Strip sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 checks pass, clocks open on the one listed miss, port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`. The first whole run, at e4b787c, had also stopped on configuration errors since mended | whole run recorded at fce004d on the 1.2 strip rebuilt from an empty build folder (runs/repair-02) |
 | Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the whole run at e4b787c (runs/repair-02); the run at fce004d passed slack and constrained but its scan_en figures were not read |
 | Strip layout unchanged | the 1.2 strip whole | final database and GDS byte for byte the 1.2 strip's rebuilt in the same build (`cmp`), whose func views are byte for byte `views_eco2`'s; the sign-off's `[frozen]` refused a start equal to the final layout (error), so the configuration no longer has it | runs/repair-02 |
-| Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations, its ECO not finished | runs/top-eco3-01, runs/repair-02 |
+| Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations, its ECO's route not finished (runs/top-eco3-02) | runs/top-eco3-01, runs/top-eco3-02, runs/repair-02 |
 
 Known weaknesses of the repair: the write readies must fall at the `aclk` edge after the first
 one that sees `rst_n` low (the locked bench checks it), so the running flag is sampled by a
@@ -361,10 +366,17 @@ clears that (26 units with none held back), and the north band's twin straps are
 (8,570 units without them). At a density of 0.60 455 nets cross, and a global route with 5% of
 Metal2 held back ends with no overflow. The 2.0 top takes both settings
 (`flow/l2/top_settings.mk`, `flow/l2/fastroute.tcl`): its global route stage ends without
-overflow, but the antenna repair after it stops in its own incremental route on congestion
-(GRT-0232, after 158 jumpers and 66 diodes), and a repair with diodes only meets the same
-congestion in a scratch route, so the column still needs more room. Its earlier build on the strip's views, before the repair, had passed its detailed
-route (picture below).
+overflow, but the 1.0 top's antenna repair after it stopped in its own incremental route on
+congestion (GRT-0232, after 158 jumpers and 66 diodes; diodes alone met the same congestion in
+a scratch route). The step after the 2.0 top's global route therefore only counts the antenna
+violations (185 nets, `flow/l2/grt_antenna_check.tcl`), which the antenna stage after the ECO
+repairs on the detailed routes, and the detailed route then ended with 0 violations (13,597 s for
+the stage on a machine carrying 16 threads, its last violation a Metal3 short at strip 0's
+north-west corner from iteration 27 to 31; runs/top-l2-03, picture below). Its ECO, with the
+corner buffers spread as the 1.3 top's (`LEAD_SPREAD`) and `scan_en` held at 0 in its setup
+repair (`ECO_SCAN_EN_CASE`: a first try's setup repair chased the strips' scan enable, whose arcs
+the views in shift carry, at the functional period; runs/top-l2-03), was running at the end of
+this work; the top's closing stages and its sign-off are still to run.
 Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
 for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
 
@@ -384,21 +396,21 @@ for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not r
 | Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | placement at c1082d4 (runs/strip-l2-01) |
 | Spare output access | each open output reachable after routing | signed-off strip: 75 of 75 free; stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | `scripts/spare_access.tcl` on the strip of a1c6b1d (runs/strip-l2-02); 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
 | Strip scan and four-state check at gate level | every chain shifts; no X after reset | 8 chains (869 x 7 and 866) traced and shifted on the final netlist; the four-state check passes | `make gatesim-scan-strip-l2` and `make gatesim-xcheck-strip-l2` on the strip of a1c6b1d (runs/strip-l2-02) |
-| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run | |
+| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run: detailed route 0 violations, 185 antenna nets left to the antenna stage; the ECO not finished | 7bd10f1, `make l2-top-route` (runs/top-l2-03) |
 
 Pictures: the signed-off 2.0 strip (`runs/scd_strip_l2_final.png`) and the 2.0 top's detailed
-route on that strip's views, before its ECO (`runs/scd_l2_route.png`), drawn by
-`make l2-route-pictures` from the strip of a1c6b1d and the top built on its views; the placed 2.0 strip
+route on the repaired RTL, before its ECO (`runs/scd_l2_route.png`), drawn by
+`make l2-route-pictures` from the strip of a1c6b1d and the top of runs/top-l2-03 (commit 7bd10f1); the placed 2.0 strip
 (`runs/scd_strip_l2_place.png`) and the stand-in top's ECO route
 (`runs/scd_l2_standin_route.png`), drawn by `make l2-work-pictures`.
 
 ![Signed-off 2.0 strip from runs/strip-l2-02](runs/scd_strip_l2_final.png)
 
-![2.0 top's detailed route on the strip's views, before its ECO](runs/scd_l2_route.png)
+![2.0 top's detailed route on the repaired RTL, before its ECO, from runs/top-l2-03](runs/scd_l2_route.png)
 
 Still open in 2.0: the strip's port skew in shift (above); the
-top's layout on the repaired RTL (a placement that leaves the west column room for the antenna
-repair, then its detailed route, ECO and closing stages), its sign-off and the current-density
+top's layout on the repaired RTL (routed at runs/top-l2-03; its ECO, antenna and closing
+stages), its sign-off and the current-density
 goal at both levels (the top's grid has a twin TopMetal1
 strap beside each strap of the north band, whose effect on current density is not measured yet); `make
 checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
