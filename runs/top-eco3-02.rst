@@ -62,4 +62,25 @@ y = 2,650 to 2,800 um; the window over the knot held 91 cells, 7 of them 8x buff
 figures: setup +0.114 ns, hold +0.169 ns at the slow corner, hold +0.100 ns at the fast (new
 wires estimated); 5 slew, capacitance and fanout items left.
 
-ROUTE_RESULT_PLACEHOLDER
+The ECO's global route (5% of Metal2 held back) and its detailed route of every net followed.
+Violations after each iteration, against the fresh route before the spread (runs/top-eco3-01)::
+
+    try 4   29,764  18,454  16,576  3,895  1,782  1,208    945    700
+    before  29,579  17,395  16,336  3,505  1,659  1,327  1,107    957    517    400    304
+            275     269     264     264 ...
+
+The route was still running at the end of this work, on a machine that also carried the 2.0
+top's routes and two CI runs; whether the spread clears the knot is not known yet.
+
+Next
+----
+
+If the ECO's route is stamped when the work resumes, ``make eco3-top-close TOP_CORES=8`` goes on
+to the antenna stage and the closing round; otherwise the ECO runs again (about 3.5 hours to
+the end of its route, judged against the trajectory above). Then ``make eco3-top-final``,
+``make eco3-views`` (the top's views into ``views_eco3``), the 1.3 sign-offs of both levels with
+``--record``, ``make checks-eco3``, ``gatesim-eco3``, ``gatesim-selftest-eco3``,
+``tap-currents-eco3``, ``eco3-pictures`` and the README's 1.3 table. If the route stalls in the
+knot again, the next place to look is the corner's own demand: the crossing nets' wires pass
+the corner wherever their buffers stand, so the column's share of Metal2 there, or the corner
+buffers' count (nets led round two corners get two), is what is left.
