@@ -816,7 +816,8 @@ parasitics and ideal clocks, and overflow is that of global placement.
    * - scd release 1.3, the ECO's route: changed nets alone, then corner buffers spread
      - 7bd10f1 (tries 1 to 3) and 040b228 (try 4), make eco3-top-eco (TOP_CORES=8)
      - tries 1 to 3 stopped (GRT-0703; 53,184 violations after the first pass, 18,828 after the
-       fifth); try 4's route of every net running at the end of this work
+       fifth); try 4's route of every net at 433 after 9 iterations (517 before the spread),
+       running at the end of this work
      - ECO estimate +0.114 (try 4)
      - 0.00
      - +0.169
@@ -825,14 +826,14 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not read
      - ``top-eco3-02.rst``
    * - scd release 2.0 on the repaired RTL, detailed route
-     - 7bd10f1, make l2-top-route (TOP_CORES=8); the ECO at 454ba15, make l2-top-eco
+     - 7bd10f1, make l2-top-route (TOP_CORES=8); the ECO at 454ba15 and 28180c7, make l2-top-eco
      - detailed route (0 violations, stage 13,597 s); the ECO's route running at the end of this
        work
      - ECO estimate +0.103 with scan_en held at 0 (-2.441 before it on the routed extraction,
        worst paths into the strips' scan_en)
      - 0.00 with scan_en held at 0 (-39.75 before)
      - +0.198 (-0.452 before)
-     - 0 (5% of Metal2 held back)
+     - 0 at the route (5% of Metal2 held back); the ECO's: 12 with 5%, 0 with none held back
      - 0 router violations; 185 antenna nets left to the antenna stage
      - not read
      - ``top-l2-03.rst``

@@ -65,7 +65,7 @@ wires estimated); 5 slew, capacitance and fanout items left.
 The ECO's global route (5% of Metal2 held back) and its detailed route of every net followed.
 Violations after each iteration, against the fresh route before the spread (runs/top-eco3-01)::
 
-    try 4   29,764  18,454  16,576  3,895  1,782  1,208    945    700
+    try 4   29,764  18,454  16,576  3,895  1,782  1,208    945    700    433
     before  29,579  17,395  16,336  3,505  1,659  1,327  1,107    957    517    400    304
             275     269     264     264 ...
 

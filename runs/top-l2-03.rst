@@ -35,7 +35,7 @@ against the 1.3 top's 26,143, 14,008, 12,606, 2,676, 843 and so on to 0 at its t
 corner (strip 0 spans x = 150.24 to 4,584.48 um and ends at y = 2,646.00 um), the same corner
 where the 1.3 ECO's route stalled.
 
-The router cleared it at its 33rd iteration: 0 violations. The stage took 13,597 s, the detailed
+The router cleared it in its 32nd iteration: 0 violations. The stage took 13,597 s, the detailed
 route 3 h 46 min of it (``Elapsed time: 3:46:32``, CPU 312%), on the loaded machine. The picture
 ``scd_l2_route.png`` (``make l2-route-pictures``) shows the routed top.
 
@@ -78,8 +78,18 @@ functional mode does, and reports the misses both ways. The second try, on the s
 So the functional paths meet setup with 0.103 ns and hold with 0.100 ns on estimated new wires,
 as on the 1.3 top; the -3.416 ns is the strips' scan enable timed at the functional period,
 which the sign-off does not ask (in shift it has the tester's period; not yet judged on this
-top). Eleven slew, capacitance and fanout items are left for the closing round (1.3: 5). The
-second try's detailed route of every net was running at the end of this work.
+top). Eleven slew, capacitance and fanout items are left for the closing round (1.3: 5).
+
+The second try's global route, with 5% of Metal2 held back, ended one unit over in each of 12
+gcells of a row across the west column beside strip 0, at y = 2,196 to 2,210 um (Metal2 7,
+Metal4 5; GRT-0116), as the 1.3 ECO's first global route had done with 10%. Commit 28180c7 gives
+the 2.0 ECO's global route its own setting with none of Metal2 held back
+(``flow/l2/eco_fastroute.tcl``). The third try repeated the ECO's figures above line for line;
+its global route ended with no overflow (Metal2 17.47% used of 659,037) and its antenna repair
+with 0 violations (1 before). Its detailed route of every net was running at the end of this
+work. The last comment line of ``flow/l2/fastroute.tcl``, which says that the ECO's route takes
+its setting, is no longer true; the file was left as it is, since it is an input of every 2.0 top
+stage and an edit would make the top again from synthesis.
 
 Next
 ----
