@@ -297,8 +297,9 @@ violations after 14 iterations and 3.5 hours, in a knot at strip 0's north-west 
 point (runs/top-eco3-02). Routing only the ECO's changed nets and keeping the other wires
 diverged (53,184 violations after the first pass, 18,828 after the fifth). The corner buffers
 now stand on a grid in the north band (`LEAD_SPREAD`, commit 040b228); the ECO's fresh route
-with them was at 433 violations after 9 iterations (517 before the spread) and still running at
-the end of this work (runs/top-eco3-02). The closing stages and every sign-off of the 1.3 top are
+with them stood at 433 and 425 violations after 9 and 10 iterations, against 517 and 400
+before the spread, so no clear gain yet, and was still running at the end of this work
+(runs/top-eco3-02). The closing stages and every sign-off of the 1.3 top are
 still to run. The 1.2 strip, rebuilt from an empty build folder (`make
 eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
 are in `views_eco3/`; the 1.3 strip's whole sign-off on them, run again on the strip rebuilt
