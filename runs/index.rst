@@ -816,8 +816,8 @@ parasitics and ideal clocks, and overflow is that of global placement.
    * - scd release 1.3, the ECO's route: changed nets alone, then corner buffers spread
      - 7bd10f1 (tries 1 to 3) and 040b228 (try 4), make eco3-top-eco (TOP_CORES=8)
      - tries 1 to 3 stopped (GRT-0703; 53,184 violations after the first pass, 18,828 after the
-       fifth); try 4's route of every net at 433 and 425 after 9 and 10 iterations (517 and 400
-       before the spread), running at the end of this work
+       fifth); try 4's route of every net at 433, 425 and 239 after 9, 10 and 11 iterations
+       (517, 400 and 304 before the spread), running at the end of this work
      - ECO estimate +0.114 (try 4)
      - 0.00
      - +0.169

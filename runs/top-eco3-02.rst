@@ -65,14 +65,14 @@ wires estimated); 5 slew, capacitance and fanout items left.
 The ECO's global route (5% of Metal2 held back) and its detailed route of every net followed.
 Violations after each iteration, against the fresh route before the spread (runs/top-eco3-01)::
 
-    try 4   29,764  18,454  16,576  3,895  1,782  1,208    945    700    433    425
+    try 4   29,764  18,454  16,576  3,895  1,782  1,208    945    700    433    425    239
     before  29,579  17,395  16,336  3,505  1,659  1,327  1,107    957    517    400    304
             275     269     264     264 ...
 
 The route was still running at the end of this work, on a machine that also carried the 2.0
 top's routes and two CI runs. After ten iterations it stood no better than the route before the
-spread (425 against 400), so whether the spread clears the knot is not known, and the spread
-alone may not be enough.
+spread (425 against 400), and after eleven at 239 against 304, below the 264 at which the route
+before the spread stalled; whether it ends, and where its last violations lie, is not known yet.
 
 Next
 ----

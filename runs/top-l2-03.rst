@@ -86,8 +86,8 @@ Metal4 5; GRT-0116), as the 1.3 ECO's first global route had done with 10%. Comm
 the 2.0 ECO's global route its own setting with none of Metal2 held back
 (``flow/l2/eco_fastroute.tcl``). The third try repeated the ECO's figures above line for line;
 its global route ended with no overflow (Metal2 17.47% used of 659,037) and its antenna repair
-with 0 violations (1 before). Its detailed route of every net was running at the end of this
-work. The last comment line of ``flow/l2/fastroute.tcl``, which says that the ECO's route takes
+with 0 violations (1 before). Its detailed route of every net (36,761, 24,187 and 22,249
+violations after its first three iterations) was running at the end of this work. The last comment line of ``flow/l2/fastroute.tcl``, which says that the ECO's route takes
 its setting, is no longer true; the file was left as it is, since it is an input of every 2.0 top
 stage and an edit would make the top again from synthesis.
 

@@ -297,9 +297,9 @@ violations after 14 iterations and 3.5 hours, in a knot at strip 0's north-west 
 point (runs/top-eco3-02). Routing only the ECO's changed nets and keeping the other wires
 diverged (53,184 violations after the first pass, 18,828 after the fifth). The corner buffers
 now stand on a grid in the north band (`LEAD_SPREAD`, commit 040b228); the ECO's fresh route
-with them stood at 433 and 425 violations after 9 and 10 iterations, against 517 and 400
-before the spread, so no clear gain yet, and was still running at the end of this work
-(runs/top-eco3-02). The closing stages and every sign-off of the 1.3 top are
+with them stood at 433, 425 and 239 violations after 9, 10 and 11 iterations, against 517, 400
+and 304 before the spread (which then stalled at 264), and was still running at the end of this
+work (runs/top-eco3-02). The closing stages and every sign-off of the 1.3 top are
 still to run. The 1.2 strip, rebuilt from an empty build folder (`make
 eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
 are in `views_eco3/`; the 1.3 strip's whole sign-off on them, run again on the strip rebuilt
@@ -379,8 +379,9 @@ corner buffers spread as the 1.3 top's (`LEAD_SPREAD`) and `scan_en` held at 0 i
 repair (`ECO_SCAN_EN_CASE`: a first try's setup repair chased the strips' scan enable, whose arcs
 the views in shift carry, at the functional period; runs/top-l2-03), meets setup with 0.103 ns and hold with
 0.198 ns at the slow corner on estimated new wires; its global route, with none of Metal2 held
-back (`flow/l2/eco_fastroute.tcl`), ends with no overflow, and its detailed route was running at
-the end of this work. The top's closing stages and its sign-off are still to run.
+back (`flow/l2/eco_fastroute.tcl`), ends with no overflow, and its detailed route (36,761,
+24,187 and 22,249 violations after its first three iterations) was running at the end of this
+work. The top's closing stages and its sign-off are still to run.
 Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
 for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
 
