@@ -22,6 +22,15 @@ ends at y = 2,646.00 um). The nets in the knot are register-file, DEM-loader, me
 sequencer nets, a DEM-loader clock net and the VSS strap at x = 95 um. The base route had a
 knot there too (27 violations for several iterations, cleared in its late ones).
 
+The first lines of that report::
+
+    violation type: Short
+        srcs: net:VSS net:net17235
+        bbox = (95.9000, 2335.8950) - (96.1000, 2336.1850) on Layer Metal4
+    violation type: Short
+        srcs: net:net19435 net:lead_26_net20791
+        bbox = (87.2600, 2632.2500) - (87.4100, 2632.5700) on Layer Metal2
+
 The ECO's corner buffers (``flow/scd/lead_crossings.tcl``, which lead the nets that pass round
 the strips through the rows) all go to one point a corner: of the 164 on the ECO'd top, 142
 stood in x = 0 to 200 um, y = 2,550 to 2,750 um, about the north-west corner point (75, 2,666)
@@ -43,6 +52,14 @@ rule nets, as the closing round does (``flow/scd/close.tcl``).
 - Try 2 ran the detailed route in the ECO's session: 53,184 violations after the first pass
   (Metal2 27,979 shorts and 4,655 spacing, Metal3 8,325 shorts), against 29,579 for the fresh
   route of every net. Stopped.
+  The router's own table after that first pass (tries 2 and 3 alike)::
+
+    [INFO DRT-0199]   Number of violations = 53184.
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..a1 To..l1
+    Metal Spacing        0      0   4655      0    543      0    667      0    225      0    269
+    Recheck              1      0   1546      0   1284      0    714      0    887      0      0
+    Short                0      2  27979    220   8325     37   3350     20   1928     77    335
+
 - Try 3 ran it in a session of its own from the written database (4,515 nets without wires,
   those on resized cells included): the same 53,184, then 31,200, 29,312, 22,884 and 18,828
   after the fifth pass, 12 to 33 minutes a pass. Stopped, since at that pace it would not end

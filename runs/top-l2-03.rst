@@ -82,10 +82,18 @@ top). Eleven slew, capacitance and fanout items are left for the closing round (
 
 The second try's global route, with 5% of Metal2 held back, ended one unit over in each of 12
 gcells of a row across the west column beside strip 0, at y = 2,196 to 2,210 um (Metal2 7,
-Metal4 5; GRT-0116), as the 1.3 ECO's first global route had done with 10%. Commit 28180c7 gives
+Metal4 5; GRT-0116), as the 1.3 ECO's first global route had done with 10%. The router's report::
+
+    Metal2          610081        112572           18.45%             0 /  1 /  7
+    Metal4          612468         66200           10.81%             0 /  1 /  5
+    Total          2810097        411011           14.63%             0 /  2 / 12
+    [WARNING GRT-0704] Try reduce the layer adjustment from 5% to 0%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+ Commit 28180c7 gives
 the 2.0 ECO's global route its own setting with none of Metal2 held back
 (``flow/l2/eco_fastroute.tcl``). The third try repeated the ECO's figures above line for line;
-its global route ended with no overflow (Metal2 17.47% used of 659,037) and its antenna repair
+its global route ended with no overflow (``Metal2 659037 115127 17.47% 0 / 0 / 0``) and its antenna repair
 with 0 violations (1 before). Its detailed route of every net (36,761, 24,187 and 22,249
 violations after its first three iterations) was running at the end of this work. The last comment line of ``flow/l2/fastroute.tcl``, which says that the ECO's route takes
 its setting, is no longer true; the file was left as it is, since it is an input of every 2.0 top
