@@ -837,3 +837,13 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 router violations; 185 antenna nets left to the antenna stage
      - not read
      - ``top-l2-03.rst``
+   * - scd_strip release 2.0, the shift port-skew miss read on the closed strip
+     - the 2.0 strip of 6022cb4 (build of make l2-strip-views), a diagnosis session, no stage run
+     - closed strip, read only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``strip-skew-01.rst``

@@ -91,6 +91,25 @@ top's routes and two CI runs. After ten iterations it stood no better than the r
 spread (425 against 400), and after eleven at 239 against 304, below the 264 at which the route
 before the spread stalled; whether it ends, and where its last violations lie, is not known yet.
 
+Its report after the tenth iteration (``5_route_drc.rpt-10.rpt``, read in the next work from
+the surviving build folder; 239 markers: 168 shorts and 71 spacing; Metal2 127, Metal3 56,
+Metal4 38, Metal5 18) puts them in two knots, counted in 25 um squares:
+
+- the west column at x = 50 to 125 um, y = 2,325 to 2,450 um: about 140 markers; 69 of all the
+  markers name VSS or VDD. The column there is the densest part of the top's rows: 0.78 of the
+  row area in x = 0 to 141 um, y = 2,300 to 2,460 um after the ECO (908 cells, 150 of them
+  antenna diodes and 104 tie cells), against 0.76 in the base route (896 cells), so the ECO
+  added 12 cells there;
+- strip 0's north-west corner at x = 100 to 150 um, y = 2,625 to 2,675 um: 85 markers, where
+  the knot before the spread lay.
+
+The spread moved the corner buffers out of the corner, but the nets that they drive still pass
+down the west column, and the column's densest stretch now holds most of the markers. The
+global route's congestion reports of its own iterations in that run (``congestion-5.rpt``,
+``congestion-10.rpt``; it ended with no overflow) name the same stretch: one unit over in
+gcells at x = 0 to 7 um, y = 2,347 to 2,376 um, on tag-queue, memory-test, DEM-loader clock and
+corner-buffer nets.
+
 Next
 ----
 
