@@ -39,16 +39,16 @@ ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_RTL="$(ECO3_TOP_RTL)" TOP_CONFIG="$(ECO3_TOP_CONFIG)" \
 	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
 	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds FASTROUTE_TCL=$(CURDIR)/flow/eco3/fastroute.tcl \
-	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl LEAD_SPREAD="12 20 14" \
+	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl LEAD_SPREAD="12 20 14" TOP_ECO_DRT_END_ITER=15 \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 
 # Run a 1.0 top target on release 1.3
 # The final stage merges the strip's GDS, so it waits for the strip's views stage.
 .PHONY: eco3-top-synth eco3-top-floorplan eco3-top-place eco3-top-cts eco3-top-grt eco3-top-route \
-	eco3-top-eco eco3-top-antennas eco3-top-close eco3-top-final eco3-top-timing eco3-top-check eco3-top-early
+	eco3-top-eco eco3-top-eco-fix eco3-top-antennas eco3-top-close eco3-top-final eco3-top-timing eco3-top-check eco3-top-early
 eco3-top-synth eco3-top-floorplan eco3-top-place eco3-top-cts eco3-top-grt eco3-top-route \
-eco3-top-eco eco3-top-antennas eco3-top-close eco3-top-timing eco3-top-check: eco3-rtl
+eco3-top-eco eco3-top-eco-fix eco3-top-antennas eco3-top-close eco3-top-timing eco3-top-check: eco3-rtl
 	@$(ECO3_TOP_MAKE) $(patsubst eco3-%,%,$@)
 
 eco3-top-final: eco3-rtl eco3-strip-views

@@ -22,16 +22,16 @@ L2_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(L2_TOP_WORK) STRIP_WORK=$(
 	TOP_STRIP_VIEWS=$(L2_TOP_VIEWS) STRIP_ECO_RESULTS=$(L2_TOP_VIEWS) \
 	TOP_STRIP_GDS=$(L2_STRIP_ECO_RESULTS)/6_final.gds \
 	VERILOG_INCLUDE_DIRS=$(abspath $(L2_WORK)/rtl) PLACE_DENSITY=$(L2_TOP_PLACE_DENSITY) \
-	FASTROUTE_TCL=$(CURDIR)/flow/l2/fastroute.tcl TOP_ECO_FASTROUTE_TCL=flow/l2/eco_fastroute.tcl LEAD_SPREAD="12 20 14" ECO_SCAN_EN_CASE=1 \
+	FASTROUTE_TCL=$(CURDIR)/flow/l2/fastroute.tcl TOP_ECO_FASTROUTE_TCL=flow/l2/eco_fastroute.tcl LEAD_SPREAD="12 20 14" ECO_SCAN_EN_CASE=1 TOP_ECO_DRT_END_ITER=12 \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	POST_PDN_TCL=$(CURDIR)/flow/l2/top_pdn_post.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(L2_TOP_POST_GRT_TCL) \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 
 # Run a 1.0 top target on release 2.0
 .PHONY: l2-top-synth l2-top-floorplan l2-top-place l2-top-cts l2-top-grt l2-top-route \
-	l2-top-eco l2-top-antennas l2-top-close l2-top-final l2-top-timing l2-top-check l2-top-early
+	l2-top-eco l2-top-eco-fix l2-top-antennas l2-top-close l2-top-final l2-top-timing l2-top-check l2-top-early
 l2-top-synth l2-top-floorplan l2-top-place l2-top-cts l2-top-grt l2-top-route \
-l2-top-eco l2-top-antennas l2-top-close l2-top-timing l2-top-check: l2-rtl
+l2-top-eco l2-top-eco-fix l2-top-antennas l2-top-close l2-top-timing l2-top-check: l2-rtl
 	@$(L2_TOP_MAKE) $(patsubst l2-%,%,$@)
 
 l2-top-final: l2-rtl l2-strip-views

@@ -7,7 +7,7 @@
 # iterations and over an hour, and did not end. Loaded from the routed database, the router
 # routes only the nets whose wires the repair cleared, as in the trial on runs/top-eco-03.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_eco.odb 5_1_grt.sdc
+load_design 5_2_route_fixed.odb 5_1_grt.sdc
 
 source $::env(PROJECT_ROOT)/flow/scd/route_procs.tcl
 

@@ -36,6 +36,7 @@ TOP_HELP = echo "  make top-strip-views    strip abstract and timing views from 
 	echo "  make top-grt           antenna diodes, global route, repair and antenna repair"; \
 	echo "  make top-route         detailed route and fill"; \
 	echo "  make top-eco           closing ECO on the routed top, judged on its extraction"; \
+	echo "  make top-eco-fix       the nets that a stopped ECO route left in violation, routed again alone"; \
 	echo "  make top-antennas      diodes on the nets that still break the antenna rule, routed again alone"; \
 	echo "  make top-close         closing round: strong drivers on the nets over the slew target, routed again alone"; \
 	echo "  make top-final         final reports and GDS of the ECO'd top with the strip and sun-table GDS merged"; \
@@ -63,7 +64,7 @@ $(TOP_WORK)/strip_views/scd_strip_%.lib: $(TOP_STRIP_SOURCE) constraints/scd_str
 		|| { tail -20 $(CURDIR)/$(TOP_WORK)/strip_views/scd_strip_$*.log; exit 1; }
 	@echo "== top-strip-views: wrote $@"
 
-.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-antennas top-close top-final
+.PHONY: top-strip-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-fix top-antennas top-close top-final
 top-strip-views: $(TOP_STRIP_FILES)
 
 top-synth: $(TOP_STRIP_FILES)
@@ -123,9 +124,13 @@ LEAD_SPREAD ?=
 # A release whose top reads strip views in shift holds scan_en at 0 in the ECO's setup repair
 # (ECO_SCAN_EN_CASE = 1, flow/scd/eco.tcl).
 ECO_SCAN_EN_CASE ?=
+# A release may stop the ECO's detailed route after a given number of iterations
+# (TOP_ECO_DRT_END_ITER), so that the stage writes its database within a working session
+# with the violations left; the next stage (top-eco-fix) routes on from it.
+TOP_ECO_DRT_END_ITER ?=
 top-eco: top-route
 	@$(STAGE) top-eco $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_2_route_eco.odb \
-		"$(if $(LEAD_SPREAD),LEAD_SPREAD=$(LEAD_SPREAD))$(if $(ECO_SCAN_EN_CASE), ECO_SCAN_EN_CASE=$(ECO_SCAN_EN_CASE))" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
+		"$(if $(LEAD_SPREAD),LEAD_SPREAD=$(LEAD_SPREAD))$(if $(ECO_SCAN_EN_CASE), ECO_SCAN_EN_CASE=$(ECO_SCAN_EN_CASE))$(if $(TOP_ECO_DRT_END_ITER), DRT_END_ITER=$(TOP_ECO_DRT_END_ITER))" $(TOP_STAMPS)/route $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl flow/scd/eco_antennas.tcl \
 		flow/scd/extract.tcl flow/scd/eco.tcl flow/scd/clock_balance.tcl flow/scd/plan.tcl flow/scd/lead_crossings.tcl \
 		$(TOP_ECO_FASTROUTE_TCL) \
 		-- sh -c 'mkdir -p $(TOP_ECO_RESULTS) \
@@ -136,8 +141,18 @@ top-eco: top-route
 			&& $(TOP_FLOW) FLOW_VARIANT=eco \
 				PRE_GLOBAL_ROUTE_TCL=$(if $(TOP_ECO_FASTROUTE_TCL),$(CURDIR)/$(TOP_ECO_FASTROUTE_TCL)) \
 				SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scd/eco_antennas.tcl \
+				$(if $(TOP_ECO_DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_DRT_END_ITER)) \
 				do-5_1_grt do-5_2_route \
 			&& cp $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_2_route_eco.odb'
+
+# Route on from a stopped ECO route (flow/scd/route_fix.tcl)
+# The nets that the ECO route's last report names are routed again alone on its database; a
+# route that ended with no violation passes through unchanged. 5_2_route_fixed.odb is the
+# antenna stage's input.
+top-eco-fix: top-eco
+	@$(STAGE) top-eco-fix $(TOP_STAMPS)/eco-fix $(TOP_ECO_RESULTS)/5_2_route_fixed.odb \
+		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_fix.tcl flow/scd/route_procs.tcl \
+		-- $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
 
 # The nets that still break the antenna rule after the ECO's detailed route get diodes and are
 # routed again alone, in a session of its own on the routed database
@@ -151,15 +166,15 @@ top-eco: top-route
 # that route; any other failure of the repair stops the stage.
 TOP_ECO_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/scd/eco
 TOP_DRT_TRIES = 6
-top-antennas: top-eco
+top-antennas: top-eco-fix
 	@$(STAGE) top-antennas $(TOP_STAMPS)/antennas $(TOP_ECO_RESULTS)/5_2_route.odb \
-		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_antennas.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh \
+		"" $(TOP_STAMPS)/eco-fix $(TOP_CONFIG) flow/scd/route_antennas.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh \
 		-- sh -c 'flow/scd/drt_retry.sh $(TOP_ECO_LOGS)/5_2_route_antennas.log $(TOP_DRT_TRIES) -- \
 				$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas; \
 			rc=$$?; \
 			if [ $$rc -eq 3 ]; then \
 				echo "top-antennas: THE ANTENNA REPAIR STOPPED on DRT-1231; the ECO route is kept unrepaired" >&2; \
-				cp $(TOP_ECO_RESULTS)/5_2_route_eco.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
+				cp $(TOP_ECO_RESULTS)/5_2_route_fixed.odb $(TOP_ECO_RESULTS)/5_2_route.odb; \
 			elif [ $$rc -ne 0 ]; then exit 1; fi'
 
 # Closing round on the routed top's own extraction (flow/scd/close.tcl)
