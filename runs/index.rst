@@ -848,7 +848,7 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not read
      - ``strip-skew-01.rst``
    * - scd releases 1.3 and 2.0, the ECO routes of every net run again, stopped after 2.9 hours
-     - ed6f21d, make eco3-top-close and make l2-top-close (TOP_CORES=8), stopped by hand
+     - 950f69e, make eco3-top-close and make l2-top-close (TOP_CORES=8), stopped by hand
      - ECO route at 68 violations after 21 iterations (1.3) and 196 after 16 (2.0)
      - not read
      - not read
