@@ -59,6 +59,23 @@ violation is left. Its report reader stops on a line that it does not understand
 report with a line ``bogus line`` after a marker's type, it stopped with "route_fix: line not
 understood".
 
+The stopped routes and the fix stage
+------------------------------------
+
+``make eco3-top-eco TOP_CORES=8`` with the stop at 15 iterations went through the same counts
+and ended at 94 violations (the router's last pass, a "guides tiles" iteration, took 95 to 94;
+stage 8,099 s, its route 7,784 s). ``make eco3-top-eco-fix TOP_CORES=8`` then read 94
+violations on 63 nets and cleared 61 signal and clock nets and the 14 nets of the clock trunk's
+rule. Its first try stopped before routing: it looked the nets up with their brackets
+unescaped (``bist_addr[1]``), which the database does not hold; it now tries the name as the
+report writes it first. The second stopped with DRT-1231 at
+``u_sun_seq/u_table1/u_macro/A_CLK`` after the router's first pass (1,145 violations at 90%
+of that pass, the trunk routed whole again among them), as the antenna stage's tries have
+(runs/top-eco-05 to top-eco-08); the stage now takes the antenna stage's retry
+(``flow/scd/drt_retry.sh``), which clears the named pin's net too, and that try was running
+at the end of this work. ``make l2-top-eco TOP_CORES=8`` with the stop at 12 iterations was
+running at the end of this work too.
+
 Next
 ----
 

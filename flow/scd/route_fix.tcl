@@ -30,7 +30,7 @@ proc report_markers {file} {
         } elseif {[string match "srcs:*" $line]} {
             foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
                 if {[string match net:* $source]} {
-                    lappend names [string map {\\ {}} [string range $source 4 end]]
+                    lappend names [string range $source 4 end]
                 }
             }
         } elseif {![string match "bbox =*" $line] && ![string match "comment:*" $line]} {
@@ -53,7 +53,12 @@ if {$markers > 0} {
     set block [ord::get_db_block]
     set cleared 0
     foreach name $names {
+        # The report writes a net's name as the database holds it, bus brackets escaped
+        # where the name is hierarchical; a top-level bus bit may stand unescaped.
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
         if {$net eq "NULL"} {
             error "route_fix: no net $name in the database"
         }

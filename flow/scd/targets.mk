@@ -148,11 +148,14 @@ top-eco: top-route
 # Route on from a stopped ECO route (flow/scd/route_fix.tcl)
 # The nets that the ECO route's last report names are routed again alone on its database; a
 # route that ended with no violation passes through unchanged. 5_2_route_fixed.odb is the
-# antenna stage's input.
+# antenna stage's input. Its first try on the 1.3 top stopped on DRT-1231 at a sun table's
+# clock pin, as the antenna stage's have (runs/top-eco3-03), so it takes the same retry; when
+# the tries run out, the stage fails.
 top-eco-fix: top-eco
 	@$(STAGE) top-eco-fix $(TOP_STAMPS)/eco-fix $(TOP_ECO_RESULTS)/5_2_route_fixed.odb \
-		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_fix.tcl flow/scd/route_procs.tcl \
-		-- $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
+		"" $(TOP_STAMPS)/eco $(TOP_CONFIG) flow/scd/route_fix.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh \
+		-- flow/scd/drt_retry.sh $(TOP_ECO_LOGS)/5_2_route_fix.log $(TOP_DRT_TRIES) -- \
+			$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scd/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
 
 # The nets that still break the antenna rule after the ECO's detailed route get diodes and are
 # routed again alone, in a session of its own on the routed database

@@ -297,9 +297,16 @@ violations after 14 iterations and 3.5 hours, in a knot at strip 0's north-west 
 point (runs/top-eco3-02). Routing only the ECO's changed nets and keeping the other wires
 diverged (53,184 violations after the first pass, 18,828 after the fifth). The corner buffers
 now stand on a grid in the north band (`LEAD_SPREAD`, commit 040b228); the ECO's fresh route
-with them stood at 433, 425 and 239 violations after 9, 10 and 11 iterations, against 517, 400
-and 304 before the spread (which then stalled at 264), and was still running at the end of this
-work (runs/top-eco3-02). The closing stages and every sign-off of the 1.3 top are
+with them went below that stall but slowly: 95 violations after 15 iterations, 68 after 21 and
+2.9 hours, about two fewer an iteration; of the 94 after 15 iterations, 69 lay in the west column (41 of
+them beside the VSS strap's via stacks at x = 95 um) and 24 at strip 0's corner
+(runs/top-eco3-03). So that the route writes its
+database within a working session, the ECO's route now stops after 15 iterations
+(`TOP_ECO_DRT_END_ITER`; the stage ended at 94 violations, 8,099 s), and a stage of its own,
+`make eco3-top-eco-fix` (`flow/scd/route_fix.tcl`), routes the nets that the last report names
+again alone on that database; its try stopped on DRT-1231 at a sun table's clock pin after
+its first pass, as the antenna stage's have, and it now takes that stage's retry, which was
+running at the end of this work (runs/top-eco3-03). The closing stages and every sign-off of the 1.3 top are
 still to run. The 1.2 strip, rebuilt from an empty build folder (`make
 eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
 are in `views_eco3/`; the 1.3 strip's whole sign-off on them, run again on the strip rebuilt
@@ -318,7 +325,7 @@ from an empty build folder, ends in SIGNOFF OPEN with only the port skew in shif
 | Strip sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 checks pass, clocks open on the one listed miss, port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`. The first whole run, at e4b787c, had also stopped on configuration errors since mended | whole run recorded at fce004d on the 1.2 strip rebuilt from an empty build folder (runs/repair-02) |
 | Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the whole run at e4b787c (runs/repair-02); the run at fce004d passed slack and constrained but its scan_en figures were not read |
 | Strip layout unchanged | the 1.2 strip whole | final database and GDS byte for byte the 1.2 strip's rebuilt in the same build (`cmp`), whose func views are byte for byte `views_eco2`'s; the sign-off's `[frozen]` refused a start equal to the final layout (error), so the configuration no longer has it | runs/repair-02 |
-| Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations, its ECO's route not finished (runs/top-eco3-02) | runs/top-eco3-01, runs/top-eco3-02, runs/repair-02 |
+| Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations; its ECO's route stopped after 15 iterations at 94 violations, the stage that routes their nets again not finished (runs/top-eco3-03) | runs/top-eco3-01, runs/top-eco3-02, runs/top-eco3-03, runs/repair-02 |
 
 Known weaknesses of the repair: the write readies must fall at the `aclk` edge after the first
 one that sees `rst_n` low (the locked bench checks it), so the running flag is sampled by a
@@ -379,9 +386,11 @@ corner buffers spread as the 1.3 top's (`LEAD_SPREAD`) and `scan_en` held at 0 i
 repair (`ECO_SCAN_EN_CASE`: a first try's setup repair chased the strips' scan enable, whose arcs
 the views in shift carry, at the functional period; runs/top-l2-03), meets setup with 0.103 ns and hold with
 0.198 ns at the slow corner on estimated new wires; its global route, with none of Metal2 held
-back (`flow/l2/eco_fastroute.tcl`), ends with no overflow, and its detailed route (36,761,
-24,187 and 22,249 violations after its first three iterations) was running at the end of this
-work. The top's closing stages and its sign-off are still to run.
+back (`flow/l2/eco_fastroute.tcl`), ends with no overflow, and its detailed route of every net came down to 196 violations after
+16 iterations and 2.9 hours (206 of the 453 after 10 iterations at strip 0's north-west corner,
+241 in the west column; runs/top-eco3-03). As on 1.3, the route now stops after a set number of
+iterations (12 for 2.0), and `make l2-top-eco-fix` routes the nets left in violation again alone.
+The top's ECO-fix and closing stages and its sign-off are still to run.
 Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
 for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
 
@@ -401,7 +410,7 @@ for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not r
 | Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | placement at c1082d4 (runs/strip-l2-01) |
 | Spare output access | each open output reachable after routing | signed-off strip: 75 of 75 free; stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | `scripts/spare_access.tcl` on the strip of a1c6b1d (runs/strip-l2-02); 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
 | Strip scan and four-state check at gate level | every chain shifts; no X after reset | 8 chains (869 x 7 and 866) traced and shifted on the final netlist; the four-state check passes | `make gatesim-scan-strip-l2` and `make gatesim-xcheck-strip-l2` on the strip of a1c6b1d (runs/strip-l2-02) |
-| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run: detailed route 0 violations, 185 antenna nets left to the antenna stage; the ECO not finished | 7bd10f1, `make l2-top-route` (runs/top-l2-03) |
+| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run: detailed route 0 violations, 185 antenna nets left to the antenna stage; the ECO's route stopped after a set number of iterations, the fix stage not run | 7bd10f1, `make l2-top-route` (runs/top-l2-03); runs/top-eco3-03 |
 
 Pictures: the signed-off 2.0 strip (`runs/scd_strip_l2_final.png`) and the 2.0 top's detailed
 route on the repaired RTL, before its ECO (`runs/scd_l2_route.png`), drawn by
