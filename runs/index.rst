@@ -857,3 +857,15 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 68 (1.3), 196 (2.0), router's count
      - not read
      - ``top-eco3-03.rst``
+   * - scd releases 1.3 and 2.0, the ECO routes stopped at a set iteration, and the fix stage
+     - cba6a32 and 3a047d2, make eco3-top-eco, eco3-top-eco-fix and l2-top-eco (TOP_CORES=8)
+     - 1.3 ECO stage ended at 94 violations (8,099 s); its fix stage's tries stopped (name lookup,
+       then DRT-1231), the retry at 429 after five iterations at the end of this work; 2.0 ECO
+       stage ended at 289 (9,113 s)
+     - not read
+     - not read
+     - not read
+     - 0 at the ECO's global routes
+     - 94 (1.3), 289 (2.0), router's count
+     - not read
+     - ``top-eco3-03.rst``

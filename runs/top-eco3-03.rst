@@ -73,8 +73,25 @@ report writes it first. The second stopped with DRT-1231 at
 of that pass, the trunk routed whole again among them), as the antenna stage's tries have
 (runs/top-eco-05 to top-eco-08); the stage now takes the antenna stage's retry
 (``flow/scd/drt_retry.sh``), which clears the named pin's net too, and that try was running
-at the end of this work. ``make l2-top-eco TOP_CORES=8`` with the stop at 12 iterations was
-running at the end of this work too.
+at the end of this work (1,683, 739, 671, 503 and 429 violations after its first five
+iterations). ``make l2-top-eco TOP_CORES=8`` with the stop at 12 iterations ended at 289
+violations (stage 9,113 s); its fix stage was not started.
+
+The router's own lines at the end of the stopped routes (``5_2_route.log``) and the first
+marker of 1.3's last report (``5_route_drc.rpt``)::
+
+    1.3  [INFO DRT-0199]   Number of violations = 95.
+         [INFO DRT-0195] Start 15th guides tiles iteration.
+         [INFO DRT-0199]   Number of violations = 94.
+    2.0  [INFO DRT-0199]   Number of violations = 382.
+         [INFO DRT-0199]   Number of violations = 289.
+
+    violation type: Short
+        srcs: net:u_axi_regs/net14634 net:lead_106_net20871
+        bbox = (68.0850, 2372.1200) - (68.2600, 2372.2350) on Layer Metal2
+
+No new layout picture: neither top's ECO route ended, and the stopped databases were not
+drawn.
 
 Next
 ----

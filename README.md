@@ -389,8 +389,9 @@ the views in shift carry, at the functional period; runs/top-l2-03), meets setup
 back (`flow/l2/eco_fastroute.tcl`), ends with no overflow, and its detailed route of every net came down to 196 violations after
 16 iterations and 2.9 hours (206 of the 453 after 10 iterations at strip 0's north-west corner,
 241 in the west column; runs/top-eco3-03). As on 1.3, the route now stops after a set number of
-iterations (12 for 2.0), and `make l2-top-eco-fix` routes the nets left in violation again alone.
-The top's ECO-fix and closing stages and its sign-off are still to run.
+iterations (12 for 2.0; the stage ended at 289 violations, 9,113 s), and `make l2-top-eco-fix`
+routes the nets left in violation again alone. The top's ECO-fix and closing stages and its
+sign-off are still to run.
 Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
 for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
 
@@ -410,7 +411,7 @@ for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not r
 | Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | placement at c1082d4 (runs/strip-l2-01) |
 | Spare output access | each open output reachable after routing | signed-off strip: 75 of 75 free; stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | `scripts/spare_access.tcl` on the strip of a1c6b1d (runs/strip-l2-02); 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
 | Strip scan and four-state check at gate level | every chain shifts; no X after reset | 8 chains (869 x 7 and 866) traced and shifted on the final netlist; the four-state check passes | `make gatesim-scan-strip-l2` and `make gatesim-xcheck-strip-l2` on the strip of a1c6b1d (runs/strip-l2-02) |
-| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run: detailed route 0 violations, 185 antenna nets left to the antenna stage; the ECO's route stopped after a set number of iterations, the fix stage not run | 7bd10f1, `make l2-top-route` (runs/top-l2-03); runs/top-eco3-03 |
+| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run: detailed route 0 violations, 185 antenna nets left to the antenna stage; the ECO's route stopped after 12 iterations at 289 violations, the fix stage not run | 7bd10f1, `make l2-top-route` (runs/top-l2-03); runs/top-eco3-03 |
 
 Pictures: the signed-off 2.0 strip (`runs/scd_strip_l2_final.png`) and the 2.0 top's detailed
 route on the repaired RTL, before its ECO (`runs/scd_l2_route.png`), drawn by
