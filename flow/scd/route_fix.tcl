@@ -3,9 +3,10 @@
 # A release may stop the ECO's detailed route of the whole top after a set number of
 # iterations (TOP_ECO_DRT_END_ITER), so that the stage writes its database within a working
 # session: on the 1.3 top that route took 2.9 hours to come down to 68 violations, at about
-# two fewer an iteration, all in the west column beside strip 0 (runs/top-eco3-03). This stage
-# loads that database, clears the wires of every signal net that the route's last report
-# names, and routes them again with the detailed router, which keeps every other wire, as the
+# two fewer an iteration, in the west column beside strip 0 and at strip 0's north-west corner
+# (runs/top-eco3-03). This stage loads that database, clears the wires of every signal and
+# clock net that the route's last report names (and of the clock trunk's rule nets, as the
+# antenna stage does), and routes them again with the detailed router, which keeps every other wire, as the
 # antenna stage does (flow/scd/route_antennas.tcl). A route that ended with no violation is
 # written through unchanged. The stage fails if violations remain.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -53,8 +54,8 @@ if {$markers > 0} {
     set block [ord::get_db_block]
     set cleared 0
     foreach name $names {
-        # The report writes a net's name as the database holds it, bus brackets escaped
-        # where the name is hierarchical; a top-level bus bit may stand unescaped.
+        # The report writes bus brackets escaped (bist_addr\[1\]), as the database holds the
+        # name; the name without the escapes is tried too.
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             set net [$block findNet [string map {\\ {}} $name]]
