@@ -402,7 +402,9 @@ current when the row-start beat reaches the classifier.
      - ``Dbase``
      - Captures
    * - Priming
-     - the accepted scene start
+     - the accepted scene start: ``sun_start`` leaves the top 4 cycles after
+       the cycle in which the ``clk`` side accepts it, so for 3 cycles
+       ``STATUS`` shows priming with sweep busy 0
      - 0
      - DEM row 15, pixel row 0
    * - Pixel row ``R``
