@@ -1475,13 +1475,15 @@ hand-off assertion. Separate runs cover a scan shift through every chain
 and a short four-state simulation in which no control output is unknown
 after reset.
 
-A further bench (``scd_repair_tb``) runs six cases on releases 1.3 and 2.0:
+A further bench (``scd_repair_tb``) runs seven cases on releases 1.3 and 2.0:
 beats before the first ``in_sol`` after ready, the tag of every line when
 line starts come 1 to 6 cycles apart, a row sweep that meets a running
 hold (pixel row 3 against the model), a refused memory test against
 ``STATUS`` and ``MBIST_FAIL``, ``rst_n`` falling 1 to 6 ns before the
-``aclk`` edge at which a write would be taken, and ``rst_n`` falling 13 to
-35 ``clk`` cycles after a memory test request. Each case fails on release
+``aclk`` edge at which a write would be taken, ``rst_n`` falling 13 to
+35 ``clk`` cycles after a memory test request, and DEM rows marked while a
+row sweep holds the banks, with ``STATUS`` free DEM rows held to
+``32 - (W - Dbase)`` and to the refusals of a full ring. Each case fails on release
 1.2 and on the unrepaired two-lane RTL. A structural check of the RTL
 (``scripts/async_samples.py``) requires every flop that samples a reset or
 a signal of an unrelated clock to be a synchronizer's first stage, or to

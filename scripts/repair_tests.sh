@@ -13,7 +13,7 @@ out=${3:-build/repair/tests/$(basename "${copy:-none}")}
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Runs and the words that their check's failure line carries
-runs=(pre_sol tag_burst sweep_wait refused_status axi_reset tap_reset)
+runs=(pre_sol tag_burst sweep_wait refused_status axi_reset tap_reset dem_free)
 declare -A check=(
     [pre_sol]="before the first in_sol"
     [tag_burst]="out_tag"
@@ -21,6 +21,7 @@ declare -A check=(
     [refused_status]="refused MBIST request"
     [axi_reset]="write channel"
     [tap_reset]="TAP reports"
+    [dem_free]="free DEM rows"
 )
 
 # Stop with a failure that names its cause
@@ -90,7 +91,7 @@ for run in "${runs[@]}"; do
         echo "repair-tests: $run: UNEXPECTED, $verdict (expected $expect) in $seconds s, log $log"
     fi
 done
-echo "repair-tests: six runs in $(($(date +%s) - runs_start)) s"
+echo "repair-tests: ${#runs[@]} runs in $(($(date +%s) - runs_start)) s"
 
 if [ $matched -ne ${#runs[@]} ]; then
     echo "REPAIR TESTS FAIL: $matched of ${#runs[@]} runs ${expect} as expected on $copy"

@@ -29,7 +29,7 @@ top = "scd_repair_tb"
 files = ["build/eco3/model/scd_model_pkg.sv", "tb/scd_repair_tb.sv"]
 inc = ["build/eco3/tb", "build/eco3/rtl"]
 timescale = "1ns/1ps"
-plusargs = ["+test=pre_sol", "+test=tag_burst", "+test=sweep_wait", "+test=refused_status", "+test=axi_reset", "+test=tap_reset"]
+plusargs = ["+test=pre_sol", "+test=tag_burst", "+test=sweep_wait", "+test=refused_status", "+test=axi_reset", "+test=tap_reset", "+test=dem_free"]
 
 # Hand-off views of release 1.3, written by make eco3-views and committed in views_eco3
 [[rebuilt]]

@@ -67,7 +67,7 @@ top = "scd_repair_tb"
 files = ["build/l2/model/scd_model_pkg.sv", "tb/scd_repair_tb.sv"]
 inc = ["build/l2/tb", "build/l2/rtl"]
 timescale = "1ns/1ps"
-plusargs = ["+test=pre_sol", "+test=tag_burst", "+test=sweep_wait", "+test=refused_status", "+test=axi_reset", "+test=tap_reset"]
+plusargs = ["+test=pre_sol", "+test=tag_burst", "+test=sweep_wait", "+test=refused_status", "+test=axi_reset", "+test=tap_reset", "+test=dem_free"]
 
 # Crossings whose reasons rest on the release's RTL: the resets, and the memory test's done and
 # result words

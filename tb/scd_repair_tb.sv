@@ -757,6 +757,185 @@ module scd_repair_tb;
     endtask
 
     //------------------------------------------------------------------
+    // Free DEM rows while a sweep holds the banks
+    //------------------------------------------------------------------
+    // The host counts W from the marks answered OKAY and takes Dbase from the row sweeps that its
+    // lines start (specification, Shadow capture and schedule). STATUS must show 32 - (W - Dbase)
+    // free rows before every DEM_HI and mark and after every mark, and each DEM_HI and mark must
+    // be refused exactly when the read just before it shows no free row. Rows 31 and 32 are
+    // written about 140 cycles into the sweep of pixel row 0, while the loader waits for the
+    // banks, so their marks are still queued when STATUS is read. A bare DEM_HI and a mark then
+    // meet the full ring. Line 9 moves the window on by one row, and row 33 fills it in the same
+    // way.
+    int rows_written = 0;
+    int window_base = 0;
+    longint hold_end = 0;
+    bit more_lines = 0;
+
+    // Read STATUS and hold its free DEM rows to W and Dbase
+    task automatic read_free_rows(input string when, input bit show, output int free_rows, output logic [31:0] status);
+        int expected;
+
+        read_status(status);
+        free_rows = int'(status[13:8]);
+        expected = 32 - (rows_written - window_base);
+        if (show)
+            $display("[%0t] %s: STATUS 0x%08x, %0d free DEM rows, %0d from W %0d and Dbase %0d", $time, when, status,
+                     free_rows, expected, rows_written, window_base);
+        if (free_rows != expected)
+            fail($sformatf("%s: STATUS 0x%08x shows %0d free DEM rows, expected 32 - (W - Dbase) = %0d with W %0d and Dbase %0d",
+                           when, status, free_rows, expected, rows_written, window_base));
+    endtask
+
+    // Name a write response
+    function automatic string response_name(input logic [1:0] resp);
+        if (resp === OKAY)
+            return "OKAY";
+        if (resp === SLVERR)
+            return "SLVERR";
+        return $sformatf("%b", resp);
+    endfunction
+
+    // Write DEM_HI or DEM_ROW_DONE and judge the response by the STATUS read just before
+    task automatic dem_write(input logic [11:0] addr, input logic [31:0] data, input string what, input bit show,
+                             output logic [1:0] resp);
+        logic [31:0] status;
+        int free_rows;
+
+        read_free_rows($sformatf("before %s", what), show, free_rows, status);
+        axi_write(addr, data, resp);
+        if (show)
+            $display("[%0t] %s answered %s", $time, what, response_name(resp));
+        if (resp !== (free_rows == 0 ? SLVERR : OKAY))
+            fail($sformatf("%s answered %s while STATUS showed %0d free DEM rows just before", what, response_name(resp),
+                           free_rows));
+    endtask
+
+    // Write post 0 of the row being filled
+    task automatic try_post(input int variant, input bit show);
+        logic [63:0] post;
+        logic [1:0] resp;
+        int row;
+
+        row = rows_written;
+        post = dem_post(variant, row, 0);
+        axi_write_expect(A_DEM_POS, 32'h0, OKAY, "DEM_POS");
+        axi_write_expect(A_DEM_LO, post[31:0], OKAY, "DEM_LO");
+        dem_write(A_DEM_HI, post[63:32], $sformatf("DEM_HI of row %0d", row), show, resp);
+        if (resp === OKAY)
+            ring_model[row % 32][0] = post;
+    endtask
+
+    // Mark the row being filled complete and read STATUS after it
+    task automatic try_mark(input bit show, output bit busy);
+        logic [31:0] status;
+        logic [1:0] resp;
+        int free_rows;
+        int row;
+
+        row = rows_written;
+        dem_write(A_DEM_ROW_DONE, 32'h1, $sformatf("DEM_ROW_DONE of row %0d", row), show, resp);
+        if (resp === OKAY) begin
+            rows_written++;
+            complete_rows++;
+        end
+        read_free_rows($sformatf("after DEM_ROW_DONE of row %0d", row), show, free_rows, status);
+        busy = status[2];
+    endtask
+
+    // Send a full line, moving the window as a row sweep does
+    // A line that could meet a running hold fails the run, because its sweep would wait and move
+    // Dbase later than the bench assumes.
+    task automatic send_window_line(input int variant);
+        if (lines_sent % 8 == 1) begin
+            if (cycle < hold_end)
+                fail($sformatf("bench: line %0d starts before cycle %0d, while a sweep hold may still run", lines_sent,
+                               hold_end));
+            window_base = lines_sent / 8 + 1;
+            hold_end = cycle + 1 + SWEEP_LATENCY + sweep_bound() + 8;
+        end
+        send_line(variant, 512);
+    endtask
+
+    // Fill one row while a row sweep holds the banks, starting 140 cycles after the line's start
+    task automatic fill_in_sweep(input int variant, input int line);
+        bit busy;
+
+        wait (lines_sent == line + 1);
+        repeat (140)
+            @(posedge clk);
+        $display("[%0t] row %0d, 140 cycles after line %0d started the sweep with Dbase %0d", $time, rows_written, line,
+                 window_base);
+        try_post(variant, 1);
+        try_mark(1, busy);
+        if (!busy)
+            fail($sformatf("bench: STATUS showed no sweep busy after the mark of row %0d, so no queued mark was judged",
+                           rows_written - 1));
+    endtask
+
+    task automatic run_dem_free();
+        logic [31:0] status;
+        logic [31:0] position;
+        logic [1:0] resp;
+        int variant;
+        int polls;
+        bit busy;
+
+        variant = 12;
+        sun_plan[1] = sun_word(variant, 1, 1, 0, 0, 40, 10, 200);
+        sun_plan[9] = sun_word(variant, 9, 1, 1, 0, 60, 20, 200);
+        load_sun(variant, 16);
+
+        // Mark rows 0 to 30 before the scene
+        for (int row = 0; row < 31; row++)
+            try_mark(0, busy);
+        $display("[%0t] rows 0 to 30 marked, W %0d", $time, rows_written);
+        start_scene();
+
+        // Wait for the priming hold to end, so that line 1 starts its sweep at once
+        polls = 0;
+        do begin
+            read_status(status);
+            polls++;
+        end while (status[2] && polls < 200);
+        if (status[2])
+            fail($sformatf("bench: STATUS 0x%08x still shows the priming sweep busy after %0d reads", status, polls));
+        idle(4);
+
+        fork
+            begin
+                send_window_line(variant);
+                send_window_line(variant);
+                while (!more_lines)
+                    idle(1);
+                repeat (8)
+                    send_window_line(variant);
+                idle(40);
+                drain();
+            end
+            begin
+                // Fill rows 31 and 32, then meet the full ring
+                fill_in_sweep(variant, 1);
+                try_post(variant, 1);
+                try_mark(1, busy);
+                dem_write(A_DEM_HI, 32'h0, "a DEM_HI with the ring full", 1, resp);
+                axi_read_ok(A_DEM_POS, position);
+                if (position[7:0] !== 8'd1)
+                    fail($sformatf("DEM_POS reads %0d after a refused DEM_HI, expected 1", position[7:0]));
+                try_mark(1, busy);
+                more_lines = 1;
+
+                // Fill row 33 in the sweep of pixel row 1, then meet the full ring again
+                fill_in_sweep(variant, 9);
+                dem_write(A_DEM_HI, 32'h0, "a DEM_HI with the ring full", 1, resp);
+            end
+        join
+        $display("[%0t] %0d lines sent, W %0d, Dbase %0d", $time, lines_sent, rows_written, window_base);
+        if (lines_sent != 10 || rows_written != 34)
+            fail($sformatf("bench: %0d lines and %0d rows at the end, expected 10 and 34", lines_sent, rows_written));
+    endtask
+
+    //------------------------------------------------------------------
     // Run
     //------------------------------------------------------------------
     initial begin
@@ -799,6 +978,7 @@ module scd_repair_tb;
             "refused_status": run_refused_status();
             "axi_reset": run_axi_reset();
             "tap_reset": run_tap_reset();
+            "dem_free": run_dem_free();
             default: fail($sformatf("no test named %s", test_name));
         endcase
 

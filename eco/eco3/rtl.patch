@@ -169,6 +169,23 @@ diff -ruN a/rtl/scd_axi_regs.v b/rtl/scd_axi_regs.v
      assign command_toggle  = toggle_q;
      assign command_address = aw_index_q[3:0];
      assign command_data    = w_data_q;
+diff -ruN a/rtl/scd_dem_loader.v b/rtl/scd_dem_loader.v
+--- a/rtl/scd_dem_loader.v
++++ b/rtl/scd_dem_loader.v
+@@ -157,10 +157,11 @@
+     assign fill_ahead   = fill_row_q - dem_base;
+     assign push_allowed = fill_ahead[7] | (fill_ahead <= 8'd31);
+ 
+-    // Compare complete rows with the window base
++    // Compare complete rows with the window base: the sweeps wait for the marks that have left
++    // the queue, while the free rows count every mark written, as the refusal above does
+     assign window_rows = complete_rows_q - dem_base;
+     assign rows_ready  = ~window_rows[7] & (window_rows >= 8'd31);
+-    assign free_rows   = window_rows[7] ? 6'd32 : (window_rows >= 8'd32) ? 6'd0 : 6'd32 - window_rows[5:0];
++    assign free_rows   = fill_ahead[7] ? 6'd32 : (fill_ahead >= 8'd32) ? 6'd0 : 6'd32 - fill_ahead[5:0];
+ 
+     always @(posedge clk) begin
+         if (!rst_n) begin
 diff -ruN a/rtl/scd_ingress.v b/rtl/scd_ingress.v
 --- a/rtl/scd_ingress.v
 +++ b/rtl/scd_ingress.v

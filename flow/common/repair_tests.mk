@@ -11,9 +11,9 @@ REPAIR_RUNS ?= $(REPAIR_WORK)/pre4:fail $(REPAIR_WORK)/pre2:fail build/eco3:pass
 REPAIR_RTL ?= eco3-rtl l2-rtl
 
 REPAIR_TESTS_HELP = echo "Corner-case bench (tb/scd_repair_tb.sv), under build/repair:"; \
-	echo "  make repair-tests   its six runs must fail on the 1.2 RTL and the unrepaired two-lane RTL, and pass on build/eco3 and build/l2"
+	echo "  make repair-tests   its seven runs must fail on the 1.2 RTL and the unrepaired two-lane RTL, and pass on build/eco3 and build/l2"
 
-# Build the bench once on each copy and judge its six runs, then fail if any copy failed
+# Build the bench once on each copy and judge its seven runs, then fail if any copy failed
 .PHONY: repair-tests
 repair-tests: $(REPAIR_RTL)
 	@$(call RELEASE_RTL,$(REPAIR_WORK)/pre4,$(ECO2_PATCHES),repair-tests pre4)

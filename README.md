@@ -263,6 +263,7 @@ shift. The same repair goes into release 2.0. The defects, each with the bench r
 | `rst_n` could change the write readies between `aclk` edges and hang the write channel | the readies follow the `clk` domain's running flag through an `aclk` flop, so they change only at edges, and ports and take logic read the same flop | run `axi_reset` (`rst_n` 1 to 6 ns before the edge) |
 | `rst_n` just after the memory test's done could make the TAP report a passed test that did not run | the refused and fail words hold still from done's rise until the next test ends, `rst_n` included | run `tap_reset` (`rst_n` 13 to 35 cycles after the request) |
 | The register file's synchronous reset sampled `aresetn`'s assertion with one flop | two `aclk` flops synchronize the assertion | `make check-async-samples` (`scripts/async_samples.py`), whose selftest fails on the 1.2 RTL at that flop |
+| `STATUS` free DEM rows counted a row mark still in the loader's queue as free, so it showed free rows while a `DEM_HI` was refused | the count takes the marks written, as the refusal does (`32 - (W - Dbase)`), while the sweeps still wait for the marks that have left the queue | run `dem_free` (rows 31 to 33 marked while a row sweep holds the banks) |
 | `scan_en` was held by case analysis in every mode, so no mode timed it | shift holds no case on `scan_en` (`test_mode` stays at 1) and times it against its port budget; the strip's views of 1.3 and 2.0 are written in shift, so the top times `scan_en` into the strips | the shift timing report of the 1.3 and 2.0 sign-offs (not run yet); a first look on the 2.0 strip's clock tree with placement parasitics gave setup +8.08 ns and hold +0.086 ns at the slow corner, before the route's hold repair (runs/repair-01) |
 
 The RTL change is one patch, `eco/eco3/rtl.patch`, applied after the 1.2 patches (`make
