@@ -56,11 +56,13 @@ and version 2 in the IDCODE, as a metal-only ECO on the 1.1 layout with its spar
 cell added, moved or resized, and only Metal1 to Metal3 changed in the strip and Metal1 to
 Metal4 at the top; its section below gives its own table.
 
-**Release 1.3** repairs seven defects of the 1.2 RTL (beats before the first line start, the
+**Release 1.3** repairs eight defects of the 1.2 RTL (beats before the first line start, the
 tags of short lines, a sweep that meets a running hold, a refused memory test's status, the
-write readies and the TAP's report against `rst_n`, and the register file's reset sample) and
-times `scan_en` in shift. Its RTL and benches pass; its layout and sign-off are in progress
-(section below). Release 2.0 carries the same repair.
+write readies and the TAP's report against `rst_n`, the register file's reset sample and the
+free DEM rows in `STATUS`) and times `scan_en` in shift. Its RTL and benches pass, but its top
+level has not been laid out to the end, so **release 1.3 is not signed off, and the last
+finished and signed-off layout is release 1.2 (commit dd57f30), which still has all eight
+defects** (section below). Release 2.0 carries the same repair and is not laid out either.
 
 **Release chain.** A fresh clone with an empty `build/` ran `make signoff`, `make
 signoff-eco1` and `make signoff-eco2` at commit 8bfe548 (its 1.0 stages built at 21f8c03 and
@@ -248,9 +250,9 @@ Metal2 wire, which the held routing cannot move, so a later patch must check pin
 (the *Snow and Cloud Discriminator Integration Notes*, section Spare cells, list each cluster's cells and what 1.2 took). Each stays as it is, since
 a change to a 1.2 stage's input makes the 1.2 stages and sign-offs run again.
 
-## Release 1.3: the repair of seven defects and the scan enable's timing (in progress)
+## Release 1.3: the repair of eight defects and the scan enable's timing (not laid out)
 
-Release 1.3 repairs seven defects of the 1.2 RTL and restores the timing of `scan_en` in scan
+Release 1.3 repairs eight defects of the 1.2 RTL and restores the timing of `scan_en` in scan
 shift. The same repair goes into release 2.0. The defects, each with the bench run that shows it
 (`tb/scd_repair_tb.sv`, run by `make repair-tests`) or the check that finds it:
 
@@ -319,8 +321,8 @@ from an empty build folder, ends in SIGNOFF OPEN with only the port skew in shif
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Repair runs | each fails on 1.2 and on the unrepaired two-lane RTL, passes on 1.3 and 2.0 | 6 of 6 fail on each unrepaired copy with their own check's message; 6 of 6 pass on both repaired copies | `scripts/repair_tests.sh` on the copies of e5e0e86 (runs/repair-01) |
-| Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at e5e0e86 (runs/repair-01) |
+| Repair runs | each fails on 1.2 and on the unrepaired two-lane RTL, passes on 1.3 and 2.0 | 7 of 7 fail on each unrepaired copy with their own check's message; 7 of 7 pass on both repaired copies | `make repair-tests` at 61d438f (runs/repair-03; the first six also at e5e0e86, runs/repair-01) |
+| Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at 61d438f with run `dem_free` (runs/repair-03), and at e5e0e86 (runs/repair-01) |
 | Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | `signoff run signoff/scd_eco3.toml --only mutants` at e5e0e86 (runs/repair-01) |
 | Strip sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 checks pass, clocks open on the one listed miss, port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`. The first whole run, at e4b787c, had also stopped on configuration errors since mended | whole run recorded at fce004d on the 1.2 strip rebuilt from an empty build folder (runs/repair-02) |
