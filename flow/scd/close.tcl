@@ -122,6 +122,36 @@ dict for {driver_name entry} $drivers {
 }
 puts "Closing edits: $sized drivers sized, $buffered buffers"
 
+# Repair setup and hold on the extraction, when the release asks for it (CLOSE_TIMING = 1)
+# The ECO repairs timing on estimates of the wires that its fresh route then lays, and on the
+# 1.3 top that route came out 0.202 ns short of setup at the slow corner (the tag queue's read
+# select and the sweep counter) and 0.028 ns short of output hold at the fast corner. Repair
+# estimates only the nets that it changes, so the rest keep their extracted wires. scan_en is
+# held at 0 for setup, since the flow's constraints time it at the functional period while
+# only shift, at 40 ns, times it at sign-off; hold is repaired with it free.
+if {[info exists ::env(CLOSE_TIMING)] && $::env(CLOSE_TIMING) eq "1"} {
+    estimate_parasitics -placement
+    suppress_message STA 1648
+    suppress_message STA 1650
+    read_corners 5_5_close_before
+    unsuppress_message STA 1648
+    unsuppress_message STA 1650
+    foreach net [get_nets -hierarchical *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [$db_net getSigType] ni {POWER GROUND}
+            && (![dict exists $pins_before [$db_net getName]]
+                || [dict get $pins_before [$db_net getName]] ne [pin_names $db_net])} {
+            est::estimate_parasitic_net $net
+        }
+    }
+    sta::delays_invalid
+    report_round "Before the timing repair"
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -verbose
+}
+
 # Estimate the wires of the nets that the edits made or reconnected
 # read_spef keeps parasitics only for the nets that it read; a changed net is estimated from
 # its placement until it is routed and extracted again.
