@@ -50,6 +50,23 @@ On the repaired copies ``STATUS`` reads 0x00110105 after row 31's mark and 0x001
 rows shown. Both sign-off runs passed lock, design, bench (17 of 17 items) and coverage (lines
 99.7% and branches 99.1% by the sign-off bench alone).
 
+Structural check of asynchronous samples
+-----------------------------------------
+
+``make check-async-samples`` was not run at 61d438f. The project's CI of c77268c ran it and it
+failed on both repaired copies::
+
+    VIOLATION u_dem_loader.fill_row_q[7:0] (clk, 8 bits)
+        samples u_rst_clk.sync_q: clk register that the rst_n pin clears at once, taken as data
+        loads 25 (aclk, clk): u_axi_regs.rdata_q (aclk), u_dem_loader.fill_row_q (clk), ...
+    UNUSED allow-list entry at constraints/async_samples.allow:13: u_dem_loader.complete_rows_q* u_rst_clk.sync_q
+    ASYNC SAMPLES FAIL: 1 violating registers and 1 unused allow-list entries in scd at build/l2
+
+The register file's read of ``STATUS`` now samples the written marks in place of the marks that
+have left the queue, so the allow-list entry for that read names ``fill_row_q`` (commit ac82791,
+with the same reason as the other ``STATUS`` fields). The check then passes on both copies, and
+its selftest still fails the 1.2 RTL at ``u_axi_regs.aclk_running_q``.
+
 Not covered
 -----------
 

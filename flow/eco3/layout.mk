@@ -8,7 +8,7 @@ ECO3_STAMPS ?= $(ECO3_WORK)/stamps
 # arcs for the top.
 ECO3_STRIP_WORK = $(ECO3_WORK)/scd_strip
 ECO3_STRIP_RESULTS = $(ECO3_STRIP_WORK)/results/$(PLATFORM)/scd_strip/eco
-ECO3_STRIP_COPIED = 6_final.odb 6_final.gds 6_final.sdc scd_strip_slow.spef scd_strip_typ.spef scd_strip_fast.spef
+ECO3_STRIP_COPIED = 6_final.odb 6_final.gds 6_final.sdc 6_final.spef scd_strip_slow.spef scd_strip_typ.spef scd_strip_fast.spef
 
 .PHONY: eco3-strip-views
 eco3-strip-views: eco2-strip-views

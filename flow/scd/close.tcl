@@ -35,6 +35,15 @@ proc slow_slews {bound} {
             lappend pins [list $slew $pin]
         }
     }
+    # Output ports too, by their top-level pins: a port's slew is at its far end
+    foreach port [get_ports -quiet *] {
+        if {[get_property $port direction] eq "output"} {
+            set slew [get_property $port slew_max]
+            if {$slew > $bound} {
+                lappend pins [list $slew [sta::get_port_pin $port]]
+            }
+        }
+    }
     return [lsort -real -decreasing -index 0 $pins]
 }
 proc report_round {when} {
@@ -79,11 +88,22 @@ global_route -start_incremental
 # moves the loads that the list names onto its own new net.
 set drivers [dict create]
 foreach entry [slow_slews $slew_target] {
-    set net [get_nets -quiet -of_objects [lindex $entry 1]]
+    set pin [lindex $entry 1]
+    if {[$pin is_top_level_port]} {
+        # A port's pin names no net in the timer: take the port's net from the database
+        set net [sta::find_net [[[$block findBTerm [get_full_name $pin]] getNet] getName]]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+    }
     if {$net eq ""} {
         continue
     }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {![$pin is_top_level_port]} {
+            lappend driver $pin
+        }
+    }
     if {[llength $driver] != 1} {
         puts "Net [get_full_name $net]: [llength $driver] driver pins, left alone"
         continue
@@ -109,11 +129,74 @@ dict for {driver_name entry} $drivers {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
-    if {[llength $loads] == 0 || [llength [$db_net getBTerms]] > 0} {
+    # An output port's net whose driver is already strong: a chain of 8x buffers along the
+    # path to the port, one every 1.2 mm or less. The port buffers of the 1.3 top's scan outputs
+    # stand in the west column, up to 3.4 mm of route from their ports on the north edge, where
+    # a first round read 1.38 ns; one buffer halfway still left about 0.95 ns on estimated wires.
+    set bterms [$db_net getBTerms]
+    if {[llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq "OUTPUT"} {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found drv_x drv_y
+        set port_box [[lindex $bterms 0] getBBox]
+        set core [$block getCoreArea]
+        set inset [expr {40 * $dbu}]
+        set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+        set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+        set port_x [expr {min(max($port_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set port_y [expr {min(max($port_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        # The path runs first across to the port's edge, then along it
+        set across_y [expr {[$port_box yMin] >= [$core yMax] || [$port_box yMax] <= [$core yMin]}]
+        set dx [expr {$port_x - $drv_x}]
+        set dy [expr {$port_y - $drv_y}]
+        set length [expr {abs($dx) + abs($dy)}]
+        set count [expr {int(ceil($length / (1200.0 * $dbu))) - 1}]
+        if {$count < 1} {
+            set count 1
+        }
+        set from_iterm [sta::sta_to_db_pin $driver]
+        $from_iterm disconnect
+        set names {}
+        for {set i 1} {$i <= $count} {incr i} {
+            set along [expr {$length * $i / ($count + 1.0)}]
+            if {$across_y} {
+                set leg [expr {min($along, abs($dy))}]
+                set y [expr {$drv_y + ($dy >= 0 ? $leg : -$leg)}]
+                set x [expr {$drv_x + ($dx >= 0 ? $along - $leg : $leg - $along)}]
+            } else {
+                set leg [expr {min($along, abs($dx))}]
+                set x [expr {$drv_x + ($dx >= 0 ? $leg : -$leg)}]
+                set y [expr {$drv_y + ($dy >= 0 ? $along - $leg : $leg - $along)}]
+            }
+            set name "close_port_buffer_[incr buffered]"
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+            set new_net [odb::dbNet_create $block ${name}_net]
+            $from_iterm connect $new_net
+            [$inst findITerm A] connect $new_net
+            $inst setLocation [expr {int($x)}] [expr {int($y)}]
+            $inst setPlacementStatus PLACED
+            set from_iterm [$inst findITerm X]
+            lappend names [format "%s at (%.1f, %.1f) um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        $from_iterm connect $db_net
+        puts [format "Net %s: %.0f um from %s %s to the port, %d buffers: %s" [get_full_name $net] \
+            [expr {$length / double($dbu)}] $master $driver_name $count [join $names ", "]]
+        continue
+    }
+    if {[llength $loads] == 0 || [llength $bterms] > 0} {
         puts "Net [get_full_name $net]: no load pins or a port on it, left alone"
         continue
     }
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    # Beside the driver: a cell's origin, or for a strip or macro the pin itself, since the
+    # block's origin is its far corner (a first round put the buffer of u_strip0/scan_out[7]
+    # there, and the stub to it read 1.31 ns of slew once routed)
+    set db_inst [sta::sta_to_db_inst $cell]
+    lassign [$db_inst getLocation] x y
+    if {[[$db_inst getMaster] isBlock]} {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pin_x pin_y
+        if {$found} {
+            set x $pin_x
+            set y $pin_y
+        }
+    }
     set name "close_buffer_[incr buffered]"
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
