@@ -66,5 +66,5 @@ reason = "clk level held until the request falls or rst_n clears it, synchronize
 # Memory-test result words
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.refused", "u_mbist.fail"]
+from = ["u_mbist.refused", "u_mbist.fail_q"]
 reason = "loaded only in the cycle that raises done and kept through rst_n until the next test ends, copied into tck registers only once the synchronized done has risen"

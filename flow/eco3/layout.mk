@@ -14,7 +14,7 @@ ECO3_STRIP_COPIED = 6_final.odb 6_final.gds 6_final.sdc 6_final.spef scd_strip_s
 eco3-strip-views: eco2-strip-views
 	@mkdir -p $(ECO3_STRIP_RESULTS) $(ECO3_STRIP_WORK)/logs
 	@$(STAGE) eco3-strip-views $(ECO3_STAMPS)/strip-views $(ECO3_STRIP_RESULTS)/scd_strip_slow.lib \
-		"VIEW_MODE=shift" $(ECO2_STAMPS)/strip-views constraints/scd_strip.sdc flow/scd_strip/views.tcl \
+		"VIEW_MODE=shift COPIED=$(ECO3_STRIP_COPIED)" $(ECO2_STAMPS)/strip-views constraints/scd_strip.sdc flow/scd_strip/views.tcl \
 		-- sh -c 'cp $(addprefix $(ECO2_STRIP_RESULTS)/,$(ECO3_STRIP_COPIED)) $(ECO3_STRIP_RESULTS)/ \
 			&& $(call STRIP_VIEW,fast,$(ECO3_STRIP_RESULTS),$(ECO3_STRIP_WORK),shift) \
 			&& $(call STRIP_VIEW,typ,$(ECO3_STRIP_RESULTS),$(ECO3_STRIP_WORK),shift) \
