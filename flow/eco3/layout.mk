@@ -35,16 +35,11 @@ ECO3_TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(addprefix $(ECO3_STRI
 	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
 	flow/l2/strip_spares.tcl flow/common/eco_cells.tcl flow/common/source_procs.tcl flow/scd/spares.tcl \
 	flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl flow/eco3/fastroute.tcl flow/scd/fastroute.tcl
-# The closing round's named resize: in the sign-off of the first closed 1.3 top (runs/top-eco3-04)
-# the VSS Metal1 rail beside this leaf buffer of the tag queue's gated clock trees, a buf_16
-# driving five loads, carried 0.134 mA into its pin, 108.9% of the current-density bar
-# (make check-current-top); an 8x buffer draws less and still drives those loads.
-ECO3_TOP_CLOSE_RESIZE = clkbuf_3_4__f_u_tag_fifo/entry_clock[4] sg13g2_buf_8
 ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_RTL="$(ECO3_TOP_RTL)" TOP_CONFIG="$(ECO3_TOP_CONFIG)" \
 	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
 	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds FASTROUTE_TCL=$(CURDIR)/flow/eco3/fastroute.tcl \
-	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl LEAD_SPREAD="12 20 14" TOP_ECO_DRT_END_ITER=15 TOP_CLOSE_TIMING=1 TOP_CLOSE_RESIZE="$(ECO3_TOP_CLOSE_RESIZE)" \
+	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl LEAD_SPREAD="12 20 14" TOP_ECO_DRT_END_ITER=15 TOP_CLOSE_TIMING=1 \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl
 
