@@ -869,3 +869,25 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 94 (1.3), 289 (2.0), router's count
      - not read
      - ``top-eco3-03.rst``
+   * - scd RTL, the free DEM rows repair (release 1.3 and 2.0)
+     - 61d438f, make repair-tests; signoff run --only lock,design,bench,coverage of both tops
+     - RTL: 7 of 7 repair runs fail on both unrepaired copies and pass on both repaired ones;
+       make check-async-samples failed on both repaired copies until ac82791
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``repair-03.rst``
+   * - scd release 1.3 laid out to the end, from an empty build folder
+     - 61d438f to 4e65a30, make eco3-views (TOP_CORES=8); whole sign-off recorded at bb552ac
+     - SIGNOFF OPEN, 30 checks pass, levels open (the strip's listed port-skew miss in shift);
+       current density at the top 108.9% of the bar (project's own check), missed
+     - +0.0301
+     - 0.0
+     - +0.0538 (fast)
+     - 0 (global route)
+     - 0 (router; DRC main rules)
+     - 0.429 mm2 of cells, 22,659 placed
+     - ``top-eco3-04.rst``

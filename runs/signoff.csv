@@ -53,6 +53,24 @@ scd_eco2,setup_slack_ns,0.250822
 scd_eco2,synth_cells,7307
 scd_eco2,timed_endpoints,20274
 scd_eco2,wire_length_um,2.84065e+06
+scd_eco3,bench_latency_cycles,23
+scd_eco3,bench_line_cycles,512
+scd_eco3,bench_sweep_cycles,727
+scd_eco3,bench_sweep_end_ns,874820
+scd_eco3,bench_sweep_start_ns,870673
+scd_eco3,cell_area_um2,428766
+scd_eco3,core_area_um2,1.33152e+07
+scd_eco3,die_area_um2,1.39189e+07
+scd_eco3,excepted_endpoints,966
+scd_eco3,exceptions,13
+scd_eco3,hold_slack_ns,0.053849
+scd_eco3,max_delays_ns,164.999
+scd_eco3,period_ns,8.333
+scd_eco3,power_mw,406.781
+scd_eco3,setup_slack_ns,0.030093
+scd_eco3,synth_cells,9521
+scd_eco3,timed_endpoints,27279
+scd_eco3,wire_length_um,3.28926e+06
 scd_strip,bench_latency_cycles,23
 scd_strip,bench_line_cycles,512
 scd_strip,bench_sweep_cycles,727

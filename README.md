@@ -59,10 +59,12 @@ Metal4 at the top; its section below gives its own table.
 **Release 1.3** repairs eight defects of the 1.2 RTL (beats before the first line start, the
 tags of short lines, a sweep that meets a running hold, a refused memory test's status, the
 write readies and the TAP's report against `rst_n`, the register file's reset sample and the
-free DEM rows in `STATUS`) and times `scan_en` in shift. Its RTL and benches pass, but its top
-level has not been laid out to the end, so **release 1.3 is not signed off, and the last
-finished and signed-off layout is release 1.2 (commit dd57f30), which still has all eight
-defects** (section below). Release 2.0 carries the same repair and is not laid out either.
+free DEM rows in `STATUS`) and times `scan_en` in shift. Its top is laid out to the end on the
+1.2 strip: its sign-off passes 30 checks and ends in **SIGNOFF OPEN**, open only on the strip's
+level, whose sign-off misses the port skew in shift (a listed miss, section below), and the
+project's current-density check misses its bar at the top. **Release 1.3 is therefore not signed off, and the last signed-off layout is release 1.2 (commit dd57f30),
+which still has all eight defects.** Release 2.0 carries the same repair; its top is not laid
+out to the end.
 
 **Release chain.** A fresh clone with an empty `build/` ran `make signoff`, `make
 signoff-eco1` and `make signoff-eco2` at commit 8bfe548 (its 1.0 stages built at 21f8c03 and
@@ -250,7 +252,7 @@ Metal2 wire, which the held routing cannot move, so a later patch must check pin
 (the *Snow and Cloud Discriminator Integration Notes*, section Spare cells, list each cluster's cells and what 1.2 took). Each stays as it is, since
 a change to a 1.2 stage's input makes the 1.2 stages and sign-offs run again.
 
-## Release 1.3: the repair of eight defects and the scan enable's timing (not laid out)
+## Release 1.3: the repair of eight defects and the scan enable's timing (SIGNOFF OPEN)
 
 Release 1.3 repairs eight defects of the 1.2 RTL and restores the timing of `scan_en` in scan
 shift. The same repair goes into release 2.0. The defects, each with the bench run that shows it
@@ -266,7 +268,7 @@ shift. The same repair goes into release 2.0. The defects, each with the bench r
 | `rst_n` just after the memory test's done could make the TAP report a passed test that did not run | the refused and fail words hold still from done's rise until the next test ends, `rst_n` included | run `tap_reset` (`rst_n` 13 to 35 cycles after the request) |
 | The register file's synchronous reset sampled `aresetn`'s assertion with one flop | two `aclk` flops synchronize the assertion | `make check-async-samples` (`scripts/async_samples.py`), whose selftest fails on the 1.2 RTL at that flop |
 | `STATUS` free DEM rows counted a row mark still in the loader's queue as free, so it showed free rows while a `DEM_HI` was refused | the count takes the marks written, as the refusal does (`32 - (W - Dbase)`), while the sweeps still wait for the marks that have left the queue | run `dem_free` (rows 31 to 33 marked while a row sweep holds the banks) |
-| `scan_en` was held by case analysis in every mode, so no mode timed it | shift holds no case on `scan_en` (`test_mode` stays at 1) and times it against its port budget; the strip's views of 1.3 and 2.0 are written in shift, so the top times `scan_en` into the strips | the shift timing report of the 1.3 and 2.0 sign-offs (not run yet); a first look on the 2.0 strip's clock tree with placement parasitics gave setup +8.08 ns and hold +0.086 ns at the slow corner, before the route's hold repair (runs/repair-01) |
+| `scan_en` was held by case analysis in every mode, so no mode timed it | shift holds no case on `scan_en` (`test_mode` stays at 1) and times it against its port budget; the strip's views of 1.3 and 2.0 are written in shift, so the top times `scan_en` into the strips | the shift timing of the 1.3 sign-offs: at the top setup +19.42 ns slow on `scan_en` into the strips, and every hold in shift at least +0.0538 ns fast (runs/top-eco3-04); in the strip +8.95 ns and +0.321 ns (runs/repair-02); the 2.0 top is not timed yet |
 
 The RTL change is one patch, `eco/eco3/rtl.patch`, applied after the 1.2 patches (`make
 eco3-rtl` into `build/eco3`) and last in the two-lane chain. It changes the top's modules
@@ -285,37 +287,22 @@ It changes only the shift mode, which no stage reads, so their layouts should co
 (their sign-offs hold the committed views equal to the rebuilt ones), and their sign-offs now time
 `scan_en` in shift too; neither has been run yet.
 
-**Status.** The RTL, its benches and the structural check pass. The top's layout passed its
-global route without overflow at the third try (runs/top-eco3-01: the first overflowed by 50
-units in the west column beside strip 0, where the added logic crowded the DEM loader and the
-register file; a density cap there made it 155; holding back 10% of Metal2 in place of 20%
-cleared it), and its detailed route ended with 0 violations, its last violations in that column
-(11,979 s on a loaded machine, and 8,263 s when rebuilt from an empty build folder, through the
-same violation counts). Its ECO stage repairs timing on the routed top's extraction (setup
--1.189 ns and hold -0.190 ns before it, +0.108 ns and +0.169 ns after it on estimated new wires)
-and routes the whole top again; that global route, with 5% of Metal2 held back
-(`flow/eco3/eco_fastroute.tcl`), ends with no overflow, but its detailed route stalled at 264
-violations after 14 iterations and 3.5 hours, in a knot at strip 0's north-west corner, where
-142 of the ECO's 164 corner buffers (which lead the crossing nets round the strips) stood at one
-point (runs/top-eco3-02). Routing only the ECO's changed nets and keeping the other wires
-diverged (53,184 violations after the first pass, 18,828 after the fifth). The corner buffers
-now stand on a grid in the north band (`LEAD_SPREAD`, commit 040b228); the ECO's fresh route
-with them went below that stall but slowly: 95 violations after 15 iterations, 68 after 21 and
-2.9 hours, about two fewer an iteration; of the 94 after 15 iterations, 69 lay in the west column (41 of
-them beside the VSS strap's via stacks at x = 95 um) and 24 at strip 0's corner
-(runs/top-eco3-03). So that the route writes its
-database within a working session, the ECO's route now stops after 15 iterations
-(`TOP_ECO_DRT_END_ITER`; the stage ended at 94 violations, 8,099 s), and a stage of its own,
-`make eco3-top-eco-fix` (`flow/scd/route_fix.tcl`), routes the nets that the last report names
-again alone on that database; its try stopped on DRT-1231 at a sun table's clock pin after
-its first pass, as the antenna stage's have, and it now takes that stage's retry, which was
-running at the end of this work (runs/top-eco3-03). The closing stages and every sign-off of the 1.3 top are
-still to run. The 1.2 strip, rebuilt from an empty build folder (`make
-eco2-strip-views`), wrote func views byte for byte equal to `views_eco2`, and its views in shift
-are in `views_eco3/`; the 1.3 strip's whole sign-off on them, run again on the strip rebuilt
-from an empty build folder, ends in SIGNOFF OPEN with only the port skew in shift open (table).
+**Status.** The RTL, its benches and the structural check pass. The top, laid out anew from
+synthesis on the repaired RTL (`make eco3-views`: base route, ECO, fix, antenna, closing and
+final stages, runs/top-eco3-04), passes 30 checks of its sign-off and ends in SIGNOFF OPEN: the
+one open check is `levels`, since the 1.3 strip's own sign-off ends in SIGNOFF OPEN on its listed
+miss, the port skew in shift (table). The top's sign-off figures meet every limit, with thin
+setup margin (+0.0301 ns at the slow corner, on the tag queue's read select into `out_tag`,
+against +0.2508 ns in 1.2), but the project's own current-density check misses the bar at the
+top: 108.9% on one VSS Metal1 rail segment in the north band, whose source was not found (a
+resize of the nearest clock buffer made it 118.9% and was dropped; `tb/pending`). The ECO's detailed route stops after 15 iterations
+(`TOP_ECO_DRT_END_ITER`) and `make eco3-top-eco-fix` (`flow/scd/route_fix.tcl`) routes the nets
+that its last report names again alone; the closing round (`flow/scd/close.tcl`) repairs slew,
+setup (with `scan_en` held at 0) and hold on the routed top's own extraction, and buffers the
+long nets to the scan outputs on the north edge. The 1.3 strip is the 1.2 strip's layout
+(final database and GDS copied byte for byte), with its views written in shift (`views_eco3/`).
 
-![Routed 1.3 top before its ECO, from runs/top-eco3-01 (make eco3-route-picture)](runs/scd_eco3_route.png)
+![Closed 1.3 top, from runs/top-eco3-04 (make eco3-pictures)](runs/scd_eco3_final.png)
 
 ![Placed 1.3 top by unit: the tag queue in red in the north band, from runs/top-eco3-01](runs/scd_eco3_place.png)
 
@@ -323,12 +310,19 @@ from an empty build folder, ends in SIGNOFF OPEN with only the port skew in shif
 |---|---|---|---|
 | Repair runs | each fails on 1.2 and on the unrepaired two-lane RTL, passes on 1.3 and 2.0 | 7 of 7 fail on each unrepaired copy with their own check's message; 7 of 7 pass on both repaired copies | `make repair-tests` at 61d438f (runs/repair-03; the first six also at e5e0e86, runs/repair-01) |
 | Sign-off bench and coverage, top | every run passes, 90% | the 12 sign-off runs pass (17 of 17 items); lines 99.85% and branches 99.30% with the repair runs, 99.7% and 99.1% with the sign-off bench alone | `signoff run signoff/scd_eco3.toml --only lock,design,bench,coverage` at 61d438f with run `dem_free` (runs/repair-03), and at e5e0e86 (runs/repair-01) |
-| Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 18 reasons); fails on 1.2 at the register file's reset flop | `make check-async-samples`, `make check-async-samples-selftest` (runs/repair-01) |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | `signoff run signoff/scd_eco3.toml --only mutants` at e5e0e86 (runs/repair-01) |
-| Strip sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 checks pass, clocks open on the one listed miss, port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending`. The first whole run, at e4b787c, had also stopped on configuration errors since mended | whole run recorded at fce004d on the 1.2 strip rebuilt from an empty build folder (runs/repair-02) |
+| Structural check of asynchronous samples | no flop samples a reset or another clock's signal but a synchronizer's first stage or a listed reason | pass on 1.3 and 2.0 (9 first stages, 56 registers under 17 allow-list entries); fails on 1.2 at the register file's reset flop | `make check-async-samples` at ac82791 (runs/repair-03), `make check-async-samples-selftest` (runs/repair-01) |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (1.2: 29 and 18); survivors 3 and 108, the 1.0 survivors 4 and 106 in strip 1, argued in `tb/pending`; the 17 mutants that the draw put into the modules that the repair changes were all caught or hung | the top's whole run at bb552ac (runs/top-eco3-04); `--only mutants` at e5e0e86 (runs/repair-01) |
+| Strip sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 30 checks pass (the record check within 2% of the recorded row), clocks open on the one listed miss, port skew in shift at the slow corner, 1.4351 ns against 1.2 (17 of 7,324 flops, bank 3's write data, 4.17 ns against a mean of 2.735), listed in `tb/pending` | whole run at ac82791, not recorded (runs/top-eco3-04); recorded at fce004d on the same layout (runs/repair-02) |
 | Strip `scan_en` in shift | budget met | setup +8.95 ns slow, hold +0.321 ns fast | the whole run at e4b787c (runs/repair-02); the run at fce004d passed slack and constrained but its scan_en figures were not read |
 | Strip layout unchanged | the 1.2 strip whole | final database and GDS byte for byte the 1.2 strip's rebuilt in the same build (`cmp`), whose func views are byte for byte `views_eco2`'s; the sign-off's `[frozen]` refused a start equal to the final layout (error), so the configuration no longer has it | runs/repair-02 |
-| Top layout, timing (`scan_en` in shift included), power, IR, DRC, LVS, views | 1.2's limits | not yet run: routed with 0 violations; its ECO's route stopped after 15 iterations at 94 violations, the stage that routes their nets again not finished (runs/top-eco3-03) | runs/top-eco3-01, runs/top-eco3-02, runs/top-eco3-03, runs/repair-02 |
+| Top sign-off verdict | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 30 checks pass (DRC with the kit's main rules, LVS, routing, antenna, IR, slack, clocks, electrical, crossings, power, gatesim, mutants among them), `levels` open because the strip's own sign-off is OPEN on its listed miss | whole run recorded at bb552ac (runs/top-eco3-04) |
+| Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns (1.2 ns in shift) | setup +0.0301 ns in func and mbist (tag queue's read pointer to `out_tag[21]`; 1.2: +0.2508), hold +0.0538 ns fast (1.2: +0.0950); worst slew 0.739 ns (`scan_out[16]`); port skew in func 0.216 ns (`clk`), in shift 0.594 ns; clock slew 102.8 ps | the same run |
+| Top `scan_en` in shift | budget met | setup +19.42 ns slow (`scan_en` into the strips), every hold in shift at least +0.0538 ns fast | the same run |
+| Top static IR drop, power | 1.0% (the top's share) | VSS 0.909% (10.9 mV at the west column's trunk buffer), VDD 0.826%; 406.8 mW (1.2: 404.5) | the same run |
+| Supply current density and taps | under 70% of the derated limit | missed at the top: VSS Metal1 108.9% of the bar (76.2% of the derated limit) on a 0.26 um piece of the rail at (1,105.88, 2,804.76) in the north band, the only segment over; VDD Metal1 86.7%; strip 77.3% (the 1.2 strip); worst tap 73.3%; listed in `tb/pending` | `make checks-eco3` and `make tap-currents-eco3` on the same run's drop files (runs/top-eco3-04) |
+| Flat timing, hand-off depth, clock trunks | met, at most 4 cycles, twice minimum | setup and hold between registers met flat at every corner (setup +0.030 ns slow, hold +0.049 ns fast, flat); 2 cycles on all 408 hand-off paths; trunk at least twice minimum on all 6 nets | `make checks-eco3` (runs/top-eco3-04) |
+| Scan chains, MBIST, TAP, four-state checks | every chain shifts; pass | top chains 922, 922, 922 (clk) and 241 (aclk), strip chains 909 to 926, 36 chains shift; MBIST over all 18 macros with IDCODE 0x25CD_0001; four-state checks of both levels pass; the selftest meets 14 of 14 expectations | `make gatesim-eco3`, `make gatesim-selftest-eco3` (runs/top-eco3-04) |
+| Top routing | no violation | 0 router violations, 0 antenna nets; the ECO's route stopped after its set 15 iterations at 20 violations, which the fix stage cleared | runs/top-eco3-04 |
 
 Known weaknesses of the repair: the write readies must fall at the `aclk` edge after the first
 one that sees `rst_n` low (the locked bench checks it), so the running flag is sampled by a
@@ -354,47 +348,30 @@ goals): `power_mw` at most 77 for the strip and 331 for the block, the top's sta
 most 0.85%, and the project's current-density figure at most 80% of the bar at both levels.
 
 Release 2.0 carries release 1.3's repair: its RTL is release 1.2's with the patches of `eco/l2`
-and then `eco/eco3`. **Neither level is signed off on it.** The repair leaves the strip's RTL as
-it was, and the strip rebuilt from its committed stages in an empty build folder came out with
-the figures of its sign-off before the repair (runs/strip-l2-02, SIGNOFF PASS with 30 checks at
-a1c6b1d): the same setup and hold slack to 0.1 ps, cell area and wire length. Its sign-off on
-the repaired bench, with its views written in shift and `scan_en` timed there (whole run at
-6022cb4, runs/repair-02), passed 29 checks and failed one item: in shift every scan flop's
-select is on a port path, so all 6,949 flops count as port registers, and at the slow corner 17
-of them, bank 3's write-data registers, arrive more than 1.2 ns (3% of the 40 ns shift period)
-from their mean (the worst 1.549 ns). That miss stands in `tb/pending` with its figure and cause
-(a whole run with that row, at eaa4967 and not recorded, ended in SIGNOFF OPEN, not PASS: 30
-checks pass, clocks open); mending it needs a strip layout whose tree
-keeps every scan flop within that bar. `scan_en` itself meets its budget in shift (setup
-+8.67 ns slow, hold +0.209 ns fast). The strip also misses the current-density goal: 89.3% of
-the bar on a VDD Metal1 rail under two stacked clock-tree buffers, against 80% (1.2: 77.3%); no
-attempt at that goal has been made yet. The top laid out on the repaired RTL failed its global
-route: 8,636 units of overflow, about a hundred nets of the west column beside strip 0 pushed
-over strip 0, where there is no capacity (runs/repair-02). The cause is the placement
-(runs/top-l2-02): the two tops hold the same logic within 5% per unit, but at the 1.0 top's
-density of 0.50 the 2.0 placer split the DEM loader and the register file along that column, so
-that 508 nets cross its latitude y = 2,300 um against the 1.3 top's 438; no Metal2 setting
-clears that (26 units with none held back), and the north band's twin straps are not the cause
-(8,570 units without them). At a density of 0.60 455 nets cross, and a global route with 5% of
-Metal2 held back ends with no overflow. The 2.0 top takes both settings
-(`flow/l2/top_settings.mk`, `flow/l2/fastroute.tcl`): its global route stage ends without
-overflow, but the 1.0 top's antenna repair after it stopped in its own incremental route on
-congestion (GRT-0232, after 158 jumpers and 66 diodes; diodes alone met the same congestion in
-a scratch route). The step after the 2.0 top's global route therefore only counts the antenna
-violations (185 nets, `flow/l2/grt_antenna_check.tcl`), which the antenna stage after the ECO
-repairs on the detailed routes, and the detailed route then ended with 0 violations (13,597 s for
-the stage on a machine carrying 16 threads, its last violation a Metal3 short at strip 0's
-north-west corner from iteration 27 to 31; runs/top-l2-03, picture below). Its ECO, with the
-corner buffers spread as the 1.3 top's (`LEAD_SPREAD`) and `scan_en` held at 0 in its setup
-repair (`ECO_SCAN_EN_CASE`: a first try's setup repair chased the strips' scan enable, whose arcs
-the views in shift carry, at the functional period; runs/top-l2-03), meets setup with 0.103 ns and hold with
-0.198 ns at the slow corner on estimated new wires; its global route, with none of Metal2 held
-back (`flow/l2/eco_fastroute.tcl`), ends with no overflow, and its detailed route of every net came down to 196 violations after
-16 iterations and 2.9 hours (206 of the 453 after 10 iterations at strip 0's north-west corner,
-241 in the west column; runs/top-eco3-03). As on 1.3, the route now stops after a set number of
-iterations (12 for 2.0; the stage ended at 289 violations, 9,113 s), and `make l2-top-eco-fix`
-routes the nets left in violation again alone. The top's ECO-fix and closing stages and its
-sign-off are still to run.
+and then `eco/eco3`. **Neither level is signed off on it, and the top is not laid out to the
+end.**
+
+The repair leaves the strip's RTL as it was, and the strip rebuilt from its committed stages came
+out with the figures of its sign-off before the repair (runs/strip-l2-02, SIGNOFF PASS with 30
+checks at a1c6b1d). Its sign-off on the repaired bench, with its views written in shift and
+`scan_en` timed there (runs/repair-02), ends in SIGNOFF OPEN on one listed miss: in shift every
+scan flop's select is on a port path, so all 6,949 flops count as port registers, and at the
+slow corner 17 of them, bank 3's write-data registers, arrive 1.549 ns from their mean against
+1.2 ns (3% of the 40 ns shift period). They hang on a chain of three of the strip ECO's clock
+repeaters below the write-data gate's tree (runs/strip-skew-01); a strip clock ECO that feeds
+that chain from higher in the tree has not been tried. `scan_en` itself meets its budget in
+shift (setup +8.67 ns slow, hold +0.209 ns fast). The strip also misses the current-density
+goal (89.3% of the bar against 80%), with no attempt made yet.
+
+The top is placed at a density of 0.60 with 5% of Metal2 held back in global routing
+(`flow/l2/top_settings.mk`, `flow/l2/fastroute.tcl`), since at the 1.0 density its global route
+overflowed across the west column (runs/top-l2-02). Its antenna violations after global routing
+are only counted (`flow/l2/grt_antenna_check.tcl`) and left to the antenna stage, because the
+repair there stopped on congestion. Its ECO is 1.3's, with `scan_en` held at 0 in the setup
+repair (`ECO_SCAN_EN_CASE`), since the strip views in shift carry the scan enable's arcs, none of
+Metal2 held back in its global route (`flow/l2/eco_fastroute.tcl`), and its detailed route
+stopped after 12 iterations; its fix and antenna stages have ended clean, and the closing,
+final and sign-off stages are still to run (table below).
 Releases 1.0 to 1.2 have not been signed off again on a build since the constraints' change
 for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not run).
 
@@ -414,7 +391,7 @@ for `scan_en` (`make signoff`, `make signoff-eco1` and `make signoff-eco2` not r
 | Strip scan chains | rebalanced | 869 flops in chains 0 to 6, 866 in chain 7 (6,949 flops; 1.2: 909 to 926) | placement at c1082d4 (runs/strip-l2-01) |
 | Spare output access | each open output reachable after routing | signed-off strip: 75 of 75 free; stand-in top: 80 of 80 free with the route's hold on the pins, 40 of 80 covered without | `scripts/spare_access.tcl` on the strip of a1c6b1d (runs/strip-l2-02); 44b8fd7 and a335662 on stand-in views (runs/top-l2-01) |
 | Strip scan and four-state check at gate level | every chain shifts; no X after reset | 8 chains (869 x 7 and 866) traced and shifted on the final netlist; the four-state check passes | `make gatesim-scan-strip-l2` and `make gatesim-xcheck-strip-l2` on the strip of a1c6b1d (runs/strip-l2-02) |
-| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run: detailed route 0 violations, 185 antenna nets left to the antenna stage; the ECO's route stopped after 12 iterations at 289 violations, the fix stage not run | 7bd10f1, `make l2-top-route` (runs/top-l2-03); runs/top-eco3-03 |
+| Top: power, IR, current density, timing, DRC, LVS, views | the 2.0 goals and 1.2's limits | not yet run: detailed route 0 violations; the ECO's route stopped after its set 12 iterations at 126 violations, the fix stage routed their nets to 0 (11,147 s), the antenna stage left 0 antenna nets (133 before, two rounds, 5,006 s); the closing round was running at the end of this work, and the final stage, views and sign-off have not run | 7bd10f1, `make l2-top-route` (runs/top-l2-03); `make l2-top-close` at ac82791 to 4e65a30 (runs/top-eco3-04) |
 
 Pictures: the signed-off 2.0 strip (`runs/scd_strip_l2_final.png`) and the 2.0 top's detailed
 route on the repaired RTL, before its ECO (`runs/scd_l2_route.png`), drawn by
@@ -427,8 +404,8 @@ route on the repaired RTL, before its ECO (`runs/scd_l2_route.png`), drawn by
 ![2.0 top's detailed route on the repaired RTL, before its ECO, from runs/top-l2-03](runs/scd_l2_route.png)
 
 Still open in 2.0: the strip's port skew in shift (above); the
-top's layout on the repaired RTL (routed at runs/top-l2-03; its ECO, antenna and closing
-stages), its sign-off and the current-density
+top's layout on the repaired RTL (its closing round, final stage and views), its sign-off
+(with the memory-test crossing's register name of 84a7b19 not yet run there) and the current-density
 goal at both levels (the top's grid has a twin TopMetal1
 strap beside each strap of the north band, whose effect on current density is not measured yet); `make
 checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
