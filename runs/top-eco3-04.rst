@@ -196,7 +196,9 @@ once a line; the largest power of any cell of the top's own logic is 0.095 mA
 node (1,105.88, 2,804.76 um), which no other listed segment or via meets, and spreads east into
 rail pieces of 0.054 and 0.081 mA that end at cells' pins; no cell within 30 um draws that much.
 Which part of the layout feeds that node was not found. 4e65a30 drops the resize, and the closing
-round ran a third time with the edits of 00a9be5.
+round ran a third time with the edits of 00a9be5. The resize setting itself, then unused, was
+taken out of the flow afterwards, which leaves ``flow/scd/close.tcl`` and ``flow/scd/targets.mk``
+as they were at 84a7b19, when they built the same layout.
 
 The third round (2,022 s) made the same edits as the second round of 00a9be5 and routed the same
 158 nets (2,930, 575, 494, 79, 23, 14, 14, 2, 2, 0), and ``make eco3-views`` wrote timing views

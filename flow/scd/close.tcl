@@ -205,32 +205,6 @@ dict for {driver_name entry} $drivers {
 }
 puts "Closing edits: $sized drivers sized, $buffered buffers"
 
-# Cells that the release resizes by name (CLOSE_RESIZE: "instance master ...", names as the
-# timer writes them, without escapes), for figures that the round cannot read itself, such as
-# the supply current that the sign-off's drop analysis gives a rail segment beside one cell
-if {[info exists ::env(CLOSE_RESIZE)] && [string trim $::env(CLOSE_RESIZE)] ne ""} {
-    set wanted [dict create]
-    foreach {name master} [split [string trim $::env(CLOSE_RESIZE)]] {
-        dict set wanted $name $master
-    }
-    foreach inst [$block getInsts] {
-        set name [string map {\\ ""} [$inst getName]]
-        if {[dict exists $wanted $name]} {
-            set before [[$inst getMaster] getName]
-            set master [[ord::get_db] findMaster [dict get $wanted $name]]
-            if {$master eq "NULL"} {
-                error "CLOSE_RESIZE: no master [dict get $wanted $name]"
-            }
-            $inst swapMaster $master
-            puts "Resized $name from $before to [$master getName] (CLOSE_RESIZE)"
-            dict unset wanted $name
-        }
-    }
-    if {[dict size $wanted] > 0} {
-        error "CLOSE_RESIZE: no instance [dict keys $wanted]"
-    }
-}
-
 # Repair setup and hold on the extraction, when the release asks for it (CLOSE_TIMING = 1)
 # The ECO repairs timing on estimates of the wires that its fresh route then lays, and on the
 # 1.3 top that route came out 0.202 ns short of setup at the slow corner (the tag queue's read

@@ -187,19 +187,17 @@ top-antennas: top-eco-fix
 # fills the rows and writes 5_route.odb. When the tries run out, the filled route of the
 # antenna stage stands unclosed, and the stage says so. A release may also repair setup and
 # hold there (TOP_CLOSE_TIMING = 1).
-# A release may also resize named cells there (TOP_CLOSE_RESIZE = "instance master ...").
 TOP_CLOSE_TIMING ?=
-TOP_CLOSE_RESIZE ?=
 top-close: top-antennas
 	@$(STAGE) top-close $(TOP_STAMPS)/close $(TOP_ECO_RESULTS)/5_route.odb \
-		"$(if $(TOP_CLOSE_TIMING),CLOSE_TIMING=$(TOP_CLOSE_TIMING))$(if $(TOP_CLOSE_RESIZE), CLOSE_RESIZE=$(TOP_CLOSE_RESIZE))" $(TOP_STAMPS)/antennas $(TOP_CONFIG) flow/scd/close.tcl flow/scd/extract.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh \
+		"$(if $(TOP_CLOSE_TIMING),CLOSE_TIMING=$(TOP_CLOSE_TIMING))" $(TOP_STAMPS)/antennas $(TOP_CONFIG) flow/scd/close.tcl flow/scd/extract.tcl flow/scd/route_procs.tcl flow/scd/drt_retry.sh \
 		-- sh -c '$(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc \
 			&& $(TOP_FLOW) FLOW_VARIANT=eco EXTRACT_STEM=5_5_close_before \
 				run RUN_SCRIPT=$(CURDIR)/flow/scd/extract.tcl RUN_LOG_NAME_STEM=5_5_close_extract \
 			&& cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_5_close_in.odb \
 			&& cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_5_close_in.sdc \
 			&& flow/scd/drt_retry.sh $(TOP_ECO_LOGS)/5_5_close.log $(TOP_DRT_TRIES) -- \
-				$(TOP_FLOW) FLOW_VARIANT=eco CLOSE_TIMING="$(TOP_CLOSE_TIMING)" CLOSE_RESIZE="$(TOP_CLOSE_RESIZE)" run RUN_SCRIPT=$(CURDIR)/flow/scd/close.tcl RUN_LOG_NAME_STEM=5_5_close; \
+				$(TOP_FLOW) FLOW_VARIANT=eco CLOSE_TIMING="$(TOP_CLOSE_TIMING)" run RUN_SCRIPT=$(CURDIR)/flow/scd/close.tcl RUN_LOG_NAME_STEM=5_5_close; \
 			rc=$$?; \
 			if [ $$rc -eq 3 ]; then \
 				echo "top-close: THE CLOSING ROUTE STOPPED on DRT-1231; the antenna stage route stands unclosed" >&2; \
