@@ -891,3 +891,16 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (router; DRC main rules)
      - 0.429 mm2 of cells, 22,659 placed
      - ``top-eco3-04.rst``
+   * - scd and scd_strip release 1.0 rebuilt under the constraints that time scan_en in shift
+     - 806909c, make strip-views and make top-close from an empty build folder; the top's timing
+       checks with signoff run --only, not recorded
+     - top: slack, clocks, electrical, sdc, constrained, exceptions pass; record fails on
+       exceptions (13 against 14) and timed endpoints (22,576 against 20,226); strip: closing
+       stages not finished
+     - +0.2556
+     - 0.0
+     - +0.0707 (fast, scan_en in shift)
+     - not read
+     - not run
+     - not read
+     - ``release-04.rst``

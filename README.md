@@ -46,6 +46,14 @@ levels also pass under the release bars (`signoff run --release`, runs/release-0
 open in 1.0, outside the sign-off: a gate inside strip 0 that a stricter copy of the kit's
 antenna deck marks at a ratio of 344 (runs/top-close-01; `make check-strict-antenna` fails on
 it), which release 1.1 removes, and the surviving mutants argued in `tb/pending`. The outline below is frozen.
+Under the constraints of a112c09, which time `scan_en` in shift at both levels, `make signoff`
+at 806909c does not pass: the strip's sign-off fails on its port skew in shift (1.435 ns
+against 1.2, the miss that the 1.3 and 2.0 strips list) and on its recorded exceptions and
+timed endpoints, which moved with the constraints. On the 1.0 top rebuilt at 806909c, the
+top's timing checks pass (setup +0.2556 ns, hold +0.0707 ns fast with `scan_en` in shift,
+port skew in shift 0.325 ns) and its record fails the same way (runs/release-04). The strip's
+closing stages on this build, the miss's row in `tb/pending` and new records of both levels
+are still to come.
 
 **Release 1.1** adds a class code for saturated pixels (code 5 for a pixel whose raw green, NIR
 or SWIR sample is 4095) as an ECO on the 1.0 layout, with a diode beside each strip input pin
