@@ -75,5 +75,5 @@ The strip's closing stages (strip-eco, strip-close, strip-eco-final, strip-views
 final stage with the strip's GDS, ``make views``, and both levels' whole sign-offs; so the
 strip's port-skew figure above has not been read here, and neither level has been recorded
 again. Remaining: ``make signoff SIGNOFF_FLAGS="--record -j 6"`` once the strip's stages have
-run, with the strip's port-skew miss listed in ``tb/pending`` with its measured figure, then
-the README's release 1.0 rows from those runs.
+run (the strip's port-skew miss is listed in ``tb/pending`` with the figure of the run at
+806909c, to be confirmed by it), then the README's release 1.0 rows from those runs.
