@@ -8,14 +8,14 @@ scd,cell_area_um2,345478
 scd,core_area_um2,1.33152e+07
 scd,die_area_um2,1.39189e+07
 scd,excepted_endpoints,1012
-scd,exceptions,14
-scd,hold_slack_ns,0.09154
+scd,exceptions,13
+scd,hold_slack_ns,0.070666
 scd,max_delays_ns,164.999
 scd,period_ns,8.333
 scd,power_mw,402.973
 scd,setup_slack_ns,0.255569
 scd,synth_cells,7296
-scd,timed_endpoints,20226
+scd,timed_endpoints,22576
 scd,wire_length_um,2.83583e+06
 scd_eco1,bench_latency_cycles,23
 scd_eco1,bench_line_cycles,512
@@ -80,13 +80,13 @@ scd_strip,cell_area_um2,939168
 scd_strip,core_area_um2,2.7262e+06
 scd_strip,die_area_um2,2.76564e+06
 scd_strip,excepted_endpoints,0
-scd_strip,exceptions,3
+scd_strip,exceptions,2
 scd_strip,hold_slack_ns,0.049463
 scd_strip,period_ns,8.333
 scd_strip,power_mw,95.1806
 scd_strip,setup_slack_ns,0.013084
 scd_strip,synth_cells,35836
-scd_strip,timed_endpoints,45428
+scd_strip,timed_endpoints,52795
 scd_strip,wire_length_um,4.21957e+06
 scd_strip_eco1,bench_latency_cycles,23
 scd_strip_eco1,bench_line_cycles,512
@@ -97,13 +97,13 @@ scd_strip_eco1,cell_area_um2,944344
 scd_strip_eco1,core_area_um2,2.7262e+06
 scd_strip_eco1,die_area_um2,2.76564e+06
 scd_strip_eco1,excepted_endpoints,0
-scd_strip_eco1,exceptions,3
+scd_strip_eco1,exceptions,2
 scd_strip_eco1,hold_slack_ns,0.049329
 scd_strip_eco1,period_ns,8.333
 scd_strip_eco1,power_mw,95.5137
 scd_strip_eco1,setup_slack_ns,0.01036
 scd_strip_eco1,synth_cells,36045
-scd_strip_eco1,timed_endpoints,45575
+scd_strip_eco1,timed_endpoints,52974
 scd_strip_eco1,wire_length_um,4.2426e+06
 scd_strip_eco2,bench_latency_cycles,23
 scd_strip_eco2,bench_line_cycles,512

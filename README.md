@@ -10,8 +10,10 @@ macros in all.
 
 ![Routed top level: four strips, the sun tables at the north-east and the top logic in the north band and west and east columns, from runs/top-close-01](runs/scd_final.png)
 
-The strip `scd_strip` is signed off: its whole sign-off run, recorded, ends in SIGNOFF PASS
-(runs/strip-close-01). It was rebuilt from synthesis with the closure fixes (runs/strip-pass-04):
+The strip `scd_strip` of release 1.0 was signed off under the constraints before a112c09: its
+whole sign-off run, recorded, ended in SIGNOFF PASS (runs/strip-close-01). Under the current
+constraints, which time `scan_en` in shift, it ends in SIGNOFF OPEN on its port skew in shift
+(release 1.0 below). It was rebuilt from synthesis with the closure fixes (runs/strip-pass-04):
 the hand-off assertion and reset mark in the RTL, port budgets by group, buffers at the
 hand-off pins, the ready's register beside its pin, and the corrector's row copy held in a
 placement region, without which global routing had not cleared in nine tries
@@ -21,8 +23,8 @@ port skew 0.513 ns); a closing round on those extractions fixed all three (setup
 hold +0.049 ns, port skew 0.424 ns against 0.5). Its supply current density passes at 77.1% of
 the bar, and its scan shift and four-state reset checks pass on its final netlist.
 
-The top level `scd` is signed off: its whole sign-off run, recorded, ends in SIGNOFF PASS
-with 31 checks (runs/top-close-01, at commit a91480c and again at e109982), read on the views of the very strip
+The top level `scd` of release 1.0 was signed off under the same earlier constraints: its whole
+sign-off run, recorded, ended in SIGNOFF PASS with 31 checks (runs/top-close-01, at commit a91480c and again at e109982), read on the views of the very strip
 that passed, whose own sign-off was run again at the same commit and passed. The top was
 rebuilt on those views with tap stems in its grid, the sun tables clocked 0.8 ns ahead of
 their sequencer, a closing ECO that buffers the tables' far inputs beside their pins and takes
@@ -38,22 +40,20 @@ netlists as they were. The project's own checks pass on the same databases (runs
 current density at 88.1% of the bar, the clock trunk's widths, the hand-off depth, flat timing
 at every corner, and the scan, MBIST and four-state runs.
 
-**Release 1.0** is the design and flow of commit e109982. A clean-checkout `make signoff` (a
-fresh clone, an empty `build/`) rebuilt both levels and ends in SIGNOFF PASS on each, with the figures of the table below and the top's
-final DEF, netlist and views byte for byte those of runs/top-close-01; it ran in three steps of one clone
-across commits whose stage inputs are equal in content (runs/release-02 lists them). Both
-levels also pass under the release bars (`signoff run --release`, runs/release-02). Still
-open in 1.0, outside the sign-off: a gate inside strip 0 that a stricter copy of the kit's
-antenna deck marks at a ratio of 344 (runs/top-close-01; `make check-strict-antenna` fails on
-it), which release 1.1 removes, and the surviving mutants argued in `tb/pending`. The outline below is frozen.
-Under the constraints of a112c09, which time `scan_en` in shift at both levels, `make signoff`
-at 806909c does not pass: the strip's sign-off fails on its port skew in shift (1.435 ns
-against 1.2, the miss that the 1.3 and 2.0 strips list, now listed in `tb/pending`) and on its recorded exceptions and
-timed endpoints, which moved with the constraints. On the 1.0 top rebuilt at 806909c, the
-top's timing checks pass (setup +0.2556 ns, hold +0.0707 ns fast with `scan_en` in shift,
-port skew in shift 0.325 ns) and its record fails the same way (runs/release-04). The strip's
-closing stages on this build, the miss's figure read on it, and new records of both levels
-are still to come.
+**Release 1.0** is the design and flow of commit e109982, whose layouts the current flow
+rebuilds (each level's `rebuilt` check finds the built views equal to the committed ones, runs/release-04). It is not signed off under the
+current constraints, which since a112c09 time `scan_en` in shift at both levels: `make
+signoff`, run whole and recorded at 5e7d001 on a build from an empty `build/` (runs/release-04),
+ends in **SIGNOFF OPEN** at both levels. The strip passes 29 checks and is open on its port
+skew in shift, 1.435 ns against the bar of 1.2 (17 of 7,292 scan flops, the memory banks'
+write-data registers, over; listed in `tb/pending` with that figure); the top passes 30 checks
+and is open only on `levels`, the strip's open verdict. Before those constraints both levels
+ended in SIGNOFF PASS (whole runs at e109982, and from a clean checkout in runs/release-02 and
+runs/release-03), also under the release bars (`signoff run --release`, runs/release-02).
+Still open in 1.0, outside the sign-off: a gate inside strip 0 that a stricter copy of the
+kit's antenna deck marks at a ratio of 344 (runs/top-close-01; `make check-strict-antenna`
+fails on it), which release 1.1 removes, and the surviving mutants argued in `tb/pending`. The
+outline below is frozen.
 
 **Release 1.1** adds a class code for saturated pixels (code 5 for a pixel whose raw green, NIR
 or SWIR sample is 4095) as an ECO on the 1.0 layout, with a diode beside each strip input pin
@@ -90,15 +90,15 @@ figures use extracted parasitics.
 |---|---|---|---|
 | Throughput, mean cycles a line at the output | at most 512 | 512 | bench run `test=workload` in the whole sign-off runs at e109982 (runs/top-close-01, figure bench_line_cycles); first at 292598a |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | bench run `test=workload` in the whole sign-off runs at e109982 (runs/top-close-01, figure bench_latency_cycles); first at 292598a |
-| Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385 and again at a91480c and e109982 (runs/strip-close-01, runs/top-close-01) |
-| Strip sign-off verdict | SIGNOFF PASS | at this commit, under the constraints that time `scan_en` in shift: not passed, `make signoff` at 806909c fails on port skew in shift (1.435 ns against 1.2, listed in `tb/pending`) and on the recorded exceptions and timed endpoints, not yet recorded again (runs/release-04). Before those constraints: SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c and e109982 on the same layout after the simulation checks' start-up change (runs/top-close-01) |
+| Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner (in shift under the current constraints, which time `scan_en` there; +0.102 ns slow) | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385, a91480c and e109982 (runs/strip-close-01, runs/top-close-01), and at 5e7d001 under the current constraints, recorded (runs/release-04) |
+| Strip sign-off verdict | SIGNOFF PASS | not signed off under the current constraints, which time `scan_en` in shift: SIGNOFF OPEN, 29 checks pass and clocks is open on the one listed miss, port skew in shift at the slow corner, 1.435 ns against 1.2 (17 of 7,292 port registers over, u_ring/g_bank[3].wdata_q[13] at 4.145 ns against a mean of 2.71; listed in `tb/pending`); the record check had nothing to compare in that recording run. Before those constraints: SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c and e109982 on the same layout after the simulation checks' start-up change (runs/top-close-01) |
 | Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-close-01 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV, VSS) at worst, VDD 0.066%, passes | runs/strip-close-01 |
 | Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
 | Strip size | plan 17,000 cells | 33,986 logic cells of 35,836 after synthesis (sign-off's counts), 7,292 flops, all on scan chains | RTL of 519520a, runs/strip-close-01 and runs/checks-04 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 56% routed: 939,170 um2 of cells (sign-off) and 600,410 um2 of banks over a core of 2,726,200 um2 (4,424.64 x 616.14 um) | runs/strip-close-01 |
-| Top setup and hold, every mode, slow and fast | met | at this commit: setup +0.2556 ns, hold +0.0707 ns at the fast corner on `scan_en` in shift (`signoff run --only` on the 1.0 top rebuilt at 806909c, runs/release-04). Before the constraints that time `scan_en` in shift: setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.230 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-close-01 (flow of a1ed0eb), whole top sign-off recorded at a91480c and again at e109982 |
-| Top sign-off verdict | SIGNOFF PASS | at this commit: not run whole; its timing checks pass on the 1.0 top rebuilt at 806909c and its record fails on exceptions (13 against 14) and timed endpoints (22,576 against 20,226), not yet recorded again (runs/release-04). Before the constraints that time `scan_en` in shift: SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 and 0.816 ns on two top nets), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | whole run recorded at a91480c and again at e109982, layout of runs/top-close-01 |
+| Top setup and hold, every mode, slow and fast | met | under the current constraints: setup +0.2556 ns, hold +0.0707 ns at the fast corner on `scan_en` in shift (to u_sun_seq/u_table0/rdata[41]'s scan enable; +0.0915 ns in func). Before the constraints that time `scan_en` in shift: setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.230 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-close-01 (flow of a1ed0eb); current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole top sign-off recorded at a91480c and again at e109982 |
+| Top sign-off verdict | SIGNOFF PASS | not signed off under the current constraints: SIGNOFF OPEN, 30 checks pass and `levels` is open because the strip's own sign-off is OPEN on its listed miss; the record check had nothing to compare in that recording run. Before the constraints that time `scan_en` in shift: SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 and 0.816 ns on two top nets), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole run recorded at a91480c and again at e109982, layout of runs/top-close-01 |
 | Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO and 6 buffers more after the closing round | RTL of 519520a (a91480c changes assertions alone), sign-off of runs/top-close-01 at a91480c |
 | Channels between strips | at most 40 um | 30.24 um | b8b25b2, runs/top-place-03; the floorplan is frozen and unchanged in runs/top-close-01 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check`; the sign-off's die-area goal passes at e109982 (runs/top-close-01, die_area_um2 13.919 mm2) |
