@@ -891,16 +891,27 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (router; DRC main rules)
      - 0.429 mm2 of cells, 22,659 placed
      - ``top-eco3-04.rst``
-   * - scd and scd_strip release 1.0 rebuilt under the constraints that time scan_en in shift
-     - 806909c, make strip-views and make top-close from an empty build folder; the top's timing
-       checks with signoff run --only, not recorded
-     - top: slack, clocks, electrical, sdc, constrained, exceptions pass; record fails on
-       exceptions (13 against 14) and timed endpoints (22,576 against 20,226); strip: closing
-       stages not finished
-     - +0.2556
+   * - scd and scd_strip releases 1.0 to 1.2 signed off again under the constraints that time
+       scan_en in shift, from an empty build folder
+     - make signoff recorded at 5e7d001; make signoff-eco1 and make signoff-eco2 recorded at
+       4cdd86d
+     - SIGNOFF OPEN at every level: each strip open on its listed port skew in shift (1.0 1.435
+       ns, 1.1 and 1.2 1.4351 ns against 1.2), each top open on levels alone
+     - +0.2556 (1.0 top)
      - 0.0
-     - +0.0707 (fast, scan_en in shift)
+     - +0.0707 (1.0 top, fast, scan_en in shift)
+     - 0 (global route)
+     - 0 (router; DRC main rules)
+     - 0.345 mm2 of cells (1.0 top)
+     - ``release-04.rst``
+   * - scd release 1.0: the north band's Metal1 rail current split by source
+     - drop files of make signoff at 5e7d001; scripts/drop_split.py
+     - the worst VDD Metal1 piece (88.1% of the bar) carries 0.1024 of its 0.1085 mA from the
+       strips' supply, 0.0061 mA from the top's own cells
+     - not read
+     - not read
+     - not read
      - not read
      - not run
      - not read
-     - ``release-04.rst``
+     - ``current-density-01.rst``

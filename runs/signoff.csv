@@ -26,14 +26,14 @@ scd_eco1,cell_area_um2,347855
 scd_eco1,core_area_um2,1.33152e+07
 scd_eco1,die_area_um2,1.39189e+07
 scd_eco1,excepted_endpoints,1012
-scd_eco1,exceptions,14
-scd_eco1,hold_slack_ns,0.094998
+scd_eco1,exceptions,13
+scd_eco1,hold_slack_ns,0.049521
 scd_eco1,max_delays_ns,164.999
 scd_eco1,period_ns,8.333
 scd_eco1,power_mw,404.46
 scd_eco1,setup_slack_ns,0.250823
 scd_eco1,synth_cells,7296
-scd_eco1,timed_endpoints,20274
+scd_eco1,timed_endpoints,22640
 scd_eco1,wire_length_um,2.83875e+06
 scd_eco2,bench_latency_cycles,23
 scd_eco2,bench_line_cycles,512
@@ -44,14 +44,14 @@ scd_eco2,cell_area_um2,347855
 scd_eco2,core_area_um2,1.33152e+07
 scd_eco2,die_area_um2,1.39189e+07
 scd_eco2,excepted_endpoints,1012
-scd_eco2,exceptions,14
-scd_eco2,hold_slack_ns,0.094998
+scd_eco2,exceptions,13
+scd_eco2,hold_slack_ns,0.04952
 scd_eco2,max_delays_ns,164.999
 scd_eco2,period_ns,8.333
 scd_eco2,power_mw,404.469
 scd_eco2,setup_slack_ns,0.250822
 scd_eco2,synth_cells,7307
-scd_eco2,timed_endpoints,20274
+scd_eco2,timed_endpoints,22640
 scd_eco2,wire_length_um,2.84065e+06
 scd_eco3,bench_latency_cycles,23
 scd_eco3,bench_line_cycles,512
@@ -114,13 +114,13 @@ scd_strip_eco2,cell_area_um2,944344
 scd_strip_eco2,core_area_um2,2.7262e+06
 scd_strip_eco2,die_area_um2,2.76564e+06
 scd_strip_eco2,excepted_endpoints,0
-scd_strip_eco2,exceptions,3
+scd_strip_eco2,exceptions,2
 scd_strip_eco2,hold_slack_ns,0.049329
 scd_strip_eco2,period_ns,8.333
 scd_strip_eco2,power_mw,95.515
 scd_strip_eco2,setup_slack_ns,0.01036
 scd_strip_eco2,synth_cells,36050
-scd_strip_eco2,timed_endpoints,45575
+scd_strip_eco2,timed_endpoints,52974
 scd_strip_eco2,wire_length_um,4.24273e+06
 scd_strip_eco3,bench_latency_cycles,23
 scd_strip_eco3,bench_line_cycles,512

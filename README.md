@@ -139,7 +139,7 @@ does not change. Every spare flop is clocked from a leaf with room and scanned.
 
 ![Routed 1.1 strip from runs/strip-eco1-01](runs/scd_strip_eco1_final.png)
 
-Both levels of release 1.1 are signed off (the strip SIGNOFF PASS with 31 checks and the top SIGNOFF PASS with 32, both whole runs recorded at commit 2618426, the top read on the views of that strip run). The release is the design and
+Under the current constraints, which time `scan_en` in shift, release 1.1 is not signed off: `make signoff-eco1`, run whole and recorded at 4cdd86d (runs/release-04), ends in SIGNOFF OPEN at both levels, the strip with 30 checks passed and open on its port skew in shift (1.4351 ns against 1.2, listed in `tb/pending`), the top with 31 passed and open on `levels`. Under the constraints before a112c09 both levels were signed off (the strip SIGNOFF PASS with 31 checks and the top SIGNOFF PASS with 32, both whole runs recorded at commit 2618426, the top read on the views of that strip run). The release is the design and
 flow of commit 2618426; `make eco1` builds it from committed files on top of 1.0's
 databases, `make signoff-eco1` signs off both levels, and `make checks-eco1` and
 `make gatesim-eco1` run the project's own checks and gate-level runs on it. Its hand-off views
@@ -149,13 +149,13 @@ are in `views_eco1/`.
 |---|---|---|---|
 | Saturated code | code 5 ahead of every other, thermal not tested | the saturation run (each band at 4095 and 4094, all three, thermal alone, shadow, line ends, gaps, scene end, reset in mid-line) and the workload with saturated pixels over snow and cloud pass, every output beat compared with the model | bench of both 1.1 sign-off runs at 2618426 (runs/strip-eco1-01, runs/top-eco1-01) |
 | Throughput and latency | 512 cycles a line, at most 32 cycles | 512 and 23 | the same runs (bench_line_cycles, bench_latency_cycles) |
-| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks (frozen, equiv against the patched synthesis, rtl, bench, gatesim, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/strip-eco1-01) |
+| Strip sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 30 checks pass, clocks open on the listed port skew in shift, 1.4351 ns against 1.2 (make signoff-eco1 recorded at 4cdd86d, runs/release-04); before a112c09 SIGNOFF PASS, 31 checks (frozen, equiv against the patched synthesis, rtl, bench, gatesim, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/strip-eco1-01) |
 | Strip ECO figures | cells moved and removed 0, cells added at most 225, nets rerouted at most 900 | 0 moved, 0 removed, 0 resized, 199 added (the 274 diodes are physical cells, left out of the count), 659 nets rerouted | the same run, frozen and goals checks |
 | Strip setup and hold | met | setup +0.0104 ns (+0.0131), hold +0.0493 ns at the fast corner (+0.0495); the setup path is the same input against its budget, 2.7 ps less since the ECO's route laid the `clk` input net again with more wire | the same run (runs/strip-eco1-01) |
 | Strip macro-pin slew, port skew | 0.5952 ns, 0.5 ns | 0.5926 ns (0.5907), 0.425 ns (0.424) | the same run |
 | New flops' clock arrivals | checked against their cold flops | within -0.054 to +0.033 ns of the cold flop, leaves at most 8 loads, one new 4x leaf buffer for three flops | runs/strip-eco1-01 |
 | Strip static IR drop | 0.6% | 0.0733% (0.0713%) | the same run |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen, levels on the 1.1 strip run, equiv, rtl, bench, gatesim 22 of 22, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Top sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 31 checks pass, `levels` open on the strip's verdict (make signoff-eco1 recorded at 4cdd86d, runs/release-04); before a112c09 SIGNOFF PASS, 32 checks (frozen, levels on the 1.1 strip run, equiv, rtl, bench, gatesim 22 of 22, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/top-eco1-01) |
 | Top ECO figures | cells moved and removed 0, cells added at most 192, nets rerouted at most 300 | 0 moved, 0 removed, 0 resized, 158 added, 229 nets rerouted | whole run recorded at 2618426 (runs/top-eco1-01) |
 | Top setup and hold | met | setup +0.2508 ns (+0.2556: the table read's long repeated wire in the north band, 4.4 ps slower beside the ECO's new wires), hold +0.0950 ns at the fast corner (+0.0915) | whole run recorded at 2618426 (runs/top-eco1-01) |
 | Top slew, port skew, clock slew | 0.8 ns, 0.5 ns | 0.695 ns (0.6995), 0.231 ns (0.228), 85.6 ps (87.4) | whole run recorded at 2618426 (runs/top-eco1-01) |
@@ -210,9 +210,13 @@ net there had a Metal4 wire); every other layer, every cell and the fill are tho
 
 ![Routed 1.2 strip from runs/strip-eco2-01](runs/scd_strip_eco2_final.png)
 
-Both levels of release 1.2 are signed off (the strip SIGNOFF PASS with 31 checks and the top
-SIGNOFF PASS with 32, both whole runs recorded at commit dd57f30, the top read on the views of
-that strip run). The release is the design and flow of commit dd57f30; later commits change
+Under the current constraints, which time `scan_en` in shift, release 1.2 is not signed off:
+`make signoff-eco2`, run whole and recorded at 4cdd86d (runs/release-04), ends in SIGNOFF OPEN
+at both levels, the strip with 30 checks passed and open on its port skew in shift (1.4351 ns
+against 1.2, listed in `tb/pending`), the top with 31 passed and open on `levels`. Under the
+constraints before a112c09 both levels were signed off (the strip SIGNOFF PASS with 31 checks
+and the top SIGNOFF PASS with 32, both whole runs recorded at commit dd57f30, the top read on
+the views of that strip run). The release is the design and flow of commit dd57f30; later commits change
 make recipes that are no stage's input, records and documents, and the routing session's guard
 against a missing violation report, with which `make eco2-views` rebuilt both levels with the
 same DEF, netlists and views byte for byte and the GDS differing only in its date records
@@ -228,11 +232,11 @@ in `views_eco2/`.
 | Saturated class | 0x5 for a saturated pixel, shadow bit 0 | the saturation run (1,712 saturated lanes compared, 755 on shadowed posts) and the workload pass, every beat compared with the model; on the 1.1 RTL the same bench fails with class 0xD | bench of both 1.2 sign-off runs at dd57f30 (runs/strip-eco2-01, runs/top-eco2-01); the 1.1 RTL run in runs/checks-08 |
 | Identification | `ID` 0x5CD0_0204, IDCODE 0x25CD_0001, BYPASS and MBIST as before | every run reads them; an `ID` read accepted behind a response waiting with `rready` low leaves it unchanged; equiv proves the top's patched registers | the same runs; equiv of runs/top-eco2-01 |
 | Throughput and latency | 512 cycles a line, at most 32 cycles | 512 and 23 | the same runs |
-| Strip sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | whole run recorded at dd57f30 (runs/strip-eco2-01) |
+| Strip sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 30 checks pass, clocks open on the listed port skew in shift, 1.4351 ns against 1.2; before a112c09 SIGNOFF PASS, 31 checks | current: make signoff-eco2 recorded at 4cdd86d (runs/release-04); before: whole run recorded at dd57f30 (runs/strip-eco2-01) |
 | Strip ECO figures | cells added, removed, moved and resized 0, nets rerouted at most 4 | 0, 0, 0, 0 and 4; Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 unchanged, base layers and clock tree unchanged | the same run, frozen and goals checks |
 | Strip setup, hold, macro-pin slew, port skew | met, 0.5952 ns, 0.5 ns | +0.0104 ns (+0.0104), +0.0493 ns fast (+0.0493), 0.5926 ns (0.5926), 0.425 ns (0.425): no change over 1 ps | the same run |
 | Strip static IR drop, power | 0.6% | 0.0733% (0.0733%), 95.52 mW (95.51) | the same run |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 checks | whole run recorded at dd57f30 (runs/top-eco2-01) |
+| Top sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 31 checks pass, `levels` open on the strip's verdict; before a112c09 SIGNOFF PASS, 32 checks | current: make signoff-eco2 recorded at 4cdd86d (runs/release-04); before: whole run recorded at dd57f30 (runs/top-eco2-01) |
 | Top ECO figures | cells added, removed, moved and resized 0, nets rerouted at most 14 | 0, 0, 0, 0 and 14; Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged, base layers and clock tree unchanged | the same run |
 | Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns | +0.2508 ns (+0.2508), +0.0950 ns fast (+0.0950), 0.695 ns (0.695), 0.231 ns (0.231), 85.6 ps (85.6) | the same run |
 | Top static IR drop, power | 1.0% | VSS 0.962% (0.962%), VDD 0.840% (0.840%); 404.5 mW (404.5) | the same run |
@@ -302,8 +306,11 @@ one open check is `levels`, since the 1.3 strip's own sign-off ends in SIGNOFF O
 miss, the port skew in shift (table). The top's sign-off figures meet every limit, with thin
 setup margin (+0.0301 ns at the slow corner, on the tag queue's read select into `out_tag`,
 against +0.2508 ns in 1.2), but the project's own current-density check misses the bar at the
-top: 108.9% on one VSS Metal1 rail segment in the north band, whose source was not found (a
-resize of the nearest clock buffer made it 118.9% and was dropped; `tb/pending`). The ECO's detailed route stops after 15 iterations
+top: 108.9% on one VSS Metal1 rail segment in the north band (`tb/pending`). On the 1.0 top's
+drop files the current of such a rail is almost all the strips' supply current, which the
+north band's Metal1 rails carry beside the upper grid between its via stacks, and not that of
+the cells along it (runs/current-density-01); the same split has not been run on the 1.3 top,
+and a resize of the nearest clock buffer made the figure 118.9% and was dropped. The ECO's detailed route stops after 15 iterations
 (`TOP_ECO_DRT_END_ITER`) and `make eco3-top-eco-fix` (`flow/scd/route_fix.tcl`) routes the nets
 that its last report names again alone; the closing round (`flow/scd/close.tcl`) repairs slew,
 setup (with `scan_en` held at 0) and hold on the routed top's own extraction, and buffers the
