@@ -70,8 +70,7 @@ write readies and the TAP's report against `rst_n`, the register file's reset sa
 free DEM rows in `STATUS`) and times `scan_en` in shift. Its top is laid out to the end on the
 1.2 strip: its sign-off passes 30 checks and ends in **SIGNOFF OPEN**, open only on the strip's
 level, whose sign-off misses the port skew in shift (a listed miss, section below), and the
-project's current-density check misses its bar at the top. **Release 1.3 is therefore not signed off, and the last signed-off layout is release 1.2 (commit dd57f30),
-which still has all eight defects.** Release 2.0 carries the same repair; its top is not laid
+project's current-density check misses its bar at the top. **Release 1.3 is therefore not signed off. The last layout that was signed off is release 1.2 (commit dd57f30), under the constraints before a112c09; under the current ones it too ends SIGNOFF OPEN on its strip's port skew in shift (runs/release-04), and it still has all eight defects.** Release 2.0 carries the same repair; its top is not laid
 out to the end.
 
 **Release chain.** A fresh clone with an empty `build/` ran `make signoff`, `make
@@ -149,15 +148,15 @@ are in `views_eco1/`.
 |---|---|---|---|
 | Saturated code | code 5 ahead of every other, thermal not tested | the saturation run (each band at 4095 and 4094, all three, thermal alone, shadow, line ends, gaps, scene end, reset in mid-line) and the workload with saturated pixels over snow and cloud pass, every output beat compared with the model | bench of both 1.1 sign-off runs at 2618426 (runs/strip-eco1-01, runs/top-eco1-01) |
 | Throughput and latency | 512 cycles a line, at most 32 cycles | 512 and 23 | the same runs (bench_line_cycles, bench_latency_cycles) |
-| Strip sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 30 checks pass, clocks open on the listed port skew in shift, 1.4351 ns against 1.2 (make signoff-eco1 recorded at 4cdd86d, runs/release-04); before a112c09 SIGNOFF PASS, 31 checks (frozen, equiv against the patched synthesis, rtl, bench, gatesim, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/strip-eco1-01) |
+| Strip sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 30 checks pass, clocks open on the listed port skew in shift, 1.4351 ns against 1.2; before a112c09 SIGNOFF PASS, 31 checks (frozen, equiv against the patched synthesis, rtl, bench, gatesim, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | current: make signoff-eco1 recorded at 4cdd86d (runs/release-04); before: whole run recorded at 2618426 (runs/strip-eco1-01) |
 | Strip ECO figures | cells moved and removed 0, cells added at most 225, nets rerouted at most 900 | 0 moved, 0 removed, 0 resized, 199 added (the 274 diodes are physical cells, left out of the count), 659 nets rerouted | the same run, frozen and goals checks |
 | Strip setup and hold | met | setup +0.0104 ns (+0.0131), hold +0.0493 ns at the fast corner (+0.0495); the setup path is the same input against its budget, 2.7 ps less since the ECO's route laid the `clk` input net again with more wire | the same run (runs/strip-eco1-01) |
 | Strip macro-pin slew, port skew | 0.5952 ns, 0.5 ns | 0.5926 ns (0.5907), 0.425 ns (0.424) | the same run |
 | New flops' clock arrivals | checked against their cold flops | within -0.054 to +0.033 ns of the cold flop, leaves at most 8 loads, one new 4x leaf buffer for three flops | runs/strip-eco1-01 |
 | Strip static IR drop | 0.6% | 0.0733% (0.0713%) | the same run |
-| Top sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 31 checks pass, `levels` open on the strip's verdict (make signoff-eco1 recorded at 4cdd86d, runs/release-04); before a112c09 SIGNOFF PASS, 32 checks (frozen, levels on the 1.1 strip run, equiv, rtl, bench, gatesim 22 of 22, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Top sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 31 checks pass, `levels` open on the strip's verdict; before a112c09 SIGNOFF PASS, 32 checks (frozen, levels on the 1.1 strip run, equiv, rtl, bench, gatesim 22 of 22, coverage, mutants, slack, clocks, electrical, IR, DRC with the kit's main rules, LVS, antenna, rebuilt and goals among them) | current: make signoff-eco1 recorded at 4cdd86d (runs/release-04); before: whole run recorded at 2618426 (runs/top-eco1-01) |
 | Top ECO figures | cells moved and removed 0, cells added at most 192, nets rerouted at most 300 | 0 moved, 0 removed, 0 resized, 158 added, 229 nets rerouted | whole run recorded at 2618426 (runs/top-eco1-01) |
-| Top setup and hold | met | setup +0.2508 ns (+0.2556: the table read's long repeated wire in the north band, 4.4 ps slower beside the ECO's new wires), hold +0.0950 ns at the fast corner (+0.0915) | whole run recorded at 2618426 (runs/top-eco1-01) |
+| Top setup and hold | met | setup +0.2508 ns (+0.2556: the table read's long repeated wire in the north band, 4.4 ps slower beside the ECO's new wires), hold +0.0950 ns at the fast corner (+0.0915); under the current constraints the worst hold is `scan_en` in shift, +0.0495 ns fast (1.0: +0.0707) | whole run recorded at 2618426 (runs/top-eco1-01); current: make signoff-eco1 recorded at 4cdd86d (runs/release-04) |
 | Top slew, port skew, clock slew | 0.8 ns, 0.5 ns | 0.695 ns (0.6995), 0.231 ns (0.228), 85.6 ps (87.4) | whole run recorded at 2618426 (runs/top-eco1-01) |
 | Top static IR drop | 1.0% | VSS 0.962% (0.960%), VDD 0.840% (0.835%); the block draws 404.5 mW (403.0) with each strip at its 95.51 mW | whole run recorded at 2618426 (runs/top-eco1-01) |
 | Stricter antenna deck | no gate over 220 | 4 gates at 200.05 to 200.90 (1.0: 5 gates, one at 344.09 inside strip 0) | `make check-strict-antenna-eco1` on the 1.1 top's GDS (runs/top-eco1-01) |
@@ -238,7 +237,7 @@ in `views_eco2/`.
 | Strip static IR drop, power | 0.6% | 0.0733% (0.0733%), 95.52 mW (95.51) | the same run |
 | Top sign-off verdict | SIGNOFF PASS | under the current constraints SIGNOFF OPEN, 31 checks pass, `levels` open on the strip's verdict; before a112c09 SIGNOFF PASS, 32 checks | current: make signoff-eco2 recorded at 4cdd86d (runs/release-04); before: whole run recorded at dd57f30 (runs/top-eco2-01) |
 | Top ECO figures | cells added, removed, moved and resized 0, nets rerouted at most 14 | 0, 0, 0, 0 and 14; Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged, base layers and clock tree unchanged | the same run |
-| Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns | +0.2508 ns (+0.2508), +0.0950 ns fast (+0.0950), 0.695 ns (0.695), 0.231 ns (0.231), 85.6 ps (85.6) | the same run |
+| Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns | +0.2508 ns (+0.2508), +0.0950 ns fast (+0.0950), 0.695 ns (0.695), 0.231 ns (0.231), 85.6 ps (85.6); under the current constraints the worst hold is `scan_en` in shift, +0.0495 ns fast | the same run; current hold: make signoff-eco2 recorded at 4cdd86d (runs/release-04) |
 | Top static IR drop, power | 1.0% | VSS 0.962% (0.962%), VDD 0.840% (0.840%); 404.5 mW (404.5) | the same run |
 | Stricter antenna deck | no gate over 220 | 4 gates at 200.05 to 200.90 (the same) | `make check-strict-antenna-eco2` on the 1.2 top's GDS (runs/checks-08) |
 | Supply current density and taps | under 70% of the derated limit | strip 77.3% of the bar (77.3%), top 88.3% (88.3%), both VDD Metal1; worst tap 73.0% (73.0%) | `make checks-eco2` and `make tap-currents-eco2` (runs/checks-08) |
