@@ -31,6 +31,19 @@ VDD, the strip's 0.880 mV (0.073%) and 0.796 mV (0.066%), the block draws
 strip and of the worst tap is 88.3%, 77.3% and 73.0% of the bar
 (runs/checks-08).
 
+Release 1.3 lays the top out anew on the 1.2 strip. On the layout of
+runs/top-eco3-04 the top's drop at the workload is 10.9 mV (0.909%) on VSS
+and 9.9 mV (0.826%) on VDD and the block draws 406.8 mW, but the top's
+current density misses the bar: 108.9% on one VSS Metal1 rail piece in the
+north band. The band's Metal1 rails are its only east-to-west conductors
+between TopMetal1 straps that carry the strips' supply current at voltages
+that differ along x, so a rail piece between two via stacks of its supply
+carries part of the strips' current (84% of that piece's current on the
+routed 1.3 top, runs/current-density-02). Release 1.3's flow therefore cuts
+the band's rows and rails into segments of one strap pitch, each joined to
+the grid by one via stack of each supply; the figures of the new layout are
+not yet measured.
+
 .. list-table:: Signed-off figures per rail, releases 1.0 and 1.1
    :header-rows: 1
    :widths: 17 6 15 17 17 14 14

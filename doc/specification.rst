@@ -1160,6 +1160,12 @@ Structure
   load.
 - The top's own logic areas get Metal1 followpins with Metal5 and
   TopMetal1 straps.
+- In release 1.3's top the north band's rows stop at a cell-free column of
+  three sites once a strap pitch, a quarter pitch east of each VDD strap,
+  and the band's Metal1 rails are cut there wherever both sides keep a via
+  stack of their supply, so no band rail joins two stacks of its supply
+  (the rails would otherwise carry part of the strips' current between
+  TopMetal1 straps at different voltages; runs/current-density-02).
 
 Supply enters at five TopMetal2 taps per rail, on the north and south
 edges: VDD three north and two south, VSS two north and three south,

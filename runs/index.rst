@@ -915,3 +915,16 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - not run
      - not read
      - ``current-density-01.rst``
+   * - scd release 1.3: the north band's Metal1 rail current on the 1.3 top, and rail segments
+     - b3d6b8d (top laid out again to its detailed route); signoff --only power,ir on
+       5_route.odb; grid experiments on copies (scripts/grid_experiments)
+     - routed, before the ECO stages: the worst VSS Metal1 piece 100.3% of the bar, 84% of its
+       current from the strips; with the band's rails cut into one-stack segments (copy) the
+       band's worst 74.4%
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (router, before the ECO)
+     - not read
+     - ``current-density-02.rst``

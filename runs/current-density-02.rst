@@ -1,0 +1,118 @@
+current-density-02: the release 1.3 top's Metal1 rail current and the band's rail segments
+=========================================================================================
+
+Why
+---
+
+The project's current-density check misses its bar at the release 1.3 top: 108.9% on the
+0.26 um VSS Metal1 piece (1105.88, 2804.76) to (1106.14, 2804.76) in the north band, on the
+drop files of the top's whole sign-off recorded at bb552ac (runs/top-eco3-04, ``tb/pending``
+row eco3-top-current-density). runs/current-density-01 split a rail current of the 1.0 top
+by source; this run puts the same questions to the 1.3 top itself and tries grid changes on
+copies of its database.
+
+The 1.3 top was laid out again at b3d6b8d (``make eco3-top-place``, ``-cts``, ``-grt`` and
+``-route`` with TOP_CORES=8; stage times 423, 162, 574 and 4,265 s; 0 violations after the
+detailed route). Its routed database (``5_route.odb``, before the ECO stages) was judged by the
+sign-off's own power and drop analysis, ``signoff run ... --only power,ir -j 4``, from a
+scratch copy of ``signoff/scd_eco3.toml`` in the build folder whose database is that
+``5_route.odb`` (and whose strip files are the 1.2 strip's, which the 1.3 strip copies byte
+for byte): power 406.34 mW, both drop items passed (worst VSS 10.9 mV, VDD 9.77 mV). The
+project's check (``scripts/current_density.py``, as ``make checks-eco3`` runs it) on those
+drop files:
+
+::
+
+    VDD  Metal1  worst 0.3043 mA/um  ( 86.9%)  (537.40, 2831.22) to (537.66, 2831.22)
+    VSS  Metal1  worst 0.3511 mA/um  (100.3%)  (1105.88, 2804.76) to (1106.14, 2804.76)  OVER
+
+So the miss is already in the routed layout, on the same piece, before the ECO and closing
+stages. On the placed database (``3_place.odb``) with the 1.0 top's power by instance name,
+the check reads 66.8% at worst, and the rail at y = 2804.76 um carries about 0.044 mA there.
+
+What was run, and what it shows
+-------------------------------
+
+1. Who feeds the piece (``scripts/drop_split.py`` on the routed run's ``ir/VSS.tcl``): with
+   only the four strips drawing power the piece carries 0.1041 of its 0.1236 mA (84.2%); with
+   only the tag queue's cells and clock buffers, 0.0022 mA (1.7%). The two cells whose pins
+   meet at the piece, the tag queue's clock buffers ``clkbuf_1_1_0_u_tag_fifo/entry_clock[12]``
+   (row above) and ``clkbuf_3_4__f_u_tag_fifo/entry_clock[4]`` (row below), both buf_16 and
+   abutting at x = 1106.40 um, draw 1.6 nW each in the workload (leakage only).
+
+2. Where the current runs. In the current file the 0.1236 mA passes from the upper buffer's
+   pin node at its last finger (x = 1105.88 um) along 0.84 um of rail to the lower buffer's pin
+   node (1106.72, 2804.265); the listed rail pieces inside either buffer carry 0.004 to 0.013
+   mA. So the drop analysis joins each cell's supply pin to the rail under the whole cell, and
+   the rail's east-west current runs through those joins and shows in full on the short bare
+   pieces between two cells. With the upper buffer taken out of a copy of the database
+   (``scripts/grid_experiments/remove_cells.tcl``), the bare rail from 1099.09 to 1106.66 um
+   carries 0.1133 mA. With all 601 cells in x 1,000 to 1,200 um, y 2,790 to 2,820 um taken
+   out, the bare rail between the VSS stacks at x 1052.84 and 1132.64 um carries 0.0306 mA,
+   24.8% of the bar. The stacks' Via1 arrays there carry 0.004 and 0.014 mA.
+
+   The current on the band's Metal1 rails is the strips' supply current: the rails are the
+   band's only east-to-west conductors between the TopMetal1 straps, which carry the strips'
+   current north to south and stand at different voltages along x (the north VSS tap at
+   1,372 um makes the steepest slope near it). A rail piece between two stacks of its supply
+   carries that difference; the wide, dense cells of the tag queue (buf_16 clock buffers, scan
+   flops) leave little bare rail there, so in the drop analysis's model the same difference
+   drives about four times the bare rail's current through the few bare pieces.
+
+3. Grid changes on copies of the routed database (``scripts/grid_experiments``; each copy
+   judged by the sign-off's own drop scripts rerun on it, ``drop_rerun.sh``, and the project's
+   check):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Change
+        - Worst Metal1 in the north band
+        - Whole top
+      * - none (the routed 1.3 top)
+        - VSS 100.3%, VDD 86.9%
+        - 100.3%, over
+      * - a 2 um Metal5 strip over every band rail, joined at the stacks (``metal5_links.tcl``)
+        - VSS 83.6% (same piece)
+        - 86.8%
+      * - the same over every fourth rail
+        - VSS 94.6% (same piece)
+        - 94.6%
+      * - rails cut at cell-free columns of 1.44 um every 79.8 um, 3.5 um east of each VDD
+          strap, where both sides keep a stack (``rail_cuts.tcl``)
+        - VSS 90.8% at (1928.54, 2706.48), two clock-leaf buf_16 draining to one stack; VDD
+          85.3%
+        - 90.8%
+      * - the same columns a quarter pitch east of each VDD strap (19.95 um, the columns of
+          ``flow/eco3/band_cuts.tcl``)
+        - VDD 74.4% at (771.32, 2695.14), VSS 63.0%
+        - 86.8% (VDD, west column, as without the cuts); VSS 73.8%
+      * - the 3.5 um columns over all of the top's rows
+        - as above
+        - VSS 114.4% in the west column, whose cells then drain to one stack
+
+   On the 1.0 top's final database with its sign-off drop scripts, release 2.0's twin straps
+   over the north band (``band_twins.tcl``, ``flow/l2/top_band_straps.tcl``) raise the worst
+   VDD Metal1 piece from 88.1% to 98.6%, at (642.24, 2899.26), beside a twin: a twin gives the
+   rails one more stack at a different voltage. In the cut experiments the cells over the
+   columns (5,966 and 6,032) were taken out of the copy, so those figures leave out their
+   power and placement; the drop stayed at 9.77 mV VDD and 11.0 mV VSS.
+
+What was changed
+----------------
+
+``flow/eco3/band_cuts.tcl`` (sourced after the grid generator by ``flow/eco3/pdn_post.tcl``,
+release 1.3's top only): the north band's rows stop at a cell-free column of three sites once
+a strap pitch, a quarter pitch east of each VDD strap, and each band rail is split there where
+both sides keep a via stack of its supply. On the 1.3 floorplan it split 130 band rows into
+2,924 pieces and made 2,644 rail cuts; 208 rails stay whole at a column for want of a stack on
+one side (beside the north taps, where the band's TopMetal1 straps stop, and at the rows'
+ends). Every band rail piece of the floorplan holds a stack of its supply (a check script on
+the floorplan database: 2,772 pieces, none without).
+
+Not run
+-------
+
+The new 1.3 top layout to its end, its sign-off and ``make checks-eco3`` on it: see the
+README for where the run stands. Release 2.0's top, which has the same band and the twin
+straps, is not changed.

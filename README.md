@@ -305,11 +305,21 @@ one open check is `levels`, since the 1.3 strip's own sign-off ends in SIGNOFF O
 miss, the port skew in shift (table). The top's sign-off figures meet every limit, with thin
 setup margin (+0.0301 ns at the slow corner, on the tag queue's read select into `out_tag`,
 against +0.2508 ns in 1.2), but the project's own current-density check misses the bar at the
-top: 108.9% on one VSS Metal1 rail segment in the north band (`tb/pending`). On the 1.0 top's
-drop files the current of such a rail is almost all the strips' supply current, which the
-north band's Metal1 rails carry beside the upper grid between its via stacks, and not that of
-the cells along it (runs/current-density-01); the same split has not been run on the 1.3 top,
-and a resize of the nearest clock buffer made the figure 118.9% and was dropped. The ECO's detailed route stops after 15 iterations
+top: 108.9% on one VSS Metal1 rail segment in the north band (`tb/pending`). Its cause is the
+north band's grid (runs/current-density-02): the band's Metal1 rails are its only east-to-west
+conductors between the TopMetal1 straps, which carry the strips' supply current north to south
+at voltages that differ along x, so each rail piece between two via stacks of its supply
+carries part of the strips' current (84% of that piece's current on the 1.3 top's routed
+database), and the drop analysis, which joins each cell's supply pin to the rail under the
+whole cell, shows it all on the few bare rail pieces between the tag queue's wide cells. The
+flow of release 1.3's top now cuts the band's rows and rails into segments of one strap pitch,
+each joined to the grid by one via stack of each supply (`flow/eco3/band_cuts.tcl`); on a copy
+of the routed database with those cuts (and the cells over the columns taken out) the band's
+worst Metal1 piece read 74.4% of the bar. The
+top is being laid out again with it: the layout, views and sign-off figures of 1.3 given here
+are those of the layout before the cuts (commits up to 806909c, runs/top-eco3-04), which the
+current flow no longer rebuilds, so `make signoff-eco3` fails on `rebuilt` until the new
+layout's views are committed. The ECO's detailed route stops after 15 iterations
 (`TOP_ECO_DRT_END_ITER`) and `make eco3-top-eco-fix` (`flow/scd/route_fix.tcl`) routes the nets
 that its last report names again alone; the closing round (`flow/scd/close.tcl`) repairs slew,
 setup (with `scan_en` held at 0) and hold on the routed top's own extraction, and buffers the
@@ -333,7 +343,7 @@ long nets to the scan outputs on the north edge. The 1.3 strip is the 1.2 strip'
 | Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns (1.2 ns in shift) | setup +0.0301 ns in func and mbist (tag queue's read pointer to `out_tag[21]`; 1.2: +0.2508), hold +0.0538 ns fast (1.2: +0.0950); worst slew 0.739 ns (`scan_out[16]`); port skew in func 0.216 ns (`clk`), in shift 0.594 ns; clock slew 102.8 ps | the same run |
 | Top `scan_en` in shift | budget met | setup +19.42 ns slow (`scan_en` into the strips), every hold in shift at least +0.0538 ns fast | the same run |
 | Top static IR drop, power | 1.0% (the top's share) | VSS 0.909% (10.9 mV at the west column's trunk buffer), VDD 0.826%; 406.8 mW (1.2: 404.5) | the same run |
-| Supply current density and taps | under 70% of the derated limit | missed at the top: VSS Metal1 108.9% of the bar (76.2% of the derated limit) on a 0.26 um piece of the rail at (1,105.88, 2,804.76) in the north band, the only segment over; VDD Metal1 86.7%; strip 77.3% (the 1.2 strip); worst tap 73.3%; listed in `tb/pending` | `make checks-eco3` and `make tap-currents-eco3` on the same run's drop files (runs/top-eco3-04) |
+| Supply current density and taps | under 70% of the derated limit | missed at the top: VSS Metal1 108.9% of the bar (76.2% of the derated limit) on a 0.26 um piece of the rail at (1,105.88, 2,804.76) in the north band, the only segment over; VDD Metal1 86.7%; strip 77.3% (the 1.2 strip); worst tap 73.3%; listed in `tb/pending` | `make checks-eco3` and `make tap-currents-eco3` on the same run's drop files (runs/top-eco3-04)  the same piece read 100.3% on the routed database before the ECO stages at b3d6b8d (`signoff run --only power,ir` on `5_route.odb`), 84% of its current from the strips; the band's rail cuts of `flow/eco3/band_cuts.tcl` are not yet judged on a finished layout (runs/current-density-02) |
 | Flat timing, hand-off depth, clock trunks | met, at most 4 cycles, twice minimum | setup and hold between registers met flat at every corner (setup +0.030 ns slow, hold +0.049 ns fast, flat); 2 cycles on all 408 hand-off paths; trunk at least twice minimum on all 6 nets | `make checks-eco3` (runs/top-eco3-04) |
 | Scan chains, MBIST, TAP, four-state checks | every chain shifts; pass | top chains 922, 922, 922 (clk) and 241 (aclk), strip chains 909 to 926, 36 chains shift; MBIST over all 18 macros with IDCODE 0x25CD_0001; four-state checks of both levels pass; the selftest meets 14 of 14 expectations | `make gatesim-eco3`, `make gatesim-selftest-eco3` (runs/top-eco3-04) |
 | Top routing | no violation | 0 router violations, 0 antenna nets; the ECO's route stopped after its set 15 iterations at 20 violations, which the fix stage cleared | runs/top-eco3-04 |
