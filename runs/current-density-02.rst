@@ -101,14 +101,36 @@ What was run, and what it shows
 What was changed
 ----------------
 
-``flow/eco3/band_cuts.tcl`` (sourced after the grid generator by ``flow/eco3/pdn_post.tcl``,
-release 1.3's top only): the north band's rows stop at a cell-free column of three sites once
-a strap pitch, a quarter pitch east of each VDD strap, and each band rail is split there where
-both sides keep a via stack of its supply. On the 1.3 floorplan it split 130 band rows into
-2,924 pieces and made 2,644 rail cuts; 208 rails stay whole at a column for want of a stack on
-one side (beside the north taps, where the band's TopMetal1 straps stop, and at the rows'
-ends). Every band rail piece of the floorplan holds a stack of its supply (a check script on
-the floorplan database: 2,772 pieces, none without).
+``flow/eco3/band_cuts.tcl`` (release 1.3's top only): the north band's rows stop at a
+cell-free column of three sites once a strap pitch, a quarter pitch east of each VDD strap, and
+each band rail is split there where both sides keep a via stack of its supply. Applied to the
+1.3 floorplan database it split 130 band rows into 2,924 pieces and made 2,644 rail cuts; 208
+rails stay whole at a column for want of a stack on one side (beside the north taps, where the
+band's TopMetal1 straps stop, and at the rows' ends). Every band rail piece then holds a stack
+of its supply (a check script on that database: 2,772 pieces, none without).
+
+Where in the flow:
+
+1. First as a hook after the grid generator (473b0aa). The placed top then read 32.2% of the
+   bar at worst with the 1.0 power by name (the band's rails 17.7% VDD, 19.3% VSS, against
+   66.8% before the cuts), but the timing-driven global placement had moved the tag queue west
+   (centroid x 1,152 to 914 um) and spread 503 of its cells out of the band into the west
+   column, whose vertical tracks carry the nets down to the strips; global routing ended with
+   9,819 overflows (Metal2 6,563, Metal4 2,695), nets of the west column detouring over strip
+   0, where the same flow without the columns had none.
+2. With a placement density of 0.55 in place of 0.50: the tag queue's centroid at x 774 um
+   and 729 of its cells in the west column. Not routed.
+3. With a placement region holding the tag queue in the band: global placement did not
+   converge (overflow about 0.54 after 3,000 iterations, wire length twenty times the usual);
+   stopped.
+4. Now: before detailed placement (``PRE_DETAIL_PLACE_TCL``), after global placement and its
+   repair, so that global placement is the flow's own and the legalizer moves only the cells
+   over the columns into the rows beside them. The placed top's tag queue has the centroid
+   (1,152, 2,780 um) and the spread of the placement without the columns, none of it in the
+   west column. With the 1.0 power by name (the sign-off's drop scripts of the 1.0 top rerun
+   on this ``3_place.odb``) the worst Metal1 piece reads 32.4% of the bar (VDD, east column),
+   the band's rails 20.2% VDD and 18.8% VSS, where the placement without the columns read
+   66.8% in the band by the same means.
 
 Not run
 -------

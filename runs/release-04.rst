@@ -145,11 +145,29 @@ timed endpoints 52,974 (was 45,575); the 1.2 top's exceptions 13 (was 14), timed
 22,640 (was 20,274) and hold +0.04952 ns (was +0.094998). Both ``rebuilt`` checks and the
 top's slack (60 of 60) pass.
 
+Record check, unrecorded
+------------------------
+
+A second run of each level, not recorded, read the record check against the rows written
+above (``signoff run signoff/NAME.toml --only constrained,exceptions,record -j 3 --out
+build/signoff/NAME.chk``, release 1.0 at b3d6b8d and 1.1 and 1.2 at 473b0aa, neither of which
+changes these releases' inputs):
+
+::
+
+    scd_strip        PASS record 4 of 4   timed_endpoints=52795 exceptions=2
+    scd              PASS record 5 of 5   timed_endpoints=22576 exceptions=13
+    scd_strip_eco1   PASS record 4 of 4   timed_endpoints=52974 exceptions=2
+    scd_eco1         PASS record 5 of 5   timed_endpoints=22640 exceptions=13
+    scd_strip_eco2   PASS record 4 of 4   timed_endpoints=52974 exceptions=2
+    scd_eco2         PASS record 5 of 5   timed_endpoints=22640 exceptions=13
+
+Exceptions and constrained passed in each run.
+
 Not run
 -------
 
-``signoff run --release`` on these databases; a second, unrecorded run of each target to read
-the record check against the new rows (the recording runs leave it not applicable); release
-1.3 and 2.0, whose strips already list the same miss. The port skew itself is not mended: that
-needs a strip clock tree that keeps every scan flop within 1.2 ns of the mean at the slow
-corner, a new strip layout or a clock ECO on each release's strip.
+``signoff run --release`` on these databases; release 1.3 and 2.0, whose strips already list
+the same miss. The port skew itself is not mended: that needs a strip clock tree that keeps
+every scan flop within 1.2 ns of the mean at the slow corner, a new strip layout or a clock ECO
+on each release's strip.

@@ -17,8 +17,11 @@
 # side would keep no stack of its supply (beside the north taps, where the band's TopMetal1
 # strap stops, and at the rows' ends); the column stays free of cells there too.
 #
-# Sourced after the grid generator, in the same session as flow/scd/pdn.tcl, before
-# flow/scd/pdn_pins.tcl.
+# Sourced before detailed placement (PRE_DETAIL_PLACE_TCL), after global placement and its
+# repair, so that global placement is the flow's own and the legalizer moves only the cells
+# over the columns into the rows beside them. With the columns cut in the floorplan, the
+# timing-driven global placement moved the tag queue west and spread 503 of its cells into the
+# west column, and global routing ended with 9,819 overflows there (runs/current-density-02).
 
 source [file join [file dirname [info script]] .. scd plan.tcl]
 

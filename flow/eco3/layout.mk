@@ -35,7 +35,7 @@ ECO3_TOP_CONFIG = flow/scd/config.mk constraints/scd.sdc $(addprefix $(ECO3_STRI
 	scd_strip_slow.lib scd_strip_typ.lib scd_strip_fast.lib) flow/l2/top_pre_place.tcl flow/l2/top_grt.tcl \
 	flow/l2/strip_spares.tcl flow/common/eco_cells.tcl flow/common/source_procs.tcl flow/scd/spares.tcl \
 	flow/l2/spare_pins.tcl flow/l2/drt_hold.tcl flow/l2/drt_release.tcl flow/eco3/fastroute.tcl flow/scd/fastroute.tcl \
-	flow/eco3/pdn_post.tcl flow/eco3/band_cuts.tcl
+	flow/eco3/band_cuts.tcl
 ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_RTL="$(ECO3_TOP_RTL)" TOP_CONFIG="$(ECO3_TOP_CONFIG)" \
 	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
@@ -43,7 +43,7 @@ ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl LEAD_SPREAD="12 20 14" TOP_ECO_DRT_END_ITER=15 TOP_CLOSE_TIMING=1 \
 	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl \
-	POST_PDN_TCL=$(CURDIR)/flow/eco3/pdn_post.tcl
+	PRE_DETAIL_PLACE_TCL=$(CURDIR)/flow/eco3/band_cuts.tcl
 
 # Run a 1.0 top target on release 1.3
 # The final stage merges the strip's GDS, so it waits for the strip's views stage.

@@ -90,14 +90,14 @@ figures use extracted parasitics.
 | Throughput, mean cycles a line at the output | at most 512 | 512 | bench run `test=workload` in the whole sign-off runs at e109982 (runs/top-close-01, figure bench_line_cycles); first at 292598a |
 | Pixel latency, `in_valid` to `out_valid` | at most 32 cycles | 23 | bench run `test=workload` in the whole sign-off runs at e109982 (runs/top-close-01, figure bench_latency_cycles); first at 292598a |
 | Strip setup and hold, every mode, slow and fast | met | setup +0.013 ns in func and mbist (input hs_max_in[59] against its budget; +0.262 ns at the outputs); hold +0.049 ns at the fast corner (in shift under the current constraints, which time `scan_en` there; +0.102 ns slow) | 6c8660c flow on the layout of 5d6e07c, whole strip sign-off at 59a7385, a91480c and e109982 (runs/strip-close-01, runs/top-close-01), and at 5e7d001 under the current constraints, recorded (runs/release-04) |
-| Strip sign-off verdict | SIGNOFF PASS | not signed off under the current constraints, which time `scan_en` in shift: SIGNOFF OPEN, 29 checks pass and clocks is open on the one listed miss, port skew in shift at the slow corner, 1.435 ns against 1.2 (17 of 7,292 port registers over, u_ring/g_bank[3].wdata_q[13] at 4.145 ns against a mean of 2.71; listed in `tb/pending`); the record check had nothing to compare in that recording run. Before those constraints: SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c and e109982 on the same layout after the simulation checks' start-up change (runs/top-close-01) |
+| Strip sign-off verdict | SIGNOFF PASS | not signed off under the current constraints, which time `scan_en` in shift: SIGNOFF OPEN, 29 checks pass and clocks is open on the one listed miss, port skew in shift at the slow corner, 1.435 ns against 1.2 (17 of 7,292 port registers over, u_ring/g_bank[3].wdata_q[13] at 4.145 ns against a mean of 2.71; listed in `tb/pending`); the record check had nothing to compare in that recording run, and passes in a second, unrecorded run (`--only constrained,exceptions,record`, runs/release-04). Before those constraints: SIGNOFF PASS, 30 checks pass (DRC with the kit's main rules, LVS, antenna, IR, slack, clocks with port skew 0.424 ns against 0.5, electrical with the worst macro pin at 0.5907 ns against 0.5952, bench, gatesim, coverage, mutants among them) | current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole run recorded at 59a7385 (runs/strip-close-01) and again at a91480c and e109982 on the same layout after the simulation checks' start-up change (runs/top-close-01) |
 | Strip routing | no violation | global route with no overflow; 0 router violations, 0 antenna nets, DRC (main rules) and LVS pass | runs/strip-pass-04, runs/strip-close-01 |
 | Strip static IR drop | 0.6% (the strip's share) | 0.071% (0.855 mV, VSS) at worst, VDD 0.066%, passes | runs/strip-close-01 |
 | Supply current density, strip | under 70% of the derated limit | 54.0% of the derated limit (77.1% of the bar) at worst, VDD Metal1 at (2218.65, 128.52), passes; VSS 43.8%; vias and upper layers under 7% | 59a7385, `make check-current-strip` on the sign-off of runs/strip-close-01 |
 | Strip size | plan 17,000 cells | 33,986 logic cells of 35,836 after synthesis (sign-off's counts), 7,292 flops, all on scan chains | RTL of 519520a, runs/strip-close-01 and runs/checks-04 |
 | Strip utilization (cells and banks over the core) | 52% at freeze | 56% routed: 939,170 um2 of cells (sign-off) and 600,410 um2 of banks over a core of 2,726,200 um2 (4,424.64 x 616.14 um) | runs/strip-close-01 |
 | Top setup and hold, every mode, slow and fast | met | under the current constraints: setup +0.2556 ns, hold +0.0707 ns at the fast corner on `scan_en` in shift (to u_sun_seq/u_table0/rdata[41]'s scan enable; +0.0915 ns in func). Before the constraints that time `scan_en` in shift: setup +0.256 ns in func and mbist (u_sun_seq/u_table0/u_macro to rdata[45], a table read); hold +0.092 ns at the fast corner, +0.230 ns slow. runs/top-eco-07 missed setup by 0.110 ns (DEM loader clock-gate enables behind hold-delay cells, and the table reads) | layout of runs/top-close-01 (flow of a1ed0eb); current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole top sign-off recorded at a91480c and again at e109982 |
-| Top sign-off verdict | SIGNOFF PASS | not signed off under the current constraints: SIGNOFF OPEN, 30 checks pass and `levels` is open because the strip's own sign-off is OPEN on its listed miss; the record check had nothing to compare in that recording run. Before the constraints that time `scan_en` in shift: SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 and 0.816 ns on two top nets), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole run recorded at a91480c and again at e109982, layout of runs/top-close-01 |
+| Top sign-off verdict | SIGNOFF PASS | not signed off under the current constraints: SIGNOFF OPEN, 30 checks pass and `levels` is open because the strip's own sign-off is OPEN on its listed miss; the record check had nothing to compare in that recording run, and passes in a second, unrecorded run (`--only constrained,exceptions,record`, runs/release-04). Before the constraints that time `scan_en` in shift: SIGNOFF PASS, 31 checks pass (DRC with the kit's main rules, LVS, IR, routing, antenna with 0 nets, slack, electrical with the worst slew at 0.6995 ns against 0.8, power, clocks, bench, coverage, mutants, gatesim 22 of 22, levels among them). runs/top-eco-08 was SIGNOFF OPEN on slew (0.868 and 0.816 ns on two top nets), which the closing round fixed; the first run on its layout, at 6473036, failed the gate-level runs on a start-up weakness of the simulation checks, fixed at a91480c (runs/top-close-01) | current: `make signoff` recorded at 5e7d001 (runs/release-04); before: whole run recorded at a91480c and again at e109982, layout of runs/top-close-01 |
 | Top's own size | plan 13,000 cells | 6,742 logic cells of 7,296 after synthesis (sign-off's counts), 2,421 flops (2,338 on scan chains, 83 on the TAP's clock); 18,699 placed cells after the ECO and 6 buffers more after the closing round | RTL of 519520a (a91480c changes assertions alone), sign-off of runs/top-close-01 at a91480c |
 | Channels between strips | at most 40 um | 30.24 um | b8b25b2, runs/top-place-03; the floorplan is frozen and unchanged in runs/top-close-01 |
 | Block outline | about 1.6:1 | 4,684.80 x 2,971.08 um, 1.577:1 (frozen) | `make top-check`; the sign-off's die-area goal passes at e109982 (runs/top-close-01, die_area_um2 13.919 mm2) |
@@ -431,7 +431,10 @@ Still open in 2.0: the strip's port skew in shift (above); the
 top's layout on the repaired RTL (its closing round, final stage and views), its sign-off
 (with the memory-test crossing's register name of 84a7b19 not yet run there) and the current-density
 goal at both levels (the top's grid has a twin TopMetal1
-strap beside each strap of the north band, whose effect on current density is not measured yet); `make
+strap beside each strap of the north band; on a copy of the 1.0 top's final database the twins
+raised the worst Metal1 piece from 88.1% to 98.6% of the bar, since each gives the band's rails
+one more via stack at a different voltage, runs/current-density-02; the 2.0 top has not had
+release 1.3's rail segments and has not been measured); `make
 checks-l2`, `make tap-currents-l2`, `make gatesim-l2`, `make gatesim-selftest-l2`,
 `make check-spare-access-l2` and the stricter antenna deck on the 2.0 databases; the
 power-integrity note's 2.0 figures (and that the bench's 500-cycle window lies inside the
