@@ -91,6 +91,11 @@ What was run, and what it shows
         - as above
         - VSS 114.4% in the west column, whose cells then drain to one stack
 
+   The next worst piece outside the band, VDD Metal1 at (53.24, 1493.10) in the west column
+   (86.8% to 86.9% in every row of the table), carries none of the strips' current
+   (``drop_split.py --keep 'u_strip?'``: 0.0000 of 0.1069 mA): it is its own cells' current
+   into the via stack beside it, so the band's cause does not stand there.
+
    On the 1.0 top's final database with its sign-off drop scripts, release 2.0's twin straps
    over the north band (``band_twins.tcl``, ``flow/l2/top_band_straps.tcl``) raise the worst
    VDD Metal1 piece from 88.1% to 98.6%, at (642.24, 2899.26), beside a twin: a twin gives the
@@ -131,6 +136,19 @@ Where in the flow:
    on this ``3_place.odb``) the worst Metal1 piece reads 32.4% of the bar (VDD, east column),
    the band's rails 20.2% VDD and 18.8% VSS, where the placement without the columns read
    66.8% in the band by the same means.
+5. Global routing of that placement ended with 12 overflows (Metal2 7, Metal4 4, TopMetal1
+   1), all in 13 gcells of the west column at y 2,297 to 2,318 um, the stretch where the 1.3
+   top's first global route overflowed by 50 (``flow/eco3/fastroute.tcl``); the band had
+   none. ``flow/eco3/grt.tcl`` (the 1.3 top's hook before global routing, an input of that
+   stage alone through ``TOP_GRT_INPUTS``) was first written as a region adjustment that held
+   back nothing of Metal2, Metal4 and TopMetal1 in the west column from y 2,275 to 2,340 um;
+   that changed every layer's capacity (TopMetal1 from 87,644 to 808,476 units) and the global
+   route ended with about 22,000 overflows. It now sets the layers' own adjustments in the
+   global route's session instead (Metal2 5%, Metal4 and TopMetal1 nothing held back), and the
+   global route of the placement with the columns ended with 0 overflows, 3,597,228 um of wire
+   (3,639,628 um before the columns). The flow's own report after global routing reads a worst
+   slack of -0.50 ns; it times scan_en at the functional period, which the sign-off's
+   constraints do not, so it is not the sign-off's figure.
 
 Not run
 -------

@@ -41,7 +41,8 @@ ECO3_TOP_MAKE = $(MAKE) --no-print-directory TOP_WORK=$(ECO3_TOP_WORK) \
 	TOP_STRIP_VIEWS=$(ECO3_STRIP_VIEWS) STRIP_ECO_RESULTS=$(ECO3_STRIP_VIEWS) \
 	TOP_STRIP_GDS=$(ECO3_STRIP_RESULTS)/6_final.gds FASTROUTE_TCL=$(CURDIR)/flow/eco3/fastroute.tcl \
 	TOP_ECO_FASTROUTE_TCL=flow/eco3/eco_fastroute.tcl LEAD_SPREAD="12 20 14" TOP_ECO_DRT_END_ITER=15 TOP_CLOSE_TIMING=1 \
-	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/l2/top_grt.tcl \
+	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/l2/top_pre_place.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/eco3/grt.tcl \
+	TOP_GRT_INPUTS=flow/eco3/grt.tcl \
 	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_hold.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/l2/drt_release.tcl \
 	PRE_DETAIL_PLACE_TCL=$(CURDIR)/flow/eco3/band_cuts.tcl
 

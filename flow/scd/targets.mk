@@ -93,10 +93,13 @@ top-cts: top-place
 		flow/scd/clock_balance.tcl flow/scd/post_cts.tcl \
 		-- $(TOP_FLOW) do-cts
 
+# A release may give the global route inputs of its own (TOP_GRT_INPUTS, files under the
+# project), which only this stage and those after it read.
+TOP_GRT_INPUTS ?=
 top-grt: top-cts
 	@$(STAGE) top-grt $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb \
 		"" $(TOP_STAMPS)/cts $(TOP_CONFIG) flow/scd/route.mk flow/scd/fastroute.tcl \
-		flow/scd/plan.tcl flow/scd/antenna_diodes.tcl flow/scd/repair_antennas.tcl \
+		flow/scd/plan.tcl flow/scd/antenna_diodes.tcl flow/scd/repair_antennas.tcl $(TOP_GRT_INPUTS) \
 		-- $(TOP_FLOW) do-5_1_grt
 
 # The flow's antenna repair after detailed routing is left out: its reroute of the top
