@@ -150,6 +150,36 @@ Where in the flow:
    slack of -0.50 ns; it times scan_en at the functional period, which the sign-off's
    constraints do not, so it is not the sign-off's figure.
 
+6. Detailed route (``make eco3-top-close TOP_CORES=8`` at 0e5b3ac, from an empty build
+   folder; the placement, 2,924 row pieces and 2,644 rail cuts, and the global route,
+   0 overflows and 3,597,228 um, came out as in items 4 and 5): 0 violations after 13
+   iterations, 4,374 s. ``signoff run --only power,ir`` on its ``5_route.odb``, with a scratch
+   configuration that reads the 1.2 strip's committed views and gives each strip its recorded
+   sign-off power (``power.macro_mw`` 95.5202 mW, scd_strip_eco3 in ``runs/signoff.csv``),
+   since no strip is built here yet: 406.33 mW, IR passes. The project's current-density
+   script on its drop files passes at 96.9% of the bar at worst::
+
+       VDD Metal1  0.3392 mA/um  96.9%  (54.17, 1485.54) to (54.44, 1485.54), west column
+       VSS Metal1  0.3355 mA/um  95.9%  (1922.84, 2714.04) to (1923.10, 2714.04), north band
+       next: VDD 77.7% (4602.5, 1447.74) and VSS 75.1% (4643.5, 1912.68), east column;
+       band rails otherwise at most 60.1% VDD and 59.2% VSS
+       vias at most 10.9% (Via1 to Via4), 66.3% (TopVia2); Metal5 48.8%, TopMetal1 39.5%
+
+   The piece that read 100.3% at (1105.88, 2804.76) on the unmended route is no longer among
+   the worst. ``drop_split.py`` on the two worst pieces shows that each carries one cell's or
+   two cells' current alone: the west piece 0.1194 mA, 0.1020 of it (85.4%) from
+   ``clk_trunk_buffer`` (buf_16, 0.122 mW, whose rail ends 1.2 um west of the via stack at x
+   54.93); the band piece 0.1181 mA, all of it (100.0%) from the two leaf-level clock buffers
+   ``clkbuf_4_8__f_clk_north_regs`` and ``clkbuf_4_9__f_clk_north_regs`` (buf_16, 0.070 and
+   0.072 mW), which abut in rows that share that VSS rail, 7 to 19 um west of its stack at
+   x 1930.64. A buf_16 clock buffer at that power gives one rail 83% of the bar where all its
+   current drains one way. ``signoff run --only parasitics,slack`` with the same scratch
+   configuration: setup -1.304 ns at the slow corner (``u_tag_fifo/read_pointer_q[1]`` to
+   ``u_egress/out_tag[2]``, 71 endpoints, TNS -31.33 ns) and hold -0.347 ns (shift, slow),
+   before the ECO stage's repairs; runs/top-eco3-04 read -1.397 ns and -0.310 ns on the base
+   route of the layout before the cuts. This is the route before the ECO stages; the sign-off
+   of the finished layout is the figure that counts.
+
 Not run
 -------
 

@@ -316,7 +316,16 @@ flow of release 1.3's top now cuts the band's rows and rails into segments of on
 each joined to the grid by one via stack of each supply (`flow/eco3/band_cuts.tcl`); on a copy
 of the routed database with those cuts (and the cells over the columns taken out) the band's
 worst Metal1 piece read 74.4% of the bar. The
-top is being laid out again with it: the layout, views and sign-off figures of 1.3 given here
+top is being laid out again with it. At 0e5b3ac, from an empty build folder, it is routed
+(0 violations; its global route needed `flow/eco3/grt.tcl` to end without overflow), and on its
+routed database, before the ECO stages, with each strip at its recorded sign-off power, the
+current-density script reads 96.9% of the bar at worst: VDD Metal1 beside the clock trunk
+buffer in the west column, then 95.9% VSS in the band beside two abutting leaf clock buffers,
+each piece carrying those buf_16 cells' current alone (runs/current-density-02, item 6); the
+setup slack there is -1.304 ns before the ECO stage's repairs (-1.397 ns on the layout before
+the cuts). Its ECO, fix, antenna, closing and final stages, its views and its sign-off have
+not finished; the 1.2 strip, which the final stage and the sign-off read, is being rebuilt
+from synthesis too. Until then, the layout, views and sign-off figures of 1.3 given here
 are those of the layout before the cuts (commits up to 806909c, runs/top-eco3-04), which the
 current flow no longer rebuilds, so `make signoff-eco3` fails on `rebuilt` until the new
 layout's views are committed. The ECO's detailed route stops after 15 iterations
