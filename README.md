@@ -325,7 +325,9 @@ each piece carrying those buf_16 cells' current alone (runs/current-density-02, 
 setup slack there is -1.304 ns before the ECO stage's repairs (-1.397 ns on the layout before
 the cuts). Its ECO, fix, antenna, closing and final stages, its views and its sign-off have
 not finished; the 1.2 strip, which the final stage and the sign-off read, is being rebuilt
-from synthesis too. Until then, the layout, views and sign-off figures of 1.3 given here
+from synthesis too. The grid experiments behind the cuts (`scripts/grid_experiments/`, with
+`scripts/drop_split.py`) are outside the build and CI: they ran on the 1.3 top laid out at
+b3d6b8d, before the cuts, and `drop_split.py` also on the route of 0e5b3ac. Until then, the layout, views and sign-off figures of 1.3 given here
 are those of the layout before the cuts (commits up to 806909c, runs/top-eco3-04), which the
 current flow no longer rebuilds, so `make signoff-eco3` fails on `rebuilt` until the new
 layout's views are committed. The ECO's detailed route stops after 15 iterations
