@@ -180,6 +180,15 @@ Where in the flow:
    route of the layout before the cuts. This is the route before the ECO stages; the sign-off
    of the finished layout is the figure that counts.
 
+7. The same run's ECO stage (``make eco3-top-eco``, 6,534 s): setup -1.304 ns and hold
+   -0.347 ns on the route's extraction before it, -0.005 ns and +0.100 ns estimated after its
+   repairs (192 corner buffers, 229 hold buffers); its detailed route ended its 15 iterations
+   with 1 violation, which ``make eco3-top-eco-fix`` routed to 0 (1,071 s). The same scratch
+   power and drop run on the ECO's routed database (``5_2_route_eco.odb``): 406.97 mW, IR
+   passes; current density 97.8% of the bar at worst, on the same VDD piece beside the clock
+   trunk buffer in the west column; VSS 75.2% (east column), the band's piece beside the two
+   leaf clock buffers 73.6%. The antenna, closing and final stages were still to run.
+
 Not run
 -------
 
