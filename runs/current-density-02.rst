@@ -193,5 +193,10 @@ Not run
 -------
 
 The new 1.3 top layout to its end, its sign-off and ``make checks-eco3`` on it: see the
-README for where the run stands. Release 2.0's top, which has the same band and the twin
+README for where the run stands. In the build of 0e5b3ac the top's stages through
+``eco3-top-eco-fix`` are done and stamped; its antenna stage (133 antenna nets after the ECO's
+route) was running when this work ended, and its closing and final stages, views and sign-off
+have not run. The 1.0 strip, from which the 1.2 strip (and so the 1.3 strip) is made, was
+rebuilt in the same build through ``strip-eco`` (8,742 s); its closing stage was running, and
+the 1.1 and 1.2 strip stages have not run. Release 2.0's top, which has the same band and the twin
 straps, is not changed.
