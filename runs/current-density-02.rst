@@ -177,7 +177,10 @@ Where in the flow:
    configuration: setup -1.304 ns at the slow corner (``u_tag_fifo/read_pointer_q[1]`` to
    ``u_egress/out_tag[2]``, 71 endpoints, TNS -31.33 ns) and hold -0.347 ns (shift, slow),
    before the ECO stage's repairs; runs/top-eco3-04 read -1.397 ns and -0.310 ns on the base
-   route of the layout before the cuts. This is the route before the ECO stages; the sign-off
+   route of the layout before the cuts. Picture of this route: ``scd_eco3_cuts_route.png``,
+   written by ``make eco3-route-picture NUM_CORES=2`` (which names it ``scd_eco3_route.png``)
+   and renamed so that the picture of the route before the cuts, which runs/repair-02 cites,
+   stays as it was. This is the route before the ECO stages; the sign-off
    of the finished layout is the figure that counts.
 
 7. The same run's ECO stage (``make eco3-top-eco``, 6,534 s): setup -1.304 ns and hold

@@ -928,3 +928,17 @@ parasitics and ideal clocks, and overflow is that of global placement.
      - 0 (router, before the ECO)
      - not read
      - ``current-density-02.rst``
+   * - scd release 1.3: the top laid out again with the north band's rail cuts, from an empty
+       build folder
+     - 0e5b3ac, make eco3-top-close TOP_CORES=8 (stopped in its antenna stage); scratch
+       signoff --only power,ir and parasitics,slack on 5_route.odb, power,ir on the ECO's
+       routed database; strips at their recorded power
+     - ECO fix stage; current density 96.9% of the bar at route, 97.8% after the ECO (VDD
+       Metal1 beside the clock trunk buffer); not signed off
+     - -1.304 (route, before the ECO's repairs)
+     - -31.33
+     - -0.347 (shift, slow)
+     - 0 (global route)
+     - 0 (router, after the fix stage)
+     - not read
+     - ``current-density-02.rst`` (items 6 and 7)

@@ -355,7 +355,7 @@ long nets to the scan outputs on the north edge. The 1.3 strip is the 1.2 strip'
 | Top setup, hold, slew, port skew, clock slew | met, 0.8 ns, 0.5 ns (1.2 ns in shift) | setup +0.0301 ns in func and mbist (tag queue's read pointer to `out_tag[21]`; 1.2: +0.2508), hold +0.0538 ns fast (1.2: +0.0950); worst slew 0.739 ns (`scan_out[16]`); port skew in func 0.216 ns (`clk`), in shift 0.594 ns; clock slew 102.8 ps | the same run |
 | Top `scan_en` in shift | budget met | setup +19.42 ns slow (`scan_en` into the strips), every hold in shift at least +0.0538 ns fast | the same run |
 | Top static IR drop, power | 1.0% (the top's share) | VSS 0.909% (10.9 mV at the west column's trunk buffer), VDD 0.826%; 406.8 mW (1.2: 404.5) | the same run |
-| Supply current density and taps | under 70% of the derated limit | missed at the top: VSS Metal1 108.9% of the bar (76.2% of the derated limit) on a 0.26 um piece of the rail at (1,105.88, 2,804.76) in the north band, the only segment over; VDD Metal1 86.7%; strip 77.3% (the 1.2 strip); worst tap 73.3%; listed in `tb/pending` | `make checks-eco3` and `make tap-currents-eco3` on the same run's drop files (runs/top-eco3-04)  the same piece read 100.3% on the routed database before the ECO stages at b3d6b8d (`signoff run --only power,ir` on `5_route.odb`), 84% of its current from the strips; the band's rail cuts of `flow/eco3/band_cuts.tcl` are not yet judged on a finished layout (runs/current-density-02) |
+| Supply current density and taps | under 70% of the derated limit | missed at the top: VSS Metal1 108.9% of the bar (76.2% of the derated limit) on a 0.26 um piece of the rail at (1,105.88, 2,804.76) in the north band, the only segment over; VDD Metal1 86.7%; strip 77.3% (the 1.2 strip); worst tap 73.3%; listed in `tb/pending` | `make checks-eco3` and `make tap-currents-eco3` on the same run's drop files (runs/top-eco3-04)  the same piece read 100.3% on the routed database before the ECO stages at b3d6b8d (`signoff run --only power,ir` on `5_route.odb`), 84% of its current from the strips; the band's rail cuts of `flow/eco3/band_cuts.tcl` are not yet judged on a finished layout: the top laid out again with them at 0e5b3ac reads 96.9% on its routed database and 97.8% after its ECO and fix stages (VDD Metal1 beside the clock trunk buffer; scratch power and drop runs with the strips at their recorded power, not a sign-off), and its antenna, closing and final stages have not finished (runs/current-density-02, items 6 and 7) |
 | Flat timing, hand-off depth, clock trunks | met, at most 4 cycles, twice minimum | setup and hold between registers met flat at every corner (setup +0.030 ns slow, hold +0.049 ns fast, flat); 2 cycles on all 408 hand-off paths; trunk at least twice minimum on all 6 nets | `make checks-eco3` (runs/top-eco3-04) |
 | Scan chains, MBIST, TAP, four-state checks | every chain shifts; pass | top chains 922, 922, 922 (clk) and 241 (aclk), strip chains 909 to 926, 36 chains shift; MBIST over all 18 macros with IDCODE 0x25CD_0001; four-state checks of both levels pass; the selftest meets 14 of 14 expectations | `make gatesim-eco3`, `make gatesim-selftest-eco3` (runs/top-eco3-04) |
 | Top routing | no violation | 0 router violations, 0 antenna nets; the ECO's route stopped after its set 15 iterations at 20 violations, which the fix stage cleared | runs/top-eco3-04 |
