@@ -325,8 +325,9 @@ each piece carrying those buf_16 cells' current alone (runs/current-density-02, 
 setup slack there is -1.304 ns before the ECO stage's repairs (-1.397 ns on the layout before
 the cuts). After its ECO and fix stages (1 violation left by the ECO's route, routed to 0)
 the same reading is 97.8%, on the same VDD piece (item 7). Its antenna, closing and final
-stages, its views and its sign-off have not finished; the 1.2 strip, which the final stage and the sign-off read, is being rebuilt
-from synthesis too. The grid experiments behind the cuts (`scripts/grid_experiments/`, with
+stages, its views and its sign-off have not finished; the 1.2 strip, which the final stage
+and the sign-off read, was rebuilt from synthesis in the same build only as far as the 1.0
+strip's ECO stage. The grid experiments behind the cuts (`scripts/grid_experiments/`, with
 `scripts/drop_split.py`) are outside the build and CI: they ran on the 1.3 top laid out at
 b3d6b8d, before the cuts, and `drop_split.py` also on the route of 0e5b3ac. Until then, the layout, views and sign-off figures of 1.3 given here
 are those of the layout before the cuts (commits up to 806909c, runs/top-eco3-04), which the
